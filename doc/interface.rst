@@ -1,0 +1,461 @@
+Lousada-VXU interface
+=====================
+
+Lousada-VXU is the checked 128-bit vector execution slice of the core. The issue unit hands it one decoded operation per cycle, the slice reads up to three source registers of the issuing thread, executes the operation in the permute pipe or the add pipe, checks the result, and retires results in order into the register file or onto the store port. Every retired operation produces one completion. When a check fails, the slice discards all work in flight and asks the core's recovery unit to reissue.
+
+This document gives everything that can be seen at the ports and the APB registers. Timing is in cycles of ``clk`` unless stated otherwise. Cycle 0 of an operation is the cycle at whose end ``issue_valid`` and ``issue_ready`` are both sampled high (the transfer edge).
+
+Ports
+-----
+
+All outputs are driven from registers placed at the slice's edge. Inputs of the ``clk`` domain are registered at the edge before use, apart from the asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - SW
+     - main clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - SW
+     - reset of the ``clk`` domain, active low, asynchronous (synchronized inside)
+   * - ``issue_valid``
+     - in
+     - W
+     - an operation is presented
+   * - ``issue_opcode[7:0]``
+     - in
+     - W
+     - operation class in bits 7:4, modifier in bits 3:0
+   * - ``issue_thread``
+     - in
+     - W
+     - thread (0 or 1) of all sources and the destination
+   * - ``issue_src1[4:0]``
+     - in
+     - W
+     - register of operand A
+   * - ``issue_src2[4:0]``
+     - in
+     - W
+     - register of operand B
+   * - ``issue_src3[4:0]``
+     - in
+     - W
+     - register of operand C
+   * - ``issue_dst[4:0]``
+     - in
+     - W
+     - destination register
+   * - ``issue_restart``
+     - in
+     - W
+     - one-cycle pulse from the issue unit after a retry (see Retry)
+   * - ``issue_ready``
+     - out
+     - W
+     - the slice accepts a transfer at the end of this cycle
+   * - ``complete_valid``
+     - out
+     - W
+     - one operation has retired
+   * - ``complete_thread``
+     - out
+     - W
+     - thread of the retired operation
+   * - ``complete_status[3:0]``
+     - out
+     - W
+     - status of the retired operation (see Status)
+   * - ``retry_valid``
+     - out
+     - W
+     - one-cycle pulse: all operations not completed were discarded
+   * - ``load_valid``
+     - in
+     - S
+     - load data is presented
+   * - ``load_data[127:0]``
+     - in
+     - S
+     - load data
+   * - ``load_parity[15:0]``
+     - in
+     - S
+     - odd parity of each byte of ``load_data``
+   * - ``store_valid``
+     - out
+     - N
+     - a STORE retires in this cycle
+   * - ``store_data[127:0]``
+     - out
+     - N
+     - store data
+   * - ``store_parity[15:0]``
+     - out
+     - N
+     - odd parity of each byte of ``store_data``
+   * - ``apb_pclk``
+     - in
+     - W
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - W
+     - reset of the APB domain, active low, asynchronous (synchronized inside)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - W
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - W
+     - APB byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - W
+     - APB write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - W
+     - APB read data
+   * - ``apb_pready``
+     - out
+     - W
+     - APB transfer complete
+   * - ``apb_pslverr``
+     - out
+     - W
+     - APB transfer error
+   * - ``scan_en``
+     - in
+     - W
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - W
+     - test mode: both reset synchronizers are bypassed
+   * - ``scan_in[8:0]``
+     - in
+     - W
+     - scan chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``apb_pclk``
+   * - ``scan_out[8:0]``
+     - out
+     - W
+     - scan chain outputs
+
+Data words
+----------
+
+A register holds 128 data bits and 16 parity bits. Byte *k* is ``data[8k+7:8k]``, and its parity bit *k* makes the number of ones in the byte and the bit odd, so a zero byte has parity 1. The load and store ports carry the same format. In the register file, copy bits 63:0, bits 127:64 and the 16 parity bits are held in three separate macros.
+
+A packed-decimal word holds 31 digits and a sign. The sign is ``data[3:0]``, and digit *i* (*i* = 0 for the least significant) is ``data[4i+7:4i+4]``. Digits 0 to 9 are valid, and so are the signs C (plus) and D (minus). Every other digit or sign is invalid. A zero with sign D is a valid zero.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 8 10 52
+
+   * - class
+     - ``opcode[7:4]``
+     - modifier
+     - pipe
+     - operands
+     - result
+   * - MOVE
+     - 0
+     - ignored
+     - permute
+     - A
+     - A
+   * - LOAD
+     - 1
+     - ignored
+     - permute
+     - none
+     - the load data presented in cycle 2
+   * - STORE
+     - 2
+     - ignored
+     - permute
+     - A
+     - A leaves on the store port at retirement, no register is written
+   * - PERM
+     - 3
+     - ignored
+     - permute
+     - A, B, C
+     - result byte *j* is source byte ``C.byte[j][4:0]`` of the 32 bytes A (0 to 15) and B (16 to 31). Bits 7:5 of each byte of C are ignored
+   * - SHIFT
+     - 4
+     - bit 0: 0 left, 1 right
+     - permute
+     - A, C
+     - A shifted logically by ``C[6:0]`` bits (0 to 127), zeros shifted in
+   * - ROTATE
+     - 5
+     - bit 0: 0 left, 1 right
+     - permute
+     - A, C
+     - A rotated by ``C[6:0]`` bits
+   * - ADD
+     - 6
+     - bits 2:0: element size
+     - add
+     - A, B
+     - element-wise A + B modulo 2^n
+   * - SUB
+     - 7
+     - bits 2:0: element size
+     - add
+     - A, B
+     - element-wise A - B modulo 2^n
+   * - DADD
+     - 8
+     - ignored
+     - add
+     - A, B
+     - packed-decimal A + B
+   * - DSUB
+     - 9
+     - ignored
+     - add
+     - A, B
+     - packed-decimal A - B
+
+The element size code in ``opcode[2:0]`` is 0 for 8 bits, 1 for 16, 2 for 32, 3 for 64 and 4 for 128. Classes 10 to 15, and ADD or SUB with a size code of 5 to 7, are reserved. A reserved operation reads no operand, writes no register, and completes with status ILLEGAL. Modifier bits that the table marks as ignored have no effect.
+
+Operand A is register ``issue_src1``, B is ``issue_src2`` and C is ``issue_src3``, all of thread ``issue_thread``. Every class other than STORE and the reserved ones writes ``issue_dst`` of the same thread. An operand that the class does not use is not read, not looked up in the working file and not checked, and its source field is ignored.
+
+Decimal addition
+~~~~~~~~~~~~~~~~
+
+DSUB is DADD with the sign of B inverted. When both operands are valid, the exact sum is formed. Its sign nibble is C when the exact sum is zero or positive and D when it is negative, and its digits are the low 31 digits of the exact magnitude. When the magnitude is 10^31 or more, status DOVF is set, and the truncated result keeps the sign of the exact sum, which can give D with all digits zero. For example +5 + +7 gives +12 (``...0012C``), +3 + -5 gives -2 (``...002D``), and -(10^31 - 1) + -2 gives D with digits ``000...001`` and DOVF.
+
+When either operand holds an invalid digit or sign, the result is +0 (all digits zero, sign C) and status DINV is set. DOVF is then clear.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - DINV
+     - DADD or DSUB had an operand with an invalid digit or sign
+   * - 1
+     - DOVF
+     - DADD or DSUB overflowed 31 digits
+   * - 2
+     - CARRY
+     - ADD: some element carried out of its top bit. SUB: some element borrowed (A below B as unsigned numbers)
+   * - 3
+     - ILLEGAL
+     - the operation is reserved
+
+All other combinations are zero. Status bits report results, never errors, and do not cause a retry.
+
+Issue
+-----
+
+A transfer takes place at every rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` comes from a register and never depends on ``issue_valid`` in the same cycle. When ``issue_valid`` is low the other issue inputs are ignored. The slice accepts one operation per cycle for as long as its working file has room. In a sustained stream of independent operations from both threads, ``issue_ready`` stays high and one operation retires in every cycle.
+
+The issue unit must keep these rules. The slice does not check them, and the testbench asserts them:
+
+#. Dependent issue. An operation that reads register *r* of thread *t* as a used operand is issued no earlier than 6 cycles after an older permute-pipe operation that writes *r* of *t*, and no earlier than 7 cycles after an older add-pipe operation that writes it. In other words it is issued no earlier than the cycle after the producer's result is written into the working file.
+#. Registers are written before they are read. After power-up the register file is unknown, and a reset of the slice leaves the register file as it was. The core must write every register (for example with LOAD) before an operation reads it.
+#. Memory order. The slice orders nothing in memory. Store data leaves only at retirement, so the core must hold or forward a LOAD that may alias an older STORE until that STORE has completed.
+#. After ``retry_valid``, the issue unit withdraws what it presents, reissues from the oldest operation not completed, and pulses ``issue_restart`` (see Retry).
+
+Load data
+~~~~~~~~~
+
+For a LOAD transferred in cycle 0, the load-store unit presents ``load_valid`` high with the data and parity in cycle 2. The data is registered at the south edge at the end of cycle 2. ``load_valid`` in any cycle that is not the data cycle of a LOAD is ignored. A LOAD whose data cycle has ``load_valid`` low, or whose data fails its parity check, is treated as a failed load check and is retried. There is no back-pressure on the load port.
+
+Completion and store
+--------------------
+
+Operations retire in the order in which they were accepted, over both threads, at most one per cycle. Each retirement raises ``complete_valid`` for one cycle with the operation's thread and status. A retiring STORE raises ``store_valid`` in the same cycle, with the value of A and its parity. The store port has no back-pressure.
+
+The result of a permute-pipe operation is written into the working file at the end of cycle 5 and of an add-pipe operation at the end of cycle 6. The result is checked in the next cycle and the operation can retire at the end of the cycle after that. A permute-pipe operation therefore completes in cycle 8 at the earliest and an add-pipe operation in cycle 9, and later when an older operation has not retired yet.
+
+A retiring operation writes its destination in all three register-file copies at the edge at which it retires. An operation whose cycle 1 comes after that edge reads the new value from the register file, and one whose cycle 1 is at or before it reads it from the working file. Both give the same value, so the order in which a write and a read of one register meet is never visible at the ports.
+
+Checks and retry
+----------------
+
+Every result is checked before it retires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - code
+     - checker
+     - what it compares
+   * - 0
+     - operand parity
+     - each byte of each used operand against its parity bit
+   * - 1
+     - load
+     - each byte of the load data against ``load_parity``, and ``load_valid`` in the data cycle
+   * - 2
+     - parity prediction
+     - each result byte of the permute pipe against the parity predicted from the source parity and the bits crossing the byte boundary
+   * - 3
+     - binary residue
+     - the mod-15 residue of an ADD or SUB result against the residue predicted from the operands and each element's carries
+   * - 4
+     - decimal residue
+     - the mod-9 sum of the 31 result digits against the sum predicted from the operands' digits and signs (not applied when DINV is set)
+   * - 5
+     - decimal sign
+     - the result sign nibble and the effective operation against a second, separately built copy of the sign logic
+   * - 6
+     - retirement parity
+     - each byte of the word read at the head of the working file, before it reaches the register file or the store port
+
+A failed check marks the operation. When a marked operation is the oldest one, nothing retires. At one edge every operation in flight is discarded, ``retry_valid`` is high in the next cycle for exactly one cycle, and ``issue_ready`` goes low at the same edge. Every operation accepted before that edge and not completed is discarded. Completions are never taken back: an operation that completed before the retry has taken effect and is not reissued.
+
+Operations younger than the failed one may also have been marked. They are discarded without being counted (see the counters below), and a real fault shows again when they are reissued.
+
+Retry
+~~~~~
+
+After ``retry_valid``, the issue unit must stop presenting its old stream, prepare to reissue from the oldest operation that has not completed, and then assert ``issue_restart`` for one cycle, in the ``retry_valid`` cycle or later. ``issue_ready`` stays low until all three conditions hold: the pipes are empty, any register repair is finished, and ``issue_restart`` has been sampled high at an earlier edge. ``issue_restart`` outside that window is ignored. Without this handshake an operation that the issue unit was still presenting when ``retry_valid`` rose could be accepted ahead of the reissued oldest one, and its completion, which carries no identifier, would be taken for the oldest one's.
+
+Register repair
+~~~~~~~~~~~~~~~
+
+When the failed operation's fault was an operand parity error on an operand read from the register file (not from the working file), the slice repairs that register before ``issue_ready`` returns. It reads the word from all three copies and writes back to all three copies a word in which each byte and its parity bit come from the first copy, in the order A, B, C, with good parity. When a byte is bad in every copy it is left as copy A holds it, and the event is counted in UNCORRECTABLE with the thread, register and byte mask recorded in UNCORRECTABLE_LAST. The reissued operation then fails again, and the recovery unit's own retry limit ends the loop, after which the core must rewrite the register.
+
+Without the repair, a single upset bit in one copy would be retried for ever, although two good copies exist.
+
+Resets
+------
+
+Each domain has its own reset, which is synchronized by two flip-flops in that domain. Both clocks must run during a reset. Reset assertion and release take effect two or three edges after the port changes.
+
+``clk`` domain
+~~~~~~~~~~~~~~
+
+Let E be the edge at which the synchronized ``clk`` reset is asserted. In the cycle after E the slice accepts no transfer (``issue_ready`` is low) and nothing retires or writes the register file. ``complete_valid`` and ``store_valid`` in that cycle still report a retirement at edge E, which has taken effect. From edge E + 1 until the edge at which the synchronized reset is released the domain is in reset: ``issue_ready``, ``complete_valid``, ``retry_valid`` and ``store_valid`` are low, load data is ignored, and the working file, the pipes and the counters are cleared. The register file keeps its contents. An operation that had not completed when the reset was asserted is lost, and the core reissues it. ``issue_ready`` rises in the cycle after the release edge, and a transfer is accepted in that cycle.
+
+During a ``clk`` reset, APB accesses to the registers of the ``clk`` domain (marked in the register table) complete at once with ``apb_pslverr`` set. An injection request or a snapshot request that is outstanding is withdrawn by the APB side, so both handshakes return to idle.
+
+APB domain
+~~~~~~~~~~
+
+While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are low and no transfer completes. The APB registers return to their reset values (every checker enabled, injection disarmed). The ``clk`` domain keeps working and picks up those values two or three ``clk`` edges after they change. A disarm of the injection by the APB reset also disarms it on the ``clk`` side.
+
+APB registers
+-------------
+
+The APB slave has one wait-free access phase: ``apb_pready`` is high in the access phase of every transfer, so a transfer takes two ``apb_pclk`` cycles. Read data and ``apb_pslverr`` are valid in the access phase. ``apb_paddr[1:0]`` is ignored. An access to an address that is not in the table completes with ``apb_pslverr`` set, reads zero and writes nothing. Writes to read-only fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 8 60
+
+   * - address
+     - register
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CHECK_EN
+     - RW
+     - 0x7F
+     - bit *n* enables checker *n* of the checker table (bits 6:0)
+   * - 0x004
+     - INJECT
+     - RW
+     - 0
+     - bits 3:0 target, 7:4 byte, 10:8 bit, 13:12 copy, bit 30 DONE (RO), bit 31 ARM
+   * - 0x008
+     - SNAPSHOT
+     - RW
+     - 0
+     - write 1 to bit 0 to request a snapshot. Read: bit 0 BUSY, bit 1 VALID
+   * - 0x010
+     - RETRIES
+     - RO, clk
+     - 0
+     - number of retries (bits 15:0)
+   * - 0x014 + 4 *n*
+     - ERRORS_n
+     - RO, clk
+     - 0
+     - number of retries caused by checker *n*, *n* = 0 to 6 (0x014 to 0x02C)
+   * - 0x030
+     - UNCORRECTABLE
+     - RO, clk
+     - 0
+     - number of repair bytes bad in every copy (counted once per repair)
+   * - 0x034
+     - UNCORRECTABLE_LAST
+     - RO, clk
+     - 0
+     - bits 15:0 byte mask, 20:16 register, bit 24 thread, of the last uncorrectable repair
+
+Counters
+~~~~~~~~
+
+The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles later. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY is ignored.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+INJECT arms a one-shot fault. A write with ARM set and a valid target arms it, when no injection is outstanding. A write with ARM clear disarms an outstanding injection. The ``clk`` side picks the request up through a handshake, and the next operation that passes the target's point takes the fault. Once the operation that took the fault has either caused a retry or retired, ARM clears and DONE sets. When the operation is discarded by a retry that another operation caused, the fault is armed again on the ``clk`` side, so that every injected fault is retried once. A write with ARM set while an injection is outstanding, with a reserved target, or while the ``clk`` domain is in reset, completes with ``apb_pslverr`` and changes nothing. The target, byte, bit and copy fields change only on a write that arms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - target
+     - point
+     - fault
+   * - 0
+     - operand A register
+     - bit (byte, bit) of A is inverted for the next operation that uses A
+   * - 1
+     - load register
+     - bit (byte, bit) of the load data is inverted for the next LOAD
+   * - 2
+     - permute pipe result
+     - bit (byte, bit) of the result is inverted after parity prediction, for the next permute-pipe operation other than a reserved one
+   * - 3
+     - binary adder result
+     - bit (byte, bit) of the sum is inverted before its parity is generated, for the next ADD or SUB
+   * - 4
+     - decimal adder result
+     - bit (byte, bit) of the sum is inverted before its parity is generated, for the next DADD or DSUB with valid operands
+   * - 5
+     - decimal sign
+     - bit ``bit[1:0]`` of the result sign nibble is inverted, for the next DADD or DSUB with valid operands
+   * - 6
+     - working-file head
+     - bit (byte, bit) of the word read for retirement is inverted, for the next operation that retires with a register write or a store
+   * - 7
+     - register-file write
+     - bit (byte, bit) of the word written into copy ``copy`` (0 A, 1 B, 2 C, 3 all three) is inverted at the next retirement that writes a register
+
+Targets 8 to 15 are reserved. A fault at targets 0 to 6 is found by the matching checker when that checker is enabled, and the operation is retried. With the checker disabled, the faulty result retires and DONE sets. A fault at target 7 is taken and done at the retirement, and shows later as an operand parity error when the register is read through the damaged copy (operand A reads copy A, B copy B and C copy C).
+
+Test
+----
+
+``scan_en`` shifts the nine scan chains, eight on ``clk`` and one on ``apb_pclk``. ``scan_mode`` must be high throughout test. It bypasses the two reset synchronizers, so that ``rst_n`` and ``apb_presetn`` reach the registers directly. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths and inversions are recorded by the flow. In functional use ``scan_en`` and ``scan_mode`` are low and the scan outputs carry no meaning.
