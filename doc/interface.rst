@@ -266,7 +266,7 @@ Status
      - ILLEGAL
      - the operation is reserved
 
-All other combinations are zero. Status bits report results, never errors, and do not cause a retry.
+Status bits that do not apply to an operation's class are zero. Status bits report results, never errors, and do not cause a retry.
 
 Issue
 -----

@@ -1,0 +1,76 @@
+Lousada-VXU design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it, who worked concrete cases through it step by step, and a second review of the same kind followed.
+Each row is one fault that a review showed with a failing case (R for the first review, S for the second), with its severity, its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 30 24
+
+   * - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - **R1** Unused source fields were looked up and checked. A MOVE issued just after an ADD to r0 matched the ADD's unwritten entry through its unused fields of 0 and retried, and a LOAD at boot read unknown words and retried for ever.
+     - serious
+     - Each class reads only the operands it uses. An unused operand is not read, looked up or checked, and enters as zero with good parity. The core writes every register before it is read.
+     - ``test=random seed=1/2`` and ``test=dependent`` (unused fields point at unwritten entries), gate-level simulation from random starts
+   * - **R2** A LOAD issued one cycle after a STORE to the same memory word gets its data before the store data has left, which is only at retirement.
+     - serious
+     - The slice orders nothing in memory. The core holds or forwards such a LOAD until the STORE has completed.
+     - interface rule ("Lousada-VXU interface, Issue", memory order), kept by ``test=loadstore``
+   * - **R3** DADD with an invalid digit in both operands failed the mod-9 check on every reissue instead of completing with a status.
+     - serious
+     - The decimal residue check is suppressed when DINV is set, and the operation completes with DINV. A fault in the invalid-digit detector can then hide an adder error.
+     - ``test=decimal``
+   * - **R4** End-around-carry residues give zero as 0000 or 1111, so SUB of a register from itself (or 0x01 + 0xFF in a byte) retried for ever.
+     - serious
+     - The mod-15 compare takes 0000 and 1111 as equal.
+     - ``test=decimal`` and ``test=random`` (SUB of a register from itself, 0x01 + 0xFF in bytes)
+   * - **R5** The decimal residue was taken from the packed word through mod 63, which is not a digit sum (+5 + +7 failed), and a negative overflow needed the sign in the correction.
+     - serious
+     - The residue is the sum of the 31 digits mod 9, predicted with the operands' and result's signs and a correction for a dropped carry.
+     - ``test=decimal`` (+5 + +7, -(10^31-1) + -2)
+   * - **R6** An asynchronous reset reached synchronous-reset registers at different edges, so a retiring STORE could lose ``store_valid`` and keep its completion, and a transfer could be accepted and then dropped.
+     - serious
+     - Each reset is synchronized in its own domain for assertion and release, and every register uses it synchronously.
+     - ``test=reset_clk``, the protocol model's reset (``make model``)
+   * - **R7** One flipped bit in one SRAM copy was retried for ever, because every reissue read the same bad word although two good copies exist.
+     - serious
+     - After a flush for an operand parity error from the register file, the register is rewritten in all three copies from bytes with good parity. A byte bad in every copy is counted and reported.
+     - ``test=repair``
+   * - **R8** An armed injection stayed armed on the ``clk`` side after an APB reset, and a fault taken by an operation that another error flushed was never retried.
+     - minor
+     - The armed state crosses as a level, and a discarded fault re-arms the injection.
+     - ``test=errors`` and ``test=reset_apb``
+   * - **R9** The macros draw about 5.4 mW each by their Liberty view, not 3 mW, and with single-point feeds the drop from the SRAMs alone was about 2.9%.
+     - serious
+     - No extra macro power is added while the power report shows every macro at 3 mW or more. The IR sources sit on every M9 strap under a 16 um pad, and the strap widths over the columns come from the first IR run.
+     - the power and IR sign-off run (open until routed)
+   * - **R10** Clock gates left below a hand-built trunk are not balanced by the tree builder, and a gate adds 50 to 70 ps, which breaks the 80 ps skew.
+     - serious
+     - The trunk ends above the clock gates, and skew is measured at every register, gated or not, and at the SRAM clock pins.
+     - the clock-tree run with the project's skew script (open until the tree is built)
+   * - **R11** A 162 x 108 um core was at 48.6% overall and about 52% in the rows outside the macro channels, where the crossbar sits.
+     - minor
+     - The first core is 166 x 111 um, and the outline is fixed at RTL freeze from the measured area.
+     - the floorplan check in CI
+   * - **R12** Only M6 runs east and west over the columns, and with the operand registers in the channels about 741 nets crossed column A.
+     - minor
+     - The operand select and registers sit beside the crossbar, so about 450 nets cross. The first congestion map decides between the columns and a row along the north edge.
+     - the first placement's congestion map (flow run record)
+   * - **S1** After a retry, a younger operation still held on the issue port was accepted ahead of the reissued failed one, ran with stale operands, and its completion was taken for the failed one's.
+     - serious
+     - The issue unit pulses ``issue_restart`` once it has withdrawn and rewound, and ``issue_ready`` stays low until it has been sampled.
+     - ``test=restart``, the protocol model's counterexample without the restart
+   * - **S2** A fault that flips the result sign of the decimal adder (+5 + +4 = +9 turned into -9, or C into E) passes the mod-9 check.
+     - serious
+     - A separately built copy of the decimal sign logic is compared with the adder's full sign nibble and effective operation at CK (checker 5).
+     - ``test=errors`` (sign cases)
+   * - **S3** In the first cycle of a reset the registers had not yet cleared, so a retirement wrote the SRAMs without a completion and ``issue_ready`` still accepted an operation.
+     - serious
+     - From the edge at which the synchronized reset is asserted, ``issue_ready`` and the SRAM write enables are gated off, and the registers clear at the next edge.
+     - ``test=reset_clk``, the protocol model's counterexample without the reset gating
+
+Rows R9, R10 and R12 are still open because their runs have not happened yet, and R12 will be settled by the first placement record in runs/.

@@ -1,0 +1,376 @@
+Lousada-VXU specification
+=========================
+
+Lousada-VXU is the checked 128-bit vector execution slice of the mainframe core.
+There is one slice per core, hardened flat on ASAP7 as the block ``vxu`` and timed for 1.0 GHz at the slow corner.
+It takes one decoded operation per cycle from the issue unit, reads up to three source registers from three copies of an SRAM register file, and executes the operation in a permute pipe or an add pipe.
+Every result waits in a working file of flip-flops until its check has passed, and then retires in order into the register file or onto the store port.
+A failed check stops retirement, discards everything in flight and raises retry to the core's recovery unit.
+
+Everything seen at the ports and the APB registers is fixed in "Lousada-VXU interface", and this document does not repeat it.
+Figures that are not yet measured are marked as plan estimates.
+Measured figures go into the run records and the README's table as the flow reaches them.
+
+Overview
+--------
+
+An operation arrives on the west edge, where its fields are registered.
+At the end of its issue cycle it takes an entry at the tail of the working file.
+In the next cycle the addresses of its used operands go to the register-file copies (copy A serves operand A, B serves B and C serves C), and each used source is looked up in the working file.
+In the cycle after that each operand register takes the working-file word when the lookup found a newer result, and the SRAM word otherwise.
+
+The operands then enter one of two pipes.
+The permute pipe holds the byte crossbar (any of the 32 bytes of A and B to each of the 16 result bytes), the bit shifter and the parity predictor, and also carries MOVE, LOAD and STORE.
+The add pipe holds the element-split binary adder, the 31-digit packed-decimal adder and the residue and sign checkers that watch them.
+Each pipe has its own write port into the working file.
+
+The retirement stage takes the oldest entry once it is written and checked clean.
+It writes the word into all three register-file copies at one edge, or drives it onto the store port for a STORE, and raises the completion.
+A failed check at the head flushes the working file and both pipes and raises ``retry_valid``.
+The APB block runs on ``apb_pclk`` and holds the checker enables, the error injection and the counters.
+
+On the die the nine SRAM macros stand in three columns near the east edge.
+The crossbar and the working file take the middle of the core, where the wiring is densest, with the adders beside them.
+Control, retirement and the APB block sit along the west edge by their pins.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle at whose end the issue transfer takes place.
+``W`` below is the cycle at whose end the result is written (5 for the permute pipe, 6 for the add pipe).
+
+=======  ========  ==============================================================================
+cycle    stage     work
+=======  ========  ==============================================================================
+0        IS        issue fields registered at the west edge, entry allocated at the tail
+1        RF        SRAM read addresses for the used operands, working-file lookup registered as one-hot selects
+2        OS        SRAM data out, working-file read ports 1 to 3, operand registers A, B and C, load data registered at the south edge
+3 to 5   P1 to P3  permute pipe with operand and load parity checks, crossbar in two levels, shifter and parity prediction, written through write port 1
+3 to 6   A1 to A4  add pipe with operand parity checks and residues, adder, decimal correction and sign, result parity and residue, written through write port 2
+W + 1    CK        every check of the entry is final, head word read into the retirement register
+W + 2    RT        retirement parity checked, SRAM copies written (or store port driven) and completion registered at the end of the cycle
+=======  ========  ==============================================================================
+
+The latency counts the issue cycle through the cycle at whose end the result is in the working file, so it is 6 for the permute pipe and 7 for the add pipe.
+Both are within the seven cycles that the core allows.
+A permute operation completes in cycle 8 at the earliest and an add in cycle 9, as "Lousada-VXU interface, Completion and store" states.
+
+The working file needs two write ports because the pipes have different lengths.
+An ADD issued in cycle 0 is written at the end of cycle 6, and a MOVE issued in cycle 1 is written at the end of cycle 1 + 5, which is the same edge.
+Stalling the MOVE instead would cost throughput in every mixed stream.
+
+There is no bypass other than the working file.
+The issue unit issues a consumer no earlier than the cycle after its producer's write, which is 6 cycles after a permute producer and 7 after an add producer.
+For example, ADD r1 issued in cycle 0 is written at the end of cycle 6.
+SUB r2 = r1 - r3 may be issued in cycle 7, finds r1's entry in its RF cycle 8 and reads it in cycle 9, even though the ADD retires at the end of cycle 8.
+
+Working file
+------------
+
+Each entry holds the 144-bit result word and a tag.
+
+===============  ====  ==================================================================
+field            bits  meaning
+===============  ====  ==================================================================
+data             144   128 data bits and 16 byte parity bits
+allocated        1     the entry belongs to an operation in flight
+written          1     a pipe has written the result
+checked          1     every check of the result is final
+newest           1     the entry is the newest producer of its register (see below)
+error            7     one bit for each checker code 0 to 6 that failed
+has-destination  1     the operation writes a register (not STORE and not reserved)
+store            1     the word leaves on the store port at retirement
+thread           1     thread of the operation
+register         5     destination register
+status           4     DINV, DOVF, CARRY and ILLEGAL for the completion
+injected         1     the operation took an injected fault
+===============  ====  ==================================================================
+
+Read ports 1 to 3 serve the operand registers through the one-hot selects from RF, and read port 4 serves retirement.
+Allocation and retirement go in order around a circular buffer of ``WF_DEPTH`` entries.
+Each entry's data registers sit behind a clock gate enabled by the entry's write.
+
+``WF_DEPTH`` is planned at 12, and 8 to 16 is allowed.
+An add holds its entry from the end of cycle 0 to the end of cycle 8, so at one operation per cycle eight entries are in use after every edge.
+The register that drives ``issue_ready`` decides in cycle n whether a transfer may take place at the end of cycle n + 1.
+At that point it does not yet know whether a transfer happens at the end of cycle n, and it does not count on retirements that are still being decided.
+It needs one entry for the transfer it allows and one for the transfer it cannot see yet, which makes 10 entries the practical minimum.
+The trial synthesis sets ``WF_DEPTH`` to come nearest the planned 48,000 cells, never below the depth at which the workload run still retires one operation per cycle.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The working file keeps these rules, and the pipeline model checks them.
+
+#. A lookup in RF sees every entry allocated before the reading operation and not yet freed, including an entry that retires at the end of the same cycle.
+   It never sees the reader's own entry.
+#. An entry is freed at the edge at which its word is written into the SRAMs.
+   An operation whose RF cycle comes after that edge reads the SRAM and gets the new word.
+#. A freed entry keeps its data until its next owner writes it, which is at least five cycles after the next allocation.
+   An OS read of an entry selected in RF is therefore safe even when the entry was freed in between.
+#. A used operand that finds an entry not yet written means the issue unit broke its dependent-issue rule.
+   The slice's behaviour is then undefined, and the testbench asserts that it never happens.
+#. When the head entry has failed a check, nothing retires.
+   At one edge every entry and every operation in the pipes is discarded, ``retry_valid`` follows for one cycle, and ``issue_ready`` stays low until the pipes are empty, any repair is done and the issue unit has restarted ("Lousada-VXU interface, Retry").
+#. When the failure was a parity error on an operand read from the register file, that register is repaired before ``issue_ready`` returns (see Register repair below).
+
+The lookup needs no priority search.
+Each entry has a newest bit for its destination.
+At the end of the owner's RF cycle the bit is set when the operation has a destination, and at the same edge the newest bit is cleared in every older entry with the same thread and register.
+A reader's lookup for a source is then the AND of the register match, allocated and newest, which is at most one entry.
+Because the owner's own bit is set only at the end of its RF cycle, an operation that both reads and writes one register (ADD r4 = r4 + r5) still finds the older producer of r4 during its own lookup.
+An operation one cycle younger sees the new owner, since RF cycles follow allocation order.
+
+Retirement is staged so that the stated latencies hold and read port 4 stays off the SRAM write path.
+In the cycle in which the head entry is checked, read port 4 reads its word into the retirement register.
+In the next cycle the entry retires from that register when its check passed and the retirement parity of the register passes.
+The SRAM write data, the store data and the completion then start from registers, and the SRAM write enable is the only late signal.
+An entry that waits behind an older one is read into the retirement register in the cycle its predecessor retires, so a stream still retires one entry per cycle.
+
+Checking
+--------
+
+Every result is checked before it retires.
+The checker codes and what each compares are in "Lousada-VXU interface, Checks and retry".
+This table adds where each checker sits.
+
+=====  ===================  ====================================================================
+code   checker              where and when
+=====  ===================  ====================================================================
+0      operand parity       P1 and A1 (cycle 3), each used operand byte against its parity bit
+1      load                 P1 (cycle 3), the load register and ``load_valid`` of the data cycle
+2      parity prediction    CK (cycle 6), from a copy of the permute result registered at the end of cycle 5
+3      binary residue       residues in A1, result residue in A4, compare at CK (cycle 7)
+4      decimal residue      digit sums in A1, result sum in A4, compare at CK (cycle 7)
+5      decimal sign         duplicate sign logic beside A1 to A4, compare at CK (cycle 7)
+6      retirement parity    RT, on the retirement register
+=====  ===================  ====================================================================
+
+The permute pipe writes predicted parity into the working file, so a crossbar or shifter fault shows as a byte whose data and parity disagree.
+The add pipe generates parity from its result, so only the residue and sign checks guard the adders.
+
+The binary residue is mod 15.
+Because 2^8 leaves 1 mod 15, the residue of a word is the mod-15 sum of its bytes whatever the element size.
+The prediction is res(A) plus or minus res(B), plus each element's carry-in and minus each element's carry-out.
+Every element boundary falls on a byte boundary, so each carry counts as one.
+The residues are built with end-around-carry adders, which give zero as either 0000 or 1111, so the compare takes the two as equal.
+Without that, SUB r4 = r4 - r4 and 0x01 + 0xFF in a byte would retry for ever.
+
+The decimal residue is the sum of the 31 digit nibbles mod 9, sign excluded, formed by a carry-save tree and reduced at the end.
+The prediction is S(A) plus or minus S(B), with the operands' and the result's signs, corrected by one for a carry dropped on overflow.
+For example +5 + +7 gives digit sum 3 on both sides, and -(10^31 - 1) + -2 needs the result's sign in the correction.
+When DINV is set no residue relation holds, so the check is suppressed and the operation completes with its status.
+
+The decimal sign checker was added after a second review.
+The mod-9 check cannot see the sign, so +5 + +4 = +9 faulted to -9 passes it (both sides are 0 mod 9), and so does a C turned into E.
+A separately built copy of the operand-sign, effective-operation and result-sign logic works from its own copies of the two sign nibbles.
+At CK its effective operation and its full result sign nibble are compared with the main adder's, and a mismatch sets error code 5.
+
+Every checker has its own enable from CHECK_EN, and a disabled checker never marks an entry.
+An error marks the entry, and the flush happens only when the entry reaches the head.
+
+Register repair
+---------------
+
+A single upset bit in one SRAM copy would otherwise be retried for ever, because every reissue reads the same word.
+When the head failed on an operand parity error and that operand came from the register file, the retirement control repairs the register before ``issue_ready`` returns.
+It reads the word {thread, register} from all three copies in one cycle, takes each byte and its parity bit from the first copy in the order A, B, C whose parity is good, and writes that word back into all three copies at one edge.
+A byte that is bad in every copy is left as copy A holds it and counted, as "Lousada-VXU interface, Register repair" describes.
+The recovery unit's own retry limit then ends the loop.
+
+Memories
+--------
+
+The register file holds 32 registers of 144 bits for each of the two threads, 64 words addressed by {thread, register}.
+There are three copies (A, B and C), one for each operand port, and each copy is three ``fakeregfile_64x64`` macros behind the wrapper ``vxu_sram_64x64``.
+The low macro holds bits 63:0, the high macro bits 127:64, and the parity macro holds the 16 parity bits in its bits 15:0.
+Its other 48 bits are masked off on every write and never read.
+
+Each macro's read port serves its own copy's operand, and only for an operand that the operation uses.
+An unused operand is neither read, looked up nor checked, and it enters the pipe as zero with good parity.
+Retirement and repair write all three copies through the write ports at one edge.
+A read and a write of one address at the same edge is never relied on, because rule 1 sends such a reader to the working file.
+Register-file contents are unknown after power-up and are kept through a reset.
+
+The macro's Liberty view gives read data 218 ps after the read clock and asks for 50 ps of setup and 50 ps of hold at every input.
+The view is typical only, so its delays are derated by 10% and every figure that rests on it is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` arrives from the core's clock spine at the southwest corner only, while the macros and most registers lie east and north of it.
+A buffered trunk on M6 and M7 carries it to the middle of the register mass and ends above the clock gates.
+The tree builder works below the trunk and balances gated and ungated branches together, within 350 ps of insertion delay and 80 ps of skew at every register and SRAM clock pin.
+The 18 SRAM clock pins are joined to the register tree after it is built rather than given a tree of their own.
+``apb_pclk`` enters on the west edge beside the APB pins and has its own small tree.
+
+Every register group with an enable is gated through ``vxu_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``.
+A gate adds 50 to 70 ps at SS.
+This is why the trunk must end above the gates, since gated branches hung below a hand-built tap would not be balanced, and why skew is measured at every register, gated or not.
+
+Each reset passes through ``vxu_reset_sync``, two flip-flops in its own domain that synchronize both assertion and release.
+ASAP7's scan flip-flops have no asynchronous reset, so every register takes the synchronized reset as a synchronous reset.
+``scan_mode`` bypasses both synchronizers so that the tester controls the resets.
+
+The reset definition was corrected after a second review.
+Let E be the edge at which the synchronized ``clk`` reset is asserted.
+Synchronous-reset registers clear only at E + 1, so in the cycle between the two edges the retirement logic and the registered ``issue_ready`` would still act.
+The synchronized reset therefore gates ``issue_ready`` low and gates off every SRAM write enable in that cycle.
+A retirement at E has both its SRAM write and its completion, and none can happen at E + 1.
+The plan had counted the domain in reset from E, which allowed an SRAM write without a completion and an accepted transfer that the reset then dropped.
+What each domain does in reset is in "Lousada-VXU interface, Resets".
+
+Scan is full scan with ASAP7 SDFH scan flip-flops, in 8 chains on ``clk`` and 1 on ``apb_pclk``.
+The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after a first global placement.
+No chain mixes domains or ends on the first stage of a synchronizer.
+The SDFH cells have only an inverted output, so the flow records every chain's length and inversions for the scan-shift simulation.
+Shift runs at 100 MHz on both clocks.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers, with minimum delays of 0.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
+Every port of the ``func`` mode is registered at its edge, so at least 500 ps of each ``clk`` cycle remain inside the slice.
+
+=====================================  =====  ===============  ================
+ports                                  edge   budget outside   left inside
+=====================================  =====  ===============  ================
+issue inputs, ``issue_restart``        W      450 ps           550 ps
+``issue_ready``, completion, retry     W      400 ps           600 ps
+load                                   S      500 ps           500 ps
+store                                  N      500 ps           500 ps
+APB                                    W      4.0 ns           6.0 ns
+scan, both modes                       W      40% of period    60% of period
+every port in ``shift``                all    40% of 10 ns     6.0 ns
+=====================================  =====  ===============  ================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on cells and nets, 30 ps of setup uncertainty and 8 ps of hold uncertainty.
+The SRAM's typical-only view is derated by 10%, so its read data is taken as about 240 ps after the clock.
+The two clocks are asynchronous.
+Every crossing goes through a two-stage synchronizer or is held data behind a synchronized handshake, and is bounded by one ``clk`` period.
+The asynchronous resets are bounded the same way into their synchronizers.
+
+The SRAM read data arrives about 240 ps into cycle 2, which leaves roughly 700 ps for the wire across the columns and the working-file select (plan estimate).
+That slack is why the operand select and the operand registers can sit beside the crossbar rather than beside the columns.
+A per-port slack report for the working file's four read paths at the slow corner is part of the timing results.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.5:1 and about 48% utilization, because the crossbar's wiring decides the middle of the core.
+The first estimate, a plan estimate, is derived here.
+
+=======================================  ===========
+item                                     area
+=======================================  ===========
+4,500 scan flip-flops at 0.36 um2        1,620 um2
+43,500 other cells at about 0.09 um2     3,915 um2
+15% growth through the tree and repair   830 um2
+standard cells                           6,365 um2
+9 macros at 8.36 x 28.0 um               2,107 um2
+=======================================  ===========
+
+At 48% the total of about 8,470 um2 needs 17,650 um2, which is 163 x 109 um at 1.5:1.
+The rows outside the macro columns carry the crossbar, however, and at that size they come to just over 50%.
+The first core is therefore 166 x 111 um (18,430 um2, 46% overall).
+Taking out the macros and the 15 um channels west of them (3 x 15 x 84 um) leaves about 12,540 um2 of rows for the roughly 6,000 um2 of cells that do not sit in the channels, near 48%.
+The outline is fixed at RTL freeze from the measured cell area.
+
+The macros stand in three columns near the east edge, one column per copy, with A westmost and C flush with the core's east edge.
+Each column is 84 um tall, with bits 63:0 at the bottom, the parity macro in the middle and bits 127:64 on top, and the pins (all on M4 on the macro's west edge) face west.
+At least 15 um of rows lie west of each column for the read-data buffers, the write-data drivers and the hold buffers that the 50 ps of hold at every macro input needs.
+The columns are centred vertically in the core, and the three macros of a column are stacked on the M4 track pitch so that every pin lands on a track.
+
+Over the macros only M6 runs east and west (M1 to M4 are blocked by the macros, M5 and M7 run north and south, and M8 and M9 carry power).
+Only read data, write data and addresses cross a column.
+Column A is crossed by the read data of copies B and C (288 nets), the write word (144) and the addresses and enables, about 450 nets, or about a third of the 1,310 M6 tracks over its 84 um.
+With the operand registers in the channels it would have been about 741, which is why the operand select and the operand registers A, B and C sit beside the crossbar.
+Note that injection target 7 inverts a bit of one copy's write word, and those gates must sit west of their own column or up to 144 more nets cross.
+
+Control, retirement and the APB block sit along the west edge by their pins.
+The load pins are on the south edge and the store pins on the north edge, both spread over the middle third so that their bytes meet the crossbar and the retirement register squarely.
+The first placement's congestion map decides whether the columns stand or the macros move to a row along the north edge.
+
+Power
+-----
+
+The supplies are VDD and VSS.
+Rails run on M1 and M2, straps on M5 and M6 join them to a mesh on M8 and M9, and the supply pins are the M9 straps.
+M7 carries signals only, apart from via stacks.
+The straps cross every macro's M4 supply pins and are densest over the columns.
+
+We assume that the core feeds the block from bumps at a 40 um pitch for each rail, each on a 16 um pad.
+The IR analysis takes its sources on every M9 strap under a pad, at the typical corner with the workload run's activity.
+The static drop must stay within 2% of the supply on each rail.
+
+The specification assumes 3 mW for each SRAM macro.
+The macro's Liberty view charges 1.345 pJ on each edge of each of its two clocks, which is about 5.4 mW per macro at one access per cycle and about 48 mW for the nine.
+Sign-off takes that power and adds any configured extra on top, so adding 3 mW would count the macros twice.
+No extra macro power is added as long as the power report shows every macro at 3 mW or more in the workload.
+With about 50 mW of logic the block draws about 100 mW, near 5.5 W/mm2 (plan estimates).
+The strap widths and pitches come from the first IR run.
+
+Vt mix
+------
+
+LVT is the base flavour and also gives the flip-flops, the clock gates and the clock buffers.
+SLVT is used only on paths that need it, and must stay within 32% of the cells.
+
+Size
+----
+
+These are plan estimates. The measured counts by module go into the first synthesis record.
+
+=========================================  =========================================  ==========
+unit                                       module                                     cells
+=========================================  =========================================  ==========
+working file, 12 entries, 4 read ports     ``vxu_wfile``                              17,000
+crossbar, shifter, parity prediction       ``vxu_permute``                            7,000
+binary and decimal adders, sign check      ``vxu_adder``                              7,000
+residue checks                             ``vxu_residue``                            3,000
+operand select and pipeline registers      ``vxu_operand`` and the pipe stages        9,000
+retirement, retry, repair and APB          ``vxu_retire``, ``vxu_apb``                5,000
+register file                              ``vxu_regfile``                            9 macros
+=========================================  =========================================  ==========
+
+Verification
+------------
+
+A SystemVerilog reference model of the architected behaviour is written from "Lousada-VXU interface" alone, apart from the RTL.
+The self-checking top-level testbench plays the issue unit, the recovery unit, the load-store unit and an APB master, and compares every completion, every store and every register it wrote with the model, bit-exact.
+It also asserts the issue rules that it keeps itself, so that a testbench fault that breaks them is found.
+Its runs are these.
+
+=========================  ==========================================================================
+run                        what it exercises
+=========================  ==========================================================================
+``test=random seed=1``     random mixes of every class and element size on both threads, with random distances and idle cycles
+``test=random seed=2``     the same with another seed
+``test=dependent``         consumers at the minimum distance, both pipes writing at one edge, a read in the cycle its producer retires and the cycle after, one register written twice in flight, an operation that reads and writes one register
+``test=loadstore``         loads and stores back to back, a LOAD with bad parity and one without ``load_valid``
+``test=decimal``           decimal corner cases (invalid digits and signs, overflow of both signs, unlike signs, zero and -0)
+``test=workload``          a sustained stream of independent operations from both threads, printing ``FIGURE ops_per_1000_cycles N`` (must be 1000) and giving the activity for power
+``test=errors``            each injection target 0 to 6 retried and bit-exact, counters read by snapshot, a fault with its checker disabled, the decimal sign cases
+``test=repair``            a fault in one copy repaired, and one in all three counted as uncorrectable
+``test=restart``           a younger operation held on the port across ``retry_valid`` with a late ``issue_restart``
+``test=reset_clk``         ``rst_n`` alone in mid-traffic, with a retirement at the head, and an issue in the first cycle allowed after it
+``test=reset_apb``         ``apb_presetn`` alone with an injection armed and a snapshot pending, and an access in the first cycle after it
+``test=apb``               the register map, reset values, error responses and the snapshot flags
+=========================  ==========================================================================
+
+Sign-off repeats every run on the netlists from random starting states.
+Two Murphi models, one of the messages between the issue unit, the slice and the recovery unit and one of the pipeline from IS to RT, are run by ``make model`` outside CI.
+What they hold and what they found is in "Lousada-VXU model checking".
+Mutation testing runs from the first landing whose testbench passes, and line and branch coverage from RTL freeze, both as part of sign-off.
+The project's own scripts add a scan-shift simulation through every chain and a short four-state simulation in which no control output is unknown after reset.
+
+Changes from the first plan
+---------------------------
+
+* The issue unit now pulses ``issue_restart`` after a retry, and ``issue_ready`` returns only after it has been sampled.
+  Without it, a younger operation still held on the port could be accepted ahead of the reissued oldest one.
+* The ``clk`` domain's reset is defined from the edge E at which the synchronized reset is asserted, with ``issue_ready`` and the SRAM write enables gated in the cycle before the registers clear at E + 1.
+* The decimal sign checker (code 5) was added, because sign faults pass the mod-9 check.
+* Retirement reads the head word into a retirement register at CK and retires from it in the next cycle.
+* The status encoding, the opcode map and the APB register map are now fixed in "Lousada-VXU interface".
