@@ -1,0 +1,51 @@
+// Register file: three copies, one for each operand port
+
+module vxu_regfile (
+  input          clk,
+  input          read_enable_a,
+  input  [5:0]   read_address_a,
+  output [143:0] read_word_a,
+  input          read_enable_b,
+  input  [5:0]   read_address_b,
+  output [143:0] read_word_b,
+  input          read_enable_c,
+  input  [5:0]   read_address_c,
+  output [143:0] read_word_c,
+  input          write_enable,
+  input  [5:0]   write_address,
+  input  [143:0] write_word_a,
+  input  [143:0] write_word_b,
+  input  [143:0] write_word_c
+);
+
+  vxu_regfile_copy u_copy_a (
+    .clock         (clk),
+    .read_enable   (read_enable_a),
+    .read_address  (read_address_a),
+    .read_word     (read_word_a),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_word    (write_word_a)
+  );
+
+  vxu_regfile_copy u_copy_b (
+    .clock         (clk),
+    .read_enable   (read_enable_b),
+    .read_address  (read_address_b),
+    .read_word     (read_word_b),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_word    (write_word_b)
+  );
+
+  vxu_regfile_copy u_copy_c (
+    .clock         (clk),
+    .read_enable   (read_enable_c),
+    .read_address  (read_address_c),
+    .read_word     (read_word_c),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_word    (write_word_c)
+  );
+
+endmodule
