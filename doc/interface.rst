@@ -414,12 +414,14 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
 Counters
 ~~~~~~~~
 
-The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles later. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY is ignored.
+The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles later. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY, or while the ``clk`` domain is in reset, is ignored without an error.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
 INJECT arms a one-shot fault. A write with ARM set and a valid target arms it, when no injection is outstanding. A write with ARM clear disarms an outstanding injection. The ``clk`` side picks the request up through a handshake, and the next operation that passes the target's point takes the fault. Once the operation that took the fault has either caused a retry or retired, ARM clears and DONE sets. When the operation is discarded by a retry that another operation caused, the fault is armed again on the ``clk`` side, so that every injected fault is retried once. A write with ARM set while an injection is outstanding, with a reserved target, or while the ``clk`` domain is in reset, completes with ``apb_pslverr`` and changes nothing. The target, byte, bit and copy fields change only on a write that arms.
+
+ARM reads 1 from an accepted arming write until the handshake has returned to idle, and an arming write is accepted only while ARM reads 0. DONE sets in the cycle in which ARM clears after the fault has resolved, and clears only on the next arming write or an APB reset. A disarming write clears ARM at once. When the faulty operation resolves at the same moment, ARM instead stays high for a few ``apb_pclk`` cycles and DONE sets. When the fault had already been taken, a disarm leaves DONE clear and the later outcome is ignored.
 
 .. list-table::
    :header-rows: 1
