@@ -455,7 +455,7 @@ ARM reads 1 from an accepted arming write until the handshake has returned to id
      - register-file write
      - bit (byte, bit) of the word written into copy ``copy`` (0 A, 1 B, 2 C, 3 all three) is inverted at the next retirement that writes a register
 
-Targets 8 to 15 are reserved. A fault at targets 0 to 6 is found by the matching checker when that checker is enabled, and the operation is retried. With the checker disabled, the faulty result retires and DONE sets. A fault at target 7 is taken and done at the retirement, and shows later as an operand parity error when the register is read through the damaged copy (operand A reads copy A, B copy B and C copy C).
+Targets 8 to 15 are reserved. A fault at targets 0 to 6 is found by the matching checker when that checker is enabled, and the operation is retried. With the checker disabled, the faulty result retires and DONE sets, unless a later checker finds it. A byte with bad parity keeps its parity bit through MOVE, LOAD, STORE, PERM, SHIFT and ROTATE, so a fault at target 0 or 1 on a permute-pipe operation is still found by the parity prediction or the retirement parity when those are enabled. A target 4 fault in byte 0, bits 3:0, lands in the sign nibble and is found by the decimal sign checker, not by the decimal residue. A fault at target 7 is taken and done at the retirement, and shows later as an operand parity error when the register is read through the damaged copy (operand A reads copy A, B copy B and C copy C).
 
 Test
 ----
