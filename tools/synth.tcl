@@ -1,0 +1,50 @@
+# Synthesis of vxu: gatesyn synth.tcl OUT_DIR RTL_FILES..
+set out_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+set_thread_count 8
+
+# slow-corner libraries, LVT first so that it sets the units; the SRAM view last
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  read_liberty [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeregfile_64x64.lef]
+
+# cells
+# Scan flops come in layout, and only DFFHQN has an SDFH twin. Flip-flops and clock gates stay LVT.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* \
+  DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL]
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# registers as written, for the equivalence and reset checks
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Every module keeps its cells under its own name, for counts by unit, while logic is optimized
+# across the borders. The synchronizers keep theirs, so that the reset bypass stays a gate of its own.
+set_keep_hierarchy -all -across
+set_keep_hierarchy vxu_reset_sync vxu_sync
+
+read_rtl -top vxu $rtl_files
+read_sdc -read_dir /opt/signoff constraints/vxu_func.sdc
+
+# The wrappers' clock gates stay even where an enable is constant.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx*}]
+
+synthesize -effort high -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist -flat -paths $out_dir/vxu.v

@@ -1,0 +1,43 @@
+# Synthesis, layout, simulation and equivalence commands of the flow
+
+THREADS ?= 8
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# slow-corner libraries, as the synthesis script reads them
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+# synthesis
+build/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	mkdir -p build/synth
+	rm -rf build/synth/stages
+	$(SYNTHESIS) tools/synth.tcl build/synth $(RTL_FILES) > build/synth/synth.log 2>&1 \
+	  || { tail -30 build/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' build/synth/synth.log
+
+# equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. Scan outputs leave both sides, and scan_en is held low.
+EQ_DIR = $(realpath build)/place/eqcheck
+comma := ,
+EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SLOW_LIBS))))
+build/place/eqcheck/result.txt: build/place/vxu.v build/synth/vxu.v tools/eqcheck_job.yaml $(RTL_FILES)
+	rm -rf build/place/eqcheck
+	mkdir -p build/place/eqcheck/in
+	$(SYNTHESIS) ref --top vxu $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings build/place/eqcheck/in/ref.found -o build/place/eqcheck/in/ref.v $(RTL_FILES) > build/place/eqcheck/ref.log 2>&1 \
+	  || { tail -20 build/place/eqcheck/ref.log; exit 1; }
+	python3 tools/remove_port.py scan_out build/place/vxu.v build/place/eqcheck/in/net.v
+	cp -r build/synth/stages build/place/eqcheck/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > build/place/eqcheck/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
