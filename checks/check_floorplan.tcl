@@ -1,0 +1,386 @@
+# Placed layout and flow settings against the floorplan and scan targets (openroad)
+source flow/settings.tcl
+set layout_def [expr {[info exists ::env(floorplan_def)] ? $::env(floorplan_def) : "build/place/vxu.def"}]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_def $layout_def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(floorplan_damage)]} {
+  source $::env(floorplan_damage)
+}
+
+set failures 0
+proc check {group condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass $group: $message"
+  } else {
+    puts "FAIL $group: $message"
+    incr ::failures
+  }
+}
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# settings
+check settings {$target_utilization == 0.48 && $aspect_ratio == 1.5} "target utilization 48% at 1.5:1"
+check settings {$macro_channel >= 15.0} "at least 15 um of rows west of each column ($macro_channel)"
+check settings {$clk_chains == 8 && $apb_chains == 1} "8 clk chains and 1 apb_pclk chain"
+foreach range [list $signal_layers $clock_layers] {
+  lassign [split $range -] lowest highest
+  check settings {[[[ord::get_db_tech] findLayer $highest] getRoutingLevel] <= 7} "routing range $range ends at M7 or below"
+}
+
+# outline and utilization
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} continue
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+check outline {abs($core_width / $core_height - 1.5) <= 0.02} [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+check outline {$utilization >= 38.0 && $utilization <= 50.0} [format "overall utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+check macros {[llength $macros] == 9} "[llength $macros] macros"
+set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+set columns {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  check macros {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED" || [$inst getPlacementStatus] eq "FIXED"} "$name fixed"
+  check macros {[$inst getOrient] in {R0 MX}} "$name has its pins facing west ([$inst getOrient])"
+  check macros {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name on the manufacturing grid"
+  set copy [lsearch -inline -glob $column_order [regsub {.*(u_copy_[abc]).*} $name {\1}]]
+  set part [lsearch $stack_order [regsub {.*(u_sram_[a-z]+).*} $name {\1}]]
+  check macros {$copy ne "" && $part >= 0} "$name belongs to a copy and a stack position"
+  dict lappend columns $copy [list $part [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set previous_east ""
+foreach copy $column_order {
+  if {![dict exists $columns $copy]} {
+    check macros 0 "column $copy is missing"
+    continue
+  }
+  set stack [lsort -integer -index 2 [dict get $columns $copy]]
+  set xs [lsort -unique [lmap item $stack { lindex $item 1 }]]
+  check macros {[llength $xs] == 1} "column $copy stands in one column"
+  check macros {[lmap item $stack { lindex $item 0 }] eq {0 1 2}} "column $copy holds bits 63:0, parity and bits 127:64 from the bottom up"
+  set height [um [expr {[lindex $stack end 4] - [lindex $stack 0 2]}]]
+  check macros {abs($height - 84.0) <= 0.5} [format "column %s is %.2f um tall" $copy $height]
+  set west [lindex $xs 0]
+  if {$previous_east ne ""} {
+    set rows [expr {[um [expr {$west - $previous_east}]] - 2 * $macro_halo}]
+    check macros {$rows >= 15.0} [format "%.2f um of rows west of column %s" $rows $copy]
+    check macros {$west > $previous_east} "column $copy lies east of the one before"
+  }
+  set previous_east [lindex $stack 0 3]
+}
+check macros {$previous_east == [$core xMax]} "the last column is flush with the core's east edge"
+
+# utilization of the rows outside the macros and the channels west of them
+set channels {}
+foreach copy $column_order {
+  if {![dict exists $columns $copy]} continue
+  set stack [lsort -integer -index 2 [dict get $columns $copy]]
+  set west [expr {[lindex $stack 0 1] - int(round($macro_halo * $dbu))}]
+  lappend channels [list [expr {$west - int(round($macro_channel * $dbu))}] [lindex $stack 0 2] $west [lindex $stack end 4]]
+}
+set channel_area 0.0
+foreach box $channels {
+  lassign $box xl yl xh yh
+  set channel_area [expr {$channel_area + [um [expr {$xh - $xl}]] * [um [expr {$yh - $yl}]]}]
+}
+set outside 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set inside 0
+  foreach box $channels {
+    lassign $box xl yl xh yh
+    if {$x >= $xl && $x < $xh && $y >= $yl && $y < $yh} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    set outside [expr {$outside + $area}]
+  }
+}
+set row_utilization [expr {100.0 * $outside / ($core_width * $core_height - $macro_area - $channel_area)}]
+check outline {$row_utilization >= 40.0 && $row_utilization <= 52.0} [format "utilization of the rows outside the macro channels %.1f%% (target %.0f%% after the tree)" $row_utilization [expr {100 * $target_utilization}]]
+
+# keep-outs: no standard cell and no row within the halo of a macro
+set near 0
+set rows_near 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {int(round($macro_halo * $dbu)) - 1}]
+  set xl [expr {[$box xMin] - $halo}]
+  set yl [expr {[$box yMin] - $halo}]
+  set xh [expr {[$box xMax] + $halo}]
+  set yh [expr {[$box yMax] + $halo}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set cell [$other getBBox]
+    if {[$cell xMin] < $xh && [$cell xMax] > $xl && [$cell yMin] < $yh && [$cell yMax] > $yl} {
+      incr near
+    }
+  }
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < $xh && [$area xMax] > $xl && [$area yMin] < $yh && [$area yMax] > $yl} {
+      incr rows_near
+    }
+  }
+}
+check keepout {$near == 0} "$near cells within $macro_halo um of a macro"
+check keepout {$rows_near == 0} "$rows_near rows within $macro_halo um of a macro"
+
+# pins by interface
+set die [$block getDieArea]
+proc pin_place {bterm} {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]]
+    }
+  }
+  return {}
+}
+proc edge_of {x y} {
+  global die
+  set distances [list [list left [expr {$x - [$die xMin]}]] [list right [expr {[$die xMax] - $x}]] \
+    [list bottom [expr {$y - [$die yMin]}]] [list top [expr {[$die yMax] - $y}]]]
+  lindex [lsort -integer -index 1 $distances] 0 0
+}
+set expected {
+  issue_* left {} complete_* left {} retry_* left {} apb_* left {} scan_* left {}
+  load_* bottom middle store_* top middle
+}
+set misplaced {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set place [pin_place $bterm]
+  if {$place eq ""} {
+    lappend misplaced "$name (not placed)"
+    continue
+  }
+  lassign $place x y layer
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > 7} {
+    lappend high_pins $name
+  }
+  set side [edge_of $x $y]
+  if {$name in $west_corner_pins} {
+    if {!($side in {left bottom} && [um [expr {$x - [$die xMin]}]] <= 5.0 && [um [expr {$y - [$die yMin]}]] <= 5.0)} {
+      lappend misplaced "$name (not at the southwest corner)"
+    }
+    continue
+  }
+  set found 0
+  foreach {pattern edge span} $expected {
+    if {![string match $pattern $name]} continue
+    set found 1
+    if {$side ne $edge} {
+      lappend misplaced "$name ($side, not $edge)"
+    } elseif {$span eq "middle"} {
+      set third [expr {[$die dx] / 3.0}]
+      if {$x < [$die xMin] + $third || $x > [$die xMin] + 2 * $third} {
+        lappend misplaced "$name (outside the middle third)"
+      }
+    }
+  }
+  if {!$found && $name ni {clk rst_n}} {
+    lappend misplaced "$name (no interface)"
+  }
+}
+check pins {[llength $misplaced] == 0} "pins on their interface's edge: [llength $misplaced] misplaced [lrange $misplaced 0 5]"
+check layers {[llength $high_pins] == 0} "signal pins on M7 or below: [llength $high_pins] above"
+
+# supply layers: M8 and M9 carry only the supply nets, and the supply pins are on M9
+set high_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 7} {
+        incr high_signal
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        incr high_signal
+      }
+    }
+  }
+}
+check layers {$high_signal == 0} "no signal wiring above M7 ($high_signal shapes)"
+foreach supply {VDD VSS} {
+  set bterm [$block findBTerm $supply]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  check layers {[llength $layers] > 0 && [lsort -unique $layers] eq "M9"} "$supply pins on M9 straps ([lsort -unique $layers])"
+}
+
+# scan chains, traced in the layout from each scan output back to its scan input
+proc pass_through {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
+}
+
+# What drives a net behind buffers and inverters: {port NAME inverters}, {INSTANCE PIN inverters} or {none}
+proc source_of {net} {
+  set inverters 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverters]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![pass_through $inst]} {
+      return [list [$inst getName] [[$driver getMTerm] getName] $inverters]
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inverters
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list none {} $inverters]
+}
+
+# clock port behind buffers and clock gates
+proc clock_domain {inst} {
+  while {1} {
+    lassign [source_of [[$inst findITerm CLK] getNet]] source pin
+    if {$source eq "port"} {
+      return $pin
+    }
+    if {$source eq "none"} {
+      return ""
+    }
+    set inst [[ord::get_db_block] findInst $source]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# A synchronizer's first stage takes its data from an asynchronous port or another domain.
+proc first_stage {inst domain} {
+  lassign [source_of [[$inst findITerm D] getNet]] source pin
+  if {$source eq "port"} {
+    return [expr {$pin in {rst_n apb_presetn}}]
+  }
+  if {$source eq "none"} {
+    return 0
+  }
+  set driver [[ord::get_db_block] findInst $source]
+  expr {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL" && [clock_domain $driver] ne $domain}
+}
+
+set scan_cells {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_cells [$inst getName] 0
+  } elseif {[string match DFF* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+check scan {[llength $plain_flops] == 0} "every flip-flop is a scan flip-flop ([llength $plain_flops] are not)"
+
+set recorded {}
+if {[file exists $scan_chain_file]} {
+  set file [open $scan_chain_file]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "chain"} {
+      dict set recorded [lindex $line 1] [lrange $line 5 6]
+    }
+  }
+  close $file
+}
+check scan {[dict size $recorded] == $clk_chains + $apb_chains} "$scan_chain_file lists [dict size $recorded] chains"
+
+set domain_count [dict create clk 0 apb_pclk 0]
+for {set index 0} {$index < $clk_chains + $apb_chains} {incr index} {
+  set label "chain $index"
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  lassign [source_of [$bterm getNet]] source pin inverters
+  set cells {}
+  set domains {}
+  while {$source ne "port" && $source ne "none" && [dict exists $scan_cells $source] && $pin eq "QN"} {
+    if {[dict get $scan_cells $source]} break
+    dict set scan_cells $source 1
+    set inst [$block findInst $source]
+    lappend cells $inst
+    lappend domains [clock_domain $inst]
+    incr inverters
+    lassign [source_of [[$inst findITerm SI] getNet]] source pin more
+    incr inverters $more
+  }
+  set length [llength $cells]
+  set domains [lsort -unique $domains]
+  check scan {$source eq "port" && $pin eq "scan_in\[$index\]"} "$label runs from scan_in\[$index\] to scan_out\[$index\] ($length cells)"
+  check scan {[llength $domains] == 1 && [lindex $domains 0] in {clk apb_pclk}} "$label keeps to one clock domain ($domains)"
+  if {[llength $domains] == 1 && [dict exists $domain_count $domains]} {
+    dict incr domain_count $domains
+  }
+  if {$length > 0} {
+    check scan {![first_stage [lindex $cells 0] [lindex $domains 0]]} "$label does not end on a synchronizer's first stage"
+  }
+  check scan {[dict exists $recorded $index] && [dict get $recorded $index] eq [list $length $inverters]} \
+    "$label has $length cells and $inverters inversions as recorded ([expr {[dict exists $recorded $index] ? [dict get $recorded $index] : {none}}])"
+}
+set left [llength [lsearch -all [dict values $scan_cells] 0]]
+check scan {$left == 0} "every scan flip-flop is on a chain ($left are not)"
+check scan {[dict get $domain_count clk] == $clk_chains && [dict get $domain_count apb_pclk] == $apb_chains} \
+  "[dict get $domain_count clk] clk chains and [dict get $domain_count apb_pclk] apb_pclk chains"
+
+puts "check_floorplan: $failures failed"
+if {$failures > 0} {
+  exit 1
+}

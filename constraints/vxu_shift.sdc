@@ -1,0 +1,3 @@
+# Lousada-VXU, scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] vxu_common.sdc]

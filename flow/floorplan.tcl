@@ -1,0 +1,44 @@
+# Outline and rows, sized from the synthesized cell area
+source flow/settings.tcl
+set start $netlist
+source flow/setup.tcl
+
+# measured area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+array set scan_twin $scan_master_map
+set cell_area 0.0
+set scan_extra 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[info exists scan_twin($name)]} {
+    set twin [[ord::get_db] findMaster $scan_twin($name)]
+    set scan_extra [expr {$scan_extra + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# core of the target utilization at 1.5:1
+set macro [[ord::get_db] findMaster $macro_master]
+set channel_area [expr {[llength $column_order] * $macro_channel * [llength $stack_order] * [$macro getHeight] / double($dbu)}]
+set grown_area [expr {($cell_area + $scan_extra) * (1.0 + $cell_growth)}]
+set core_area [expr {$grown_area * (1.0 - $channel_share) / $target_utilization + $channel_area + $macro_area}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($aspect_ratio * $rows * $row_height / $site_width))}]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, grown %.1f um2, macros %.1f um2, channels %.1f um2, core %d sites x %d rows (%.2f x %.2f um)" \
+  $cell_area $scan_extra $grown_area $macro_area $channel_area $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage 1_floorplan

@@ -1,0 +1,64 @@
+# Pins by interface and edge
+source flow/settings.tcl
+set start $flow_dir/1_floorplan.odb
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+
+proc names_of {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+# Pins of one bus interface, evenly spaced from one end of a stretch of the edge to the other
+proc spread_pins {names edge from to} {
+  global pin_ver_layer die_height
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$from + ($index + 0.5) * $step}]
+    set y [expr {$edge eq "top" ? $die_height : 0.0}]
+    place_pin -pin_name $name -layer $pin_ver_layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+# clock and reset at the southwest corner, where the clock spine arrives
+set corner_y 1.0
+foreach name $west_corner_pins {
+  place_pin -pin_name $name -layer $pin_hor_layer -location [list 0.0 $corner_y] -force_to_die_boundary
+  set corner_y [expr {$corner_y + 1.0}]
+}
+
+# load and store data, byte by byte over the middle third
+set load_pins {load_valid}
+set store_pins {store_valid}
+for {set byte 0} {$byte < 16} {incr byte} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend load_pins "load_data\[[expr {8 * $byte + $bit}]\]"
+    lappend store_pins "store_data\[[expr {8 * $byte + $bit}]\]"
+  }
+  lappend load_pins "load_parity\[$byte\]"
+  lappend store_pins "store_parity\[$byte\]"
+}
+set third_start [expr {$die_width / 3.0}]
+set third_end [expr {2.0 * $die_width / 3.0}]
+spread_pins $load_pins bottom $third_start $third_end
+spread_pins $store_pins top $third_start $third_end
+
+# west edge, from south to north: issue, completion and retry, scan, APB
+proc west_region {names from to} {
+  global die_height
+  set_io_pin_constraint -pin_names $names -region left:[expr {$from * $die_height}]-[expr {$to * $die_height}]
+}
+west_region [names_of {issue_*}] 0.08 0.38
+west_region [names_of {complete_* retry_valid}] 0.38 0.46
+west_region [names_of {scan_*}] 0.46 0.58
+west_region [names_of {apb_*}] 0.58 0.96
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+save_stage 2_io

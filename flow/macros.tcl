@@ -1,0 +1,48 @@
+# SRAM columns near the east edge: one column per copy, A westmost and C flush with the core's
+# east edge; bits 63:0 at the bottom, parity in the middle, bits 127:64 on top; pins facing west
+source flow/settings.tcl
+set start $flow_dir/2_io.odb
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+set macros [get_cells -filter "ref_name == $macro_master"]
+set master [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+
+# The stack pitch keeps every macro's M4 pins on the M4 tracks (0.048 um pitch from the die's corner).
+set m4_pitch 0.048
+set stack_pitch [expr {ceil($macro_height / $m4_pitch - 1e-6) * $m4_pitch}]
+set column_height [expr {2 * $stack_pitch + $macro_height}]
+set column_pitch [expr {$macro_width + 2 * $macro_halo + $macro_channel}]
+set column_y [expr {round(($core_lly + $core_ury - $column_height) / 2.0 / $m4_pitch) * $m4_pitch}]
+
+set column_x [expr {$core_urx - $macro_width}]
+foreach copy [lreverse $column_order] {
+  set y $column_y
+  foreach part $stack_order {
+    set found [lsearch -all -inline -glob [lmap cell $macros { get_full_name $cell }] "*$copy*$part*"]
+    if {[llength $found] != 1} {
+      error "macros: expected one $macro_master for $copy $part, found [llength $found]"
+    }
+    place_macro -macro_name [lindex $found 0] -location [list $column_x $y] -orientation R0 -exact
+    set y [expr {$y + $stack_pitch}]
+  }
+  set column_x [expr {$column_x - $column_pitch}]
+}
+
+# odb's FIRM is written as FIXED in DEF
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+save_stage 3_macros

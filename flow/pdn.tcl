@@ -1,0 +1,37 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh whose M9 straps are the supply pins
+source flow/settings.tcl
+set start $flow_dir/4_taps.odb
+source flow/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts need 0.045 um of space (pdngen packs them 0.034 apart) and V8 cuts a wider pitch still,
+# so the M6 to M9 stacks and the mesh vias take a 0.114 um cut pitch.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid: M5 straps across each macro's M4 supply pins, denser than over the rows
+define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 5_pdn

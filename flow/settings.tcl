@@ -1,0 +1,75 @@
+# Lousada-VXU layout settings, by stage
+
+# design and kit
+set top vxu
+set platform $::env(FLOW_HOME)/platforms/asap7
+set netlist build/synth/vxu.v
+set sdc_func constraints/vxu_func.sdc
+set flow_dir build/flow
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeregfile_64x64
+set macro_lef $platform/lef/$macro_master.lef
+
+# slow corner, LVT and SLVT; the SRAM has a typical view only
+set lib_dir $platform/lib/NLDM
+set libs {}
+foreach vt {LVT SLVT} {
+  lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libs $lib_dir/$macro_master.lib
+
+# cells that no step may add; flip-flops, clock gates and clock buffers stay LVT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# floorplan
+# The rows outside the macros and their channels hold the cells that are not in the channels at 48%,
+# after tree and repair growth; channel_share is the part of the cells that sits in the channels.
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.48
+set aspect_ratio 1.5
+set cell_growth 0.15
+set channel_share 0.06
+set core_margin 1.08
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_corner_pins {clk rst_n}
+
+# macro columns
+set macro_halo 1.08
+set macro_channel 16.2
+set column_order {u_copy_a u_copy_b u_copy_c}
+set stack_order {u_sram_lo u_sram_par u_sram_hi}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set core_strap_pitch 5.4
+set macro_strap_pitch 2.16
+set mesh_width 1.6
+set mesh_pitch 10.0
+
+# scan
+set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set clk_chains 8
+set apb_chains 1
+set stitch_chain_file $flow_dir/scan_chains.txt
+set scan_chain_file build/place/scan_chains.txt
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
