@@ -352,7 +352,7 @@ Each domain has its own reset, which is synchronized by two flip-flops in that d
 ``clk`` domain
 ~~~~~~~~~~~~~~
 
-Let E be the edge at which the synchronized ``clk`` reset is asserted. In the cycle after E the slice accepts no transfer (``issue_ready`` is low) and nothing retires or writes the register file. ``complete_valid`` and ``store_valid`` in that cycle still report a retirement at edge E, which has taken effect. From edge E + 1 until the edge at which the synchronized reset is released the domain is in reset: ``issue_ready``, ``complete_valid``, ``retry_valid`` and ``store_valid`` are low, load data is ignored, and the working file, the pipes and the counters are cleared. The register file keeps its contents. An operation that had not completed when the reset was asserted is lost, and the core reissues it. ``issue_ready`` rises in the cycle after the release edge, and a transfer is accepted in that cycle.
+Let E be the edge at which the synchronized ``clk`` reset is asserted. In the cycle after E the slice accepts no transfer (``issue_ready`` is low) and nothing retires or writes the register file. ``complete_valid`` and ``store_valid`` in that cycle still report a retirement at edge E, which has taken effect. From edge E + 1 until the edge at which the synchronized reset is released the domain is in reset: ``issue_ready``, ``complete_valid``, ``retry_valid`` and ``store_valid`` are low, load data is ignored, and the working file, the pipes and the counters are cleared. The register file keeps its contents. An operation that had not completed when the reset was asserted is lost, and the core reissues it. ``issue_ready`` rises in the cycle after the release edge, and a transfer is accepted in that cycle. No ``issue_restart`` is needed after a reset, so the issue unit must have withdrawn its old stream and be ready to reissue from the oldest operation not completed before ``rst_n`` is released. Otherwise a stale operation still presented at the release is accepted.
 
 During a ``clk`` reset, APB accesses to the registers of the ``clk`` domain (marked in the register table) complete at once with ``apb_pslverr`` set. An injection request or a snapshot request that is outstanding is withdrawn by the APB side, so both handshakes return to idle.
 

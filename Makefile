@@ -1,0 +1,25 @@
+# Lousada-VXU build
+
+SIGNOFF ?= signoff
+CONFIG := signoff/vxu.toml
+JOBS ?= 8
+
+.PHONY: all ci bench function early model signoff clean
+
+all: views
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# checks run at every landing
+ci: function place eqcheck early check-floorplan check-floorplan-selftest
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(JOBS)
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
+
+clean:
+	rm -rf build/*
