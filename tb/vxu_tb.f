@@ -1,0 +1,4 @@
+tb/models/fakeregfile_64x64.v
+tb/models/ICGx1_ASAP7_75t_L.v
+tb/vxu_model.sv
+tb/vxu_tb.sv
