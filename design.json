@@ -8,6 +8,8 @@
     "rtl/vxu_regfile_copy.v",
     "rtl/vxu_regfile.v",
     "rtl/vxu_apb.v",
+    "rtl/vxu_csa_tree.v",
+    "rtl/vxu_eac_adder.v",
     "rtl/vxu_residue.v",
     "rtl/vxu_adder.v",
     "rtl/vxu_permute.v",
@@ -18,16 +20,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vxu_tb",
-    "files": ["tb/models/fakeregfile_64x64.v", "tb/vxu_model.sv", "tb/vxu_tb.sv"],
+    "files": [
+      "tb/vxu_model.sv",
+      "tb/vxu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +72,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/vxu_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/vxu_func.sdc"]},
-  "goal": {"figure": "bench_ops_per_1000_cycles", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/vxu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_1000_cycles",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
