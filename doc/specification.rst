@@ -77,7 +77,9 @@ allocated        1     the entry belongs to an operation in flight
 written          1     a pipe has written the result
 checked          1     every check of the result is final
 newest           1     the entry is the newest producer of its register (see below)
-error            7     one bit for each checker code 0 to 6 that failed
+error            8     operand parity of A, B and C, load, parity prediction, binary residue, decimal residue and decimal sign
+sources          15    the three source registers, for register repair
+from-SRAM        3     each operand came from the register file, not the working file
 has-destination  1     the operation writes a register (not STORE and not reserved)
 store            1     the word leaves on the store port at retirement
 thread           1     thread of the operation
@@ -87,15 +89,17 @@ injected         1     the operation took an injected fault
 ===============  ====  ==================================================================
 
 Read ports 1 to 3 serve the operand registers through the one-hot selects from RF, and read port 4 serves retirement.
+The retirement parity error (checker 6) is not held in the tag. It is found on the word in the retirement register, and only for an entry that passed every other check and writes a register or a store.
 Allocation and retirement go in order around a circular buffer of ``WF_DEPTH`` entries.
 Each entry's data registers sit behind a clock gate enabled by the entry's write.
 
-``WF_DEPTH`` is planned at 12, and 8 to 16 is allowed.
+``WF_DEPTH`` was planned at 12, and 8 to 16 is allowed.
 An add holds its entry from the end of cycle 0 to the end of cycle 8, so at one operation per cycle eight entries are in use after every edge.
 The register that drives ``issue_ready`` decides in cycle n whether a transfer may take place at the end of cycle n + 1.
 At that point it does not yet know whether a transfer happens at the end of cycle n, and it does not count on retirements that are still being decided.
 It needs one entry for the transfer it allows and one for the transfer it cannot see yet, which makes 10 entries the practical minimum.
 The trial synthesis sets ``WF_DEPTH`` to come nearest the planned 48,000 cells, never below the depth at which the workload run still retires one operation per cycle.
+No depth from 8 to 16 comes near 48,000 cells (the first placement record in runs/ gives the counts), so ``WF_DEPTH`` is 16, the depth nearest the plan.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -174,7 +178,8 @@ Register repair
 
 A single upset bit in one SRAM copy would otherwise be retried for ever, because every reissue reads the same word.
 When the head failed on an operand parity error and that operand came from the register file, the retirement control repairs the register before ``issue_ready`` returns.
-It reads the word {thread, register} from all three copies in one cycle, takes each byte and its parity bit from the first copy in the order A, B, C whose parity is good, and writes that word back into all three copies at one edge.
+The repair takes four cycles. The word {thread, register} is read from all three copies at once, the three SRAM words are captured in the operand registers A, B and C (idle during a repair), each byte and its parity bit are taken from the first copy in the order A, B, C whose parity is good, the merged word is registered in the retirement register, and it is written back into all three copies at one edge.
+Capturing the SRAM words first keeps their 240 ps read time out of the merge.
 A byte that is bad in every copy is left as copy A holds it and counted, as "Lousada-VXU interface, Register repair" describes.
 The recovery unit's own retry limit then ends the loop.
 
@@ -216,6 +221,7 @@ The reset definition was corrected after a second review.
 Let E be the edge at which the synchronized ``clk`` reset is asserted.
 Synchronous-reset registers clear only at E + 1, so in the cycle between the two edges the retirement logic and the registered ``issue_ready`` would still act.
 The synchronized reset therefore gates ``issue_ready`` low and gates off every SRAM write enable in that cycle.
+The ``issue_ready`` register itself resets to 1, and the port is that register ANDed with the inverse of the synchronized reset, so the port rises in the cycle after the release edge.
 A retirement at E has both its SRAM write and its completion, and none can happen at E + 1.
 The plan had counted the domain in reset from E, which allowed an SRAM write without a completion and an accepted transfer that the reset then dropped.
 What each domain does in reset is in "Lousada-VXU interface, Resets".

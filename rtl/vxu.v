@@ -6,7 +6,7 @@
 // and a failed check flushes everything in flight and raises retry_valid.
 
 module vxu #(
-  parameter WF_DEPTH = 12
+  parameter WF_DEPTH = 16
 ) (
   input          clk,
   input          rst_n,
