@@ -1,8 +1,13 @@
 # Synthesis, layout, simulation and equivalence commands of the flow
 
 THREADS ?= 8
+
+# sources, read here because the rules below take them as prerequisites
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+
 SYNTHESIS := gatesyn
-LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
@@ -27,17 +32,17 @@ build/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Scan outputs leave both sides, and scan_en is held low.
-EQ_DIR = $(realpath build)/place/eqcheck
+EQ_DIR = $(realpath build)/place/equivalence
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SLOW_LIBS))))
-build/place/eqcheck/result.txt: build/place/vxu.v build/synth/vxu.v tools/eqcheck_job.yaml $(RTL_FILES)
-	rm -rf build/place/eqcheck
-	mkdir -p build/place/eqcheck/in
+build/place/equivalence/result.txt: build/place/vxu.v build/synth/vxu.v tools/eqcheck_job.yaml $(RTL_FILES)
+	rm -rf build/place/equivalence
+	mkdir -p build/place/equivalence/in
 	$(SYNTHESIS) ref --top vxu $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings build/place/eqcheck/in/ref.found -o build/place/eqcheck/in/ref.v $(RTL_FILES) > build/place/eqcheck/ref.log 2>&1 \
-	  || { tail -20 build/place/eqcheck/ref.log; exit 1; }
-	python3 tools/remove_port.py scan_out build/place/vxu.v build/place/eqcheck/in/net.v
-	cp -r build/synth/stages build/place/eqcheck/in/stages
-	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > build/place/eqcheck/job.yaml
+	  --findings build/place/equivalence/in/ref.found -o build/place/equivalence/in/ref.v $(RTL_FILES) > build/place/equivalence/ref.log 2>&1 \
+	  || { tail -20 build/place/equivalence/ref.log; exit 1; }
+	python3 tools/remove_port.py scan_out build/place/vxu.v build/place/equivalence/in/net.v
+	cp -r build/synth/stages build/place/equivalence/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > build/place/equivalence/job.yaml
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
