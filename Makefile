@@ -13,10 +13,10 @@ include flow/flow.mk
 include model/model.mk
 
 # checks run at every landing
-ci: function place eqcheck early check-floorplan check-floorplan-selftest
+ci: function place equivalence early check-floorplan check-floorplan-selftest
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)

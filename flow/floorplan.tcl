@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 set macro [[ord::get_db] findMaster $macro_master]
 set channel_area [expr {[llength $column_order] * $macro_channel * [llength $stack_order] * [$macro getHeight] / double($dbu)}]
 set grown_area [expr {($cell_area + $scan_extra) * (1.0 + $cell_growth)}]
-set core_area [expr {$grown_area * (1.0 - $channel_share) / $target_utilization + $channel_area + $macro_area}]
+set core_area [expr {($grown_area - $channel_density * $channel_area) / $target_utilization + $channel_area + $macro_area}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($aspect_ratio * $rows * $row_height / $site_width))}]
@@ -38,7 +38,9 @@ puts [format "floorplan: cells %.1f um2, scan %.1f um2, grown %.1f um2, macros %
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_layout_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+check_endpoints
 
 save_stage 1_floorplan

@@ -5,12 +5,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan check-floorplan-selftest picture
+.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-selftest picture
 
 synth: build/synth/vxu.v
 floorplan: build/flow/5_pdn.odb
 place: build/place/vxu.def
-eqcheck: build/place/eqcheck/result.txt
+equivalence: build/place/equivalence/result.txt
 
 # One database (and DEF) per stage, so that a change restarts at its own stage.
 define stage

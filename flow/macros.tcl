@@ -35,6 +35,11 @@ foreach copy [lreverse $column_order] {
     place_macro -macro_name [lindex $found 0] -location [list $column_x $y] -orientation R0 -exact
     set y [expr {$y + $stack_pitch}]
   }
+
+  # channel west of the column
+  set channel_east [expr {$column_x - $macro_halo}]
+  create_blockage -region [list [expr {$channel_east - $macro_channel}] $column_y $channel_east [expr {$column_y + $column_height}]] \
+    -max_density [expr {round(100 * $channel_density)}]
   set column_x [expr {$column_x - $column_pitch}]
 }
 
@@ -44,5 +49,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+check_macros
 
 save_stage 3_macros

@@ -33,5 +33,6 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supply
 
 save_stage 5_pdn

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flip-flops swapped"
 
+# A flip-flop created by odb has no supply connections until the rules are applied again.
+global_connect
+
 global_placement -density $place_density
 
 source flow/chains.tcl
@@ -138,5 +141,6 @@ foreach entry $chains {
   incr index
 }
 write_scan_chains $stitch_chain_file [llength $chains]
+check_supply
 
 save_stage 6_scan

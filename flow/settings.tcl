@@ -29,14 +29,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
 
 # floorplan
 # The rows outside the macros and their channels hold the cells that are not in the channels at 48%,
-# after tree and repair growth; channel_share is the part of the cells that sits in the channels.
+# after tree and repair growth. During global placement a partial blockage holds each channel to
+# channel_density, which leaves room for the SRAM drivers, read buffers and hold buffers.
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set target_utilization 0.48
 set aspect_ratio 1.5
 set cell_growth 0.15
-set channel_share 0.06
+set channel_density 0.15
 set core_margin 1.08
 
 # pins
@@ -73,3 +74,6 @@ set scan_chain_file build/place/scan_chains.txt
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# congestion estimate, with the platform's adjustment for the detailed router's losses
+set route_adjustment 0.25

@@ -1,0 +1,16 @@
+run,date,commit_or_state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+synth-1,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),synthesis,-94.1,-931.2,,,,3992.2,26512,"first synthesis of the full RTL; slack with ideal clocks and fan-out wires, +3 ps by the layout estimate; superseded by RTL edits during the run"
+place-1,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),placement,101.2,0.0,8.1,577,,4658.6,30259,"flow as committed; rows outside the macro channels at 32.7%, so the floorplan check fails; overflow from a separate global route"
+synth-2,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),synthesis,,,,,,4016.1,26727,RTL edits; +4 ps by the layout estimate
+place-2,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),placement,74.1,0.0,5.0,775,,4669.8,30415,flow as committed on synth-2; M6 overflow at macro column A
+place-3,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),placement (failed),,,,,,,,partial blockages over the channels kept through legalization: 46.6 um displacement and check_placement refused the taps under them
+place-4,2026-12-20,6e2cf48 with uncommitted RTL changes (earlier RTL),placement,97.1,0.0,2.8,49,,4680.4,30484,channel blockages for global placement only; rows outside the channels at 48.2%
+synth-3,2026-12-20,6e2cf48 with uncommitted RTL changes (the RTL of e0dec71),synthesis,-32.9,-38.8,,,,3967.2,27032,"WF_DEPTH 12; +1 ps by the layout estimate; 4999 flip-flops, 40 clock gates, 0.9% SLVT"
+trial-wf8,2026-12-20,"6e2cf48 with uncommitted RTL changes (the RTL of e0dec71 up to comments and assertions, WF_DEPTH 8)",placement (trial),100.3,0.0,8.1,417,,4041.8,27059,23656 cells from synthesis; core 144.61 x 96.39 um
+trial-wf10,2026-12-20,"6e2cf48 with uncommitted RTL changes (the RTL of e0dec71 up to comments and assertions, WF_DEPTH 10)",placement (trial),75.8,0.0,2.7,63,,4338.9,28919,25355 cells from synthesis; core 148.23 x 98.82 um
+trial-wf16,2026-12-20,"6e2cf48 with uncommitted RTL changes (the RTL of e0dec71 up to comments and assertions, WF_DEPTH 16)",placement (trial),89.2,0.0,7.3,40,,5300.9,34618,30402 cells from synthesis; core 158.76 x 105.84 um
+place-5,2026-12-20,6e2cf48 with uncommitted RTL changes (the RTL of e0dec71),placement,83.2,0.0,11.6,82,,4632.2,30635,flow as committed on synth-3; rows outside the channels at 32.9%; 9998 supply pins of the scan flip-flops unconnected
+place-6,2026-12-20,6e2cf48 with uncommitted RTL changes (the RTL of e0dec71),placement,96.7,0.0,2.6,19,,4629.9,30587,"flow of this record; 48.2% rows, 44.6% overall; equivalence and early sign-off pass"
+synth-4,2026-12-20,def6098,synthesis,-57.7,-488.3,,,,4530.6,30402,"WF_DEPTH 16 as committed; +1 ps by the layout estimate; 5771 flip-flops, 44 clock gates, 1.9% SLVT; netlist identical to trial-wf16"
+place-7,2026-12-20,def6098,placement,128.2,0.0,8.2,44,,5297.1,34412,"flow as committed on synth-4; rows outside the channels at 34.3%, floorplan check fails; 11542 supply pins of the scan flip-flops unconnected"
+place-8,2026-12-20,def6098 with uncommitted flow changes,placement,89.2,0.0,7.3,40,,5300.9,34618,"flow of place-6 on synth-4; 47.6% rows, 44.6% overall; equivalence, early sign-off and floorplan checks pass"
