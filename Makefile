@@ -4,9 +4,13 @@ SIGNOFF ?= signoff
 CONFIG := signoff/vxu.toml
 JOBS ?= 8
 
+# the installed flow's platform files
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all ci bench function early model signoff clean
 
-all: views
+all: place
 
 include tools/tools.mk
 include flow/flow.mk

@@ -65,7 +65,7 @@ foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   check macros {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED" || [$inst getPlacementStatus] eq "FIXED"} "$name fixed"
-  check macros {[$inst getOrient] in {R0 MX}} "$name has its pins facing west ([$inst getOrient])"
+  check macros {[$inst getOrient] in {R0 MX}} "$name must face west (R0 or MX), found [$inst getOrient]"
   check macros {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name on the manufacturing grid"
   set copy [lsearch -inline -glob $column_order [regsub {.*(u_copy_[abc]).*} $name {\1}]]
   set part [lsearch $stack_order [regsub {.*(u_sram_[a-z]+).*} $name {\1}]]
