@@ -18,6 +18,16 @@ module vxu_reset_sync (
   end
 
   // test mode takes the reset straight from the port
-  assign reset_out = scan_mode ? ~reset_n_in : ~stage2_q;
+  wire scan_mode_n = ~scan_mode;
+
+  // The bypass is one kit cell so that synthesis cannot add a consensus term, which would
+  // leave the raw reset wired to every register in functional mode.
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage2_q),
+    .Y  (reset_out)
+  );
 
 endmodule
