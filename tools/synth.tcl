@@ -41,6 +41,8 @@ read_sdc -read_dir /opt/signoff constraints/vxu_func.sdc
 
 # The wrappers' clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx*}]
+# The reset bypass cells stay as written, without a consensus term.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AOI22x1_ASAP7_75t_L}]
 
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
