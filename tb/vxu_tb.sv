@@ -20,6 +20,7 @@ package vxu_stimulus_pkg;
     int           load_fault;
     logic [127:0] flip;
     bit           regenerate;
+    int           sweep;
   } op_t;
 
   // The program of one run and its random source. The generator is our own,
@@ -128,6 +129,7 @@ package vxu_stimulus_pkg;
       op.load_fault = 0;
       op.flip = '0;
       op.regenerate = 1;
+      op.sweep = 0;
       if (length >= PROGRAM_SIZE)
         $fatal(1, "program longer than %0d operations", PROGRAM_SIZE);
       ops[length] = op;
@@ -316,6 +318,11 @@ module vxu_tb;
   localparam int SLOTS = 16;
   localparam int DECIMAL_WORDS = 5 * 128;
 
+  // Working-file depth of this build. It only steers stimulus: the N-th
+  // transfer after a retry or reset takes entry N modulo the depth.
+  localparam int WF_DEPTH = 16;
+  localparam int SWEEPS = 5;
+
   localparam logic [11:0] ADDR_CHECK_EN = 12'h000;
   localparam logic [11:0] ADDR_INJECT = 12'h004;
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h008;
@@ -478,6 +485,10 @@ module vxu_tb;
   int        late_restart_count = 0;
   int        held_younger_count = 0;
   int        same_cycle_restart_count = 0;
+
+  // transfers since the last flush, and the entries each sweep reached
+  int        since_flush = 0;
+  bit        sweep_entry [SWEEPS][WF_DEPTH];
 
   // clk reset tracking
   int        clk_low_edges = 0;
@@ -671,6 +682,9 @@ module vxu_tb;
     op = prog.ops[index];
     info = decode(op.opcode);
     check_issue_rules(index);
+    if (op.sweep > 0 && attempts[index] == 0)
+      sweep_entry[op.sweep][since_flush % WF_DEPTH] = 1;
+    since_flush++;
     faulty_attempt[index] = (op.load_fault != 0) && (attempts[index] == 0);
     attempts[index]++;
     transfer_edge[index] = cycle;
@@ -759,6 +773,7 @@ module vxu_tb;
       report_error("retry_valid while the previous retry waits for its restart");
     retry_sample = cycle;
     retries_seen++;
+    since_flush = 0;
     last_progress = cycle;
 
     // cause
@@ -840,6 +855,7 @@ module vxu_tb;
       release_pending = 1;
       resets_seen++;
       issue_pointer = complete_pointer;
+      since_flush = 0;
       clear_dependencies();
       retry_phase = 0;
       same_op_retries = 0;
@@ -1266,6 +1282,49 @@ module vxu_tb;
     clk_reset_rise = $realtime;
   endtask
 
+  // Test mode takes both resets straight from their ports, so a pulse acts
+  // at the next edge. The outputs are read a quarter period after each edge.
+  task automatic scan_mode_clk_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.43);
+    rst_n = 1'b0;
+    for (int count = 1; count <= 3; count++) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      if ({issue_ready, complete_valid, retry_valid, store_valid} !== 4'b0000)
+        report_error($sformatf("test-mode clk reset, edge %0d: issue_ready %b complete_valid %b retry_valid %b store_valid %b",
+                               count, issue_ready, complete_valid, retry_valid, store_valid));
+    end
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b0;
+
+    // the reset cleared the counters
+    retries_seen = 0;
+    load_fault_retries = 0;
+    since_flush = 0;
+  endtask
+
+  task automatic scan_mode_apb_reset();
+    @(posedge apb_pclk);
+    #1.7;
+    scan_mode = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    #2.2;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    #3.1;
+    apb_presetn = 1'b1;
+    repeat (3) @(posedge apb_pclk);
+    #1.3;
+    scan_mode = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------
   // tests
 
@@ -1564,7 +1623,8 @@ module vxu_tb;
   // also_mask names the checkers that the fault can reach besides its own;
   // load_faults counts load faults in the same operations
   task automatic end_injection(string what, int target, int byte_index, int bit_index,
-                               bit retried, logic [6:0] also_mask = 0, int load_faults = 0);
+                               bit retried, logic [6:0] also_mask = 0, int load_faults = 0,
+                               bit read_counters = 1);
     int expected;
     expected = (retried ? 1 : 0) + load_faults;
     run_program();
@@ -1586,7 +1646,137 @@ module vxu_tb;
         if (also_mask[n])
           expected_high[n]++;
     end
+    if (read_counters)
+      check_counters(what, expected_retries, expected_low, expected_high);
+  endtask
+
+  // Sweep registers, per thread: r0 to r15 hold random words, r16 to r19
+  // valid decimals and r20 an invalid one. Fillers write r21 to r25 and the
+  // faulty operations r26 to r29.
+  function automatic int append_filler(int target, bit last, int thread);
+    logic [7:0] opcode;
+    logic [4:0] a;
+    logic [4:0] b;
+    logic [4:0] c;
+    int choice;
+    a = 5'(prog.random_below(16));
+    b = 5'(prog.random_below(16));
+    c = 5'(prog.random_below(16));
+    choice = prog.random_below(last ? 4 : 12);
+    case (target)
+      // Permute point: add-pipe and reserved operations go by. The last
+      // filler is an add-pipe one.
+      2: case (choice)
+        0: opcode = prog.binary_opcode(CLASS_ADD, prog.random_below(5));
+        1: opcode = prog.binary_opcode(CLASS_SUB, prog.random_below(5));
+        2, 3: begin
+          opcode = prog.opcode_of(prog.chance(50) ? CLASS_DADD : CLASS_DSUB);
+          a = 5'(16 + prog.random_below(5));
+          b = 5'(16 + prog.random_below(5));
+        end
+        4, 5, 6: opcode = prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, 5 + prog.random_below(3));
+        default: opcode = {4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))};
+      endcase
+      // binary adder point: permute, decimal and reserved classes go by
+      3: case (choice % 8)
+        0: opcode = prog.opcode_of(CLASS_MOVE);
+        1: opcode = prog.opcode_of(CLASS_LOAD);
+        2: opcode = prog.opcode_of(CLASS_STORE);
+        3: opcode = prog.opcode_of(CLASS_PERM);
+        4: opcode = {prog.chance(50) ? CLASS_SHIFT : CLASS_ROTATE, 3'b000, 1'(prog.random_below(2))};
+        5, 6: begin
+          opcode = prog.opcode_of(prog.chance(50) ? CLASS_DADD : CLASS_DSUB);
+          a = 5'(16 + prog.random_below(5));
+          b = 5'(16 + prog.random_below(5));
+        end
+        default: opcode = {4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))};
+      endcase
+      // decimal points: everything but a decimal operation on valid operands
+      default: case (choice % 8)
+        0: opcode = prog.binary_opcode(CLASS_ADD, prog.random_below(5));
+        1: opcode = prog.binary_opcode(CLASS_SUB, prog.random_below(5));
+        2, 3: begin
+          opcode = prog.opcode_of(prog.chance(50) ? CLASS_DADD : CLASS_DSUB);
+          a = 20;
+          b = 5'(16 + prog.random_below(5));
+          if (prog.chance(50)) begin
+            a = b;
+            b = 20;
+          end
+        end
+        4: opcode = prog.opcode_of(CLASS_MOVE);
+        5: opcode = prog.opcode_of(CLASS_LOAD);
+        6: opcode = prog.opcode_of(CLASS_PERM);
+        default: opcode = {4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))};
+      endcase
+    endcase
+    if (decode(opcode).is_load)
+      return prog.append_load(thread, 5'(21 + prog.random_below(5)), prog.random_operand(),
+                              prog.chance(80) ? 1 : 2);
+    return prog.append(opcode, thread, 5'(21 + prog.random_below(5)), a, b, c, prog.chance(80) ? 1 : 2);
+  endfunction
+
+  // The operation that takes the fault, and a store of what it wrote
+  function automatic int append_faulty(int target, int thread, int sweep);
+    logic [7:0] opcode;
+    logic [4:0] dst;
+    int index;
+    dst = 5'(26 + prog.random_below(4));
+    case (target)
+      2: begin
+        case (prog.random_below(6))
+          0: opcode = prog.opcode_of(CLASS_MOVE);
+          1: opcode = prog.opcode_of(CLASS_STORE);
+          2: opcode = {CLASS_SHIFT, 3'b000, 1'(prog.random_below(2))};
+          3: opcode = {CLASS_ROTATE, 3'b000, 1'(prog.random_below(2))};
+          default: opcode = prog.opcode_of(CLASS_PERM);
+        endcase
+        // issued right behind an add, so both are written at one edge
+        index = prog.append(opcode, thread, dst, 5'(prog.random_below(16)), 5'(prog.random_below(16)),
+                            5'(prog.random_below(16)), 1, 1);
+      end
+      3: index = prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
+                             thread, dst, 5'(prog.random_below(16)), 5'(prog.random_below(16)), 0,
+                             1 + prog.random_below(2));
+      default: index = prog.append(prog.opcode_of(prog.chance(50) ? CLASS_DADD : CLASS_DSUB), thread, dst,
+                                   5'(16 + prog.random_below(4)), 5'(16 + prog.random_below(4)), 0,
+                                   1 + prog.random_below(2));
+    endcase
+    prog.ops[index].sweep = sweep;
+    if (decode(prog.ops[index].opcode).writes)
+      void'(prog.append_store(thread, dst, decode(prog.ops[index].opcode).add_pipe ? 7 : 6));
+    return index;
+  endfunction
+
+  // One fault per working-file entry. The faulty operation is the first
+  // after the arming write that passes the target's point, so the fillers
+  // ahead of it, which do not pass it, choose its entry. Every fault is
+  // retried exactly once and its operation then retires clean.
+  task automatic fault_sweep(string what, int target, int sweep);
+    int fillers;
+    int thread;
+    int byte_index;
+    int bit_index;
+    for (int entry = 0; entry < WF_DEPTH; entry++) begin
+      byte_index = prog.random_below(16);
+      bit_index = prog.random_below(8);
+      // a target 4 fault stays out of the sign nibble
+      if (target == 4 && byte_index == 0)
+        bit_index = 4 + prog.random_below(4);
+      begin_injection(target, byte_index, bit_index, 1);
+      fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
+      if (fillers < 2)
+        fillers += WF_DEPTH;
+      thread = prog.random_below(2);
+      for (int k = 0; k < fillers; k++)
+        void'(append_filler(target, k == fillers - 1, prog.chance(70) ? thread : 1 - thread));
+      void'(append_faulty(target, thread, sweep));
+      end_injection($sformatf("%s, entry %0d", what, entry), target, byte_index, bit_index, 1, 0, 0, 0);
+    end
     check_counters(what, expected_retries, expected_low, expected_high);
+    for (int entry = 0; entry < WF_DEPTH; entry++)
+      if (!sweep_entry[sweep][entry])
+        report_error($sformatf("%s: no faulty operation took working-file entry %0d", what, entry));
   endtask
 
   task automatic test_errors();
@@ -1692,7 +1882,19 @@ module vxu_tb;
     prog.ops[index].regenerate = 0;
     end_injection("target 6 with its checker off", 6, 11, 6, 0);
 
+    // Faults found at the check stage, in every working-file entry. With the
+    // retirement parity off, a permute or sign fault is caught by its own
+    // checker or not at all.
+    void'(prog.append_load(0, 20, 128'h0123_4567_890F));
+    void'(prog.append_load(1, 20, 128'h0000_0000_00AC));
+    run_program();
+    expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
+    fault_sweep("permute sweep", 2, 1);
+    fault_sweep("decimal sign sweep", 5, 2);
     expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
+    fault_sweep("binary adder sweep", 3, 3);
+    fault_sweep("decimal adder sweep", 4, 4);
+
     prog.random_program(300, 0);
     prog.store_all_written();
     run_program();
@@ -1920,6 +2122,16 @@ module vxu_tb;
     if (data[31] !== 1'b0 || error !== 1'b0)
       report_error($sformatf("INJECT after clk resets: %08h pslverr %b", data, error));
 
+    // a short rst_n pulse in test mode clears the counters, then a normal reset
+    void'(prog.append_load(1, 5, prog.random128(), 1, 0, 1));
+    void'(prog.append_store(1, 5, 6));
+    run_program();
+    check_load_fault_counters("before the test-mode reset");
+    scan_mode_clk_reset();
+    check_load_fault_counters("after the test-mode reset");
+    pulse_clk_reset(12);
+    idle(20);
+
     // the withdrawn injection is gone: valid decimal operands retire without a retry
     void'(prog.append_load(0, 1, prog.decimal_value(12, 0)));
     void'(prog.append_load(0, 2, prog.decimal_value(9, 1)));
@@ -1978,6 +2190,22 @@ module vxu_tb;
       report_error($sformatf("after the APB reset: %0d retries (%0d load faults), expected one load fault",
                              retries_seen - retries_start, load_fault_retries));
     check_load_fault_counters("after the APB reset");
+
+    // A short apb_presetn pulse in test mode restores the reset values, and
+    // the disarm reaches the clk side: the decimal operation takes no fault.
+    expect_write(ADDR_CHECK_EN, 32'h55, 0, "CHECK_EN before the test-mode reset");
+    arm_injection(5, 0, 1);
+    retries_start = retries_seen;
+    scan_mode_apb_reset();
+    expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN after the test-mode APB reset");
+    expect_read(ADDR_INJECT, 32'h0, 0, "INJECT after the test-mode APB reset");
+    idle(20);
+    void'(prog.append(prog.opcode_of(CLASS_DSUB), 1, 6, 1, 2, 0));
+    void'(prog.append_store(1, 6, 7));
+    run_program();
+    if (retries_seen != retries_start)
+      report_error($sformatf("after the test-mode APB reset: %0d retries, expected none",
+                             retries_seen - retries_start));
   endtask
 
   task automatic test_apb();
@@ -2074,6 +2302,9 @@ module vxu_tb;
       faulty_attempt[i] = 0;
       transfer_edge[i] = 0;
     end
+    for (int k = 0; k < SWEEPS; k++)
+      for (int i = 0; i < WF_DEPTH; i++)
+        sweep_entry[k][i] = 0;
     for (int i = 0; i < SLOTS; i++) begin
       slot_pending[i] = 0;
       slot_fault[i] = 0;
@@ -2113,7 +2344,7 @@ module vxu_tb;
       "loadstore": begin watchdog_cycles = 20000; test_loadstore(); end
       "decimal":   begin watchdog_cycles = 20000; test_decimal(); end
       "workload":  begin watchdog_cycles = 20000; test_workload(); end
-      "errors":    begin watchdog_cycles = 60000; test_errors(); end
+      "errors":    begin watchdog_cycles = 80000; test_errors(); end
       "repair":    begin watchdog_cycles = 40000; test_repair(); end
       "restart":   begin watchdog_cycles = 40000; test_restart(); end
       "reset_clk": begin watchdog_cycles = 30000; test_reset_clk(); end
