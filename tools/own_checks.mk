@@ -1,0 +1,8 @@
+# Simulator command of the own checks in checks/checks.mk
+
+OWN_THREADS ?= 4
+
+# $(call netlist_sim,FILE_LIST,TOP,LOG) runs a gate-level bench in four states from an unknown
+# start. The cells' specify blocks stay off, so the netlist runs with zero delay. Includes are
+# taken from the file list's folder.
+netlist_sim = $(SIMULATOR) sim -nospecify --threads $(OWN_THREADS) --seed 1 +incdir+$(dir $(1)) -f $(1) --top $(2) > $(3) 2>&1
