@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include checks/checks.mk
 
 # checks run at every landing
 ci: function place equivalence early check-floorplan check-floorplan-selftest

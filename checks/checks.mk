@@ -1,0 +1,135 @@
+# Own checks, for the targets that the sign-off command does not measure
+
+include tools/own_checks.mk
+
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+OWN_DIR := build/owncheck
+OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power
+OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
+OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
+CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) check-clock-tree-placed
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(OWN_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL,$$failed"; exit 1; fi; \
+	echo "own checks: PASS, $(words $(OWN_CHECKS)) checks"
+
+own-checks-selftest:
+	@failed=""; \
+	for test in $(OWN_SELFTESTS); do \
+	  $(OWN_MAKE) $$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own self-tests: FAIL,$$failed"; exit 1; fi; \
+	echo "own self-tests: PASS, $(words $(OWN_SELFTESTS)) checks refused their damaged inputs"
+
+# scan shift
+SCAN_NETLIST ?= build/place/vxu.v
+SCAN_CHAINS ?= build/place/scan_chains.txt
+SCAN_DIR ?= $(OWN_DIR)/scan
+
+check-scan: $(SCAN_NETLIST)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@python3 checks/scan_shift.py prepare $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/structure.txt
+	@python3 checks/cell_models.py $(SCAN_NETLIST) $(SCAN_DIR)/cells.v --models $(CELL_MODELS) \
+	  || { echo "scan_shift: FAIL, no cell models for $(SCAN_NETLIST)"; exit 1; }
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(CELL_MODELS) $(SCAN_NETLIST) checks/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(call netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log); \
+	python3 checks/scan_shift.py judge $(SCAN_DIR)/sim.log $(SCAN_DIR)/structure.txt $$?
+
+SCAN_CASES := $(wildcard tests/cases/owncheck_scan_*.awk)
+check-scan-selftest: $(SCAN_NETLIST)
+	@for case in $(SCAN_CASES); do \
+	  folder=$(OWN_DIR)/selftest/$$(basename $$case .awk); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  awk -f $$case $(SCAN_CHAINS) > $$folder/scan_chains.txt; \
+	  if cmp -s $(SCAN_CHAINS) $$folder/scan_chains.txt; then echo "$$case: left the chain trace as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case "^$$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
+	    $(OWN_MAKE) check-scan SCAN_CHAINS=$$folder/scan_chains.txt SCAN_DIR=$$folder/run || exit 1; \
+	done
+
+# control outputs after reset
+RESET_X_NETLIST ?= build/place/vxu.v
+RESET_X_DIR ?= $(OWN_DIR)/reset_x
+
+check-reset-x: $(RESET_X_NETLIST)
+	@rm -rf $(RESET_X_DIR)
+	@mkdir -p $(RESET_X_DIR)
+	@python3 checks/cell_models.py $(RESET_X_NETLIST) $(RESET_X_DIR)/cells.v --models $(CELL_MODELS) \
+	  || { echo "reset_x: FAIL, no cell models for $(RESET_X_NETLIST)"; exit 1; }
+	@printf '%s\n' $(RESET_X_DIR)/cells.v $(CELL_MODELS) $(RESET_X_NETLIST) checks/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@$(call netlist_sim,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log); \
+	python3 checks/sim_verdict.py reset_x $(RESET_X_DIR)/sim.log $$?
+
+RESET_X_CASES := $(wildcard tests/cases/owncheck_reset_x_*.sed)
+check-reset-x-selftest: $(RESET_X_NETLIST)
+	@for case in $(RESET_X_CASES); do \
+	  folder=$(OWN_DIR)/selftest/$$(basename $$case .sed); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed -f $$case $(RESET_X_NETLIST) > $$folder/vxu.v; \
+	  if cmp -s $(RESET_X_NETLIST) $$folder/vxu.v; then echo "$$case: left the netlist as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case "^reset_x: FAIL.* first $$(sed -n 's/^# expect: //p' $$case) " $$folder/check.log \
+	    $(OWN_MAKE) check-reset-x RESET_X_NETLIST=$$folder/vxu.v RESET_X_DIR=$$folder/run || exit 1; \
+	done
+
+# clock tree insertion delay and skew
+# The SPEF path takes % for the corner (SS, TT or FF); with no SPEF, parasitics are estimated
+# from placement.
+CLOCK_TREE_DEF ?= build/final/vxu.def
+CLOCK_TREE_SPEF ?= build/signoff/vxu/parasitics/%.spef
+CLOCK_TREE_DIR ?= $(OWN_DIR)/clock_tree
+CLOCK_TREE_CORNERS := SS TT FF
+
+check-clock-tree:
+	@rm -rf $(CLOCK_TREE_DIR)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@for corner in $(CLOCK_TREE_CORNERS); do \
+	  clock_tree_corner=$$corner clock_tree_def=$(CLOCK_TREE_DEF) clock_tree_spef=$(subst %,$$corner,$(CLOCK_TREE_SPEF)) \
+	  clock_tree_result=$(CLOCK_TREE_DIR)/$$corner.txt \
+	  openroad -no_splash -exit -threads 1 checks/clock_tree.tcl > $(CLOCK_TREE_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait
+	@python3 checks/clock_tree.py $(addprefix $(CLOCK_TREE_DIR)/,$(addsuffix .txt,$(CLOCK_TREE_CORNERS)))
+
+# The placed layout has no tree, so this must fail.
+check-clock-tree-placed: build/place/vxu.def
+	@$(OWN_MAKE) check-clock-tree CLOCK_TREE_DEF=build/place/vxu.def CLOCK_TREE_SPEF= CLOCK_TREE_DIR=$(OWN_DIR)/clock_tree_placed
+
+check-clock-tree-selftest: build/place/vxu.def
+	@mkdir -p $(OWN_DIR)/selftest
+	@checks/expect_refusal.sh check-clock-tree-placed "^clock_tree: FAIL, worst insertion" $(OWN_DIR)/selftest/clock_tree_placed.log \
+	  $(OWN_MAKE) check-clock-tree-placed
+
+# share of SLVT cells
+CELL_MIX_INPUT ?= build/place/vxu.def
+
+check-cell-mix: $(CELL_MIX_INPUT)
+	@python3 checks/cell_mix.py $(CELL_MIX_INPUT)
+
+check-cell-mix-selftest: build/place/vxu.v
+	@mkdir -p $(OWN_DIR)/selftest
+	@sed -f tests/cases/owncheck_cell_mix_slvt.sed build/place/vxu.v > $(OWN_DIR)/selftest/cell_mix_slvt.v
+	@checks/expect_refusal.sh tests/cases/owncheck_cell_mix_slvt.sed "^cell_mix: FAIL" $(OWN_DIR)/selftest/cell_mix_slvt.log \
+	  python3 checks/cell_mix.py $(OWN_DIR)/selftest/cell_mix_slvt.v
+
+# power of each SRAM macro in the sign-off power report
+MACRO_POWER_REPORT ?= build/signoff/vxu/power/instances.tsv
+MACRO_POWER_DEF ?= build/place/vxu.def
+
+check-macro-power: $(MACRO_POWER_DEF)
+	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF)
+
+# The hand-made table stands in for the report until a full sign-off run has written one.
+MACRO_POWER_SAMPLE := $(firstword $(wildcard $(MACRO_POWER_REPORT)) tests/cases/owncheck_power_handmade.tsv)
+check-macro-power-selftest: $(MACRO_POWER_DEF)
+	@mkdir -p $(OWN_DIR)/selftest
+	@echo "$(MACRO_POWER_SAMPLE): as it is: $$(python3 checks/macro_power.py $(MACRO_POWER_SAMPLE) --def $(MACRO_POWER_DEF) | tail -1)"
+	@sed -f tests/cases/owncheck_power_low_macro.sed $(MACRO_POWER_SAMPLE) > $(OWN_DIR)/selftest/power_low_macro.tsv
+	@checks/expect_refusal.sh tests/cases/owncheck_power_low_macro.sed "^macro_power: FAIL.* 2\.100 mW" $(OWN_DIR)/selftest/power_low_macro.log \
+	  python3 checks/macro_power.py $(OWN_DIR)/selftest/power_low_macro.tsv --def $(MACRO_POWER_DEF)
