@@ -907,14 +907,14 @@ module vxu_tb;
     track_clk_reset();
     check_known();
 
-    // completion and store port
-    if (!clk_quiet && sampled_complete_valid === 1'b1)
+    // completion and store port, judged once the first reset has acted
+    if (!clk_quiet && clk_reset_acted && sampled_complete_valid === 1'b1)
       check_completion();
     else if (!clk_quiet && clk_reset_acted && sampled_store_valid === 1'b1)
       report_error("store_valid without complete_valid");
 
     // retry and restart handshake
-    if (!clk_quiet && sampled_retry_valid === 1'b1)
+    if (!clk_quiet && clk_reset_acted && sampled_retry_valid === 1'b1)
       handle_retry();
     if (retry_phase == 1 && restart_sampled) begin
       retry_phase = 2;
@@ -931,7 +931,7 @@ module vxu_tb;
       report_error("issue_ready did not return after issue_restart");
 
     // transfer
-    if (!clk_quiet && presented >= 0 && sampled_issue_ready === 1'b1) begin
+    if (!clk_quiet && clk_reset_acted && presented >= 0 && sampled_issue_ready === 1'b1) begin
       if (retry_phase == 1 || (retry_phase == 2 && cycle <= restart_edge + 1))
         report_error($sformatf("%s accepted before the restart", prog.describe(presented)));
       if (presented != issue_pointer)
