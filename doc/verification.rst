@@ -31,6 +31,21 @@ run                        what it exercises
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
 ``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
 
+Mutants
+-------
+
+The mutation check draws 30 mutants over all modules and 20 more in control logic.
+On the RTL of this release the bench catches 29 of the 30 and 16 of the 20, against bars of 26 and 14 (``signoff run --only coverage,mutants``).
+The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
+
+Five survivors remain, and we believe that none of them can be seen at the ports under legal stimulus:
+
+* the SRAM write clock inverted: the word is then written half a cycle early, which differs only for a read of the same word at the same edge, and the working file serves every such read;
+* an entry's stored checked bit stuck at 0, and the load condition of an entry's stored check errors inverted (two mutants): the retirement stage stages an entry no later than the cycle in which its check arrives and then takes the check from the pipe's check port, so the stored copies are never read (a probe in every run found no staging after the check had arrived);
+* the retirement stage's checked flag stuck at 1, for the same reason.
+
+These are listed here rather than answered by a test, because no test can show them. The stored check bits guard a case that the pipe latencies rule out today, and stay in the design because a change of either pipe's length would bring the case back.
+
 Models
 ------
 
