@@ -9,3 +9,19 @@ proc align_layout_tracks {} {
 proc report_late_registers {file_name} {
   report_failing_paths -format tsv -slack_max 50 -max_count 100 -file $file_name
 }
+
+# layer range that the routers keep a net to
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+
+# whether the global router reports every overflowing edge as still having free tracks
+proc overflow_within_tracks {messages} {
+  regexp {GRT-9010\].*all have free tracks} $messages
+}
+
+# The tree builder spends skew on setup unless a limit bounds it.
+proc clock_tree_options {max_skew} {
+  list -max_skew $max_skew
+}
