@@ -22,7 +22,8 @@ proc chain_source {net} {
     if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
       return [list cell $inst [[$driver getMTerm] getName] $inverters]
     }
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    # Repair also puts clock-style inverters (CKINVDC) on scan paths, and they invert the chain too.
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
       incr inverters
     }
     set net [[lindex $inputs 0] getNet]

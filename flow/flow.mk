@@ -65,3 +65,67 @@ check-floorplan-selftest: build/place/vxu.def
 picture: build/place/vxu.def
 	QT_QPA_PLATFORM=offscreen picture_def=build/place/vxu.def picture_png=doc/images/placed.png \
 	  openroad -no_splash -exit flow/picture.tcl
+
+# clock tree, routing, GDS and hand-off views
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+MERGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+MERGE_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+MERGE_GDS = klayout -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(MERGE_LEFS)" \
+  -rd cell_gds="$(MERGE_CELLS)" -rd allow_empty='fake.*' -rd top=vxu
+
+.PHONY: cts route final views layout picture-routed
+cts: build/cts/vxu.def
+route: build/route/vxu.def
+final: build/final/vxu.gds
+views: build/views/vxu.lef
+layout: cts route final views signoff/vxu.power.toml
+
+# Clock insertion and skew, one corner a session: $(1) database, $(2) output folder, $(3) extracted or not
+define clock_reports
+	for corner in slow fast; do \
+	  report_db=$(1) report_corner=$$corner report_file=$(2)/clocks_$$corner.tsv report_extracted=$(3) \
+	    $(LAYOUT) flow/clock_report.tcl > $(2)/clocks_$$corner.log 2>&1 || { tail -20 $(2)/clocks_$$corner.log; exit 1; }; \
+	done
+	cat $(2)/clocks_slow.tsv $(2)/clocks_fast.tsv
+endef
+
+build/cts/vxu.def build/cts/vxu.odb build/cts/vxu.v &: build/place/vxu.odb flow/cts.tcl flow/chains.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+	mkdir -p build/cts
+	$(call stage,flow/cts.tcl,build/flow/9_cts.log)
+	$(call clock_reports,build/cts/vxu.odb,build/cts,0)
+	cat build/cts/summary.txt
+
+build/route/vxu.def build/route/vxu.odb &: build/cts/vxu.odb flow/route.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+	mkdir -p build/route
+	$(call stage,flow/route.tcl,build/flow/10_route.log)
+	$(call clock_reports,build/route/vxu.odb,build/route,1)
+	cat build/route/summary.txt
+
+build/final/vxu.gds build/final/vxu.def &: build/route/vxu.def flow/final.tcl flow/final_gds.py $(STAGE_INPUTS)
+	mkdir -p build/final
+	$(call stage,flow/final.tcl,build/flow/11_final.log)
+	$(MERGE_GDS) -rd def_file=build/final/vxu.def -rd gds_file=build/final/vxu.gds -r flow/final_gds.py > build/final/gds.log 2>&1 || { tail -20 build/final/gds.log; exit 1; }
+	tail -3 build/final/gds.log
+
+# One session for each corner, so that each view carries its own corner's delays, and one for each mode's SDC
+build/views/vxu.lef: build/final/vxu.def flow/views.tcl $(STAGE_INPUTS)
+	mkdir -p build/views
+	for corner in slow fast; do \
+	  view_kind=timing view_corner=$$corner $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
+	    || { tail -20 build/views/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  view_kind=sdc view_mode=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
+	    || { tail -20 build/views/views_$$mode.log; exit 1; }; \
+	done
+	ls -l build/views
+
+# supply sources under the bumps, from the final DEF
+signoff/vxu.power.toml: build/final/vxu.def flow/bumps.py
+	python3 flow/bumps.py build/final/vxu.def $@
+
+picture-routed: build/route/vxu.def
+	QT_QPA_PLATFORM=offscreen picture_def=build/route/vxu.def picture_png=doc/images/routed.png \
+	  openroad -no_splash -exit flow/picture.tcl

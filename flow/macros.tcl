@@ -18,8 +18,10 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # The stack pitch keeps every macro's M4 pins on the M4 tracks (0.048 um pitch from the die's corner).
+# The macros' M4 obstructions count as wide metal, which needs 0.072 um to the next one.
 set m4_pitch 0.048
-set stack_pitch [expr {ceil($macro_height / $m4_pitch - 1e-6) * $m4_pitch}]
+set wide_m4_spacing 0.072
+set stack_pitch [expr {ceil(($macro_height + $wide_m4_spacing) / $m4_pitch - 1e-6) * $m4_pitch}]
 set column_height [expr {2 * $stack_pitch + $macro_height}]
 set column_pitch [expr {$macro_width + 2 * $macro_halo + $macro_channel}]
 set column_y [expr {round(($core_lly + $core_ury - $column_height) / 2.0 / $m4_pitch) * $m4_pitch}]

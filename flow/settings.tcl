@@ -10,6 +10,7 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_master fakeregfile_64x64
 set macro_lef $platform/lef/$macro_master.lef
+set rc_rules $platform/rcx_patterns.rules
 
 # slow corner, LVT and SLVT; the SRAM has a typical view only
 set lib_dir $platform/lib/NLDM
@@ -22,6 +23,18 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 lappend libs $lib_dir/$macro_master.lib
+
+# fast corner for hold, from the clock tree on; the SRAM's typical view serves both corners
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/$macro_master.lib
+set corner_libs [dict create slow $libs fast $fast_libs]
 
 # cells that no step may add; flip-flops, clock gates and clock buffers stay LVT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
@@ -77,3 +90,31 @@ set clock_layers M4-M7
 
 # congestion estimate, with the platform's adjustment for the detailed router's losses
 set route_adjustment 0.25
+
+# clock tree
+# The trunk runs from the clk pin to the middle of the registers, above every clock gate, so that
+# the tree builder balances the gated branches below it. Clock wires are estimated as M5.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_stages 4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set sram_clock_driver BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_window 15
+set max_insertion 350
+set max_skew 80
+set tree_skew 50
+set hold_margin 5
+set max_slvt_pct 32
+set cts_scan_chain_file build/cts/scan_chains.txt
+
+# routing
+# Each Vt in the rows needs fillers of its own implant.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set route_slack_floor -20

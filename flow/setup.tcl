@@ -9,8 +9,18 @@ if {[file extension $start] eq ".odb"} {
   }
   read_lef $macro_lef
 }
-foreach lib $libs {
-  read_liberty $lib
+# From the clock tree on, a stage sets corners and times the slow and the fast corner together.
+if {[info exists corners] && [llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [expr {[info exists corners] ? [dict get $corner_libs $corners] : $libs}] {
+    read_liberty $lib
+  }
 }
 if {[file extension $start] ne ".odb"} {
   read_verilog $start
@@ -20,7 +30,7 @@ if {[file extension $start] ne ".odb"} {
 # constraints
 # The timer only warns about a name that matches nothing and then drops the command, so every
 # warning while the SDC is read stops the stage.
-set ::clock_tree_built 0
+set ::clock_tree_built [expr {[info exists tree_built] && $tree_built}]
 set ::scan_enable_free 1
 utl::redirectStringBegin
 set sdc_failed [catch {read_sdc $sdc_func} sdc_error]
@@ -35,6 +45,10 @@ if {[llength $sdc_warnings] > 0} {
 }
 
 source $platform/setRC.tcl
+# The platform leaves M8 and M9 without resistance, which stops any drop analysis on the mesh;
+# these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_dont_use $dont_use
 if {[file extension $start] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -43,6 +57,8 @@ if {[file extension $start] eq ".odb"} {
 # Steps that only some routers offer come from the tool layer, and are skipped without it.
 proc align_layout_tracks {} {}
 proc report_late_registers {file_name} {}
+proc keep_net_layers {nets layers} {}
+proc clock_tree_options {max_skew} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -134,4 +150,66 @@ proc check_supply {} {
   if {[llength $open] > 0} {
     error "supply: unconnected [lrange $open 0 9]"
   }
+}
+
+# figures for the run table
+proc write_summary {file_name} {
+  global tap_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name eq $tap_master || [string match FILLER* $name] || [string match DECAP* $name]} continue
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set summary [open $file_name w]
+  puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
+  puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $summary "hold_ps [format %.1f [sta::worst_slack -min]]"
+  puts $summary "cells $cells"
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  puts $summary "slvt_pct [format %.1f $slvt_pct]"
+  puts $summary "cell_area_um2 [format %.1f $cell_area]"
+  close $summary
+  if {$slvt_pct > $::max_slvt_pct} {
+    puts [format "summary: SLVT at %.1f%% of the cells, over the limit of %d%%" $slvt_pct $::max_slvt_pct]
+  }
+}
+
+# depth and widest stage of the buffer tree from a port to its loads
+proc port_tree {port} {
+  set depth 0
+  set widest 0
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set loads 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          incr loads
+        }
+      }
+      set widest [expr {max($widest, $fanout)}]
+    }
+    set nets $next
+    if {[llength $nets] > 0} {
+      incr depth
+    }
+  }
+  list $loads $depth $widest
 }

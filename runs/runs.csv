@@ -14,3 +14,7 @@ place-6,2026-12-20,6e2cf48 with uncommitted RTL changes (the RTL of e0dec71),pla
 synth-4,2026-12-20,def6098,synthesis,-57.7,-488.3,,,,4530.6,30402,"WF_DEPTH 16 as committed; +1 ps by the layout estimate; 5771 flip-flops, 44 clock gates, 1.9% SLVT; netlist identical to trial-wf16"
 place-7,2026-12-20,def6098,placement,128.2,0.0,8.2,44,,5297.1,34412,"flow as committed on synth-4; rows outside the channels at 34.3%, floorplan check fails; 11542 supply pins of the scan flip-flops unconnected"
 place-8,2026-12-20,def6098 with uncommitted flow changes,placement,89.2,0.0,7.3,40,,5300.9,34618,"flow of place-6 on synth-4; 47.6% rows, 44.6% overall; equivalence, early sign-off and floorplan checks pass"
+place-9,2026-12-20,885a862 with uncommitted flow changes,placement,82.5,0.0,2.8,19,,5294.7,34620,"flow of cts-1: macro stack pitch 28.080 um, M8 and M9 wire values; placed as the start of cts-1"
+cts-1,2026-12-20,885a862 with uncommitted flow changes,clock tree and repair,59.2,0.0,5.4,,,5626.6,37663,"trunk of four BUFx16f to the register middle, tree below it; clk skew 35.0 ps slow and 28.5 ps fast, insertion at most 310.0 ps; 2617 hold buffers; placement parasitics, two corners"
+route-1,2026-12-20,885a862 with uncommitted flow changes,detailed route,95.7,0.0,4.0,28,0,5683.4,38199,"third attempt of the stage; overflow over the adjusted capacity only; extracted, two corners; clk skew 33.1 ps slow and 26.6 ps fast"
+final-1,2026-12-20,885a862 with uncommitted flow changes,GDS and views; layout sign-off,106.4,0.0,4.3,,0,5683.4,38199,"sign-off slack at SS and hold at FF with extracted wires; slack, electrical, clocks, placement, macros, grid and routing pass, antenna not applicable; clk skew 30.3 ps, port skew 18.8 ps"

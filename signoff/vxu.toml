@@ -1,5 +1,5 @@
 # Lousada-VXU sign-off configuration for the level vxu
-include = "signoff/vxu.limits.toml"
+include = ["signoff/vxu.limits.toml", "signoff/vxu.power.toml"]
 design = "design.json"
 patience = 3
 
