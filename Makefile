@@ -10,7 +10,7 @@ export FLOW_HOME
 
 .PHONY: all ci bench function early model signoff clean
 
-all: place
+all: views
 
 include tools/tools.mk
 include flow/flow.mk
@@ -25,6 +25,17 @@ function:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
+
+# The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks
+# on the final layout. Both always run, and the target fails if either failed.
+OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/route/scan_chains.txt \
+  RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(OWN_FINAL) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -4,6 +4,7 @@ set start build/cts/vxu.odb
 set corners {slow fast}
 set tree_built 1
 source flow/setup.tcl
+source flow/chains.tcl
 
 # global route
 # Overflow counts against the capacity less the platform's adjustment for the detailed router's
@@ -62,6 +63,8 @@ puts "route: $antennas antenna violations after detailed routing"
 save_stage 11_route
 write_db build/route/vxu.odb
 write_def build/route/vxu.def
+# Hold repair before routing can add inverting cells on scan paths, so the chains are traced again.
+write_scan_chains build/route/scan_chains.txt [expr {$clk_chains + $apb_chains}]
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $rc_rules
