@@ -18,3 +18,4 @@ place-9,2026-12-20,885a862 with uncommitted flow changes,placement,82.5,0.0,2.8,
 cts-1,2026-12-20,885a862 with uncommitted flow changes,clock tree and repair,59.2,0.0,5.4,,,5626.6,37663,"trunk of four BUFx16f to the register middle, tree below it; clk skew 35.0 ps slow and 28.5 ps fast, insertion at most 310.0 ps; 2617 hold buffers; placement parasitics, two corners"
 route-1,2026-12-20,885a862 with uncommitted flow changes,detailed route,95.7,0.0,4.0,28,0,5683.4,38199,"third attempt of the stage; overflow over the adjusted capacity only; extracted, two corners; clk skew 33.1 ps slow and 26.6 ps fast"
 final-1,2026-12-20,885a862 with uncommitted flow changes,GDS and views; layout sign-off,106.4,0.0,4.3,,0,5683.4,38199,"sign-off slack at SS and hold at FF with extracted wires; slack, electrical, clocks, placement, macros, grid and routing pass, antenna not applicable; clk skew 30.3 ps, port skew 18.8 ps"
+signoff-1,2026-12-20,03b3380,sign-off,106.4,0.0,4.3,28,271,5683.4,38199,"whole sign-off run: 26 checks pass; IR drop 27.9% and DRC rules M7.W.2 and V6.S.1-2-3 fail; own checks pass"
