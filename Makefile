@@ -21,7 +21,7 @@ include checks/checks.mk
 ci: function place equivalence early check-floorplan check-floorplan-selftest
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)

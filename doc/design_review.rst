@@ -73,4 +73,6 @@ Each row is one fault that a review showed with a failing case (R for the first 
      - From the edge at which the synchronized reset is asserted, ``issue_ready`` and the SRAM write enables are gated off, and the registers clear at the next edge.
      - ``test=reset_clk``, the protocol model's counterexample without the reset gating
 
-Rows R9, R10 and R12 are still open because their runs have not happened yet, and R12 will be settled by the first placement record in runs/.
+R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
+R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
+R9 is half settled by signoff-1: every SRAM draws 5.5 mW in the workload, so no extra macro power is configured, but the IR drop is 27.9% against 2%, and the grid's straps and vias still have to be designed from that run.

@@ -27,7 +27,7 @@ Every ``func`` port is registered at the edge of the block, so the Liberty arcs 
 The ASAP7 kit has no layout of ``fakeregfile_64x64``, only its LEF and a typical Liberty view.
 The GDS therefore holds the macro without a layout of its own, and every figure that rests on the macro is an estimate.
 
-The block routes signals on M1 to M7 and its power mesh covers M8 and M9, so the core should route nothing across it.
+The block routes signals on M2 to M7 (M1 carries only the cells' own pins and the rails) and its power mesh covers M8 and M9, so the core should route nothing across it.
 
 Pins
 ----

@@ -371,6 +371,13 @@ What they hold and what they found is in "Lousada-VXU model checking".
 Mutation testing runs from the first landing whose testbench passes, and line and branch coverage from RTL freeze, both as part of sign-off.
 The project's own scripts add a scan-shift simulation through every chain and a short four-state simulation in which no control output is unknown after reset.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ced6c32, after the first whole sign-off run (signoff-1 in runs/) passed the testbench, gate-level simulation, coverage, mutants, equivalence and crossings on it.
+The outline is fixed with it at a core of 158.76 x 105.84 um inside a die of 160.92 x 108.0 um, sized from the measured cell area (place-8 and signoff-1).
+From now on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded in runs/ with the change.
+
 Changes from the first plan
 ---------------------------
 
