@@ -279,7 +279,7 @@ proc source_of {net} {
     if {![pass_through $inst]} {
       return [list [$inst getName] [[$driver getMTerm] getName] $inverters]
     }
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
       incr inverters
     }
     foreach iterm [$inst getITerms] {

@@ -34,11 +34,11 @@ build/flow/4_taps.odb: build/flow/3_macros.odb flow/taps.tcl $(STAGE_INPUTS)
 build/flow/5_pdn.odb: build/flow/4_taps.odb flow/pdn.tcl $(STAGE_INPUTS)
 	$(call stage,flow/pdn.tcl,build/flow/5_pdn.log)
 
-build/flow/6_scan.odb: build/flow/5_pdn.odb flow/scan.tcl $(STAGE_INPUTS)
+build/flow/6_scan.odb: build/flow/5_pdn.odb flow/scan.tcl flow/chains.tcl $(STAGE_INPUTS)
 	$(call stage,flow/scan.tcl,build/flow/6_scan.log)
 	grep '^scan:' build/flow/6_scan.log
 
-build/place/vxu.def build/place/vxu.odb build/place/vxu.v &: build/flow/6_scan.odb flow/place.tcl $(STAGE_INPUTS)
+build/place/vxu.def build/place/vxu.odb build/place/vxu.v &: build/flow/6_scan.odb flow/place.tcl flow/chains.tcl $(STAGE_INPUTS)
 	$(call stage,flow/place.tcl,build/flow/7_place.log)
 	cat build/place/summary.txt
 
@@ -97,7 +97,7 @@ build/cts/vxu.def build/cts/vxu.odb build/cts/vxu.v &: build/place/vxu.odb flow/
 	$(call clock_reports,build/cts/vxu.odb,build/cts,0)
 	cat build/cts/summary.txt
 
-build/route/vxu.def build/route/vxu.odb &: build/cts/vxu.odb flow/route.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+build/route/vxu.def build/route/vxu.odb &: build/cts/vxu.odb flow/route.tcl flow/chains.tcl flow/clock_report.tcl $(STAGE_INPUTS)
 	mkdir -p build/route
 	$(call stage,flow/route.tcl,build/flow/10_route.log)
 	$(call clock_reports,build/route/vxu.odb,build/route,1)
