@@ -13,15 +13,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# V6 cuts need 0.045 um of space (pdngen packs them 0.034 apart) and V8 cuts a wider pitch still,
-# so the M6 to M9 stacks and the mesh vias take a 0.114 um cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The M7 pad of each M6 to M9 stack may be at most 0.64 um wide, so the stack is held to a few columns
+# of square cuts. The wide V6 bars are left out because they sit only 0.034 um apart where the deck wants 0.045.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns \
+  -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across each macro's M4 supply pins, denser than over the rows

@@ -74,6 +74,13 @@ set core_strap_pitch 5.4
 set macro_strap_pitch 2.16
 set mesh_width 1.6
 set mesh_pitch 10.0
+# The grid leaves out a stack from M6 to M9 wherever its M8 pad comes within about 1 um of an M8
+# strap, so the M6 pairs repeat at half the mesh pitch and lie midway between the M8 straps.
+set m6_strap_pitch [expr {$mesh_pitch / 2}]
+set m6_strap_offset 4.3
+# five columns at 0.128 um make a 0.544 um M7 pad, a width of M7's table
+set stack_cut_pitch {0.128 0.114}
+set stack_columns 5
 
 # scan
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
