@@ -75,4 +75,4 @@ Each row is one fault that a review showed with a failing case (R for the first 
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
-R9 is half settled by signoff-1: every SRAM draws 5.5 mW in the workload, so no extra macro power is configured, but the IR drop is 27.9% against 2%, and the grid's straps and vias still have to be designed from that run.
+R9 is half settled: every SRAM draws 5.5 mW in the workload (signoff-1 and signoff-2), so no extra macro power is configured, but the IR drop is still 3.08% against 2% at the east-edge SRAMs after the grid rework of pdn-1 (signoff-2).

@@ -19,3 +19,5 @@ cts-1,2026-12-20,885a862 with uncommitted flow changes,clock tree and repair,59.
 route-1,2026-12-20,885a862 with uncommitted flow changes,detailed route,95.7,0.0,4.0,28,0,5683.4,38199,"third attempt of the stage; overflow over the adjusted capacity only; extracted, two corners; clk skew 33.1 ps slow and 26.6 ps fast"
 final-1,2026-12-20,885a862 with uncommitted flow changes,GDS and views; layout sign-off,106.4,0.0,4.3,,0,5683.4,38199,"sign-off slack at SS and hold at FF with extracted wires; slack, electrical, clocks, placement, macros, grid and routing pass, antenna not applicable; clk skew 30.3 ps, port skew 18.8 ps"
 signoff-1,2026-12-20,03b3380,sign-off,106.4,0.0,4.3,28,271,5683.4,38199,"whole sign-off run: 26 checks pass; IR drop 27.9% and DRC rules M7.W.2 and V6.S.1-2-3 fail; own checks pass"
+pdn-1,2026-12-20,03b3380 with flow/pdn.tcl and flow/settings.tcl changed (two scratch variants),grid trial,61.1,0.0,5.5,,0,,,"variant B: narrow via stacks and M6 at half the mesh pitch; M7.W.2 and V6.S.1-2-3 cleared; IR drop 3.08% (from 27.9%)"
+signoff-2,2026-12-20,a7e08e0,sign-off,75.6,0.0,5.3,17,0,5663.5,37924,"whole sign-off on the reworked grid: DRC clean, IR drop 3.08% open, all other checks and the own checks pass"

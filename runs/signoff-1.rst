@@ -75,3 +75,13 @@ The sign-off DRC sampled 38 of the die's 187 windows, so the full count is large
 
 Both failures stand in ``signoff/pending`` and are the next work on the grid.
 Hold at FF is met by only 4.3 ps, under the few picoseconds of margin that the flow aims at, and deserves a look in the same round.
+
+Repeat through make signoff
+---------------------------
+
+On commit c38616d, which also counts the clock inverters in the floorplan check and rebuilds the scan, placement and routing stages when the chain trace changes, ``make signoff`` ran the same steps again from the make target.
+It gave the same figures, and with the pending list in place the verdict read::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN vxu (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, levels, faults
+  own checks: PASS, 5 checks
