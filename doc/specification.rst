@@ -326,19 +326,25 @@ SLVT is used only on paths that need it, and must stay within 32% of the cells.
 Size
 ----
 
-These are plan estimates. The measured counts by module go into the first synthesis record.
+The plan estimated about 48,000 cells.
+The first synthesis at the deepest working file came to about 30,400 cells and placement to about 38,000, so the planned size is corrected to 38,000 placed cells, and the ceiling of the specification is twice that, 76,000.
+The table gives the plan's estimate and the measured synthesis counts at ``WF_DEPTH`` 16 (synth-4 in runs/, without the clock gates that the pipes gained later).
 
-=========================================  =========================================  ==========
-unit                                       module                                     cells
-=========================================  =========================================  ==========
-working file, 12 entries, 4 read ports     ``vxu_wfile``                              17,000
-crossbar, shifter, parity prediction       ``vxu_permute``                            7,000
-binary and decimal adders, sign check      ``vxu_adder``                              7,000
-residue checks                             ``vxu_residue``                            3,000
-operand select and pipeline registers      ``vxu_operand`` and the pipe stages        9,000
-retirement, retry, repair and APB          ``vxu_retire``, ``vxu_apb``                5,000
-register file                              ``vxu_regfile``                            9 macros
-=========================================  =========================================  ==========
+=========================================  =========================================  ==========  ==========
+unit                                       module                                     plan        synth-4
+=========================================  =========================================  ==========  ==========
+working file, 16 entries, 4 read ports     ``vxu_wfile``                              17,000      6,865
+crossbar, shifter, parity prediction       ``vxu_permute``                            7,000       5,754
+binary and decimal adders, sign check      ``vxu_adder`` without the residue checks   7,000       3,864
+residue checks                             ``vxu_residue``                            3,000       1,148
+operand select and pipeline registers      ``vxu_operand`` and the top level          9,000       8,352
+retirement, retry, repair and APB          ``vxu_retire``, ``vxu_apb``                5,000       3,987
+register file wrappers and synchronizers   ``vxu_regfile``, reset synchronizers       9 macros    432
+total after synthesis                                                                 48,000      30,402
+placed, with scan, tree and repair                                                    48,000      37,924
+=========================================  =========================================  ==========  ==========
+
+The placed count is that of the routed layout of signoff-2.
 
 Verification
 ------------

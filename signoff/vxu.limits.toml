@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 48,000 cells; the ceiling allows for synthesis settings
-cells = 96000
+# planned size 38,000 placed cells, corrected from 48,000 after the first synthesis at
+# the deepest working file; the ceiling allows for synthesis settings
+cells = 76000
 
 [limits]
 ir_drop_pct = 2.0
@@ -90,3 +91,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ops_per_1000_cycles"
 min = 1000
+
+# outline fixed at RTL freeze: 1.5:1, 48% utilization of the rows outside the macro channels
+[[goal]]
+figure = "die_area_um2"
+max = 17400

@@ -4,11 +4,13 @@ design = "design.json"
 patience = 3
 
 # the layout folder; an earlier stage can be judged with -D layout=build/place
+# and another netlist with -D synth=FOLDER
 [vars]
 layout = "build/final"
+synth = "build/synth"
 
 [files]
-synth = "build/synth/vxu.v"
+synth = "$synth/vxu.v"
 def = "$layout/vxu.def"
 gds = "$layout/vxu.gds"
 
