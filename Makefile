@@ -14,6 +14,7 @@ all: views
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 include checks/checks.mk
 
@@ -28,8 +29,9 @@ bench:
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks
 # on the final layout. Both always run, and the target fails if either failed.
-OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/route/scan_chains.txt \
-  RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def
+OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/eco/scan_chains.txt \
+  RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def \
+  CLOCK_GATING_NETLIST=build/final/vxu.v
 
 signoff: layout
 	@status=0; \

@@ -4,7 +4,7 @@ include tools/own_checks.mk
 
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_DIR := build/owncheck
-OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power
+OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power check-clock-gating
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
@@ -123,7 +123,7 @@ MACRO_POWER_REPORT ?= build/signoff/vxu/power/instances.tsv
 MACRO_POWER_DEF ?= build/place/vxu.def
 
 check-macro-power: $(MACRO_POWER_DEF)
-	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF)
+	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF) --config signoff/vxu.toml
 
 # The hand-made table stands in for the report until a full sign-off run has written one.
 MACRO_POWER_SAMPLE := $(firstword $(wildcard $(MACRO_POWER_REPORT)) tests/cases/owncheck_power_handmade.tsv)
@@ -133,3 +133,22 @@ check-macro-power-selftest: $(MACRO_POWER_DEF)
 	@sed -f tests/cases/owncheck_power_low_macro.sed $(MACRO_POWER_SAMPLE) > $(OWN_DIR)/selftest/power_low_macro.tsv
 	@checks/expect_refusal.sh tests/cases/owncheck_power_low_macro.sed "^macro_power: FAIL.* 2\.100 mW" $(OWN_DIR)/selftest/power_low_macro.log \
 	  python3 checks/macro_power.py $(OWN_DIR)/selftest/power_low_macro.tsv --def $(MACRO_POWER_DEF)
+
+# share of clk registers behind a clock gate, and a reason for each ungated group
+CLOCK_GATING_NETLIST ?= build/place/vxu.v
+CLOCK_GATING_REASONS := checks/clock_gating_reasons.txt
+
+check-clock-gating: $(CLOCK_GATING_NETLIST)
+	@python3 checks/clock_gating.py $(CLOCK_GATING_NETLIST) $(CLOCK_GATING_REASONS)
+
+CLOCK_GATING_CASES := $(wildcard tests/cases/owncheck_clock_gating_*.sed)
+check-clock-gating-selftest: $(CLOCK_GATING_NETLIST)
+	@if [ -z "$(CLOCK_GATING_CASES)" ]; then echo "check-clock-gating-selftest: no damaged cases"; exit 1; fi
+	@for case in $(CLOCK_GATING_CASES); do \
+	  folder=$(OWN_DIR)/selftest/$$(basename $$case .sed); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed -f $$case $(CLOCK_GATING_NETLIST) > $$folder/vxu.v; \
+	  if cmp -s $(CLOCK_GATING_NETLIST) $$folder/vxu.v; then echo "$$case: left the netlist as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case "^clock_gating: FAIL.* $$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
+	    python3 checks/clock_gating.py $$folder/vxu.v $(CLOCK_GATING_REASONS) || exit 1; \
+	done

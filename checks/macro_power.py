@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 MACRO_MIN_MW = 3.0
@@ -14,7 +15,19 @@ def main():
     parser.add_argument("report", help="the power report's table of instances (tab-separated, in watts)")
     parser.add_argument("--def", dest="layout", help="a DEF of the block, which gives the macros to expect")
     parser.add_argument("--macro", default="fakeregfile_64x64")
+    parser.add_argument("--config", help="a sign-off configuration whose [power] macro_mw adds to each macro")
     arguments = parser.parse_args()
+
+    # The sign-off command adds the configured extra to every instance of the macro, so a
+    # macro counts at its reported power plus that extra.
+    extra_mw = 0.0
+    if arguments.config:
+        try:
+            config = tomllib.loads(Path(arguments.config).read_text())
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"macro_power: FAIL, cannot read {arguments.config}: {error}")
+            return 1
+        extra_mw = float(config.get("power", {}).get("macro_mw", {}).get(arguments.macro, 0.0))
 
     path = Path(arguments.report)
     if not path.exists():
@@ -32,7 +45,7 @@ def main():
         row = line.split("\t")
         try:
             if row[column["cell"]] == arguments.macro:
-                power[row[column["instance"]]] = float(row[column["total_w"]]) * 1e3
+                power[row[column["instance"]]] = float(row[column["total_w"]]) * 1e3 + extra_mw
         except (IndexError, ValueError):
             print(f"macro_power: FAIL, {path} line {number} cannot be read: {line[:80]}")
             return 1
@@ -42,7 +55,7 @@ def main():
         components = re.findall(r"^\s*-\s+(\S+)\s+" + re.escape(arguments.macro) + r"\b", Path(arguments.layout).read_text(), re.M)
         expected = {name.replace("\\", "") for name in components}
 
-    print("macro                                   power_mw")
+    print(f"macro                                   power_mw (report + {extra_mw:.3f} mW configured)")
     for name, milliwatts in sorted(power.items()):
         print(f"{name:38s}  {milliwatts:8.3f}")
 

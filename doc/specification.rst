@@ -206,12 +206,36 @@ Clocks, resets and test
 ``clk`` arrives from the core's clock spine at the southwest corner only, while the macros and most registers lie east and north of it.
 A buffered trunk on M6 and M7 carries it to the middle of the register mass and ends above the clock gates.
 The tree builder works below the trunk and balances gated and ungated branches together, within 350 ps of insertion delay and 80 ps of skew at every register and SRAM clock pin.
-The 18 SRAM clock pins are joined to the register tree after it is built rather than given a tree of their own.
+Each SRAM port is clocked through a clock gate of its own, and the 18 gates are joined to the register tree after it is built rather than given a tree of their own.
+Each macro's pair of gates hangs one level or more above the registers, so that the macro is clocked about 40 ps ahead of the registers' mean arrival.
+That pays for the 50 ps of hold at the macro's inputs without a string of hold buffers, and gives the read paths the same 40 ps.
 ``apb_pclk`` enters on the west edge beside the APB pins and has its own small tree.
 
 Every register group with an enable is gated through ``vxu_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``.
 A gate adds 50 to 70 ps at SS.
 This is why the trunk must end above the gates, since gated branches hung below a hand-built tap would not be balanced, and why skew is measured at every register, gated or not.
+
+Each pipe stage's registers sit behind one clock gate that is enabled by the valid bit of the stage before, so a stage without an operation takes no clock edge.
+This covers the operand stage and the pipe input registers, the permute stages P2 and P3 and their check copy, and the add stages A2 to A4 and their check copy together with the residue registers beside them.
+Some of these registers used to load in every cycle and now hold while their stage is empty.
+That is safe because every reader qualifies them with the stage's valid bit, and the testbench confirms it.
+The operand stage is also clocked by a repair read, so that the capture after it finds no working-file hit and takes all three SRAM words.
+
+In the working file, each entry has a gate for its allocation fields, enabled by its own allocation, and its data gate also clocks the status, error and injected bits that arrive with the result.
+The operand origins and the check errors of all entries share one gate each, enabled by the valid bits of the ports that write them, and each entry's select stays a multiplexer behind it.
+Retirement gates the staged entry's fields, the completion fields, the repair address and the uncorrectable mask.
+A gate's enable is timed against the gate's own clock pin, which the tree reaches 50 to 70 ps before the registers, so it must come from registers through shallow logic.
+Where the exact enable waits for the retirement decision, the gate is enabled by a register-only term that covers it and the decision selects behind the gate.
+
+Each SRAM macro has two gates in ``vxu_sram_64x64``, one for the read clock enabled by the read enable and one for the write clock enabled by the write enable.
+The macro's view charges 1.345 pJ on every clock edge, enabled or not, so an idle port draws no clock power behind its gate.
+The macro keeps its read data and its contents without an edge, so a port needs its clock only in the cycles that it is used.
+The read enables are decoded from the issue register in about six gates.
+The write enable follows the retirement decision, about nine gates after the retirement word register, and it is the gate enable with the least slack.
+
+Valid bits, the allocation and retirement pointers, the working file's entry flags, the state machines, the one-cycle event registers and the synchronizers stay on the ungated clock.
+They are 165 of the 5,713 ``clk`` registers after synthesis, so 97.1% of them sit behind a gate (62.0% before the pipes were gated).
+The project's own clock-gating check lists every ungated group with its written reason and fails on a group without one.
 
 Each reset passes through ``vxu_reset_sync``, two flip-flops in its own domain that synchronize both assertion and release.
 ASAP7's scan flip-flops have no asynchronous reset, so every register takes the synchronized reset as a synchronous reset.
@@ -383,6 +407,11 @@ RTL freeze
 The RTL was frozen at commit ced6c32, after the first whole sign-off run (signoff-1 in runs/) passed the testbench, gate-level simulation, coverage, mutants, equivalence and crossings on it.
 The outline is fixed with it at a core of 158.76 x 105.84 um inside a die of 160.92 x 108.0 um, sized from the measured cell area (place-8 and signoff-1).
 From now on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded in runs/ with the change.
+
+One change has been made since the freeze.
+A review found no clock gate in the permute pipe, the adders or the residue checks (synth-3), and 2,172 of the 5,731 ``clk`` registers ungated at the clock tree (cts-1), against "clock gating throughout".
+The pipe stages and the remaining register groups with an enable were gated, and each SRAM port got a clock gate (Clocks, resets and test), with no change seen at the ports.
+The run record gate-1 in runs/ gives the counts, the testbench, coverage, mutant and equivalence results and the power before and after.
 
 Changes from the first plan
 ---------------------------

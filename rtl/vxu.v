@@ -190,6 +190,7 @@ module vxu #(
 
   vxu_regfile u_regfile (
     .clk            (clk),
+    .scan_en        (scan_en),
     .read_enable_a  (sram_read_enable_a),
     .read_address_a (sram_read_address_a),
     .read_word_a    (sram_word_a),
@@ -316,6 +317,7 @@ module vxu #(
     .clk                  (clk),
     .reset                (reset),
     .flush                (flush),
+    .scan_en              (scan_en),
     .in_valid             (permute_in_valid),
     .in_tag               (pipe_tag),
     .in_injected          (pipe_injected),
@@ -366,6 +368,7 @@ module vxu #(
     .clk                  (clk),
     .reset                (reset),
     .flush                (flush),
+    .scan_en              (scan_en),
     .in_valid             (adder_in_valid),
     .in_tag               (pipe_tag),
     .in_injected          (pipe_injected),

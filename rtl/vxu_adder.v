@@ -12,6 +12,7 @@ module vxu_adder #(
   input                  clk,
   input                  reset,
   input                  flush,
+  input                  scan_en,
 
   input                  in_valid,
   input  [TAG_WIDTH-1:0] in_tag,
@@ -176,7 +177,18 @@ module vxu_adder #(
       a2_valid <= in_valid;
   end
 
-  always @(posedge clk) begin
+  // The stage registers load only with a valid operation, because every
+  // later use of them is qualified by the stage's valid bit.
+  wire a2_clock;
+
+  vxu_clock_gate u_a2_gate (
+    .clock       (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clock (a2_clock)
+  );
+
+  always @(posedge a2_clock) begin
     a2_tag                  <= in_tag;
     a2_injected             <= in_injected;
     a2_binary               <= binary;
@@ -191,15 +203,10 @@ module vxu_adder #(
     a2_duplicate_b_negative <= duplicate_b_negative;
     a2_magnitude_equal      <= magnitude_equal;
     a2_magnitude_zero       <= magnitude_zero;
-  end
-
-  always @(posedge clk) begin
-    if (in_valid) begin
-      a2_element_start <= element_start;
-      a2_start_sum     <= start_sum;
-      a2_generate      <= segment_generate;
-      a2_propagate     <= segment_propagate;
-    end
+    a2_element_start        <= element_start;
+    a2_start_sum            <= start_sum;
+    a2_generate             <= segment_generate;
+    a2_propagate            <= segment_propagate;
   end
 
   // A2: nibble generate and propagate
@@ -298,7 +305,16 @@ module vxu_adder #(
       a3_valid <= a2_valid;
   end
 
-  always @(posedge clk) begin
+  wire a3_clock;
+
+  vxu_clock_gate u_a3_gate (
+    .clock       (clk),
+    .enable      (a2_valid),
+    .test_enable (scan_en),
+    .gated_clock (a3_clock)
+  );
+
+  always @(posedge a3_clock) begin
     a3_tag                  <= a2_tag;
     a3_injected             <= a2_injected;
     a3_binary               <= a2_binary;
@@ -313,14 +329,9 @@ module vxu_adder #(
     a3_duplicate_b_negative <= a2_duplicate_b_negative;
     a3_duplicate_subtract   <= duplicate_subtract;
     a3_duplicate_zero       <= duplicate_zero;
-  end
-
-  always @(posedge clk) begin
-    if (a2_valid) begin
-      a3_element_start <= a2_element_start;
-      a3_sum           <= sum;
-      a3_nibble_carry  <= nibble_carry;
-    end
+    a3_element_start        <= a2_element_start;
+    a3_sum                  <= sum;
+    a3_nibble_carry         <= nibble_carry;
   end
 
   // A3: decimal digit correction
@@ -408,7 +419,16 @@ module vxu_adder #(
       a4_valid <= a3_valid;
   end
 
-  always @(posedge clk) begin
+  wire a4_clock;
+
+  vxu_clock_gate u_a4_gate (
+    .clock       (clk),
+    .enable      (a3_valid),
+    .test_enable (scan_en),
+    .gated_clock (a4_clock)
+  );
+
+  always @(posedge a4_clock) begin
     a4_tag                <= a3_tag;
     a4_injected           <= a3_injected | inject_hit;
     a4_binary             <= a3_binary;
@@ -418,11 +438,7 @@ module vxu_adder #(
     a4_status             <= {status_carry, status_overflow, status_invalid};
     a4_duplicate_sign     <= duplicate_sign;
     a4_duplicate_subtract <= a3_duplicate_subtract;
-  end
-
-  always @(posedge clk) begin
-    if (a3_valid)
-      a4_result <= result ^ inject_flip;
+    a4_result             <= result ^ inject_flip;
   end
 
   // A4: result parity
@@ -451,6 +467,7 @@ module vxu_adder #(
 
   vxu_residue residue (
     .clk                      (clk),
+    .scan_en                  (scan_en),
     .operand_valid            (in_valid),
     .operand_a                (in_a[127:0]),
     .operand_b                (in_b[127:0]),
@@ -483,7 +500,16 @@ module vxu_adder #(
       check_valid <= a4_valid;
   end
 
-  always @(posedge clk) begin
+  wire check_clock;
+
+  vxu_clock_gate u_check_gate (
+    .clock       (clk),
+    .enable      (a4_valid),
+    .test_enable (scan_en),
+    .gated_clock (check_clock)
+  );
+
+  always @(posedge check_clock) begin
     check_tag           <= a4_tag;
     check_binary        <= a4_binary;
     check_invalid       <= a4_invalid;
@@ -504,7 +530,16 @@ module vxu_adder #(
       ck_valid_q <= check_valid;
   end
 
-  always @(posedge clk) begin
+  wire ck_clock;
+
+  vxu_clock_gate u_ck_gate (
+    .clock       (clk),
+    .enable      (check_valid),
+    .test_enable (scan_en),
+    .gated_clock (ck_clock)
+  );
+
+  always @(posedge ck_clock) begin
     ck_tag_q           <= check_tag;
     ck_error_binary_q  <= check_binary_enable & check_binary & ~binary_match;
     ck_error_decimal_q <= check_decimal_enable & ~check_binary & ~check_invalid & ~decimal_match;

@@ -229,7 +229,18 @@ module vxu_operand #(
     end
   end
 
-  always @(posedge clk) begin
+  // A repair read also loads the stage, so that the capture after it finds
+  // no working-file hit and takes all three SRAM words.
+  wire os_clock;
+
+  vxu_clock_gate u_os_gate (
+    .clock       (clk),
+    .enable      (rf_valid_q | repair_read),
+    .test_enable (scan_en),
+    .gated_clock (os_clock)
+  );
+
+  always @(posedge os_clock) begin
     os_add_q <= add_pipe;
     os_load_q <= class_load;
     os_permute_kind_q <= rf_permute_kind;
@@ -365,7 +376,16 @@ module vxu_operand #(
     end
   end
 
-  always @(posedge clk) begin
+  wire pipe_clock;
+
+  vxu_clock_gate u_pipe_gate (
+    .clock       (clk),
+    .enable      (os_valid_q),
+    .test_enable (scan_en),
+    .gated_clock (pipe_clock)
+  );
+
+  always @(posedge pipe_clock) begin
     tag_q <= os_tag;
     injected_q <= take_operand | take_load;
     permute_kind_q <= os_permute_kind_q;

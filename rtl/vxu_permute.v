@@ -10,6 +10,7 @@ module vxu_permute #(
   input                  clk,
   input                  reset,
   input                  flush,
+  input                  scan_en,
 
   input                  in_valid,
   input  [TAG_WIDTH-1:0] in_tag,
@@ -183,7 +184,18 @@ module vxu_permute #(
       p2_valid <= in_valid;
   end
 
-  always @(posedge clk) begin
+  // The stage registers load only with a valid operation, because every
+  // later use of them is qualified by the stage's valid bit.
+  wire p2_clock;
+
+  vxu_clock_gate u_p2_gate (
+    .clock       (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clock (p2_clock)
+  );
+
+  always @(posedge p2_clock) begin
     p2_tag           <= in_tag;
     p2_injected      <= in_injected;
     p2_reserved      <= kind_reserved;
@@ -191,16 +203,11 @@ module vxu_permute #(
     p2_error_load    <= error_load;
     p2_right         <= in_right;
     p2_rotate        <= kind_rotate;
-  end
-
-  always @(posedge clk) begin
-    if (in_valid) begin
-      p2_offset_select <= offset_select;
-      p2_cross_mask    <= cross_mask;
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        p2_data[8*lane +: 8] <= lane_word[lane][7:0];
-        p2_parity[lane]      <= lane_word[lane][8];
-      end
+    p2_offset_select <= offset_select;
+    p2_cross_mask    <= cross_mask;
+    for (lane = 0; lane < 16; lane = lane + 1) begin
+      p2_data[8*lane +: 8] <= lane_word[lane][7:0];
+      p2_parity[lane]      <= lane_word[lane][8];
     end
   end
 
@@ -262,18 +269,22 @@ module vxu_permute #(
       p3_valid <= p2_valid;
   end
 
-  always @(posedge clk) begin
+  wire p3_clock;
+
+  vxu_clock_gate u_p3_gate (
+    .clock       (clk),
+    .enable      (p2_valid),
+    .test_enable (scan_en),
+    .gated_clock (p3_clock)
+  );
+
+  always @(posedge p3_clock) begin
     p3_tag           <= p2_tag;
     p3_injected      <= p2_injected | inject_hit;
     p3_error_operand <= p2_error_operand;
     p3_error_load    <= p2_error_load;
-  end
-
-  always @(posedge clk) begin
-    if (p2_valid) begin
-      p3_data   <= shifted ^ inject_flip;
-      p3_parity <= predicted;
-    end
+    p3_data          <= shifted ^ inject_flip;
+    p3_parity        <= predicted;
   end
 
   // P3: write port
@@ -296,10 +307,18 @@ module vxu_permute #(
       check_valid <= p3_valid;
   end
 
-  always @(posedge clk) begin
-    check_tag <= p3_tag;
-    if (p3_valid)
-      check_word <= wr_word;
+  wire check_clock;
+
+  vxu_clock_gate u_check_gate (
+    .clock       (clk),
+    .enable      (p3_valid),
+    .test_enable (scan_en),
+    .gated_clock (check_clock)
+  );
+
+  always @(posedge check_clock) begin
+    check_tag  <= p3_tag;
+    check_word <= wr_word;
   end
 
   // CK: parity of every result byte against its prediction
@@ -321,7 +340,16 @@ module vxu_permute #(
       ck_valid_q <= check_valid;
   end
 
-  always @(posedge clk) begin
+  wire ck_clock;
+
+  vxu_clock_gate u_ck_gate (
+    .clock       (clk),
+    .enable      (check_valid),
+    .test_enable (scan_en),
+    .gated_clock (ck_clock)
+  );
+
+  always @(posedge ck_clock) begin
     ck_tag_q           <= check_tag;
     ck_error_predict_q <= check_predict_enable & (|bad_result);
   end

@@ -2,6 +2,7 @@
 
 module vxu_regfile (
   input          clk,
+  input          scan_en,
   input          read_enable_a,
   input  [5:0]   read_address_a,
   output [143:0] read_word_a,
@@ -20,6 +21,7 @@ module vxu_regfile (
 
   vxu_regfile_copy u_copy_a (
     .clock         (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable_a),
     .read_address  (read_address_a),
     .read_word     (read_word_a),
@@ -30,6 +32,7 @@ module vxu_regfile (
 
   vxu_regfile_copy u_copy_b (
     .clock         (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable_b),
     .read_address  (read_address_b),
     .read_word     (read_word_b),
@@ -40,6 +43,7 @@ module vxu_regfile (
 
   vxu_regfile_copy u_copy_c (
     .clock         (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable_c),
     .read_address  (read_address_c),
     .read_word     (read_word_c),

@@ -2,6 +2,7 @@
 
 module vxu_regfile_copy (
   input          clock,
+  input          test_enable,
   input          read_enable,
   input  [5:0]   read_address,
   output [143:0] read_word,
@@ -15,6 +16,7 @@ module vxu_regfile_copy (
   // low data half
   vxu_sram_64x64 u_sram_lo (
     .clock         (clock),
+    .test_enable   (test_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_word[63:0]),
@@ -28,6 +30,7 @@ module vxu_regfile_copy (
   // masked off on write and their read data is left open.
   vxu_sram_64x64 u_sram_par (
     .clock         (clock),
+    .test_enable   (test_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (parity_read_data),
@@ -42,6 +45,7 @@ module vxu_regfile_copy (
   // high data half
   vxu_sram_64x64 u_sram_hi (
     .clock         (clock),
+    .test_enable   (test_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_word[127:64]),

@@ -7,6 +7,7 @@
 // in A4, and the compare is in CK.
 module vxu_residue (
   input          clk,
+  input          scan_en,
 
   input          operand_valid,
   input  [127:0] operand_a,
@@ -71,11 +72,18 @@ module vxu_residue (
   reg [17:0] fold_a;
   reg [17:0] fold_b;
 
-  always @(posedge clk) begin
-    if (operand_valid) begin
-      fold_a <= a_reduced;
-      fold_b <= b_reduced;
-    end
+  wire fold_clock;
+
+  vxu_clock_gate u_fold_gate (
+    .clock       (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clock (fold_clock)
+  );
+
+  always @(posedge fold_clock) begin
+    fold_a <= a_reduced;
+    fold_b <= b_reduced;
   end
 
   // A2: fold to mod 15 and mod 63
@@ -123,13 +131,20 @@ module vxu_residue (
   reg [5:0] predict_a63;
   reg [5:0] predict_b63;
 
-  always @(posedge clk) begin
-    if (fold_valid) begin
-      predict_a15 <= a_residue15;
-      predict_b15 <= b_residue15;
-      predict_a63 <= a_residue63;
-      predict_b63 <= b_residue63;
-    end
+  wire predict_clock;
+
+  vxu_clock_gate u_predict_gate (
+    .clock       (clk),
+    .enable      (fold_valid),
+    .test_enable (scan_en),
+    .gated_clock (predict_clock)
+  );
+
+  always @(posedge predict_clock) begin
+    predict_a15 <= a_residue15;
+    predict_b15 <= b_residue15;
+    predict_a63 <= a_residue63;
+    predict_b63 <= b_residue63;
   end
 
   // A3: element carry count
@@ -203,11 +218,18 @@ module vxu_residue (
   reg [3:0] result_predicted15;
   reg [5:0] result_predicted63;
 
-  always @(posedge clk) begin
-    if (predict_valid) begin
-      result_predicted15 <= predicted15;
-      result_predicted63 <= predicted63;
-    end
+  wire result_clock;
+
+  vxu_clock_gate u_result_gate (
+    .clock       (clk),
+    .enable      (predict_valid),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always @(posedge result_clock) begin
+    result_predicted15 <= predicted15;
+    result_predicted63 <= predicted63;
   end
 
   // A4: result nibble sum
@@ -237,12 +259,19 @@ module vxu_residue (
   reg [3:0]  check_predicted15;
   reg [5:0]  check_predicted63;
 
-  always @(posedge clk) begin
-    if (result_valid) begin
-      check_sum         <= result_reduced;
-      check_predicted15 <= result_predicted15;
-      check_predicted63 <= result_predicted63;
-    end
+  wire check_clock;
+
+  vxu_clock_gate u_check_gate (
+    .clock       (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clock (check_clock)
+  );
+
+  always @(posedge check_clock) begin
+    check_sum         <= result_reduced;
+    check_predicted15 <= result_predicted15;
+    check_predicted63 <= result_predicted63;
   end
 
   // CK: prediction less result residue

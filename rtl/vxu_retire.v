@@ -258,10 +258,17 @@ module vxu_retire #(
     end
   end
 
-  always @(posedge clk) begin
-    if (~repair_busy) begin
-      repair_address_q <= {thread_q, repair_register};
-    end
+  wire address_clock;
+
+  vxu_clock_gate u_address_gate (
+    .clock       (clk),
+    .enable      (~repair_busy),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always @(posedge address_clock) begin
+    repair_address_q <= {thread_q, repair_register};
   end
 
   assign repair_read = repair_read_q;
@@ -297,10 +304,17 @@ module vxu_retire #(
   reg [15:0] uncorrectable_mask_q;
   reg        uncorrectable_q;
 
-  always @(posedge clk) begin
-    if (repair_merge_q) begin
-      uncorrectable_mask_q <= merged_bad;
-    end
+  wire mask_clock;
+
+  vxu_clock_gate u_mask_gate (
+    .clock       (clk),
+    .enable      (repair_merge_q),
+    .test_enable (scan_en),
+    .gated_clock (mask_clock)
+  );
+
+  always @(posedge mask_clock) begin
+    uncorrectable_mask_q <= merged_bad;
   end
 
   always @(posedge clk) begin
@@ -344,8 +358,23 @@ module vxu_retire #(
     end
   end
 
-  always @(posedge clk) begin
+  // The tags are gated by whether the entry to be staged is written, a term
+  // of registers alone, because stage itself waits for the retirement
+  // decision. Stage still selects inside.
+  wire stage_ready = staged_q ? next_ready : head_ready;
+
+  wire stage_clock;
+
+  vxu_clock_gate u_stage_gate (
+    .clock       (clk),
+    .enable      (stage_ready),
+    .test_enable (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always @(posedge stage_clock) begin
     if (stage) begin
+      tag_q <= stage_tag;
       thread_q <= stage_thread;
       register_q <= stage_register;
       has_destination_q <= stage_has_destination;
@@ -357,7 +386,6 @@ module vxu_retire #(
 
   always @(posedge clk) begin
     if (stage) begin
-      tag_q <= stage_tag;
       checked_q <= stage_checked;
       error_q <= stage_error;
     end else begin
@@ -404,7 +432,17 @@ module vxu_retire #(
     retry_valid_q <= flush;
   end
 
-  always @(posedge clk) begin
+  // Only a staged entry retires, so staged_q gates these and retire selects.
+  wire complete_clock;
+
+  vxu_clock_gate u_complete_gate (
+    .clock       (clk),
+    .enable      (reset | staged_q),
+    .test_enable (scan_en),
+    .gated_clock (complete_clock)
+  );
+
+  always @(posedge complete_clock) begin
     if (reset) begin
       complete_thread_q <= 1'b0;
       complete_status_q <= 4'd0;

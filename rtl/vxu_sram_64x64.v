@@ -2,6 +2,7 @@
 
 module vxu_sram_64x64 (
   input         clock,
+  input         test_enable,
   input         read_enable,
   input  [5:0]  read_address,
   output [63:0] read_data,
@@ -11,9 +12,29 @@ module vxu_sram_64x64 (
   input  [63:0] write_mask
 );
 
+  // The macro takes its clock energy on every edge, enabled or not, so each
+  // port is clocked only in the cycles that it is used. Read data hold
+  // between reads.
+  wire read_clock;
+  wire write_clock;
+
+  vxu_clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clock (read_clock)
+  );
+
+  vxu_clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clock),
-    .wclk      (clock),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),

@@ -101,6 +101,26 @@ module vxu_wfile #(
 
   integer i;
 
+  // Operand origins and check errors are written for one entry at a time
+  // behind a gate shared by all entries, whose enable is a valid bit alone.
+  wire origin_clock;
+
+  vxu_clock_gate u_origin_gate (
+    .clock       (clk),
+    .enable      (origin_valid),
+    .test_enable (scan_en),
+    .gated_clock (origin_clock)
+  );
+
+  wire check_clock;
+
+  vxu_clock_gate u_check_gate (
+    .clock       (clk),
+    .enable      (allocate_valid | check1_valid | check2_valid),
+    .test_enable (scan_en),
+    .gated_clock (check_clock)
+  );
+
   generate
     for (n = 0; n < WF_DEPTH; n = n + 1) begin : gen_entry
       // port decode
@@ -152,18 +172,25 @@ module vxu_wfile #(
         end
       end
 
-      always @(posedge clk) begin
-        if (allocate) begin
-          has_destination_q <= allocate_has_destination;
-          store_q <= allocate_store;
-          reserved_q <= allocate_reserved;
-          thread_q <= allocate_thread;
-          register_q <= allocate_register;
-          sources_q <= allocate_sources;
-        end
+      wire allocate_clock;
+
+      vxu_clock_gate u_allocate_gate (
+        .clock       (clk),
+        .enable      (allocate),
+        .test_enable (scan_en),
+        .gated_clock (allocate_clock)
+      );
+
+      always @(posedge allocate_clock) begin
+        has_destination_q <= allocate_has_destination;
+        store_q <= allocate_store;
+        reserved_q <= allocate_reserved;
+        thread_q <= allocate_thread;
+        register_q <= allocate_register;
+        sources_q <= allocate_sources;
       end
 
-      always @(posedge clk) begin
+      always @(posedge origin_clock) begin
         if (origin) begin
           from_sram_q <= origin_from_sram;
         end
@@ -178,12 +205,22 @@ module vxu_wfile #(
         end
       end
 
-      always @(posedge clk) begin
+      // the result's tags share the data gate
+      wire data_clock;
+
+      vxu_clock_gate u_data_gate (
+        .clock       (clk),
+        .enable      (write1 | write2),
+        .test_enable (scan_en),
+        .gated_clock (data_clock)
+      );
+
+      always @(posedge data_clock) begin
         if (write2) begin
           status_q <= write2_status;
           write_error_q <= {1'b0, 1'b0, write2_error_operand};
           injected_q <= write2_injected;
-        end else if (write1) begin
+        end else begin
           status_q <= 3'd0;
           write_error_q <= {write1_error_load, write1_error_operand};
           injected_q <= write1_injected;
@@ -204,23 +241,13 @@ module vxu_wfile #(
 
       // Check errors are read before the check when the entry is staged, so
       // a new owner starts with none.
-      always @(posedge clk) begin
+      always @(posedge check_clock) begin
         if (allocate) begin
           check_error_q <= 4'd0;
         end else if (check1 | check2) begin
           check_error_q <= check_error;
         end
       end
-
-      // data behind its own clock gate
-      wire data_clock;
-
-      vxu_clock_gate u_data_gate (
-        .clock       (clk),
-        .enable      (write1 | write2),
-        .test_enable (scan_en),
-        .gated_clock (data_clock)
-      );
 
       always @(posedge data_clock) begin
         data_q <= write2 ? write2_word : write1_word;
