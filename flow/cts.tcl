@@ -1,4 +1,4 @@
-# Clock trees, SRAM clocks on the register tree, and repair at the slow and the fast corner
+# Clock trees, SRAM clocks ahead of the registers, and repair at the slow and the fast corner
 source flow/settings.tcl
 set start build/place/vxu.odb
 set corners {slow fast}
@@ -12,19 +12,6 @@ set db [ord::get_db]
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# SRAM clock pins off the clock
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# registers, so their pins join the register tree once it stands.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
-  }
 }
 
 # clk registers and their middle
@@ -93,92 +80,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}[clock_tree_options $tree_skew]
 report_cts -out_file build/cts/cts.rpt
 
-# SRAM clocks on the register tree
-# Each macro gets two buffers: a driver beside the nearest ungated leaf, fed from the net one level
-# above that leaf, and a leaf beside the macro's clock pins (25 fF each). The macro then sits as
-# many stages down the tree as those registers, and the long wire to the column is driven hard.
-proc ungated_leaf {inst} {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master]} {
-    return 0
-  }
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc add_clock_buffer {master name input x y} {
-  global block
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  return $net
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set drives_registers 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      set drives_registers 1
-      break
-    }
-  }
-  if {$drives_registers && [ungated_leaf $inst]} {
-    lappend leaves $inst
-  }
-}
-foreach iterm $sram_clock_pins {
-  set macro [$iterm getInst]
-  set name [$macro getName]
-  if {![info exists sram_clock($name)]} {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaves {
-      lassign [center $leaf] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $leaf
-      }
-    }
-    set feeds {}
-    set net [[$nearest findITerm A] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-      lappend feeds $net
-      set net [[[$net getFirstOutput] getInst] findITerm A]
-      set net [$net getNet]
-    }
-    set stem [string map {. _} $name]_clk
-    set wire [add_clock_buffer $sram_clock_driver ${stem}_driver [lindex $feeds 1] {*}[center $nearest]]
-    set sram_clock($name) [add_clock_buffer $sram_clock_buffer ${stem}_leaf $wire \
-      [expr {[[$macro getBBox] xMin] - int(2.0 * $dbu)}] $pin_y]
-    set sram_feeds($name) [list 1 $feeds [$block findInst ${stem}_driver]]
-    puts [format "cts: %s clocked beside leaf %s, %.1f um away" $name [$nearest getName] [expr {$best / double($dbu)}]]
-  }
-  $iterm connect $sram_clock($name)
-}
-global_connect
-detailed_placement
-
-# Each macro's driver then moves up or down the chain of nets above its leaf until the macro is
-# clocked within sram_clock_window of the registers' mean arrival at the slow corner.
+# SRAM clocks ahead of the registers
+# The tree builder balances each SRAM port's clock gate with the registers' gates, so the macros
+# are clocked with the registers. Each gate is lifted up its branch one buffer at a time until its
+# macro is clocked sram_clock_advance ahead of the registers' mean arrival at the slow corner. That
+# pays for the macro's 50 ps of hold at its inputs and gives the read paths the same time.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 proc mean_register_arrival {} {
@@ -191,29 +97,48 @@ proc mean_register_arrival {} {
   }
   expr {$sum / $count}
 }
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set target [mean_register_arrival]
-  set moved 0
-  foreach name [array names sram_feeds] {
-    lassign $sram_feeds($name) level feeds driver
-    set arrival [get_property [get_pins $name/rclk] arrival_max_rise]
-    set error [expr {$arrival - $target}]
-    puts [format "cts: round %d %s level %d arrival %.1f ps, %+.1f ps from the registers' mean" $round $name $level $arrival $error]
-    if {$error > $sram_clock_window && $level < [llength $feeds] - 1} {
-      incr level
-    } elseif {$error < -$sram_clock_window && $level > 0} {
-      incr level -1
-    } else {
-      continue
+
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach pin {rclk wclk} {
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect [lindex $feeds $level]
-    set sram_feeds($name) [list $level $feeds $driver]
-    incr moved
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    lappend sram_gates [list "[$inst getName]/$pin" [[$driver getInst] findITerm CLK]]
   }
-  if {$moved == 0} break
 }
+
+for {set round 1} {$round <= $sram_clock_lifts} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[mean_register_arrival] - $sram_clock_advance}]
+  set lifted 0
+  foreach gate $sram_gates {
+    lassign $gate macro_pin clock_pin
+    set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+    puts [format "cts: round %d %s at %.1f ps, %+.1f ps from its target" $round $macro_pin $arrival [expr {$arrival - $target}]]
+    if {$arrival - $target < $sram_clock_window} continue
+
+    # one buffer up; a buffer left without loads goes
+    set net [$clock_pin getNet]
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr lifted
+  }
+  if {$lifted == 0} break
+}
+detailed_placement
 
 save_stage 8_tree
 

@@ -1,6 +1,6 @@
 # Final database, DEF and netlist, for the GDS merge and sign-off
 source flow/settings.tcl
-set start build/route/vxu.odb
+set start build/eco/vxu.odb
 set corners {slow fast}
 set tree_built 1
 source flow/setup.tcl

@@ -75,12 +75,12 @@ MERGE_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5
 MERGE_GDS = klayout -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(MERGE_LEFS)" \
   -rd cell_gds="$(MERGE_CELLS)" -rd allow_empty='fake.*' -rd top=vxu
 
-.PHONY: cts route final views layout picture-routed
+.PHONY: cts route eco final layout picture-routed
 cts: build/cts/vxu.def
 route: build/route/vxu.def
+eco: build/eco/vxu.def
 final: build/final/vxu.gds
-views: build/views/vxu.lef
-layout: cts route final views signoff/vxu.power.toml
+layout: cts route eco final views signoff/vxu.power.toml
 
 # Clock insertion and skew, one corner a session: $(1) database, $(2) output folder, $(3) extracted or not
 define clock_reports
@@ -103,24 +103,16 @@ build/route/vxu.def build/route/vxu.odb &: build/cts/vxu.odb flow/route.tcl flow
 	$(call clock_reports,build/route/vxu.odb,build/route,1)
 	cat build/route/summary.txt
 
-build/final/vxu.gds build/final/vxu.def &: build/route/vxu.def flow/final.tcl flow/final_gds.py $(STAGE_INPUTS)
+build/eco/vxu.def build/eco/vxu.odb &: build/route/vxu.odb flow/eco.tcl flow/chains.tcl $(STAGE_INPUTS)
+	mkdir -p build/eco
+	$(call stage,flow/eco.tcl,build/flow/12_eco.log)
+	cat build/eco/summary.txt
+
+build/final/vxu.gds build/final/vxu.def &: build/eco/vxu.def flow/final.tcl flow/final_gds.py $(STAGE_INPUTS)
 	mkdir -p build/final
 	$(call stage,flow/final.tcl,build/flow/11_final.log)
 	$(MERGE_GDS) -rd def_file=build/final/vxu.def -rd gds_file=build/final/vxu.gds -r flow/final_gds.py > build/final/gds.log 2>&1 || { tail -20 build/final/gds.log; exit 1; }
 	tail -3 build/final/gds.log
-
-# One session for each corner, so that each view carries its own corner's delays, and one for each mode's SDC
-build/views/vxu.lef: build/final/vxu.def flow/views.tcl $(STAGE_INPUTS)
-	mkdir -p build/views
-	for corner in slow fast; do \
-	  view_kind=timing view_corner=$$corner $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
-	    || { tail -20 build/views/views_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-	  view_kind=sdc view_mode=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
-	    || { tail -20 build/views/views_$$mode.log; exit 1; }; \
-	done
-	ls -l build/views
 
 # supply sources under the bumps, from the final DEF
 signoff/vxu.power.toml: build/final/vxu.def flow/bumps.py

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,7 +27,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across each macro's M4 supply pins, denser than over the rows
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] \
+  -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -16,6 +16,28 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+source flow/ties.tcl
+share_macro_ties $macro_master $tie_group_size $tie_group_span
+
+# SRAM clock gates beside their macros
+# Placement puts each SRAM port's clock gate near the logic of its enable, far from the macro, and
+# the gate then drives a long wire to the clock pin. The gates stand beside the pins instead, and
+# the enable takes the long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} continue
+  foreach pin {rclk wclk} {
+    set driver [[[$macro findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "place: [$macro getName]/$pin is not driven by a clock gate"
+    }
+    lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
+    set gate [$driver getInst]
+    $gate setLocation [expr {$pin_x - int(($macro_halo + 1.5) * $dbu) - [[$gate getMaster] getWidth]}] $pin_y
+    $gate setPlacementStatus PLACED
+  }
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement

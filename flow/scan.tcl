@@ -60,11 +60,62 @@ proc band_chains {insts count} {
   for {set index 0} {$index < $count} {incr index} {
     set band [lrange $by_height [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 1 [lrange $band $half end]]
-    set homeward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set outward [gate_runs [lsort -integer -index 1 [lrange $band $half end]] 1]
+    set homeward [gate_runs [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] -1]
     lappend chains [lmap item [concat $outward $homeward] { lindex $item 0 }]
   }
   return $chains
+}
+
+# A shift between registers behind different clock gates sees the skew between the gates' branches,
+# and such steps took nearly all of the 1,900 hold buffers on scan inputs, while steps within one
+# gate's registers took almost none. So within each stretch of scan_bin_width along the band the
+# registers are taken gate by gate, nearest first, starting with the gate that ended the last stretch.
+proc clock_gate_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}
+}
+
+proc gate_runs {items direction} {
+  global scan_bin_width block
+  set width [expr {int($scan_bin_width * [$block getDbUnitsPerMicron])}]
+  set bins [dict create]
+  foreach item $items {
+    dict lappend bins [expr {[lindex $item 1] / $width}] [concat $item [clock_gate_of [lindex $item 0]]]
+  }
+  set order [lsort -integer [dict keys $bins]]
+  if {$direction < 0} {
+    set order [lreverse $order]
+  }
+  set result {}
+  set gate ""
+  set x ""
+  set y ""
+  foreach bin $order {
+    set left [dict get $bins $bin]
+    while {[llength $left] > 0} {
+      # nearest register of the current gate, or else the nearest of any
+      set best -1
+      set best_cost 1e30
+      set index 0
+      foreach item $left {
+        lassign $item inst item_x item_y item_gate
+        set cost [expr {$x eq "" ? $direction * $item_x : abs($item_x - $x) + abs($item_y - $y)}]
+        if {$item_gate ne $gate} {
+          set cost [expr {$cost + 1e12}]
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $index
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst x y gate
+      lappend result [list $inst $x $y]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $result
 }
 
 # Drivers left without loads when a scan output is rewired (the RTL ties the scan outputs low)

@@ -72,8 +72,15 @@ set tap_distance 25
 set rail_width 0.018
 set core_strap_pitch 5.4
 set macro_strap_pitch 2.16
+set macro_strap_width 0.216
 set mesh_width 1.6
 set mesh_pitch 10.0
+# M9 straps at half the M8 pitch, so that each 16 um bump pad lands on three or four of them
+# (1.0 um apart, the spacing that straps over 1 um wide need)
+set m9_width 1.5
+set m9_spacing 1.0
+set m9_pitch 5.0
+set m9_offset 1.0
 # The grid leaves out a stack from M6 to M9 wherever its M8 pad comes within about 1 um of an M8
 # strap, so the M6 pairs repeat at half the mesh pitch and lie midway between the M8 straps.
 set m6_strap_pitch [expr {$mesh_pitch / 2}]
@@ -89,9 +96,13 @@ set clk_chains 8
 set apb_chains 1
 set stitch_chain_file $flow_dir/scan_chains.txt
 set scan_chain_file build/place/scan_chains.txt
+set scan_bin_width 20.0
 
 # placement
 set place_density 0.60
+# one tie cell for up to eight neighbouring constant SRAM pins within 4 um
+set tie_group_size 8
+set tie_group_span 4.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -103,12 +114,12 @@ set route_adjustment 0.25
 # the tree builder balances the gated branches below it. Clock wires are estimated as M5.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_layers M6-M7
-set trunk_stages 4
+set trunk_stages 3
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
-set sram_clock_driver BUFx12f_ASAP7_75t_L
-set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set sram_clock_window 15
+set sram_clock_advance 30
+set sram_clock_window 10
+set sram_clock_lifts 3
 set max_insertion 350
 set max_skew 80
 set tree_skew 50
@@ -125,3 +136,7 @@ foreach vt {L SL} {
   }
 }
 set route_slack_floor -20
+
+# ECO on the routed database: a round runs only below these slacks
+set eco_setup_margin 5
+set eco_hold_margin 3
