@@ -1,41 +1,103 @@
-# Hand-off views: the abstract, timing model and SPEF of one corner, or the SDC of one mode
+# Hand-off views: SPEF, timing model and clock insertion of one corner, the abstract, or the integration SDC of one mode
 source flow/settings.tcl
-set start build/final/vxu.odb
-set tree_built 1
+set views build/views
 
-if {$::env(view_kind) eq "sdc"} {
+if {$::env(view_kind) eq "abstract"} {
+  read_db build/final/vxu.odb
+  write_abstract_lef -bloat_occupied_layers $views/vxu.lef
+} elseif {$::env(view_kind) eq "sdc"} {
+  # integration constraints
+  # The template holds the insertion of the signed-off layout. Each line is replaced with this
+  # layout's figure, so the file must carry every line exactly once.
   set mode $::env(view_mode)
-  set corners slow
-  set sdc_func constraints/vxu_$mode.sdc
-  source flow/setup.tcl
-  write_sdc -digits 4 build/views/vxu_$mode.sdc
+  set template constraints/integration/vxu_$mode.sdc
+  set figures {}
+  foreach suffix {ss ff} {
+    set source [open $views/insertion_$suffix.txt]
+    foreach line [split [read $source] \n] {
+      if {[llength $line] == 2} {
+        dict set figures [lindex $line 0]_insertion_$suffix [lindex $line 1]
+      }
+    }
+    close $source
+  }
+  if {[dict size $figures] != 4} {
+    error "views: insertion figures [dict keys $figures], expected clk and apb at ss and ff"
+  }
+  set source [open $template]
+  set lines [split [read $source] \n]
+  close $source
+  dict for {name value} $figures {
+    set places [lsearch -all -regexp $lines "^set $name "]
+    if {[llength $places] != 1} {
+      error "views: $template sets $name [llength $places] times"
+    }
+    lset lines [lindex $places 0] "set $name $value"
+  }
+  set copy [open $views/vxu_$mode.sdc w]
+  puts -nonewline $copy [join $lines \n]
+  close $copy
+  puts "views: $views/vxu_$mode.sdc with [join [dict values $figures] {, }] ps"
 } else {
-  set corners $::env(view_corner)
-  set suffix [dict get {slow ss fast ff} $corners]
+  set corner $::env(view_corner)
+  set suffix [dict get {slow ss fast ff} $corner]
 
+  # model constraints
   # write_timing_model counts the clock port's driving cell into every arc, so the model is made
   # from a copy of the constraints without set_driving_cell.
-  file mkdir build/views/model_sdc
-  foreach name [glob constraints/*.sdc] {
-    set source [open $name]
+  file mkdir $views/model_sdc
+  foreach name {vxu_common.sdc vxu_func.sdc} {
+    set source [open constraints/$name]
     set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
     close $source
-    set copy [open build/views/model_sdc/[file tail $name] w]
+    set copy [open $views/model_sdc/$name w]
     puts -nonewline $copy [join $lines \n]
     close $copy
   }
-  set sdc_func build/views/model_sdc/vxu_func.sdc
-  source flow/setup.tcl
 
+  # layout and one corner
+  read_db build/final/vxu.odb
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+  source $platform/setRC.tcl
+
+  # parasitics
   extract_parasitics -ext_model_file $rc_rules
-  write_spef build/views/vxu_$suffix.spef
-  read_spef build/views/vxu_$suffix.spef
-  write_timing_model -library_name vxu_$suffix build/views/vxu_$suffix.lib
+  write_spef $views/vxu_$suffix.spef
+  read_spef $views/vxu_$suffix.spef
+
+  # functional mode, scan_en held low as in sign-off
+  # The timer warns about a name that matches nothing and drops the command, so a warning stops here.
+  set ::clock_tree_built 1
+  utl::redirectStringBegin
+  set sdc_failed [catch {read_sdc $views/model_sdc/vxu_func.sdc} sdc_error]
+  set sdc_messages [utl::redirectStringEnd]
+  puts -nonewline $sdc_messages
+  if {$sdc_failed} {
+    error $sdc_error
+  }
+  if {[llength [lsearch -all -glob [split $sdc_messages \n] {*WARNING*}]] > 0} {
+    error "views: the model constraints gave warnings"
+  }
+
+  write_timing_model -library_name vxu_$suffix $views/vxu_$suffix.lib
   report_worst_slack -max
   report_worst_slack -min
 
-  if {$corners eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers build/views/vxu.lef
-    file copy -force build/final/vxu.v build/views/vxu.v
+  # clock insertion
+  # The block's budgets count from the register nearest the mean arrival, late for setup and early
+  # for hold, so the integration constraints take these two arrivals at that register.
+  set insertion [open $views/insertion_$suffix.txt w]
+  foreach {clock name} {clk clk apb_pclk apb} {
+    set pin [dict get [at_mean_arrival $clock] -reference_pin]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+      error "views: no rising arrival of $clock at [get_full_name $pin]: $text"
+    }
+    set value [expr {$corner eq "slow" ? $late : $early}]
+    puts "views: $clock at [get_full_name $pin], early $early ps, late $late ps"
+    puts $insertion "$name $value"
   }
+  close $insertion
 }

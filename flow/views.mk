@@ -1,0 +1,57 @@
+# Hand-off views of the signed-off layout, and the check of the timing models against the flat block
+
+VIEWS := build/views
+VIEW_FILES := $(addprefix $(VIEWS)/,vxu.gds vxu.lef vxu.v vxu_ss.lib vxu_ff.lib vxu_ss.spef vxu_ff.spef \
+  vxu_func.sdc vxu_shift.sdc)
+VIEW_INPUTS := build/final/vxu.gds build/final/vxu.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
+
+.PHONY: views check-views check-views-selftest
+
+views: $(VIEW_FILES)
+	ls -l $(VIEWS)
+
+# The layout stage writes its database and netlist with the GDS and the DEF.
+$(VIEWS)/vxu.gds: build/final/vxu.gds
+	mkdir -p $(VIEWS)
+	cp build/final/vxu.gds $@
+
+$(VIEWS)/vxu.v: build/final/vxu.gds
+	mkdir -p $(VIEWS)
+	cp build/final/vxu.v $@
+
+$(VIEWS)/vxu.lef: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	view_kind=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/views_abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/views_abstract.log; exit 1; }
+
+# One session for each corner, because with both corners loaded every view gets the slow corner's
+# clock-to-output delays.
+VIEW_CORNER_ss := slow
+VIEW_CORNER_ff := fast
+$(VIEWS)/vxu_%.lib $(VIEWS)/vxu_%.spef $(VIEWS)/insertion_%.txt: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	view_kind=timing view_corner=$(VIEW_CORNER_$*) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+	grep '^views:' $(VIEWS)/views_$*.log
+
+# integration constraints of one mode, with the insertion of both corners
+$(VIEWS)/vxu_%.sdc: constraints/integration/vxu_%.sdc $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt flow/views.tcl
+	view_kind=sdc view_mode=$* tclsh flow/views.tcl
+
+# model against the flat block, setup at SS and hold at FF
+check-views: $(VIEW_FILES)
+	@python3 checks/views_timing.py --views $(VIEWS) --out $(VIEWS)/check
+
+# Each damaged view must fail the check for the group that its case names. The cases reuse the
+# flat timing of check-views.
+VIEWS_CASES := $(wildcard tests/cases/views_*.sed)
+check-views-selftest: check-views
+	@for case in $(VIEWS_CASES); do \
+	  folder=$(VIEWS)/selftest/$$(basename $$case .sed); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  set -- $$(sed -n 's/^# input: //p' $$case); \
+	  sed -f $$case $(VIEWS)/$$2 > $$folder/$$2; \
+	  if cmp -s $(VIEWS)/$$2 $$folder/$$2; then echo "$$case: left $$2 as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case "^views_timing: FAIL.*$$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
+	    python3 checks/views_timing.py --views $(VIEWS) --out $$folder/run --flat $(VIEWS)/check $$1 $$folder/$$2 || exit 1; \
+	done
