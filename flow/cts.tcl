@@ -113,30 +113,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A lift that overshoots the target by more than the window is taken back, and that gate stays.
+set settled {}
+set left_nets {}
 for {set round 1} {$round <= $sram_clock_lifts} {incr round} {
   estimate_parasitics -placement
   set target [expr {[mean_register_arrival] - $sram_clock_advance}]
-  set lifted 0
+  set lifted {}
   foreach gate $sram_gates {
     lassign $gate macro_pin clock_pin
+    if {$macro_pin in $settled} continue
     set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
     puts [format "cts: round %d %s at %.1f ps, %+.1f ps from its target" $round $macro_pin $arrival [expr {$arrival - $target}]]
-    if {$arrival - $target < $sram_clock_window} continue
-
-    # one buffer up; a buffer left without loads goes
     set net [$clock_pin getNet]
-    if {[$net getFirstOutput] eq "NULL"} continue
-    set buffer [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    $clock_pin disconnect
-    $clock_pin connect [[$buffer findITerm A] getNet]
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
+    if {$arrival - $target < $sram_clock_window || [$net getFirstOutput] eq "NULL"
+        || ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend settled $macro_pin
+      continue
     }
-    incr lifted
+    $clock_pin disconnect
+    $clock_pin connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    lappend lifted [list $macro_pin $clock_pin $net]
   }
-  if {$lifted == 0} break
+  if {[llength $lifted] == 0} break
+
+  estimate_parasitics -placement
+  foreach lift $lifted {
+    lassign $lift macro_pin clock_pin net
+    if {[get_property [get_pins $macro_pin] arrival_max_rise] < $target - $sram_clock_window} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lappend settled $macro_pin
+      puts "cts: $macro_pin stays, one more buffer up is too early"
+    } else {
+      lappend left_nets $net
+    }
+  }
+}
+
+# buffers left without loads
+foreach net [lsort -unique $left_nets] {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
 }
 detailed_placement
 

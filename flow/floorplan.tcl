@@ -1,4 +1,4 @@
-# Outline and rows, sized from the synthesized cell area
+# Outline and rows, fixed at RTL freeze, and the utilization that the synthesized cells give it
 source flow/settings.tcl
 set start $netlist
 source flow/setup.tcl
@@ -25,16 +25,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core of the target utilization at 1.5:1
+# The outline was sized at RTL freeze for the target utilization at 1.5:1 and stays as it was
+# frozen. The core that the cells of this netlist would call for is only reported.
 set macro [[ord::get_db] findMaster $macro_master]
 set channel_area [expr {[llength $column_order] * $macro_channel * [llength $stack_order] * [$macro getHeight] / double($dbu)}]
 set grown_area [expr {($cell_area + $scan_extra) * (1.0 + $cell_growth)}]
 set core_area [expr {($grown_area - $channel_density * $channel_area) / $target_utilization + $channel_area + $macro_area}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($aspect_ratio * $rows * $row_height / $site_width))}]
-puts [format "floorplan: cells %.1f um2, scan %.1f um2, grown %.1f um2, macros %.1f um2, channels %.1f um2, core %d sites x %d rows (%.2f x %.2f um)" \
-  $cell_area $scan_extra $grown_area $macro_area $channel_area $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set rows $frozen_rows
+set sites $frozen_sites
+set frozen_area [expr {$rows * $row_height * $sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, grown %.1f um2, macros %.1f um2, channels %.1f um2, core %d sites x %d rows (%.2f x %.2f um), %.0f um2 where the target utilization asks for %.0f um2" \
+  $cell_area $scan_extra $grown_area $macro_area $channel_area $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  $frozen_area $core_area]
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl

@@ -52,6 +52,9 @@ set aspect_ratio 1.5
 set cell_growth 0.15
 set channel_density 0.15
 set core_margin 1.08
+# outline fixed at RTL freeze: a core of 158.76 x 105.84 um in a die of 160.92 x 108.0 um
+set frozen_rows 392
+set frozen_sites 2940
 
 # pins
 set pin_hor_layer M4
@@ -117,7 +120,7 @@ set trunk_layers M6-M7
 set trunk_stages 3
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
-set sram_clock_advance 30
+set sram_clock_advance 15
 set sram_clock_window 10
 set sram_clock_lifts 3
 set max_insertion 350
