@@ -21,3 +21,10 @@ final-1,2026-12-20,885a862 with uncommitted flow changes,GDS and views; layout s
 signoff-1,2026-12-20,03b3380,sign-off,106.4,0.0,4.3,28,271,5683.4,38199,"whole sign-off run: 26 checks pass; IR drop 27.9% and DRC rules M7.W.2 and V6.S.1-2-3 fail; own checks pass"
 pdn-1,2026-12-20,03b3380 with flow/pdn.tcl and flow/settings.tcl changed (two scratch variants),grid trial,61.1,0.0,5.5,,0,,,"variant B: narrow via stacks and M6 at half the mesh pitch; M7.W.2 and V6.S.1-2-3 cleared; IR drop 3.08% (from 27.9%)"
 signoff-2,2026-12-20,a7e08e0,sign-off,75.6,0.0,5.3,17,0,5663.5,37924,"whole sign-off on the reworked grid: DRC clean, IR drop 3.08% open, all other checks and the own checks pass"
+gate-1,2026-12-20,4e28f54,synthesis,-19.5,-40.9,,,,,28570,"clock gating throughout: 97.1% of clk registers gated (62.0% before), 99 clock gates, 1,760 fewer cells; testbench on RTL and netlist, coverage, mutants and equivalence pass; ideal clocks"
+trace-1,2026-12-20,a7e08e0 and a scratch variant A (M6 straps at 5.4 um),detailed route,61.1,0.0,5.5,,0,,37924,"pdn-1's variants rebuilt: A +108.0 ps and B +61.1 ps at route; same path, same places, A's repair had upsized 13 of 25 cells"
+grid-1,2026-12-20,c6d384a with scratch grids on the signoff-2 layout,grid trial,,,,,,,,"M9 at 1.5 um every 5 um and 0.216 um macro straps chosen from grid trials; VDD 1.47% and VSS 2.08% on the gated layout before the outline was restored"
+place-10,2026-12-20,dd88a78,placement,103.8,0.0,7.5,17,,5061.5,31829,"gated RTL on the frozen outline; 90 shared tie cells (720 before); SRAM clock gates beside their pins; scan by clock gate; 43.6% rows"
+cts-2,2026-12-20,dd88a78,clock tree and repair,58.9,0.0,5.3,,,5268.0,33219,"trunk of three BUFx16f; SRAM gates lifted to 15 ps ahead; 1,167 hold buffers (2,617 in cts-1)"
+route-2,2026-12-20,dd88a78,detailed route,60.8,0.0,5.1,24,0,5318.8,33820,"extracted; clk insertion 232.6 to 282.5 ps at SS, skew 49.8 ps over all sinks; 1,767 hold cells in the final netlist (3,252 in signoff-2); ECO stage found nothing to repair"
+signoff-3,2026-12-20,dd88a78 (bump sources regenerated from its layout),sign-off,72.4,0.0,4.7,24,0,5318.8,33820,"SIGNOFF PASS: 28 checks pass; IR drop 1.56% VDD and 1.31% VSS; power 50.3 mW"

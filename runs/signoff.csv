@@ -3,16 +3,16 @@ vxu,bench_cycles,3838
 vxu,bench_ops_per_1000_cycles,1000
 vxu,bench_steady_end_ns,1544
 vxu,bench_steady_start_ns,544
-vxu,cell_area_um2,5663.54
+vxu,cell_area_um2,5318.77
 vxu,core_area_um2,16803.2
 vxu,die_area_um2,17379.4
-vxu,excepted_endpoints,1470
+vxu,excepted_endpoints,1490
 vxu,exceptions,10
-vxu,hold_slack_ns,0.005258
+vxu,hold_slack_ns,0.004706
 vxu,max_delays_ns,11
 vxu,period_ns,1
-vxu,power_mw,65.8256
-vxu,setup_slack_ns,0.075629
-vxu,synth_cells,30330
-vxu,timed_endpoints,24660
-vxu,wire_length_um,394963
+vxu,power_mw,50.2935
+vxu,setup_slack_ns,0.072446
+vxu,synth_cells,28570
+vxu,timed_endpoints,24758
+vxu,wire_length_um,369948
