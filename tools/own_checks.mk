@@ -6,3 +6,6 @@ OWN_THREADS ?= 4
 # start. The cells' specify blocks stay off, so the netlist runs with zero delay. Includes are
 # taken from the file list's folder.
 netlist_sim = $(SIMULATOR) sim -nospecify --threads $(OWN_THREADS) --seed 1 +incdir+$(dir $(1)) -f $(1) --top $(2) > $(3) 2>&1
+
+# One testbench run on RTL, four states, with a fixed seed; the file list, top and plusargs follow.
+rtl_sim = $(SIMULATOR) sim --threads $(OWN_THREADS) --seed 1 --timescale 1ns/1ps
