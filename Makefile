@@ -15,11 +15,12 @@ all: views
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/reports.mk
 include model/model.mk
 include checks/checks.mk
 
 # checks run at every landing
-ci: function place equivalence early check-floorplan check-floorplan-selftest
+ci: function check-whitebox check-whitebox-selftest place equivalence early check-floorplan check-floorplan-selftest
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
@@ -28,7 +29,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks
-# on the final layout. Both always run, and the target fails if either failed.
+# and the read-port report on the final layout. All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/eco/scan_chains.txt \
   RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def \
   CLOCK_GATING_NETLIST=build/final/vxu.v
@@ -37,6 +38,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(OWN_FINAL) || status=1; \
+	$(MAKE) --no-print-directory read-ports || status=1; \
 	exit $$status
 
 clean:

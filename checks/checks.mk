@@ -4,7 +4,7 @@ include tools/own_checks.mk
 
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_DIR := build/owncheck
-OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power check-clock-gating
+OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power check-clock-gating check-whitebox
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
@@ -151,4 +151,28 @@ check-clock-gating-selftest: $(CLOCK_GATING_NETLIST)
 	  if cmp -s $(CLOCK_GATING_NETLIST) $$folder/vxu.v; then echo "$$case: left the netlist as it was"; exit 1; fi; \
 	  checks/expect_refusal.sh $$case "^clock_gating: FAIL.* $$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
 	    python3 checks/clock_gating.py $$folder/vxu.v $(CLOCK_GATING_REASONS) || exit 1; \
+	done
+
+# White-box checks of the working file's stored check state and the retirement stage's checked
+# flag, on the RTL in every testbench run. They stand outside the sign-off command, whose
+# testbench may not reach inside the design.
+WHITEBOX_RTL ?= rtl
+WHITEBOX_DIR ?= $(OWN_DIR)/whitebox
+
+check-whitebox:
+	@python3 checks/whitebox.py --sim "$(rtl_sim)" --rtl $(WHITEBOX_RTL) --out $(WHITEBOX_DIR)
+
+# Each case is a mutant that the sign-off command's mutation check leaves alive; the white-box
+# checks must refuse it.
+WHITEBOX_CASES := $(wildcard tests/cases/whitebox_*.sed)
+check-whitebox-selftest:
+	@if [ -z "$(WHITEBOX_CASES)" ]; then echo "check-whitebox-selftest: no mutants"; exit 1; fi
+	@for case in $(WHITEBOX_CASES); do \
+	  folder=$(OWN_DIR)/selftest/$$(basename $$case .sed); \
+	  file=$$(sed -n 's/^# file: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.v $$folder/rtl/; \
+	  sed -f $$case rtl/$$file > $$folder/rtl/$$file; \
+	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "$$case: left $$file as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case "^whitebox: FAIL" $$folder/check.log \
+	    $(OWN_MAKE) check-whitebox WHITEBOX_RTL=$$folder/rtl WHITEBOX_DIR=$$folder/run || exit 1; \
 	done

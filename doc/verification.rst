@@ -20,7 +20,8 @@ run                        what it exercises
 ``loadstore``              loads and stores back to back, and stores of results at the minimum distance
 ``decimal``                the packed-decimal adder against worked results, invalid digits and signs included
 ``workload``               the sustained stream that measures throughput and gives the activity for power
-``errors``                 one injected fault at every checker's point, each retried and bit-exact afterwards
+``errors``                 every kind of checked error injected several times and counted exactly, with targets 2 to 5
+                           in every working-file entry, then faults with every checker on and with a checker off
 ``repair``                 a damaged register-file copy, read and repaired through the retry
 ``restart``                ``issue_restart`` in the same cycle as the retry, in the next and much later
 ``reset_clk``              a ``clk`` reset in mid-traffic with an injection outstanding, and a reset in test mode
@@ -30,21 +31,127 @@ run                        what it exercises
 
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
 ``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
+The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own.
+
+Error injection
+---------------
+
+The ``errors`` run starts with one block for each kind of error that the checkers cover, injected through INJECT with the bench as APB master.
+Each block writes CHECK_EN first.
+A checker that can also see the kind's fault is turned off for the block, so that each fault is counted by exactly one checker.
+The parity prediction is off during load faults, because a loaded byte keeps its parity bit through the permute pipe.
+The retirement parity is off during the parity-prediction and decimal-sign sweeps, so that a fault that its own checker missed would retire and fail the comparison with the model.
+
+For every injection the bench checks that ``retry_valid`` rises exactly once, that the retry rewinds to the faulty operation as the oldest not completed, and that this operation is transferred a second time only after ``issue_restart`` has been sampled, and then completes.
+At the start and end of each block RETRIES and all seven ERRORS_n are read through a fresh snapshot and must equal the bench's own count exactly.
+The block then stores every register written so far and reads each through all three copies at once with a PERM of itself, whose result is stored too.
+Every completion and store is compared bit-exact with the reference model, so a copy left damaged shows as a retry that no injection explains, and a wrong word as a store mismatch.
+
+The three operand-parity kinds use target 7.
+It inverts one bit of a freshly loaded register in copy A, B or C at its retirement, and the next read through that copy's operand port (A or B of an ADD or SUB, C of a PERM, SHIFT or ROTATE) fails its parity check and repairs the register.
+Load faults are taken by the next LOAD behind up to five operations that do not pass the load point, and retirement-parity faults by the next operation that writes a register or stores, behind up to four reserved operations that do neither.
+The check-stage kinds sweep all 16 working-file entries as before.
+Bytes, bits, threads and registers are drawn from the run's seed.
+
+At the end the run prints one line per kind, such as::
+
+  INJECT kind=decimal_sign target=5 checker=5 injections=16 retries=16 counter=16 compare=pass
+
+Here ``retries`` counts the ``retry_valid`` pulses seen during the block, ``counter`` is the increase of the kind's ERRORS_n read through APB, and ``compare`` is ``pass`` when the block reported no error.
+The table is taken from ``signoff run signoff/vxu.toml --only design,bench --out build/signoff/bench -j 3``, run on 2026-12-21 on the RTL of commit a30d390 with this bench, in which every run passed.
+
+==================  ===============  ========  ==========  ============  =======  =======
+kind                target           CHECK_EN  injections  retries seen  counter  compare
+==================  ===============  ========  ==========  ============  =======  =======
+operand, copy A     7, copy 0        0x7F      4           4             4 (0)    pass
+operand, copy B     7, copy 1        0x7F      4           4             4 (0)    pass
+operand, copy C     7, copy 2        0x7F      4           4             4 (0)    pass
+load parity         1                0x7B      6           6             6 (1)    pass
+parity prediction   2                0x3F      16          16            16 (2)   pass
+binary residue      3                0x7F      16          16            16 (3)   pass
+decimal residue     4                0x7F      16          16            16 (4)   pass
+decimal sign        5                0x3F      16          16            16 (5)   pass
+retirement parity   6                0x7F      6           6             6 (6)    pass
+==================  ===============  ========  ==========  ============  =======  =======
+
+The counter column gives the increase and, in parentheses, the ERRORS_n that holds it.
+After the blocks the run keeps its earlier cases, which are a fault at every target 0 to 6 with every checker on, a faulted addition discarded by an older load's retry and faulted again, and faults retired with their checker off.
+The whole run takes 48,838 cycles and 101 retries, and about 3.6 s of simulation.
+It was run on the RTL only. The gate-level runs of the sign-off command were not repeated for this change.
 
 Mutants
 -------
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic.
-On the RTL of this release the bench catches 29 of the 30 and 16 of the 20, against bars of 26 and 14 (``signoff run --only coverage,mutants``).
+On the RTL of this release the bench catches 29 of the 30 and 16 of the 20, against bars of 26 and 14 (``signoff run signoff/vxu.toml --only coverage,mutants --out build/signoff/mutants -j 3``, run on 2026-12-21 with the bench described above).
+Coverage in the same run is 99.6% of lines and 99.2% of branches.
 The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
 
-Five survivors remain, and we believe that none of them can be seen at the ports under legal stimulus:
+Five survivors remain, and none of them changes a port under legal stimulus.
 
-* the SRAM write clock inverted: the word is then written half a cycle early, which differs only for a read of the same word at the same edge, and the working file serves every such read;
-* an entry's stored checked bit stuck at 0, and the load condition of an entry's stored check errors inverted (two mutants): the retirement stage stages an entry no later than the cycle in which its check arrives and then takes the check from the pipe's check port, so the stored copies are never read (a probe in every run found no staging after the check had arrived);
-* the retirement stage's checked flag stuck at 1, for the same reason.
+========  =======  =================================================================================
+mutant    draw     change
+========  =======  =================================================================================
+9         all      write clock of the high SRAM of copy B inverted
+99        control  entry 9's stored checked bit left clear when its check arrives
+91, 102   control  load condition of the stored check errors inverted, in entries 13 and 15
+106       control  checked flag staged into the retirement register stuck at 1
+========  =======  =================================================================================
 
-These are listed here rather than answered by a test, because no test can show them. The stored check bits guard a case that the pipe latencies rule out today, and stay in the design because a change of either pipe's length would bring the case back.
+With the write clock inverted the word is written half a cycle early.
+That differs only for a read of the same word at the same edge, and the working file serves every such read, so no test at the ports or inside the design can show it.
+It stays listed here with this argument.
+
+The other four concern state that only the retirement stage reads, and the stage's timing hides them.
+An entry is written at the end of cycle W and is staged into the retirement register at the end of W + 1, or when an older entry ahead of it retires.
+Its check result reaches the check ports in W + 2.
+Every entry is therefore staged no later than the cycle in which its check arrives, and the retirement decision takes the result from the check ports, so the stored checked bit and the stored check errors are never read.
+A staged flag forced to 1 only anticipates the check that arrives at the next edge, where the decision is the same.
+
+White-box checks
+~~~~~~~~~~~~~~~~
+
+``tb/vxu_whitebox.sv`` asserts what the working-file table of the specification says about this state.
+Its checkers are bound into ``vxu_wfile`` and ``vxu_retire`` and read their registers by hierarchical name.
+
+==========  ==========================================================================================
+mutants     assertion
+==========  ==========================================================================================
+(99)        an allocated entry's stored checked bit is clear until its check arrives and set after it
+91, 102     an allocated entry's stored check errors are none until its check arrives, and afterwards
+            equal the errors that the check delivered
+99, 106     while an entry is staged, the retirement register's checked flag equals the entry's stored
+            checked bit
+none        a staged entry whose flag is clear receives its check at the next edge, which is the timing
+            argument above
+==========  ==========================================================================================
+
+An entry is usually freed at the edge at which its check arrives, so the first assertion seldom sees entry 9 with its check in. Mutant 99 is found by the third.
+
+We applied the four mutants by hand to a copy of the RTL in ``build/mutants/``, where a plusarg selects one at a time, and ran all twelve runs on each, with and without the checks.
+Without them every run passed on every mutant, as in the mutation check.
+With them every run passed on the unchanged RTL, and each mutant failed.
+
+========  ============================================  ==============================================================
+mutant    runs that failed                              first failure (run, time)
+========  ============================================  ==============================================================
+99        all but ``apb`` (11 of 12)                    ``decimal``, 133 ns: retirement register: checked flag 1 for
+                                                        entry 9, whose stored checked bit is 0
+91        ``errors``, ``random`` seed 1                 ``errors``, 14,363 ns: working-file entry 13: stored check
+                                                        errors 0000, its check gave 0001
+102       ``errors``, ``random`` seed 2, ``restart``    ``errors``, 14,974 ns: working-file entry 15: stored check
+                                                        errors 0000, its check gave 0001
+106       all 12                                        every run but ``apb`` at 107 ns: retirement register: checked
+                                                        flag 1 for entry 0, whose stored checked bit is 0
+========  ============================================  ==============================================================
+
+The checks do not count in the sign-off command.
+Its design check refuses a bench that reaches inside the design, and with the file among the bench's files in ``design.json`` it failed ``bench/inside`` on the two bind lines.
+Its mutation runs also simulate a flattened copy of the mutated RTL, in which neither module exists.
+The file is therefore kept out of the sign-off bench, and the mutation counts above are those of the bench alone.
+``make check-whitebox`` runs the twelve runs on the RTL with the checks bound in, in the simulator, and is part of ``make ci`` and of the own checks.
+``make check-whitebox-selftest`` applies three of these mutants from ``tests/cases/whitebox_*.sed`` to a copy of the RTL, in every entry at once (the stored checked bit left clear, the stored errors' load condition inverted, and the staged flag stuck at 1), and passes only if the check refuses each; it failed 11, 5 and 12 of the twelve runs respectively.
+The design is not changed to remove a mutant. The stored check bits guard a case that the pipe latencies rule out today, and stay in the design because a change of either pipe's length would bring the case back.
 
 Models
 ------

@@ -485,6 +485,37 @@ module vxu_tb;
   int        late_restart_count = 0;
   int        held_younger_count = 0;
   int        same_cycle_restart_count = 0;
+  int        retry_oldest = -1;
+
+  // injection kinds of the errors run, one per checker point
+  localparam int KINDS = 9;
+  localparam int KIND_COPY_A = 0;
+  localparam int KIND_COPY_B = 1;
+  localparam int KIND_COPY_C = 2;
+  localparam int KIND_LOAD = 3;
+  localparam int KIND_PREDICT = 4;
+  localparam int KIND_BINARY = 5;
+  localparam int KIND_DECIMAL = 6;
+  localparam int KIND_SIGN = 7;
+  localparam int KIND_RETIRE = 8;
+  string     kind_name [KINDS] = '{"operand_copy_a", "operand_copy_b", "operand_copy_c", "load_parity",
+                                   "parity_prediction", "binary_residue", "decimal_residue",
+                                   "decimal_sign", "retirement_parity"};
+  int        kind_target [KINDS] = '{7, 7, 7, 1, 2, 3, 4, 5, 6};
+  int        kind_checker [KINDS] = '{0, 0, 0, 1, 2, 3, 4, 5, 6};
+  logic [6:0] kind_enable [KINDS] = '{7'h7F, 7'h7F, 7'h7F, 7'h7B, 7'h3F, 7'h7F, 7'h7F, 7'h3F, 7'h7F};
+
+  // Single injections per kind; the sweeps place one in every entry instead.
+  // Loop bounds are variables, so that Verilator keeps one copy of each
+  // inlined task rather than unrolling them.
+  int        kind_repeats [KINDS] = '{4, 4, 4, 6, 0, 0, 0, 0, 6};
+  int        kind_count = KINDS;
+  int        kind_injections [KINDS];
+  int        kind_retries [KINDS];
+  int        kind_counter [KINDS];
+  bit        kind_failed [KINDS];
+  bit        kind_run [KINDS];
+  int        kind_active = -1;
 
   // transfers since the last flush, and the entries each sweep reached
   int        since_flush = 0;
@@ -526,7 +557,19 @@ module vxu_tb;
   // ------------------------------------------------------------------
   // reporting
 
+  // one line per injection kind of the errors run, also when it ends early
+  function automatic void report_kinds();
+    if (kind_active >= 0)
+      kind_failed[kind_active] = 1;
+    for (int k = 0; k < KINDS; k++)
+      $display("INJECT kind=%s target=%0d checker=%0d injections=%0d retries=%0d counter=%0d compare=%s",
+               kind_name[k], kind_target[k], kind_checker[k], kind_injections[k], kind_retries[k],
+               kind_counter[k], (kind_run[k] && !kind_failed[k]) ? "pass" : "FAIL");
+  endfunction
+
   function automatic void finish_bench();
+    if (test_name == "errors")
+      report_kinds();
     $display("FIGURE cycles %0d", cycle);
     $display("vxu_tb: %s: %0d transfers, %0d completions, %0d retries, %0d errors",
              test_name, transfers, completions, retries_seen, error_count);
@@ -537,11 +580,11 @@ module vxu_tb;
     $finish;
   endfunction
 
+  // The error limit ends the run at the next clk edge. Calling finish_bench
+  // here would copy it into every caller that Verilator inlines.
   function automatic void report_error(string message);
     error_count++;
     $display("ERROR %s cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
-    if (error_count >= ERROR_LIMIT)
-      finish_bench();
   endfunction
 
   task automatic run_program(int limit = 20000);
@@ -775,6 +818,9 @@ module vxu_tb;
     retries_seen++;
     since_flush = 0;
     last_progress = cycle;
+    retry_oldest = complete_pointer;
+    if (kind_active >= 0)
+      kind_retries[kind_active]++;
 
     // cause
     if (complete_pointer < prog.length && faulty_attempt[complete_pointer])
@@ -1001,6 +1047,8 @@ module vxu_tb;
       report_error("watchdog expired");
       finish_bench();
     end
+    if (error_count >= ERROR_LIMIT)
+      finish_bench();
   end
 
   // ------------------------------------------------------------------
@@ -1616,8 +1664,26 @@ module vxu_tb;
 
   task automatic begin_injection(int target, int byte_index, int bit_index, bit retried);
     arm_injection(target, byte_index, bit_index);
+    if (kind_active >= 0)
+      kind_injections[kind_active]++;
     retries_before = retries_seen;
     allowed_retries = retried ? 1 : 0;
+  endtask
+
+  // The retry must stop at the faulty operation, as the oldest not completed,
+  // and its second transfer must follow the sampled issue_restart.
+  task automatic check_reissue(string what, int index);
+    if (retry_oldest != index)
+      report_error($sformatf("%s: retry rewound to op %0d, expected the faulty %s", what, retry_oldest,
+                             prog.describe(index)));
+    else if (attempts[index] != 2)
+      report_error($sformatf("%s: %s transferred %0d times, expected 2", what, prog.describe(index),
+                             attempts[index]));
+    else if (restart_edge < retry_sample || transfer_edge[index] <= restart_edge)
+      report_error($sformatf("%s: reissued at cycle %0d, retry at %0d and restart sampled at %0d", what,
+                             transfer_edge[index], retry_sample, restart_edge));
+    if (complete_pointer <= index)
+      report_error($sformatf("%s: %s did not complete after its retry", what, prog.describe(index)));
   endtask
 
   // also_mask names the checkers that the fault can reach besides its own;
@@ -1757,6 +1823,7 @@ module vxu_tb;
     int thread;
     int byte_index;
     int bit_index;
+    int index;
     for (int entry = 0; entry < WF_DEPTH; entry++) begin
       byte_index = prog.random_below(16);
       bit_index = prog.random_below(8);
@@ -1770,13 +1837,203 @@ module vxu_tb;
       thread = prog.random_below(2);
       for (int k = 0; k < fillers; k++)
         void'(append_filler(target, k == fillers - 1, prog.chance(70) ? thread : 1 - thread));
-      void'(append_faulty(target, thread, sweep));
+      index = append_faulty(target, thread, sweep);
       end_injection($sformatf("%s, entry %0d", what, entry), target, byte_index, bit_index, 1, 0, 0, 0);
+      check_reissue($sformatf("%s, entry %0d", what, entry), index);
     end
     check_counters(what, expected_retries, expected_low, expected_high);
     for (int entry = 0; entry < WF_DEPTH; entry++)
       if (!sweep_entry[sweep][entry])
         report_error($sformatf("%s: no faulty operation took working-file entry %0d", what, entry));
+  endtask
+
+  // counters of the errors run, read through a fresh snapshot
+  task automatic read_counters(string where, output int retries, output counter_range_t errors);
+    logic [31:0] data;
+    logic error;
+    take_snapshot();
+    apb_read(ADDR_RETRIES, data, error);
+    if (error !== 1'b0)
+      report_error($sformatf("%s: pslverr on RETRIES", where));
+    retries = int'(data);
+    for (int n = 0; n < 7; n++) begin
+      apb_read(ADDR_ERRORS + 12'(4 * n), data, error);
+      if (error !== 1'b0)
+        report_error($sformatf("%s: pslverr on ERRORS_%0d", where, n));
+      errors[n] = int'(data);
+    end
+  endtask
+
+  // Every register written so far is stored through operand A, and read
+  // through all three copies at once by a PERM of itself, whose result is
+  // stored as well. A copy left with bad parity then shows as a retry that no
+  // fault explains.
+  function automatic void append_readback();
+    bit written [2][32];
+    prog.written_registers(written);
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 32; r++)
+        if (written[t][r])
+          void'(prog.append_store(t, 5'(r)));
+    for (int r = 0; r < 32; r++) begin
+      for (int t = 0; t < 2; t++)
+        if (written[t][r])
+          void'(prog.append(prog.opcode_of(CLASS_PERM), t, 30, 5'(r), 5'(r), 5'(r)));
+      for (int t = 0; t < 2; t++)
+        if (written[t][r])
+          void'(prog.append_store(t, 30));
+    end
+  endfunction
+
+  int kind_error_start = 0;
+
+  task automatic begin_kind(int kind, logic [6:0] check_enable);
+    int retries;
+    counter_range_t errors;
+    kind_error_start = error_count;
+    expect_write(ADDR_CHECK_EN, {25'd0, check_enable}, 0, {kind_name[kind], " checker enables"});
+    read_counters(kind_name[kind], retries, errors);
+    if (retries != expected_retries)
+      report_error($sformatf("%s start: RETRIES %0d, expected %0d", kind_name[kind], retries, expected_retries));
+    for (int n = 0; n < 7; n++)
+      if (errors[n] != expected_low[n] || expected_low[n] != expected_high[n])
+        report_error($sformatf("%s start: ERRORS_%0d %0d, expected %0d", kind_name[kind], n, errors[n],
+                               expected_low[n]));
+    kind_counter[kind] = -errors[kind_checker[kind]];
+    kind_run[kind] = 1;
+    kind_active = kind;
+  endtask
+
+  // Each fault of a kind is retried once and counted once, by its own
+  // checker alone, and the state afterwards matches the model.
+  task automatic end_kind(int kind);
+    int retries;
+    counter_range_t errors;
+    void'(append_readback());
+    run_program();
+    kind_active = -1;
+    read_counters(kind_name[kind], retries, errors);
+    kind_counter[kind] += errors[kind_checker[kind]];
+    if (retries != expected_retries)
+      report_error($sformatf("%s: RETRIES %0d, expected %0d", kind_name[kind], retries, expected_retries));
+    for (int n = 0; n < 7; n++)
+      if (errors[n] != expected_low[n] || expected_low[n] != expected_high[n])
+        report_error($sformatf("%s: ERRORS_%0d %0d, expected %0d", kind_name[kind], n, errors[n],
+                               expected_low[n]));
+    if (kind_retries[kind] != kind_injections[kind] || kind_counter[kind] != kind_injections[kind])
+      report_error($sformatf("%s: %0d injections, %0d retries, counter %0d", kind_name[kind],
+                             kind_injections[kind], kind_retries[kind], kind_counter[kind]));
+    if (error_count != kind_error_start)
+      kind_failed[kind] = 1;
+  endtask
+
+  // A target 7 fault damages one copy of a freshly loaded register at its
+  // retirement. The next read through that copy fails operand parity and
+  // repairs the register, and the reissue reads it clean.
+  task automatic copy_injection(int kind, int copy, int byte_index, int bit_index);
+    int thread;
+    logic [4:0] damaged;
+    logic [4:0] other;
+    logic [4:0] result;
+    int index;
+    string what;
+    thread = prog.random_below(2);
+    damaged = 5'(21 + prog.random_below(5));
+    other = 5'(prog.random_below(16));
+    result = 5'(26 + prog.random_below(4));
+    what = $sformatf("%s r%0d thread %0d byte %0d bit %0d", kind_name[kind], damaged, thread, byte_index,
+                     bit_index);
+    arm_injection(7, byte_index, bit_index, copy);
+    kind_injections[kind]++;
+    void'(prog.append_load(thread, damaged, prog.random128()));
+    run_program();
+    wait_injection_done(7, byte_index, bit_index, copy);
+    idle(20);
+
+    retries_before = retries_seen;
+    allowed_retries = 1;
+    case (copy)
+      0: index = prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
+                             thread, result, damaged, other, 0);
+      1: index = prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
+                             thread, result, other, damaged, 0);
+      default: case (prog.random_below(3))
+        0: index = prog.append(prog.opcode_of(CLASS_PERM), thread, result, other, 5'(prog.random_below(16)),
+                               damaged);
+        1: index = prog.append({CLASS_SHIFT, 3'b000, 1'(prog.random_below(2))}, thread, result, other, 0,
+                               damaged);
+        default: index = prog.append({CLASS_ROTATE, 3'b000, 1'(prog.random_below(2))}, thread, result, other,
+                                     0, damaged);
+      endcase
+    endcase
+    void'(prog.append_store(thread, result, 7));
+    void'(prog.append_store(thread, damaged, 1));
+    run_program();
+    if (retries_seen - retries_before != 1)
+      report_error($sformatf("%s: %0d retries, expected 1", what, retries_seen - retries_before));
+    allowed_retries = 0;
+    expected_retries++;
+    expected_low[0]++;
+    expected_high[0]++;
+    check_reissue(what, index);
+  endtask
+
+  // A target 1 fault is taken by the next LOAD, behind a few operations
+  // that do not pass the load point.
+  task automatic load_injection(int byte_index, int bit_index);
+    int thread;
+    int index;
+    logic [4:0] loaded;
+    string what;
+    thread = prog.random_below(2);
+    loaded = 5'(26 + prog.random_below(4));
+    what = $sformatf("%s byte %0d bit %0d", kind_name[KIND_LOAD], byte_index, bit_index);
+    begin_injection(1, byte_index, bit_index, 1);
+    for (int k = prog.random_below(6); k > 0; k--)
+      case (prog.random_below(3))
+        0: void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(21 + prog.random_below(5)),
+                             5'(prog.random_below(16)), 0, 0));
+        1: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), 1 - thread,
+                             5'(21 + prog.random_below(5)), 5'(prog.random_below(16)), 5'(prog.random_below(16)), 0));
+        default: void'(prog.append_store(thread, 5'(prog.random_below(16))));
+      endcase
+    index = prog.append_load(thread, loaded, prog.random128());
+    void'(prog.append_store(thread, loaded, 6));
+    end_injection(what, 1, byte_index, bit_index, 1, 0, 0, 0);
+    check_reissue(what, index);
+  endtask
+
+  // A target 6 fault is taken by the next operation that retires with a
+  // register write or a store. Reserved operations ahead of it do neither,
+  // so they only move its entry.
+  task automatic retire_injection(int byte_index, int bit_index);
+    int thread;
+    int index;
+    logic [4:0] result;
+    logic [7:0] opcode;
+    string what;
+    thread = prog.random_below(2);
+    result = 5'(26 + prog.random_below(4));
+    what = $sformatf("%s byte %0d bit %0d", kind_name[KIND_RETIRE], byte_index, bit_index);
+    begin_injection(6, byte_index, bit_index, 1);
+    for (int k = prog.random_below(5); k > 0; k--)
+      void'(prog.append({4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))}, prog.random_below(2),
+                        5'(prog.random_below(32)), 0, 0, 0));
+    case (prog.random_below(6))
+      0: index = prog.append(prog.opcode_of(CLASS_MOVE), thread, result, 5'(prog.random_below(16)), 0, 0);
+      1: index = prog.append_load(thread, result, prog.random128());
+      2: index = prog.append_store(thread, 5'(prog.random_below(16)));
+      3: index = prog.append(prog.binary_opcode(CLASS_SUB, prog.random_below(5)), thread, result,
+                             5'(prog.random_below(16)), 5'(prog.random_below(16)), 0);
+      4: index = prog.append(prog.opcode_of(CLASS_DSUB), thread, result, 5'(16 + prog.random_below(4)),
+                             5'(16 + prog.random_below(4)), 0);
+      default: index = prog.append(prog.opcode_of(CLASS_PERM), thread, result, 5'(prog.random_below(16)),
+                                   5'(prog.random_below(16)), 5'(prog.random_below(16)));
+    endcase
+    if (decode(prog.ops[index].opcode).writes)
+      void'(prog.append_store(thread, result, 7));
+    end_injection(what, 6, byte_index, bit_index, 1, 0, 0, 0);
+    check_reissue(what, index);
   endtask
 
   task automatic test_errors();
@@ -1793,9 +2050,29 @@ module vxu_tb;
       void'(prog.append_load(t, 18, prog.decimal_value(20, 0)));
       void'(prog.append_load(t, 19, prog.decimal_value(25, 1)));
     end
+    void'(prog.append_load(0, 20, 128'h0123_4567_890F));
+    void'(prog.append_load(1, 20, 128'h0000_0000_00AC));
     run_program();
     expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
     expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN");
+
+    // Kinds one by one, each counted exactly. Where the spec lets a second
+    // checker see the same fault, that checker is off for the kind. With the
+    // retirement parity off, a permute or sign fault is caught by its own
+    // checker or not at all.
+    for (int kind = 0; kind < kind_count; kind++) begin
+      begin_kind(kind, kind_enable[kind]);
+      if (kind >= KIND_PREDICT && kind <= KIND_SIGN)
+        fault_sweep(kind_name[kind], kind_target[kind], kind - KIND_PREDICT + 1);
+      for (int i = 0; i < kind_repeats[kind]; i++)
+        case (kind)
+          KIND_LOAD: load_injection(prog.random_below(16), prog.random_below(8));
+          KIND_RETIRE: retire_injection(prog.random_below(16), prog.random_below(8));
+          default: copy_injection(kind, kind - KIND_COPY_A, prog.random_below(16), prog.random_below(8));
+        endcase
+      end_kind(kind);
+    end
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
 
     // Every target with every checker on. A fault that leaves a byte with bad
     // parity in the permute pipe can also reach the parity prediction and the
@@ -1882,19 +2159,7 @@ module vxu_tb;
     prog.ops[index].regenerate = 0;
     end_injection("target 6 with its checker off", 6, 11, 6, 0);
 
-    // Faults found at the check stage, in every working-file entry. With the
-    // retirement parity off, a permute or sign fault is caught by its own
-    // checker or not at all.
-    void'(prog.append_load(0, 20, 128'h0123_4567_890F));
-    void'(prog.append_load(1, 20, 128'h0000_0000_00AC));
-    run_program();
-    expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
-    fault_sweep("permute sweep", 2, 1);
-    fault_sweep("decimal sign sweep", 5, 2);
     expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
-    fault_sweep("binary adder sweep", 3, 3);
-    fault_sweep("decimal adder sweep", 4, 4);
-
     prog.random_program(300, 0);
     prog.store_all_written();
     run_program();
@@ -2305,6 +2570,13 @@ module vxu_tb;
     for (int k = 0; k < SWEEPS; k++)
       for (int i = 0; i < WF_DEPTH; i++)
         sweep_entry[k][i] = 0;
+    for (int k = 0; k < KINDS; k++) begin
+      kind_injections[k] = 0;
+      kind_retries[k] = 0;
+      kind_counter[k] = 0;
+      kind_failed[k] = 0;
+      kind_run[k] = 0;
+    end
     for (int i = 0; i < SLOTS; i++) begin
       slot_pending[i] = 0;
       slot_fault[i] = 0;
@@ -2344,7 +2616,7 @@ module vxu_tb;
       "loadstore": begin watchdog_cycles = 20000; test_loadstore(); end
       "decimal":   begin watchdog_cycles = 20000; test_decimal(); end
       "workload":  begin watchdog_cycles = 20000; test_workload(); end
-      "errors":    begin watchdog_cycles = 80000; test_errors(); end
+      "errors":    begin watchdog_cycles = 120000; test_errors(); end
       "repair":    begin watchdog_cycles = 40000; test_repair(); end
       "restart":   begin watchdog_cycles = 40000; test_restart(); end
       "reset_clk": begin watchdog_cycles = 30000; test_reset_clk(); end
