@@ -141,5 +141,7 @@ foreach vt {L SL} {
 set route_slack_floor -20
 
 # ECO on the routed database: a round runs only below these slacks
+# Hold inside a flat core reads a few ps worse than in the block alone, so the block keeps 10 ps
+# at FF on its own extraction.
 set eco_setup_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 10
