@@ -4,88 +4,234 @@ Lousada-VXU integration notes
 Lousada-VXU is delivered as the hard block ``vxu``, one per core, placed beside the issue unit with the load-store unit across the core.
 It contains its nine SRAM macros and its own clock trees, and it is fed from the core's grid through its M9 straps.
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
+Every figure below comes from the closing layout of run signoff-4 (commit 93a7edb), 160.92 x 108.0 um, unless a table names another run.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
-The views are written under build/ and stay there until a release, because the repository keeps no netlists, layouts or parasitics.
+``make views`` writes every view into build/views from the signed-off database in build/final.
+The repository keeps no netlists, layouts or parasitics, so the views are built from a clean checkout and handed over with the release.
+Each timing view comes from a layout-tool session of its own corner, because with both corners loaded every view gets the slow corner's clock-to-output delays.
 
-============  ==========================================================================
-view          content
-============  ==========================================================================
-GDS           the routed block, standard cells merged in
-LEF           abstract with the outline, the pins, the M9 supply pins and the obstructions
-Liberty SS    timing model at SS, 0.63 V, 100 C, for setup
-Liberty FF    timing model at FF, for hold
-netlist       Verilog of the routed block, with the scan flip-flops and chains
-SPEF          extracted parasitics of the routed block
-SDC           one file per mode, ``func`` and ``shift``
-============  ==========================================================================
+==================  ==========================  ==================================================================
+view                file                        content
+==================  ==========================  ==================================================================
+GDS                 ``vxu.gds``                 the routed block, standard cells merged in, SRAM cells empty
+LEF                 ``vxu.lef``                 abstract with the outline, the pins, the M9 supply pins and the obstructions
+netlist             ``vxu.v``                   Verilog of the routed block, with the scan flip-flops and chains
+SPEF SS, FF         ``vxu_ss.spef``, ...        the layout tool's extraction, in the session of each corner
+Liberty SS, FF      ``vxu_ss.lib``, ...         timing model of the functional mode, setup at SS, hold at FF
+SDC func, shift     ``vxu_func.sdc``, ...       integration constraints, with this layout's clock insertion
+==================  ==========================  ==================================================================
 
-Every ``func`` port is registered at the edge of the block, so the Liberty arcs run between the port registers and the pins and never through the SRAMs.
+The models are written from a copy of the block's constraints without ``set_driving_cell``, since the model would otherwise count the clock port's driver into every arc, and with ``scan_en`` held low, as the block is signed off.
+
+The SRAM macro
+~~~~~~~~~~~~~~
+
 The ASAP7 kit has no layout of ``fakeregfile_64x64``, only its LEF and a typical Liberty view.
-The GDS therefore holds the macro without a layout of its own, and every figure that rests on the macro is an estimate.
-
-The block routes signals on M2 to M7 (M1 carries only the cells' own pins and the rails) and its power mesh covers M8 and M9, so the core should route nothing across it.
+The block's GDS therefore holds the cell ``fakeregfile_64x64`` empty, placed nine times (``u_regfile.u_copy_{a,b,c}.u_sram_{lo,par,hi}.u_macro``), and the macro's layout must be merged into that cell where the core's GDS is assembled.
+Until then the GDS is not fit for DRC or LVS of the core.
 
 Pins
 ----
 
-The pin positions and layers are in the LEF abstract.
-Budgets are the delays outside the block, counted from the mean clock arrival at the block's registers with minimum delays of 0.
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to carry 10 fF.
+Every signal pin sits on the die edge, on M4 on the west edge and on M5 on the north and south edges.
+Positions are the pin centres in um from the die's lower left corner.
 
-===============  ===================  ============================================================  ======================
-interface        side                 ports                                                         budget
-===============  ===================  ============================================================  ======================
-clock and reset  southwest corner     ``clk``, ``rst_n``                                            ``rst_n`` asynchronous
-issue            west                 ``issue_*`` inputs, ``issue_ready``                           450 ps in, 400 ps out
-completion       west                 ``complete_valid``, ``complete_thread``, ``complete_status``  400 ps
-retry            west                 ``retry_valid``                                               400 ps
-load             south, middle third  ``load_valid``, ``load_data``, ``load_parity``                500 ps
-store            north, middle third  ``store_valid``, ``store_data``, ``store_parity``             500 ps
-APB              west                 ``apb_*``                                                     40% of 10 ns
-test             west                 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``         40% of the period
-===============  ===================  ============================================================  ======================
+===============  ======================================================  =====  =====  ==========================
+interface        ports                                                   side   layer  position (um)
+===============  ======================================================  =====  =====  ==========================
+clock            ``clk``                                                 west   M4     y = 1.02
+reset            ``rst_n``                                               west   M4     y = 1.98
+issue            ``issue_*`` inputs, ``issue_restart``, ``issue_ready``  west   M4     y = 8.65 to 41.00
+completion       ``complete_*``, ``retry_valid``                         west   M4     y = 49.07 to 49.64
+test             ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out``   west   M4     y = 49.74 to 62.60
+APB              ``apb_*``, with ``apb_pclk`` and ``apb_presetn``        west   M4     y = 62.70 to 103.60
+load             ``load_valid``, ``load_data``, ``load_parity``          south  M5     x = 53.82 to 107.10
+store            ``store_valid``, ``store_data``, ``store_parity``       north  M5     x = 53.82 to 107.10
+supply           ``VDD``                                                 top    M9     32 straps, x = 4.58 + 5 n
+supply           ``VSS``                                                 top    M9     32 straps, x = 2.08 + 5 n
+===============  ======================================================  =====  =====  ==========================
+
+Every bit of ``load_data`` and ``load_parity`` has the same x as the same bit of ``store_data`` and ``store_parity``.
+The supply straps are 1.5 um wide and run north to south from y = 1.07 to 106.93 um.
+The block routes signals on M2 to M7 and its power mesh covers M8 and M9, so the core should route nothing across it.
 
 Clocks
 ------
 
-``clk`` must come from the core's clock spine at the southwest corner, where its pin is.
-Inside, a trunk carries it to the middle of the registers and the tree builder balances every register and SRAM clock pin below it.
-The block's budget is at most 350 ps of insertion delay and at most 80 ps of skew, which matches the neighbouring units.
-The measured insertion delay is recorded by the clock-tree run and carried in the Liberty views, and the core should balance its spine to it.
+``clk`` must enter at the southwest corner, where its pin is, because the block's trunk starts there and runs to the middle of the registers.
+Insertion delay is counted from the pin to every register and SRAM clock pin, on extracted wires, by the route stage's clock report (route-2, which the ECO stage leaves unchanged).
 
-``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``, with no phase relation required.
-It enters on the west edge beside the APB pins and has its own small tree.
-Every crossing between the two clocks is synchronized inside the block, so the integrator needs no constraint between them beyond declaring them asynchronous.
+============  ======  =====  ===================  =========
+clock         corner  sinks  insertion            skew
+============  ======  =====  ===================  =========
+``clk``       SS      5,731  232.6 to 282.5 ps    49.8 ps
+``clk``       FF      5,731  147.7 to 171.9 ps    24.2 ps
+``apb_pclk``  SS      58     57.3 to 62.4 ps      5.1 ps
+``apb_pclk``  FF      58     33.0 to 35.5 ps      2.5 ps
+============  ======  =====  ===================  =========
+
+The earliest sinks are the SRAM clock pins, which the flow clocks about 15 ps ahead of the registers on purpose (232.6 to 274.4 ps at SS against 256.9 to 282.5 ps for the registers).
+The sign-off command reads 246.4 ps as the mean arrival of ``clk`` at SS and 24.0 ps of skew at the registers on its own extraction, against limits of 350 ps and 80 ps.
+``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, and every crossing is synchronized inside the block.
+
+Integration constraints
+-----------------------
+
+The integration SDC of each mode names only the block's ports and its clock ports ``clk`` and ``apb_pclk``, and reads no other file.
+A core-level tool can time the block's Liberty model with it and the ASAP7 cell library that holds the driving cell ``BUFx4_ASAP7_75t_L``.
+It carries the budgets of "Lousada-VXU specification, Timing budgets", the clock uncertainty (30 ps setup, 8 ps hold), the 5% derates on cells and nets, the driving cell and the 10 fF load.
+The sources are in constraints/integration, and ``make views`` writes the insertion of the layout at hand into the copies in build/views.
+
+============================================  ========  ===============  ==========
+ports                                         clock     budget outside   direction
+============================================  ========  ===============  ==========
+``issue_*`` inputs, ``issue_restart``         clk       450 ps           in
+``issue_ready``, ``complete_*``, ``retry_*``  clk       400 ps           out
+``load_*``                                    clk       500 ps           in
+``store_*``                                   clk       500 ps           out
+``apb_*``                                     apb_pclk  4.0 ns           in and out
+``scan_*`` in ``func``                        own       40% of period    in and out
+every port in ``shift``                       own       4.0 ns           in and out
+============================================  ========  ===============  ==========
+
+The block's own constraints count every budget from the clock arrival at its registers, so the insertion delay is inside the budget.
+The integration SDC is referenced to the clock edge at the block's clock port instead: each input delay is the budget plus the insertion, and each output delay the budget less the insertion.
+For example, the issue inputs get an input delay of 450 + 260.1 = 710.1 ps at SS, the 450 ps of the budget counted from a core register that is clocked 260.1 ps after the edge reaches ``clk``.
+The maximum delays take the late arrival at SS and the minimum delays the early arrival at FF, because the block closes setup at SS and hold at FF.
+
+==========  =========================  ==================================
+clock       corner                     insertion in the SDC (mean register)
+==========  =========================  ==================================
+``clk``     SS, maximum delays         260.1 ps
+``clk``     FF, minimum delays         133.4 ps
+apb_pclk    SS, maximum delays         47.5 ps
+apb_pclk    FF, minimum delays         23.9 ps
+==========  =========================  ==================================
+
+The integrator must treat the insertion as follows:
+
+* The core's clock spine should deliver ``clk`` to the block's pin early by the insertion, so that the block's registers and the core's registers see the same edge.
+* In timing with propagated clocks, the model's clock pin is timed as it is, with no ``set_clock_latency`` on it, because its arcs already hold the insertion.
+* The model's ``min_clock_tree_path`` and ``max_clock_tree_path`` tell the tree builder how deep the block is, and must never be added to a path.
+* The model's delay arcs are nominal, so the core must derate the model like any cell. Its setup and hold arcs already hold the block's own variation.
+* A tool that checks setup at FF or hold at SS with this file is off by the difference between the corners, about 100 ps for ``clk``.
+
+Timing models against the block
+-------------------------------
+
+``make check-views`` times a wrapper that instantiates ``vxu`` once, with every port wired to a top port, through the Liberty model and the functional integration SDC, and compares the worst slack of each port group with the flat timing of the block's netlist, the views' SPEF and the block's own constraints, setup at SS and hold at FF, one corner in each session.
+The tolerance is 5 ps on each group, below the 8 ps of hold uncertainty, and it has to cover the driver on the flat block's clock port (about 2 ps on the inputs) and the interpolation in the model's tables.
+``make check-views-selftest`` passes only if four damaged views (an issue budget of 350 ps, maximum delays from the FF insertion, derates left out, the FF model named as the SS model) are each refused for the group that they damage.
+
+==================  =====  ===========  ==========  ==========
+port group          check  model (ps)   flat (ps)   difference
+==================  =====  ===========  ==========  ==========
+issue inputs        setup  256.68       254.80      +1.88
+issue_ready         setup  142.26       142.08      +0.18
+completion, retry   setup  410.58       410.70      -0.12
+load inputs         setup  169.33       168.15      +1.18
+store outputs       setup  189.89       190.02      -0.13
+APB inputs          setup  5379.34      5387.70     **-8.36**
+APB outputs         setup  5825.66      5825.74     -0.08
+scan inputs         setup  338.80       336.71      +2.09
+scan outputs        setup  350.25       350.59      -0.34
+issue inputs        hold   24.14        23.61       +0.53
+issue_ready         hold   59.43        59.11       +0.32
+completion, retry   hold   48.54        48.32       +0.22
+load inputs         hold   27.57        27.04       +0.53
+store outputs       hold   54.78        54.49       +0.29
+APB inputs          hold   14.66        13.72       +0.94
+APB outputs         hold   46.19        46.19       +0.00
+scan inputs         hold   16.20        15.25       +0.95
+scan outputs        hold   44.69        44.68       +0.01
+==================  =====  ===========  ==========  ==========
+
+The check fails on one group: the APB inputs read 8.4 ps worse through the model at SS (``apb_paddr[9]`` into ``u_apb.read_data_q[2]``), where the path has 5.4 ns of slack against its 10 ns clock.
+The model is pessimistic there, and we have not traced the cause.
+Every other group agrees within 2.1 ps.
+The views' SPEF comes from the layout tool's extraction, which reads the block's worst setup about 11 ps worse than the sign-off command's extraction, so the model is pessimistic by about that much as a whole (measured on signoff-2's layout).
+The shift mode is only read and counted, and the asynchronous resets are not compared.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain alone.
-It is asynchronous at the pin and synchronized inside by two flip-flops, so it takes effect two or three ``clk`` edges after it changes, and ``clk`` must run throughout.
-In reset the block accepts no operation and produces no completion, retry or store, and it discards every operation that had not completed, which the core must reissue.
-A retirement is never split from its completion.
-The register file keeps its contents, and APB accesses to the ``clk``-side registers are refused with ``apb_pslverr``.
-The details are in "Lousada-VXU interface, Resets".
+Each domain has its own active-low reset, asynchronous at the pin and synchronized inside by two flip-flops of that domain.
+Both clocks must run during either reset.
+The full statement is in "Lousada-VXU interface, Resets".
 
-``apb_presetn`` resets the APB domain alone, in the same way on ``apb_pclk``, which must run throughout.
-The APB registers return to their reset values, with every checker enabled and injection disarmed, and no APB transfer completes until the reset ends.
-The ``clk`` domain keeps executing and picks up the reset values two or three ``clk`` edges later.
+===============  ============  ================================================  ================================================
+reset            domain        in reset                                          after release
+===============  ============  ================================================  ================================================
+``rst_n``        ``clk``       takes effect two or three edges after the pin;    ``issue_ready`` rises in the cycle after the
+                               no transfer, completion, retry or store, load     release edge; the issue unit must already have
+                               data ignored, working file, pipes and counters    withdrawn its old stream, because no
+                               cleared; register file kept; APB reads of         ``issue_restart`` follows a reset
+                               ``clk`` registers refused with ``apb_pslverr``
+``apb_presetn``  ``apb_pclk``  ``apb_pready`` and ``apb_pslverr`` low, no        APB registers at their reset values (every
+                               transfer completes                                checker enabled, injection disarmed); the
+                                                                                 ``clk`` side takes them two or three edges later
+===============  ============  ================================================  ================================================
 
-Power
------
+A retirement at the edge where the synchronized ``clk`` reset is asserted still completes, and nothing retires after it.
+An operation not completed by then is lost and must be reissued by the core.
 
-The supplies are VDD and VSS, and the supply pins are the block's M9 straps.
-The block's IR analysis assumes that the core feeds it from bumps at a 40 um pitch for each rail, each on a 16 um pad, with the current entering every M9 strap under a pad.
-If the core's pads or grid differ from that, the block's IR result no longer holds and must be repeated with the core's sources.
-The block draws about 100 mW in the workload (plan estimate), about half of it in the SRAM macros.
+Power and IR drop
+-----------------
 
-The IR budget is split between the levels, because their drops add.
-The block's limit of 2% of the supply on each rail is its own share, measured from its M9 straps to its cells and macros.
-The drop in the core's grid and bumps up to those straps must come out of the core's share, not out of the block's.
+The supplies are VDD and VSS, 0.70 V at the typical corner of the IR analysis, and the supply pins are the M9 straps of the pin table.
+The block draws 50.4 mW in the workload run, 36.8 mW of it in the nine macros.
+The grid was signed off with bumps at a 40 um pitch for each rail, on 16 um pads, with the current entering every M9 strap under a pad.
+In that alignment the VDD bumps lie at x, y = 20 + 40 n um from the die's lower left corner and the VSS bumps at 40 + 40 n um, so the two rails alternate diagonally, and a bump whose pad centre lies outside the die is not counted.
+
+We also ran the power and IR checks with both grids moved by half a pitch (20 um in x and in y, ``make ir-shifted``).
+That move puts each rail's bumps where the other rail's were, so VDD gets the two rows of bumps that VSS had.
+
+================  ======  =========  =======  =============================  =================
+alignment         rail    sources    drop     worst point                    run
+================  ======  =========  =======  =============================  =================
+signed off        VDD     36         1.56%    ``u_copy_c.u_sram_par``                        signoff-4
+signed off        VSS     28         1.32%    ``u_copy_a.u_sram_lo``                        signoff-4
+shifted by 20 um  VDD     22         2.10%    ``u_copy_a.u_sram_lo``         signoff-3 layout
+shifted by 20 um  VSS     48         1.03%                                   signoff-3 layout
+================  ======  =========  =======  =============================  =================
+
+The limit is 2% of the supply on each rail, and it is met in the signed-off alignment only.
+In the shifted alignment VDD misses it by 0.1 points at the low macro of copy A (102.22, 25.8 um), which lies between two rows of VDD bumps.
+The block's IR result therefore depends on the core's bump alignment, and the core must either align its bumps as above or repeat the analysis with its real sources.
+The IR budget is split between the levels, because their drops add: the block's 2% is its own share, from its M9 straps to its cells and macros.
+
+Scan
+----
+
+Shift runs at 100 MHz on both clocks, with ``scan_mode`` high throughout test and ``scan_en`` high during shift.
+The lengths and inversions are those of the chains of the closing layout (``build/eco/scan_chains.txt``, which the flow writes with each build and which goes with the netlist).
+An inversion count above the length means inverting buffers on the chain.
+
+=====  ============  ==============  ===============  ======  ==========
+chain  clock         in              out              length  inversions
+=====  ============  ==============  ===============  ======  ==========
+0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  715     715
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  715     907
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  715     817
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  715     745
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  715     869
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  715     885
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  715     767
+7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  708     710
+8      ``apb_pclk``  ``scan_in[8]``  ``scan_out[8]``  58      58
+=====  ============  ==============  ===============  ======  ==========
+
+The nine chains hold 5,771 scan flip-flops, and each shifts exactly in the project's own scan simulation.
+Within each chain the registers of one clock gate follow each other, so that a shift rarely crosses between two gates' branches.
+In functional use ``scan_en`` and ``scan_mode`` must be held low.
+
+APB registers
+-------------
+
+The register map, its reset values and the access rules are fixed in "Lousada-VXU interface, APB registers", and the counters and the snapshot in "Lousada-VXU interface, Counters".
 
 Obligations of the neighbouring units
 -------------------------------------
@@ -95,26 +241,21 @@ A broken issue rule gives undefined results, while a LOAD whose data cycle lacks
 The full statements are in "Lousada-VXU interface, Issue" and "Lousada-VXU interface, Retry".
 
 * The issue unit issues an operation that reads a register no earlier than 6 cycles after an older permute-pipe operation that writes it, and 7 cycles after an older add-pipe operation.
-* The core writes every register (for example with LOAD) before an operation reads it, because the register file is unknown after power-up.
-  A reset of the block leaves the register file as it was.
-* The block orders nothing in memory.
-  The core holds or forwards a LOAD that may alias an older STORE until that STORE has completed, because store data leaves only at retirement.
+* The core writes every register (for example with LOAD) before an operation reads it, because the register file is unknown after power-up. A reset of the block leaves the register file as it was.
+* The block orders nothing in memory. The core holds or forwards a LOAD that may alias an older STORE until that STORE has completed, because store data leaves only at retirement.
 * After ``retry_valid`` the issue unit withdraws what it presents, rewinds to the oldest operation not completed, and pulses ``issue_restart`` before it reissues.
-  The recovery unit's own retry limit ends the loop on a register that is bad in every copy.
-* The load-store unit presents ``load_valid`` with the data and parity in the second cycle after the LOAD was issued, and always accepts store data.
-  Neither port has back-pressure.
+* The load-store unit presents ``load_valid`` with the data and parity in the second cycle after the LOAD was issued, and always accepts store data. Neither port has back-pressure.
 
-Scan
-----
+Estimates
+---------
 
-The block has nine scan chains, chains 0 to 7 on ``clk`` and chain 8 on ``apb_pclk``, from ``scan_in[n]`` to ``scan_out[n]``.
-``scan_mode`` must be high throughout test, where it bypasses both reset synchronizers, and ``scan_en`` shifts the chains and opens every clock gate.
-Shift runs at 100 MHz on both clocks.
-The chains are stitched by location, so their lengths and inversions are recorded by the flow with each build and handed off with the netlist.
-In functional use ``scan_en`` and ``scan_mode`` must be held low.
+The kit gives ``fakeregfile_64x64`` a LEF and a typical Liberty view only, with no layout and no SS or FF view.
+Sign-off times the macro at every corner from that view with a 10% derate.
+These figures rest on it and are therefore estimates:
 
-Status
-------
+* the setup and hold slack of every path that starts or ends at an SRAM, such as the SRAM read paths into the operand registers,
+* the insertion delay and skew at the 18 SRAM clock pins, and so the block's clock skew,
+* the power of the macros and therefore the IR drop at both alignments,
+* DRC and LVS inside the macro outlines, which the GDS leaves empty.
 
-At this stage the block is not signed off.
-The views built now are preliminary, and the README's table gives the current figures against every target.
+The port budgets, the scan figures and the pin positions do not depend on the macro's model, because every port is registered at the block's edge.

@@ -357,16 +357,30 @@ Rails run on M1 and M2, straps on M5 and M6 join them to a mesh on M8 and M9, an
 M7 carries signals only, apart from via stacks.
 The straps cross every macro's M4 supply pins and are densest over the columns.
 
+=========  ===================================================  =================================================
+layer      straps                                               why
+=========  ===================================================  =================================================
+M1, M2     rails of every row                                   the cells' own supply
+M5         0.12 um every 5.4 um; over the macros 0.216 um       over the macros they cross the M4 supply pins
+           every 2.16 um
+M6         pairs of 0.288 um every 5 um, midway between the     a stack to M9 is built only where its M8 pad is
+           M8 straps                                            clear of the M8 straps by about 1 um
+M8         1.6 um every 10 um for each rail                     the mesh's east-west layer
+M9         1.5 um every 5 um for each rail, 1.0 um apart        three or four straps under each bump pad
+=========  ===================================================  =================================================
+
+The first IR runs showed most of the drop in the mesh, where each bump fed only the two M9 straps under its pad, and the M9 straps were doubled in number (grid-1 in runs/).
+
 We assume that the core feeds the block from bumps at a 40 um pitch for each rail, each on a 16 um pad.
 The IR analysis takes its sources on every M9 strap under a pad, at the typical corner with the workload run's activity.
 The static drop must stay within 2% of the supply on each rail.
 
 The specification assumes 3 mW for each SRAM macro.
 The macro's Liberty view charges 1.345 pJ on each edge of each of its two clocks, which is about 5.4 mW per macro at one access per cycle and about 48 mW for the nine.
+Each port of each macro is clocked through a clock gate, so a macro draws that energy only in the cycles in which it reads or writes.
 Sign-off takes that power and adds any configured extra on top, so adding 3 mW would count the macros twice.
-No extra macro power is added as long as the power report shows every macro at 3 mW or more in the workload.
-With about 50 mW of logic the block draws about 100 mW, near 5.5 W/mm2 (plan estimates).
-The strap widths and pitches come from the first IR run.
+No extra macro power is added as long as the power report shows every macro at 3 mW or more in the workload, and the project's own macro-power check fails otherwise, counting any configured extra.
+In the workload the macros of copy C draw 3.3 mW each, those of copy B 4.0 mW and those of copy A 5.0 mW, and the block 50.3 mW (signoff-3).
 
 Vt mix
 ------
@@ -395,7 +409,7 @@ total after synthesis                                                           
 placed, with scan, tree and repair                                                    48,000      37,924
 =========================================  =========================================  ==========  ==========
 
-The placed count is that of the routed layout of signoff-2.
+The placed count is that of the routed layout of signoff-2, before the pipes were gated; the closing layout has 33,820 cells after routing and 34,399 after its ECO stage (signoff-3 and signoff-4).
 
 Verification
 ------------

@@ -172,27 +172,32 @@ The timing group times both modes (functional and scan shift) at the slow and fa
 Own checks
 ----------
 
-Five checks of our own in ``checks/`` cover what the sign-off command does not measure.
+Seven checks of our own in ``checks/`` cover what the sign-off command does not measure.
 The block is hardened flat, so no timing across a hierarchy is needed.
 Each prints one verdict line with its main figure, and each was seen to fail on a damaged copy of its input.
-``make own-checks`` runs all five and ``make own-checks-selftest`` runs every self-test, which passes only when each damaged input is refused for the expected reason.
+``make own-checks`` runs all seven and ``make own-checks-selftest`` runs every self-test, which passes only when each damaged input is refused for the expected reason.
 The floorplan and scan settings (utilization, aspect ratio, keep-outs, pin sides, chain counts) are held by ``checks/check_floorplan.tcl`` under ``make check-floorplan``.
 
-=====================  ==========================================  ===================================  ==========================================
-target                 holds                                       input (make variables)               seen to fail on
-=====================  ==========================================  ===================================  ==========================================
-``check-scan``         every chain shifts its pattern out after    ``SCAN_NETLIST``, ``SCAN_CHAINS``    chain trace with one chain a cell longer,
-                       exactly its recorded length, with its       (placed netlist and chain trace)     and one with an inversion added to every
-                       recorded inversion parity                                                        chain
-``check-reset-x``      no control output is unknown once the       ``RESET_X_NETLIST`` (placed          netlist with the ``retry_valid`` or the
-                       reset has acted, from an unknown start      netlist)                             ``apb_pready`` register cut off its reset
-``check-clock-tree``   insertion delay at most 350 ps and skew at  ``CLOCK_TREE_DEF``,                  the placed layout, which has no tree
-                       most 80 ps at every clock pin of ``clk``,   ``CLOCK_TREE_SPEF``                  (``check-clock-tree-placed``)
-                       at SS, TT and FF
-``check-cell-mix``     SLVT at most 32% of the standard cells      ``CELL_MIX_INPUT`` (DEF or netlist)  netlist with every cell renamed to SLVT
-``check-macro-power``  every SRAM macro draws at least 3 mW in     ``MACRO_POWER_REPORT``               power table with one macro cut to 2.1 mW
-                       the workload
-=====================  ==========================================  ===================================  ==========================================
+======================  ==========================================  ===================================  ==========================================
+target                  holds                                       input (make variables)               seen to fail on
+======================  ==========================================  ===================================  ==========================================
+``check-scan``          every chain shifts its pattern out after    ``SCAN_NETLIST``, ``SCAN_CHAINS``    chain trace with one chain a cell longer,
+                        exactly its recorded length, with its       (placed netlist and chain trace)     and one with an inversion added to every
+                        recorded inversion parity                                                        chain
+``check-reset-x``       no control output is unknown once the       ``RESET_X_NETLIST`` (placed          netlist with the ``retry_valid`` or the
+                        reset has acted, from an unknown start      netlist)                             ``apb_pready`` register cut off its reset
+``check-clock-tree``    insertion delay at most 350 ps and skew at  ``CLOCK_TREE_DEF``,                  the placed layout, which has no tree
+                        most 80 ps at every clock pin of ``clk``,   ``CLOCK_TREE_SPEF``                  (``check-clock-tree-placed``)
+                        at SS, TT and FF
+``check-cell-mix``      SLVT at most 32% of the standard cells      ``CELL_MIX_INPUT`` (DEF or netlist)  netlist with every cell renamed to SLVT
+``check-macro-power``   every SRAM macro draws at least 3 mW in     ``MACRO_POWER_REPORT``               power table with one macro cut to 2.1 mW
+                        the workload, with any configured extra
+``check-clock-gating``  share of ``clk`` registers behind a clock   ``CLOCK_GATING_NETLIST``             netlist with ``u_permute.p3_data`` hung
+                        gate; every ungated group has a written     (placed netlist)                     on the port clock
+                        reason
+``check-whitebox``      the white-box checks hold in every          ``WHITEBOX_RTL`` (RTL folder)        three surviving mutants of the mutation
+                        testbench run on the RTL                                                         check, applied to a copy of the RTL
+======================  ==========================================  ===================================  ==========================================
 
 The damaged inputs are made at run time from the current build by the scripts ``tests/cases/owncheck_*``, so they follow the layout as it changes.
 A change to one chain alone could happen to correct a record that was already wrong, so the inversion case changes every chain.
