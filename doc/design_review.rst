@@ -47,7 +47,7 @@ Each row is one fault that a review showed with a failing case (R for the first 
    * - **R9** The macros draw about 5.4 mW each by their Liberty view, not 3 mW, and with single-point feeds the drop from the SRAMs alone was about 2.9%.
      - serious
      - No extra macro power is added while the power report shows every macro at 3 mW or more. The IR sources sit on every M9 strap under a 16 um pad, and the strap widths over the columns come from the first IR run.
-     - the power and IR sign-off run (open until routed)
+     - the power and IR sign-off runs (grid-1, signoff-4) and the own macro-power check
    * - **R10** Clock gates left below a hand-built trunk are not balanced by the tree builder, and a gate adds 50 to 70 ps, which breaks the 80 ps skew.
      - serious
      - The trunk ends above the clock gates, and skew is measured at every register, gated or not, and at the SRAM clock pins.
@@ -75,4 +75,5 @@ Each row is one fault that a review showed with a failing case (R for the first 
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
-R9 is half settled: every SRAM draws 5.5 mW in the workload (signoff-1 and signoff-2), so no extra macro power is configured, but the IR drop is still 3.08% against 2% at the east-edge SRAMs after the grid rework of pdn-1 (signoff-2).
+R9 is settled by grid-1 and signoff-4: the macros' ports are clocked through clock gates, so they draw 3.3 to 5.0 mW in the workload, never below 3 mW, and with M9 straps at half the M8 pitch the drop is 1.56% (VDD) and 1.32% (VSS).
+At a bump alignment shifted by half a pitch the VDD drop is 2.10% (``make ir-shifted`` on signoff-3's layout), which the integration notes carry as a condition on the core's bumps.

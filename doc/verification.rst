@@ -58,7 +58,7 @@ At the end the run prints one line per kind, such as::
   INJECT kind=decimal_sign target=5 checker=5 injections=16 retries=16 counter=16 compare=pass
 
 Here ``retries`` counts the ``retry_valid`` pulses seen during the block, ``counter`` is the increase of the kind's ERRORS_n read through APB, and ``compare`` is ``pass`` when the block reported no error.
-The table is taken from ``signoff run signoff/vxu.toml --only design,bench --out build/signoff/bench -j 3``, run on 2026-12-21 on the RTL of commit a30d390 with this bench, in which every run passed.
+The table is taken from the release run release-1 (``signoff run signoff/vxu.toml --release`` on a clean checkout of commit f46f781), whose RTL run and eight gate-level runs of ``errors`` (the synthesized and the final netlist, each from three random starts and from all ones) printed the same nine lines.
 
 ==================  ===============  ========  ==========  ============  =======  =======
 kind                target           CHECK_EN  injections  retries seen  counter  compare
@@ -77,17 +77,18 @@ retirement parity   6                0x7F      6           6             6 (6)  
 The counter column gives the increase and, in parentheses, the ERRORS_n that holds it.
 After the blocks the run keeps its earlier cases, which are a fault at every target 0 to 6 with every checker on, a faulted addition discarded by an older load's retry and faulted again, and faults retired with their checker off.
 The whole run takes 48,838 cycles and 101 retries, and about 3.6 s of simulation.
-It was run on the RTL only. The gate-level runs of the sign-off command were not repeated for this change.
+The gate-level runs take about 1.5 times as long as before the blocks were added.
 
 Mutants
 -------
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic.
-On the RTL of this release the bench catches 29 of the 30 and 16 of the 20, against bars of 26 and 14 (``signoff run signoff/vxu.toml --only coverage,mutants --out build/signoff/mutants -j 3``, run on 2026-12-21 with the bench described above).
-Coverage in the same run is 99.6% of lines and 99.2% of branches.
+On the RTL with clock gating the bench catches 30 of the 30 and 15 of the 20, against bars of 26 and 14, in the release run release-2 (the first closing run, before the repair sweep below, caught 28 and 15).
+Coverage in the same run is 99.6% of lines and 99.1% of branches.
 The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
 
-Five survivors remain, and none of them changes a port under legal stimulus.
+In the draw on the RTL before clock gating (commit a30d390), five survivors remained, and none of them changes a port under legal stimulus.
+The draw on the gated RTL gives the same kinds under other numbers (98, 91 and 101, 105), which the white-box checks below catch as well.
 
 ========  =======  =================================================================================
 mutant    draw     change
@@ -152,6 +153,54 @@ The file is therefore kept out of the sign-off bench, and the mutation counts ab
 ``make check-whitebox`` runs the twelve runs on the RTL with the checks bound in, in the simulator, and is part of ``make ci`` and of the own checks.
 ``make check-whitebox-selftest`` applies three of these mutants from ``tests/cases/whitebox_*.sed`` to a copy of the RTL, in every entry at once (the stored checked bit left clear, the stored errors' load condition inverted, and the staged flag stuck at 1), and passes only if the check refuses each; it failed 11, 5 and 12 of the twelve runs respectively.
 The design is not changed to remove a mutant. The stored check bits guard a case that the pipe latencies rule out today, and stay in the design because a change of either pipe's length would bring the case back.
+
+Survivors of the first closing run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check of the first closing run (signoff-5 and release-1) drew three survivors beyond the stored-check kind.
+
+========  ============================  ================================================================
+mutant    place                         change
+========  ============================  ================================================================
+4         ``vxu_wfile``, entry 13       bit 0 of the stored source registers stuck at 1
+29        ``vxu_wfile``, entry 15       bit 4 of the stored source registers inverted
+108       ``vxu_retire``                tag compare of check port 2 stuck at 1
+========  ============================  ================================================================
+
+The stored source registers are read only by the register repair, and the ``repair`` run used to damage only four registers, in whichever entries their readers happened to take.
+It now ends with a sweep that repairs a register through each operand port in each of the 16 working-file entries.
+Each of these 48 cases is run twice, first with a random register number and then with its complement, so that every bit of every source field takes both values.
+Fillers of the other thread move the reading operation to its entry.
+When the wrong register is repaired, the damaged copy stays and the reissue fails again.
+The bench then sees a retry that no injection explains, three transfers of the faulty operation, and RETRIES and ERRORS_0 one too high.
+The sweep adds 96 repairs and about 33,000 cycles, and the run now takes about 2.2 s of simulation.
+
+We applied 4 and 29 by hand to a copy of the RTL under ``build/``, with a plusarg selecting one at a time, and ran the ``repair`` and ``errors`` runs on each.
+Both failed the ``repair`` run and passed ``errors``.
+
+========  ==================================================================================================
+mutant    first failure in ``repair``
+========  ==================================================================================================
+4         cycle 30,972: ``retry_valid`` without a fault, when the read of r4 through port A, placed in entry 13,
+          was reissued
+29        cycle 34,715: ``retry_valid`` without a fault, when the read of r27 through port A, placed in entry
+          15, was reissued
+========  ==================================================================================================
+
+Mutant 108 is not caught, and we found no legal stimulus that can catch it.
+An entry retires no later than 8 cycles after its issue.
+Its check arrives in cycle 7 (permute pipe) or 8 (add pipe), and the entry ahead of it, issued at least a cycle earlier, has retired by the cycle before under the same bound.
+An add-pipe operation is staged at the end of cycle 7, so when its check arrives on port 2 the entry ahead of it has retired and its own entry is staged.
+The tag compare is therefore true whenever it is used.
+A probe in the mutated copy that reports a port 2 check arriving while another entry is staged never fired in any of the twelve runs.
+This includes a trial case of a decimal addition, a permute operation and a faulted addition issued back to back, in which the permute operation retires one cycle before the addition's check arrives.
+That case did not catch the mutant and was not kept.
+Like the stored-check mutants above, it cannot be seen at the ports, and it stays listed with this argument.
+
+With the sweep in place, ``signoff run signoff/vxu.toml --only coverage,mutants --out build/signoff/mutants -j 3`` catches 30 of the 30 mutants over all modules and 15 of the 20 in control logic, against bars of 26 and 14.
+Mutants 4 and 29 are caught by the ``repair`` run.
+The five survivors are 108 and four of the stored-check kind described above (91 and 101 on the stored check errors of entries 13 and 15, 98 on entry 9's stored checked bit and 105 on the staged checked flag).
+Coverage in the same run is 99.6% of lines and 99.1% of branches.
 
 Models
 ------

@@ -29,3 +29,5 @@ cts-2,2026-12-20,dd88a78,clock tree and repair,58.9,0.0,5.3,,,5268.0,33219,"trun
 route-2,2026-12-20,dd88a78,detailed route,60.8,0.0,5.1,24,0,5318.8,33820,"extracted; clk insertion 232.6 to 282.5 ps at SS, skew 49.8 ps over all sinks; 1,767 hold cells in the final netlist (3,252 in signoff-2); ECO stage found nothing to repair"
 signoff-3,2026-12-20,dd88a78 (bump sources regenerated from its layout),sign-off,72.4,0.0,4.7,24,0,5318.8,33820,"SIGNOFF PASS: 28 checks pass; IR drop 1.56% VDD and 1.31% VSS; power 50.3 mW"
 signoff-4,2026-12-21,93a7edb (testbench of bd0ab23 arrived during the run),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"SIGNOFF PASS after the ECO stage with a 10 ps hold margin: 579 hold buffers; IR 1.56% VDD and 1.32% VSS; power 50.4 mW"
+signoff-5,2026-12-21,f46f781 (clean checkout),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks, record within 2%; own checks PASS (7); layout identical to signoff-4"
+release-1,2026-12-21,f46f781 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,34399,"signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"

@@ -1927,6 +1927,25 @@ module vxu_tb;
       kind_failed[kind] = 1;
   endtask
 
+  // an operation that reads the damaged register through operand port copy
+  function automatic int append_copy_reader(int copy, int thread, logic [4:0] result, logic [4:0] damaged,
+                                            logic [4:0] other);
+    case (copy)
+      0: return prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
+                            thread, result, damaged, other, 0);
+      1: return prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
+                            thread, result, other, damaged, 0);
+      default: case (prog.random_below(3))
+        0: return prog.append(prog.opcode_of(CLASS_PERM), thread, result, other, 5'(prog.random_below(16)),
+                              damaged);
+        1: return prog.append({CLASS_SHIFT, 3'b000, 1'(prog.random_below(2))}, thread, result, other, 0,
+                              damaged);
+        default: return prog.append({CLASS_ROTATE, 3'b000, 1'(prog.random_below(2))}, thread, result, other,
+                                    0, damaged);
+      endcase
+    endcase
+  endfunction
+
   // A target 7 fault damages one copy of a freshly loaded register at its
   // retirement. The next read through that copy fails operand parity and
   // repairs the register, and the reissue reads it clean.
@@ -1952,20 +1971,7 @@ module vxu_tb;
 
     retries_before = retries_seen;
     allowed_retries = 1;
-    case (copy)
-      0: index = prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
-                             thread, result, damaged, other, 0);
-      1: index = prog.append(prog.binary_opcode(prog.chance(50) ? CLASS_ADD : CLASS_SUB, prog.random_below(5)),
-                             thread, result, other, damaged, 0);
-      default: case (prog.random_below(3))
-        0: index = prog.append(prog.opcode_of(CLASS_PERM), thread, result, other, 5'(prog.random_below(16)),
-                               damaged);
-        1: index = prog.append({CLASS_SHIFT, 3'b000, 1'(prog.random_below(2))}, thread, result, other, 0,
-                               damaged);
-        default: index = prog.append({CLASS_ROTATE, 3'b000, 1'(prog.random_below(2))}, thread, result, other,
-                                     0, damaged);
-      endcase
-    endcase
+    index = append_copy_reader(copy, thread, result, damaged, other);
     void'(prog.append_store(thread, result, 7));
     void'(prog.append_store(thread, damaged, 1));
     run_program();
@@ -2166,6 +2172,82 @@ module vxu_tb;
     check_counters("errors final", expected_retries, expected_low, expected_high);
   endtask
 
+  // One repair per working-file entry and operand port, each one twice: the
+  // damaged register's number is drawn at random and then complemented, so
+  // that every bit of the entry's source field chooses the repaired register.
+  // A wrong choice leaves the damaged copy in place and the reissue fails
+  // again. Fillers of the other thread move the reader to its entry.
+  task automatic repair_sweep(inout int retries, inout counter_range_t errors);
+    int entry;
+    int copy;
+    int thread;
+    int fillers;
+    int index;
+    int byte_index;
+    int bit_index;
+    logic [4:0] base;
+    logic [4:0] damaged;
+    logic [4:0] other;
+    logic [4:0] result;
+    string what;
+    prog.load_registers(10, 15);
+    run_program();
+    for (int n = 0; n < 6 * WF_DEPTH; n++) begin
+      entry = n / 6;
+      copy = n / 2 % 3;
+      if (n % 2 == 0)
+        base = 5'(prog.random_below(32));
+      damaged = n % 2 == 0 ? base : ~base;
+      thread = prog.random_below(2);
+      other = 5'(prog.random_below(10));
+      if (other == damaged)
+        other = 5'((other + 1) % 10);
+      result = 5'(22 + prog.random_below(8));
+      if (result == damaged)
+        result = 5'(22 + (result - 21) % 8);
+      byte_index = prog.random_below(16);
+      bit_index = prog.random_below(8);
+      what = $sformatf("repair sweep entry %0d copy %0d r%0d thread %0d byte %0d bit %0d", entry, copy,
+                       damaged, thread, byte_index, bit_index);
+
+      arm_injection(7, byte_index, bit_index, copy);
+      void'(prog.append_load(thread, damaged, prog.random128()));
+      run_program();
+      wait_injection_done(7, byte_index, bit_index, copy);
+      idle(20);
+
+      retries_before = retries_seen;
+      allowed_retries = 1;
+      fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
+      for (int k = 0; k < fillers; k++)
+        case (prog.random_below(4))
+          0: void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128()));
+          1: void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(22 + prog.random_below(8)),
+                               5'(prog.random_below(10)), 0, 0, prog.chance(80) ? 1 : 2));
+          2: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), 1 - thread,
+                               5'(22 + prog.random_below(8)), 5'(prog.random_below(10)),
+                               5'(prog.random_below(10)), 0));
+          default: void'(prog.append_store(1 - thread, 5'(prog.random_below(10))));
+        endcase
+      index = append_copy_reader(copy, thread, result, damaged, other);
+      prog.ops[index].sweep = 1 + copy;
+      void'(prog.append_store(thread, result, 7));
+      void'(prog.append_store(thread, damaged, 1));
+      run_program();
+      if (retries_seen - retries_before != 1)
+        report_error($sformatf("%s: %0d retries, expected 1", what, retries_seen - retries_before));
+      allowed_retries = 0;
+      check_reissue(what, index);
+      retries++;
+      errors[0]++;
+    end
+
+    for (int n = 0; n < 3 * WF_DEPTH; n++)
+      if (!sweep_entry[1 + n / WF_DEPTH][n % WF_DEPTH])
+        report_error($sformatf("repair sweep: no reader through copy %0d took working-file entry %0d",
+                               n / WF_DEPTH, n % WF_DEPTH));
+  endtask
+
   task automatic test_repair();
     counter_range_t errors;
     int retries;
@@ -2248,6 +2330,10 @@ module vxu_tb;
     prog.store_all_written();
     run_program();
     check_counters("repair final", 6, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+
+    retries = 6;
+    repair_sweep(retries, errors);
+    check_counters("repair sweep", retries, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
   endtask
 
   task automatic test_restart();
@@ -2617,7 +2703,7 @@ module vxu_tb;
       "decimal":   begin watchdog_cycles = 20000; test_decimal(); end
       "workload":  begin watchdog_cycles = 20000; test_workload(); end
       "errors":    begin watchdog_cycles = 120000; test_errors(); end
-      "repair":    begin watchdog_cycles = 40000; test_repair(); end
+      "repair":    begin watchdog_cycles = 100000; test_repair(); end
       "restart":   begin watchdog_cycles = 40000; test_restart(); end
       "reset_clk": begin watchdog_cycles = 30000; test_reset_clk(); end
       "reset_apb": begin watchdog_cycles = 30000; test_reset_apb(); end

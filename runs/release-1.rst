@@ -1,0 +1,39 @@
+signoff-5 and release-1: the closing run and release 1.0
+========================================================
+
+signoff-5 is ``make signoff`` on a clean checkout of commit f46f781, with build/ linked to an empty folder, run with an empty environment apart from PATH.
+It rebuilt every stage from synthesis to GDS at 8 threads, ECO stage included, ran the whole sign-off, the seven own checks and the read-port report, and exited 0.
+The layout came out identical to signoff-4's: route at +60.8 ps and +5.1 ps, the ECO stage's 579 hold buffers, +60.8 ps and +12.0 ps after it on the flow's extraction.
+
+release-1 is ``signoff run signoff/vxu.toml --release -j 8`` on that checkout and layout, right after.
+
+::
+
+  signoff-5   SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              own checks: PASS, 7 checks
+  release-1   SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run)
+
+Both runs give the same figures, and both passed the record check against runs/signoff.csv (19 of 19 within 2%).
+
+=====================================  =======================
+figure                                 signoff-5 and release-1
+=====================================  =======================
+setup at SS / hold at FF               +72.4 ps / +12.0 ps
+shift setup at SS                      +5,396.8 ps
+IR drop VDD / VSS                      1.56% / 1.32%
+power (macros)                         50.4 mW (36.8 mW)
+placed cells, cell area                34,399, 5,365.8 um2
+clk mean arrival, skew, port skew      246.4, 24.0, 8.8 ps
+coverage, lines / branches             99.6% / 99.1%
+mutants caught                         28 of 30, 15 of 20
+DRC, LVS, routing                      pass, 0 router violations
+=====================================  =======================
+
+The own checks on the same layout: nine chains shift exactly, control outputs known after reset, insertion 280.1 ps and skew 48.5 ps at SS over every register and SRAM clock pin (209.7 / 32.5 ps at TT, 171.0 / 23.5 ps at FF), SLVT 0.28%, lowest macro 3.295 mW, 97.1% of ``clk`` registers gated, and the white-box checks in all twelve runs.
+
+Left open
+---------
+
+The mutation check's draw on this RTL leaves seven survivors, four of which the white-box checks catch on the RTL (verification document, Mutants).
+``make ir-shifted`` reads 2.10% on VDD with the bumps moved by half a pitch, and ``make check-views`` fails one port group by 3.4 ps beyond its tolerance (integration notes).
