@@ -4,7 +4,7 @@ Lousada-VXU integration notes
 Lousada-VXU is delivered as the hard block ``vxu``, one per core, placed beside the issue unit with the load-store unit across the core.
 It contains its nine SRAM macros and its own clock trees, and it is fed from the core's grid through its M9 straps.
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
-Every figure below comes from the closing layout of run signoff-4 (commit 93a7edb), 160.92 x 108.0 um, unless a table names another run.
+Every figure below comes from the closing layout, 160.92 x 108.0 um, of run signoff-6 (``make signoff`` on a clean checkout of commit a616a68, whose layout is identical to that of signoff-4), unless a table names another run.
 
 Hand-off views
 --------------
@@ -192,8 +192,8 @@ That move puts each rail's bumps where the other rail's were, so VDD gets the tw
 ================  ======  =========  =======  =============================  =================
 alignment         rail    sources    drop     worst point                    run
 ================  ======  =========  =======  =============================  =================
-signed off        VDD     36         1.56%    ``u_copy_c.u_sram_par``                        signoff-4
-signed off        VSS     28         1.32%    ``u_copy_a.u_sram_lo``                        signoff-4
+signed off        VDD     36         1.56%    ``u_copy_c.u_sram_par``                        signoff-6
+signed off        VSS     28         1.32%    ``u_copy_a.u_sram_lo``                        signoff-6
 shifted by 20 um  VDD     22         2.10%    ``u_copy_a.u_sram_lo``         signoff-3 layout
 shifted by 20 um  VSS     48         1.03%                                   signoff-3 layout
 ================  ======  =========  =======  =============================  =================

@@ -290,24 +290,24 @@ Working-file read ports
 Each port is timed twice into its capturing registers: from the entry storage (``u_wfile.gen_entry[*].data_q``) through the AND-OR read select, and from the registers that drive the select.
 The selects of ports 1 to 3 are the registered lookup results ``u_operand.os_select_*_q``, and that of port 4 is decoded in its own cycle from ``u_retire.head_q`` and ``staged_q``.
 Cells count the cells between the two registers, the wire share is the nets' part of the delay from the launching clock pin, and the last column counts the launching and capturing register pairs within 50 ps of the port's worst.
-The figures are those of signoff-3, whose worst setup slack in the same session is +72.4 ps.
+The figures are those of the closing run signoff-6 (``make signoff`` on a clean checkout of commit a616a68), whose worst setup slack in the same session is +72.4 ps.
 
 ====  ======================  =============  ========  =====  ==========  ===============
 port  capturing registers     from           slack     cells  wire share  pairs in 50 ps
 ====  ======================  =============  ========  =====  ==========  ===============
 1     ``operand_a_q``         entry storage  +448.8    8      2.3%        102
 2     ``operand_b_q``         entry storage  +510.6    6      2.7%        71
-3     ``operand_c_q``         entry storage  +512.4    6      3.0%        47
-4     ``u_retire.word_q``     entry storage  +383.6    8      4.8%        3
-1     ``operand_a_q``         select         +193.3    13     4.8%        45
+3     ``operand_c_q``         entry storage  +512.5    6      3.0%        47
+4     ``u_retire.word_q``     entry storage  +383.6    8      4.9%        3
+1     ``operand_a_q``         select         +193.5    13     4.8%        46
 2     ``operand_b_q``         select         +209.8    11     10.4%       26
 3     ``operand_c_q``         select         +215.0    13     10.7%       35
-4     ``u_retire.word_q``     select         +136.8    14     5.8%        101
+4     ``u_retire.word_q``     select         +136.7    14     5.8%        100
 ====  ======================  =============  ========  =====  ==========  ===============
 
 Slack is in ps at SS, and every port meets 1.0 GHz with margin.
 The entry storage is never the limit: its paths are 6 to 8 cells long, and the wire enters as load on single-strength flip-flops rather than as net delay.
-The worst port is port 4, retirement, from ``u_retire.head_q[8]`` to ``word_q[99]`` at +136.8 ps, and it is limited by the select's fan-out.
+The worst port is port 4, retirement, from ``u_retire.head_q[8]`` to ``word_q[99]`` at +136.7 ps, and it is limited by the select's fan-out.
 The head pointer and ``staged_q`` pick one of 16 entries for each of the 144 bits, so each select bit drives 144 AND-OR inputs through a buffer tree, and the 14 cells of the path take nearly 800 ps while the nets take under 6% of it.
 If the port ever needs margin, the select should be decoded a cycle earlier into one register per entry, so that each register drives its own fan-out tree.
 Hold on these paths and the other corners are not part of the report.

@@ -58,7 +58,7 @@ At the end the run prints one line per kind, such as::
   INJECT kind=decimal_sign target=5 checker=5 injections=16 retries=16 counter=16 compare=pass
 
 Here ``retries`` counts the ``retry_valid`` pulses seen during the block, ``counter`` is the increase of the kind's ERRORS_n read through APB, and ``compare`` is ``pass`` when the block reported no error.
-The table is taken from the release run release-1 (``signoff run signoff/vxu.toml --release`` on a clean checkout of commit f46f781), whose RTL run and eight gate-level runs of ``errors`` (the synthesized and the final netlist, each from three random starts and from all ones) printed the same nine lines.
+The table is taken from the release run release-2 (``signoff run signoff/vxu.toml --release`` on a clean checkout of commit a616a68), whose RTL run and eight gate-level runs of ``errors`` (the synthesized and the final netlist, each from three random starts and from all ones) printed the same nine lines, as release-1 had on commit f46f781.
 
 ==================  ===============  ========  ==========  ============  =======  =======
 kind                target           CHECK_EN  injections  retries seen  counter  compare

@@ -73,6 +73,21 @@ DRC                               pass              pass
 
 The rest of signoff-3's drop is in the M5 and M6 straps over and beside the macros and in the rails, no longer in the mesh.
 
+M9 carries no signals, so the denser mesh takes no routing tracks: global routing at placement left 17 edges over the adjusted capacity (place-10), against 40 before (place-8), and detailed routing closed with no violation.
+The worst setup paths after the grid change are in the add pipe's residue check, from the operand registers into the fold registers (signoff-4, SS):
+
+========  ===============================================================================
+slack     path
+========  ===============================================================================
++72.4 ps  ``u_operand.operand_b_q[73]`` to ``u_adder.residue.fold_b[2]``
++80.6 ps  ``u_operand.operand_b_q[73]`` to ``u_adder.residue.fold_b[1]``
++85.0 ps  ``u_operand.operand_b_q[73]`` to ``u_adder.residue.fold_b[12]``
++86.6 ps  ``u_adder.residue.check_sum[6]`` to ``u_adder.ck_error_decimal_q``
++91.4 ps  ``u_adder.a3_nibble_carry[5]`` to ``u_adder.residue.result_predicted15[3]``
+========  ===============================================================================
+
+On the signoff-2 grid the route stage's worst path ran from ``u_adder.a2_propagate[1]`` to ``u_adder.a3_sum[98]`` (trace-1), so before and after the worst paths lie inside the adders, far from the macro columns.
+
 Not checked
 -----------
 

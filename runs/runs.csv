@@ -31,3 +31,5 @@ signoff-3,2026-12-20,dd88a78 (bump sources regenerated from its layout),sign-off
 signoff-4,2026-12-21,93a7edb (testbench of bd0ab23 arrived during the run),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"SIGNOFF PASS after the ECO stage with a 10 ps hold margin: 579 hold buffers; IR 1.56% VDD and 1.32% VSS; power 50.4 mW"
 signoff-5,2026-12-21,f46f781 (clean checkout),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks, record within 2%; own checks PASS (7); layout identical to signoff-4"
 release-1,2026-12-21,f46f781 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,34399,"signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"
+signoff-6,2026-12-21,a616a68 (clean checkout),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"closing run, make signoff from a clean checkout: SIGNOFF PASS, 29 checks; mutants 30 of 30 and 15 of 20 after the repair sweep; own checks PASS (7); layout identical to signoff-4"
+release-2,2026-12-21,a616a68 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,34399,"release 1.0: signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"
