@@ -44,7 +44,7 @@ def first_bump(first, shift):
     return PITCH if start == 0 else start
 
 
-def sources(die, straps, net, shift=(0.0, 0.0)):
+def sources(die, straps, net, shift=(0.0, 0.0), widths=False):
     left, bottom, right, top = die
     points = []
     start_x, start_y = (first_bump(FIRST[net][axis], shift[axis]) for axis in (0, 1))
@@ -56,7 +56,8 @@ def sources(die, straps, net, shift=(0.0, 0.0)):
                 # the strap's middle line where it crosses the pad
                 if x2 < x - PAD / 2 or x1 > x + PAD / 2 or y2 < y - PAD / 2 or y1 > y + PAD / 2:
                     continue
-                points.append(((x1 + x2) / 2, min(max(y, y1), y2)))
+                point = ((x1 + x2) / 2, min(max(y, y1), y2))
+                points.append(point + (x2 - x1,) if widths else point)
             x += PITCH
         y += PITCH
     return points

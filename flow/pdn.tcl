@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh whose M9 straps are the supply pins
+# Power grid: M1 and M2 rails, M5, M6 and M7 straps, an M8 and M9 mesh whose M9 straps are the supply pins
 source flow/settings.tcl
 set start $flow_dir/4_taps.odb
 source flow/setup.tcl
@@ -14,15 +14,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The M7 pad of each M6 to M9 stack may be at most 0.64 um wide, so the stack is held to a few columns
-# of square cuts. The wide V6 bars are left out because they sit only 0.034 um apart where the deck wants 0.045.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns \
+# The wide V6 bars are left out because they sit only 0.034 um apart where the deck wants 0.045.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $stack_cut_pitch -max_columns $stack_columns \
   -dont_use_vias M7_M6widePWR1p152
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across each macro's M4 supply pins, denser than over the rows

@@ -1,6 +1,6 @@
 # Hand-off reports on the final layout
 
-.PHONY: read-ports picture-units ir-shifted
+.PHONY: read-ports picture-units ir-rank ir-alignments
 
 SIGNOFF_PARASITICS := build/signoff/vxu/parasitics
 
@@ -30,10 +30,37 @@ picture-units: build/final/vxu.def flow/picture_units.tcl
 	grep -q '^picture_units: wrote' build/reports/picture_units.log && test -s build/reports/units.png
 	cp build/reports/units.png doc/images/units.png
 
-# power and IR drop with both bump grids moved by half a pitch
-# The sign-off command empties its output folder, so this run keeps one of its own.
-signoff/vxu-shifted.power.toml: build/final/vxu.def flow/bumps.py
-	python3 flow/bumps.py --shift 20 20 build/final/vxu.def $@
+# IR drop wherever the bumps fall on the block
+# The ranking solves each rail with both bump grids moved in 10 um steps over a pitch, with the
+# instance power of the sign-off run. The sign-off command then runs its power and IR checks at the
+# two worst alignments other than the signed-off one, and at each rail's worst if those leave it
+# out, each run in a folder of its own.
+IR_SOLVER := openroad -threads 1 -no_splash -exit
+IR_RANKING := build/reports/ir_rank/ranking.tsv
 
-ir-shifted: signoff/vxu-shifted.power.toml
-	$(SIGNOFF) run signoff/vxu-shifted.toml --only power,ir --out build/signoff/shifted -j $(JOBS)
+ir-rank: $(IR_RANKING)
+
+$(IR_RANKING): build/final/vxu.def build/signoff/vxu/power/instances.tsv flow/ir_rank.py flow/ir_rank.tcl flow/bumps.py
+	rm -rf build/reports/ir_rank
+	python3 flow/ir_rank.py --solver "$(IR_SOLVER)" --def build/final/vxu.def \
+	  --power build/signoff/vxu/power/instances.tsv --out build/reports/ir_rank --jobs $(JOBS)
+	cat build/reports/ir_rank/alignments.txt
+
+ir-alignments: $(IR_RANKING)
+	@rm -rf build/bumps; mkdir -p build/bumps; jobs=; \
+	alignments=$$(tr ' ' , < build/reports/ir_rank/alignments.txt); \
+	test -n "$$alignments" || { echo "ir-alignments: no alignment in $(IR_RANKING)"; exit 1; }; \
+	for alignment in $$alignments; do \
+	  set -- $$(echo $$alignment | tr , ' '); \
+	  python3 flow/bumps.py --shift $$1 $$2 build/final/vxu.def build/bumps/vxu-$$1-$$2.power.toml || exit 1; \
+	  $(SIGNOFF) run signoff/vxu-bumps.toml -D bumps=build/bumps/vxu-$$1-$$2.power.toml --only power,ir -v \
+	    --out build/signoff/bumps-$$1-$$2 -j 4 > build/bumps/vxu-$$1-$$2.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for alignment in $$alignments; do \
+	  set -- $$(echo $$alignment | tr , ' '); \
+	  echo "bumps moved by $$1 um in x and $$2 um in y:"; grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' build/bumps/vxu-$$1-$$2.log \
+	    || { tail -5 build/bumps/vxu-$$1-$$2.log; status=1; }; \
+	done; \
+	exit $$status

@@ -76,17 +76,23 @@ set rail_width 0.018
 set core_strap_pitch 5.4
 set macro_strap_pitch 2.16
 set macro_strap_width 0.216
-set mesh_width 1.6
-set mesh_pitch 10.0
-# M9 straps at half the M8 pitch, so that each 16 um bump pad lands on three or four of them
-# (1.0 um apart, the spacing that straps over 1 um wide need)
+# M8 and M9 straps 1.5 um wide every 5 um per rail, 1.0 um apart (the spacing that straps over
+# 1 um wide need), so that each 16 um bump pad lands on three or four M9 straps and the M8 straps
+# carry current sideways to macros up to a bump pitch from the nearest bump
+set mesh_width 1.5
+set mesh_spacing 1.0
+set mesh_pitch 5.0
+set mesh_offset 1.0
 set m9_width 1.5
 set m9_spacing 1.0
 set m9_pitch 5.0
 set m9_offset 1.0
-# The grid leaves out a stack from M6 to M9 wherever its M8 pad comes within about 1 um of an M8
-# strap, so the M6 pairs repeat at half the mesh pitch and lie midway between the M8 straps.
-set m6_strap_pitch [expr {$mesh_pitch / 2}]
+# M7 straps under the M9 straps join the M6 straps to the M8 mesh. A stack from M6 to M9 could
+# not pass a dense M8, since its M8 pad must keep about 1 um from any M8 strap.
+set m7_width 0.288
+set m7_spacing [expr {$m9_pitch / 2 - $m7_width}]
+set m7_offset [expr {$m9_offset + $m9_width / 2 - $m7_width / 2}]
+set m6_strap_pitch 5.0
 set m6_strap_offset 4.3
 # five columns at 0.128 um make a 0.544 um M7 pad, a width of M7's table
 set stack_cut_pitch {0.128 0.114}

@@ -1,11 +1,12 @@
-# Lousada-VXU power and IR drop with both bump grids moved by half a pitch (20 um in x and y)
-# This is vxu.toml with the shifted sources, without the lists that only the structure and
-# crossing checks read. Run it with --only power,ir.
-include = ["signoff/vxu.limits.toml", "signoff/vxu-shifted.power.toml"]
+# Lousada-VXU power and IR drop with the bumps at another alignment
+# This is vxu.toml with the sources of the file that bumps names, without the lists that only the
+# structure and crossing checks read. Run it with --only power,ir and -D bumps=FILE.
+include = ["signoff/vxu.limits.toml", "$bumps"]
 design = "design.json"
 patience = 3
 
 [vars]
+bumps = "signoff/vxu.power.toml"
 layout = "build/final"
 synth = "build/synth"
 
