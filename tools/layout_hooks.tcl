@@ -25,3 +25,8 @@ proc overflow_within_tracks {messages} {
 proc clock_tree_options {max_skew} {
   list -max_skew $max_skew
 }
+
+# tied inputs of a gate timed one at a time, as in sign-off
+proc time_tied_inputs_apart {} {
+  set_joint_inputs 0
+}
