@@ -28,8 +28,9 @@ function:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
 
-# The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks
-# and the read-port report on the final layout. All always run, and the target fails if any failed.
+# The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
+# the read-port report, and the views' check with its self-test on the final layout. All always
+# run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/eco/scan_chains.txt \
   RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def \
   CLOCK_GATING_NETLIST=build/final/vxu.v
@@ -39,6 +40,8 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(OWN_FINAL) || status=1; \
 	$(MAKE) --no-print-directory read-ports || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views-selftest CHECK_VIEWS_FIRST= || status=1; \
 	exit $$status
 
 clean:

@@ -5,7 +5,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/,vxu.gds vxu.lef vxu.v vxu_ss.lib vxu_ff.lib 
   vxu_func.sdc vxu_shift.sdc)
 VIEW_INPUTS := build/final/vxu.gds build/final/vxu.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
 
-.PHONY: views check-views check-views-selftest
+.PHONY: views check-views check-views-selftest compare-spef
 
 views: $(VIEW_FILES)
 	ls -l $(VIEWS)
@@ -43,9 +43,10 @@ check-views: $(VIEW_FILES)
 	@python3 checks/views_timing.py --views $(VIEWS) --out $(VIEWS)/check
 
 # Each damaged view must fail the check for the group that its case names. The cases reuse the
-# flat timing of check-views.
+# flat timing of check-views, which runs first unless the caller has just run it (CHECK_VIEWS_FIRST empty).
 VIEWS_CASES := $(wildcard tests/cases/views_*.sed)
-check-views-selftest: check-views
+CHECK_VIEWS_FIRST ?= check-views
+check-views-selftest: $(VIEW_FILES) $(CHECK_VIEWS_FIRST)
 	@for case in $(VIEWS_CASES); do \
 	  folder=$(VIEWS)/selftest/$$(basename $$case .sed); \
 	  rm -rf $$folder; mkdir -p $$folder; \
@@ -55,3 +56,11 @@ check-views-selftest: check-views
 	  checks/expect_refusal.sh $$case "^views_timing: FAIL.*$$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
 	    python3 checks/views_timing.py --views $(VIEWS) --out $$folder/run --flat $(VIEWS)/check $$1 $$folder/$$2 || exit 1; \
 	done
+
+# the views' SPEF against the sign-off command's extraction, on the worst paths of the flat block
+# The sign-off command writes its SPEF in a whole run, or alone with
+# signoff run signoff/vxu.toml --only parasitics --out FOLDER (then COMPARE_PARASITICS=FOLDER/parasitics).
+COMPARE_PARASITICS ?= build/signoff/vxu/parasitics
+compare-spef: $(VIEWS)/vxu_ss.spef $(VIEWS)/vxu_ff.spef flow/spef_compare.py flow/spef_compare.tcl
+	@python3 flow/spef_compare.py --netlist build/final/vxu.v --views $(VIEWS) --signoff $(COMPARE_PARASITICS) \
+	  --out $(VIEWS)/spef_compare

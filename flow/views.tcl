@@ -62,6 +62,15 @@ if {$::env(view_kind) eq "abstract"} {
   }
   source $platform/setRC.tcl
 
+  # Two inputs of one gate on the same net are timed one at a time, as in the block's sign-off.
+  # The layout tool's timer would count them as switching together, which put 9.4 ps that no
+  # sign-off figure holds into the APB inputs' setup arcs (an AO32x1 with B1 and B2 tied).
+  proc time_tied_inputs_apart {} {}
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
+  time_tied_inputs_apart
+
   # parasitics
   extract_parasitics -ext_model_file $rc_rules
   write_spef $views/vxu_$suffix.spef
