@@ -25,6 +25,9 @@ SDC func, shift     ``vxu_func.sdc``, ...       integration constraints, with th
 ==================  ==========================  ==================================================================
 
 The models are written from a copy of the block's constraints without ``set_driving_cell``, since the model would otherwise count the clock port's driver into every arc, and with ``scan_en`` held low, as the block is signed off.
+They are also timed as the sign-off command times the block, with two inputs of one gate that share a net switching one at a time.
+Synthesis ties inputs together in about 9,000 cells (an ``AO32x1`` with ``B1`` and ``B2`` on one net, for example), and the layout tool's timer would otherwise count each such pair as switching together, which made one such gate on an APB path 9.4 ps slower at SS.
+That delay is physical, but no sign-off figure of the block holds it, so a model that carried it would disagree with the block as signed off.
 
 The SRAM macro
 ~~~~~~~~~~~~~~
@@ -123,8 +126,10 @@ Timing models against the block
 -------------------------------
 
 ``make check-views`` times a wrapper that instantiates ``vxu`` once, with every port wired to a top port, through the Liberty model and the functional integration SDC, and compares the worst slack of each port group with the flat timing of the block's netlist, the views' SPEF and the block's own constraints, setup at SS and hold at FF, one corner in each session.
-The tolerance is 5 ps on each group, below the 8 ps of hold uncertainty, and it has to cover the driver on the flat block's clock port (about 2 ps on the inputs) and the interpolation in the model's tables.
+The tolerance is 5 ps on each group, below the 8 ps of hold uncertainty.
+It covers the driver on the flat block's clock port, which the model cannot hold and which gives the flat block about 2 ps more clock spread on the inputs, and the interpolation in the model's tables (0.02 ps on the APB path below).
 ``make check-views-selftest`` passes only if four damaged views (an issue budget of 350 ps, maximum delays from the FF insertion, derates left out, the FF model named as the SS model) are each refused for the group that they damage.
+``make signoff`` runs both after the sign-off command, and fails if either fails.
 
 ==================  =====  ===========  ==========  ==========
 port group          check  model (ps)   flat (ps)   difference
@@ -132,9 +137,9 @@ port group          check  model (ps)   flat (ps)   difference
 issue inputs        setup  256.68       254.80      +1.88
 issue_ready         setup  142.26       142.08      +0.18
 completion, retry   setup  410.58       410.70      -0.12
-load inputs         setup  169.33       168.15      +1.18
+load inputs         setup  169.97       168.15      +1.82
 store outputs       setup  189.89       190.02      -0.13
-APB inputs          setup  5379.34      5387.70     **-8.36**
+APB inputs          setup  5389.75      5387.70     +2.05
 APB outputs         setup  5825.66      5825.74     -0.08
 scan inputs         setup  338.80       336.71      +2.09
 scan outputs        setup  350.25       350.59      -0.34
@@ -149,11 +154,23 @@ scan inputs         hold   16.20        15.25       +0.95
 scan outputs        hold   44.69        44.68       +0.01
 ==================  =====  ===========  ==========  ==========
 
-The check fails on one group: the APB inputs read 8.4 ps worse through the model at SS (``apb_paddr[9]`` into ``u_apb.read_data_q[2]``), where the path has 5.4 ns of slack against its 10 ns clock.
-The model is pessimistic there, and we have not traced the cause.
-Every other group agrees within 2.1 ps.
-The views' SPEF comes from the layout tool's extraction, which reads the block's worst setup about 11 ps worse than the sign-off command's extraction, so the model is pessimistic by about that much as a whole (measured on signoff-2's layout).
+Every group agrees within 2.1 ps (run views-2).
+Models written before views-2 counted tied inputs as switching together and read the APB inputs 8.4 ps worse than flat timing at SS, on ``apb_paddr[9]`` into ``u_apb.read_data_q[2]``, because of one such gate on that path.
+The input groups read about 2 ps better through the model than flat, which is the clock port's driver named above.
 The shift mode is only read and counted, and the asynchronous resets are not compared.
+
+The views' SPEF comes from the layout tool's extraction, which reads the block's setup slack at SS worse than the sign-off command's extraction does.
+``make compare-spef`` times the flat block on each SPEF with the same netlist, SDC and corner, and lists the ten worst paths of each.
+
+=============  ====================  ==================  =============================
+check          sign-off's SPEF       views' SPEF         difference, ten worst paths
+=============  ====================  ==================  =============================
+setup at SS    +72.4 ps              +60.8 ps            -5.6 to -17.5 ps, -9.5 mean
+hold at FF     +12.0 ps              +12.0 ps            -0.1 to +0.3 ps
+=============  ====================  ==================  =============================
+
+The hand-off SPEF is therefore about 10 ps pessimistic at SS on the block's worst paths, all of them inside the block, and equal to sign-off's for hold at FF.
+The port paths, which the model holds, were not compared this way, and the closest of them has 142 ps of setup slack.
 
 Resets
 ------
@@ -186,21 +203,26 @@ The block draws 50.4 mW in the workload run, 36.8 mW of it in the nine macros.
 The grid was signed off with bumps at a 40 um pitch for each rail, on 16 um pads, with the current entering every M9 strap under a pad.
 In that alignment the VDD bumps lie at x, y = 20 + 40 n um from the die's lower left corner and the VSS bumps at 40 + 40 n um, so the two rails alternate diagonally, and a bump whose pad centre lies outside the die is not counted.
 
-We also ran the power and IR checks with both grids moved by half a pitch (20 um in x and in y, ``make ir-shifted``).
-That move puts each rail's bumps where the other rail's were, so VDD gets the two rows of bumps that VSS had.
+The block meets the limit wherever the core's bump grid falls on it, so the core need not align its bumps to the block.
+``make ir-rank`` moves both bump grids together in 10 um steps over one pitch in x and in y and solves each rail at each of the 16 alignments, with the sign-off check's solver and the power of the sign-off run.
+``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking (grid-2).
 
-================  ======  =========  =======  =============================  =================
-alignment         rail    sources    drop     worst point                    run
-================  ======  =========  =======  =============================  =================
-signed off        VDD     36         1.56%    ``u_copy_c.u_sram_par``                        signoff-6
-signed off        VSS     28         1.32%    ``u_copy_a.u_sram_lo``                        signoff-6
-shifted by 20 um  VDD     22         2.10%    ``u_copy_a.u_sram_lo``         signoff-3 layout
-shifted by 20 um  VSS     48         1.03%                                   signoff-3 layout
-================  ======  =========  =======  =============================  =================
+===============  ======  =======  =======  ===================================  ======================
+move (x, y)      rail    sources  drop     worst point                          run
+===============  ======  =======  =======  ===================================  ======================
+0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              ranking, grid-2
+0, 0 (as above)  VSS     28       1.25%    ``u_copy_a.u_sram_lo``               sign-off, grid-2
+10, 30 um        VDD     36       0.85%    ``u_copy_a.u_sram_lo``               bumps-10-30, grid-2
+10, 30 um        VSS     32       1.52%    ``u_copy_c.u_sram_par``              bumps-10-30, grid-2
+10, 0 um         VDD     36       0.83%    ``u_copy_a.u_sram_par``              bumps-10-0, grid-2
+10, 0 um         VSS     32       1.48%    ``u_copy_c.u_sram_lo``               bumps-10-0, grid-2
+30, 20 um        VDD     24       1.40%    ``u_copy_c.u_sram_lo``               bumps-30-20, grid-2
+30, 20 um        VSS     48       0.97%    ``u_copy_a.u_sram_par``              bumps-30-20, grid-2
+===============  ======  =======  =======  ===================================  ======================
 
-The limit is 2% of the supply on each rail, and it is met in the signed-off alignment only.
-In the shifted alignment VDD misses it by 0.1 points at the low macro of copy A (102.22, 25.8 um), which lies between two rows of VDD bumps.
-The block's IR result therefore depends on the core's bump alignment, and the core must either align its bumps as above or repeat the analysis with its real sources.
+Every other alignment of the ranking reads from 0.88% to 1.33%.
+The worst alignments leave the last column of a rail's bumps about 30 um west of the east edge, where copy C's macros stand, so the M8 straps carry that rail's current sideways to them.
+M8 and M9 are therefore both 1.5 um straps every 5 um per rail, and M7 straps under the M9 straps join M8 to the M6 straps.
 The IR budget is split between the levels, because their drops add: the block's 2% is its own share, from its M9 straps to its cells and macros.
 
 Scan

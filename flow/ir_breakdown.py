@@ -5,7 +5,8 @@ each layer and via level along the path that carries it.
 Usage: ir_breakdown.py NETWORK.sp CURRENTS.csv
 
 NETWORK.sp is the solver's resistor network (write_pg_spice) and CURRENTS.csv the current in each
-of its resistors (analyze_power_grid -enable_em), from the same session.
+of its resistors (analyze_power_grid -enable_em), from the same session; flow/ir_rank.py --network
+writes both.
 """
 import collections
 import heapq
@@ -83,11 +84,22 @@ def main():
             if volts >= 5e-5:
                 print(f"  {level:8s} {volts * 1000:6.2f} mV")
 
+    # The drop at the nearest node of each layer above a point shows how much of it the mesh
+    # brings there and how much the straps and vias down to the pin add.
+    def column(target):
+        print(f"  drop at the nearest node of each layer above ({target[1] / 1000:.2f}, {target[2] / 1000:.2f}) um:")
+        for layer in ("M9", "M8", "M7", "M6", "M5", "M4", "M2", "M1"):
+            nodes = [here for here in drop if here[0] == layer]
+            if nodes:
+                near = min(nodes, key=lambda n: (n[1] - target[1]) ** 2 + (n[2] - target[2]) ** 2)
+                print(f"    {layer} {drop[near] * 1000:6.2f} mV at ({near[1] / 1000:.2f}, {near[2] / 1000:.2f})")
+
     for layer, title in (("M4", "worst macro pin"), ("M1", "worst cell rail")):
         candidates = [here for here in drop if here[0] == layer]
         if not candidates:
             sys.exit(f"ir_breakdown: no {layer} node")
         show(title, max(candidates, key=drop.get))
+        column(max(candidates, key=drop.get))
 
 
 if __name__ == "__main__":
