@@ -9,7 +9,8 @@ OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) check-clock-tree-placed
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) check-clock-tree-placed \
+  check-sram-model check-sram-model-selftest
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -175,4 +176,31 @@ check-whitebox-selftest:
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "$$case: left $$file as it was"; exit 1; fi; \
 	  checks/expect_refusal.sh $$case "^whitebox: FAIL" $$folder/check.log \
 	    $(OWN_MAKE) check-whitebox WHITEBOX_RTL=$$folder/rtl WHITEBOX_DIR=$$folder/run || exit 1; \
+	done
+
+# the SRAM model's flag on a read of the word that the same edge writes
+SRAM_MODEL ?= tb/models/fakeregfile_64x64.v
+SRAM_MODEL_BENCH ?= checks/sram_model_tb.sv
+SRAM_MODEL_DIR ?= $(OWN_DIR)/sram_model
+
+check-sram-model:
+	@rm -rf $(SRAM_MODEL_DIR)
+	@mkdir -p $(SRAM_MODEL_DIR)
+	@$(rtl_sim) $(SRAM_MODEL) $(SRAM_MODEL_BENCH) --top sram_model_tb > $(SRAM_MODEL_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E ': word [0-9]+ read' $(SRAM_MODEL_DIR)/sim.log; \
+	python3 checks/sim_verdict.py sram_model $(SRAM_MODEL_DIR)/sim.log $$status
+
+# Each case reads the word that its edge writes, once with the read's process first and once
+# with the write's, and the model must report that word.
+SRAM_MODEL_CASES := $(wildcard tests/cases/sram_model_*.sed)
+check-sram-model-selftest:
+	@if [ -z "$(SRAM_MODEL_CASES)" ]; then echo "check-sram-model-selftest: no damaged benches"; exit 1; fi
+	@for case in $(SRAM_MODEL_CASES); do \
+	  folder=$(OWN_DIR)/selftest/$$(basename $$case .sed); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed -f $$case $(SRAM_MODEL_BENCH) > $$folder/sram_model_tb.sv; \
+	  if cmp -s $(SRAM_MODEL_BENCH) $$folder/sram_model_tb.sv; then echo "$$case: left the bench as it was"; exit 1; fi; \
+	  checks/expect_refusal.sh $$case ": $$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
+	    $(OWN_MAKE) check-sram-model SRAM_MODEL_BENCH=$$folder/sram_model_tb.sv SRAM_MODEL_DIR=$$folder/run || exit 1; \
 	done

@@ -3,6 +3,7 @@ Lousada-VXU design review
 
 The plan was reviewed before any design work by reviewers who had no part in it, who worked concrete cases through it step by step, and a second review of the same kind followed.
 Each row is one fault that a review showed with a failing case (R for the first review, S for the second), with its severity, its fix and the run that covers it.
+The rows H1 to H4 are the items that the hand-off of release 1.0 left open, closed for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +73,24 @@ Each row is one fault that a review showed with a failing case (R for the first 
      - serious
      - From the edge at which the synchronized reset is asserted, ``issue_ready`` and the SRAM write enables are gated off, and the registers clear at the next edge.
      - ``test=reset_clk``, the protocol model's counterexample without the reset gating
+   * - **H1** The IR drop met 2% only with the bumps at the alignment that the flow chose (VDD 2.10% at a half-pitch move, 2.76% at the worst move of a ranking), so the core had to align each slice's bumps to it.
+     - serious
+     - M8 straps as dense as the M9 straps (1.5 um every 5 um per rail), joined to the M6 straps by M7 straps under the M9 straps. The worst ranked alignment reads 1.52% (VSS).
+     - grid-2 (``make ir-rank``, ``make ir-alignments``), and the closing run's ``make ir-alignments``
+   * - **H2** The timing model read the APB inputs 8.4 ps worse than flat timing, beyond the 5 ps tolerance of ``make check-views``.
+     - minor
+     - The model's session times two inputs of one gate on one net one at a time, as the sign-off command does; the layout tool's timer had counted them as switching together.
+     - views-2, and ``make check-views`` with its self-test in ``make signoff``
+   * - **H3** The testbench's SRAM model saw a read and a write of one word at the same edge only if the write clock was high when the read process ran, which depends on process order now that the two macro clocks are gated apart.
+     - minor
+     - The model records the time and address of each read and write edge, and whichever process runs second compares them.
+     - collision-1, and the model's self-test in ``make ci``
+   * - **H4** The closing run's DRC ran on 38 of the die's 187 windows, and the mutation check judged one draw, while the README said only that DRC passes.
+     - minor
+     - Further seeds of the drc and mutation checks, with the windows and survivors of each recorded.
+     - drc-1 and collision-1
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
 R9 is settled by grid-1 and signoff-4: the macros' ports are clocked through clock gates, so they draw 3.3 to 5.0 mW in the workload, never below 3 mW, and with M9 straps at half the M8 pitch the drop is 1.56% (VDD) and 1.32% (VSS).
-At a bump alignment shifted by half a pitch the VDD drop is 2.10% (``make ir-shifted`` on signoff-3's layout), which the integration notes carry as a condition on the core's bumps.
+H1 is settled by grid-2: at any of the 16 ranked alignments the drop is at most 1.52%, so the integration notes carry no condition on the core's bumps.

@@ -16,13 +16,17 @@ The bench has twelve runs, each selected by plusargs, and every run ends with ``
 run                        what it exercises
 =========================  ===========================================================================================
 ``random`` (seeds 1, 2)    random programs over both threads, with stalls, spurious restarts and load-data faults
-``dependent``              a producer and its consumer at every distance from 6 to 12 cycles on each operand port
+``dependent``              a producer and its consumer at every distance from 6 to 12 cycles on each operand port, and
+                           a STORE or reserved operation naming the producer's register, with the producer in every
+                           working-file entry
 ``loadstore``              loads and stores back to back, and stores of results at the minimum distance
 ``decimal``                the packed-decimal adder against worked results, invalid digits and signs included
 ``workload``               the sustained stream that measures throughput and gives the activity for power
 ``errors``                 every kind of checked error injected several times and counted exactly, with targets 2 to 5
-                           in every working-file entry, then faults with every checker on and with a checker off
-``repair``                 a damaged register-file copy, read and repaired through the retry
+                           in every working-file entry, then faults with every checker on and with a checker off, a
+                           fault discarded by a load's retry from every entry, and the adder fault at all 128 bits
+``repair``                 a damaged register-file copy, read and repaired through the retry, reserved operations
+                           that name a damaged register, and operands with bad parity from the working file
 ``restart``                ``issue_restart`` in the same cycle as the retry, in the next and much later
 ``reset_clk``              a ``clk`` reset in mid-traffic with an injection outstanding, and a reset in test mode
 ``reset_apb``              an APB reset in mid-traffic with every checker off, and access from the first cycle after it
@@ -32,6 +36,28 @@ run                        what it exercises
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
 ``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
 The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own.
+
+SRAM model
+----------
+
+Every simulation of the design, those of the sign-off command included, takes the SRAM macro from ``tb/models/fakeregfile_64x64.v``.
+A read of the word that the same edge writes is undefined in the macro, so the model returns an unknown word for it and prints a line that names the macro and the word.
+The design makes such reads as a matter of course.
+An operation whose RF cycle ends at the edge at which its producer retires reads the SRAM at that edge, and rule 1 of "Lousada-VXU specification, Ordering rules" gives it the working file's word instead.
+In the simulator the twelve runs on the RTL make 2,356 such reads (1,707 through copy A, 450 through B and 199 through C, none in ``workload``), and every run passes with the unknown words in four states, so none of them is used.
+
+Each port has its own clock gate, so at an edge that clocks both ports either port's process may run first.
+The model keeps the time and address of each port's last edge, and each process records its own edge before it compares with the other's, so the process that runs second always flags the pair.
+The earlier model sampled ``wclk`` at the read edge instead.
+It missed the collision whenever the read's process ran before the write clock rose, and it flagged a read of a word written 0.2 ns earlier while ``wclk`` was still high.
+Note that the flag compares exact times, which suits our simulations without delays. With annotated delays the two clocks of one edge arrive apart, and the flag would need a window.
+
+``make check-sram-model`` runs ``checks/sram_model_tb.sv`` on the model alone.
+The bench reads another word at two edges that also write, one with each port's process first, and reads one word 0.2 ns before one write of it and 0.2 ns after another, and every read must give the stored word.
+``make check-sram-model-selftest`` applies the cases ``tests/cases/sram_model_*.sed``, which turn each of the two shared-edge reads onto the word being written.
+It passes only when the model reports that word and the bench sees the read as unknown.
+Both targets are part of ``make ci``.
+With the earlier model the case whose read process runs first passed unreported (collision-1 in runs/).
 
 Error injection
 ---------------
@@ -50,6 +76,7 @@ Every completion and store is compared bit-exact with the reference model, so a 
 The three operand-parity kinds use target 7.
 It inverts one bit of a freshly loaded register in copy A, B or C at its retirement, and the next read through that copy's operand port (A or B of an ADD or SUB, C of a PERM, SHIFT or ROTATE) fails its parity check and repairs the register.
 Load faults are taken by the next LOAD behind up to five operations that do not pass the load point, and retirement-parity faults by the next operation that writes a register or stores, behind up to four reserved operations that do neither.
+The six retirement-parity faults take a MOVE, a LOAD, a STORE, a SUB, a DSUB and a PERM in turn.
 The check-stage kinds sweep all 16 working-file entries as before.
 Bytes, bits, threads and registers are drawn from the run's seed.
 
@@ -76,7 +103,8 @@ retirement parity   6                0x7F      6           6             6 (6)  
 
 The counter column gives the increase and, in parentheses, the ERRORS_n that holds it.
 After the blocks the run keeps its earlier cases, which are a fault at every target 0 to 6 with every checker on, a faulted addition discarded by an older load's retry and faulted again, and faults retired with their checker off.
-The whole run takes 48,838 cycles and 101 retries, and about 3.6 s of simulation.
+The discarding load takes each of the 16 working-file entries in turn, and with the binary residue off the adder fault is injected at each of the 128 bits, where the stored result shows exactly which bit was inverted.
+The whole run takes 93,048 cycles and 131 retries, and about 4.7 s of simulation.
 The gate-level runs take about 1.5 times as long as before the blocks were added.
 
 Mutants
@@ -201,6 +229,43 @@ With the sweep in place, ``signoff run signoff/vxu.toml --only coverage,mutants 
 Mutants 4 and 29 are caught by the ``repair`` run.
 The five survivors are 108 and four of the stored-check kind described above (91 and 101 on the stored check errors of entries 13 and 15, 98 on entry 9's stored checked bit and 105 on the staged checked flag).
 Coverage in the same run is 99.6% of lines and 99.1% of branches.
+
+Survivors of other draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check draws other mutants with ``--seed``.
+On the bench of the closing run, draws 2 and 3 left 13 survivors of ten kinds beyond the stored-check kind, and draw 3 missed the bar over all modules with 25 of 30 (collision-1 in runs/).
+The bench now has a test for each kind that legal stimulus reaches.
+
+* The ``repair`` run reads a damaged register through the two undamaged ports before the damaged one, so an injection that also reaches another copy shows as a retry.
+* It damages each copy in turn under reserved operations whose source fields all name the damaged register. They complete without a retry, because a reserved operation reads no operand.
+* A LOAD follows each reader of the repair sweep and passes the operand stage before the reader's retry, so the reader's entry must keep its own operand origins.
+* The working-file parity sweep gives a reader an operand with bad parity from the working file, in each entry and through each port.
+  The word comes from a LOAD whose fault no enabled checker sees (load, parity prediction and retirement parity are off), so the register file holds it in every copy too.
+  The first retry must not repair, and the reissue, which reads the register file, repairs the register as uncorrectable.
+  At a retry limit of two the bench abandons the reader and rewrites the register, and UNCORRECTABLE must count exactly one repair for each of the 48 cases.
+* The ``errors`` run discards a faulted addition from every entry, takes a STORE among its retirement-parity faults and sweeps the adder fault over all 128 bits, as described under Error injection.
+* The ``dependent`` run follows a producer in each entry with a STORE or a reserved operation whose destination field names the producer's register, and a reader at the minimum distance must still find the producer in the working file.
+
+Four survivors remain in these draws.
+Two are of the stored-check kind above (entry 5's staged checked flag stuck at 1, and entry 8's stored checked bit set before its check arrives), and the white-box checks catch that kind.
+The other two cannot be reached.
+
+========  ==========================================================================================
+mutant    change
+========  ==========================================================================================
+2/19      the parity bit that the repair merge takes for byte 9 always from copy A
+3/22      entry 3's bypass of a port 2 check in the cycle it arrives removed
+========  ==========================================================================================
+
+The first number is the draw.
+Every register-file write, a repair's included, puts one parity word into all three copies, and target 7 inverts data bits only.
+The copies' parity bits therefore never differ, and the merge's choice of parity bit cannot show.
+The working file passes a check on to the retirement stage in the cycle it arrives, for an entry that is staged at that edge.
+An add-pipe entry is staged by the end of cycle 7 and its check arrives in cycle 8 (the argument for mutant 108), so a port 2 check always reaches its entry through the retirement stage's own tag compare.
+With either change applied to every byte or entry of a copy of the RTL, all twelve runs pass with the white-box checks bound in.
+
+With the new tests the default draw catches 30 of 30 and 15 of 20, draw 2 catches 29 of 30 (two more are proved equivalent) and 18 of 20, and draw 3 catches 29 of 30 and 20 of 20.
 
 Models
 ------

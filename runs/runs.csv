@@ -34,3 +34,4 @@ release-1,2026-12-21,f46f781 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,
 signoff-6,2026-12-21,a616a68 (clean checkout),sign-off,72.4,0.0,12.0,24,0,5365.8,34399,"closing run, make signoff from a clean checkout: SIGNOFF PASS, 29 checks; mutants 30 of 30 and 15 of 20 after the repair sweep; own checks PASS (7); layout identical to signoff-4"
 release-2,2026-12-21,a616a68 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,34399,"release 1.0: signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"
 views-2,2026-12-21,aa7cc16 with the views script and make signoff changed (uncommitted),hand-off views,72.4,,12.0,,,,,"timing models written with tied inputs timed one at a time: check-views PASS, 18 groups within 2.1 ps (APB inputs at SS -8.36 to +2.05 ps); views SPEF 11.6 ps worse on the worst setup path at SS than the sign-off SPEF, hold equal"
+collision-1,2026-12-21,aa7cc16 with the new SRAM model and testbench (uncommitted),function,,,,,,,,"SRAM model flags a same-edge read whichever process runs first; 12 runs pass on RTL and both netlists; mutants 30/30 15/20 (default draw), 29/30 18/20 (draw 2), 29/30 20/20 (draw 3) with new tests"

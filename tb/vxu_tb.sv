@@ -1418,6 +1418,8 @@ module vxu_tb;
 
   task automatic test_dependent();
     int t;
+    int fillers;
+    int index;
     hold_percent = 0;
     prog.load_registers(0, 31);
     run_program();
@@ -1498,6 +1500,30 @@ module vxu_tb;
         void'(prog.append(prog.opcode_of(CLASS_DADD), t, 14, 14, 14, 0, 7, k > 0));
       void'(prog.append(prog.opcode_of(CLASS_DSUB), t, 14, 14, 14, 0, 7, 1));
       void'(prog.append(prog.opcode_of(CLASS_STORE), t, 0, 14, 0, 0, 7, 1));
+    end
+
+    // An operation that writes no register leaves the newest producer of the
+    // register in its destination field in place. The producer takes each
+    // working-file entry in turn, a STORE or a reserved operation naming its
+    // register follows at once, and a reader at the minimum distance must
+    // still find the producer's word in the working file.
+    for (int entry = 0; entry < WF_DEPTH; entry++) begin
+      run_program();
+      idle(3);
+      t = entry % 2;
+      fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
+      for (int k = 0; k < fillers; k++)
+        void'(prog.append_load(1 - t, 5'(16 + prog.random_below(4)), prog.random128()));
+      void'(prog.append_load(t, 9, prog.random128()));
+      case (entry % 3)
+        0: index = prog.append_store(t, 5'(prog.random_below(8)), 1, 1);
+        1: index = prog.append({CLASS_SUB, 1'b0, 3'(5 + entry / 3 % 3)}, t, 9, 0, 0, 0, 1, 1);
+        default: index = prog.append({4'hA + 4'(entry % 6), 4'(entry)}, t, 9, 0, 0, 0, 1, 1);
+      endcase
+      prog.ops[index].dst = 9;
+      void'(prog.append(prog.opcode_of(CLASS_MOVE), t, 10, 9, 0, 0, 5, 1));
+      void'(prog.append_store(t, 10, 6, 1));
+      void'(prog.append_store(t, 9, 1, 1));
     end
 
     // dense dependent chains in both threads
@@ -2011,8 +2037,9 @@ module vxu_tb;
 
   // A target 6 fault is taken by the next operation that retires with a
   // register write or a store. Reserved operations ahead of it do neither,
-  // so they only move its entry.
-  task automatic retire_injection(int byte_index, int bit_index);
+  // so they only move its entry. The repeats take the six kinds of faulty
+  // operation in turn, so that a STORE is always among them.
+  task automatic retire_injection(int byte_index, int bit_index, int faulty_kind);
     int thread;
     int index;
     logic [4:0] result;
@@ -2025,7 +2052,7 @@ module vxu_tb;
     for (int k = prog.random_below(5); k > 0; k--)
       void'(prog.append({4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))}, prog.random_below(2),
                         5'(prog.random_below(32)), 0, 0, 0));
-    case (prog.random_below(6))
+    case (faulty_kind % 6)
       0: index = prog.append(prog.opcode_of(CLASS_MOVE), thread, result, 5'(prog.random_below(16)), 0, 0);
       1: index = prog.append_load(thread, result, prog.random128());
       2: index = prog.append_store(thread, 5'(prog.random_below(16)));
@@ -2044,6 +2071,8 @@ module vxu_tb;
 
   task automatic test_errors();
     int index;
+    int thread;
+    int fillers;
     hold_percent = 20;
     for (int n = 0; n < 7; n++) begin
       expected_low[n] = 0;
@@ -2073,7 +2102,7 @@ module vxu_tb;
       for (int i = 0; i < kind_repeats[kind]; i++)
         case (kind)
           KIND_LOAD: load_injection(prog.random_below(16), prog.random_below(8));
-          KIND_RETIRE: retire_injection(prog.random_below(16), prog.random_below(8));
+          KIND_RETIRE: retire_injection(prog.random_below(16), prog.random_below(8), i);
           default: copy_injection(kind, kind - KIND_COPY_A, prog.random_below(16), prog.random_below(8));
         endcase
       end_kind(kind);
@@ -2125,14 +2154,23 @@ module vxu_tb;
     end_injection("target 6", 6, 4, 2, 1);
 
     // A faulted addition discarded by the retry of an older load takes the
-    // fault again when it is reissued.
-    begin_injection(3, 1, 4, 1);
-    void'(prog.append_load(0, 29, prog.random128(), 1, 0, 1));
-    void'(prog.append(prog.binary_opcode(CLASS_ADD, 1), 1, 29, 10, 11, 0, 1, 1));
-    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 30, 12, 0, 0, 1, 1));
-    void'(prog.append_store(1, 29, 6));
-    void'(prog.append_store(0, 29, 1));
-    end_injection("target 3 after a discard", 3, 1, 4, 1, 0, 1);
+    // fault again when it is reissued. The load takes each working-file
+    // entry in turn, and its flush must re-arm the fault from every one.
+    for (int entry = 0; entry < WF_DEPTH; entry++) begin
+      thread = entry % 2;
+      begin_injection(3, entry, entry % 8, 1);
+      fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
+      for (int k = 0; k < fillers; k++)
+        void'(append_filler(3, k == fillers - 1, prog.chance(70) ? thread : 1 - thread));
+      void'(prog.append_load(thread, 29, prog.random128(), 1, 0, 1));
+      void'(prog.append(prog.binary_opcode(CLASS_ADD, 1), 1 - thread, 29, 10, 11, 0, 1, 1));
+      void'(prog.append(prog.opcode_of(CLASS_MOVE), thread, 30, 12, 0, 0, 1, 1));
+      void'(prog.append_store(1 - thread, 29, 6));
+      void'(prog.append_store(thread, 29, 1));
+      end_injection($sformatf("target 3 after a discard from entry %0d", entry), 3, entry, entry % 8, 1, 0,
+                    1, 0);
+    end
+    check_counters("target 3 after a discard", expected_retries, expected_low, expected_high);
 
     // the same faults with the downstream checkers off, counted exactly
     expect_write(ADDR_CHECK_EN, 32'h3B, 0, "checkers 2 and 6 off");
@@ -2150,13 +2188,20 @@ module vxu_tb;
     void'(prog.append_store(0, 26, 7));
     end_injection("target 5 alone", 5, 0, 0, 1);
 
-    // checker off: the faulty result retires and DONE sets
+    // checker off: the faulty result retires and DONE sets. Every one of the
+    // 128 bit positions is taken once, and the stored result shows exactly
+    // which bit the fault inverted.
     expect_write(ADDR_CHECK_EN, 32'h77, 0, "checker 3 off");
-    begin_injection(3, 5, 3, 0);
-    index = prog.append({CLASS_ADD, 1'b0, 3'd3}, 1, 28, 8, 9, 0);
-    prog.ops[index].flip = 128'd1 << (8 * 5 + 3);
-    void'(prog.append_store(1, 28, 7));
-    end_injection("target 3 with its checker off", 3, 5, 3, 0);
+    for (int position = 0; position < 128; position++) begin
+      thread = position % 2;
+      begin_injection(3, position / 8, position % 8, 0);
+      index = prog.append({CLASS_ADD, 1'b0, 3'd3}, thread, 28, 8, 9, 0);
+      prog.ops[index].flip = 128'd1 << position;
+      void'(prog.append_store(thread, 28, 7));
+      end_injection($sformatf("target 3 at bit %0d with its checker off", position), 3, position / 8,
+                    position % 8, 0, 0, 0, 0);
+    end
+    check_counters("target 3 with its checker off", expected_retries, expected_low, expected_high);
 
     expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
     begin_injection(6, 11, 6, 0);
@@ -2176,7 +2221,9 @@ module vxu_tb;
   // damaged register's number is drawn at random and then complemented, so
   // that every bit of the entry's source field chooses the repaired register.
   // A wrong choice leaves the damaged copy in place and the reissue fails
-  // again. Fillers of the other thread move the reader to its entry.
+  // again. Fillers of the other thread move the reader to its entry, and the
+  // damaged byte moves with the entry, so that every byte of every copy is
+  // repaired from another copy.
   task automatic repair_sweep(inout int retries, inout counter_range_t errors);
     int entry;
     int copy;
@@ -2205,7 +2252,7 @@ module vxu_tb;
       result = 5'(22 + prog.random_below(8));
       if (result == damaged)
         result = 5'(22 + (result - 21) % 8);
-      byte_index = prog.random_below(16);
+      byte_index = (entry + 5 * copy + 8 * (n % 2)) % 16;
       bit_index = prog.random_below(8);
       what = $sformatf("repair sweep entry %0d copy %0d r%0d thread %0d byte %0d bit %0d", entry, copy,
                        damaged, thread, byte_index, bit_index);
@@ -2231,6 +2278,9 @@ module vxu_tb;
         endcase
       index = append_copy_reader(copy, thread, result, damaged, other);
       prog.ops[index].sweep = 1 + copy;
+      // This LOAD passes the operand stage before the reader's retry, and the
+      // reader's entry must keep its own operand origins through it.
+      void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
       void'(prog.append_store(thread, result, 7));
       void'(prog.append_store(thread, damaged, 1));
       run_program();
@@ -2248,22 +2298,128 @@ module vxu_tb;
                                n / WF_DEPTH, n % WF_DEPTH));
   endtask
 
+  // Reserved operations read no operand. Each copy in turn is damaged, and
+  // reserved operations whose source fields all name the damaged register
+  // complete without a retry before a real reader finds the damage.
+  task automatic reserved_reads(inout int retries, inout counter_range_t errors);
+    int index;
+    logic [7:0] opcode;
+    for (int copy = 0; copy < 3; copy++) begin
+      arm_injection(7, 3 + copy, copy, copy);
+      void'(prog.append_load(0, 26, prog.random128()));
+      run_program();
+      wait_injection_done(7, 3 + copy, copy, copy);
+      idle(20);
+      for (int k = 0; k < 6; k++) begin
+        if (k < 3)
+          opcode = {k % 2 == 0 ? CLASS_ADD : CLASS_SUB, 1'b0, 3'(5 + k)};
+        else
+          opcode = {4'hA + 4'(2 * (k - 3) + copy % 2), 4'(prog.random_below(16))};
+        index = prog.append(opcode, 0, 27, 0, 0, 0);
+        prog.ops[index].src1 = 26;
+        prog.ops[index].src2 = 26;
+        prog.ops[index].src3 = 26;
+      end
+      run_program();
+      allowed_retries = 1;
+      void'(append_copy_reader(copy, 0, 28, 26, 5'(1 + copy)));
+      void'(prog.append_store(0, 26, 7));
+      run_program();
+      allowed_retries = 0;
+      retries++;
+      errors[0]++;
+    end
+  endtask
+
+  // An operand that arrives from the working file with bad parity is retried
+  // without a repair, since its register was not read from the register
+  // file. The word comes from a LOAD whose fault no enabled checker sees
+  // (load, parity prediction and retirement parity are off), so every copy
+  // of the register file takes it too. The reissue reads the register file
+  // and repairs the register as uncorrectable, and at the retry limit the
+  // core abandons the reader and rewrites the register. The reader takes
+  // each working-file entry through each operand port, and every case counts
+  // exactly one uncorrectable repair.
+  task automatic working_file_parity_sweep(inout int retries, inout counter_range_t errors,
+                                           inout int uncorrectable, output logic [31:0] last);
+    int entry;
+    int port;
+    int thread;
+    int fillers;
+    int byte_index;
+    int bit_index;
+    int abandoned_before;
+    logic [4:0] loaded;
+    last = 0;
+    expect_write(ADDR_CHECK_EN, 32'h39, 0, "checkers 1, 2 and 6 off");
+    retry_limit = 2;
+    abandon_at_limit = 1;
+    for (int n = 0; n < 3 * WF_DEPTH; n++) begin
+      entry = n % WF_DEPTH;
+      port = n / WF_DEPTH;
+      thread = n % 2;
+      loaded = 5'(22 + n % 8);
+      byte_index = prog.random_below(16);
+      bit_index = prog.random_below(8);
+      arm_injection(1, byte_index, bit_index);
+
+      // Fillers of the other thread put the LOAD in the entry before the
+      // reader's. None of them is a LOAD, which would take the fault.
+      fillers = (entry - 1 - since_flush % WF_DEPTH + 2 * WF_DEPTH) % WF_DEPTH;
+      for (int k = 0; k < fillers; k++)
+        void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(22 + prog.random_below(8)),
+                          5'(prog.random_below(10)), 0, 0));
+      void'(prog.append_load(thread, loaded, prog.random128()));
+      case (port)
+        0: void'(prog.append(prog.opcode_of(CLASS_MOVE), thread, 30, loaded, 0, 0, 6, 1));
+        1: void'(prog.append(prog.binary_opcode(CLASS_ADD, 2), thread, 30, 1, loaded, 0, 6, 1));
+        default: void'(prog.append({CLASS_SHIFT, 3'b000, 1'b0}, thread, 30, 2, 0, loaded, 6, 1));
+      endcase
+      // as in the repair sweep, a younger operation passes the operand stage
+      // before the reader's retry, and is dropped with the reader
+      void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
+      abandoned_before = abandoned;
+      allowed_retries = 2;
+      run_program();
+      if (abandoned != abandoned_before + 1 || allowed_retries != 0)
+        report_error($sformatf("working-file parity, entry %0d port %0d: %0d abandoned, %0d retries left over",
+                               entry, port, abandoned - abandoned_before, allowed_retries));
+      allowed_retries = 0;
+      wait_injection_done(1, byte_index, bit_index);
+      retries += 2;
+      errors[0] += 2;
+      uncorrectable++;
+      last = {7'd0, 1'(thread), 3'd0, loaded, 16'(1 << byte_index)};
+      void'(prog.append_load(thread, loaded, prog.random128()));
+      run_program();
+    end
+    retry_limit = 4;
+    abandon_at_limit = 0;
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
+  endtask
+
   task automatic test_repair();
     counter_range_t errors;
     int retries;
     int thread;
+    int uncorrectable;
+    logic [31:0] last;
     for (int n = 0; n < 7; n++)
       errors[n] = 0;
     hold_percent = 20;
     prog.load_registers(0, 9);
     run_program();
 
-    // copy A damaged, read as operand A: retried and repaired
+    // copy A damaged: operands B and C read cleanly, operand A is retried and
+    // repaired
     arm_injection(7, 6, 2, 0);
     void'(prog.append_load(1, 10, prog.random128()));
     run_program();
     wait_injection_done(7, 6, 2, 0);
     idle(20);
+    void'(prog.append({CLASS_SUB, 1'b0, 3'd0}, 1, 24, 1, 10, 0));
+    void'(prog.append({CLASS_ROTATE, 3'b000, 1'b1}, 1, 25, 2, 0, 10));
+    run_program();
     allowed_retries = 1;
     void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, 1, 11, 10, 1, 0));
     void'(prog.append_store(1, 10, 7));
@@ -2273,13 +2429,14 @@ module vxu_tb;
     errors[0] = 1;
     check_counters("repair copy A", 1, errors, errors);
 
-    // copy B damaged: operand A reads cleanly, operand B is retried
+    // copy B damaged: operands A and C read cleanly, operand B is retried
     arm_injection(7, 13, 7, 1);
     void'(prog.append_load(0, 13, prog.random128()));
     run_program();
     wait_injection_done(7, 13, 7, 1);
     idle(20);
     void'(prog.append({CLASS_SUB, 1'b0, 3'd2}, 0, 14, 13, 1, 0));
+    void'(prog.append({CLASS_SHIFT, 3'b000, 1'b0}, 0, 24, 2, 0, 13));
     run_program();
     allowed_retries = 1;
     void'(prog.append({CLASS_SUB, 1'b0, 3'd3}, 0, 15, 1, 13, 0));
@@ -2290,12 +2447,16 @@ module vxu_tb;
     errors[0] = 2;
     check_counters("repair copy B", 2, errors, errors);
 
-    // copy C damaged in a byte the shift ignores
+    // copy C damaged in a byte the shift ignores: operands A and B read
+    // cleanly first
     arm_injection(7, 9, 4, 2);
     void'(prog.append_load(1, 17, prog.random128()));
     run_program();
     wait_injection_done(7, 9, 4, 2);
     idle(20);
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), 1, 26, 17, 0, 0));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, 1, 27, 3, 17, 0));
+    run_program();
     allowed_retries = 1;
     void'(prog.append({CLASS_SHIFT, 3'b000, 1'b1}, 1, 18, 3, 0, 17));
     void'(prog.append({CLASS_ROTATE, 3'b000, 1'b0}, 1, 19, 4, 0, 17, 2));
@@ -2334,6 +2495,14 @@ module vxu_tb;
     retries = 6;
     repair_sweep(retries, errors);
     check_counters("repair sweep", retries, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+
+    reserved_reads(retries, errors);
+    check_counters("reserved operations", retries, errors, errors, 3,
+                   {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+
+    uncorrectable = 3;
+    working_file_parity_sweep(retries, errors, uncorrectable, last);
+    check_counters("working-file parity sweep", retries, errors, errors, uncorrectable, last);
   endtask
 
   task automatic test_restart();
