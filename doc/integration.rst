@@ -4,7 +4,7 @@ Lousada-VXU integration notes
 Lousada-VXU is delivered as the hard block ``vxu``, one per core, placed beside the issue unit with the load-store unit across the core.
 It contains its nine SRAM macros and its own clock trees, and it is fed from the core's grid through its M9 straps.
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
-Every figure below comes from the closing layout, 160.92 x 108.0 um, of run signoff-6 (``make signoff`` on a clean checkout of commit a616a68, whose layout is identical to that of signoff-4), unless a table names another run.
+Every figure below comes from the closing layout of release 1.1, 160.92 x 108.0 um, of run signoff-7 (``make signoff`` on a clean checkout of commit 2f98001, whose layout is identical to that of grid-2), unless a table names another run.
 
 Hand-off views
 --------------
@@ -59,25 +59,25 @@ supply           ``VSS``                                                 top    
 
 Every bit of ``load_data`` and ``load_parity`` has the same x as the same bit of ``store_data`` and ``store_parity``.
 The supply straps are 1.5 um wide and run north to south from y = 1.07 to 106.93 um.
-The block routes signals on M2 to M7 and its power mesh covers M8 and M9, so the core should route nothing across it.
+The block routes signals on M2 to M7, between M7 supply straps under the M9 straps, and its power mesh covers M8 and M9, so the core should route nothing across it.
 
 Clocks
 ------
 
 ``clk`` must enter at the southwest corner, where its pin is, because the block's trunk starts there and runs to the middle of the registers.
-Insertion delay is counted from the pin to every register and SRAM clock pin, on extracted wires, by the route stage's clock report (route-2, which the ECO stage leaves unchanged).
+Insertion delay is counted from the pin to every register and SRAM clock pin, on extracted wires, by the route stage's clock report of the 1.1 layout, which the ECO stage leaves unchanged.
 
 ============  ======  =====  ===================  =========
 clock         corner  sinks  insertion            skew
 ============  ======  =====  ===================  =========
-``clk``       SS      5,731  232.6 to 282.5 ps    49.8 ps
-``clk``       FF      5,731  147.7 to 171.9 ps    24.2 ps
-``apb_pclk``  SS      58     57.3 to 62.4 ps      5.1 ps
-``apb_pclk``  FF      58     33.0 to 35.5 ps      2.5 ps
+``clk``       SS      5,731  244.3 to 287.4 ps    43.0 ps
+``clk``       FF      5,731  148.3 to 175.0 ps    26.7 ps
+``apb_pclk``  SS      58     57.9 to 62.0 ps      4.2 ps
+``apb_pclk``  FF      58     33.6 to 36.9 ps      3.2 ps
 ============  ======  =====  ===================  =========
 
-The earliest sinks are the SRAM clock pins, which the flow clocks about 15 ps ahead of the registers on purpose (232.6 to 274.4 ps at SS against 256.9 to 282.5 ps for the registers).
-The sign-off command reads 246.4 ps as the mean arrival of ``clk`` at SS and 24.0 ps of skew at the registers on its own extraction, against limits of 350 ps and 80 ps.
+The earliest sinks are the SRAM clock pins, which the flow clocks about 15 ps ahead of the registers on purpose (244.3 to 267.7 ps at SS against 256.7 to 287.4 ps for the registers).
+The sign-off command reads 249.3 ps as the mean arrival of ``clk`` at SS and 28.6 ps of skew at the registers on its own extraction, against limits of 350 ps and 80 ps.
 ``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, and every crossing is synchronized inside the block.
 
 Integration constraints
@@ -102,16 +102,16 @@ every port in ``shift``                       own       4.0 ns           in and 
 
 The block's own constraints count every budget from the clock arrival at its registers, so the insertion delay is inside the budget.
 The integration SDC is referenced to the clock edge at the block's clock port instead: each input delay is the budget plus the insertion, and each output delay the budget less the insertion.
-For example, the issue inputs get an input delay of 450 + 260.1 = 710.1 ps at SS, the 450 ps of the budget counted from a core register that is clocked 260.1 ps after the edge reaches ``clk``.
+For example, the issue inputs get an input delay of 450 + 263.4 = 713.4 ps at SS, the 450 ps of the budget counted from a core register that is clocked 263.4 ps after the edge reaches ``clk``.
 The maximum delays take the late arrival at SS and the minimum delays the early arrival at FF, because the block closes setup at SS and hold at FF.
 
 ==========  =========================  ==================================
 clock       corner                     insertion in the SDC (mean register)
 ==========  =========================  ==================================
-``clk``     SS, maximum delays         260.1 ps
-``clk``     FF, minimum delays         133.4 ps
-apb_pclk    SS, maximum delays         47.5 ps
-apb_pclk    FF, minimum delays         23.9 ps
+``clk``     SS, maximum delays         263.4 ps
+``clk``     FF, minimum delays         134.1 ps
+apb_pclk    SS, maximum delays         49.8 ps
+apb_pclk    FF, minimum delays         24.9 ps
 ==========  =========================  ==================================
 
 The integrator must treat the insertion as follows:
@@ -134,27 +134,27 @@ It covers the driver on the flat block's clock port, which the model cannot hold
 ==================  =====  ===========  ==========  ==========
 port group          check  model (ps)   flat (ps)   difference
 ==================  =====  ===========  ==========  ==========
-issue inputs        setup  256.68       254.80      +1.88
-issue_ready         setup  142.26       142.08      +0.18
-completion, retry   setup  410.58       410.70      -0.12
-load inputs         setup  169.97       168.15      +1.82
-store outputs       setup  189.89       190.02      -0.13
-APB inputs          setup  5389.75      5387.70     +2.05
-APB outputs         setup  5825.66      5825.74     -0.08
-scan inputs         setup  338.80       336.71      +2.09
-scan outputs        setup  350.25       350.59      -0.34
-issue inputs        hold   24.14        23.61       +0.53
-issue_ready         hold   59.43        59.11       +0.32
-completion, retry   hold   48.54        48.32       +0.22
-load inputs         hold   27.57        27.04       +0.53
-store outputs       hold   54.78        54.49       +0.29
-APB inputs          hold   14.66        13.72       +0.94
-APB outputs         hold   46.19        46.19       +0.00
-scan inputs         hold   16.20        15.25       +0.95
-scan outputs        hold   44.69        44.68       +0.01
+issue inputs        setup  286.92       285.03      +1.89
+issue_ready         setup  121.47       121.65      -0.18
+completion, retry   setup  411.49       411.74      -0.25
+load inputs         setup  202.64       200.73      +1.91
+store outputs       setup  204.77       205.37      -0.60
+APB inputs          setup  5404.28      5402.18     +2.10
+APB outputs         setup  5826.52      5826.60     -0.08
+scan inputs         setup  363.33       361.43      +1.90
+scan outputs        setup  319.34       320.04      -0.70
+issue inputs        hold   19.76        19.09       +0.67
+issue_ready         hold   64.12        63.89       +0.23
+completion, retry   hold   55.09        54.95       +0.14
+load inputs         hold   25.28        24.62       +0.66
+store outputs       hold   53.49        53.39       +0.10
+APB inputs          hold   16.21        15.27       +0.94
+APB outputs         hold   45.77        45.82       -0.05
+scan inputs         hold   17.86        16.94       +0.92
+scan outputs        hold   45.28        45.28       +0.00
 ==================  =====  ===========  ==========  ==========
 
-Every group agrees within 2.1 ps (run views-2).
+Every group agrees within 2.1 ps on the 1.1 layout (signoff-7).
 Models written before views-2 counted tied inputs as switching together and read the APB inputs 8.4 ps worse than flat timing at SS, on ``apb_paddr[9]`` into ``u_apb.read_data_q[2]``, because of one such gate on that path.
 The input groups read about 2 ps better through the model than flat, which is the clock port's driver named above.
 The shift mode is only read and counted, and the asynchronous resets are not compared.
@@ -165,12 +165,12 @@ The views' SPEF comes from the layout tool's extraction, which reads the block's
 =============  ====================  ==================  =============================
 check          sign-off's SPEF       views' SPEF         difference, ten worst paths
 =============  ====================  ==================  =============================
-setup at SS    +72.4 ps              +60.8 ps            -5.6 to -17.5 ps, -9.5 mean
-hold at FF     +12.0 ps              +12.0 ps            -0.1 to +0.3 ps
+setup at SS    +101.6 ps             +90.4 ps            -4.5 to -18.0 ps, -9.5 mean
+hold at FF     +12.1 ps              +12.1 ps            0.0 to +1.2 ps, +0.2 mean
 =============  ====================  ==================  =============================
 
-The hand-off SPEF is therefore about 10 ps pessimistic at SS on the block's worst paths, all of them inside the block, and equal to sign-off's for hold at FF.
-The port paths, which the model holds, were not compared this way, and the closest of them has 142 ps of setup slack.
+The hand-off SPEF is therefore about 10 ps pessimistic at SS on the block's worst paths and within about a picosecond of sign-off's for hold at FF (signoff-7's layout, ``make compare-spef``).
+One port path is among the ten worst for setup, ``issue_ready`` at +126.1 ps on sign-off's SPEF and +121.6 ps on the views', and the other port paths were not compared this way.
 
 Resets
 ------
@@ -235,14 +235,14 @@ An inversion count above the length means inverting buffers on the chain.
 =====  ============  ==============  ===============  ======  ==========
 chain  clock         in              out              length  inversions
 =====  ============  ==============  ===============  ======  ==========
-0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  715     715
-1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  715     907
-2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  715     817
-3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  715     745
-4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  715     869
-5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  715     885
-6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  715     767
-7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  708     710
+0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  715     717
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  715     913
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  715     807
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  715     747
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  715     893
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  715     875
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  715     771
+7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  708     708
 8      ``apb_pclk``  ``scan_in[8]``  ``scan_out[8]``  58      58
 =====  ============  ==============  ===============  ======  ==========
 

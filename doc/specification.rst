@@ -290,25 +290,25 @@ Working-file read ports
 Each port is timed twice into its capturing registers: from the entry storage (``u_wfile.gen_entry[*].data_q``) through the AND-OR read select, and from the registers that drive the select.
 The selects of ports 1 to 3 are the registered lookup results ``u_operand.os_select_*_q``, and that of port 4 is decoded in its own cycle from ``u_retire.head_q`` and ``staged_q``.
 Cells count the cells between the two registers, the wire share is the nets' part of the delay from the launching clock pin, and the last column counts the launching and capturing register pairs within 50 ps of the port's worst.
-The figures are those of the closing run signoff-6 (``make signoff`` on a clean checkout of commit a616a68), whose worst setup slack in the same session is +72.4 ps.
+The figures are those of the closing run of release 1.1, signoff-7 (``make signoff`` on a clean checkout of commit 2f98001), whose worst setup slack in the same session is +101.6 ps.
 
 ====  ======================  =============  ========  =====  ==========  ===============
 port  capturing registers     from           slack     cells  wire share  pairs in 50 ps
 ====  ======================  =============  ========  =====  ==========  ===============
-1     ``operand_a_q``         entry storage  +448.8    8      2.3%        102
-2     ``operand_b_q``         entry storage  +510.6    6      2.7%        71
-3     ``operand_c_q``         entry storage  +512.5    6      3.0%        47
-4     ``u_retire.word_q``     entry storage  +383.6    8      4.9%        3
-1     ``operand_a_q``         select         +193.5    13     4.8%        46
-2     ``operand_b_q``         select         +209.8    11     10.4%       26
-3     ``operand_c_q``         select         +215.0    13     10.7%       35
-4     ``u_retire.word_q``     select         +136.7    14     5.8%        100
+1     ``operand_a_q``         entry storage  +407.4    7      2.4%        11
+2     ``operand_b_q``         entry storage  +512.4    7      2.6%        64
+3     ``operand_c_q``         entry storage  +531.2    6      2.4%        86
+4     ``u_retire.word_q``     entry storage  +394.3    8      5.6%        3
+1     ``operand_a_q``         select         +159.0    13     5.6%        12
+2     ``operand_b_q``         select         +207.7    15     10.0%       18
+3     ``operand_c_q``         select         +219.5    12     6.3%        8
+4     ``u_retire.word_q``     select         +156.5    17     8.9%        112
 ====  ======================  =============  ========  =====  ==========  ===============
 
 Slack is in ps at SS, and every port meets 1.0 GHz with margin.
 The entry storage is never the limit: its paths are 6 to 8 cells long, and the wire enters as load on single-strength flip-flops rather than as net delay.
-The worst port is port 4, retirement, from ``u_retire.head_q[8]`` to ``word_q[99]`` at +136.7 ps, and it is limited by the select's fan-out.
-The head pointer and ``staged_q`` pick one of 16 entries for each of the 144 bits, so each select bit drives 144 AND-OR inputs through a buffer tree, and the 14 cells of the path take nearly 800 ps while the nets take under 6% of it.
+The worst port is port 4, retirement, from ``u_retire.staged_q`` to ``word_q[68]`` at +156.5 ps, and it is limited by the select's fan-out.
+The head pointer and ``staged_q`` pick one of 16 entries for each of the 144 bits, so each select bit drives 144 AND-OR inputs through a buffer tree, and the 17 cells of the path take about 760 ps while the nets take under 9% of it.
 If the port ever needs margin, the select should be decoded a cycle earlier into one register per entry, so that each register drives its own fan-out tree.
 Hold on these paths and the other corners are not part of the report.
 
@@ -353,8 +353,7 @@ Power
 -----
 
 The supplies are VDD and VSS.
-Rails run on M1 and M2, straps on M5 and M6 join them to a mesh on M8 and M9, and the supply pins are the M9 straps.
-M7 carries signals only, apart from via stacks.
+Rails run on M1 and M2, straps on M5, M6 and M7 join them to a mesh on M8 and M9, and the supply pins are the M9 straps.
 The straps cross every macro's M4 supply pins and are densest over the columns.
 
 =========  ===================================================  =================================================
@@ -363,24 +362,27 @@ layer      straps                                               why
 M1, M2     rails of every row                                   the cells' own supply
 M5         0.12 um every 5.4 um; over the macros 0.216 um       over the macros they cross the M4 supply pins
            every 2.16 um
-M6         pairs of 0.288 um every 5 um, midway between the     a stack to M9 is built only where its M8 pad is
-           M8 straps                                            clear of the M8 straps by about 1 um
-M8         1.6 um every 10 um for each rail                     the mesh's east-west layer
+M6         pairs of 0.288 um every 5 um                         the east-west straps that M5 meets
+M7         0.288 um under every M9 strap                        they cross M6 and M8 and join the two
+M8         1.5 um every 5 um for each rail, 1.0 um apart        the mesh's east-west layer, which carries current
+                                                                sideways from the bumps to the macro columns
 M9         1.5 um every 5 um for each rail, 1.0 um apart        three or four straps under each bump pad
 =========  ===================================================  =================================================
 
 The first IR runs showed most of the drop in the mesh, where each bump fed only the two M9 straps under its pad, and the M9 straps were doubled in number (grid-1 in runs/).
+With the bumps moved over a pitch the worst drop then lay on M8 above copy C, which stands up to 40 um from the nearest column of bumps, so M8 was made as dense as M9 (grid-2).
+A dense M8 leaves no room for stacks from M6 to M9, so the M7 straps take their place, at the cost of 13% of M7's tracks.
 
-We assume that the core feeds the block from bumps at a 40 um pitch for each rail, each on a 16 um pad.
+We assume that the core feeds the block from bumps at a 40 um pitch for each rail, each on a 16 um pad, at any alignment to the block.
 The IR analysis takes its sources on every M9 strap under a pad, at the typical corner with the workload run's activity.
-The static drop must stay within 2% of the supply on each rail.
+The static drop must stay within 2% of the supply on each rail, at the signed-off alignment and at the worst alignments of a ranking over one pitch.
 
 The specification assumes 3 mW for each SRAM macro.
 The macro's Liberty view charges 1.345 pJ on each edge of each of its two clocks, which is about 5.4 mW per macro at one access per cycle and about 48 mW for the nine.
 Each port of each macro is clocked through a clock gate, so a macro draws that energy only in the cycles in which it reads or writes.
 Sign-off takes that power and adds any configured extra on top, so adding 3 mW would count the macros twice.
 No extra macro power is added as long as the power report shows every macro at 3 mW or more in the workload, and the project's own macro-power check fails otherwise, counting any configured extra.
-In the workload the macros of copy C draw 3.3 mW each, those of copy B 4.0 mW and those of copy A 5.0 mW, and the block 50.3 mW (signoff-3).
+In the workload the macros of copy C draw 3.3 mW each, those of copy B 4.0 mW and those of copy A 5.0 mW, and the block 50.4 mW (signoff-7).
 
 Vt mix
 ------
@@ -409,7 +411,7 @@ total after synthesis                                                           
 placed, with scan, tree and repair                                                    48,000      37,924
 =========================================  =========================================  ==========  ==========
 
-The placed count is that of the routed layout of signoff-2, before the pipes were gated; the closing layout has 33,820 cells after routing and 34,399 after its ECO stage (signoff-3 and signoff-4).
+The placed count is that of the routed layout of signoff-2, before the pipes were gated; the layout of release 1.1 has 34,115 cells after its ECO stage (signoff-7).
 
 Verification
 ------------

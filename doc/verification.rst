@@ -85,7 +85,7 @@ At the end the run prints one line per kind, such as::
   INJECT kind=decimal_sign target=5 checker=5 injections=16 retries=16 counter=16 compare=pass
 
 Here ``retries`` counts the ``retry_valid`` pulses seen during the block, ``counter`` is the increase of the kind's ERRORS_n read through APB, and ``compare`` is ``pass`` when the block reported no error.
-The table is taken from the release run release-2 (``signoff run signoff/vxu.toml --release`` on a clean checkout of commit a616a68), whose RTL run and eight gate-level runs of ``errors`` (the synthesized and the final netlist, each from three random starts and from all ones) printed the same nine lines, as release-1 had on commit f46f781.
+The table is taken from the release run release-3 (``signoff run signoff/vxu.toml --release`` on a clean checkout of commit 2f98001), whose RTL run and eight gate-level runs of ``errors`` (the synthesized and the final netlist, each from three random starts and from all ones) printed the same nine lines, as release-1 and release-2 had before the sweeps below were added.
 
 ==================  ===============  ========  ==========  ============  =======  =======
 kind                target           CHECK_EN  injections  retries seen  counter  compare
@@ -111,7 +111,7 @@ Mutants
 -------
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic.
-On the RTL with clock gating the bench catches 30 of the 30 and 15 of the 20, against bars of 26 and 14, in the release run release-2 (the first closing run, before the repair sweep below, caught 28 and 15).
+On the RTL with clock gating the bench catches 30 of the 30 and 15 of the 20, against bars of 26 and 14, in the release runs release-2 and release-3 (the first closing run, before the repair sweep below, caught 28 and 15).
 Coverage in the same run is 99.6% of lines and 99.1% of branches.
 The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
 

@@ -1,5 +1,5 @@
-signoff-5, release-1, signoff-6 and release-2: the closing runs and release 1.0
-================================================================================
+signoff-5 to signoff-7 and release-1 to release-3: the closing runs, release 1.0 and release 1.1
+================================================================================================
 
 signoff-5 is ``make signoff`` on a clean checkout of commit f46f781, with build/ linked to an empty folder, run with an empty environment apart from PATH.
 It rebuilt every stage from synthesis to GDS at 8 threads, ECO stage included, ran the whole sign-off, the seven own checks and the read-port report, and exited 0.
@@ -52,7 +52,45 @@ The mutation check now catches 30 of the 30 mutants over all modules (28 in sign
 The survivors are the four of the stored-check kind (91, 98, 101, 105), which the white-box checks catch on the RTL, and 108, which the verification document argues no legal stimulus reaches.
 The working file's read-port report of signoff-6 is the table of the specification (Timing budgets).
 
-Left open
----------
+Release 1.0 left open that ``make ir-shifted`` read 2.10% on VDD with the bumps moved by half a pitch, and that ``make check-views`` failed one port group by 3.4 ps beyond its tolerance.
 
-``make ir-shifted`` reads 2.10% on VDD with the bumps moved by half a pitch, and ``make check-views`` fails one port group by 3.4 ps beyond its tolerance (integration notes).
+Release 1.1
+-----------
+
+signoff-7 is ``make signoff`` on a clean checkout of commit 2f98001, with build/ linked to an empty folder and an empty environment apart from PATH.
+Besides the sign-off command and the own checks it now runs the read-port report, ``make check-views`` with its self-test, the IR ranking and the power and IR checks at the worst ranked alignments.
+The layout is identical to that of grid-2 (the same DEF, and a GDS that differs only in its time stamps).
+release-3 is ``signoff run signoff/vxu.toml --release -j 8`` on that checkout and layout, started while signoff-7 was running its alignment checks, which write to folders of their own.
+
+::
+
+  signoff-7   SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (record 19 of 19 within 2%, against the figures that grid-2's layout recorded)
+              own checks: PASS, 7 checks
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              four damaged views refused
+              ir-alignments: PASS at the moves (10, 30), (10, 0) and (30, 20):
+                VDD 0.85%, 0.83%, 1.40%; VSS 1.52%, 1.48%, 0.97%
+  release-3   SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run)
+
+=====================================  ===========================  ===========================
+figure                                 signoff-6 and release-2      signoff-7 and release-3
+=====================================  ===========================  ===========================
+setup at SS / hold at FF               +72.4 ps / +12.0 ps          +101.6 ps / +12.1 ps
+shift setup at SS                      +5,396.8 ps                  +5,410.6 ps
+IR drop VDD / VSS, signed off          1.56% / 1.32%                0.88% / 1.25%
+IR drop, worst ranked alignment        2.76% VDD (ranking)          1.52% VSS (sign-off command)
+power (macros)                         50.4 mW (36.8 mW)            50.4 mW (36.8 mW)
+placed cells, cell area                34,399, 5,365.8 um2          34,115, 5,358.9 um2
+clk mean arrival, skew, port skew      246.4, 24.0, 8.8 ps          249.3, 28.6, 6.5 ps
+own check insertion and skew at SS     280.1, 48.5 ps               286.9, 43.4 ps
+coverage, lines / branches             99.6% / 99.1%                99.6% / 99.1%
+mutants caught, default draw           30 of 30, 15 of 20           30 of 30, 15 of 20
+views' check, worst group              -8.36 ps (fails)             +2.10 ps (passes)
+read ports, worst                      +136.7 ps (port 4)           +156.5 ps (port 4)
+DRC, LVS, routing                      pass, 0 router violations    pass, 0 router violations
+=====================================  ===========================  ===========================
+
+The SLVT share is 0.25%, the lowest macro draws 3.296 mW, and 97.1% of ``clk`` registers are gated.
+The DRC windows of further seeds are in drc-1, and the mutation draws 2 and 3 in collision-1.

@@ -35,3 +35,7 @@ signoff-6,2026-12-21,a616a68 (clean checkout),sign-off,72.4,0.0,12.0,24,0,5365.8
 release-2,2026-12-21,a616a68 (clean checkout),release,72.4,0.0,12.0,24,0,5365.8,34399,"release 1.0: signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"
 views-2,2026-12-21,aa7cc16 with the views script and make signoff changed (uncommitted),hand-off views,72.4,,12.0,,,,,"timing models written with tied inputs timed one at a time: check-views PASS, 18 groups within 2.1 ps (APB inputs at SS -8.36 to +2.05 ps); views SPEF 11.6 ps worse on the worst setup path at SS than the sign-off SPEF, hold equal"
 collision-1,2026-12-21,aa7cc16 with the new SRAM model and testbench (uncommitted),function,,,,,,,,"SRAM model flags a same-edge read whichever process runs first; 12 runs pass on RTL and both netlists; mutants 30/30 15/20 (default draw), 29/30 18/20 (draw 2), 29/30 20/20 (draw 3) with new tests"
+grid-2,2026-12-21,e3ef17c,sign-off,101.6,0.0,12.1,11,0,5358.9,34115,"M8 as dense as M9 with M7 straps under M9: whole sign-off passes all but the record (setup moved by +29 ps); IR at the worst of 16 ranked bump alignments 1.52% (VSS) by the sign-off command, against 2.76% on the 1.0 grid"
+drc-1,2026-12-21,2f98001 (layout of grid-2 and signoff-7),drc,,,,,0,,,"drc check with 12 further seeds chosen from 78 probed draws: 151 of 187 windows judged over 13 draws, no marker beyond the stock rules; 23 windows never drawn"
+signoff-7,2026-12-21,2f98001 (clean checkout),sign-off,101.6,0.0,12.1,11,0,5358.9,34115,"closing run of release 1.1, make signoff from a clean checkout: SIGNOFF PASS, 29 checks, record 19 of 19; own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.52%; layout identical to grid-2"
+release-3,2026-12-21,2f98001 (clean checkout),release,101.6,0.0,12.1,11,0,5358.9,34115,"release 1.1: signoff run --release on the closing layout: SIGNOFF PASS, release true, nothing open or not run"
