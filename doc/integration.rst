@@ -205,19 +205,19 @@ In that alignment the VDD bumps lie at x, y = 20 + 40 n um from the die's lower 
 
 The block meets the limit wherever the core's bump grid falls on it, so the core need not align its bumps to the block.
 ``make ir-rank`` moves both bump grids together in 10 um steps over one pitch in x and in y and solves each rail at each of the 16 alignments, with the sign-off check's solver and the power of the sign-off run.
-``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking (grid-2).
+``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking. Both are part of ``make signoff``, and the closing run signoff-7 repeated the figures of grid-2 exactly.
 
 ===============  ======  =======  =======  ===================================  ======================
 move (x, y)      rail    sources  drop     worst point                          run
 ===============  ======  =======  =======  ===================================  ======================
-0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              ranking, grid-2
-0, 0 (as above)  VSS     28       1.25%    ``u_copy_a.u_sram_lo``               sign-off, grid-2
-10, 30 um        VDD     36       0.85%    ``u_copy_a.u_sram_lo``               bumps-10-30, grid-2
-10, 30 um        VSS     32       1.52%    ``u_copy_c.u_sram_par``              bumps-10-30, grid-2
-10, 0 um         VDD     36       0.83%    ``u_copy_a.u_sram_par``              bumps-10-0, grid-2
-10, 0 um         VSS     32       1.48%    ``u_copy_c.u_sram_lo``               bumps-10-0, grid-2
-30, 20 um        VDD     24       1.40%    ``u_copy_c.u_sram_lo``               bumps-30-20, grid-2
-30, 20 um        VSS     48       0.97%    ``u_copy_a.u_sram_par``              bumps-30-20, grid-2
+0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              signoff-7, grid-2
+0, 0 (as above)  VSS     28       1.25%    ``u_copy_a.u_sram_lo``               signoff-7, grid-2
+10, 30 um        VDD     36       0.85%    ``u_copy_a.u_sram_lo``               signoff-7, grid-2
+10, 30 um        VSS     32       1.52%    ``u_copy_c.u_sram_par``              signoff-7, grid-2
+10, 0 um         VDD     36       0.83%    ``u_copy_a.u_sram_par``              signoff-7, grid-2
+10, 0 um         VSS     32       1.48%    ``u_copy_c.u_sram_lo``               signoff-7, grid-2
+30, 20 um        VDD     24       1.40%    ``u_copy_c.u_sram_lo``               signoff-7, grid-2
+30, 20 um        VSS     48       0.97%    ``u_copy_a.u_sram_par``              signoff-7, grid-2
 ===============  ======  =======  =======  ===================================  ======================
 
 Every other alignment of the ranking reads from 0.88% to 1.33%.
