@@ -181,15 +181,6 @@ module vxu_operand #(
   assign allocate_register = dst_q;
   assign allocate_sources = {src3_q, src2_q, src1_q};
 
-  // RF: register-file addresses
-  // Repair reads all three copies while the issue register is empty.
-  assign sram_read_enable_a = (rf_valid_q & use_a) | repair_read;
-  assign sram_read_enable_b = (rf_valid_q & use_b) | repair_read;
-  assign sram_read_enable_c = (rf_valid_q & use_c) | repair_read;
-  assign sram_read_address_a = repair_read ? repair_address : {thread_q, src1_q};
-  assign sram_read_address_b = repair_read ? repair_address : {thread_q, src2_q};
-  assign sram_read_address_c = repair_read ? repair_address : {thread_q, src3_q};
-
   // RF: working-file lookup
   // Only the newest producer of a register has its newest bit set, so each
   // match vector is one-hot without a priority search. The reader's own
@@ -205,6 +196,17 @@ module vxu_operand #(
       match_c[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[i] == thread_q) & (entry_register[5*i +: 5] == src3_q) & rf_valid_q & use_c;
     end
   end
+
+  // RF: register-file addresses
+  // A used operand reads its copy only when the lookup finds no producer in
+  // the working file, because the SRAM word would be dropped in OS. Repair
+  // reads all three copies while the issue register is empty.
+  assign sram_read_enable_a = (rf_valid_q & use_a & ~(|match_a)) | repair_read;
+  assign sram_read_enable_b = (rf_valid_q & use_b & ~(|match_b)) | repair_read;
+  assign sram_read_enable_c = (rf_valid_q & use_c & ~(|match_c)) | repair_read;
+  assign sram_read_address_a = repair_read ? repair_address : {thread_q, src1_q};
+  assign sram_read_address_b = repair_read ? repair_address : {thread_q, src2_q};
+  assign sram_read_address_c = repair_read ? repair_address : {thread_q, src3_q};
 
   // OS stage registers
   reg                os_valid_q;
