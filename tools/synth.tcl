@@ -22,7 +22,10 @@ read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
 
 # cells
 # Scan flops come in layout, and only DFFHQN has an SDFH twin. Flip-flops and clock gates stay LVT.
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* \
+# The narrow sizes (xp) stay free. Without them the mapper covered AND-OR terms with wider gates
+# and joined their spare inputs, since an AO32x1 with two inputs on one net is smaller than an
+# AO22x1 (about 9,300 such cells).
+set_dont_use [list SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* \
   DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
