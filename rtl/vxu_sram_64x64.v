@@ -32,6 +32,10 @@ module vxu_sram_64x64 (
     .gated_clock (write_clock)
   );
 
+  // The lookup sends a reader of a word that retires at this edge to the
+  // working file, so a read never meets a write of the same word.
+  assert property (@(posedge clock) !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address));
+
   fakeregfile_64x64 u_macro (
     .rclk      (read_clock),
     .wclk      (write_clock),
