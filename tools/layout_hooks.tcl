@@ -26,6 +26,12 @@ proc clock_tree_options {max_skew} {
   list -max_skew $max_skew
 }
 
+# Hold repair pads ends that meet the margin narrowly unless told not to. The padding took about
+# 1,700 of the 2,100 hold cells of release 1.1, and only ends under the margin are repaired now.
+proc hold_repair_options {} {
+  list -hold_missed_only
+}
+
 # tied inputs of a gate timed one at a time, as in sign-off
 proc time_tied_inputs_apart {} {
   set_joint_inputs 0

@@ -8,6 +8,7 @@ SDC_FILES ?= $(wildcard constraints/*.sdc)
 
 SYNTHESIS := gatesyn
 LAYOUT := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_INPUTS := tools/layout_hooks.tcl
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
