@@ -80,11 +80,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}[clock_tree_options $tree_skew]
 report_cts -out_file build/cts/cts.rpt
 
-# SRAM clocks ahead of the registers
+# SRAM clocks and port registers ahead of the registers
 # The tree builder balances each SRAM port's clock gate with the registers' gates, so the macros
 # are clocked with the registers. Each gate is lifted up its branch one buffer at a time until its
 # macro is clocked sram_clock_advance ahead of the registers' mean arrival at the slow corner. That
 # pays for the macro's 50 ps of hold at its inputs and gives the read paths the same time.
+# The input ports' delays count from that mean too, so a port register that the tree clocks after
+# it needs hold cells behind its pin (about 350 on the issue and load registers). Their gates are
+# lifted in the same way to port_clock_advance ahead of the mean.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 proc mean_register_arrival {} {
@@ -98,53 +101,92 @@ proc mean_register_arrival {} {
   expr {$sum / $count}
 }
 
-set sram_gates {}
+proc gate_behind {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  [$driver getInst] findITerm CLK
+}
+
+# each entry: a clock pin that the lift is judged at, the gate's clock pin, the advance
+set lift_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   foreach pin {rclk wclk} {
-    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [gate_behind [$inst findITerm $pin]]
+    if {$gate eq ""} {
       error "cts: [$inst getName]/$pin is not driven by a clock gate"
     }
-    lappend sram_gates [list "[$inst getName]/$pin" [[$driver getInst] findITerm CLK]]
+    lappend lift_gates [list "[$inst getName]/$pin" $gate $sram_clock_advance]
   }
 }
+
+# registers that an input port loads through buffers alone
+set port_gates [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match $port_clock_ports [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+          set gate [gate_behind [$load findITerm CLK]]
+          if {$gate ne "" && ![dict exists $port_gates $gate]} {
+            dict set port_gates $gate "[$load getName]/CLK"
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+dict for {gate register_pin} $port_gates {
+  lappend lift_gates [list $register_pin $gate $port_clock_advance]
+}
+puts "cts: [llength $lift_gates] gates to lift, [dict size $port_gates] of them behind input ports"
 
 # A lift that overshoots the target by more than the window is taken back, and that gate stays.
 set settled {}
 set left_nets {}
 for {set round 1} {$round <= $sram_clock_lifts} {incr round} {
   estimate_parasitics -placement
-  set target [expr {[mean_register_arrival] - $sram_clock_advance}]
+  set mean [mean_register_arrival]
   set lifted {}
-  foreach gate $sram_gates {
-    lassign $gate macro_pin clock_pin
-    if {$macro_pin in $settled} continue
-    set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
-    puts [format "cts: round %d %s at %.1f ps, %+.1f ps from its target" $round $macro_pin $arrival [expr {$arrival - $target}]]
+  foreach gate $lift_gates {
+    lassign $gate sink_pin clock_pin advance
+    if {$sink_pin in $settled} continue
+    set target [expr {$mean - $advance}]
+    set arrival [get_property [get_pins $sink_pin] arrival_max_rise]
+    puts [format "cts: round %d %s at %.1f ps, %+.1f ps from its target" $round $sink_pin $arrival [expr {$arrival - $target}]]
     set net [$clock_pin getNet]
     if {$arrival - $target < $sram_clock_window || [$net getFirstOutput] eq "NULL"
         || ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-      lappend settled $macro_pin
+      lappend settled $sink_pin
       continue
     }
     $clock_pin disconnect
     $clock_pin connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    lappend lifted [list $macro_pin $clock_pin $net]
+    lappend lifted [list $sink_pin $clock_pin $net $target]
   }
   if {[llength $lifted] == 0} break
 
   estimate_parasitics -placement
   foreach lift $lifted {
-    lassign $lift macro_pin clock_pin net
-    if {[get_property [get_pins $macro_pin] arrival_max_rise] < $target - $sram_clock_window} {
+    lassign $lift sink_pin clock_pin net target
+    if {[get_property [get_pins $sink_pin] arrival_max_rise] < $target - $sram_clock_window} {
       $clock_pin disconnect
       $clock_pin connect $net
-      lappend settled $macro_pin
-      puts "cts: $macro_pin stays, one more buffer up is too early"
+      lappend settled $sink_pin
+      puts "cts: $sink_pin stays, one more buffer up is too early"
     } else {
       lappend left_nets $net
     }
@@ -158,6 +200,9 @@ foreach net [lsort -unique $left_nets] {
     odb::dbNet_destroy $net
   }
 }
+
+source flow/scan_order.tcl
+order_chains_by_leaf [expr {$clk_chains + $apb_chains}] $scan_leaf_window
 detailed_placement
 
 save_stage 8_tree
@@ -171,7 +216,7 @@ report_clock_skew
 # repair: setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 global_connect
 check_placement

@@ -28,7 +28,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   remove_fillers
   global_route -start_incremental
   if {$hold_before < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
   }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin

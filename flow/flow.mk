@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
-STAGE_INPUTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+STAGE_INPUTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-selftest picture
 
@@ -91,7 +91,7 @@ define clock_reports
 	cat $(2)/clocks_slow.tsv $(2)/clocks_fast.tsv
 endef
 
-build/cts/vxu.def build/cts/vxu.odb build/cts/vxu.v &: build/place/vxu.odb flow/cts.tcl flow/chains.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+build/cts/vxu.def build/cts/vxu.odb build/cts/vxu.v &: build/place/vxu.odb flow/cts.tcl flow/chains.tcl flow/scan_order.tcl flow/clock_report.tcl $(STAGE_INPUTS)
 	mkdir -p build/cts
 	$(call stage,flow/cts.tcl,build/flow/9_cts.log)
 	$(call clock_reports,build/cts/vxu.odb,build/cts,0)

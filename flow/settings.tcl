@@ -131,12 +131,15 @@ set clock_wire_layer M5
 set sram_clock_advance 15
 set sram_clock_window 10
 set sram_clock_lifts 3
+set port_clock_ports {[il][so][sa]*_*}
+set port_clock_advance 20
 set max_insertion 350
 set max_skew 80
 set tree_skew 50
 set hold_margin 5
 set max_slvt_pct 32
 set cts_scan_chain_file build/cts/scan_chains.txt
+set scan_leaf_window 3
 
 # routing
 # Each Vt in the rows needs fillers of its own implant.

@@ -59,6 +59,7 @@ proc align_layout_tracks {} {}
 proc report_late_registers {file_name} {}
 proc keep_net_layers {nets layers} {}
 proc clock_tree_options {max_skew} {}
+proc hold_repair_options {} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
