@@ -47,7 +47,9 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx*}]
 # The reset bypass cells stay as written, without a consensus term.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AOI22x1_ASAP7_75t_L}]
 
-synthesize -effort high -stages $out_dir/stages
+# Power is weighed by the workload run's port activity: 1% of power is worth 2% of area.
+read_activity -scope vxu_tb/dut $out_dir/workload.vcd
+synthesize -effort high -power 2 -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt

@@ -23,7 +23,14 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,\
   $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
 # synthesis
-build/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+# The workload run's ports, from which synthesis weighs the power of its choices
+build/synth/workload.vcd: $(RTL_FILES) tb/vxu_tb.f tb/vxu_tb.sv tb/vxu_model.sv
+	mkdir -p build/synth
+	$(SIMULATOR) sim --threads 2 --seed 1 -f tb/vxu_tb.f $(RTL_FILES) --top vxu_tb +test=workload +period_ns=1 \
+	  -vcd $@ > build/synth/workload.log 2>&1 || { tail -20 build/synth/workload.log; rm -f $@; exit 1; }
+	grep -q '^BENCH PASS' build/synth/workload.log || { rm -f $@; tail -5 build/synth/workload.log; exit 1; }
+
+build/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) build/synth/workload.vcd
 	mkdir -p build/synth
 	rm -rf build/synth/stages
 	$(SYNTHESIS) tools/synth.tcl build/synth $(RTL_FILES) > build/synth/synth.log 2>&1 \
