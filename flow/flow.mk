@@ -22,7 +22,7 @@ build/flow/1_floorplan.odb: build/synth/vxu.v flow/floorplan.tcl $(STAGE_INPUTS)
 	$(call stage,flow/floorplan.tcl,build/flow/1_floorplan.log)
 	grep '^floorplan:' build/flow/1_floorplan.log
 
-build/flow/2_io.odb: build/flow/1_floorplan.odb flow/io.tcl $(STAGE_INPUTS)
+build/flow/2_io.odb: build/flow/1_floorplan.odb flow/io.tcl flow/frozen_pins.tcl $(STAGE_INPUTS)
 	$(call stage,flow/io.tcl,build/flow/2_io.log)
 
 build/flow/3_macros.odb: build/flow/2_io.odb flow/macros.tcl $(STAGE_INPUTS)

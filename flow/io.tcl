@@ -61,4 +61,26 @@ west_region [names_of {apb_*}] 0.58 0.96
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
+# Release 1.2 keeps every pin where release 1.1 placed it, so that the core can take the new views
+# without change. The west edge's order within each region follows the netlist, so the pins are
+# placed again from release 1.1's layout, and the stage stops if any pin ends elsewhere.
+source flow/frozen_pins.tcl
+set frozen 0
+set moved {}
+foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
+  if {![regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} continue
+  incr frozen
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {abs($center_x - $x) > 0.001 || abs($center_y - $y) > 0.001} {
+    lappend moved "$name at ($center_x, $center_y)"
+  }
+}
+puts "io: $frozen pins at release 1.1's places, [llength $moved] elsewhere"
+set signal_pins [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+if {[llength $moved] > 0 || $frozen != $signal_pins} {
+  error "io: pins not at release 1.1's places: [lrange $moved 0 4]"
+}
+
 save_stage 2_io
