@@ -29,8 +29,9 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
-# the read-port report, the views' check with its self-test, and the power and IR checks at the
-# worst bump alignments, on the final layout. All always run, and the target fails if any failed.
+# the read-port report, the views' check with its self-test, the power and IR checks at the
+# worst bump alignments, and the hold-cell count and the power breakdown, on the final layout.
+# All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/eco/scan_chains.txt \
   RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def \
   CLOCK_GATING_NETLIST=build/final/vxu.v
@@ -43,6 +44,8 @@ signoff: layout
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-selftest CHECK_VIEWS_FIRST= || status=1; \
 	$(MAKE) --no-print-directory ir-alignments || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(MAKE) --no-print-directory breakdown || status=1; \
 	exit $$status
 
 clean:

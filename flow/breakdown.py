@@ -259,6 +259,7 @@ def main():
                         help="the sign-off command's power folder; a report.json beside it gives the recorded figures")
     parser.add_argument("--activity", help="the activity of that power run; without both, area and hold cells only")
     parser.add_argument("--out")
+    parser.add_argument("--max-hold-cells", type=int, help="fail above this many hold cells")
     args = parser.parse_args()
     if (args.power_dir is None) != (args.activity is None):
         fail("--power-dir and --activity go together")
@@ -518,6 +519,10 @@ def main():
     if args.out:
         with open(args.out, "w") as report:
             report.write(text)
+    if args.max_hold_cells is not None:
+        if len(holds) > args.max_hold_cells:
+            fail(f"{len(holds)} hold cells, more than the {args.max_hold_cells} allowed")
+        print(f"breakdown: PASS, {len(holds)} hold cells, at most {args.max_hold_cells} allowed")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,24 @@
 # Hand-off reports on the final layout
 
-.PHONY: read-ports picture-units ir-rank ir-alignments
+.PHONY: read-ports picture-units ir-rank ir-alignments breakdown hold-cells
+
+# workload power, cell area and hold cells by class, on the final layout and its sign-off power
+breakdown: build/reports/breakdown.rst
+
+build/reports/breakdown.rst: build/final/vxu.v build/final/vxu.def build/signoff/vxu/power/instances.tsv flow/breakdown.py
+	mkdir -p build/reports
+	python3 flow/breakdown.py --netlist build/final/vxu.v --def build/final/vxu.def --power-dir build/signoff/vxu/power \
+	  --activity build/signoff/vxu/activity/activity.tcl --out $@ > build/reports/breakdown.log \
+	  || { cat build/reports/breakdown.log; exit 1; }
+	sed -n '/^Power by class/,/^The classes sum/p' $@
+
+# Release 1.2 holds at most half of release 1.1's 2,108 hold cells, counted by the same script.
+MAX_HOLD_CELLS := 1054
+hold-cells: build/final/vxu.v build/final/vxu.def flow/breakdown.py
+	mkdir -p build/reports
+	python3 flow/breakdown.py --netlist build/final/vxu.v --def build/final/vxu.def \
+	  --max-hold-cells $(MAX_HOLD_CELLS) > build/reports/hold_cells.txt || { tail -3 build/reports/hold_cells.txt; exit 1; }
+	sed -n '/^Hold cells by cause/,/^all /p;/^breakdown:/p' build/reports/hold_cells.txt
 
 SIGNOFF_PARASITICS := build/signoff/vxu/parasitics
 

@@ -80,6 +80,20 @@ scheme = "qualified"
 from = ["u_apb.gen_counter[*].snapshot_q", "u_apb.last_snapshot_q"]
 reason = "the snapshot is held until the next request and read only while VALID, which follows the synchronized acknowledge"
 
+# release 1.2: the workload's power and the cell area recovered at 1.0 GHz, with the setup margin
+# that a faster speed grade will need
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4950
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
 [power]
 mode = "func"
 workload = "test=workload"
