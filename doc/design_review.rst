@@ -4,6 +4,7 @@ Lousada-VXU design review
 The plan was reviewed before any design work by reviewers who had no part in it, who worked concrete cases through it step by step, and a second review of the same kind followed.
 Each row is one fault that a review showed with a failing case (R for the first review, S for the second), with its severity, its fix and the run that covers it.
 The rows H1 to H4 are the items that the hand-off of release 1.0 left open, closed for release 1.1.
+Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way by a reviewer who got the specification and the change: the rows G1 to G3.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,19 @@ The rows H1 to H4 are the items that the hand-off of release 1.0 left open, clos
      - minor
      - Further seeds of the drc and mutation checks, with the windows and survivors of each recorded.
      - drc-1 and collision-1
+
+   * - **G1** No test could tell the read gating from its absence. With the gating removed, ADD r1 retiring at the end of cycle n and SUB r2 = r1 - r3 in RF in cycle n still read r1's word at the edge that writes it, the SRAM model gave an unknown word, and OS dropped it for the working-file word, so all twelve runs passed (7,068 such reads).
+     - minor
+     - An assertion in ``vxu_sram_64x64`` fails any read of a word that the same edge writes. With the operand stage as it was before the gating, eleven of the twelve runs fail on it.
+     - every RTL run of the testbench; read-gating-1
+   * - **G2** The saving never shows in the signed-off power: the workload reads registers 0 to 15 and writes 16 to 31, so no lookup in it ever hits (0 skipped reads of 5,421), while ``dependent`` skips 24% of its operand reads and ``random`` 11%.
+     - minor
+     - None in the RTL. The saving is measured on the ``dependent`` run's activity as well, and the records say that the workload has none.
+     - read-gating-1 (sign-off power check on the ``dependent`` run)
+   * - **G3** The read enables now pass the lookup's compare and OR (about 15 cells from the issue register and the entries' tags to each read gate), against a clock pin that the tree reaches ahead of the registers.
+     - minor
+     - Proved at SS on every layout: the sign-off command's gating check, and ``make read-ports`` reports the slack of each of the nine read gates from the lookup.
+     - read-gating-1, and the closing run's ``make read-ports``
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -12,23 +12,23 @@ The macro's Liberty view charges 1.345 pJ on each edge of each clock, so each po
 The write clocks run in 89.8% of the cycles, because every retirement with a destination writes all three copies.
 The read clocks of copy A run in 88.1% (every class but LOAD uses operand A), copy B in 53.3% and copy C in 27.4%.
 
-============================  =====  ======  =====
-class                         cells  mW      share
-============================  =====  ======  =====
-SRAM write clocks             9      21.741  43.2%
-SRAM read clocks              9      13.622  27.0%
-SRAM rest (leakage)           9      1.482   2.9%
-registers                     5,771  4.257   8.5%
-repair (rebuffer*, remap*)    2,727  2.073   4.1%
-clock buffers                 452    2.061   4.1%
-combinational logic           22,439 4.207   8.4%
-hold cells                    2,108  0.470   0.9%
-clock gates                   99     0.240   0.5%
-port buffers                  419    0.218   0.4%
-============================  =====  ======  =====
+============================  ======  ======  =====
+class                         cells   mW      share
+============================  ======  ======  =====
+SRAM write clocks             9       21.741  43.2%
+SRAM read clocks              9       13.622  27.0%
+SRAM rest (leakage)           9       1.482   2.9%
+registers                     5,771   4.257   8.5%
+combinational logic           22,439  4.207   8.4%
+repair (rebuffer*, remap*)    2,727   2.073   4.1%
+clock buffers                 452     2.061   4.1%
+hold cells                    2,108   0.470   0.9%
+clock gates                   99      0.240   0.5%
+port buffers                  419     0.218   0.4%
+============================  ======  ======  =====
 
 The logic by unit: top-level glue 0.885 mW, ``u_adder`` 0.863, ``u_regfile`` (SRAM drivers and gates) 0.613, ``u_wfile`` 0.548, ``u_permute`` 0.461, ``u_retire`` 0.443, ``u_operand`` 0.391 and ``u_apb`` 0.003.
-The registers' share is mostly the datapath registers that load in every cycle of the workload: the retirement word (0.38 mW), the operand registers A, B and C (0.84 mW) and the permute and add stages.
+The registers' share is mostly the datapath registers that load in every cycle of the workload: the entries of the working file (0.64 mW), the retirement word (0.37 mW), the operand registers A, B and C (0.83 mW) and the permute and add stages.
 
 The workload's sources are registers 0 to 15 and its destinations registers 16 to 31, so no operand of it is ever found in the working file.
 Every read clock edge of the workload therefore serves an operand that the pipe uses, and every write edge a retirement.
