@@ -22,14 +22,14 @@ The workload's sources are registers 0 to 15 and its destinations 16 to 31, so n
 We measured it also on the ``dependent`` run, whose consumers read their producers at every distance, with the sign-off command's power check over the whole run (``signoff/vxu-run.toml``).
 Both layouts below were built with release 1.1's flow, so the RTL is the only difference.
 
-==============================  ===================  =======================
-figure                          release 1.1          c20d673 (gated reads)
-==============================  ===================  =======================
-workload, block                 50.372 mW            50.389 mW
-workload, SRAM read clocks      13.622 mW            13.622 mW
-``dependent``, block            12.476 mW            11.886 mW
-``dependent``, SRAM read clocks 2.371 mW             1.817 mW
-==============================  ===================  =======================
+================================  ===================  =======================
+figure                            release 1.1          c20d673 (gated reads)
+================================  ===================  =======================
+workload, block                   50.372 mW            50.389 mW
+workload, SRAM read clocks        13.622 mW            13.622 mW
+``dependent``, block              12.476 mW            11.886 mW
+``dependent``, SRAM read clocks   2.371 mW             1.817 mW
+================================  ===================  =======================
 
 The 0.017 mW of the workload come from the new layout's logic, not from the macros.
 In ``dependent`` the read clocks draw 23% less and the block 4.7% less.
