@@ -182,6 +182,33 @@ proc table_row {port name figures} {
     [dict get $figures near_paths] [dict get $figures distance] [dict get $figures start] [dict get $figures end]
 }
 
+# SRAM read enables
+# Each copy's read clock gate is enabled only when the working-file lookup misses, so the enable
+# runs from the issue register and the entries' tags through the lookup's compare to the gate.
+# Its check is against the gate's own clock pin, which the tree reaches ahead of the registers.
+set enable_rows {}
+set newest [get_cells -quiet u_wfile.gen_entry*.newest_q*]
+if {[llength $newest] == 0} {
+  error "read_ports: no newest bits u_wfile.gen_entry*.newest_q*"
+}
+# A path search frees the paths of the one before, so each figure is read before the next search.
+foreach pin [lsort [lmap gate_pin [get_pins -quiet u_regfile.u_copy_*.u_sram_*.u_read_gate.u_icg/ENA] { get_full_name $gate_pin }]] {
+  set worst [find_timing_paths -path_delay max -to [exact_pin $pin] -group_path_count 1]
+  if {[llength $worst] != 1} {
+    error "read_ports: the read enable $pin has [llength $worst] worst paths, expected 1"
+  }
+  set slack [get_property [lindex $worst 0] slack]
+  set start [get_full_name [get_property [lindex $worst 0] startpoint]]
+  set lookup [find_timing_paths -path_delay max -from $newest -to [exact_pin $pin] -group_path_count 1]
+  if {[llength $lookup] != 1} {
+    error "read_ports: the read enable $pin has [llength $lookup] paths from the lookup, expected 1"
+  }
+  lappend enable_rows [format "%-48s %8.1f %10.1f  %s" $pin $slack [get_property [lindex $lookup 0] slack] $start]
+}
+if {[llength $enable_rows] != 9} {
+  error "read_ports: [llength $enable_rows] SRAM read gates, expected 9"
+}
+
 set header [format "%-4s %-10s %8s %8s %5s %8s %6s %6s %6s %6s %7s %7s  %s" port name slack_ps delay_ps cells wire_pct fanout \
   pairs starts ends paths dist_um "start -> end"]
 set storage_rows {}
@@ -230,6 +257,10 @@ puts $file ""
 puts $file "from the select registers"
 puts $file $header
 puts $file [join $select_rows \n]
+puts $file ""
+puts $file "SRAM read enables, clock-gating setup at each read gate (from a newest bit: the lookup's paths)"
+puts $file [format "%-48s %8s %10s  %s" gate_enable slack_ps lookup_ps "worst start"]
+puts $file [join $enable_rows \n]
 puts $file ""
 puts $file [join $details \n]
 close $file
