@@ -16,7 +16,7 @@ Overview
 
 An operation arrives on the west edge, where its fields are registered.
 At the end of its issue cycle it takes an entry at the tail of the working file.
-In the next cycle the addresses of its used operands go to the register-file copies (copy A serves operand A, B serves B and C serves C), and each used source is looked up in the working file.
+In the next cycle each used source is looked up in the working file, and a used operand that the lookup does not find is read from its register-file copy (copy A serves operand A, B serves B and C serves C).
 In the cycle after that each operand register takes the working-file word when the lookup found a newer result, and the SRAM word otherwise.
 
 The operands then enter one of two pipes.
@@ -43,7 +43,7 @@ Cycle 0 is the cycle at whose end the issue transfer takes place.
 cycle    stage     work
 =======  ========  ==============================================================================
 0        IS        issue fields registered at the west edge, entry allocated at the tail
-1        RF        SRAM read addresses for the used operands, working-file lookup registered as one-hot selects
+1        RF        working-file lookup registered as one-hot selects, SRAM reads for the used operands that it does not find
 2        OS        SRAM data out, working-file read ports 1 to 3, operand registers A, B and C, load data registered at the south edge
 3 to 5   P1 to P3  permute pipe with operand and load parity checks, crossbar in two levels, shifter and parity prediction, written through write port 1
 3 to 6   A1 to A4  add pipe with operand parity checks and residues, adder, decimal correction and sign, result parity and residue, written through write port 2
@@ -191,10 +191,11 @@ There are three copies (A, B and C), one for each operand port, and each copy is
 The low macro holds bits 63:0, the high macro bits 127:64, and the parity macro holds the 16 parity bits in its bits 15:0.
 Its other 48 bits are masked off on every write and never read.
 
-Each macro's read port serves its own copy's operand, and only for an operand that the operation uses.
+Each macro's read port serves its own copy's operand, and only for an operand that the operation uses and that the working-file lookup does not find.
+An operand that the lookup finds comes from the working file in OS, so the SRAM word would be dropped, and its read clock stays off.
 An unused operand is neither read, looked up nor checked, and it enters the pipe as zero with good parity.
 Retirement and repair write all three copies through the write ports at one edge.
-A read and a write of one address at the same edge is never relied on, because rule 1 sends such a reader to the working file.
+A read and a write of one address at the same edge never happens, because rule 1 sends such a reader to the working file, and an assertion in ``vxu_sram_64x64`` holds every RTL simulation to it.
 Register-file contents are unknown after power-up and are kept through a reset.
 
 The macro's Liberty view gives read data 218 ps after the read clock and asks for 50 ps of setup and 50 ps of hold at every input.
@@ -224,13 +225,13 @@ The operand stage is also clocked by a repair read, so that the capture after it
 In the working file, each entry has a gate for its allocation fields, enabled by its own allocation, and its data gate also clocks the status, error and injected bits that arrive with the result.
 The operand origins and the check errors of all entries share one gate each, enabled by the valid bits of the ports that write them, and each entry's select stays a multiplexer behind it.
 Retirement gates the staged entry's fields, the completion fields, the repair address and the uncorrectable mask.
-A gate's enable is timed against the gate's own clock pin, which the tree reaches 50 to 70 ps before the registers, so it must come from registers through shallow logic.
+A gate's enable is timed against the gate's own clock pin, which the tree reaches 50 to 70 ps before the registers, so it must come from registers through shallow logic or have the slack for more.
 Where the exact enable waits for the retirement decision, the gate is enabled by a register-only term that covers it and the decision selects behind the gate.
 
 Each SRAM macro has two gates in ``vxu_sram_64x64``, one for the read clock enabled by the read enable and one for the write clock enabled by the write enable.
 The macro's view charges 1.345 pJ on every clock edge, enabled or not, so an idle port draws no clock power behind its gate.
 The macro keeps its read data and its contents without an edge, so a port needs its clock only in the cycles that it is used.
-The read enables are decoded from the issue register in about six gates.
+The read enables are decoded from the issue register and joined by the lookup's miss, about 15 gates from the issue register and the entries' tags, and they keep more than 100 ps at SS (``make read-ports`` reports each gate).
 The write enable follows the retirement decision, about nine gates after the retirement word register, and it is the gate enable with the least slack.
 
 Valid bits, the allocation and retirement pointers, the working file's entry flags, the state machines, the one-cycle event registers and the synchronizers stay on the ungated clock.
