@@ -208,8 +208,9 @@ Clocks, resets and test
 A buffered trunk on M6 and M7 carries it to the middle of the register mass and ends above the clock gates.
 The tree builder works below the trunk and balances gated and ungated branches together, within 350 ps of insertion delay and 80 ps of skew at every register and SRAM clock pin.
 Each SRAM port is clocked through a clock gate of its own, and the 18 gates are joined to the register tree after it is built rather than given a tree of their own.
-Each macro's pair of gates hangs one level or more above the registers, so that the macro is clocked about 40 ps ahead of the registers' mean arrival.
-That pays for the 50 ps of hold at the macro's inputs without a string of hold buffers, and gives the read paths the same 40 ps.
+Each macro's pair of gates hangs one level or more above the registers, so that the macro is clocked about 15 ps ahead of the registers' mean arrival at SS.
+That pays for part of the 50 ps of hold at the macro's inputs, and gives the read paths the same time.
+The gates of the issue and load registers are lifted in the same way to about 20 ps ahead of the mean, because the input delays count from the mean and a port register that the tree clocks after it needs hold cells behind its pin.
 ``apb_pclk`` enters on the west edge beside the APB pins and has its own small tree.
 
 Every register group with an enable is gated through ``vxu_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``.
@@ -253,6 +254,7 @@ What each domain does in reset is in "Lousada-VXU interface, Resets".
 
 Scan is full scan with ASAP7 SDFH scan flip-flops, in 8 chains on ``clk`` and 1 on ``apb_pclk``.
 The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after a first global placement.
+Once the clock tree stands, each chain takes its registers again leaf clock net by leaf net, and between leaves it prefers a step into a leaf clocked no later, because a shift between two leaves sees their skew and such steps took most of the hold cells (hold-2).
 No chain mixes domains or ends on the first stage of a synchronizer.
 The SDFH cells have only an inverted output, so the flow records every chain's length and inversions for the scan-shift simulation.
 Shift runs at 100 MHz on both clocks.
@@ -348,6 +350,7 @@ Note that injection target 7 inverts a bit of one copy's write word, and those g
 
 Control, retirement and the APB block sit along the west edge by their pins.
 The load pins are on the south edge and the store pins on the north edge, both spread over the middle third so that their bytes meet the crossbar and the retirement register squarely.
+From release 1.2 on, every pin stays where release 1.1 placed it, so that the core can take new views without change.
 The first placement's congestion map decides whether the columns stand or the macros move to a row along the north edge.
 
 Power
@@ -383,7 +386,9 @@ The macro's Liberty view charges 1.345 pJ on each edge of each of its two clocks
 Each port of each macro is clocked through a clock gate, so a macro draws that energy only in the cycles in which it reads or writes.
 Sign-off takes that power and adds any configured extra on top, so adding 3 mW would count the macros twice.
 No extra macro power is added as long as the power report shows every macro at 3 mW or more in the workload, and the project's own macro-power check fails otherwise, counting any configured extra.
-In the workload the macros of copy C draw 3.3 mW each, those of copy B 4.0 mW and those of copy A 5.0 mW, and the block 50.4 mW (signoff-7).
+A read port is clocked only for operands that the working-file lookup does not find, and a write port only for a retirement or a repair.
+In the workload the macros of copy C draw 3.3 mW each, those of copy B 4.0 mW and those of copy A 5.0 mW, and the block 48.2 mW (signoff-8; 50.4 mW in release 1.1).
+The workload's operands never have a producer in flight, so its macro power is the same as release 1.1's, and 36.8 mW of the block's power are clock edges that the workload needs: a write of all three copies for 90% of the operations and a read of copy A, B or C for 88%, 53% and 27% of them.
 
 Vt mix
 ------
@@ -413,6 +418,7 @@ placed, with scan, tree and repair                                              
 =========================================  =========================================  ==========  ==========
 
 The placed count is that of the routed layout of signoff-2, before the pipes were gated; the layout of release 1.1 has 34,115 cells after its ECO stage (signoff-7).
+Release 1.2 maps to the narrow cell sizes too and weighs power in synthesis, which gives 31,952 cells after synthesis, and its layout has 36,141 cells in 4,758 um2 after its ECO stage (signoff-8), against 5,359 um2 in release 1.1.
 
 Verification
 ------------
@@ -452,10 +458,13 @@ The RTL was frozen at commit ced6c32, after the first whole sign-off run (signof
 The outline is fixed with it at a core of 158.76 x 105.84 um inside a die of 160.92 x 108.0 um, sized from the measured cell area (place-8 and signoff-1).
 From now on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded in runs/ with the change.
 
-One change has been made since the freeze.
+Two changes have been made since the freeze.
 A review found no clock gate in the permute pipe, the adders or the residue checks (synth-3), and 2,172 of the 5,731 ``clk`` registers ungated at the clock tree (cts-1), against "clock gating throughout".
 The pipe stages and the remaining register groups with an enable were gated, and each SRAM port got a clock gate (Clocks, resets and test), with no change seen at the ports.
 The run record gate-1 in runs/ gives the counts, the testbench, coverage, mutant and equivalence results and the power before and after.
+
+For release 1.2 a copy's read port is clocked only for operands that the working-file lookup does not find, because the power report showed the macros' read clocks at 13.6 mW of the block's 50.4 mW, and a hit's SRAM word is dropped in OS.
+The change was reviewed against the ordering rules (rows G1 to G3 of the design review), and read-gating-1 in runs/ gives its checks and its power in the workload and in the ``dependent`` run.
 
 Changes from the first plan
 ---------------------------
