@@ -42,9 +42,11 @@ SRAM model
 
 Every simulation of the design, those of the sign-off command included, takes the SRAM macro from ``tb/models/fakeregfile_64x64.v``.
 A read of the word that the same edge writes is undefined in the macro, so the model returns an unknown word for it and prints a line that names the macro and the word.
-The design makes such reads as a matter of course.
-An operation whose RF cycle ends at the edge at which its producer retires reads the SRAM at that edge, and rule 1 of "Lousada-VXU specification, Ordering rules" gives it the working file's word instead.
-In the simulator the twelve runs on the RTL make 2,356 such reads (1,707 through copy A, 450 through B and 199 through C, none in ``workload``), and every run passes with the unknown words in four states, so none of them is used.
+Up to release 1.1 the design made such reads as a matter of course.
+An operation whose RF cycle ends at the edge at which its producer retires read the SRAM at that edge, and rule 1 of "Lousada-VXU specification, Ordering rules" gave it the working file's word instead.
+The twelve runs on that RTL made 2,356 such reads (1,707 through copy A, 450 through B and 199 through C, none in ``workload``), and every run passed with the unknown words in four states, so none of them was used.
+From release 1.2 on a copy is read only when the lookup misses, so the design never makes such a read, and an assertion in ``vxu_sram_64x64`` fails any RTL run that does.
+With the operand stage of release 1.1 and the assertion, eleven of the twelve runs fail on it (read-gating-1 in runs/).
 
 Each port has its own clock gate, so at an edge that clocks both ports either port's process may run first.
 The model keeps the time and address of each port's last edge, and each process records its own edge before it compares with the other's, so the process that runs second always flags the pair.
@@ -112,6 +114,9 @@ Mutants
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic.
 On the RTL with clock gating the bench catches 30 of the 30 and 15 of the 20, against bars of 26 and 14, in the release runs release-2 and release-3 (the first closing run, before the repair sweep below, caught 28 and 15).
+On the RTL of release 1.2, with the gated SRAM reads, the default draw gives the same 30 of 30 and 15 of 20 (signoff-8), and its survivors are the same five under the numbers 91, 99, 102, 106 and 109 (109 is the tag compare that was 108).
+The draw holds two mutants of the new read enables, the lookup's miss inverted (14) and the repair term inverted (96), and the bench catches both.
+Mutant 10 of this draw, the write clock of one macro inverted, is caught by the ``loadstore`` run, where the same change in an earlier draw survived (mutant 9 below).
 Coverage in the same run is 99.6% of lines and 99.1% of branches.
 The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
 
@@ -286,7 +291,7 @@ The timing group times both modes (functional and scan shift) at the slow and fa
 Own checks
 ----------
 
-Seven checks of our own in ``checks/`` cover what the sign-off command does not measure.
+Seven checks of our own in ``checks/`` cover what the sign-off command does not measure, and ``make hold-cells`` holds the count of hold cells to the goal of release 1.2.
 The block is hardened flat, so no timing across a hierarchy is needed.
 Each prints one verdict line with its main figure, and each was seen to fail on a damaged copy of its input.
 ``make own-checks`` runs all seven and ``make own-checks-selftest`` runs every self-test, which passes only when each damaged input is refused for the expected reason.
@@ -312,6 +317,10 @@ target                  holds                                       input (make 
 ``check-whitebox``      the white-box checks hold in every          ``WHITEBOX_RTL`` (RTL folder)        three surviving mutants of the mutation
                         testbench run on the RTL                                                         check, applied to a copy of the RTL
 ======================  ==========================================  ===================================  ==========================================
+
+``make hold-cells`` runs ``flow/breakdown.py`` on the final netlist and fails above 1,054 hold cells, half of release 1.1's 2,108 counted by the same rule (the cells that hold repair inserted, which the router names ``hold<N>``).
+On release 1.1's layout it fails with 2,108; release 1.2's layout holds 335 (hold-2 in runs/).
+``make breakdown`` writes the power and area by class from the sign-off power report, and ``make read-ports`` now also reports the slack of each SRAM read gate's enable at SS.
 
 The damaged inputs are made at run time from the current build by the scripts ``tests/cases/owncheck_*``, so they follow the layout as it changes.
 A change to one chain alone could happen to correct a record that was already wrong, so the inversion case changes every chain.
