@@ -199,7 +199,7 @@ proc port_tree {port} {
         if {![$iterm isInputSignal]} continue
         incr fanout
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         } else {
           incr loads
