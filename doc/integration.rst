@@ -4,7 +4,7 @@ Lousada-VXU integration notes
 Lousada-VXU is delivered as the hard block ``vxu``, one per core, placed beside the issue unit with the load-store unit across the core.
 It contains its nine SRAM macros and its own clock trees, and it is fed from the core's grid through its M9 straps.
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
-Every figure below comes from the closing layout of release 1.1, 160.92 x 108.0 um, of run signoff-7 (``make signoff`` on a clean checkout of commit 2f98001, whose layout is identical to that of grid-2), unless a table names another run.
+Every figure below comes from the closing layout of release 1.2, 160.92 x 108.0 um, of run signoff-8 (the whole sign-off run on the layout of commit 4827c92), unless a table names another run.
 
 Hand-off views
 --------------
@@ -26,7 +26,8 @@ SDC func, shift     ``vxu_func.sdc``, ...       integration constraints, with th
 
 The models are written from a copy of the block's constraints without ``set_driving_cell``, since the model would otherwise count the clock port's driver into every arc, and with ``scan_en`` held low, as the block is signed off.
 They are also timed as the sign-off command times the block, with two inputs of one gate that share a net switching one at a time.
-Synthesis ties inputs together in about 9,000 cells (an ``AO32x1`` with ``B1`` and ``B2`` on one net, for example), and the layout tool's timer would otherwise count each such pair as switching together, which made one such gate on an APB path 9.4 ps slower at SS.
+Synthesis now maps to the narrow (xp) cell sizes too, which leaves 186 such gates in release 1.2's netlist against 9,194 in release 1.1's (an ``OAI322xp33`` with ``A2`` and ``A3`` on one net, for example).
+Timed otherwise, the layout tool's timer counts each such pair as switching together, which made one such gate on an APB path 9.4 ps slower at SS.
 That delay is physical, but no sign-off figure of the block holds it, so a model that carried it would disagree with the block as signed off.
 
 The SRAM macro
@@ -41,6 +42,7 @@ Pins
 
 Every signal pin sits on the die edge, on M4 on the west edge and on M5 on the north and south edges.
 Positions are the pin centres in um from the die's lower left corner.
+Release 1.2 keeps every pin and supply strap where release 1.1 put them, because the pin stage places each signal pin again from release 1.1's final DEF and stops if any pin ends up elsewhere.
 
 ===============  ======================================================  =====  =====  ==========================
 interface        ports                                                   side   layer  position (um)
@@ -65,19 +67,20 @@ Clocks
 ------
 
 ``clk`` must enter at the southwest corner, where its pin is, because the block's trunk starts there and runs to the middle of the registers.
-Insertion delay is counted from the pin to every register and SRAM clock pin, on extracted wires, by the route stage's clock report of the 1.1 layout, which the ECO stage leaves unchanged.
+Insertion delay is counted from the pin to every register and SRAM clock pin, on extracted wires, by the route stage's clock report of the 1.2 layout, which the ECO stage leaves unchanged.
 
 ============  ======  =====  ===================  =========
 clock         corner  sinks  insertion            skew
 ============  ======  =====  ===================  =========
-``clk``       SS      5,731  244.3 to 287.4 ps    43.0 ps
-``clk``       FF      5,731  148.3 to 175.0 ps    26.7 ps
-``apb_pclk``  SS      58     57.9 to 62.0 ps      4.2 ps
-``apb_pclk``  FF      58     33.6 to 36.9 ps      3.2 ps
+``clk``       SS      5,731  234.1 to 287.4 ps    53.2 ps
+``clk``       FF      5,731  141.4 to 172.5 ps    31.1 ps
+``apb_pclk``  SS      58     56.5 to 61.5 ps      5.0 ps
+``apb_pclk``  FF      58     32.9 to 35.5 ps      2.6 ps
 ============  ======  =====  ===================  =========
 
-The earliest sinks are the SRAM clock pins, which the flow clocks about 15 ps ahead of the registers on purpose (244.3 to 267.7 ps at SS against 256.7 to 287.4 ps for the registers).
-The sign-off command reads 249.3 ps as the mean arrival of ``clk`` at SS and 28.6 ps of skew at the registers on its own extraction, against limits of 350 ps and 80 ps.
+The flow clocks the SRAM clock pins about 15 ps ahead of the registers' mean on purpose, and the issue and load registers about 20 ps ahead.
+The earliest sink is therefore a load register, and the SRAM clock pins span 237.2 to 271.0 ps at SS against 234.1 to 287.4 ps for the registers.
+The sign-off command reads 247.7 ps as the mean arrival of ``clk`` at SS and 48.5 ps of skew at the registers on its own extraction, against limits of 350 ps and 80 ps.
 ``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, and every crossing is synchronized inside the block.
 
 Integration constraints
@@ -102,16 +105,16 @@ every port in ``shift``                       own       4.0 ns           in and 
 
 The block's own constraints count every budget from the clock arrival at its registers, so the insertion delay is inside the budget.
 The integration SDC is referenced to the clock edge at the block's clock port instead: each input delay is the budget plus the insertion, and each output delay the budget less the insertion.
-For example, the issue inputs get an input delay of 450 + 263.4 = 713.4 ps at SS, the 450 ps of the budget counted from a core register that is clocked 263.4 ps after the edge reaches ``clk``.
+For example, the issue inputs get an input delay of 450 + 259.7 = 709.7 ps at SS, the 450 ps of the budget counted from a core register that is clocked 259.7 ps after the edge reaches ``clk``.
 The maximum delays take the late arrival at SS and the minimum delays the early arrival at FF, because the block closes setup at SS and hold at FF.
 
 ==========  =========================  ==================================
 clock       corner                     insertion in the SDC (mean register)
 ==========  =========================  ==================================
-``clk``     SS, maximum delays         263.4 ps
-``clk``     FF, minimum delays         134.1 ps
-apb_pclk    SS, maximum delays         49.8 ps
-apb_pclk    FF, minimum delays         24.9 ps
+``clk``     SS, maximum delays         259.7 ps
+``clk``     FF, minimum delays         135.0 ps
+apb_pclk    SS, maximum delays         47.6 ps
+apb_pclk    FF, minimum delays         24.1 ps
 ==========  =========================  ==================================
 
 The integrator must treat the insertion as follows:
@@ -134,27 +137,27 @@ It covers the driver on the flat block's clock port, which the model cannot hold
 ==================  =====  ===========  ==========  ==========
 port group          check  model (ps)   flat (ps)   difference
 ==================  =====  ===========  ==========  ==========
-issue inputs        setup  286.92       285.03      +1.89
-issue_ready         setup  121.47       121.65      -0.18
-completion, retry   setup  411.49       411.74      -0.25
-load inputs         setup  202.64       200.73      +1.91
-store outputs       setup  204.77       205.37      -0.60
-APB inputs          setup  5404.28      5402.18     +2.10
-APB outputs         setup  5826.52      5826.60     -0.08
-scan inputs         setup  363.33       361.43      +1.90
-scan outputs        setup  319.34       320.04      -0.70
-issue inputs        hold   19.76        19.09       +0.67
-issue_ready         hold   64.12        63.89       +0.23
-completion, retry   hold   55.09        54.95       +0.14
-load inputs         hold   25.28        24.62       +0.66
-store outputs       hold   53.49        53.39       +0.10
-APB inputs          hold   16.21        15.27       +0.94
-APB outputs         hold   45.77        45.82       -0.05
-scan inputs         hold   17.86        16.94       +0.92
-scan outputs        hold   45.28        45.28       +0.00
+issue inputs        setup  233.29       230.93      +2.36
+issue_ready         setup  241.20       241.72      -0.52
+completion, retry   setup  346.01       346.72      -0.71
+load inputs         setup  154.69       152.20      +2.49
+store outputs       setup  178.85       179.70      -0.85
+APB inputs          setup  5292.23      5290.75     +1.48
+APB outputs         setup  5752.46      5752.58     -0.12
+scan inputs         setup  357.30       354.89      +2.41
+scan outputs        setup  321.94       322.75      -0.81
+issue inputs        hold   15.48        14.96       +0.52
+issue_ready         hold   74.86        74.45       +0.41
+completion, retry   hold   56.53        56.23       +0.30
+load inputs         hold   16.11        15.61       +0.50
+store outputs       hold   53.46        53.17       +0.29
+APB inputs          hold   11.83        10.91       +0.92
+APB outputs         hold   50.70        50.74       -0.04
+scan inputs         hold   17.13        16.20       +0.93
+scan outputs        hold   44.35        44.02       +0.33
 ==================  =====  ===========  ==========  ==========
 
-Every group agrees within 2.1 ps on the 1.1 layout (signoff-7).
+Every group agrees within 2.5 ps on the 1.2 layout (signoff-8).
 Models written before views-2 counted tied inputs as switching together and read the APB inputs 8.4 ps worse than flat timing at SS, on ``apb_paddr[9]`` into ``u_apb.read_data_q[2]``, because of one such gate on that path.
 The input groups read about 2 ps better through the model than flat, which is the clock port's driver named above.
 The shift mode is only read and counted, and the asynchronous resets are not compared.
@@ -165,12 +168,12 @@ The views' SPEF comes from the layout tool's extraction, which reads the block's
 =============  ====================  ==================  =============================
 check          sign-off's SPEF       views' SPEF         difference, ten worst paths
 =============  ====================  ==================  =============================
-setup at SS    +101.6 ps             +90.4 ps            -4.5 to -18.0 ps, -9.5 mean
-hold at FF     +12.1 ps              +12.1 ps            0.0 to +1.2 ps, +0.2 mean
+setup at SS    +102.8 ps             +77.2 ps            -14.8 to -25.6 ps, -18.8 mean
+hold at FF     +7.9 ps               +10.1 ps            +0.5 to +3.7 ps, +1.5 mean
 =============  ====================  ==================  =============================
 
-The hand-off SPEF is therefore about 10 ps pessimistic at SS on the block's worst paths and within about a picosecond of sign-off's for hold at FF (signoff-7's layout, ``make compare-spef``).
-One port path is among the ten worst for setup, ``issue_ready`` at +126.1 ps on sign-off's SPEF and +121.6 ps on the views', and the other port paths were not compared this way.
+The hand-off SPEF is therefore about 20 ps pessimistic at SS on the block's worst paths, and up to 3.7 ps optimistic for hold at FF (signoff-8's layout, ``make compare-spef``).
+No port path is among the ten worst for setup, and the port paths were not compared this way.
 
 Resets
 ------
@@ -199,28 +202,29 @@ Power and IR drop
 -----------------
 
 The supplies are VDD and VSS, 0.70 V at the typical corner of the IR analysis, and the supply pins are the M9 straps of the pin table.
-The block draws 50.4 mW in the workload run, 36.8 mW of it in the nine macros.
+The block draws 48.2 mW in the workload run, 36.8 mW of it in the nine macros.
+A copy's read port is now clocked only for operands that the working-file lookup does not find, and the workload's operands never hit, which leaves its macro power as in release 1.1.
 The grid was signed off with bumps at a 40 um pitch for each rail, on 16 um pads, with the current entering every M9 strap under a pad.
 In that alignment the VDD bumps lie at x, y = 20 + 40 n um from the die's lower left corner and the VSS bumps at 40 + 40 n um, so the two rails alternate diagonally, and a bump whose pad centre lies outside the die is not counted.
 
 The block meets the limit wherever the core's bump grid falls on it, so the core need not align its bumps to the block.
 ``make ir-rank`` moves both bump grids together in 10 um steps over one pitch in x and in y and solves each rail at each of the 16 alignments, with the sign-off check's solver and the power of the sign-off run.
-``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking. Both are part of ``make signoff``, and the closing run signoff-7 repeated the figures of grid-2 exactly.
+``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking. Both are part of ``make signoff``. The sign-off command has not yet run at the moved alignments on the layout of signoff-8, so those rows give the ranking's figures for now.
 
 ===============  ======  =======  =======  ===================================  ======================
 move (x, y)      rail    sources  drop     worst point                          run
 ===============  ======  =======  =======  ===================================  ======================
-0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              signoff-7, grid-2
-0, 0 (as above)  VSS     28       1.25%    ``u_copy_a.u_sram_lo``               signoff-7, grid-2
-10, 30 um        VDD     36       0.85%    ``u_copy_a.u_sram_lo``               signoff-7, grid-2
-10, 30 um        VSS     32       1.52%    ``u_copy_c.u_sram_par``              signoff-7, grid-2
-10, 0 um         VDD     36       0.83%    ``u_copy_a.u_sram_par``              signoff-7, grid-2
-10, 0 um         VSS     32       1.48%    ``u_copy_c.u_sram_lo``               signoff-7, grid-2
-30, 20 um        VDD     24       1.40%    ``u_copy_c.u_sram_lo``               signoff-7, grid-2
-30, 20 um        VSS     48       0.97%    ``u_copy_a.u_sram_par``              signoff-7, grid-2
+0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              signoff-8
+0, 0 (as above)  VSS     28       1.22%    ``u_copy_a.u_sram_lo``               signoff-8
+10, 30 um        VDD     36       0.84%    ``u_copy_a.u_sram_lo``               signoff-8, ranking
+10, 30 um        VSS     32       1.51%    ``u_copy_c.u_sram_par``              signoff-8, ranking
+10, 0 um         VDD     36       0.82%    ``u_copy_a.u_sram_par``              signoff-8, ranking
+10, 0 um         VSS     32       1.46%    ``u_copy_c.u_sram_lo``               signoff-8, ranking
+30, 20 um        VDD     24       1.39%    ``u_copy_c.u_sram_lo``               signoff-8, ranking
+30, 20 um        VSS     48       0.95%    ``u_copy_a.u_sram_par``              signoff-8, ranking
 ===============  ======  =======  =======  ===================================  ======================
 
-Every other alignment of the ranking reads from 0.88% to 1.33%.
+Every other alignment of the ranking reads from 0.88% to 1.32%.
 The worst alignments leave the last column of a rail's bumps about 30 um west of the east edge, where copy C's macros stand, so the M8 straps carry that rail's current sideways to them.
 M8 and M9 are therefore both 1.5 um straps every 5 um per rail, and M7 straps under the M9 straps join M8 to the M6 straps.
 The IR budget is split between the levels, because their drops add: the block's 2% is its own share, from its M9 straps to its cells and macros.
@@ -235,13 +239,13 @@ An inversion count above the length means inverting buffers on the chain.
 =====  ============  ==============  ===============  ======  ==========
 chain  clock         in              out              length  inversions
 =====  ============  ==============  ===============  ======  ==========
-0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  715     717
-1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  715     913
-2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  715     807
-3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  715     747
-4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  715     893
-5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  715     875
-6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  715     771
+0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  715     715
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  715     717
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  715     715
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  715     715
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  715     715
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  715     715
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  715     715
 7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  708     708
 8      ``apb_pclk``  ``scan_in[8]``  ``scan_out[8]``  58      58
 =====  ============  ==============  ===============  ======  ==========

@@ -29,6 +29,10 @@ foreach line [split $unannotated \n] {
   if {$net eq "NULL"} {
     set net [sta::find_net $name]
   }
+  # an output left open, such as a full adder's unused SN, drives nothing
+  if {$net eq "NULL"} {
+    continue
+  }
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     lappend bare $name
