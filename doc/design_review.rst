@@ -5,6 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it,
 Each row is one fault that a review showed with a failing case (R for the first review, S for the second), with its severity, its fix and the run that covers it.
 The rows H1 to H4 are the items that the hand-off of release 1.0 left open, closed for release 1.1.
 Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way by a reviewer who got the specification and the change: the rows G1 to G3.
+The rows P0 to P6 are the items of release 1.2's power and area recovery, each with the run that settles it.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,35 @@ Release 1.2 changed the RTL once after freeze, to clock a copy's read port only 
      - minor
      - Proved at SS on every layout: the sign-off command's gating check, and ``make read-ports`` reports the slack of each of the nine read gates from the lookup.
      - read-gating-1, and the closing run's ``make read-ports``
+
+   * - **P0** Release 1.1's power and area had no breakdown by class, so no lever could be judged by its saving.
+     - minor
+     - ``flow/breakdown.py`` (``make breakdown``) splits the workload's power and the cell area by macro port, clock network, registers, unit and kind, and counts the hold cells by cause.
+     - power-0
+   * - **P1** Every used operand read its SRAM copy, also when the working file supplied it, and 2,356 such reads met a write of the same word.
+     - minor
+     - Reads only on a lookup miss, reviewed in G1 to G3. No saving in the workload, whose operands never hit; 23% of the read-clock power in ``dependent``.
+     - read-gating-1
+   * - **P2** 9,194 gates had two inputs on one net.
+     - minor
+     - The narrow cell sizes are free in synthesis and layout; 186 such gates remain, each the smallest cover of its term.
+     - narrow-1
+   * - **P3** 2,108 hold cells, most on scan inputs and behind input ports.
+     - minor
+     - Hold repair mends only the ends under its margin, the chains follow the leaf clock nets, and the issue and load registers are clocked ahead; 335 remain.
+     - hold-2, ``make hold-cells``
+   * - **P4** The working file lies in a ring around the pipes.
+     - minor
+     - None: the ring is the placer's bit-sliced arrangement, and every region tried lengthened the wires and cost the read ports 47 to 105 ps.
+     - wf-1
+   * - **P5** Slack beyond the setup margin was not spent on power.
+     - minor
+     - Synthesis weighs power by the workload's port activity (-0.45 mW). Power recovery in repair, smaller clock buffers and an LVT-only build saved nothing and were not kept.
+     - power-1
+   * - **P6** Release 1.2's goals: 45.0 mW, 4,950 um2, +50 ps of setup and at most 1,054 hold cells.
+     - serious
+     - All met but the power, 48.2 mW, which stays pending: the macros' clock edges that the locked workload needs are 35.4 mW of it.
+     - signoff-10, release-4, power-1
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
