@@ -293,27 +293,30 @@ Working-file read ports
 Each port is timed twice into its capturing registers: from the entry storage (``u_wfile.gen_entry[*].data_q``) through the AND-OR read select, and from the registers that drive the select.
 The selects of ports 1 to 3 are the registered lookup results ``u_operand.os_select_*_q``, and that of port 4 is decoded in its own cycle from ``u_retire.head_q`` and ``staged_q``.
 Cells count the cells between the two registers, the wire share is the nets' part of the delay from the launching clock pin, and the last column counts the launching and capturing register pairs within 50 ps of the port's worst.
-The figures are those of the closing run of release 1.1, signoff-7 (``make signoff`` on a clean checkout of commit 2f98001), whose worst setup slack in the same session is +101.6 ps.
+The figures are those of the closing run of release 1.2, signoff-10 (``make signoff`` on a clean checkout of commit 93a1447), whose worst setup slack in the same session is +102.8 ps.
 
 ====  ======================  =============  ========  =====  ==========  ===============
 port  capturing registers     from           slack     cells  wire share  pairs in 50 ps
 ====  ======================  =============  ========  =====  ==========  ===============
-1     ``operand_a_q``         entry storage  +407.4    7      2.4%        11
-2     ``operand_b_q``         entry storage  +512.4    7      2.6%        64
-3     ``operand_c_q``         entry storage  +531.2    6      2.4%        86
-4     ``u_retire.word_q``     entry storage  +394.3    8      5.6%        3
-1     ``operand_a_q``         select         +159.0    13     5.6%        12
-2     ``operand_b_q``         select         +207.7    15     10.0%       18
-3     ``operand_c_q``         select         +219.5    12     6.3%        8
-4     ``u_retire.word_q``     select         +156.5    17     8.9%        112
+1     ``operand_a_q``         entry storage  +499.0    5      1.9%        66
+2     ``operand_b_q``         entry storage  +476.4    6      1.8%        37
+3     ``operand_c_q``         entry storage  +638.8    3      0.6%        126
+4     ``u_retire.word_q``     entry storage  +523.5    7      1.6%        186
+1     ``operand_a_q``         select         +253.8    9      12.3%       91
+2     ``operand_b_q``         select         +204.7    8      5.5%        19
+3     ``operand_c_q``         select         +302.8    10     8.2%        22
+4     ``u_retire.word_q``     select         +165.2    15     5.6%        95
 ====  ======================  =============  ========  =====  ==========  ===============
 
 Slack is in ps at SS, and every port meets 1.0 GHz with margin.
-The entry storage is never the limit: its paths are 6 to 8 cells long, and the wire enters as load on single-strength flip-flops rather than as net delay.
-The worst port is port 4, retirement, from ``u_retire.staged_q`` to ``word_q[68]`` at +156.5 ps, and it is limited by the select's fan-out.
-The head pointer and ``staged_q`` pick one of 16 entries for each of the 144 bits, so each select bit drives 144 AND-OR inputs through a buffer tree, and the 17 cells of the path take about 760 ps while the nets take under 9% of it.
+The entry storage is never the limit: its paths are 3 to 7 cells long, and the wire enters as load on single-strength flip-flops rather than as net delay.
+The worst port is port 4, retirement, from ``u_retire.staged_q`` into ``word_q`` at +165.2 ps, and it is limited by the select's fan-out.
+The head pointer and ``staged_q`` pick one of 16 entries for each of the 144 bits, so each select bit drives 144 AND-OR inputs through a buffer tree, and the 15 cells of the path take about 760 ps while the nets take under 6% of it.
 If the port ever needs margin, the select should be decoded a cycle earlier into one register per entry, so that each register drives its own fan-out tree.
 Hold on these paths and the other corners are not part of the report.
+
+The same report times each SRAM read gate's enable at SS, since the enable passes the lookup (Clocks, resets and test).
+In signoff-10 the nine gates keep 171.9 to 226.9 ps, the worst from ``u_operand.class_q`` to the read gate of ``u_copy_b.u_sram_lo``, and the paths from the entries' newest bits keep 307.2 ps or more.
 
 Floorplan
 ---------
