@@ -4,7 +4,7 @@ Lousada-VXU design review
 The plan was reviewed before any design work by reviewers who had no part in it, who worked concrete cases through it step by step, and a second review of the same kind followed.
 Each row is one fault that a review showed with a failing case (R for the first review, S for the second), with its severity, its fix and the run that covers it.
 The rows H1 to H4 are the items that the hand-off of release 1.0 left open, closed for release 1.1.
-Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way by a reviewer who got the specification and the change: the rows G1 to G3.
+Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way, from the specification and the change alone: the rows G1 to G3.
 The rows P0 to P6 are the items of release 1.2's power and area recovery, each with the run that settles it.
 
 .. list-table::

@@ -4,12 +4,13 @@ Lousada-VXU integration notes
 Lousada-VXU is delivered as the hard block ``vxu``, one per core, placed beside the issue unit with the load-store unit across the core.
 It contains its nine SRAM macros and its own clock trees, and it is fed from the core's grid through its M9 straps.
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
-Every figure below comes from the closing layout of release 1.2, 160.92 x 108.0 um, of run signoff-8 (the whole sign-off run on the layout of commit 4827c92), unless a table names another run.
+Every figure below comes from the closing layout of release 1.2, 160.92 x 108.0 um, of run signoff-8 (the whole sign-off run on the layout of commit 4827c92), whose figures the closing run signoff-10 repeated exactly, unless a table names another run.
+Release 1.2 is not signed off, because its power goal is open (see the README), and release 1.1 stays the signed-off release.
 
 Hand-off views
 --------------
 
-``make views`` writes every view into build/views from the signed-off database in build/final.
+``make views`` writes every view into build/views from the final database in build/final.
 The repository keeps no netlists, layouts or parasitics, so the views are built from a clean checkout and handed over with the release.
 Each timing view comes from a layout-tool session of its own corner, because with both corners loaded every view gets the slow corner's clock-to-output delays.
 
@@ -24,11 +25,11 @@ Liberty SS, FF      ``vxu_ss.lib``, ...         timing model of the functional m
 SDC func, shift     ``vxu_func.sdc``, ...       integration constraints, with this layout's clock insertion
 ==================  ==========================  ==================================================================
 
-The models are written from a copy of the block's constraints without ``set_driving_cell``, since the model would otherwise count the clock port's driver into every arc, and with ``scan_en`` held low, as the block is signed off.
+The models are written from a copy of the block's constraints without ``set_driving_cell``, since the model would otherwise count the clock port's driver into every arc, and with ``scan_en`` held low, as the sign-off command times the block.
 They are also timed as the sign-off command times the block, with two inputs of one gate that share a net switching one at a time.
 Synthesis now maps to the narrow (xp) cell sizes too, which leaves 186 such gates in release 1.2's netlist against 9,194 in release 1.1's (an ``OAI322xp33`` with ``A2`` and ``A3`` on one net, for example).
 Timed otherwise, the layout tool's timer counts each such pair as switching together, which made one such gate on an APB path 9.4 ps slower at SS.
-That delay is physical, but no sign-off figure of the block holds it, so a model that carried it would disagree with the block as signed off.
+That delay is physical, but no sign-off figure of the block holds it, so a model that carried it would disagree with the block as the sign-off command times it.
 
 The SRAM macro
 ~~~~~~~~~~~~~~
@@ -204,24 +205,24 @@ Power and IR drop
 The supplies are VDD and VSS, 0.70 V at the typical corner of the IR analysis, and the supply pins are the M9 straps of the pin table.
 The block draws 48.2 mW in the workload run, 36.8 mW of it in the nine macros.
 A copy's read port is now clocked only for operands that the working-file lookup does not find, and the workload's operands never hit, which leaves its macro power as in release 1.1.
-The grid was signed off with bumps at a 40 um pitch for each rail, on 16 um pads, with the current entering every M9 strap under a pad.
+The grid is judged with bumps at a 40 um pitch for each rail, on 16 um pads, with the current entering every M9 strap under a pad.
 In that alignment the VDD bumps lie at x, y = 20 + 40 n um from the die's lower left corner and the VSS bumps at 40 + 40 n um, so the two rails alternate diagonally, and a bump whose pad centre lies outside the die is not counted.
 
 The block meets the limit wherever the core's bump grid falls on it, so the core need not align its bumps to the block.
 ``make ir-rank`` moves both bump grids together in 10 um steps over one pitch in x and in y and solves each rail at each of the 16 alignments, with the sign-off check's solver and the power of the sign-off run.
-``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking. Both are part of ``make signoff``. The sign-off command has not yet run at the moved alignments on the layout of signoff-8, so those rows give the ranking's figures for now.
+``make ir-alignments`` then runs the sign-off command's power and IR checks at the worst alignments of that ranking. Both are part of ``make signoff``, and in the closing run signoff-10, whose layout is that of signoff-8, the sign-off command read the same figures as the ranking at every moved alignment.
 
 ===============  ======  =======  =======  ===================================  ======================
 move (x, y)      rail    sources  drop     worst point                          run
 ===============  ======  =======  =======  ===================================  ======================
 0, 0 (as above)  VDD     36       0.88%    ``u_copy_c.u_sram_par``              signoff-8
 0, 0 (as above)  VSS     28       1.22%    ``u_copy_a.u_sram_lo``               signoff-8
-10, 30 um        VDD     36       0.84%    ``u_copy_a.u_sram_lo``               signoff-8, ranking
-10, 30 um        VSS     32       1.51%    ``u_copy_c.u_sram_par``              signoff-8, ranking
-10, 0 um         VDD     36       0.82%    ``u_copy_a.u_sram_par``              signoff-8, ranking
-10, 0 um         VSS     32       1.46%    ``u_copy_c.u_sram_lo``               signoff-8, ranking
-30, 20 um        VDD     24       1.39%    ``u_copy_c.u_sram_lo``               signoff-8, ranking
-30, 20 um        VSS     48       0.95%    ``u_copy_a.u_sram_par``              signoff-8, ranking
+10, 30 um        VDD     36       0.84%    ``u_copy_a.u_sram_lo``               signoff-10
+10, 30 um        VSS     32       1.51%    ``u_copy_c.u_sram_par``              signoff-10
+10, 0 um         VDD     36       0.82%    ``u_copy_a.u_sram_par``              signoff-10
+10, 0 um         VSS     32       1.46%    ``u_copy_c.u_sram_lo``               signoff-10
+30, 20 um        VDD     24       1.39%    ``u_copy_c.u_sram_lo``               signoff-10
+30, 20 um        VSS     48       0.95%    ``u_copy_a.u_sram_par``              signoff-10
 ===============  ======  =======  =======  ===================================  ======================
 
 Every other alignment of the ranking reads from 0.88% to 1.32%.

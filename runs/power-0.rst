@@ -72,7 +72,7 @@ total                                   2,108
 
 The 517 port cells sit behind ``load_data``, ``load_parity`` and the issue fields, whose input delays count from the registers' mean clock arrival while the tree clocks the load and issue registers up to 25 ps after it.
 The logs of the three repairs add up to the same total (1,004 at the clock tree, 531 on global routes and 573 in the ECO stage).
-The release 1.1 issue text gives about 2,350 hold cells, which is release 1.0's count (1,767 in the final netlist and 579 from its ECO).
+A figure of about 2,350 hold cells belongs to release 1.0 (1,767 in its final netlist and 579 from its ECO stage, signoff-4).
 
 Not covered
 -----------

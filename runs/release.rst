@@ -1,5 +1,5 @@
-signoff-5 to signoff-7 and release-1 to release-3: the closing runs, release 1.0 and release 1.1
-================================================================================================
+signoff-5 to signoff-10 and release-1 to release-4: the closing runs of releases 1.0, 1.1 and 1.2
+===================================================================================================
 
 signoff-5 is ``make signoff`` on a clean checkout of commit f46f781, with build/ linked to an empty folder, run with an empty environment apart from PATH.
 It rebuilt every stage from synthesis to GDS at 8 threads, ECO stage included, ran the whole sign-off, the seven own checks and the read-port report, and exited 0.
@@ -94,3 +94,52 @@ DRC, LVS, routing                      pass, 0 router violations    pass, 0 rout
 
 The SLVT share is 0.25%, the lowest macro draws 3.296 mW, and 97.1% of ``clk`` registers are gated.
 The DRC windows of further seeds are in drc-1, and the mutation draws 2 and 3 in collision-1.
+
+Release 1.2
+-----------
+
+signoff-10 is ``make signoff`` on a clean clone of commit 93a1447, with build/ linked to an empty folder and an empty environment apart from PATH.
+It rebuilt every stage from the workload run's activity and synthesis to GDS at 8 threads, and the final DEF is identical to that of signoff-8 and signoff-9.
+release-4 is ``signoff run signoff/vxu.toml --release -j 6`` on that clone and layout, started once the layout was built, with a folder of its own.
+
+::
+
+  signoff-10  SIGNOFF OPEN vxu (not signed off): 27 passed; open: goals; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults
+              OPEN  goals  4 of 5 items passed
+                fail power_mw: 48.22 (at most 45) [open: ...]
+              PASS  record  19 of 19 items passed
+              own checks: PASS, 7 checks
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              four damaged views refused
+              ir-alignments: PASS at the moves (10, 30), (10, 0) and (30, 20):
+                VDD 0.84%, 0.82%, 1.39%; VSS 1.51%, 1.46%, 0.95%
+              hold cells: breakdown: PASS, 335 hold cells, at most 1054 allowed
+  release-4   SIGNOFF FAIL vxu (not signed off): 27 passed; failed: goals; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults
+
+The clone lies outside the project's working folder, where the lock check is not applicable; it passed on the same layout in the working checkout (signoff-9).
+The release run counts the open goal as failed, as its bars allow nothing open, so release 1.2 is not signed off, and release 1.1 stays the signed-off release.
+
+=====================================  ===========================  ===========================
+figure                                 signoff-7 and release-3      signoff-10 and release-4
+=====================================  ===========================  ===========================
+setup at SS / hold at FF               +101.6 ps / +12.1 ps         +102.8 ps / +7.9 ps
+shift setup at SS                      +5,410.6 ps                  +5,307.3 ps
+IR drop VDD / VSS, signed off          0.88% / 1.25%                0.88% / 1.22%
+IR drop, worst ranked alignment        1.52% VSS                    1.51% VSS
+power (macros)                         50.4 mW (36.8 mW)            48.2 mW (36.8 mW)
+placed cells, cell area                34,115, 5,358.9 um2          36,141, 4,758.4 um2
+hold cells                             2,108                        335
+clk mean arrival, skew, port skew      249.3, 28.6, 6.5 ps          247.7, 48.5, 32.8 ps
+own check insertion and skew at SS     286.9, 43.4 ps               285.3, 53.1 ps
+coverage, lines / branches             99.6% / 99.1%                99.6% / 99.1%
+mutants caught, default draw           30 of 30, 15 of 20           30 of 30, 15 of 20
+views' check, worst group              +2.10 ps (passes)            +2.49 ps (passes)
+read ports, worst                      +156.5 ps (port 4)           +165.2 ps (port 4)
+SRAM read enables, worst               (not gated by the lookup)    +171.9 ps
+DRC, LVS, routing                      pass, 0 router violations    pass, 0 router violations
+=====================================  ===========================  ===========================
+
+The SLVT share is 0.60%, the lowest macro draws 3.295 mW, and 97.1% of ``clk`` registers are gated.
+The port skew grew because the issue and load registers are now clocked about 20 ps ahead of the mean (hold-2), within the sign-off command's bound.
