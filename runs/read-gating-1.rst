@@ -11,7 +11,7 @@ Checks
 
 * The twelve testbench runs pass on the changed RTL, and the bench logs hold no read of a word that the same edge writes (7,092 macro reads of that kind in release 1.1's logs, none now).
 * An assertion in ``vxu_sram_64x64`` (commit f6417c8) now fails any such read. With the operand stage of release 1.1 and the assertion, eleven of the twelve runs fail on it; the workload run, which never hits, passes.
-* The pipeline model already read the SRAM only on a miss, and asserts that no read meets a write of one address at one edge, so it needed no change.
+* The pipeline model already read the SRAM only on a miss, and asserts that no read meets a write of one address at one edge, so it needed no change. ``make model`` on commit 7df9d26 passes: the protocol model (6,223 states), the pipeline model with one thread and two registers (1,678,463 states in 192 s) and with two threads and one register (659,815 states), and each of the six failing variants gives its counterexample.
 * Equivalence, gate-level simulation and the mutation check pass in the sign-off runs of the new RTL. The mutant that drops the new term changes only reads whose data no output uses, which the mutation check sets aside.
 * Timing of the enable: the path now runs from the issue register and the entries' tags through the lookup's compare to each read gate's enable, about 15 cells. On the layout of c20d673 its worst slack at SS was +141.9 ps (class_q to ``u_copy_b.u_sram_lo.u_read_gate``, OpenSTA on the flow's extraction), and the write gates' enables stayed the tightest at +113.7 ps. ``make read-ports`` now reports the nine read gates on every layout.
 
