@@ -26,9 +26,11 @@ setup repair that spends slack on area and      not run     SLVT 0.7% to 5.4%, a
 power (-spend_slack, 70 ps kept)
 clock tree without BUFx12f                      48.236      +0.016                                 no
 LVT cells only                                  48.346      +0.126; setup +107.5 ps after routing  no
+placement and repair pricing the workload       48.790      +0.570; area +108 um2, overflow 261    no
+run's power (set_power_test)
 ==============================================  ==========  =====================================  ============
 
-The last three trials started from the layout of signoff-8's commit, each with its one change, and the recovery trial from that of 0c34777.
+The last four trials started from the layout of signoff-8's commit, each with its one change, and the recovery trial from that of 0c34777.
 
 What the trials showed
 ----------------------
@@ -39,6 +41,7 @@ What the trials showed
 * The clock network draws 2.2 mW in buffers and gates. A tree of smaller buffers needed 654 of them in place of 389 and drew the same, because the clock's power is the charge of its wires and clock pins, not the size of its drivers.
 * An LVT-only build met timing with more slack, so no path needs SLVT, but it drew slightly more, and SLVT stays where repair chose it (0.6% of the cells).
 * The power recovery of the repair changed no cell with 80 ps of setup kept, and spending slack at the tree stage swapped cells to SLVT.
+* With the layout steps pricing the workload run's power (its first 2,048 cycles, glitches included), placement and repair added 1,600 cells and crowded the routes, and the power rose.
 
 Where signoff-8's 48.22 mW goes
 --------------------------------

@@ -44,7 +44,7 @@ read-gating-1,2026-12-21,c20d673 (release 1.1's flow),sign-off power,93.9,0.0,12
 narrow-1,2026-12-21,3a1f9fe,detailed route and sign-off power,88.0,0.0,11.9,31,0,4862.6,37337,"narrow sizes free: 846 cells with joined inputs after synthesis (9,339 before), 48.632 mW; a trial barring xp33, xp25 and xp2 gave +48.7 ps and 59 edges of overflow"
 wf-1,2026-12-21,3a1f9fe with scratch regions,placement,126.8,0.0,,31,,,,"working file in a region, four variants: wire length +19 to +80%, switching +15 to +37%, read ports -47 to -105 ps; none kept"
 hold-2,2026-12-21,0c34777,ECO,114.6,0.0,10.1,55,0,4804.4,36311,"hold cells 2,046 to 399: scan order by leaf net, issue and load gates lifted 20 ps, hold repair of ends under the margin only; without the scan order 676, without the lifts 350 (on 9267270)"
-power-1,2026-12-21,0c34777 to 9267270 with scratch changes,sign-off power,,,,,,,,"power-weighted synthesis 48.635 to 48.189 mW (kept); recover_power changed no cell; clock tree without BUFx12f 48.236 mW; LVT only 48.346 mW at +107.5 ps; none of the last three kept"
+power-1,2026-12-21,0c34777 to 9267270 with scratch changes,sign-off power,,,,,,,,"power-weighted synthesis 48.635 to 48.189 mW (kept); recover_power changed no cell; clock tree without BUFx12f 48.236 mW; LVT only 48.346 mW at +107.5 ps; layout steps pricing the workload's power 48.790 mW, +108 um2, overflow 261; none of the last four kept"
 signoff-8,2026-12-21,4827c92,sign-off,102.8,0.0,7.9,37,0,4758.4,36141,"whole sign-off on the 1.2 layout: 27 checks pass, goals fail on power (48.22 mW against 45.0), record against 1.1's figures; hold cells 335; own checks PASS (7), check-views PASS and its self-test"
 signoff-9,2026-12-21,4827c92 to b4dd22f (layout of signoff-8),sign-off,102.8,0.0,7.9,37,0,4758.4,36141,"signoff run --record: SIGNOFF OPEN, 27 checks pass, only the power goal open; runs/signoff.csv renewed"
 signoff-10,2026-12-21,93a1447 (clean clone),sign-off,102.8,0.0,7.9,37,0,4758.4,36141,"closing run of release 1.2, make signoff from a clean clone: SIGNOFF OPEN, 27 checks pass, record 19 of 19, only the power goal open (48.22 mW against 45.0), lock not applicable outside the project folder; own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.51%; 335 hold cells; layout identical to signoff-8"
