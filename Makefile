@@ -1,8 +1,29 @@
 # Lousada-VXU build
 
 SIGNOFF ?= signoff
-CONFIG := signoff/vxu.toml
 JOBS ?= 8
+
+# Speed grade: empty for the 1.0 GHz grade (configuration vxu, built in build/), 1g1 for the
+# 1.1 GHz grade (configuration vxu_1g1, built in build/1g1/). Both grades share the RTL, the
+# floorplan and the flow; the grade's functional constraints set the clock.
+GRADE ?=
+ifeq ($(GRADE),)
+NAME := vxu
+B := build
+SDC_FUNC := constraints/vxu_func.sdc
+DESIGN := design.json
+else
+NAME := vxu_$(GRADE)
+B := build/$(GRADE)
+SDC_FUNC := constraints/vxu_$(GRADE)_func.sdc
+DESIGN := design_$(GRADE).json
+endif
+CONFIG := signoff/$(NAME).toml
+# the sign-off command's own folder for a whole run of the configuration
+SO := build/signoff/$(NAME)
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+export VXU_BUILD := $(B)
+export VXU_GRADE := $(GRADE)
 
 # the installed flow's platform files
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,18 +44,18 @@ include checks/checks.mk
 ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest place equivalence early check-floorplan check-floorplan-selftest
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff/function -j $(JOBS)
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(B)/signoff/bench -j $(JOBS)
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
 # the read-port report, the views' check with its self-test, the power and IR checks at the
 # worst bump alignments, and the hold-cell count and the power breakdown, on the final layout.
 # All always run, and the target fails if any failed.
-OWN_FINAL := SCAN_NETLIST=build/final/vxu.v SCAN_CHAINS=build/eco/scan_chains.txt \
-  RESET_X_NETLIST=build/final/vxu.v CELL_MIX_INPUT=build/final/vxu.def MACRO_POWER_DEF=build/final/vxu.def \
-  CLOCK_GATING_NETLIST=build/final/vxu.v
+OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt \
+  RESET_X_NETLIST=$(B)/final/vxu.v CELL_MIX_INPUT=$(B)/final/vxu.def MACRO_POWER_DEF=$(B)/final/vxu.def \
+  CLOCK_GATING_NETLIST=$(B)/final/vxu.v
 
 signoff: layout
 	@status=0; \
@@ -49,4 +70,4 @@ signoff: layout
 	exit $$status
 
 clean:
-	rm -rf build/*
+	rm -rf $(B)/*

@@ -1,6 +1,6 @@
 # Placed layout and flow settings against the floorplan and scan targets (openroad)
 source flow/settings.tcl
-set layout_def [expr {[info exists ::env(floorplan_def)] ? $::env(floorplan_def) : "build/place/vxu.def"}]
+set layout_def [expr {[info exists ::env(floorplan_def)] ? $::env(floorplan_def) : "$::build/place/vxu.def"}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -3,7 +3,7 @@
 include tools/own_checks.mk
 
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_DIR := build/owncheck
+OWN_DIR := $(B)/owncheck
 OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power check-clock-gating check-whitebox
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
@@ -30,8 +30,8 @@ own-checks-selftest:
 	echo "own self-tests: PASS, $(words $(OWN_SELFTESTS)) checks refused their damaged inputs"
 
 # scan shift
-SCAN_NETLIST ?= build/place/vxu.v
-SCAN_CHAINS ?= build/place/scan_chains.txt
+SCAN_NETLIST ?= $(B)/place/vxu.v
+SCAN_CHAINS ?= $(B)/place/scan_chains.txt
 SCAN_DIR ?= $(OWN_DIR)/scan
 
 check-scan: $(SCAN_NETLIST)
@@ -56,7 +56,7 @@ check-scan-selftest: $(SCAN_NETLIST)
 	done
 
 # control outputs after reset
-RESET_X_NETLIST ?= build/place/vxu.v
+RESET_X_NETLIST ?= $(B)/place/vxu.v
 RESET_X_DIR ?= $(OWN_DIR)/reset_x
 
 check-reset-x: $(RESET_X_NETLIST)
@@ -82,8 +82,8 @@ check-reset-x-selftest: $(RESET_X_NETLIST)
 # clock tree insertion delay and skew
 # The SPEF path takes % for the corner (SS, TT or FF); with no SPEF, parasitics are estimated
 # from placement.
-CLOCK_TREE_DEF ?= build/final/vxu.def
-CLOCK_TREE_SPEF ?= build/signoff/vxu/parasitics/%.spef
+CLOCK_TREE_DEF ?= $(B)/final/vxu.def
+CLOCK_TREE_SPEF ?= $(SO)/parasitics/%.spef
 CLOCK_TREE_DIR ?= $(OWN_DIR)/clock_tree
 CLOCK_TREE_CORNERS := SS TT FF
 
@@ -99,32 +99,32 @@ check-clock-tree:
 	@python3 checks/clock_tree.py $(addprefix $(CLOCK_TREE_DIR)/,$(addsuffix .txt,$(CLOCK_TREE_CORNERS)))
 
 # The placed layout has no tree, so this must fail.
-check-clock-tree-placed: build/place/vxu.def
-	@$(OWN_MAKE) check-clock-tree CLOCK_TREE_DEF=build/place/vxu.def CLOCK_TREE_SPEF= CLOCK_TREE_DIR=$(OWN_DIR)/clock_tree_placed
+check-clock-tree-placed: $(B)/place/vxu.def
+	@$(OWN_MAKE) check-clock-tree CLOCK_TREE_DEF=$(B)/place/vxu.def CLOCK_TREE_SPEF= CLOCK_TREE_DIR=$(OWN_DIR)/clock_tree_placed
 
-check-clock-tree-selftest: build/place/vxu.def
+check-clock-tree-selftest: $(B)/place/vxu.def
 	@mkdir -p $(OWN_DIR)/selftest
 	@checks/expect_refusal.sh check-clock-tree-placed "^clock_tree: FAIL, worst insertion" $(OWN_DIR)/selftest/clock_tree_placed.log \
 	  $(OWN_MAKE) check-clock-tree-placed
 
 # share of SLVT cells
-CELL_MIX_INPUT ?= build/place/vxu.def
+CELL_MIX_INPUT ?= $(B)/place/vxu.def
 
 check-cell-mix: $(CELL_MIX_INPUT)
 	@python3 checks/cell_mix.py $(CELL_MIX_INPUT)
 
-check-cell-mix-selftest: build/place/vxu.v
+check-cell-mix-selftest: $(B)/place/vxu.v
 	@mkdir -p $(OWN_DIR)/selftest
-	@sed -f tests/cases/owncheck_cell_mix_slvt.sed build/place/vxu.v > $(OWN_DIR)/selftest/cell_mix_slvt.v
+	@sed -f tests/cases/owncheck_cell_mix_slvt.sed $(B)/place/vxu.v > $(OWN_DIR)/selftest/cell_mix_slvt.v
 	@checks/expect_refusal.sh tests/cases/owncheck_cell_mix_slvt.sed "^cell_mix: FAIL" $(OWN_DIR)/selftest/cell_mix_slvt.log \
 	  python3 checks/cell_mix.py $(OWN_DIR)/selftest/cell_mix_slvt.v
 
 # power of each SRAM macro in the sign-off power report
-MACRO_POWER_REPORT ?= build/signoff/vxu/power/instances.tsv
-MACRO_POWER_DEF ?= build/place/vxu.def
+MACRO_POWER_REPORT ?= $(SO)/power/instances.tsv
+MACRO_POWER_DEF ?= $(B)/place/vxu.def
 
 check-macro-power: $(MACRO_POWER_DEF)
-	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF) --config signoff/vxu.toml
+	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF) --config $(CONFIG)
 
 # The hand-made table stands in for the report until a full sign-off run has written one.
 MACRO_POWER_SAMPLE := $(firstword $(wildcard $(MACRO_POWER_REPORT)) tests/cases/owncheck_power_handmade.tsv)
@@ -136,7 +136,7 @@ check-macro-power-selftest: $(MACRO_POWER_DEF)
 	  python3 checks/macro_power.py $(OWN_DIR)/selftest/power_low_macro.tsv --def $(MACRO_POWER_DEF)
 
 # share of clk registers behind a clock gate, and a reason for each ungated group
-CLOCK_GATING_NETLIST ?= build/place/vxu.v
+CLOCK_GATING_NETLIST ?= $(B)/place/vxu.v
 CLOCK_GATING_REASONS := checks/clock_gating_reasons.txt
 
 check-clock-gating: $(CLOCK_GATING_NETLIST)

@@ -15,7 +15,7 @@ if {$kind eq "flat"} {
   link_design vxu
   read_spef $::env(views_spef)
   set ::clock_tree_built 1
-  read_sdc constraints/vxu_func.sdc
+  read_sdc $sdc_func
 } else {
   # The model must be the one of this corner, by its library name.
   read_liberty $::env(views_model)

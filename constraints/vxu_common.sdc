@@ -4,9 +4,11 @@ if {![info exists sdc_mode]} {
   set sdc_mode func
 }
 
-# clk
+# clk: 1.0 GHz in functional mode unless the speed grade's file sets func_period (ps) first
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
+} elseif {[info exists func_period]} {
+  set clk_period $func_period
 } else {
   set clk_period 1000
 }

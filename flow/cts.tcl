@@ -1,6 +1,6 @@
 # Clock trees, SRAM clocks ahead of the registers, and repair at the slow and the fast corner
 source flow/settings.tcl
-set start build/place/vxu.odb
+set start $::build/place/vxu.odb
 set corners {slow fast}
 source flow/setup.tcl
 source flow/chains.tcl
@@ -78,7 +78,7 @@ set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}[clock_tree_options $tree_skew]
-report_cts -out_file build/cts/cts.rpt
+report_cts -out_file $::build/cts/cts.rpt
 
 # SRAM clocks and port registers ahead of the registers
 # The tree builder balances each SRAM port's clock gate with the registers' gates, so the macros
@@ -222,14 +222,14 @@ global_connect
 check_placement
 check_supply
 estimate_parasitics -placement
-write_summary build/cts/summary.txt
+write_summary $::build/cts/summary.txt
 lassign [port_tree scan_en] loads depth widest
-set summary [open build/cts/summary.txt a]
+set summary [open $::build/cts/summary.txt a]
 puts $summary "scan_en_tree $loads loads, $depth levels, widest stage $widest"
 close $summary
 
 save_stage 9_cts
-write_db build/cts/vxu.odb
-write_def build/cts/vxu.def
-write_verilog -remove_cells [list $tap_master] build/cts/vxu.v
+write_db $::build/cts/vxu.odb
+write_def $::build/cts/vxu.def
+write_verilog -remove_cells [list $tap_master] $::build/cts/vxu.v
 write_scan_chains $cts_scan_chain_file [expr {$clk_chains + $apb_chains}]

@@ -1,6 +1,6 @@
 # ECO on the routed database: the last setup and hold misses at extracted parasitics
 source flow/settings.tcl
-set start build/route/vxu.odb
+set start $::build/route/vxu.odb
 set corners {slow fast}
 set tree_built 1
 source flow/setup.tcl
@@ -12,9 +12,9 @@ source flow/chains.tcl
 proc read_extracted {} {
   global rc_rules
   extract_parasitics -ext_model_file $rc_rules
-  write_spef build/eco/vxu.spef
+  write_spef $::build/eco/vxu.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner build/eco/vxu.spef
+    read_spef -corner $corner $::build/eco/vxu.spef
   }
 }
 read_extracted
@@ -39,8 +39,8 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   global_connect
   check_placement
   check_supply
-  detailed_route -output_drc build/eco/drc.rpt -verbose 1
-  set antennas [check_antennas -report_file build/eco/antenna.rpt]
+  detailed_route -output_drc $::build/eco/drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $::build/eco/antenna.rpt]
   puts "eco: $antennas antenna violations after detailed routing"
   read_extracted
 }
@@ -50,10 +50,10 @@ set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d cells added" $setup_after $hold_after $cells_added]
 
 save_stage 12_eco
-write_db build/eco/vxu.odb
-write_def build/eco/vxu.def
-write_scan_chains build/eco/scan_chains.txt [expr {$clk_chains + $apb_chains}]
-set summary [open build/eco/summary.txt w]
+write_db $::build/eco/vxu.odb
+write_def $::build/eco/vxu.def
+write_scan_chains $::build/eco/scan_chains.txt [expr {$clk_chains + $apb_chains}]
+set summary [open $::build/eco/summary.txt w]
 puts $summary [format "setup_before_ps %.1f" $setup_before]
 puts $summary [format "hold_before_ps %.1f" $hold_before]
 puts $summary [format "setup_ps %.1f" $setup_after]

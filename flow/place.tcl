@@ -53,9 +53,9 @@ check_power_grid -net VSS
 check_endpoints
 
 save_stage 7_place
-write_db build/place/vxu.odb
-write_def build/place/vxu.def
-write_verilog -remove_cells [list $tap_master] build/place/vxu.v
+write_db $::build/place/vxu.odb
+write_def $::build/place/vxu.def
+write_verilog -remove_cells [list $tap_master] $::build/place/vxu.v
 source flow/chains.tcl
 write_scan_chains $scan_chain_file [expr {$clk_chains + $apb_chains}]
 
@@ -63,12 +63,12 @@ write_scan_chains $scan_chain_file [expr {$clk_chains + $apb_chains}]
 # The report holds scan_en low as the functional mode does; placement above also timed the shift paths.
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > build/place/timing.rpt
+  -fields {slew capacitance fanout} -digits 1 > $::build/place/timing.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  -digits 1 >> build/place/timing.rpt
-report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 > build/place/endpoints.rpt
-report_late_registers build/place/late_registers.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/place/electrical.rpt
+  -digits 1 >> $::build/place/timing.rpt
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 > $::build/place/endpoints.rpt
+report_late_registers $::build/place/late_registers.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/place/electrical.rpt
 
 # worst paths by endpoint, with their logic depth and the modules at each end
 proc module_of {pin} {
@@ -104,7 +104,7 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
   lappend worst [list [get_property $path slack] $cells $buffers [get_full_name $start] [get_full_name $end] \
     [module_of $start] [module_of $end]]
 }
-set report [open build/place/worst_paths.tsv w]
+set report [open $::build/place/worst_paths.tsv w]
 puts $report "slack_ps\tcells\tbuffers\tstart\tend\tstart_module\tend_module"
 foreach row [lrange [lsort -real -index 0 $worst] 0 19] {
   puts $report [join [lreplace $row 0 0 [format %.1f [lindex $row 0]]] \t]
@@ -121,7 +121,7 @@ proc worst_path {paths} {
   }
   return $worst
 }
-set report [open build/place/worst_by_module.tsv w]
+set report [open $::build/place/worst_by_module.tsv w]
 puts $report "end_module\tslack_ps\tstart\tend"
 set units [lsort -unique [lmap cell [get_cells u_*] { lindex [split [get_full_name $cell] .] 0 }]]
 foreach unit [concat $units ports] {
@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set summary [open build/place/summary.txt w]
+set summary [open $::build/place/summary.txt w]
 puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_ps [format %.1f [sta::worst_slack -min]]"
@@ -182,10 +182,10 @@ report_design_area
 # Congestion estimate on the placed database; nothing of it is saved with the placement.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 utl::redirectStringBegin
-global_route -allow_congestion -verbose -congestion_report_file build/place/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::build/place/congestion.rpt
 set route_messages [utl::redirectStringEnd]
 puts -nonewline $route_messages
 set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $route_messages] end]
-set summary [open build/place/summary.txt a]
+set summary [open $::build/place/summary.txt a]
 puts $summary "overflow $overflow"
 close $summary

@@ -1,8 +1,8 @@
 # Setup slack of the working file's four read ports at the slow corner, on extracted parasitics
 source flow/settings.tcl
-set layout_def [expr {[info exists ::env(read_ports_def)] ? $::env(read_ports_def) : "build/final/vxu.def"}]
-set spef [expr {[info exists ::env(read_ports_spef)] ? $::env(read_ports_spef) : "build/signoff/vxu/parasitics/SS.spef"}]
-set result [expr {[info exists ::env(read_ports_file)] ? $::env(read_ports_file) : "build/reports/read_ports.txt"}]
+set layout_def [expr {[info exists ::env(read_ports_def)] ? $::env(read_ports_def) : "$::build/final/vxu.def"}]
+set spef [expr {[info exists ::env(read_ports_spef)] ? $::env(read_ports_spef) : "$::signoff_dir/parasitics/SS.spef"}]
+set result [expr {[info exists ::env(read_ports_file)] ? $::env(read_ports_file) : "$::build/reports/read_ports.txt"}]
 foreach input [list $layout_def $spef] {
   if {![file exists $input]} {
     error "read_ports: no file $input"

@@ -1,11 +1,18 @@
 # Lousada-VXU layout settings, by stage
 
+# speed grade and build folder, from make: the 1.0 GHz grade (no grade) builds in build/, the
+# 1.1 GHz grade (1g1) in build/1g1/ with its own functional constraints
+set ::grade [expr {[info exists ::env(VXU_GRADE)] ? $::env(VXU_GRADE) : ""}]
+set ::build [expr {[info exists ::env(VXU_BUILD)] && $::env(VXU_BUILD) ne "" ? $::env(VXU_BUILD) : "build"}]
+set ::config_name [expr {$::grade eq "" ? "vxu" : "vxu_$::grade"}]
+set ::signoff_dir build/signoff/$::config_name
+
 # design and kit
 set top vxu
 set platform $::env(FLOW_HOME)/platforms/asap7
-set netlist build/synth/vxu.v
-set sdc_func constraints/vxu_func.sdc
-set flow_dir build/flow
+set netlist $::build/synth/vxu.v
+set sdc_func [expr {$::grade eq "" ? "constraints/vxu_func.sdc" : "constraints/vxu_${::grade}_func.sdc"}]
+set flow_dir $::build/flow
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_master fakeregfile_64x64
@@ -106,7 +113,7 @@ set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_
 set clk_chains 8
 set apb_chains 1
 set stitch_chain_file $flow_dir/scan_chains.txt
-set scan_chain_file build/place/scan_chains.txt
+set scan_chain_file $::build/place/scan_chains.txt
 set scan_bin_width 20.0
 
 # placement
@@ -138,7 +145,7 @@ set max_skew 80
 set tree_skew 50
 set hold_margin 5
 set max_slvt_pct 32
-set cts_scan_chain_file build/cts/scan_chains.txt
+set cts_scan_chain_file $::build/cts/scan_chains.txt
 set scan_leaf_window 3
 
 # routing

@@ -1,9 +1,9 @@
 # Hand-off views of the signed-off layout, and the check of the timing models against the flat block
 
-VIEWS := build/views
+VIEWS := $(B)/views
 VIEW_FILES := $(addprefix $(VIEWS)/,vxu.gds vxu.lef vxu.v vxu_ss.lib vxu_ff.lib vxu_ss.spef vxu_ff.spef \
   vxu_func.sdc vxu_shift.sdc)
-VIEW_INPUTS := build/final/vxu.gds build/final/vxu.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
+VIEW_INPUTS := $(B)/final/vxu.gds $(B)/final/vxu.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
 
 .PHONY: views check-views check-views-selftest compare-spef
 
@@ -11,13 +11,13 @@ views: $(VIEW_FILES)
 	ls -l $(VIEWS)
 
 # The layout stage writes its database and netlist with the GDS and the DEF.
-$(VIEWS)/vxu.gds: build/final/vxu.gds
+$(VIEWS)/vxu.gds: $(B)/final/vxu.gds
 	mkdir -p $(VIEWS)
-	cp build/final/vxu.gds $@
+	cp $(B)/final/vxu.gds $@
 
-$(VIEWS)/vxu.v: build/final/vxu.gds
+$(VIEWS)/vxu.v: $(B)/final/vxu.gds
 	mkdir -p $(VIEWS)
-	cp build/final/vxu.v $@
+	cp $(B)/final/vxu.v $@
 
 $(VIEWS)/vxu.lef: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
@@ -35,7 +35,7 @@ $(VIEWS)/vxu_%.lib $(VIEWS)/vxu_%.spef $(VIEWS)/insertion_%.txt: $(VIEW_INPUTS)
 	grep '^views:' $(VIEWS)/views_$*.log
 
 # integration constraints of one mode, with the insertion of both corners
-$(VIEWS)/vxu_%.sdc: constraints/integration/vxu_%.sdc $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt flow/views.tcl
+$(VIEWS)/vxu_%.sdc: $(wildcard constraints/integration/*.sdc) $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt flow/views.tcl
 	view_kind=sdc view_mode=$* tclsh flow/views.tcl
 
 # model against the flat block, setup at SS and hold at FF
@@ -60,7 +60,7 @@ check-views-selftest: $(VIEW_FILES) $(CHECK_VIEWS_FIRST)
 # the views' SPEF against the sign-off command's extraction, on the worst paths of the flat block
 # The sign-off command writes its SPEF in a whole run, or alone with
 # signoff run signoff/vxu.toml --only parasitics --out FOLDER (then COMPARE_PARASITICS=FOLDER/parasitics).
-COMPARE_PARASITICS ?= build/signoff/vxu/parasitics
+COMPARE_PARASITICS ?= $(SO)/parasitics
 compare-spef: $(VIEWS)/vxu_ss.spef $(VIEWS)/vxu_ff.spef flow/spef_compare.py flow/spef_compare.tcl
-	@python3 flow/spef_compare.py --netlist build/final/vxu.v --views $(VIEWS) --signoff $(COMPARE_PARASITICS) \
+	@python3 flow/spef_compare.py --netlist $(B)/final/vxu.v --views $(VIEWS) --signoff $(COMPARE_PARASITICS) \
 	  --out $(VIEWS)/spef_compare

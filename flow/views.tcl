@@ -1,16 +1,20 @@
 # Hand-off views: SPEF, timing model and clock insertion of one corner, the abstract, or the integration SDC of one mode
 source flow/settings.tcl
-set views build/views
+set views $::build/views
 
 if {$::env(view_kind) eq "abstract"} {
-  read_db build/final/vxu.odb
+  read_db $::build/final/vxu.odb
   write_abstract_lef -bloat_occupied_layers $views/vxu.lef
 } elseif {$::env(view_kind) eq "sdc"} {
   # integration constraints
   # The template holds the insertion of the signed-off layout. Each line is replaced with this
   # layout's figure, so the file must carry every line exactly once.
   set mode $::env(view_mode)
+  # the 1.1 GHz grade has a functional template of its own, with its clock
   set template constraints/integration/vxu_$mode.sdc
+  if {$::grade ne "" && $mode eq "func"} {
+    set template constraints/integration/vxu_${::grade}_$mode.sdc
+  }
   set figures {}
   foreach suffix {ss ff} {
     set source [open $views/insertion_$suffix.txt]
@@ -46,7 +50,8 @@ if {$::env(view_kind) eq "abstract"} {
   # write_timing_model counts the clock port's driving cell into every arc, so the model is made
   # from a copy of the constraints without set_driving_cell.
   file mkdir $views/model_sdc
-  foreach name {vxu_common.sdc vxu_func.sdc} {
+  set func_name [file tail $sdc_func]
+  foreach name [list vxu_common.sdc $func_name] {
     set source [open constraints/$name]
     set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
     close $source
@@ -56,7 +61,7 @@ if {$::env(view_kind) eq "abstract"} {
   }
 
   # layout and one corner
-  read_db build/final/vxu.odb
+  read_db $::build/final/vxu.odb
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
@@ -80,7 +85,7 @@ if {$::env(view_kind) eq "abstract"} {
   # The timer warns about a name that matches nothing and drops the command, so a warning stops here.
   set ::clock_tree_built 1
   utl::redirectStringBegin
-  set sdc_failed [catch {read_sdc $views/model_sdc/vxu_func.sdc} sdc_error]
+  set sdc_failed [catch {read_sdc $views/model_sdc/$func_name} sdc_error]
   set sdc_messages [utl::redirectStringEnd]
   puts -nonewline $sdc_messages
   if {$sdc_failed} {

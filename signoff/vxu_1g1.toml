@@ -1,0 +1,97 @@
+# Lousada-VXU sign-off configuration of the 1.1 GHz speed grade (clk at 0.909 ns in mode func)
+include = ["signoff/vxu_1g1.limits.toml", "signoff/vxu_1g1.power.toml"]
+design = "design_1g1.json"
+patience = 3
+
+# the layout folder; an earlier stage can be judged with -D layout=build/place
+# and another netlist with -D synth=FOLDER
+[vars]
+layout = "build/1g1/final"
+synth = "build/1g1/synth"
+
+[files]
+synth = "$synth/vxu.v"
+def = "$layout/vxu.def"
+gds = "$layout/vxu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vxu_1g1_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vxu_shift.sdc"]
+
+# the kit's model of this macro has other ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# unused port bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the interface ignores the two low address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register field is written from these write-data bits"
+
+[[allow]]
+what = "unread_input"
+names = ["issue_opcode[3]"]
+reason = "modifier bit 3 has no meaning in any operation class"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
+reason = "no register field is read on these bits, so they read zero"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+reason = "each asynchronous reset enters its own two-stage synchronizer; the scan_mode bypass is held off in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.check_enable_q", "u_apb.inject_request_q", "u_apb.snapshot_request_q"]
+reason = "checker enables and the injection and snapshot requests enter the clk domain through vxu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.inject_ack_q", "u_apb.snapshot_ack_q", "u_clk_reset_sync.stage2_q"]
+reason = "the handshake acknowledges and the clk-domain reset state enter the APB domain through vxu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.target_q", "u_apb.byte_q", "u_apb.bit_q", "u_apb.copy_q"]
+reason = "the injection fields are held while the request is high and taken on the clk side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.gen_counter[*].snapshot_q", "u_apb.last_snapshot_q"]
+reason = "the snapshot is held until the next request and read only while VALID, which follows the synchronized acknowledge"
+
+# release 1.3, the 1.1 GHz speed grade: the workload's power at 1.1 GHz, the cell area and the hold cells
+# (the hold cells are counted by make hold-cells, since no figure of the command counts them)
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5100
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
