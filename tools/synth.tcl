@@ -1,6 +1,8 @@
-# Synthesis of vxu: gatesyn synth.tcl OUT_DIR RTL_FILES..
+# Synthesis of vxu: gatesyn synth.tcl OUT_DIR FUNC_SDC RTL_FILES..
+# FUNC_SDC is the speed grade's functional constraints, which set the clock.
 set out_dir [lindex $argv 0]
-set rtl_files [lrange $argv 1 end]
+set func_sdc [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
 set_thread_count 8
 
 # slow-corner libraries, LVT first so that it sets the units; the SRAM view last
@@ -40,7 +42,7 @@ set_keep_hierarchy -all -across
 set_keep_hierarchy vxu_reset_sync vxu_sync
 
 read_rtl -top vxu $rtl_files
-read_sdc -read_dir /opt/signoff constraints/vxu_func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # The wrappers' clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx*}]

@@ -24,33 +24,33 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,\
 
 # synthesis
 # The workload run's ports, from which synthesis weighs the power of its choices
-build/synth/workload.vcd: $(RTL_FILES) tb/vxu_tb.f tb/vxu_tb.sv tb/vxu_model.sv
-	mkdir -p build/synth
-	$(SIMULATOR) sim --threads 2 --seed 1 -f tb/vxu_tb.f $(RTL_FILES) --top vxu_tb +test=workload +period_ns=1 \
-	  -vcd $@ > build/synth/workload.log 2>&1 || { tail -20 build/synth/workload.log; rm -f $@; exit 1; }
-	grep -q '^BENCH PASS' build/synth/workload.log || { rm -f $@; tail -5 build/synth/workload.log; exit 1; }
+$(B)/synth/workload.vcd: $(RTL_FILES) tb/vxu_tb.f tb/vxu_tb.sv tb/vxu_model.sv
+	mkdir -p $(B)/synth
+	$(SIMULATOR) sim --threads 2 --seed 1 -f tb/vxu_tb.f $(RTL_FILES) --top vxu_tb +test=workload +period_ns=$(CLK_PERIOD_NS) \
+	  -vcd $@ > $(B)/synth/workload.log 2>&1 || { tail -20 $(B)/synth/workload.log; rm -f $@; exit 1; }
+	grep -q '^BENCH PASS' $(B)/synth/workload.log || { rm -f $@; tail -5 $(B)/synth/workload.log; exit 1; }
 
-build/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) build/synth/workload.vcd
-	mkdir -p build/synth
-	rm -rf build/synth/stages
-	$(SYNTHESIS) tools/synth.tcl build/synth $(RTL_FILES) > build/synth/synth.log 2>&1 \
-	  || { tail -30 build/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' build/synth/synth.log
+$(B)/synth/vxu.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(B)/synth/workload.vcd
+	mkdir -p $(B)/synth
+	rm -rf $(B)/synth/stages
+	$(SYNTHESIS) tools/synth.tcl $(B)/synth $(SDC_FUNC) $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
+	  || { tail -30 $(B)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(B)/synth/synth.log
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Scan outputs leave both sides, and scan_en is held low.
-EQ_DIR = $(realpath build)/place/equivalence
+EQ_DIR = $(realpath $(B))/place/equivalence
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SLOW_LIBS))))
-build/place/equivalence/result.txt: build/place/vxu.v build/synth/vxu.v tools/eqcheck_job.yaml $(RTL_FILES)
-	rm -rf build/place/equivalence
-	mkdir -p build/place/equivalence/in
+$(B)/place/equivalence/result.txt: $(B)/place/vxu.v $(B)/synth/vxu.v tools/eqcheck_job.yaml $(RTL_FILES)
+	rm -rf $(B)/place/equivalence
+	mkdir -p $(B)/place/equivalence/in
 	$(SYNTHESIS) ref --top vxu $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings build/place/equivalence/in/ref.found -o build/place/equivalence/in/ref.v $(RTL_FILES) > build/place/equivalence/ref.log 2>&1 \
-	  || { tail -20 build/place/equivalence/ref.log; exit 1; }
-	python3 tools/remove_port.py scan_out build/place/vxu.v build/place/equivalence/in/net.v
-	cp -r build/synth/stages build/place/equivalence/in/stages
-	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > build/place/equivalence/job.yaml
+	  --findings $(B)/place/equivalence/in/ref.found -o $(B)/place/equivalence/in/ref.v $(RTL_FILES) > $(B)/place/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(B)/place/equivalence/ref.log; exit 1; }
+	python3 tools/remove_port.py scan_out $(B)/place/vxu.v $(B)/place/equivalence/in/net.v
+	cp -r $(B)/synth/stages $(B)/place/equivalence/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(B)/place/equivalence/job.yaml
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
