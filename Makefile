@@ -40,8 +40,12 @@ include flow/reports.mk
 include model/model.mk
 include checks/checks.mk
 
-# checks run at every landing
-ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest place equivalence early check-floorplan check-floorplan-selftest
+# checks run at every landing; the 1.1 GHz grade is synthesized, placed and judged early as well
+ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest place equivalence early check-floorplan check-floorplan-selftest early-1g1
+
+.PHONY: early-1g1
+early-1g1:
+	$(MAKE) --no-print-directory GRADE=1g1 early
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff/function -j $(JOBS)

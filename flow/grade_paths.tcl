@@ -100,43 +100,55 @@ foreach path_end $path_ends {
   set slack [sta::time_sta_ui [$path_end slack]]
   set start_clock [get_full_name [get_property $path_end startpoint_clock]]
   set end_clock [get_full_name [get_property $path_end endpoint_clock]]
-  # cells on the path: the output pins after the launching one
+  # cells on the path (the output pins after the launching one), and the wire's part of the delay:
+  # the arrival gained from each driver to the input pin that it drives
   set cells 0
-  foreach point [get_property $path_end points] {
+  set wire 0.0
+  set previous ""
+  set points [get_property $path_end points]
+  foreach point $points {
     set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
     if {[get_property $pin direction] eq "output"} {
       incr cells
+    } elseif {$previous ne ""} {
+      set wire [expr {$wire + $arrival - $previous}]
     }
+    set previous $arrival
   }
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set wire_pct [expr {$delay > 0 ? 100.0 * $wire / $delay : 0.0}]
   if {[get_cells -quiet -of_objects $start_pin] ne ""} {
     incr cells -1
   }
   set class [path_class $start_pin $end_pin $start_clock $end_clock]
-  lappend rows [list $class $slack $cells [get_full_name $start_pin] [get_full_name $end_pin]]
+  lappend rows [list $class $slack $cells [format %.1f $wire_pct] [get_full_name $start_pin] [get_full_name $end_pin]]
 }
 
 set table [open $out/paths.tsv w]
-puts $table "class\tslack_ps\tcells\tstartpoint\tendpoint"
+puts $table "class\tslack_ps\tcells\twire_pct\tstartpoint\tendpoint"
 foreach row [lsort -real -index 1 $rows] {
   puts $table [join [list [lindex $row 0] [format %.1f [lindex $row 1]] {*}[lrange $row 2 end]] \t]
 }
 close $table
 
-# by class: endpoints, worst slack, cells per path (least, median, most)
+# by class: endpoints, worst slack, cells per path (least, median, most), mean wire share
 set classes [dict create]
 foreach row $rows {
   dict lappend classes [lindex $row 0] $row
 }
 set summary [open $out/classes.txt w]
-set heading [format "%-40s %9s %10s %7s %7s %7s" class endpoints "worst ps" "cells" median most]
+set heading [format "%-40s %9s %10s %7s %7s %7s %9s" class endpoints "worst ps" "cells" median most "wire %"]
 puts $summary "Setup endpoints under $limit_ps ps at SS, clk at $period ps ([llength $rows] endpoints)"
 puts $summary $heading
 foreach class [lsort [dict keys $classes]] {
   set members [dict get $classes $class]
   set slacks [lsort -real [lmap row $members {lindex $row 1}]]
   set cells [lsort -integer [lmap row $members {lindex $row 2}]]
-  puts $summary [format "%-40s %9d %10.1f %7d %7d %7d" $class [llength $members] [lindex $slacks 0] \
-    [lindex $cells 0] [lindex $cells [expr {[llength $cells] / 2}]] [lindex $cells end]]
+  set wires [lmap row $members {lindex $row 3}]
+  set wire_mean [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}]
+  puts $summary [format "%-40s %9d %10.1f %7d %7d %7d %9.1f" $class [llength $members] [lindex $slacks 0] \
+    [lindex $cells 0] [lindex $cells [expr {[llength $cells] / 2}]] [lindex $cells end] $wire_mean]
 }
 close $summary
 set worst [report_worst_slack -max -digits 1]
