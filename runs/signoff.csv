@@ -16,3 +16,20 @@ vxu,setup_slack_ns,0.102844
 vxu,synth_cells,31952
 vxu,timed_endpoints,24758
 vxu,wire_length_um,368667
+vxu_1g1,bench_cycles,3897
+vxu_1g1,bench_ops_per_1000_cycles,1000
+vxu_1g1,bench_steady_end_ns,1413
+vxu_1g1,bench_steady_start_ns,504
+vxu_1g1,cell_area_um2,4770.31
+vxu_1g1,core_area_um2,16803.2
+vxu_1g1,die_area_um2,17379.4
+vxu_1g1,excepted_endpoints,1490
+vxu_1g1,exceptions,10
+vxu_1g1,hold_slack_ns,0.00785
+vxu_1g1,max_delays_ns,10.909
+vxu_1g1,period_ns,0.909
+vxu_1g1,power_mw,53.5235
+vxu_1g1,setup_slack_ns,0.0548
+vxu_1g1,synth_cells,31932
+vxu_1g1,timed_endpoints,24758
+vxu_1g1,wire_length_um,362813
