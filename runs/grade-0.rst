@@ -32,7 +32,7 @@ clock skew (sign-off command)          48.5 ps         48.5 ps
 =====================================  ==============  =========================
 
 The block loses exactly the 91 ps of the shorter period: the port budgets are the same in nanoseconds, and the APB crossings and resets are bounded by one ``clk`` period, which the command judged at 909 ps and still passed.
-No endpoint fails, so the classes below are of the endpoints within 60 ps (the grade-paths report, laypnr's timer with two inputs on one net timed apart, as the sign-off command times them; its worst, +11.7 ps, is the command's to 0.1 ps):
+No endpoint fails, so the classes below are of the endpoints within 60 ps (the grade-paths report, the layout tool's timer with two inputs on one net timed apart, as the sign-off command times them; its worst, +11.7 ps, is the command's to 0.1 ps):
 
 ==========================================  =========  ==========  ===============  ==========
 class                                       endpoints  worst (ps)  cells per path   wire share
@@ -44,10 +44,10 @@ add pipe, from the operand registers        17         +21.8       12, 14, 18   
 clock-gate enables (SRAM write gates)       3          +56.7       14, 14, 15       6.1%
 operand registers to retirement             1          +57.7       13               1.9%
 port paths (store data)                     3          +55.2       3, 3, 4          6.4%
-permute pipe and parity prediction          0          none within 60 ps
-SRAM reads                                  0          none within 60 ps
-working file's read ports                   0          none within 60 ps
-APB crossings                               0          none within 60 ps
+permute pipe and parity prediction          0          none        -                -
+SRAM reads                                  0          none        -                -
+working file's read ports                   0          none        -                -
+APB crossings                               0          none        -                -
 ==========================================  =========  ==========  ===============  ==========
 
 The wire share is the part of each path's delay, from the launching clock pin, that lies in its nets.

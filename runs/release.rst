@@ -143,3 +143,57 @@ DRC, LVS, routing                      pass, 0 router violations    pass, 0 rout
 
 The SLVT share is 0.60%, the lowest macro draws 3.295 mW, and 97.1% of ``clk`` registers are gated.
 The port skew grew because the issue and load registers are now clocked about 20 ps ahead of the mean (hold-2), within the sign-off command's bound.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.1 GHz grade (configuration ``vxu_1g1``) beside the 1.0 GHz grade.
+Both closing runs started from one clean clone of commit 0513c85, with build/ linked to an empty folder and an empty environment apart from PATH, beside the project's working checkout so that the lock check applies.
+signoff-13 is ``make signoff`` (the 1.0 GHz grade into build/) and signoff-14 ``make GRADE=1g1 signoff`` (the 1.1 GHz grade into build/1g1), run side by side at 8 threads each; each rebuilt every stage from the workload run's activity and synthesis to GDS, the views and the project's own checks.
+release-5 is ``signoff run signoff/vxu_1g1.toml --release -j 8`` on that clone and the grade's layout, with a folder of its own.
+
+::
+
+  signoff-13  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: frozen,
+              antenna, rebuilt, levels, faults
+              OPEN  goals  4 of 5 items passed
+                fail power_mw: 48.22 (at most 45) [open: ...]
+              PASS  record  19 of 19 items passed
+              own checks: PASS, 7 checks
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              four damaged views refused
+              ir-alignments at the moves (10, 30), (10, 0) and (30, 20):
+                VDD 0.84%, 0.82%, 1.39%; VSS 1.51%, 1.46%, 0.95%
+              breakdown: PASS, 335 hold cells, at most 1054 allowed
+  signoff-14  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              own checks: PASS, 7 checks
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              four damaged views refused
+              ir-alignments at the moves (10, 30), (10, 0) and (30, 20):
+                VDD 0.92%, 0.90%, 1.52%; VSS 1.66%, 1.61%, 1.05%
+              breakdown: PASS, 387 hold cells, at most 1054 allowed
+  release-5   SIGNOFF PASS vxu_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run)
+
+signoff-13 repeats release 1.2's closing run signoff-10 in every figure of the release 1.2 table and in the record check's 19 figures, so the 1.0 GHz grade keeps its layout and its single open row; signoff-14 repeats signoff-12 in the same way, apart from two figures that the grade's first record had wrong (runs/signoff-11.rst says which).
+
+=====================================  ===========================  ===========================
+figure                                 signoff-13 (1.0 GHz)         signoff-14 (1.1 GHz)
+=====================================  ===========================  ===========================
+setup at SS / hold at FF               +102.8 ps / +7.9 ps          +54.8 ps / +7.85 ps
+shift setup at SS                      +5,307.3 ps                  +5,288.0 ps
+IR drop VDD / VSS, signed off          0.88% / 1.22%                0.96% / 1.34%
+IR drop, worst ranked alignment        1.51% VSS                    1.66% VSS
+power (macros)                         48.22 mW (36.81 mW)          53.52 mW (40.34 mW)
+placed cells, cell area                36,141, 4,758.4 um2          36,762, 4,770.3 um2
+synthesized cells                      31,952                       31,932
+hold cells                             335                          387
+clock skew, port skew (sign-off)       48.5, 32.8 ps                41.6, 23.7 ps
+own check insertion and skew at SS     285.3, 53.1 ps               283.3, 49.9 ps
+mutants caught                         100%, control 75%            100%, control 75%
+DRC, LVS, routing                      pass, 0 router violations    pass, 0 router violations
+=====================================  ===========================  ===========================
+
+Both builds ran in about 38 minutes side by side, and release-5 in about 22; the sign-off command's runs took most of each.
+release-5 gives release 1.3 its sign-off: the 1.1 GHz grade passes every check with the release's bars, its goals among them, at commit 0513c85.
+The 1.0 GHz grade's configuration, layout and pending row are those of release 1.2, and release 1.1 stays that grade's signed-off release.

@@ -51,5 +51,8 @@ signoff-10,2026-12-21,93a1447 (clean clone),sign-off,102.8,0.0,7.9,37,0,4758.4,3
 release-4,2026-12-21,93a1447 (clean clone),release,102.8,0.0,7.9,37,0,4758.4,36141,"signoff run --release on the closing layout: SIGNOFF FAIL, the open power goal counts as failed at a release; release 1.2 is not signed off"
 grade-0,2026-12-21,c6fad75 layout (signoff-10) with the 1.1 GHz grade's configuration of 40ae6ba,sign-off at 909 ps,11.8,0.0,7.9,37,0,4758.4,36141,"baseline of the 1.1 GHz grade: the 1.0 GHz layout judged at 909 ps; 28 checks pass, only the record (no rows yet) fails; no endpoint fails, the add pipe holds the 28 worst within 60 ps; 53.462 mW against the scaled basis of 53.05 mW"
 channels-1,2026-12-21,740ce25 with macro_channel 15.12 and channel_density 0.30 (scratch copy),sign-off slack and power,60.3,0.0,7.7,103,0,4788.2,36484,"SRAM columns 1.08 um closer each and channels filled to 30%: +19.7 ps at placement, +4.6 ps after routing, +5.5 ps at sign-off for +0.138 mW and +26 um2; paths are logic-bound (0.3 to 1.5% wire); not kept"
-signoff-11,2026-12-21,740ce25,sign-off,54.8,0.0,7.85,666,0,4770.3,36771,"make GRADE=1g1 signoff on the grade's first layout: 28 checks pass, record fails (no rows yet); own checks PASS (7), check-views PASS and its self-test, IR at the worst ranked alignments at most 1.66%, 387 hold cells"
-signoff-12,2026-12-21,740ce25 (layout of signoff-11),sign-off,54.8,0.0,7.85,666,0,4770.3,36771,"signoff run signoff/vxu_1g1.toml --record: SIGNOFF PASS, 28 checks pass, the grade's rows written to runs/signoff.csv; power 53.523 mW, goals pass"
+signoff-11,2026-12-21,740ce25,sign-off,54.8,0.0,7.85,666,0,4770.3,36762,"make GRADE=1g1 signoff on the grade's first layout: 28 checks pass, record fails (no rows yet); own checks PASS (7), check-views PASS and its self-test, IR at the worst ranked alignments at most 1.66%, 387 hold cells"
+signoff-12,2026-12-21,740ce25 (layout of signoff-11),sign-off,54.8,0.0,7.85,666,0,4770.3,36762,"signoff run signoff/vxu_1g1.toml --record: SIGNOFF PASS, 28 checks pass, the grade's rows written to runs/signoff.csv; power 53.523 mW, goals pass"
+signoff-13,2026-12-21,0513c85 (clean clone),sign-off,102.8,0.0,7.9,37,0,4758.4,36141,"closing run of release 1.3 for the 1.0 GHz grade, make signoff from a clean clone beside the working checkout: SIGNOFF OPEN, 28 checks pass, lock and record 19 of 19 among them, only the power goal open (48.22 mW against 45.0); own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.51%; 335 hold cells; setup, hold, shift, power, area, cells, IR and hold cells as signoff-10"
+signoff-14,2026-12-21,0513c85 (clean clone),sign-off,54.8,0.0,7.85,666,0,4770.3,36762,"closing run of release 1.3, make GRADE=1g1 signoff from the same clone: SIGNOFF PASS vxu_1g1, 29 checks pass, lock and record among them; own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.66%; 387 hold cells; 53.523 mW; setup, hold, shift, power, area, IR, clock and hold-cell figures as signoff-12"
+release-5,2026-12-21,0513c85 (clean clone),release,54.8,0.0,7.85,666,0,4770.3,36762,"signoff run signoff/vxu_1g1.toml --release on the closing layout of signoff-14: SIGNOFF PASS with release true; release 1.3 signed off"

@@ -14,6 +14,7 @@ signoff-12 gave::
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS vxu_1g1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The worst ranked alignments were bumps moved by 30 and 20 um (VDD) and by 10 and 30 um (VSS).
 In signoff-11 the sign-off command's run was followed by the breakdown, which found no power report, since signoff-12 had been started in the same folder while the bump alignments ran; ``make GRADE=1g1 breakdown`` was run again once signoff-12 had ended.
 
 =====================================  =====================  =====================  ===================
@@ -23,19 +24,18 @@ figure                                 1.0 GHz layout at      the grade's layout
 setup at SS, func                      +11.8 ps               +54.8 ps               >= 0
 worst setup path                       add pipe, A4 to CK     add pipe, A3 to the    
                                        (check sum)            residue prediction
-hold at FF                             +7.9 ps                +7.85 ps (+10.0 on     >= 0
+hold at FF                             +7.9 ps                +7.85 ps (+10.1 on     >= 0
                                                               the ECO's extraction)
 scan shift setup at SS                 +5,307.3 ps            +5,288.0 ps            >= 0
 power in the workload                  53.462 mW              53.523 mW              55.0 mW
 cell area                              4,758.4 um2            4,770.3 um2            5,100 um2
 hold cells (``make hold-cells``)       335                    387                    1,054
-placed standard cells                  36,141                 36,771
+placed standard cells                  36,141                 36,762
 SLVT share                             0.60%                  0.74% (own check)      32%
 insertion, skew at SS (own check)      285.3, 53.1 ps         283.3, 49.9 ps         350, 80 ps
 clock skew, port skew (sign-off)       48.5, 32.8 ps          41.6, 23.7 ps          -, 45.5 ps
 IR drop VDD / VSS, judged bumps        0.96 / 1.34%           0.96 / 1.34%           2%
-IR drop, worst ranked alignments       not run                1.52% (VDD, 30/20 um), 2%
-                                                              1.66% (VSS, 10/30 um)
+IR drop, worst ranked alignments       not run                1.52% VDD, 1.66% VSS   2%
 lowest macro power                     -                      3.609 mW (own check)   3 mW
 =====================================  =====================  =====================  ===================
 
@@ -45,3 +45,4 @@ The own checks passed (scan shift through all nine chains, control outputs known
 The read-port report gives the working file's ports +386.5 ps or more from the entry storage and +123.3 ps or more from their selects, and the SRAM read gates' enables +130.9 ps or more.
 
 The closing runs (signoff-13 and signoff-14) build both grades again from a clean checkout.
+They repeat every figure of this record except two, which its first version had wrong and which stand corrected above from signoff-14: 36,762 placed standard cells (36,771 had counted the nine macros too) and +10.1 ps of hold on the ECO stage's extraction (first given as +10.0; the ECO log of signoff-11 itself is no longer at hand).
