@@ -6,6 +6,7 @@ Each row is one fault that a review showed with a failing case (R for the first 
 The rows H1 to H4 are the items that the hand-off of release 1.0 left open, closed for release 1.1.
 Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way, from the specification and the change alone: the rows G1 to G3.
 The rows P0 to P6 are the items of release 1.2's power and area recovery, each with the run that settles it.
+The rows Q0 to Q5 are the items of release 1.3, the 1.1 GHz speed grade, each with the run that settles it. No RTL change was made for release 1.3, so there was no change to review.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,30 @@ The rows P0 to P6 are the items of release 1.2's power and area recovery, each w
      - serious
      - All met but the power, 48.2 mW, which stays pending: the macros' clock edges that the locked workload needs are 35.4 mW of it.
      - signoff-10, release-4, power-1
+   * - **Q0** Where the 1.0 GHz layout fails at 909 ps was not known.
+     - minor
+     - ``make grade-paths`` lists the setup endpoints by class at the grade's clock. The 1.0 GHz layout fails nowhere at 909 ps (+11.8 ps, the add pipe's residue trees worst) and draws 53.46 mW there, 0.8% over the goal's basis of 48.22 mW scaled by the frequency.
+     - grade-0
+   * - **Q1** The add pipe's long paths might keep the grade from 909 ps.
+     - minor
+     - None in the RTL: the grade's timing report gives no reason for a change. The grade's own synthesis and layout close with +54.8 ps, and the worst endpoints lie inside the add pipe with 20 to 21 cells and 0.3% of their delay in wires.
+     - grade-0, signoff-11, signoff-14
+   * - **Q2** The SRAM columns leave wide channels between copies that the logic does not use.
+     - minor
+     - None: the specification keeps 15 um of rows west of each column, the columns 1.08 um closer with the channels filled to 30% gained 5.5 ps at sign-off for 0.14 mW and 26 um2, and the worst paths are logic-bound. The columns stand.
+     - channels-1
+   * - **Q3** The tree, hold and repair had to hold their targets at 909 ps.
+     - minor
+     - The grade builds the tree as the 1.0 GHz grade does, with the SRAM gates 15 ps and the issue and load gates 20 ps ahead (the specification states both); 283.3 ps insertion and 49.9 ps skew at SS, hold at FF +7.85 ps with the ECO stage's 10 ps on its own extraction, 387 hold cells.
+     - signoff-14, ``make GRADE=1g1 hold-cells``
+   * - **Q4** The grade needs hand-off views of its own.
+     - minor
+     - ``make GRADE=1g1 views`` writes them into ``build/1g1/views``; the LEF is byte for byte the 1.0 GHz grade's, and ``make GRADE=1g1 check-views`` passes with its self-test.
+     - signoff-14
+   * - **Q5** Release 1.3's targets and goals: SIGNOFF PASS at 909 ps, 55.0 mW, 5,100 um2, at most 1,054 hold cells, and the 1.0 GHz grade rebuilt with only its power goal open.
+     - serious
+     - Met: 53.52 mW, 4,770.3 um2, 387 hold cells, and the release run passes.
+     - signoff-13, signoff-14, release-5
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -6,6 +6,7 @@ It contains its nine SRAM macros and its own clock trees, and it is fed from the
 The ports, the protocol and the APB registers are specified in "Lousada-VXU interface", and the design behind them in "Lousada-VXU specification".
 Every figure below comes from the closing layout of release 1.2, 160.92 x 108.0 um, of run signoff-8 (the whole sign-off run on the layout of commit 4827c92), whose figures the closing run signoff-10 repeated exactly, unless a table names another run.
 Release 1.2 is not signed off, because its power goal is open (see the README), and release 1.1 stays the signed-off release.
+Release 1.3 adds a 1.1 GHz speed grade of the same block, whose differences are in "The 1.1 GHz speed grade" below; every other figure in these notes is that of the 1.0 GHz grade.
 
 Hand-off views
 --------------
@@ -30,6 +31,28 @@ They are also timed as the sign-off command times the block, with two inputs of 
 Synthesis now maps to the narrow (xp) cell sizes too, which leaves 186 such gates in release 1.2's netlist against 9,194 in release 1.1's (an ``OAI322xp33`` with ``A2`` and ``A3`` on one net, for example).
 Timed otherwise, the layout tool's timer counts each such pair as switching together, which made one such gate on an APB path 9.4 ps slower at SS.
 That delay is physical, but no sign-off figure of the block holds it, so a model that carried it would disagree with the block as the sign-off command times it.
+
+The 1.1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the same RTL, outline, pins and function with ``clk`` at 909 ps, signed off with the configuration ``vxu_1g1`` (closing run signoff-14, release run release-5).
+``make GRADE=1g1 views`` writes its views into build/1g1/views from its own synthesis and layout in build/1g1.
+The port budgets outside the block are those of the 1.0 GHz grade in nanoseconds, so the core's units need not deliver anything earlier, and the scan budgets stay 40% of the period.
+
+==================  ==================================================================================
+view                between the two grades
+==================  ==================================================================================
+LEF                 the same file, byte for byte: outline, every pin, the supply pins and the obstructions
+GDS, netlist        another layout of the same RTL: other cells, placement and wires, the same pins
+SPEF SS, FF         differ with the layout
+Liberty SS, FF      differ: the grade's arcs, with its own clock-to-output delays and insertion
+SDC func            ``clk`` at 909 ps, resets bounded by 909 ps, scan budgets 363.6 ps, and the grade's insertion
+SDC shift           the same budgets, with the grade's insertion
+==================  ==================================================================================
+
+The grade's insertion in its integration SDC is 252.1 ps for ``clk`` at SS (maximum delays) and 128.8 ps at FF (minimum delays), against 259.7 and 135.0 ps in the 1.0 GHz grade, and 50.1 and 24.9 ps for ``apb_pclk``.
+Its tree spans 234.8 to 283.6 ps at SS (48.8 ps of skew) and 140.0 to 169.2 ps at FF (29.3 ps) over the 5,731 ``clk`` sinks, by the route stage's clock report.
+A core that takes either grade therefore places and connects it in the same way, and only its timing views and its clock spine's early delivery follow the grade.
 
 The SRAM macro
 ~~~~~~~~~~~~~~

@@ -21,7 +21,7 @@ All outputs are driven from registers placed at the slice's edge. Inputs of the 
    * - ``clk``
      - in
      - SW
-     - main clock, 1.0 GHz
+     - main clock: 1.0 GHz in the 1.0 GHz speed grade, 1.1 GHz (909 ps) in the 1.1 GHz grade (release 1.3); the grades differ in nothing else seen at the ports
    * - ``rst_n``
      - in
      - SW

@@ -3,6 +3,7 @@ Lousada-VXU specification
 
 Lousada-VXU is the checked 128-bit vector execution slice of the mainframe core.
 There is one slice per core, hardened flat on ASAP7 as the block ``vxu`` and timed for 1.0 GHz at the slow corner.
+A second speed grade of the same RTL, outline and pins is timed for 1.1 GHz (a ``clk`` period of 909 ps) and released as 1.3, with its own configuration ``vxu_1g1``, synthesis and layout.
 It takes one decoded operation per cycle from the issue unit, reads up to three source registers from three copies of an SRAM register file, and executes the operation in a permute pipe or an add pipe.
 Every result waits in a working file of flip-flops until its check has passed, and then retires in order into the register file or onto the store port.
 A failed check stops retirement, discards everything in flight and raises retry to the core's recovery unit.
@@ -213,6 +214,9 @@ That pays for part of the 50 ps of hold at the macro's inputs, and gives the rea
 The gates of the issue and load registers are lifted in the same way to about 20 ps ahead of the mean, because the input delays count from the mean and a port register that the tree clocks after it needs hold cells behind its pin.
 ``apb_pclk`` enters on the west edge beside the APB pins and has its own small tree.
 
+These two advances are the tree's only useful skew, and both speed grades build the tree in the same way, for their own period.
+They lie inside the targets of 350 ps of insertion and 80 ps of skew, which the project's own clock-tree check measures over every register and SRAM clock pin at three corners: 285.3 ps and 53.1 ps at SS in the 1.0 GHz grade (signoff-10) and 283.3 ps and 49.9 ps at SS in the 1.1 GHz grade (signoff-14).
+
 Every register group with an enable is gated through ``vxu_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``.
 A gate adds 50 to 70 ps at SS.
 This is why the trunk must end above the gates, since gated branches hung below a hand-built tap would not be balanced, and why skew is measured at every register, gated or not.
@@ -264,24 +268,25 @@ Timing budgets
 
 Port delays count from the mean clock arrival at the registers, with minimum delays of 0.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
-Every port of the ``func`` mode is registered at its edge, so at least 500 ps of each ``clk`` cycle remain inside the slice.
+Every port of the ``func`` mode is registered at its edge, so at least 500 ps of each ``clk`` cycle remain inside the slice at 1.0 GHz.
+The 1.1 GHz speed grade keeps the budgets outside in nanoseconds, since the neighbouring units' outputs do not arrive earlier, so the part inside shrinks by the 91 ps of the shorter period (right-hand column in brackets), and the scan budgets stay 40% of the period.
 
-=====================================  =====  ===============  ================
-ports                                  edge   budget outside   left inside
-=====================================  =====  ===============  ================
-issue inputs, ``issue_restart``        W      450 ps           550 ps
-``issue_ready``, completion, retry     W      400 ps           600 ps
-load                                   S      500 ps           500 ps
-store                                  N      500 ps           500 ps
-APB                                    W      4.0 ns           6.0 ns
-scan, both modes                       W      40% of period    60% of period
-every port in ``shift``                all    40% of 10 ns     6.0 ns
-=====================================  =====  ===============  ================
+=====================================  =====  ===============  ===========================
+ports                                  edge   budget outside   left inside (1.1 GHz grade)
+=====================================  =====  ===============  ===========================
+issue inputs, ``issue_restart``        W      450 ps           550 ps (459 ps)
+``issue_ready``, completion, retry     W      400 ps           600 ps (509 ps)
+load                                   S      500 ps           500 ps (409 ps)
+store                                  N      500 ps           500 ps (409 ps)
+APB                                    W      4.0 ns           6.0 ns (6.0 ns)
+scan, both modes                       W      40% of period    60% of period (545 ps)
+every port in ``shift``                all    40% of 10 ns     6.0 ns (6.0 ns)
+=====================================  =====  ===============  ===========================
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on cells and nets, 30 ps of setup uncertainty and 8 ps of hold uncertainty.
 The SRAM's typical-only view is derated by 10%, so its read data is taken as about 240 ps after the clock.
 The two clocks are asynchronous.
-Every crossing goes through a two-stage synchronizer or is held data behind a synchronized handshake, and is bounded by one ``clk`` period.
+Every crossing goes through a two-stage synchronizer or is held data behind a synchronized handshake, and is bounded by one ``clk`` period (909 ps in the 1.1 GHz grade).
 The asynchronous resets are bounded the same way into their synchronizers.
 
 The SRAM read data arrives about 240 ps into cycle 2, which leaves roughly 700 ps for the wire across the columns and the working-file select (plan estimate).
@@ -317,6 +322,16 @@ Hold on these paths and the other corners are not part of the report.
 
 The same report times each SRAM read gate's enable at SS, since the enable passes the lookup (Clocks, resets and test).
 In signoff-10 the nine gates keep 171.9 to 226.9 ps, the worst from ``u_operand.class_q`` to the read gate of ``u_copy_b.u_sram_lo``, and the paths from the entries' newest bits keep 307.2 ps or more.
+
+The 1.1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade is built from the same RTL by the same flow, with its own functional constraints (``constraints/vxu_1g1_func.sdc``, which sets ``clk`` to 909 ps before the common constraints) for its synthesis, layout and sign-off, into build/1g1.
+Its floorplan, pins, macro columns, grid, scan chains and clock tree are built by the same scripts and settings as the 1.0 GHz grade's.
+Timed at 909 ps, the 1.0 GHz layout fails nowhere (+11.8 ps, grade-0), and the grade's own synthesis and layout keep +54.8 ps (signoff-14), so the grade would meet a period of about 854 ps with the same port budgets.
+Every endpoint within 60 ps of failing lies inside the add pipe, from the A3 nibble carries to the mod-15 prediction of the residue checker, 20 to 21 cells with 0.3% of the delay in wires.
+No RTL change was made for the grade, since no path fails, and the add pipe keeps its seven cycles from issue to the written result.
+The working file's read ports keep +386.5 ps or more from the entry storage and +123.3 ps or more from their selects in the grade (``make GRADE=1g1 read-ports``).
 
 Floorplan
 ---------

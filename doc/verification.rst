@@ -288,6 +288,12 @@ The logic group proves the final netlist equal to the synthesized one and to the
 The timing group times both modes (functional and scan shift) at the slow and fast corners with extracted parasitics, and the layout and deck groups cover placement, the grid, routing, power, IR drop, DRC and LVS.
 ``make early`` runs its early checks on the placed layout in CI, and a full run judges the final GDS.
 
+The 1.1 GHz speed grade (release 1.3) has a configuration of its own, ``signoff/vxu_1g1.toml``, with its locked limits and ``design_1g1.json``, which gives ``clk`` 909 ps.
+Its whole run therefore runs the same locked testbench, all twelve runs, on the RTL and on the grade's synthesized and final netlists at 909 ps, the mutants and coverage on the same RTL, the equivalence and RTL proofs of the grade's netlists, and every timing, layout and deck check on the grade's layout (signoff-12, and signoff-14 from a clean checkout).
+The RTL did not change for release 1.3, so the models, the white-box checks and the earlier reviews stand for it as they are, and no new test was written.
+CI runs the grade's early checks on its placed layout (``make early-1g1``) beside those of the 1.0 GHz grade.
+``make GRADE=1g1 own-checks`` runs the seven own checks on the grade's layout; the reset check's bench runs ``clk`` at 1 GHz in both grades, which a zero-delay simulation of the netlist does not feel.
+
 Own checks
 ----------
 
