@@ -56,3 +56,4 @@ signoff-12,2026-12-21,740ce25 (layout of signoff-11),sign-off,54.8,0.0,7.85,666,
 signoff-13,2026-12-21,0513c85 (clean clone),sign-off,102.8,0.0,7.9,37,0,4758.4,36141,"closing run of release 1.3 for the 1.0 GHz grade, make signoff from a clean clone beside the working checkout: SIGNOFF OPEN, 28 checks pass, lock and record 19 of 19 among them, only the power goal open (48.22 mW against 45.0); own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.51%; 335 hold cells; setup, hold, shift, power, area, cells, IR and hold cells as signoff-10"
 signoff-14,2026-12-21,0513c85 (clean clone),sign-off,54.8,0.0,7.85,666,0,4770.3,36762,"closing run of release 1.3, make GRADE=1g1 signoff from the same clone: SIGNOFF PASS vxu_1g1, 29 checks pass, lock and record among them; own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.66%; 387 hold cells; 53.523 mW; setup, hold, shift, power, area, IR, clock and hold-cell figures as signoff-12"
 release-5,2026-12-21,0513c85 (clean clone),release,54.8,0.0,7.85,666,0,4770.3,36762,"signoff run signoff/vxu_1g1.toml --release on the closing layout of signoff-14: SIGNOFF PASS with release true; release 1.3 signed off"
+drc-2,2026-12-21,0513c85 (clean clone; layout of signoff-14),DRC sample,,,,,0,,,"twelve seeded draws of the drc check on the 1.1 GHz grade's layout beside release-5's default draw: all pass, 138 of 187 windows judged, 49 not reached (mostly over the SRAM columns)"
