@@ -7,6 +7,7 @@
     "rtl/vxu_sram_64x64.v",
     "rtl/vxu_regfile_copy.v",
     "rtl/vxu_regfile.v",
+    "rtl/vxu_revision.v",
     "rtl/vxu_apb.v",
     "rtl/vxu_csa_tree.v",
     "rtl/vxu_eac_adder.v",

@@ -410,6 +410,11 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
      - RO, clk
      - 0
      - bits 15:0 byte mask, 20:16 register, bit 24 thread, of the last uncorrectable repair
+   * - 0x038
+     - REVISION
+     - RO
+     - 0x00010400
+     - bits 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; release 1.4 reads 0x00010400. Writes are ignored and complete without ``apb_pslverr``
 
 Counters
 ~~~~~~~~

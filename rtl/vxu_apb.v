@@ -56,7 +56,7 @@ module vxu_apb (
 
   reg        ready_q;
   reg        error_q;
-  reg [23:0] read_data_q;
+  reg [26:0] read_data_q;
 
   reg [6:0]  check_enable_q;
   reg [3:0]  target_q;
@@ -79,8 +79,9 @@ module vxu_apb (
   wire select_snapshot = word_address == 10'd2;
   wire select_counter = word_address >= 10'd4 && word_address <= 10'd12;
   wire select_last = word_address == 10'd13;
+  wire select_revision = word_address == 10'd14;
   wire select_clk = select_counter | select_last;
-  wire select_known = select_check_enable | select_inject | select_snapshot | select_clk;
+  wire select_known = select_check_enable | select_inject | select_snapshot | select_clk | select_revision;
 
   // handshake state as software sees it
   wire inject_outstanding = inject_request_q | inject_ack_seen;
@@ -195,6 +196,15 @@ module vxu_apb (
   wire [31:0] snapshot_word = {30'd0, snapshot_valid, snapshot_busy};
   wire [31:0] last_word = {7'd0, snapshot_last[21], 3'd0, snapshot_last[20:0]};
 
+  // REVISION, read-only: major release, minor release, metal revision
+  wire [23:0] revision_value;
+
+  vxu_revision u_revision (
+    .value (revision_value)
+  );
+
+  wire [31:0] revision_word = {8'd0, revision_value};
+
   reg [31:0] clk_word;
   reg [31:0] read_word;
 
@@ -220,6 +230,7 @@ module vxu_apb (
       10'd0: read_word = check_enable_word;
       10'd1: read_word = inject_word;
       10'd2: read_word = snapshot_word;
+      10'd14: read_word = revision_word;
       default: read_word = clk_word & {32{snapshot_valid}};
     endcase
   end
@@ -229,16 +240,16 @@ module vxu_apb (
     if (apb_reset) begin
       ready_q <= 1'b0;
       error_q <= 1'b0;
-      read_data_q <= 24'd0;
+      read_data_q <= 27'd0;
     end else begin
       ready_q <= access_start;
       error_q <= access_start & access_error;
-      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[24], read_word[20:0]} : 24'd0;
+      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[24:0]} : 27'd0;
     end
   end
 
-  // bits 29:25 and 23:21 of every register read as zero
-  assign apb_prdata = {read_data_q[23:22], 5'd0, read_data_q[21], 3'd0, read_data_q[20:0]};
+  // bits 29:25 of every register read as zero
+  assign apb_prdata = {read_data_q[26:25], 5'd0, read_data_q[24:0]};
   assign apb_pready = ready_q;
   assign apb_pslverr = error_q;
 

@@ -1,0 +1,9 @@
+// Behavioural model of the kit's TIEHIx1 cell, for the project's own simulations
+
+module TIEHIx1_ASAP7_75t_L (
+  output H
+);
+
+  assign H = 1'b1;
+
+endmodule
