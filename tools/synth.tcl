@@ -48,6 +48,8 @@ read_sdc -read_dir /opt/signoff $func_sdc
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx*}]
 # The reset bypass cells stay as written, without a consensus term.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AOI22x1_ASAP7_75t_L}]
+# REVISION's tie cells stay, one a bit, and their constants are not folded into the read mux.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ TIE*}]
 
 # Power is weighed by the workload run's port activity: 1% of power is worth 2% of area.
 read_activity -scope vxu_tb/dut $out_dir/workload.vcd
