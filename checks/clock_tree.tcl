@@ -55,9 +55,14 @@ set apb_pins [dict create]
 foreach pin [all_registers -clock apb_pclk -clock_pins] {
   dict set apb_pins [get_full_name $pin] 1
 }
+# A spare flip-flop's clock pin stays tied until a change uses it.
 set sinks {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $apb_pins [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {[string match spare_r* $name] && [llength [get_property $pin clocks]] == 0} {
+    incr spare_pins
+  } elseif {![dict exists $apb_pins $name]} {
     lappend sinks $pin
   }
 }
@@ -107,6 +112,7 @@ puts $report "corner $corner"
 puts $report "parasitics $parasitics"
 puts $report "pins [dict size $seen]"
 puts $report "sram_pins $sram_pins"
+puts $report "spare_pins $spare_pins"
 puts $report "unreached [llength $unreached] [lrange $unreached 0 4]"
 puts $report "spef_unmatched [llength $unmatched] [lindex $unmatched 0]"
 puts $report [format "earliest_ps %.1f %s" $earliest $earliest_pin]

@@ -47,7 +47,10 @@ def prepare(arguments):
         return 1
 
     # structure against the netlist
+    # spare flip-flops stay out of the chains, with their inputs tied, until a change uses them
     scan_cells = {plain(name) for _, name in INSTANCE.findall(Path(arguments.netlist).read_text())}
+    spare_cells = {name for name in scan_cells if name.startswith("spare_r")}
+    scan_cells -= spare_cells
     seen = {}
     for chain in chains:
         if chain["scan_in"] != chain["index"] or chain["scan_out"] != chain["index"]:
@@ -78,7 +81,7 @@ def prepare(arguments):
         f"localparam int CHAIN_LENGTH [CHAINS] = {array(chain['length'] for chain in chains)};\n"
         f"localparam bit CHAIN_INVERTS [CHAINS] = {array(chain['inversions'] % 2 for chain in chains)};\n")
     Path(arguments.faults).write_text("".join(fault + "\n" for fault in faults))
-    print(f"scan chains: {len(chains)} chains, {len(seen)} of {len(scan_cells)} scan cells, {len(faults)} structural faults")
+    print(f"scan chains: {len(chains)} chains, {len(seen)} of {len(scan_cells)} scan cells, {len(faults)} structural faults; {len(spare_cells)} spare flip-flops outside the chains")
     return 0
 
 

@@ -5,6 +5,7 @@ set corners {slow fast}
 set tree_built 1
 source flow/setup.tcl
 source flow/chains.tcl
+file delete -force $::build/eco/drc.rpt
 
 # timing on extracted wires
 # The extraction rules hold one corner, so both corners read the same parasitics, as the route
@@ -44,6 +45,79 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   puts "eco: $antennas antenna violations after detailed routing"
   read_extracted
 }
+# Violations that the router leaves beside a pin
+# The cells that a violation names move four sites east, the legalizer makes room, and the nets of
+# every cell that moved are routed again, up to three times. The 1.1 GHz grade of release 1.4 left
+# two end-of-line spacing faults on M2 at a flip-flop's pin, which a second route of the same net
+# alone did not clear.
+proc violation_objects {drc_file kind} {
+  set found {}
+  if {![file exists $drc_file]} {
+    return $found
+  }
+  set report [open $drc_file]
+  foreach line [split [read $report] \n] {
+    foreach {match name} [regexp -all -inline "$kind:(\\S+)" $line] {
+      set name [string map {\\ ""} $name]
+      if {$kind eq "net"} {
+        set object [[ord::get_db_block] findNet $name]
+      } else {
+        set object [[ord::get_db_block] findInst $name]
+      }
+      if {$object ne "NULL" && [lsearch -exact $found $object] < 0} {
+        lappend found $object
+      }
+    }
+  }
+  close $report
+  return $found
+}
+
+set drc_file [expr {[file exists $::build/eco/drc.rpt] ? "$::build/eco/drc.rpt" : "$::build/route/drc.rpt"}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violation_objects $drc_file net]
+  set insts [violation_objects $drc_file inst]
+  if {[llength $nets] + [llength $insts] == 0} break
+  puts "eco: room for [llength $insts] cells and new routes at the router's violations, round $round"
+  remove_fillers
+  global_route -start_incremental
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 4 * round($site_width * $dbu)}] $y
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict get $places [$inst getName]] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  set drc_file $::build/eco/drc.rpt
+  detailed_route -output_drc $drc_file -verbose 1
+  read_extracted
+}
+set report [open $drc_file]
+set violations [llength [lsearch -all [split [read $report] \n] {violation type*}]]
+close $report
+puts "eco: $violations router violations left"
+
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
@@ -59,4 +133,5 @@ puts $summary [format "hold_before_ps %.1f" $hold_before]
 puts $summary [format "setup_ps %.1f" $setup_after]
 puts $summary [format "hold_ps %.1f" $hold_after]
 puts $summary "cells_added $cells_added"
+puts $summary "drc $violations"
 close $summary

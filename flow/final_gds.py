@@ -53,6 +53,9 @@ for cell in merged.each_cell():
         print(f"final_gds: orphan cell {cell.name}")
         faults += 1
 
-merged.write(gds_file)
+# no dates in the library header, so that a rebuild of a released layout gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(gds_file, save)
 print(f"final_gds: wrote {gds_file}, {merged.cells()} cells, {faults} faults")
 sys.exit(1 if faults else 0)

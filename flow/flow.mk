@@ -40,7 +40,7 @@ $(B)/flow/6_scan.odb: $(B)/flow/5_pdn.odb flow/scan.tcl flow/chains.tcl $(STAGE_
 	$(call stage,flow/scan.tcl,$(B)/flow/6_scan.log)
 	grep '^scan:' $(B)/flow/6_scan.log
 
-$(B)/place/vxu.def $(B)/place/vxu.odb $(B)/place/vxu.v &: $(B)/flow/6_scan.odb flow/place.tcl flow/chains.tcl $(STAGE_INPUTS)
+$(B)/place/vxu.def $(B)/place/vxu.odb $(B)/place/vxu.v &: $(B)/flow/6_scan.odb flow/place.tcl flow/spares.tcl flow/chains.tcl $(STAGE_INPUTS)
 	$(call stage,flow/place.tcl,$(B)/flow/7_place.log)
 	cat $(B)/place/summary.txt
 

@@ -38,7 +38,11 @@ foreach macro [$block getInsts] {
     $gate setPlacementStatus PLACED
   }
 }
+# spare cells after global placement, legalized with the rest and then fixed
+source flow/spares.tcl
+insert_spares
 detailed_placement
+fix_spares
 improve_placement
 estimate_parasitics -placement
 

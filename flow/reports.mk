@@ -99,3 +99,22 @@ grade-paths: $(GRADE_PATHS_DEF) $(GRADE_PATHS_SPEF) flow/grade_paths.tcl
 	  || { tail -20 $(GRADE_PATHS_OUT)/log; exit 1; }
 	grep '^grade_paths:' $(GRADE_PATHS_OUT)/log
 	cat $(GRADE_PATHS_OUT)/classes.txt
+
+# spare cells by kind and group, and the largest distance from a logic cell to each kind
+SPARES_DEF ?= $(B)/final/vxu.def
+SPARES_LEFS := $(addprefix --lef ,$(wordlist 2,4,$(MERGE_LEFS)))
+.PHONY: spares spares-selftest
+spares: $(SPARES_DEF) flow/spares_report.py
+	mkdir -p $(B)/reports
+	python3 flow/spares_report.py $(SPARES_DEF) $(SPARES_LEFS) > $(B)/reports/spares.txt; \
+	  status=$$?; cat $(B)/reports/spares.txt; exit $$status
+
+# The report must refuse the same layout against a limit that its grid does not meet.
+spares-selftest: $(SPARES_DEF) flow/spares_report.py
+	@mkdir -p $(B)/reports
+	@python3 flow/spares_report.py $(SPARES_DEF) $(SPARES_LEFS) --max-distance 15 > $(B)/reports/spares_selftest.txt; \
+	if grep -q '^spares: FAIL, beyond the limit' $(B)/reports/spares_selftest.txt; then \
+	  echo "spares-selftest: refused: $$(tail -1 $(B)/reports/spares_selftest.txt)"; \
+	else \
+	  echo "spares-selftest: a 15 um limit was not refused"; tail -3 $(B)/reports/spares_selftest.txt; exit 1; \
+	fi

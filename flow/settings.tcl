@@ -163,3 +163,29 @@ set route_slack_floor -20
 # at FF on its own extraction.
 set eco_setup_margin 5
 set eco_hold_margin 10
+
+# spare cells (release 1.4 on), planned from the 1.3 layouts alone; the specification's section
+# "Spare cells" gives the reasons. Each group holds these kinds and counts, all LVT, with its own
+# TIELO cell for their inputs and a TIEHI cell, output open, for a change that needs a one.
+set spare_kinds {
+  OAI22xp5_ASAP7_75t_L 6
+  INVx1_ASAP7_75t_L 5
+  SDFHx1_ASAP7_75t_L 4
+  AOI22xp5_ASAP7_75t_L 3
+  NAND2xp5_ASAP7_75t_L 2
+  NOR2xp33_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AOI21xp5_ASAP7_75t_L 1
+  OAI21xp5_ASAP7_75t_L 1
+  XOR2xp5_ASAP7_75t_L 1
+  XNOR2xp5_ASAP7_75t_L 1
+}
+# Groups stand on a grid over the logic area: columns at most spare_pitch_x apart in each stretch of
+# the core that no SRAM column or halo covers, and rows at most spare_pitch_y apart, so that no
+# point of the logic area lies more than about 18 um from a group's centre.
+set spare_pitch_x 24.0
+set spare_pitch_y 27.0
+set spare_group_rows 4

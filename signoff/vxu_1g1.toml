@@ -51,7 +51,7 @@ reason = "modifier bit 3 has no meaning in any operation class"
 
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
+names = ["apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
 reason = "no register field is read on these bits, so they read zero"
 
 # clock-domain crossings
