@@ -317,6 +317,7 @@ module vxu_tb;
   localparam int ERROR_LIMIT = 12;
   localparam int SLOTS = 16;
   localparam int DECIMAL_WORDS = 5 * 128;
+  localparam int STEADY_START_CYCLE = 560;
 
   // Working-file depth of this build. It only steers stimulus: the N-th
   // transfer after a retry or reset takes entry N modulo the depth.
@@ -1667,7 +1668,12 @@ module vxu_tb;
     run_program();
     idle(5);
     prog.independent_program(3200);
-    measure_start = cycle + 400;
+    // Both speed grades weigh power over the same cycles, so the window starts at a fixed cycle
+    // that lies at least 400 cycles into the program in each.
+    if (cycle + 400 > STEADY_START_CYCLE)
+      report_error($sformatf("workload: program starts at cycle %0d, too late for the steady window at %0d",
+                             cycle, STEADY_START_CYCLE));
+    measure_start = STEADY_START_CYCLE;
     run_program();
     $display("FIGURE ops_per_1000_cycles %0d", measured_completions);
     $display("FIGURE steady_start_ns %0d", int'(measure_start * period_ns));
