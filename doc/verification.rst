@@ -30,7 +30,8 @@ run                        what it exercises
 ``restart``                ``issue_restart`` in the same cycle as the retry, in the next and much later
 ``reset_clk``              a ``clk`` reset in mid-traffic with an injection outstanding, and a reset in test mode
 ``reset_apb``              an APB reset in mid-traffic with every checker off, and access from the first cycle after it
-``apb``                    reset values, unmapped addresses, byte lanes and writable bits of every register
+``apb``                    reset values, unmapped addresses, byte lanes and writable bits of every register, and
+                           REVISION read after either reset, inside a ``clk`` reset and after writes that it ignores
 =========================  ===========================================================================================
 
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.

@@ -331,6 +331,10 @@ module vxu_tb;
   localparam logic [11:0] ADDR_ERRORS = 12'h014;
   localparam logic [11:0] ADDR_UNCORRECTABLE = 12'h030;
   localparam logic [11:0] ADDR_UNCORRECTABLE_LAST = 12'h034;
+  localparam logic [11:0] ADDR_REVISION = 12'h038;
+
+  // release that the bench expects to find in REVISION
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0400;
 
   // clocks and resets
   real  period_ns = 1.0;
@@ -2737,8 +2741,13 @@ module vxu_tb;
   task automatic test_apb();
     logic [31:0] data;
     logic error;
-    logic [11:0] unmapped [8];
-    unmapped = '{12'h00C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [14];
+    logic [31:0] revision_writes [3];
+    bit          clk_reset_done;
+    // 0x078 to 0x838 are REVISION's address with one more upper bit set
+    unmapped = '{12'h00C, 12'h03C, 12'h040, 12'h078, 12'h0B8, 12'h100, 12'h138, 12'h238, 12'h400,
+                 12'h438, 12'h800, 12'h838, 12'hF38, 12'hFFC};
+    revision_writes = '{32'hFFFF_FFFF, 32'h0, ~EXPECTED_REVISION};
 
     // reset values and counters without a snapshot
     expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN reset value");
@@ -2754,6 +2763,21 @@ module vxu_tb;
     end
     expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN after unmapped writes");
     expect_read(ADDR_INJECT, 32'h0, 0, "INJECT after unmapped writes");
+
+    // REVISION is read-only, and its writes touch no other register
+    expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, "REVISION reset value");
+    expect_read(ADDR_REVISION | 12'h3, EXPECTED_REVISION, 0, "REVISION through paddr[1:0]");
+    expect_write(ADDR_CHECK_EN, 32'h2A, 0, "CHECK_EN before REVISION writes");
+    foreach (revision_writes[i]) begin
+      expect_write(ADDR_REVISION, revision_writes[i], 0, $sformatf("REVISION write of %08h", revision_writes[i]));
+      expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, $sformatf("REVISION after a write of %08h",
+                                                                 revision_writes[i]));
+    end
+    expect_read(ADDR_CHECK_EN, 32'h2A, 0, "CHECK_EN after REVISION writes");
+    expect_read(ADDR_INJECT, 32'h0, 0, "INJECT after REVISION writes");
+    expect_read(ADDR_SNAPSHOT, 32'h0, 0, "SNAPSHOT after REVISION writes");
+    expect_read(ADDR_RETRIES, 32'h0, 1, "RETRIES after REVISION writes");
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN");
 
     // byte lanes ignored, writable bits only
     expect_write(ADDR_CHECK_EN | 12'h3, 32'hFFFF_FF55, 0, "CHECK_EN through paddr[1:0]");
@@ -2815,6 +2839,46 @@ module vxu_tb;
 
     prog.store_all_written();
     run_program();
+
+    // REVISION belongs to the APB domain, so it answers during a clk reset.
+    // RETRIES, read through a valid snapshot, shows that the access landed
+    // inside the reset.
+    take_snapshot();
+    clk_reset_done = 0;
+    fork
+      begin
+        pulse_clk_reset(400);
+        clk_reset_done = 1;
+      end
+      begin
+        wait (rst_n === 1'b0);
+        #100.0;
+        expect_read(ADDR_RETRIES, 32'h0, 1, "RETRIES in a clk reset");
+        expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, "REVISION in a clk reset");
+        expect_write(ADDR_REVISION, 32'hFFFF_FFFF, 0, "REVISION write in a clk reset");
+        expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, "REVISION after a write in a clk reset");
+        expect_read(ADDR_UNCORRECTABLE_LAST, 32'h0, 1, "UNCORRECTABLE_LAST in a clk reset");
+        if (clk_reset_done)
+          report_error("REVISION accesses outlasted the clk reset");
+      end
+    join
+    idle(20);
+    prog.store_all_written();
+    run_program();
+
+    // REVISION after an APB reset, which returns CHECK_EN to its reset value
+    expect_write(ADDR_CHECK_EN, 32'h55, 0, "CHECK_EN before the APB reset");
+    @(posedge apb_pclk);
+    #1.3;
+    apb_presetn = 1'b0;
+    repeat (12) @(posedge apb_pclk);
+    #4.1;
+    apb_presetn = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, "REVISION after the APB reset");
+    expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN after the APB reset");
+    expect_write(ADDR_REVISION, 32'h0, 0, "REVISION write after the APB reset");
+    expect_read(ADDR_REVISION, EXPECTED_REVISION, 0, "REVISION after a write after the APB reset");
   endtask
 
   // ------------------------------------------------------------------
