@@ -371,6 +371,58 @@ The load pins are on the south edge and the store pins on the north edge, both s
 From release 1.2 on, every pin stays where release 1.1 placed it, so that the core can take new views without change.
 The first placement's congestion map decides whether the columns stand or the macros move to a row along the north edge.
 
+Spare cells and the REVISION register
+-------------------------------------
+
+From release 1.4 both grades carry spare cells and a read-only REVISION register, so that a fix after release can be made in the metal layers alone.
+The spare plan was decided from the layouts of release 1.3 alone (commit 0513c85, the runs signoff-13 and signoff-14), before any change was known.
+
+The kinds follow the logic's own mix.
+In the 1.1 GHz grade's 36,762 placed cells of release 1.3, the kinds that an ECO can use count as follows (the 1.0 GHz grade's 36,141 cells give the same order within a point).
+
+=========  ======  =====  =====================================================
+kind       cells   share  spares a group
+=========  ======  =====  =====================================================
+OAI22      8,247   22.4%  6
+SDFH       5,771   15.7%  4 (scan flip-flops, SDFHx1)
+INV        4,988   13.6%  5
+AOI22      2,794   7.6%   3
+NAND2      2,224   6.0%   2
+BUF        1,737   4.7%   2 (BUFx2 and BUFx4)
+NOR2       1,723   4.7%   2
+XNOR2      803     2.2%   1
+OAI21      770     2.1%   1
+AOI21      604     1.6%   1
+XOR2       402     1.1%   1
+OR2        32      0.1%   1
+AND2       20      0.1%   1
+=========  ======  =====  =====================================================
+
+Every kind has one spare a group, and the other 16 of a group's 30 follow the shares, rounded.
+The buffers' rounded extra goes to the inverters, because a change needs an inversion more often than more drive.
+The kit has no MUX2 cell, and the logic builds its multiplexers from OAI22 and AOI22 with an inverter, which is also why OAI22 leads the mix.
+A change builds a multiplexer the same way from the spares.
+Each group also holds a TIELO cell, which ties every input of the group's spares, and a TIEHI cell with its output open, for a change that needs a constant one.
+
+The groups stand on a grid over the logic area.
+West of SRAM column A the 95.9 um of rows take four columns of groups at 24 um, and each of the two channels between the SRAM columns takes one column in its middle, so there are six columns.
+The 105.8 um of core height takes four rows at 26.5 um.
+No point of the logic area is then more than about 18 um from a group's centre, which leaves room for a group's own width within the 25 um that the plan asks for.
+The 24 groups hold 720 spares and 48 tie cells, 768 cells or 2.1% of the placed cells.
+``make spares`` reports the spares by kind and group from the final DEF, with the largest distance from any logic cell to the nearest spare of each kind (cell centres), and fails beyond 25 um.
+
+The spares are inserted by a script after global placement and repair and before detailed placement, as ``spare_rR_cC_KIND_N`` (row R from the south, column C from the west).
+The legalizer places them with the other cells, and they are then fixed, so no later stage moves them, and none lies in a macro's halo.
+Their inputs are on the group's tie net and their outputs are open.
+The gates and ties are kept from repair and sizing.
+The flip-flops are left free, because the tree builder stops on a kept flip-flop, and their clock pins are tied like their other inputs, so the tree builder never sees them.
+The spare flip-flops are in no scan chain, and the scan and clock-tree checks leave them out while their clock pins are tied.
+
+REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400.
+Each of the 24 bits is driven by its own tie cell (``u_apb.u_revision.gen_bit[n]``) beside the APB read multiplexer.
+Synthesis keeps the tie cells, so no constant is folded into the multiplexer, and each tie output has exactly one load in the read logic.
+A metal-only change flips a bit by moving that load to a tie cell of the other kind, such as another REVISION bit's tie or a spare group's TIEHI.
+
 Power
 -----
 
