@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 JOBS ?= 8
+# more options of the whole sign-off run, such as --record at a release
+SIGNOFF_ARGS ?=
 
 # Speed grade: empty for the 1.0 GHz grade (configuration vxu, built in build/), 1g1 for the
 # 1.1 GHz grade (configuration vxu_1g1, built in build/1g1/). Both grades share the RTL, the
@@ -63,7 +65,7 @@ OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt 
 
 signoff: layout
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(OWN_FINAL) || status=1; \
 	$(MAKE) --no-print-directory read-ports || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
