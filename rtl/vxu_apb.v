@@ -67,6 +67,7 @@ module vxu_apb (
   reg        inject_done_q;
   reg        snapshot_wanted_q;
   reg        snapshot_request_q;
+  reg        snapshot_clear_q;
 
   // access decode
   // An access phase that found ready low (the setup phase fell in reset)
@@ -184,6 +185,16 @@ module vxu_apb (
       snapshot_request_q <= 1'b0;
     end else if (snapshot_wanted_q & ~snapshot_ack_seen) begin
       snapshot_request_q <= 1'b1;
+    end
+  end
+
+  // CLEAR (SNAPSHOT bit 2) is taken with an accepted request and held with it: it changes only at
+  // a request's write, which drops the last request, and an APB reset drops both together.
+  always @(posedge apb_pclk) begin
+    if (apb_reset) begin
+      snapshot_clear_q <= 1'b0;
+    end else if (snapshot_write) begin
+      snapshot_clear_q <= apb_pwdata[2];
     end
   end
 
@@ -341,6 +352,8 @@ module vxu_apb (
   reg snapshot_ack_q;
 
   wire snapshot_capture = snapshot_request_seen & ~snapshot_ack_q & ~reset;
+  // a clearing snapshot: the counters restart at the edge that copies them
+  wire snapshot_clear = snapshot_capture & snapshot_clear_q;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -362,10 +375,11 @@ module vxu_apb (
       wire        count_clock;
       wire        snapshot_clock;
 
-      // saturate at all ones
+      // saturate at all ones; a clearing snapshot restarts the count from zero, with the event
+      // at its edge counted
       vxu_clock_gate u_count_gate (
         .clock       (clk),
-        .enable      (reset | (count_event[n] & ~&count_q)),
+        .enable      (reset | (count_event[n] & ~&count_q) | snapshot_clear),
         .test_enable (scan_en),
         .gated_clock (count_clock)
       );
@@ -373,6 +387,8 @@ module vxu_apb (
       always @(posedge count_clock) begin
         if (reset) begin
           count_q <= 16'd0;
+        end else if (snapshot_clear) begin
+          count_q <= {15'd0, count_event[n]};
         end else begin
           count_q <= count_q + 16'd1;
         end

@@ -4,7 +4,7 @@
 // release, 15:8 the minor release and 7:0 the metal revision.
 
 module vxu_revision #(
-  parameter [23:0] VALUE = 24'h01_04_00
+  parameter [23:0] VALUE = 24'h01_04_01
 ) (
   output [23:0] value
 );
