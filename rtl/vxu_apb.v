@@ -384,13 +384,14 @@ module vxu_apb (
         .gated_clock (count_clock)
       );
 
+      // The count is the branch that needs a known condition. Before the APB domain's first reset
+      // the request and CLEAR are unknown, and a simulation then restarts the counter, as the
+      // hardware may, instead of counting.
       always @(posedge count_clock) begin
-        if (reset) begin
-          count_q <= 16'd0;
-        end else if (snapshot_clear) begin
-          count_q <= {15'd0, count_event[n]};
-        end else begin
+        if (~reset & ~snapshot_clear) begin
           count_q <= count_q + 16'd1;
+        end else begin
+          count_q <= {15'd0, count_event[n] & ~reset};
         end
       end
 
