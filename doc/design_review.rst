@@ -7,6 +7,10 @@ The rows H1 to H4 are the items that the hand-off of release 1.0 left open, clos
 Release 1.2 changed the RTL once after freeze, to clock a copy's read port only for operands that the working file does not supply, and that change was reviewed in the same way, from the specification and the change alone: the rows G1 to G3.
 The rows P0 to P6 are the items of release 1.2's power and area recovery, each with the run that settles it.
 The rows Q0 to Q5 are the items of release 1.3, the 1.1 GHz speed grade, each with the run that settles it. No RTL change was made for release 1.3, so there was no change to review.
+Release 1.4.1 adds the clearing snapshot (SNAPSHOT bit 2) and reads 0x00010401 in REVISION.
+The change was reviewed from the specification and the change alone, together with its implementation plan: metal only on spare cells, CLEAR in a spare scan flip-flop outside the chains, and the counters' clock gates possibly enabled through their test-enable pin.
+The rows C1 to C12 are its findings, each with the test of ``tests/vxu_clear_review_tb.sv`` or the run that shows it.
+Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +163,72 @@ The rows Q0 to Q5 are the items of release 1.3, the 1.1 GHz speed grade, each wi
      - Met: 53.52 mW, 4,770.3 um2, 387 hold cells, and the release run passes.
      - signoff-13, signoff-14, release-5
 
+   * - **C1** The counters now depend on the APB domain at power-up. Their clock gates and next value take the copy strobe and CLEAR, which are unknown until the APB reset has acted, and the testbench releases the clk reset first, which the interface allows. In four-state simulation every counter then reads 2 with no event, 11 of the 12 testbench runs fail, and synthesis refuses the workload run's activity, which stops ``make place`` in CI.
+     - serious
+     - Open. The clk side must not copy or clear before the request is known, for example by holding the copy strobe off until the APB reset has been seen, or else the interface must order the two resets and the testbench follow it. In silicon an unknown request at power-up copies and clears at the first edge after the release, when the counters are zero anyway, so no count is lost there.
+     - ``power_up`` fails on release 1.4.1 and passes on release 1.4. With a 2.5 ns clk the clk reset ends after the APB reset has acted, and it passes on 1.4.1 too.
+   * - **C2** The change adds a crossing that neither sign-off configuration lists. CLEAR (``u_apb.snapshot_clear_q``) on ``apb_pclk`` reaches the 144 counter bits and the nine counter clock gates on ``clk``.
+     - serious
+     - Open. Both grades' configurations need a ``qualified`` entry for ``u_apb.snapshot_clear_q``, because CLEAR is held data that the counters take only at the copy edge, which follows the synchronized request.
+     - The crossings check on the placed 1.4.1 layout fails with 153 unlisted crossings, and passes (8 of 8 items) with that entry in a scratch copy of the configuration.
+   * - **C3** CLEAR crosses without a synchronizer. That is safe because the clk side takes a request within three clk edges, before an APB reset one ``apb_pclk`` cycle later can change CLEAR. With clk at 200 MHz, an APB reset that withdraws a raised request changes CLEAR 4.13 ns before the copy edge, inside the constraints' bound of one clk period. This is the case that the interface describes as a copy taken without clearing, and the interface states no ratio between the clocks.
+     - minor
+     - None in the RTL, since both speed grades run clk ten or eleven times as fast as ``apb_pclk``. The interface should require clk to run at least four times as fast as ``apb_pclk``, and should say that a request withdrawn after it was raised may still clear.
+     - ``clear_crossing`` passes at 1 ns (CLEAR still for at least 12.13 ns before each of 140 copy edges) and at 2.5 ns, and fails at 5 ns in the in-flight case of ``apb_reset``.
+   * - **C4** A clk reset shorter than an ``apb_pclk`` period can pass unseen by the APB side. After a clearing snapshot, a ``rst_n`` pulse of three clk cycles just after an ``apb_pclk`` edge left VALID set at every ``apb_pclk`` edge while the clk side took a new copy of the reset counters, so every counter read 0 instead of the held copy. The new copy also applied the earlier request's CLEAR, which found the counters at zero. Release 1.4 takes the new copy in the same way.
+     - minor
+     - Open, and older than this change. The interface gives no minimum ``rst_n`` width. It should require a reset long enough for the APB side to withdraw the request, four ``apb_pclk`` periods as the bench's own clk resets use, or the clk side should not take again a request that it acknowledged before the reset.
+     - ``short_clk_reset`` fails on releases 1.4 and 1.4.1 at 1 ns. It passes at 2.5 ns and 5 ns, where the pulse spans an ``apb_pclk`` edge and the APB side drops VALID, although the clk side still takes a new copy with the earlier CLEAR.
+   * - **C5** The plan makes the change in metal only on spare cells, but the layout has none. No step of the layout flow places a spare cell, so there is nothing for the metal layers to connect. The change needs one register and about a dozen gates, since the APB block synthesized alone grows from 1,311 to 1,322 cells.
+     - serious
+     - Open. Release 1.4.1 needs a new layout of all layers, which the flow builds, stitches and signs off as usual, unless spare cells are first placed in a release of its own. REVISION bits 7:0 count metal revisions, so its value must then be decided again.
+     - the layout flow's scripts, and synthesis of the APB block from both releases
+   * - **C6** CLEAR in a spare scan flip-flop outside every chain breaks full scan. The flip-flop is clocked at every ``apb_pclk`` edge of shift, so in capture it holds whatever the shift left, and the tester can neither set nor observe it.
+     - serious
+     - Open. CLEAR must be stitched into chain 8, as the flow does in a full layout (chain 8 then has 62 registers), with its chain length and inversions recorded again.
+     - The project's scan check passes on the placed 1.4.1 netlist, and fails with "1 scan cells in no chain" on a copy in which CLEAR is taken out of chain 8 (scan enable and scan input tied low, chain closed around it), although all nine chains still shift.
+   * - **C7** Enabling the counters' clock gates through their test-enable pin, as ``scan_en`` OR-ed with the clearing strobe, gives the same function, because the ICG takes the OR of its two enables. It contradicts "Lousada-VXU specification, Clocks, resets and test" and the interface's port table, which make ``scan_en`` the test enable of every clock gate, and the pin then carries a functional enable that must be timed as one.
+     - minor
+     - Either form works, and the test-enable form needs one OR gate for all nine gates. With it, both documents must name the exception.
+     - The APB block with that form is proved equal to the RTL with ``scan_en`` free (NOT-EQUIVALENT with the clear left out of the gates), and the whole bench gives the same results on it.
+   * - **C8** At its copy edge a clearing snapshot copies the counts before the edge and restarts every counter from the event at that edge, with RETRIES counting a retry, ERRORS_n a retry that checker *n* marked, and UNCORRECTABLE its own event. A plain snapshot keeps counting. Saturated counters copy as FFFF and restart at 1 with an event at the edge and at 0 without. One event at each of 81 edges around the copy edge was counted exactly once.
+     - none
+     - The design meets the interface here.
+     - ``clear_basic``, ``edge_event``, ``edge_sweep`` and ``saturation`` pass, and fail on release 1.4 and on the copies that drop the edge's event, count ERRORS_n without a retry or leave the clear out of the gates.
+   * - **C9** A snapshot write while BUSY is ignored either way. A clearing write during a plain request clears nothing, and a plain write during a clearing request leaves the clear in place. Every accepted request loads CLEAR, so a plain request right after a clearing one clears nothing, bit 2 without bit 0 requests nothing, and bit 2 reads 0.
+     - none
+     - CLEAR is held with its request and cannot apply to a later one.
+     - ``busy``, ``back_to_back``, ``bit2_alone`` and ``readback`` pass, and fail on the copies that take writes while BUSY, keep CLEAR set, request on bit 2 alone or read CLEAR back.
+   * - **C10** An APB reset that acts before the request is raised withdraws it, and nothing is cleared. Raised one ``apb_pclk`` cycle before the APB reset acts, the request is taken at 1.0 GHz 7.87 ns before the reset and clears, and a clear taken before a later APB reset stands. A clearing write while the APB side sees a clk reset is ignored. A clearing request raised while the clk domain is already in reset is withdrawn once the APB side sees the reset, and its CLEAR, which stays in the register until the next accepted write, applies to no later snapshot.
+     - none
+     - The design meets the interface here, at the specified clocks (see C3 and C4).
+     - ``apb_reset`` and ``clk_reset`` pass, and fail on the copies in which the APB reset or the clk reset leaves the request in place.
+   * - **C11** REVISION reads 0x00010401, and a write to it completes without ``apb_pslverr`` and changes nothing.
+     - none
+     - As specified.
+     - ``revision`` passes, and fails on release 1.4, which reads 0x00010400.
+   * - **C12** No run of the testbench writes SNAPSHOT bit 2, so the sign-off's coverage and mutation runs do not reach the clearing logic. The testbench also still expects 0x038 to be unmapped, so ``test=apb`` fails on releases 1.4 and 1.4.1 alike.
+     - minor
+     - Open. A clearing run with the reference model's counters cleared at the copy, and REVISION in the register map of ``test=apb``.
+     - the testbench's 12 runs on both releases
+
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.
 R9 is settled by grid-1 and signoff-4: the macros' ports are clocked through clock gates, so they draw 3.3 to 5.0 mW in the workload, never below 3 mW, and with M9 straps at half the M8 pitch the drop is 1.56% (VDD) and 1.32% (VSS).
 H1 is settled by grid-2: at any of the 16 ranked alignments the drop is at most 1.52%, so the integration notes carry no condition on the core's bumps.
+
+The clearing snapshot's bench was run on release 1.4.1 at three clk periods and on release 1.4.
+
+=====================  ============  ==================================================
+RTL                    clk period    result
+=====================  ============  ==================================================
+release 1.4.1          1 ns          57 of 59 pass, ``power_up`` (C1) and ``short_clk_reset`` (C4) fail
+release 1.4.1          2.5 ns        59 of 59 pass
+release 1.4.1          5 ns          58 of 59 pass, ``clear_crossing`` (C3) fails
+test-enable form (C7)  1 ns          the same 57 of 59 as release 1.4.1
+release 1.4            1 ns          38 of 58 pass, 20 fail
+=====================  ============  ==================================================
+
+Release 1.4 fails ``revision``, ``clear_basic``, ``edge_event``, ``edge_sweep``, ``saturation``, ``busy``, ``back_to_back``, ``apb_reset`` and ``short_clk_reset``, and has no CLEAR register for ``clear_crossing`` to watch.
+The bench forces the counters' event inputs at the APB block, so that an event can be placed at the copy edge, and it takes the copy edge from the block's capture strobe, because the interface does not fix it.
+Not checked: timing and routing of an engineering change (C5 leaves nothing to route), test coverage with the tester's patterns, and gate-level simulation of release 1.4.1.
