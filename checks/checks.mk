@@ -204,3 +204,19 @@ check-sram-model-selftest:
 	  checks/expect_refusal.sh $$case ": $$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
 	    $(OWN_MAKE) check-sram-model SRAM_MODEL_BENCH=$$folder/sram_model_tb.sv SRAM_MODEL_DIR=$$folder/run || exit 1; \
 	done
+
+# The clearing snapshot's review bench: the tests listed in tests/vxu_clear_review.misses must fail,
+# and every other test must pass.
+.PHONY: review-clear review-clear-selftest
+review-clear:
+	@mkdir -p $(B)/review
+	@tools/sim_bench.sh tests/vxu_clear_review.f vxu_clear_review_tb +period_ns=1.0 > $(B)/review/bench.log 2>&1; \
+	grep -q '^BENCH \(PASS\|FAIL\)' $(B)/review/bench.log || { tail -5 $(B)/review/bench.log; echo "review-clear: FAIL, no verdict"; exit 1; }; \
+	failed=$$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/\1/p' $(B)/review/bench.log | sort -u | tr '\n' ' '); \
+	listed=$$(grep -v '^#' tests/vxu_clear_review.misses | awk 'NF {print $$1}' | sort -u | tr '\n' ' '); \
+	passed=$$(sed -n 's/^PASS \([a-z0-9_]*\):.*/\1/p' $(B)/review/bench.log | sort -u | wc -l); \
+	if [ "$$failed" != "$$listed" ]; then echo "review-clear: FAIL, failing tests [$$failed] against the listed misses [$$listed]"; exit 1; fi; \
+	echo "review-clear: pass, $$passed tests with passing checks, listed misses failing as listed: $$failed"
+
+review-clear-selftest:
+	python3 tests/vxu_clear_review_selftest.py $(B)/review/selftest
