@@ -12,7 +12,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODELS = ["tb/models/fakeregfile_64x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/AOI22x1_ASAP7_75t_L.v"]
+# the cell and macro models that the testbench compiles
+MODELS = [line for line in Path("tb/vxu_tb.f").read_text().split() if line.startswith("tb/models/")]
 CHECKS = "tb/vxu_whitebox.sv"
 
 
