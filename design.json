@@ -57,8 +57,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +programs=2",
       "+test=dependent",
       "+test=loadstore",
       "+test=decimal",

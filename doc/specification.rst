@@ -501,8 +501,7 @@ Its runs are these.
 =========================  ==========================================================================
 run                        what it exercises
 =========================  ==========================================================================
-``test=random seed=1``     random mixes of every class and element size on both threads, with random distances and idle cycles
-``test=random seed=2``     the same with another seed
+``test=random``            random mixes of every class and element size on both threads, with random distances and idle cycles, two programs from seeds 1 and 2 in one run (``seed=1 programs=2``)
 ``test=dependent``         consumers at the minimum distance, both pipes writing at one edge, a read in the cycle its producer retires and the cycle after, one register written twice in flight, an operation that reads and writes one register
 ``test=loadstore``         loads and stores back to back, a LOAD with bad parity and one without ``load_valid``
 ``test=decimal``           decimal corner cases (invalid digits and signs, overflow of both signs, unlike signs, zero and -0)

@@ -10,12 +10,13 @@ Testbench
 
 ``tb/vxu_tb.sv`` drives the slice as the issue unit, the load-store unit and the APB master would, and compares every completion, store and register read with the reference model in ``tb/vxu_model.sv``.
 The model was written from the specification, not from the RTL.
-The bench has twelve runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
+The bench has eleven runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
 
 =========================  ===========================================================================================
 run                        what it exercises
 =========================  ===========================================================================================
-``random`` (seeds 1, 2)    random programs over both threads, with stalls, spurious restarts and load-data faults
+``random`` (seeds 1, 2)    random programs over both threads, with stalls, spurious restarts and load-data faults, the
+                           programs of seeds 1 and 2 played one after the other in one run (``+programs=2``)
 ``dependent``              a producer and its consumer at every distance from 6 to 12 cycles on each operand port, and
                            a STORE or reserved operation naming the producer's register, with the producer in every
                            working-file entry
@@ -35,7 +36,7 @@ run                        what it exercises
 =========================  ===========================================================================================
 
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
-``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
+``make bench`` runs all eleven through the sign-off command, and ``make function`` adds the mutation runs.
 The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own.
 
 SRAM model

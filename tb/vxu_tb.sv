@@ -34,6 +34,10 @@ package vxu_stimulus_pkg;
     function new(vxu_model reference_model, logic [63:0] seed);
       model = reference_model;
       length = 0;
+      reseed(seed);
+    endfunction
+
+    function void reseed(logic [63:0] seed);
       state = seed | 64'h1;
       void'(random64());
     endfunction
@@ -334,7 +338,7 @@ module vxu_tb;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
 
   // release that the bench expects to find in REVISION
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0400;
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0401;
 
   // clocks and resets
   real  period_ns = 1.0;
@@ -1381,16 +1385,24 @@ module vxu_tb;
   // ------------------------------------------------------------------
   // tests
 
-  task automatic test_random();
+  // Program p is drawn from its own seed, seed + p. The sign-off bench
+  // allows twelve runs, so one run can play several programs.
+  task automatic test_random(int programs);
+    int faults_before;
     hold_percent = 30;
     spurious_restart_per_mille = 5;
-    prog.load_registers(0, 23);
-    prog.random_program(2200, 3);
-    prog.store_all_written();
-    run_program(30000);
-    check_load_fault_counters("random");
-    if (load_fault_retries == 0)
-      report_error("random program produced no load-fault retry");
+    for (int p = 0; p < programs; p++) begin
+      if (p > 0)
+        prog.reseed(seed_word_of(seed + p));
+      faults_before = load_fault_retries;
+      prog.load_registers(0, 23);
+      prog.random_program(2200, 3);
+      prog.store_all_written();
+      run_program(30000);
+      check_load_fault_counters($sformatf("random seed %0d", seed + p));
+      if (load_fault_retries == faults_before)
+        report_error($sformatf("random program of seed %0d produced no load-fault retry", seed + p));
+    end
   endtask
 
   // a producer of a fresh value, a consumer exactly distance cycles later
@@ -2884,8 +2896,16 @@ module vxu_tb;
   // ------------------------------------------------------------------
   // main
 
+  function automatic logic [63:0] seed_word_of(int seed_value);
+    logic [63:0] word;
+    word = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed_value) * 64'hD1B5_4A32_D192_ED03);
+    foreach (test_name[i])
+      word = (word ^ 64'(test_name[i])) * 64'h1000_0000_01B3;
+    return word;
+  endfunction
+
   initial begin
-    logic [63:0] seed_word;
+    int programs;
     model = new();
     for (int i = 0; i < PROGRAM_SIZE; i++) begin
       attempts[i] = 0;
@@ -2926,17 +2946,16 @@ module vxu_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    seed_word = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-    foreach (test_name[i])
-      seed_word = (seed_word ^ 64'(test_name[i])) * 64'h1000_0000_01B3;
-    prog = new(model, seed_word);
+    if (!$value$plusargs("programs=%d", programs))
+      programs = 1;
+    prog = new(model, seed_word_of(seed));
     $display("vxu_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     self_check_model();
     start_resets();
 
     case (test_name)
-      "random":    begin watchdog_cycles = 40000; test_random(); end
+      "random":    begin watchdog_cycles = 40000 * programs; test_random(programs); end
       "dependent": begin watchdog_cycles = 30000; test_dependent(); end
       "loadstore": begin watchdog_cycles = 20000; test_loadstore(); end
       "decimal":   begin watchdog_cycles = 20000; test_decimal(); end
