@@ -67,7 +67,8 @@
       "+test=restart",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

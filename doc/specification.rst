@@ -512,6 +512,7 @@ run                        what it exercises
 ``test=reset_clk``         ``rst_n`` alone in mid-traffic, with a retirement at the head, and an issue in the first cycle allowed after it
 ``test=reset_apb``         ``apb_presetn`` alone with an injection armed and a snapshot pending, and an access in the first cycle after it
 ``test=apb``               the register map, reset values, error responses and the snapshot flags
+``test=clear``             clearing snapshots: every counter copied and restarted, a retry counted at the clearing edge, requests while BUSY, without bit 0, in a ``clk`` reset and withdrawn by an APB reset, and copies that add up under random traffic
 =========================  ==========================================================================
 
 Sign-off repeats every run on the netlists from random starting states.

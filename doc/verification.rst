@@ -10,7 +10,7 @@ Testbench
 
 ``tb/vxu_tb.sv`` drives the slice as the issue unit, the load-store unit and the APB master would, and compares every completion, store and register read with the reference model in ``tb/vxu_model.sv``.
 The model was written from the specification, not from the RTL.
-The bench has eleven runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
+The bench has twelve runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
 
 =========================  ===========================================================================================
 run                        what it exercises
@@ -33,11 +33,12 @@ run                        what it exercises
 ``reset_apb``              an APB reset in mid-traffic with every checker off, and access from the first cycle after it
 ``apb``                    reset values, unmapped addresses, byte lanes and writable bits of every register, and
                            REVISION read after either reset, inside a ``clk`` reset and after writes that it ignores
+``clear``                  clearing snapshots (release 1.4.1), described below
 =========================  ===========================================================================================
 
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
-``make bench`` runs all eleven through the sign-off command, and ``make function`` adds the mutation runs.
-The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own.
+``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
+The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own, and one ``random`` run plays both seeds to make room for ``clear``.
 
 SRAM model
 ----------
@@ -110,6 +111,50 @@ After the blocks the run keeps its earlier cases, which are a fault at every tar
 The discarding load takes each of the 16 working-file entries in turn, and with the binary residue off the adder fault is injected at each of the 128 bits, where the stored result shows exactly which bit was inverted.
 The whole run takes 93,048 cycles and 131 retries, and about 4.7 s of simulation.
 The gate-level runs take about 1.5 times as long as before the blocks were added.
+
+Clearing snapshots
+------------------
+
+From release 1.4.1 a write of SNAPSHOT with bits 0 and 2 set requests a clearing snapshot, which copies the counters and restarts them at the same ``clk`` edge.
+The ``clear`` run checks it against the bench's own count of retries, since the reference model holds only the architected state.
+Wherever only load faults occur, CHECK_EN is 0x3B, so that each load fault adds exactly one to RETRIES and one to ERRORS_1.
+
+===================  ================================================================================================
+part                 what must hold
+===================  ================================================================================================
+every counter        Two load faults, one fault at each of targets 2 to 6 and two uncorrectable repairs (of three and
+                     two retries) bring RETRIES to 12, ERRORS_0 and UNCORRECTABLE to 5, ERRORS_1 to 2 and ERRORS_2 to
+                     ERRORS_6 to 1. A clearing snapshot copies exactly these and the second repair's
+                     UNCORRECTABLE_LAST. Every counter then reads 0 and UNCORRECTABLE_LAST keeps its value.
+clearing edge        A load fault is moved across the clearing edge and counted exactly once, in the copy or in the
+                     restarted counter, also in the step whose retry is counted at the clearing edge itself.
+BUSY                 A clearing request while a plain one is BUSY clears nothing. A plain request while a clearing
+                     one is BUSY leaves the clear in place. SNAPSHOT reads 0x1 right after a clearing request.
+bit 2 alone          Writes of 0x4 and 0xFFFFFFFE request nothing. VALID stays set, the old copy stays, and nothing
+                     is cleared.
+APB reset            A clearing request whose setup phase starts after ``apb_presetn`` fell is withdrawn before the
+                     ``clk`` side sees it, and the counts survive.
+``clk`` reset        The reset clears every counter and UNCORRECTABLE_LAST. A clearing request inside the reset
+                     completes without an error, SNAPSHOT reads 0 then and after the reset, and the counters count
+                     on from zero.
+random traffic       Clearing snapshots at random moments of a 2,000-operation random program, with a fault on a
+                     quarter of its LOADs, are read in full. Their copies must add up to the retries and load faults
+                     that the bench saw, and every other counter to zero.
+===================  ================================================================================================
+
+The edge at which the ``clk`` side copies the counters cannot be seen at the ports, so the run finds it.
+Each step requests a clearing snapshot at an ``apb_pclk`` edge and issues a faulty LOAD a set number of ``clk`` cycles later, then reads the copy and, once the retry is over, the restarted counters through a plain snapshot.
+The LOAD moves in steps of eight cycles until its retry misses the copy, and then one cycle at a time over the last eight.
+The first step that misses the copy is the one whose retry is counted at the clearing edge, and there the counter must read 1.
+At 1 GHz this is the LOAD issued 43 cycles after the request's ``apb_pclk`` edge.
+At 909 ps the two clocks drift against each other from step to step, so the step found there (48 cycles) is on the edge only as nearly as that drift allows.
+A copy of the RTL in which the clearing edge drops its own event fails this step alone, while the random traffic, whose retries seldom fall on a clearing edge, passes on it.
+
+A counter saturates only after 65,535 retries.
+The cheapest legal way we found is one LOAD whose data fails on every attempt, with ``issue_restart`` in the ``retry_valid`` cycle, which takes about ten cycles a retry.
+With ``+saturate`` the run adds 65,537 such retries and checks that RETRIES and ERRORS_1 read 0xFFFF, that a clearing snapshot copies 0xFFFF and restarts both at 0, and that they count again.
+That part takes 675,000 cycles, 9 s in the simulator and about a minute in the sign-off command's build, so it stays out of the sign-off runs, which therefore never saturate a counter.
+The whole run takes about 19,000 cycles without it.
 
 Mutants
 -------

@@ -18,6 +18,7 @@ package vxu_stimulus_pkg;
     int           spacing;
     bit           exact;
     int           load_fault;
+    int           fault_attempts;
     logic [127:0] flip;
     bit           regenerate;
     int           sweep;
@@ -131,6 +132,7 @@ package vxu_stimulus_pkg;
       op.spacing = spacing;
       op.exact = exact;
       op.load_fault = 0;
+      op.fault_attempts = 1;
       op.flip = '0;
       op.regenerate = 1;
       op.sweep = 0;
@@ -488,6 +490,7 @@ module vxu_tb;
   int        allowed_retries = 0;
   int        restart_schedule [$];
   int        next_restart_delay = 2;
+  int        fixed_restart_delay = -1;
   int        hold_percent = 30;
   int        spurious_restart_per_mille = 0;
   int        spurious_load_percent = 12;
@@ -737,7 +740,7 @@ module vxu_tb;
     if (op.sweep > 0 && attempts[index] == 0)
       sweep_entry[op.sweep][since_flush % WF_DEPTH] = 1;
     since_flush++;
-    faulty_attempt[index] = (op.load_fault != 0) && (attempts[index] == 0);
+    faulty_attempt[index] = (op.load_fault != 0) && (attempts[index] < op.fault_attempts);
     attempts[index]++;
     transfer_edge[index] = cycle;
     exact_retries = retries_seen;
@@ -880,6 +883,8 @@ module vxu_tb;
   task automatic plan_restart();
     if (restart_schedule.size() > 0)
       next_restart_delay = restart_schedule.pop_front();
+    else if (fixed_restart_delay >= 0)
+      next_restart_delay = fixed_restart_delay;
     else if (prog.chance(20))
       next_restart_delay = 0;
     else
@@ -1178,16 +1183,22 @@ module vxu_tb;
                              expected_error, error));
   endtask
 
-  task automatic take_snapshot();
+  task automatic take_snapshot(logic [31:0] request = 32'h1);
+    expect_write(ADDR_SNAPSHOT, request, 0, "snapshot request");
+    wait_snapshot_valid();
+  endtask
+
+  task automatic wait_snapshot_valid();
     logic [31:0] data;
     logic error;
     bit valid;
-    expect_write(ADDR_SNAPSHOT, 32'h1, 0, "snapshot request");
     valid = 0;
     for (int poll = 0; poll < 6 && !valid; poll++) begin
       apb_read(ADDR_SNAPSHOT, data, error);
       if (error !== 1'b0)
         report_error("pslverr on a SNAPSHOT read");
+      if (data[2] !== 1'b0)
+        report_error($sformatf("SNAPSHOT reads %08h, bit 2 set", data));
       valid = data[1:0] == 2'b10;
     end
     if (!valid)
@@ -2894,6 +2905,507 @@ module vxu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // clearing snapshots
+
+  localparam int COUNTERS = 9;
+  localparam logic [31:0] SNAPSHOT_CLEAR = 32'h5;
+
+  typedef int counts_t [COUNTERS];
+
+  string counter_name [COUNTERS] = '{"RETRIES", "ERRORS_0", "ERRORS_1", "ERRORS_2", "ERRORS_3", "ERRORS_4",
+                                     "ERRORS_5", "ERRORS_6", "UNCORRECTABLE"};
+
+  // RETRIES, ERRORS_0 to ERRORS_6 and UNCORRECTABLE lie one word apart from 0x010
+  task automatic read_counts(string where, output counts_t counts, output logic [31:0] last);
+    logic [31:0] data;
+    logic error;
+    for (int n = 0; n < COUNTERS; n++) begin
+      apb_read(ADDR_RETRIES + 12'(4 * n), data, error);
+      if (error !== 1'b0 || data[31:16] !== 16'h0)
+        report_error($sformatf("%s: %s reads %08h pslverr %b", where, counter_name[n], data, error));
+      counts[n] = int'(data[15:0]);
+    end
+    apb_read(ADDR_UNCORRECTABLE_LAST, last, error);
+    if (error !== 1'b0)
+      report_error($sformatf("%s: UNCORRECTABLE_LAST pslverr %b", where, error));
+  endtask
+
+  task automatic expect_counts(string where, counts_t expected, logic [31:0] expected_last);
+    counts_t counts;
+    logic [31:0] last;
+    read_counts(where, counts, last);
+    for (int n = 0; n < COUNTERS; n++)
+      if (counts[n] != expected[n])
+        report_error($sformatf("%s: %s %0d, expected %0d", where, counter_name[n], counts[n], expected[n]));
+    if (last !== expected_last)
+      report_error($sformatf("%s: UNCORRECTABLE_LAST %08h, expected %08h", where, last, expected_last));
+  endtask
+
+  // RETRIES and ERRORS_1, which move together while only load faults occur
+  task automatic read_load_counts(string where, output int retries);
+    logic [31:0] data;
+    logic error;
+    apb_read(ADDR_RETRIES, data, error);
+    if (error !== 1'b0)
+      report_error($sformatf("%s: RETRIES pslverr %b", where, error));
+    retries = int'(data);
+    apb_read(ADDR_ERRORS + 12'd4, data, error);
+    if (error !== 1'b0 || int'(data) != retries)
+      report_error($sformatf("%s: ERRORS_1 %0d pslverr %b, RETRIES %0d", where, data, error, retries));
+  endtask
+
+  task automatic expect_load_counts(string where, int expected);
+    int retries;
+    read_load_counts(where, retries);
+    if (retries != expected)
+      report_error($sformatf("%s: RETRIES and ERRORS_1 %0d, expected %0d", where, retries, expected));
+  endtask
+
+  // One LOAD whose data fails its check. With checkers 2 and 6 off only the
+  // load checker marks it, so RETRIES and ERRORS_1 count one each.
+  task automatic load_fault_event(inout counts_t expected);
+    void'(prog.append_load(prog.random_below(2), 5'(24 + prog.random_below(4)), prog.random128(), 1, 0,
+                           1 + prog.random_below(3)));
+    run_program();
+    expected[0]++;
+    expected[2]++;
+  endtask
+
+  // One fault at targets 2 to 6, retried once and counted by the checker of
+  // the same number
+  task automatic injected_event(int target, int byte_index, int bit_index, logic [7:0] opcode,
+                                logic [4:0] a, logic [4:0] b, logic [4:0] c, inout counts_t expected);
+    int thread;
+    thread = prog.random_below(2);
+    arm_injection(target, byte_index, bit_index);
+    allowed_retries = 1;
+    void'(prog.append(opcode, thread, 30, a, b, c));
+    if (decode(opcode).writes)
+      void'(prog.append_store(thread, 30, decode(opcode).add_pipe ? 7 : 6));
+    run_program();
+    if (allowed_retries != 0)
+      report_error($sformatf("target %0d fault was not retried", target));
+    allowed_retries = 0;
+    wait_injection_done(target, byte_index, bit_index);
+    expected[0]++;
+    expected[1 + target]++;
+  endtask
+
+  // Every copy of a register damaged in one byte. Each reissue of its reader
+  // repairs it as uncorrectable until the retry limit abandons the reader,
+  // and the register is then rewritten.
+  task automatic uncorrectable_event(int thread, logic [4:0] damaged, int byte_index, int repeats,
+                                     inout counts_t expected, output logic [31:0] last);
+    int abandoned_before;
+    arm_injection(7, byte_index, 2, 3);
+    void'(prog.append_load(thread, damaged, prog.random128()));
+    run_program();
+    wait_injection_done(7, byte_index, 2, 3);
+    model.poisoned[thread][damaged] = 1;
+    idle(20);
+    retry_limit = repeats;
+    abandon_at_limit = 1;
+    allowed_retries = repeats;
+    abandoned_before = abandoned;
+    void'(prog.append(prog.binary_opcode(CLASS_ADD, 2), thread, 29, damaged, 5, 0));
+    run_program();
+    if (abandoned != abandoned_before + 1 || allowed_retries != 0)
+      report_error($sformatf("uncorrectable r%0d: %0d abandoned, %0d retries left over", damaged,
+                             abandoned - abandoned_before, allowed_retries));
+    retry_limit = 4;
+    abandon_at_limit = 0;
+    allowed_retries = 0;
+    void'(prog.append_load(thread, damaged, prog.random128()));
+    run_program();
+    expected[0] += repeats;
+    expected[1] += repeats;
+    expected[8] += repeats;
+    last = {7'd0, 1'(thread), 3'd0, damaged, 16'(1 << byte_index)};
+  endtask
+
+  // Transfers driven on the pins, each setup phase right after the access
+  // phase before it. The second transfer's setup edge then falls inside the
+  // shortest BUSY window that the interface allows.
+  task automatic apb_back_to_back(int count, bit write [3], logic [11:0] address [3], logic [31:0] wdata [3],
+                                  output logic [31:0] rdata [3], output logic error [3]);
+    wait (!apb_request);
+    @(posedge apb_pclk);
+    for (int i = 0; i < count; i++) begin
+      #1.0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write[i];
+      apb_paddr = address[i];
+      apb_pwdata = wdata[i];
+      @(posedge apb_pclk);
+      #1.0;
+      apb_penable = 1'b1;
+      @(negedge apb_pclk);
+      if (apb_pready !== 1'b1)
+        report_error($sformatf("APB pready low in a back-to-back access at %03h", address[i]));
+      rdata[i] = apb_prdata;
+      error[i] = apb_pslverr;
+      @(posedge apb_pclk);
+    end
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // A clearing request whose setup phase opens 1 ns after the edge that
+  // samples a falling apb_presetn. The reset acts two or three edges after
+  // the port, so the request is either refused or withdrawn before the clk
+  // side can see it.
+  task automatic clear_request_in_apb_reset(output bit completed, output logic error);
+    wait (!apb_request);
+    @(posedge apb_pclk);
+    #8.0;
+    apb_presetn = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_SNAPSHOT;
+    apb_pwdata = SNAPSHOT_CLEAR;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    @(negedge apb_pclk);
+    completed = apb_pready === 1'b1;
+    error = apb_pslverr;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    repeat (10) @(posedge apb_pclk);
+    #4.1;
+    apb_presetn = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+  endtask
+
+  // One clearing snapshot requested at a pclk edge, and a load fault issued
+  // offset cycles after that edge. The fault is counted once, in the copy or
+  // in the restarted counter. held counts the events since the last clear.
+  task automatic edge_trial(int offset, inout int held, output bit lands_after);
+    int start;
+    int copied;
+    int now;
+    @(posedge apb_pclk);
+    start = cycle;
+    fork
+      take_snapshot(SNAPSHOT_CLEAR);
+      begin
+        while (cycle < start + offset)
+          @(posedge clk);
+        void'(prog.append_load(offset % 2, 5'(24 + offset % 4), prog.random128(), 1, 0, 1 + offset % 3));
+      end
+    join
+    read_load_counts($sformatf("edge sweep %0d, copy", offset), copied);
+    run_program();
+    take_snapshot();
+    read_load_counts($sformatf("edge sweep %0d, after", offset), now);
+    if (copied < held || copied > held + 1 || copied - held + now != 1)
+      report_error($sformatf("edge sweep %0d: %0d before the request, copy %0d, then %0d, for one event",
+                             offset, held, copied, now));
+    lands_after = copied == held;
+    held = now;
+  endtask
+
+  task automatic test_clear();
+    counts_t expected;
+    counts_t zero;
+    counts_t counts;
+    counts_t sums;
+    logic [31:0] last;
+    logic [31:0] read_last;
+    bit write [3];
+    logic [11:0] address [3];
+    logic [31:0] wdata [3];
+    logic [31:0] rdata [3];
+    logic error [3];
+    int held;
+    int in_copy;
+    int after_edge;
+    int first_after;
+    bit lands_after;
+    int snapshots;
+    int retries_start;
+    int faults_start;
+    bit completed;
+    logic apb_error;
+    bit reset_over;
+    bit traffic_done;
+    int index;
+    for (int n = 0; n < COUNTERS; n++) begin
+      expected[n] = 0;
+      zero[n] = 0;
+      sums[n] = 0;
+    end
+    hold_percent = 20;
+    prog.load_registers(0, 15);
+    for (int t = 0; t < 2; t++) begin
+      void'(prog.append_load(t, 16, 128'h5C));
+      void'(prog.append_load(t, 17, 128'h4C));
+      void'(prog.append_load(t, 18, prog.decimal_value(20, 0)));
+      void'(prog.append_load(t, 19, prog.decimal_value(25, 1)));
+    end
+    run_program();
+
+    // every counter moves, each by its own amount
+    expect_write(ADDR_CHECK_EN, 32'h3B, 0, "checkers 2 and 6 off");
+    load_fault_event(expected);
+    load_fault_event(expected);
+    expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
+    injected_event(2, 6, 5, prog.opcode_of(CLASS_PERM), 1, 2, 3, expected);
+    injected_event(5, 0, 0, prog.opcode_of(CLASS_DADD), 16, 17, 0, expected);
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "every checker on");
+    injected_event(3, 0, 0, prog.binary_opcode(CLASS_ADD, 4), 5, 6, 0, expected);
+    injected_event(4, 7, 6, prog.opcode_of(CLASS_DADD), 18, 19, 0, expected);
+    injected_event(6, 4, 2, prog.opcode_of(CLASS_MOVE), 7, 0, 0, expected);
+    uncorrectable_event(1, 20, 14, 3, expected, last);
+    take_snapshot();
+    expect_counts("plain snapshot", expected, last);
+
+    // copy up to the clearing edge, counters restarted, the last
+    // uncorrectable repair copied and kept
+    uncorrectable_event(0, 21, 3, 2, expected, last);
+    take_snapshot(SNAPSHOT_CLEAR);
+    expect_counts("copy of a clearing snapshot", expected, last);
+    take_snapshot();
+    expect_counts("after a clearing snapshot", zero, last);
+    take_snapshot(SNAPSHOT_CLEAR);
+    expect_counts("clearing snapshot with nothing counted", zero, last);
+
+    // A load fault moves across the clearing edge, in steps of eight cycles
+    // until it falls after the edge, then one cycle at a time over the last
+    // eight. The first step after the last copied one has its retry counted
+    // at the clearing edge itself.
+    expect_write(ADDR_CHECK_EN, 32'h3B, 0, "checkers 2 and 6 off");
+    held = 0;
+    in_copy = 0;
+    after_edge = 0;
+    first_after = -1;
+    for (int offset = 0; offset <= 200 && first_after < 0; offset += 8) begin
+      edge_trial(offset, held, lands_after);
+      if (lands_after)
+        first_after = offset;
+    end
+    if (first_after < 8) begin
+      report_error($sformatf("edge sweep: the first fault after the clearing edge is at offset %0d", first_after));
+    end else begin
+      for (int offset = first_after - 7; offset < first_after; offset++) begin
+        edge_trial(offset, held, lands_after);
+        if (lands_after)
+          after_edge++;
+        else
+          in_copy++;
+      end
+      if (in_copy == 0)
+        report_error($sformatf("edge sweep: offsets %0d to %0d all fell after the clearing edge", first_after - 7,
+                               first_after - 1));
+    end
+    $display("vxu_tb: edge sweep: fault counted at the clearing edge at offset %0d, single steps %0d copied, %0d after",
+             first_after - after_edge, in_copy, after_edge);
+
+    // a request while BUSY is ignored: a clearing one after a plain one...
+    load_fault_event(expected);
+    load_fault_event(expected);
+    held += 2;
+    write = '{1, 1, 0};
+    address = '{ADDR_SNAPSHOT, ADDR_SNAPSHOT, ADDR_SNAPSHOT};
+    wdata = '{32'h1, SNAPSHOT_CLEAR, 32'h0};
+    apb_back_to_back(3, write, address, wdata, rdata, error);
+    if (error[0] !== 1'b0 || error[1] !== 1'b0 || error[2] !== 1'b0 || rdata[2][2] !== 1'b0)
+      report_error($sformatf("clearing request while BUSY: pslverr %b %b %b, SNAPSHOT %08h", error[0], error[1],
+                             error[2], rdata[2]));
+    wait_snapshot_valid();
+    expect_load_counts("copy of a plain snapshot", held);
+    take_snapshot();
+    expect_load_counts("after a clearing request while BUSY", held);
+
+    // ...and a plain one after a clearing one, which still clears
+    load_fault_event(expected);
+    held++;
+    wdata = '{SNAPSHOT_CLEAR, 32'h1, 32'h0};
+    apb_back_to_back(3, write, address, wdata, rdata, error);
+    if (error[0] !== 1'b0 || error[1] !== 1'b0 || error[2] !== 1'b0 || rdata[2][2] !== 1'b0)
+      report_error($sformatf("plain request while BUSY: pslverr %b %b %b, SNAPSHOT %08h", error[0], error[1],
+                             error[2], rdata[2]));
+    wait_snapshot_valid();
+    expect_load_counts("copy of a clearing snapshot", held);
+    take_snapshot();
+    expect_load_counts("after a plain request while BUSY", 0);
+    held = 0;
+
+    // BUSY after a clearing request, with bit 2 reading 0
+    load_fault_event(expected);
+    held++;
+    write = '{1, 0, 0};
+    wdata = '{SNAPSHOT_CLEAR, 32'h0, 32'h0};
+    apb_back_to_back(2, write, address, wdata, rdata, error);
+    if (error[0] !== 1'b0 || error[1] !== 1'b0 || rdata[1] !== 32'h1)
+      report_error($sformatf("SNAPSHOT after a clearing request: %08h pslverr %b, expected BUSY alone",
+                             rdata[1], error[1]));
+    wait_snapshot_valid();
+    expect_load_counts("copy of a clearing snapshot", held);
+    take_snapshot();
+    expect_load_counts("after a clearing snapshot", 0);
+    held = 0;
+
+    // bit 2 without bit 0 requests nothing
+    load_fault_event(expected);
+    load_fault_event(expected);
+    held += 2;
+    expect_write(ADDR_SNAPSHOT, 32'h4, 0, "CLEAR without a request");
+    expect_read(ADDR_SNAPSHOT, 32'h2, 0, "SNAPSHOT after CLEAR without a request");
+    expect_read(ADDR_RETRIES, 32'h0, 0, "copy after CLEAR without a request");
+    expect_write(ADDR_SNAPSHOT, 32'hFFFF_FFFE, 0, "every bit but the request");
+    expect_read(ADDR_SNAPSHOT, 32'h2, 0, "SNAPSHOT after every bit but the request");
+    expect_read(ADDR_RETRIES, 32'h0, 0, "copy after every bit but the request");
+    idle(100);
+    take_snapshot();
+    expect_load_counts("after CLEAR without a request", held);
+
+    // an APB reset that withdraws a clearing request clears nothing
+    load_fault_event(expected);
+    held++;
+    take_snapshot();
+    expect_load_counts("before the APB reset", held);
+    clear_request_in_apb_reset(completed, apb_error);
+    if (completed && apb_error !== 1'b0)
+      report_error("clearing request before the APB reset answered pslverr");
+    $display("vxu_tb: clearing request %s before the APB reset acted", completed ? "completed" : "refused");
+    expect_read(ADDR_SNAPSHOT, 32'h0, 0, "SNAPSHOT after the APB reset");
+    expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN after the APB reset");
+    expect_write(ADDR_CHECK_EN, 32'h3B, 0, "checkers 2 and 6 off");
+    idle(50);
+    take_snapshot();
+    expect_load_counts("after a clearing request withdrawn by the APB reset", held);
+
+    // a clk reset clears every counter, but not by way of a snapshot
+    for (int n = 0; n < COUNTERS; n++)
+      expected[n] = 0;
+    expected[0] = held;
+    expected[2] = held;
+    take_snapshot();
+    expect_counts("before a clk reset", expected, last);
+    pulse_clk_reset(12);
+    idle(20);
+    take_snapshot();
+    expect_counts("after a clk reset", zero, 0);
+    held = 0;
+
+    // a clearing request during a clk reset is ignored
+    load_fault_event(expected);
+    load_fault_event(expected);
+    held += 2;
+    take_snapshot();
+    reset_over = 0;
+    fork
+      begin
+        pulse_clk_reset(400);
+        reset_over = 1;
+      end
+      begin
+        wait (rst_n === 1'b0);
+        #100.0;
+        expect_read(ADDR_RETRIES, 32'h0, 1, "RETRIES in a clk reset");
+        expect_write(ADDR_SNAPSHOT, SNAPSHOT_CLEAR, 0, "clearing request in a clk reset");
+        expect_read(ADDR_SNAPSHOT, 32'h0, 0, "SNAPSHOT after a clearing request in a clk reset");
+        if (reset_over)
+          report_error("the clearing request outlasted the clk reset");
+      end
+    join
+    held = 0;
+    idle(100);
+    expect_read(ADDR_SNAPSHOT, 32'h0, 0, "SNAPSHOT after the clk reset");
+    load_fault_event(expected);
+    load_fault_event(expected);
+    take_snapshot();
+    expect_load_counts("after a clearing request in a clk reset", 2);
+    load_fault_event(expected);
+    take_snapshot();
+    expect_load_counts("later after a clearing request in a clk reset", 3);
+    held = 3;
+
+    // Clearing snapshots at random moments of random traffic with load
+    // faults. Their copies add up to the retries that the bench saw.
+    take_snapshot(SNAPSHOT_CLEAR);
+    expect_load_counts("copy before random traffic", held);
+    retries_start = retries_seen;
+    faults_start = load_fault_retries;
+    snapshots = 0;
+    hold_percent = 30;
+    spurious_restart_per_mille = 5;
+    prog.random_program(2000, 25);
+    prog.store_all_written();
+    traffic_done = 0;
+    fork
+      begin
+        run_program(40000);
+        traffic_done = 1;
+      end
+      while (!traffic_done) begin
+        idle(prog.random_below(150));
+        take_snapshot(SNAPSHOT_CLEAR);
+        read_counts("clearing snapshot in random traffic", counts, read_last);
+        for (int n = 0; n < COUNTERS; n++)
+          sums[n] += counts[n];
+        snapshots++;
+      end
+    join
+    take_snapshot(SNAPSHOT_CLEAR);
+    read_counts("clearing snapshot after random traffic", counts, read_last);
+    for (int n = 0; n < COUNTERS; n++)
+      sums[n] += counts[n];
+    snapshots++;
+    for (int n = 0; n < COUNTERS; n++)
+      expected[n] = 0;
+    expected[0] = retries_seen - retries_start;
+    expected[2] = load_fault_retries - faults_start;
+    for (int n = 0; n < COUNTERS; n++)
+      if (sums[n] != expected[n])
+        report_error($sformatf("random traffic: %s copies add up to %0d over %0d clearing snapshots, %0d counted",
+                               counter_name[n], sums[n], snapshots, expected[n]));
+    if (snapshots < 10 || expected[0] < 20)
+      report_error($sformatf("random traffic: %0d clearing snapshots and %0d retries, too few", snapshots,
+                             expected[0]));
+    $display("vxu_tb: %0d clearing snapshots in random traffic, %0d retries", snapshots, expected[0]);
+    hold_percent = 20;
+    spurious_restart_per_mille = 0;
+
+    // A counter saturates after 65,535 retries, about 0.7 million cycles even
+    // with a LOAD that fails every attempt, so this part runs only on request.
+    if ($test$plusargs("saturate")) begin
+      retry_limit = 70000;
+      fixed_restart_delay = 0;
+      hold_percent = 0;
+      index = prog.append_load(0, 26, prog.random128(), 1, 0, 3);
+      prog.ops[index].fault_attempts = 65537;
+      run_program(2000000);
+      take_snapshot();
+      expect_load_counts("saturated", 16'hFFFF);
+      take_snapshot(SNAPSHOT_CLEAR);
+      expect_load_counts("copy of saturated counters", 16'hFFFF);
+      take_snapshot();
+      expect_load_counts("saturated counters after a clearing snapshot", 0);
+      load_fault_event(expected);
+      take_snapshot();
+      expect_load_counts("saturated counters counting again", 1);
+      retry_limit = 4;
+      fixed_restart_delay = -1;
+      hold_percent = 20;
+    end
+
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "every checker on");
+    prog.store_all_written();
+    run_program();
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   function automatic logic [63:0] seed_word_of(int seed_value);
@@ -2966,6 +3478,7 @@ module vxu_tb;
       "reset_clk": begin watchdog_cycles = 30000; test_reset_clk(); end
       "reset_apb": begin watchdog_cycles = 30000; test_reset_apb(); end
       "apb":       begin watchdog_cycles = 30000; test_apb(); end
+      "clear":     begin watchdog_cycles = $test$plusargs("saturate") ? 2000000 : 80000; test_clear(); end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     idle(20);
