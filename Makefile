@@ -21,6 +21,9 @@ SDC_FUNC := constraints/vxu_$(GRADE)_func.sdc
 DESIGN := design_$(GRADE).json
 endif
 CONFIG := signoff/$(NAME).toml
+# A metal-only change: the final layout is a released base, built again, with a patch of its spare
+# cells (eco/base.txt names the base).
+METAL := $(if $(wildcard eco/base.txt),1,)
 # the sign-off command's own folder for a whole run of the configuration
 SO := build/signoff/$(NAME)
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
@@ -42,8 +45,20 @@ include flow/reports.mk
 include model/model.mk
 include checks/checks.mk
 
-# checks run at every landing; the 1.1 GHz grade is synthesized, placed and judged early as well
-ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest place equivalence early check-floorplan check-floorplan-selftest early-1g1
+# checks run at every landing; the 1.1 GHz grade is synthesized, placed and judged early as well.
+# The spare cells are reported on the placed layout, and the 1.1 GHz grade's released base is built
+# again, matched to its digests and changed by its patch (base-check, patch-check and the
+# metal-only stage); the sign-off runs of the changed layout are not part of it.
+ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest review-clear \
+  review-clear-selftest place equivalence early check-floorplan check-floorplan-selftest spares-placed early-1g1 \
+  metal-1g1
+
+.PHONY: spares-placed metal-1g1
+spares-placed:
+	$(MAKE) --no-print-directory spares spares-selftest SPARES_DEF=$(B)/place/vxu.def
+
+metal-1g1:
+	$(MAKE) --no-print-directory GRADE=1g1 final
 
 .PHONY: early-1g1
 early-1g1:

@@ -421,7 +421,7 @@ Counters
 
 The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles later. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY, or while the ``clk`` domain is in reset, is ignored without an error.
 
-From release 1.4.1 a snapshot may also clear the counters. A write to SNAPSHOT with bits 0 and 2 set requests a clearing snapshot: at the ``clk`` edge that copies the counters, RETRIES, ERRORS_0 to ERRORS_6 and UNCORRECTABLE restart from zero, and an event at that edge counts from zero, so that the counter reads 1 after it. The copy holds the counts up to that edge, and the restarted counters every event after it, so that no event is lost or counted twice between two clearing snapshots. A saturated counter restarts as well. UNCORRECTABLE_LAST is copied and not cleared. Bit 2 without bit 0 requests nothing and clears nothing. A clearing request that is ignored (while BUSY, or while the ``clk`` domain is in reset) clears nothing, and neither does a request that an APB reset withdraws before the ``clk`` side has taken it; the ``clk`` side may still take the copy then, without clearing. A ``clk`` reset clears the counters as before. CLEAR is not stored for software: bit 2 reads 0.
+From release 1.4.1 a snapshot may also clear the counters. A write to SNAPSHOT with bits 0 and 2 set requests a clearing snapshot: at the ``clk`` edge that copies the counters, RETRIES, ERRORS_0 to ERRORS_6 and UNCORRECTABLE restart from zero, and an event at that edge counts from zero, so that the counter reads 1 after it. The copy holds the counts up to that edge, and the restarted counters every event after it, so that no event is lost or counted twice between two clearing snapshots. A saturated counter restarts as well. UNCORRECTABLE_LAST is copied and not cleared. Bit 2 without bit 0 requests nothing and clears nothing. A clearing request that is ignored (while BUSY, or while the ``clk`` domain is in reset) clears nothing, and neither does a request that an APB reset withdraws before the ``clk`` side has taken it; the ``clk`` side may still take the copy then, without clearing. A ``clk`` reset clears the counters as before. CLEAR is not stored for software: bit 2 reads 0. The ``clk`` side takes CLEAR as data held with the request, like the injection fields, which holds while ``clk`` runs at least four times as fast as ``apb_pclk`` (both speed grades run it ten or eleven times as fast).
 
 Error injection
 ~~~~~~~~~~~~~~~

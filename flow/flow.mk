@@ -82,7 +82,11 @@ cts: $(B)/cts/vxu.def
 route: $(B)/route/vxu.def
 eco: $(B)/eco/vxu.def
 final: $(B)/final/vxu.gds
+ifeq ($(METAL),)
 layout: cts route eco final views signoff/$(NAME).power.toml
+else
+layout: synth final views signoff/$(NAME).power.toml
+endif
 
 # Clock insertion and skew, one corner a session: $(1) database, $(2) output folder, $(3) extracted or not
 define clock_reports
@@ -110,11 +114,15 @@ $(B)/eco/vxu.def $(B)/eco/vxu.odb &: $(B)/route/vxu.odb flow/eco.tcl flow/chains
 	$(call stage,flow/eco.tcl,$(B)/flow/12_eco.log)
 	cat $(B)/eco/summary.txt
 
+ifeq ($(METAL),)
 $(B)/final/vxu.gds $(B)/final/vxu.def &: $(B)/eco/vxu.def flow/final.tcl flow/final_gds.py $(STAGE_INPUTS)
 	mkdir -p $(B)/final
 	$(call stage,flow/final.tcl,$(B)/flow/11_final.log)
 	$(MERGE_GDS) -rd def_file=$(B)/final/vxu.def -rd gds_file=$(B)/final/vxu.gds -r flow/final_gds.py > $(B)/final/gds.log 2>&1 || { tail -20 $(B)/final/gds.log; exit 1; }
 	tail -3 $(B)/final/gds.log
+else
+include flow/metal.mk
+endif
 
 # supply sources under the bumps, from the final DEF
 signoff/$(NAME).power.toml: $(B)/final/vxu.def flow/bumps.py

@@ -77,6 +77,11 @@ reason = "the injection fields are held while the request is high and taken on t
 
 [[crossing]]
 scheme = "qualified"
+from = ["spare_r2_c0_SDFHx1_0"]
+reason = "CLEAR (the spare flip-flop that the metal-only change of release 1.4.1 made the CLEAR register) changes only at a write that drops the snapshot request, and the clk side takes it only with the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_apb.gen_counter[*].snapshot_q", "u_apb.last_snapshot_q"]
 reason = "the snapshot is held until the next request and read only while VALID, which follows the synchronized acknowledge"
 
@@ -95,3 +100,15 @@ mode = "func"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# release 1.4.1: a metal-only change on release 1.4's layout, which build/base holds again as rebuilt
+# from the release's commit and matched to the digests in runs/base.csv
+# Layers that changed, and why: the changed nets and the clk reset's nets that lost their counter
+# loads were routed again on the signal layers M2 to M7, with their vias V1 to V6, and the new vias
+# to the spares' and counters' pins put pads on M1. M8, M9 and their vias V7 and V8, which carry
+# only the supply mesh, stay as they were.
+[frozen]
+start = "build/base/build/1g1/final/vxu.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only change of release 1.4.1: spare and tie cells rewired on M1 to M7 and their vias; cells, fill, pins, outline and the supply mesh on M8 and M9 kept"
