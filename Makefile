@@ -43,13 +43,14 @@ include flow/flow.mk
 include flow/views.mk
 include flow/reports.mk
 include model/model.mk
+include formal/formal.mk
 include checks/checks.mk
 
 # checks run at every landing; the 1.1 GHz grade is synthesized, placed and judged early as well.
 # The spare cells are reported on the placed layout, and the 1.1 GHz grade's released base is built
 # again, matched to its digests and changed by its patch (base-check, patch-check and the
 # metal-only stage); the sign-off runs of the changed layout are not part of it.
-ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest review-clear \
+ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest formal review-clear \
   review-clear-selftest place equivalence early check-floorplan check-floorplan-selftest spares-placed early-1g1 \
   metal-1g1
 
