@@ -275,7 +275,7 @@ The tag compare is therefore true whenever it is used.
 A probe in the mutated copy that reports a port 2 check arriving while another entry is staged never fired in any of the twelve runs.
 This includes a trial case of a decimal addition, a permute operation and a faulted addition issued back to back, in which the permute operation retires one cycle before the addition's check arrives.
 That case did not catch the mutant and was not kept.
-Like the stored-check mutants above, it cannot be seen at the ports, and it stays listed with this argument.
+Like the stored-check mutants above, it cannot be seen at the ports. The proof for mutant 109 below, the same change in the current draw, makes the argument exact.
 
 With the sweep in place, ``signoff run signoff/vxu.toml --only coverage,mutants --out build/signoff/mutants -j 3`` catches 30 of the 30 mutants over all modules and 15 of the 20 in control logic, against bars of 26 and 14.
 Mutants 4 and 29 are caught by the ``repair`` run.
@@ -319,12 +319,63 @@ With either change applied to every byte or entry of a copy of the RTL, all twel
 
 With the new tests the default draw catches 30 of 30 and 15 of 20, draw 2 catches 29 of 30 (two more are proved equivalent) and 18 of 20, and draw 3 catches 29 of 30 and 20 of 20.
 
+Proof for mutant 109
+~~~~~~~~~~~~~~~~~~~~
+
+The default draw on the RTL of commit 08f7b13 gives the same 30 of 30 and 15 of 20, with the survivors 91, 99, 102, 106 and 109.
+Mutant 109 is ``rtl/vxu_retire.v:173: 'check2_tag == tag_q' stuck at 1``, which turns ``check2_hit`` into ``check2_valid``.
+The draw was run without the ``apb`` run, which at that commit still expects address 0x038 to be unmapped and fails on the REVISION register.
+
+The mutant changes the design only in a cycle in which ``check2_valid`` is high and ``check2_tag`` differs from ``tag_q``.
+``make formal`` proves that no such cycle follows a reset, whatever the inputs.
+In every state that the slice can reach, the stuck compare therefore gives what the real one gives, and the mutated slice passes through the same states and drives the same outputs as the original.
+Mutant 109 is proved unreachable.
+The mutation check still counts it as a survivor, because its own proof leaves a mutant undecided after about a minute.
+
+The proof runs SymbiYosys with k-induction (Yices) on the whole slice as Yosys reads it, from the files in ``formal/``.
+The top holds ``rst_n`` low for the first three edges, which the synchronizer needs, and leaves every input free after that, further resets, ``scan_en`` and ``scan_mode`` included.
+The issue unit is not held to the dependent-issue rule either.
+The check results, the retirement parity, the repair's choice, the APB block's settings and the SRAM read data are left free too, so the proof holds whatever the data and whichever checks fail.
+The kit's clock gate is a latch and an AND, and a register behind it takes the gate's enable at the rising edge of ``clk``, so each gated register is read as a register with that enable on ``clk``.
+The RTL's own assertions are dropped, because the one on the dependent-issue rule holds only for an issue unit that keeps the rule.
+
+The target alone is not inductive.
+``formal/pipeline_ages.sv`` gives each entry's operation its age in cycles since its issue transfer and asserts 36 invariants alongside the target.
+Every allocated entry is at most 8 cycles old and older than the entry behind it, and its written and checked bits and the one pipe stage that holds it follow from its age.
+With them a two-step induction closes in about 7 seconds.
+This makes the timing argument for mutant 108 exact. An addition's check reaches port 2 in cycle 8, when every older entry has retired and its own entry is staged.
+
+=======================  ========================================  ==========================================================
+run                      design                                    result
+=======================  ========================================  ==========================================================
+``check2``               RTL as committed                          proved by two-step induction
+``check2_mutant``        RTL with mutant 109                       proved
+``check2_cover``         RTL as committed                          both covers reached in cycle 11 (a port 2 check for the
+                                                                   staged entry, and checks on both ports in one cycle)
+``check2_no_reset``      no power-up reset                         fails in cycle 0, in a state with a port 2 check for an
+                                                                   entry that is not staged
+``check2_early_check``   the add pipe's check one cycle early,     fails in cycle 11, where the second of two additions
+                         judged only while an entry is staged      issued back to back has its check arrive while the first
+                                                                   is staged and retiring
+``check2_stage_gate``    the gate of the retirement register's     fails in cycle 11, where a lone addition is staged with
+                         tag open only when the next entry is      the gate closed and its tag not loaded
+                         written
+=======================  ========================================  ==========================================================
+
+``make formal`` runs all six in about 70 seconds and passes only when the first three pass and the last three break the target assertion.
+It is part of ``make ci``.
+The early check reaches the case that the mutant would act on, since the mutant would take the second addition's errors into the first one's decision, and a fault in the second would flush the first instead of retiring it.
+The stage gate shows that the gated registers keep their enables in the proof, because a model that clocked them in every cycle would load the tag anyway.
+The preparation stops when a wire to be left free is missing or a register is left on a gated clock, and both stops were seen on a damaged copy of its script.
+The proof covers the RTL only, and the netlists are held to it by the equivalence checks.
+
 Models
 ------
 
 The issue-to-retire ordering, the flush on a failed check and the recovery handshake were model-checked before the working file was written.
 "Lousada-VXU model checking" describes the protocol model and the pipeline model, their properties and the counterexamples that each design decision removes.
 ``make model`` builds and runs both.
+``make formal`` runs the RTL proof for mutant 109 (see Mutants) with its failing variants.
 
 Sign-off checks
 ---------------
