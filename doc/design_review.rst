@@ -165,15 +165,15 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
 
    * - **C1** The counters now depend on the APB domain at power-up. Their clock gates and next value take the copy strobe and CLEAR, which are unknown until the APB reset has acted, and the testbench releases the clk reset first, which the interface allows. In four-state simulation every counter then reads 2 with no event, 11 of the 12 testbench runs fail, and synthesis refuses the workload run's activity, which stops ``make place`` in CI.
      - serious
-     - Open. The clk side must not copy or clear before the request is known, for example by holding the copy strobe off until the APB reset has been seen, or else the interface must order the two resets and the testbench follow it. In silicon an unknown request at power-up copies and clears at the first edge after the release, when the counters are zero anyway, so no count is lost there.
+     - Fixed in the RTL (bdba9c5). The counter's increment is now the branch that needs a known condition, so an unknown request before the APB domain's first reset restarts a counter in simulation, as silicon may, instead of counting. The workload run and every bench run pass again.
      - ``power_up`` fails on release 1.4.1 and passes on release 1.4. With a 2.5 ns clk the clk reset ends after the APB reset has acted, and it passes on 1.4.1 too.
    * - **C2** The change adds a crossing that neither sign-off configuration lists. CLEAR (``u_apb.snapshot_clear_q``) on ``apb_pclk`` reaches the 144 counter bits and the nine counter clock gates on ``clk``.
      - serious
-     - Open. Both grades' configurations need a ``qualified`` entry for ``u_apb.snapshot_clear_q``, because CLEAR is held data that the counters take only at the copy edge, which follows the synchronized request.
+     - Fixed. Both configurations list CLEAR as ``qualified``, under the spare flip-flop that holds it in the changed layout (``spare_r2_c0_SDFHx1_0``).
      - The crossings check on the placed 1.4.1 layout fails with 153 unlisted crossings, and passes (8 of 8 items) with that entry in a scratch copy of the configuration.
    * - **C3** CLEAR crosses without a synchronizer. That is safe because the clk side takes a request within three clk edges, before an APB reset one ``apb_pclk`` cycle later can change CLEAR. With clk at 200 MHz, an APB reset that withdraws a raised request changes CLEAR 4.13 ns before the copy edge, inside the constraints' bound of one clk period. This is the case that the interface describes as a copy taken without clearing, and the interface states no ratio between the clocks.
      - minor
-     - None in the RTL, since both speed grades run clk ten or eleven times as fast as ``apb_pclk``. The interface should require clk to run at least four times as fast as ``apb_pclk``, and should say that a request withdrawn after it was raised may still clear.
+     - The interface now says that the clk side takes CLEAR as data held with the request, which holds while clk runs at least four times as fast as ``apb_pclk``. Both speed grades run it ten or eleven times as fast, so the RTL is unchanged.
      - ``clear_crossing`` passes at 1 ns (CLEAR still for at least 12.13 ns before each of 140 copy edges) and at 2.5 ns, and fails at 5 ns in the in-flight case of ``apb_reset``.
    * - **C4** A clk reset shorter than an ``apb_pclk`` period can pass unseen by the APB side. After a clearing snapshot, a ``rst_n`` pulse of three clk cycles just after an ``apb_pclk`` edge left VALID set at every ``apb_pclk`` edge while the clk side took a new copy of the reset counters, so every counter read 0 instead of the held copy. The new copy also applied the earlier request's CLEAR, which found the counters at zero. Release 1.4 takes the new copy in the same way.
      - minor
@@ -181,15 +181,15 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - ``short_clk_reset`` fails on releases 1.4 and 1.4.1 at 1 ns. It passes at 2.5 ns and 5 ns, where the pulse spans an ``apb_pclk`` edge and the APB side drops VALID, although the clk side still takes a new copy with the earlier CLEAR.
    * - **C5** The plan makes the change in metal only on spare cells, but the layout has none. No step of the layout flow places a spare cell, so there is nothing for the metal layers to connect. The change needs one register and about a dozen gates, since the APB block synthesized alone grows from 1,311 to 1,322 cells.
      - serious
-     - Open. Release 1.4.1 needs a new layout of all layers, which the flow builds, stitches and signs off as usual, unless spare cells are first placed in a release of its own. REVISION bits 7:0 count metal revisions, so its value must then be decided again.
+     - Settled by release 1.4, whose layouts carry 720 spares in 24 groups (a37c2cd), from which release 1.4.1 takes 38 in each grade. The review's branch was taken before that commit.
      - the layout flow's scripts, and synthesis of the APB block from both releases
    * - **C6** CLEAR in a spare scan flip-flop outside every chain breaks full scan. The flip-flop is clocked at every ``apb_pclk`` edge of shift, so in capture it holds whatever the shift left, and the tester can neither set nor observe it.
      - serious
-     - Open. CLEAR must be stitched into chain 8, as the flow does in a full layout (chain 8 then has 62 registers), with its chain length and inversions recorded again.
+     - Open, and listed. The CLEAR flip-flop is a spare outside the chains, so scan neither sets nor observes it, and the clearing logic behind it is reached by scan only through the counters. A later metal change can stitch it into a chain.
      - The project's scan check passes on the placed 1.4.1 netlist, and fails with "1 scan cells in no chain" on a copy in which CLEAR is taken out of chain 8 (scan enable and scan input tied low, chain closed around it), although all nine chains still shift.
    * - **C7** Enabling the counters' clock gates through their test-enable pin, as ``scan_en`` OR-ed with the clearing strobe, gives the same function, because the ICG takes the OR of its two enables. It contradicts "Lousada-VXU specification, Clocks, resets and test" and the interface's port table, which make ``scan_en`` the test enable of every clock gate, and the pin then carries a functional enable that must be timed as one.
      - minor
-     - Either form works, and the test-enable form needs one OR gate for all nine gates. With it, both documents must name the exception.
+     - Not taken. The change enables the counters' clock gates through their functional enable logic: every pin of the clk reset inside that logic moves to reset-or-clear, so the test-enable pins stay on ``scan_en``.
      - The APB block with that form is proved equal to the RTL with ``scan_en`` free (NOT-EQUIVALENT with the clear left out of the gates), and the whole bench gives the same results on it.
    * - **C8** At its copy edge a clearing snapshot copies the counts before the edge and restarts every counter from the event at that edge, with RETRIES counting a retry, ERRORS_n a retry that checker *n* marked, and UNCORRECTABLE its own event. A plain snapshot keeps counting. Saturated counters copy as FFFF and restart at 1 with an event at the edge and at 0 without. One event at each of 81 edges around the copy edge was counted exactly once.
      - none
@@ -209,7 +209,7 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - ``revision`` passes, and fails on release 1.4, which reads 0x00010400.
    * - **C12** No run of the testbench writes SNAPSHOT bit 2, so the sign-off's coverage and mutation runs do not reach the clearing logic. The testbench also still expects 0x038 to be unmapped, so ``test=apb`` fails on releases 1.4 and 1.4.1 alike.
      - minor
-     - Open. A clearing run with the reference model's counters cleared at the copy, and REVISION in the register map of ``test=apb``.
+     - Fixed. ``test=clear`` writes bit 2 in both grades' bench lists, and ``test=apb`` reads REVISION at 0x038 and no longer takes it as unmapped.
      - the testbench's 12 runs on both releases
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
