@@ -242,11 +242,18 @@ def main():
         driven = drivers(cells)
         registers = defaultdict(list)
         macro_pins = defaultdict(int)
+        spare_registers = 0
         for instance, (cell_type, pins) in cells.items():
             if REGISTER_CELL.match(cell_type):
                 if "CLK" not in pins:
                     raise NetlistError(f"register {instance} ({cell_type}) has no CLK pin")
-                root, gated = trace(pins["CLK"][0], ports, aliases, driven)
+                # an unused spare flip-flop's clock pin is on its group's tie net
+                clock_net = pins["CLK"][0]
+                if instance.startswith("spare_r") and driven.get(clock_net, ("",))[0] == "other" \
+                        and driven[clock_net][2].startswith("TIELO"):
+                    spare_registers += 1
+                    continue
+                root, gated = trace(clock_net, ports, aliases, driven)
                 registers[root].append((instance, gated))
             for pin in MACRO_CLOCK_PINS:
                 if pin in pins:
@@ -299,7 +306,7 @@ def main():
         missing_count = sum(ungated[group] for group in missing)
         fail(f"{len(missing)} ungated {CLOCK} register groups ({missing_count} registers) have no reason: "
              f"{', '.join(missing[:8])}{' ...' if len(missing) > 8 else ''}")
-    print(f"clock_gating: PASS, {share:.1f}% of {len(clock_registers)} {CLOCK} registers behind a clock gate, "
+    print(f"clock_gating: PASS, {spare_registers} unused spare flip-flops left out, {share:.1f}% of {len(clock_registers)} {CLOCK} registers behind a clock gate, "
           f"{len(ungated)} ungated groups ({ungated_count} registers) each with a reason")
 
 
