@@ -54,6 +54,26 @@ The grade's insertion in its integration SDC is 252.1 ps for ``clk`` at SS (maxi
 Its tree spans 234.8 to 283.6 ps at SS (48.8 ps of skew) and 140.0 to 169.2 ps at FF (29.3 ps) over the 5,731 ``clk`` sinks, by the route stage's clock report.
 A core that takes either grade therefore places and connects it in the same way, and only its timing views and its clock spine's early delivery follow the grade.
 
+Releases 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays both grades out again with 720 spare cells and the REVISION register, at the same outline, pins and edge straps, and its LEF is the same as release 1.3's in each grade.
+Release 1.4.1 is a metal-only change of release 1.4 in each grade: the same cells and fill in the same places, the same pins and outline and the same supply mesh on M8 and M9, with 38 spares rewired on M1 to M7.
+A core that took release 1.4 keeps its placement of the block and every connection to it, and takes new timing views and the new GDS.
+The views of release 1.4.1 against those of release 1.4, both built from the release commits (make views), compare as follows in both grades.
+
+==================  ==================================================================================
+view                release 1.4.1 against release 1.4
+==================  ==================================================================================
+LEF                 the same file, byte for byte
+GDS                 the same cells and fill, new wires and vias on M1 to M7 and V1 to V6
+netlist             the spares that the change uses are connected, and REVISION bit 0 reads its TIEHI
+SPEF SS, FF         differ on the rerouted nets
+Liberty SS, FF      differ by the insertion, under 1 ps
+SDC func, shift     the same budgets; the insertion differs by under 1 ps (``clk`` 252.8 against 252.9 ps at
+                    SS in the 1.1 GHz grade, 270.8 against 271.3 ps in the 1.0 GHz grade)
+==================  ==================================================================================
+
 The SRAM macro
 ~~~~~~~~~~~~~~
 

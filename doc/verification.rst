@@ -37,6 +37,9 @@ run                        what it exercises
 =========================  ===========================================================================================
 
 The ``workload`` run prints the figure ``ops_per_1000_cycles``, which must be 1000.
+It also prints the steady window, over which the sign-off command takes power: 1,000 cycles from cycle 560 in both speed grades (560 to 1,560 ns at 1.0 GHz, 509 to 1,418 ns at 909 ps), so both grades' power is taken over the same cycles.
+Until release 1.3 the window began 400 cycles after the program's start, which the resets' timing put at cycle 544 in the 1.0 GHz grade and 554 in the 1.1 GHz grade; the run now fails if the program starts later than 400 cycles before cycle 560.
+On release 1.4's layouts the workload draws 48.34 mW at 1.0 GHz (signoff-16) and 53.69 mW at 1.1 GHz (signoff-15) over that window.
 ``make bench`` runs all twelve through the sign-off command, and ``make function`` adds the mutation runs.
 The sign-off command allows twelve runs at most, so the error-injection sweep is part of ``errors`` rather than a run of its own, and one ``random`` run plays both seeds to make room for ``clear``.
 
@@ -155,6 +158,14 @@ The cheapest legal way we found is one LOAD whose data fails on every attempt, w
 With ``+saturate`` the run adds 65,537 such retries and checks that RETRIES and ERRORS_1 read 0xFFFF, that a clearing snapshot copies 0xFFFF and restarts both at 0, and that they count again.
 That part takes 675,000 cycles, 9 s in the simulator and about a minute in the sign-off command's build, so it stays out of the sign-off runs, which therefore never saturate a counter.
 The whole run takes about 19,000 cycles without it.
+
+Review bench for the clearing snapshot
+--------------------------------------
+
+``tests/vxu_clear_review_tb.sv`` is the review's own bench for release 1.4.1's clearing snapshot, with the directed tests of review rows C1 to C12 (power-up, the copy edge, saturation, BUSY, back-to-back requests, both resets, CLEAR's crossing and REVISION).
+``make review-clear`` runs it and passes only while exactly the tests in ``tests/vxu_clear_review.misses`` fail.
+That list holds ``short_clk_reset`` (row C4), a clk reset of three cycles that the APB side does not see, which release 1.4 shows as well and the interface does not rule out.
+``make review-clear-selftest`` runs the bench on ten damaged copies of ``vxu_apb.v`` and on the release 1.4 RTL, and each must fail the tests that its case names; all eleven do.
 
 Mutants
 -------

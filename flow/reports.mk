@@ -118,3 +118,16 @@ spares-selftest: $(SPARES_DEF) flow/spares_report.py
 	else \
 	  echo "spares-selftest: a 15 um limit was not refused"; tail -3 $(B)/reports/spares_selftest.txt; exit 1; \
 	fi
+
+# spare cells on the final layout, those that the grade's patch uses in red
+.PHONY: picture-spares
+picture-spares: $(B)/final/vxu.def flow/picture_spares.tcl
+	mkdir -p $(B)/reports
+	rm -f $(B)/reports/spares.png
+	QT_QPA_PLATFORM=offscreen picture_def=$(B)/final/vxu.def picture_png=$(B)/reports/spares.png \
+	  picture_patch=$(wildcard eco/clear_$(NAME).patch) \
+	  timeout 600 openroad -gui -no_splash flow/picture_spares.tcl > $(B)/reports/picture_spares.log 2>&1 \
+	  || { tail -20 $(B)/reports/picture_spares.log; exit 1; }
+	grep '^picture_spares:' $(B)/reports/picture_spares.log
+	grep -q '^picture_spares: wrote' $(B)/reports/picture_spares.log && test -s $(B)/reports/spares.png
+	cp $(B)/reports/spares.png doc/images/$(NAME)_spares.png
