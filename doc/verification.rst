@@ -177,6 +177,7 @@ The draw holds two mutants of the new read enables, the lookup's miss inverted (
 Mutant 10 of this draw, the write clock of one macro inverted, is caught by the ``loadstore`` run, where the same change in an earlier draw survived (mutant 9 below).
 Coverage in the same run is 99.6% of lines and 99.1% of branches.
 The errors run sweeps faults of targets 2 to 5 over all 16 working-file entries and the reset runs pulse each reset in test mode, which killed the earlier survivors on an entry's injected flag, on an entry's check port and on both reset bypasses.
+Mutant 94 (in ``vxu_retire``, the synchronized ``clk`` reset left out of the retirement decision) was caught by ``reset_clk`` only when a random retirement fell in the first cycle of a reset, and the run now ends with a sweep of 24 resets that places the reset's first edge at every cycle from the issue to the retirement of a LOAD, an addition, a PERM and a STORE in each thread, checks that the ports stay quiet and reads each destination register back after the release, which fails the mutant at 1.0 ns and at 909 ps.
 
 In the draw on the RTL before clock gating (commit a30d390), five survivors remained, and none of them changes a port under legal stimulus.
 The draw on the gated RTL gives the same kinds under other numbers (98, 91 and 101, 105), which the white-box checks below catch as well.

@@ -453,6 +453,7 @@ module vxu_tb;
 
   int        attempts [PROGRAM_SIZE];
   int        transfer_edge [PROGRAM_SIZE];
+  int        completion_edge [PROGRAM_SIZE];
   bit        faulty_attempt [PROGRAM_SIZE];
 
   // issue engine
@@ -542,6 +543,12 @@ module vxu_tb;
   int        resets_seen = 0;
   int        completion_at_reset [8];
   int        transfers_at_release = 0;
+
+  // Edge of a clk reset, counted from the fall of rst_n, from which the
+  // outputs must be quiet (issue_ready from the edge before). The reset
+  // sweep drops rst_n at a known phase and holds the ports to the exact
+  // cycle, while the other runs allow one edge more.
+  int        reset_quiet_edge = 5;
 
   // load port slots indexed by the data edge
   bit        slot_pending [SLOTS];
@@ -811,6 +818,7 @@ module vxu_tb;
         report_error($sformatf("%s completed %0d cycles after issue, earlier than the pipe allows",
                                prog.describe(index), cycle - transfer_edge[index]));
     end
+    completion_edge[index] = cycle;
     complete_pointer++;
     completions++;
     last_progress = cycle;
@@ -903,7 +911,7 @@ module vxu_tb;
     end
 
     // issue_ready low from the cycle after the synchronized reset takes effect
-    if (rst_n === 1'b0 && clk_low_edges >= 4 && sampled_issue_ready !== 1'b0)
+    if (rst_n === 1'b0 && clk_low_edges >= reset_quiet_edge - 1 && sampled_issue_ready !== 1'b0)
       report_error($sformatf("issue_ready %b %0d edges into a clk reset", sampled_issue_ready, clk_low_edges));
     if (rst_n === 1'b0 && clk_low_edges >= 3 && clk_low_edges <= 4 && sampled_complete_valid === 1'b1 &&
         resets_seen < 8)
@@ -924,7 +932,7 @@ module vxu_tb;
       load_fault_retries = 0;
     end
 
-    clk_quiet = (rst_n === 1'b0 && clk_low_edges >= 5) ||
+    clk_quiet = (rst_n === 1'b0 && clk_low_edges >= reset_quiet_edge) ||
                 (rst_n === 1'b1 && release_pending && clk_high_edges <= 2);
     if (clk_quiet && {sampled_issue_ready, sampled_complete_valid, sampled_retry_valid, sampled_store_valid} !== 4'b0000)
       report_error($sformatf("outputs active in clk reset: issue_ready %b complete_valid %b retry_valid %b store_valid %b",
@@ -2634,6 +2642,108 @@ module vxu_tb;
     clk_resets_done = 1;
   endtask
 
+  // reset sweep
+  localparam int SWEEP_OPS = 4;
+
+  int sweep_retire [SWEEP_OPS];
+  int sweep_resets = 0;
+  int sweep_lost = 0;
+
+  // A LOAD paces the sequence, and an addition, a PERM and a STORE follow it
+  // at planned distances. The PERM waits behind the addition and the STORE
+  // behind the PERM, so the four retire at distinct edges.
+  function automatic int append_sweep_sequence(int thread);
+    int first;
+    first = prog.append_load(thread, 26, prog.random128());
+    void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), thread, 27, 1, 2, 0, 2, 1));
+    void'(prog.append(prog.opcode_of(CLASS_PERM), thread, 28, 3, 4, 5, 1, 1));
+    void'(prog.append_store(thread, 29, 1, 1));
+    return first;
+  endfunction
+
+  // fresh old values in the sequence's registers
+  task automatic prepare_sweep_registers(int thread);
+    for (int r = 27; r <= 29; r++)
+      void'(prog.append_load(thread, 5'(r), prog.random128()));
+    run_program();
+  endtask
+
+  // One reset whose first edge E (the synchronized reset's) lies offset
+  // cycles after the LOAD's transfer. Every operation that retires at E or
+  // before must complete and the rest are lost. The lost ones are not
+  // reissued, so the STOREs after the release read each register as the
+  // completed operations left it.
+  task automatic reset_sweep_step(int thread, int offset);
+    int first;
+    int reset_edge;
+    int expected;
+
+    prepare_sweep_registers(thread);
+    first = append_sweep_sequence(thread);
+
+    // rst_n falls two edges ahead of E
+    while (attempts[first] == 0) begin
+      @(posedge clk);
+      #(period_ns * 0.43);
+    end
+    reset_edge = transfer_edge[first] + offset;
+    while (cycle < reset_edge - 2) begin
+      @(posedge clk);
+      #(period_ns * 0.43);
+    end
+    if (cycle != reset_edge - 2)
+      report_error($sformatf("reset sweep: rst_n falls after cycle %0d, planned %0d", cycle, reset_edge - 2));
+    rst_n = 1'b0;
+    clk_reset_fall = $realtime;
+
+    // completions, after the monitor's rewind
+    while (clk_low_edges < 6) begin
+      @(posedge clk);
+      #(period_ns * 0.43);
+    end
+    expected = 0;
+    for (int i = 0; i < SWEEP_OPS; i++)
+      if (sweep_retire[i] <= offset)
+        expected++;
+    if (complete_pointer - first != expected)
+      report_error($sformatf("reset %0d cycles after %s: %0d of %0d operations completed, expected %0d",
+                             offset, prog.describe(first), complete_pointer - first, SWEEP_OPS, expected));
+
+    // read back instead of reissuing
+    sweep_lost += first + SWEEP_OPS - complete_pointer;
+    for (int i = complete_pointer; i < prog.length; i++)
+      attempts[i] = 0;
+    prog.length = complete_pointer;
+    for (int r = 26; r <= 28; r++)
+      void'(prog.append_store(thread, 5'(r)));
+
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.27);
+    rst_n = 1'b1;
+    clk_reset_rise = $realtime;
+    sweep_resets++;
+  endtask
+
+  // The retirement edges come from a run of the sequence without a reset.
+  // The resets then take E from the addition's transfer to the edge after
+  // the STORE's retirement, so that each operation is caught in every stage,
+  // staged and checked at the head included.
+  task automatic reset_sweep(int thread);
+    int first;
+    reset_quiet_edge = 4;
+    prepare_sweep_registers(thread);
+    first = append_sweep_sequence(thread);
+    run_program();
+    for (int i = 0; i < SWEEP_OPS; i++)
+      sweep_retire[i] = completion_edge[first + i] - 1 - transfer_edge[first];
+    $display("vxu_tb: reset sweep thread %0d: retirements %0d, %0d, %0d and %0d cycles after the LOAD",
+             thread, sweep_retire[0], sweep_retire[1], sweep_retire[2], sweep_retire[3]);
+    for (int offset = 2; offset <= sweep_retire[SWEEP_OPS - 1] + 1; offset++)
+      reset_sweep_step(thread, offset);
+    run_program();
+    reset_quiet_edge = 5;
+  endtask
+
   task automatic test_reset_clk();
     int stream_start;
     int faulty;
@@ -2693,6 +2803,16 @@ module vxu_tb;
     prog.store_all_written();
     run_program();
     check_load_fault_counters("after clk resets");
+
+    // a reset at every stage of a short sequence
+    sweep_resets = 0;
+    sweep_lost = 0;
+    reset_sweep(0);
+    reset_sweep(1);
+    $display("vxu_tb: reset sweep: %0d resets, %0d operations lost", sweep_resets, sweep_lost);
+    if (sweep_resets < 20 || sweep_lost == 0)
+      report_error($sformatf("reset sweep: %0d resets and %0d operations lost, too few", sweep_resets, sweep_lost));
+    check_load_fault_counters("after the reset sweep");
   endtask
 
   task automatic test_reset_apb();
@@ -3423,6 +3543,7 @@ module vxu_tb;
       attempts[i] = 0;
       faulty_attempt[i] = 0;
       transfer_edge[i] = 0;
+      completion_edge[i] = 0;
     end
     for (int k = 0; k < SWEEPS; k++)
       for (int i = 0; i < WF_DEPTH; i++)
