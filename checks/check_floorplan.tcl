@@ -321,11 +321,15 @@ proc first_stage {inst domain} {
   expr {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL" && [clock_domain $driver] ne $domain}
 }
 
+# Spare flip-flops stay out of the chains; they are counted apart.
 set scan_cells {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_r* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     dict set scan_cells [$inst getName] 0
   } elseif {[string match DFF* $master]} {
     lappend plain_flops [$inst getName]
@@ -376,7 +380,7 @@ for {set index 0} {$index < $clk_chains + $apb_chains} {incr index} {
     "$label has $length cells and $inverters inversions as recorded ([expr {[dict exists $recorded $index] ? [dict get $recorded $index] : {none}}])"
 }
 set left [llength [lsearch -all [dict values $scan_cells] 0]]
-check scan {$left == 0} "every scan flip-flop is on a chain ($left are not)"
+check scan {$left == 0} "every scan flip-flop but the $spare_flops spares is on a chain ($left are not)"
 check scan {[dict get $domain_count clk] == $clk_chains && [dict get $domain_count apb_pclk] == $apb_chains} \
   "[dict get $domain_count clk] clk chains and [dict get $domain_count apb_pclk] apb_pclk chains"
 

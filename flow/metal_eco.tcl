@@ -138,9 +138,14 @@ unset_case_analysis [get_ports scan_en]
 puts [format "metal_eco: setup %.1f ps, hold %.1f ps; through the changed nets setup %.1f ps, hold %.1f ps" \
   $setup $hold $changed_setup $changed_hold]
 
+check_placement
+check_supply
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $out_dir/vxu.odb
 write_def $out_dir/vxu.def
-write_verilog -remove_cells [list $tap_master] $out_dir/vxu.v
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out_dir/vxu.v
 set summary [open $out_dir/summary.txt w]
 puts $summary "nets_created $created"
 puts $summary "pins_moved $moved"
