@@ -10,6 +10,7 @@ The rows Q0 to Q5 are the items of release 1.3, the 1.1 GHz speed grade, each wi
 Release 1.4.1 adds the clearing snapshot (SNAPSHOT bit 2) and reads 0x00010401 in REVISION.
 The change was reviewed from the specification and the change alone, together with its implementation plan: metal only on spare cells, CLEAR in a spare scan flip-flop outside the chains, and the counters' clock gates possibly enabled through their test-enable pin.
 The rows C1 to C12 are its findings, each with the test of ``tests/vxu_clear_review_tb.sv`` or the run that shows it.
+The rows T1 to T10 are the items of releases 1.4 and 1.4.1 (spare cells, REVISION and the first metal-only change), each with the run that settles it.
 Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
 
 .. list-table::
@@ -211,6 +212,46 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - minor
      - Fixed. ``test=clear`` writes bit 2 in both grades' bench lists, and ``test=apb`` reads REVISION at 0x038 and no longer takes it as unmapped.
      - the testbench's 12 runs on both releases
+   * - **T1** A metal-only change had no way to tell software which layout it runs.
+     - minor
+     - REVISION at 0x038 (bits 23:16 major, 15:8 minor, 7:0 metal), each bit on a tie cell of its own beside the read multiplexer, kept through synthesis (one load a tie) and layout. Release 1.4 reads 0x00010400.
+     - ``test=apb`` (value, no slave error, writes ignored, after either reset and inside a clk reset), equiv and rtl in signoff-15 and signoff-16
+   * - **T2** Neither layout had spare cells.
+     - serious
+     - The spare plan from release 1.3's layouts alone (the specification's section "Spare cells and the REVISION register"): 720 spares of 14 kinds by the logic's mix and 48 ties in 24 groups on a grid, placed after global placement and fixed. ``make spares`` fails beyond 25 um.
+     - ``make spares`` in signoff-15 and signoff-16 (20.2 um worst), ``spares-selftest``
+   * - **T3** Both grades needed a new base with every limit and goal held, and a way to show later that a rebuild is that base.
+     - serious
+     - Both grades laid out again at the same outline, pins and straps. runs/base.csv holds the SHA-256 of each grade's final DEF and GDS, and the GDS carries no dates, so a rebuild gives the same bytes.
+     - signoff-15, signoff-16; the base rebuilt by release 1.4.1's closing runs matched both digests (base-check)
+   * - **T4** Release 1.4 had to be closed from one clean checkout.
+     - serious
+     - ``make GRADE=1g1 signoff`` and ``make signoff`` with ``--record``, then the release run. The clock-gating own check failed on the first unused spare flip-flop, whose clock pin is tied; it now leaves them out (a22f21b) and passes on both 1.4 layouts.
+     - signoff-15 (PASS), signoff-16 (OPEN, power goal alone), release-6 (PASS, release true)
+   * - **T5** Once a counter saturates it tells nothing until the whole slice is reset.
+     - minor
+     - Release 1.4.1: SNAPSHOT bit 2 (CLEAR) with bit 0 clears the counters at the copy edge, the event at that edge counted from zero. Specification, interface, RTL and the testbench's ``clear`` run (written from the specification), then the review C1 to C12.
+     - ``test=clear``, ``make review-clear`` and its self-test
+   * - **T6** The change had to be made in metal alone, from the spares.
+     - serious
+     - ``eco/clear_patch.py`` maps it onto 38 spares of each grade and moves REVISION bit 0 to a TIEHI; the metal-only stage routes only the touched nets. No cell is added, moved or resized, and no fill moves.
+     - frozen check in signoff-19 and signoff-20 (0 cells added, removed, resized or moved; 95 and 220 nets routed again; M8, M9, V7, V8, pins and outline unchanged)
+   * - **T7** Release 1.4.1 had to be signed off on the rebuilt base.
+     - serious
+     - The same commands from one clean checkout of a84f9ba, which rebuilds each base from edcaf9c, checks its digests and its patch, and applies it. The first closing runs (signoff-17, signoff-18 on a22f21b) found mutant 94 surviving by chance and fill cells in the changed netlist; e7bf808 (a reset sweep in ``reset_clk``) and a84f9ba fixed both.
+     - signoff-19, signoff-20, release-7
+   * - **T8** Mutant 109 (the add pipe's check tag compare in retirement stuck at 1) survived the bench.
+     - minor
+     - ``make formal`` proves by k-induction that after a reset the add pipe's check port carries only the staged entry's tag, so the mutant changes no output; the proof fails as it should on three broken variants. The mutation check still counts it as a survivor.
+     - ``make formal`` (in CI), "Lousada-VXU verification, Proof for mutant 109"
+   * - **T9** The two grades weighed power over different cycles (from 544 and 554).
+     - minor
+     - The workload's steady window starts at cycle 560 in both grades.
+     - ``test=workload``; 48.34 and 53.69 mW on the same cycles (signoff-16, signoff-15)
+   * - **T10** The documents had to cover both releases and the next change.
+     - minor
+     - README status per grade and release, the spare plan and REVISION in the specification, the views between 1.4 and 1.4.1 in the integration notes, and the runbook "Lousada-VXU metal-only changes".
+     - this table and runs/release.rst
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

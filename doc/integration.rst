@@ -60,7 +60,7 @@ Releases 1.4 and 1.4.1
 Release 1.4 lays both grades out again with 720 spare cells and the REVISION register, at the same outline, pins and edge straps, and its LEF is the same as release 1.3's in each grade.
 Release 1.4.1 is a metal-only change of release 1.4 in each grade: the same cells and fill in the same places, the same pins and outline and the same supply mesh on M8 and M9, with 38 spares rewired on M1 to M7.
 A core that took release 1.4 keeps its placement of the block and every connection to it, and takes new timing views and the new GDS.
-The views of release 1.4.1 against those of release 1.4, both built from the release commits (make views), compare as follows in both grades.
+The views of release 1.4.1's closing runs (signoff-19, signoff-20) against those of release 1.4's (signoff-15, signoff-16) compare as follows in both grades.
 
 ==================  ==================================================================================
 view                release 1.4.1 against release 1.4

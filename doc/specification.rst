@@ -418,7 +418,12 @@ The gates and ties are kept from repair and sizing.
 The flip-flops are left free, because the tree builder stops on a kept flip-flop, and their clock pins are tied like their other inputs, so the tree builder never sees them.
 The spare flip-flops are in no scan chain, and the scan and clock-tree checks leave them out while their clock pins are tied.
 
-REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400.
+Release 1.4.1 adds the clearing snapshot ("Lousada-VXU interface", Counters).
+SNAPSHOT bit 2 is loaded into a CLEAR register in the APB domain by the write that requests the snapshot, and an APB reset clears it with the request, so it is held whenever the request is up.
+The ``clk`` side takes it as qualified data at the copy edge, which follows the synchronized request, and then loads every counter with its event at that edge instead of the count plus one and enables the counters' clock gates.
+In the layout CLEAR is a spare flip-flop on the request's ``apb_pclk`` leaf, outside the scan chains, and the counters' clearing is made by moving every pin of the ``clk`` reset in their next-state and enable logic to reset-or-clear, with one AOI22 a counter for bit 0 ("Lousada-VXU metal-only changes", Steps).
+
+REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400 and release 1.4.1 reads 0x00010401.
 Each of the 24 bits is driven by its own tie cell (``u_apb.u_revision.gen_bit[n]``) beside the APB read multiplexer.
 Synthesis keeps the tie cells, so no constant is folded into the multiplexer, and each tie output has exactly one load in the read logic.
 A metal-only change flips a bit by moving that load to a tie cell of the other kind, such as another REVISION bit's tie or a spare group's TIEHI.

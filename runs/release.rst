@@ -197,3 +197,143 @@ DRC, LVS, routing                      pass, 0 router violations    pass, 0 rout
 Both builds ran in about 38 minutes side by side, and release-5 in about 22; the sign-off command's runs took most of each.
 release-5 gives release 1.3 its sign-off: the 1.1 GHz grade passes every check with the release's bars, its goals among them, at commit 0513c85.
 The 1.0 GHz grade's configuration, layout and pending row are those of release 1.2, and release 1.1 stays that grade's signed-off release.
+
+Release 1.4
+-----------
+
+Release 1.4 gives both grades 720 spare cells in 24 groups and the REVISION register, and lays both out again at the same outline, pins and straps.
+Both closing runs started from one clean clone of 316e7c3, with build/ linked to an empty folder, and the clone was moved to edcaf9c, which differs only in ``checks/whitebox.py``, before the project's own checks ran; no layout input differs between the two commits.
+signoff-15 is ``make GRADE=1g1 signoff SIGNOFF_ARGS=--record`` and signoff-16 ``make signoff SIGNOFF_ARGS=--record``, side by side at 8 threads each, and both renewed their rows of runs/signoff.csv.
+The clone had no shared lock beside it when they started, so their lock checks were not applicable; ``signoff lock`` on the clone passes once the lock was linked beside it, and release-6 (``signoff run signoff/vxu_1g1.toml --release -j 8`` on the same clone) passed it.
+
+::
+
+  signoff-15  SIGNOFF PASS vxu_1g1: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+              faults, record
+              N/A  record  17 figures were written to runs/signoff.csv, not compared
+              own checks: FAIL, check-clock-gating
+                clock_gating: FAIL, cannot read the netlist: the clock passes spare_r0_c0_tielo
+                (TIELOx1_ASAP7_75t_L), which is neither a gate nor a buffer
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              ir-alignments: VDD 0.92%, 0.90%, 1.52%; VSS 1.66%, 1.61%, 1.05%
+              breakdown: PASS, 262 hold cells, at most 1054 allowed
+              spares: pass (720 spares, 48 ties, 24 groups; AOI21 worst at 20.2 um)
+  signoff-16  SIGNOFF OPEN vxu (not signed off): 26 passed; open: goals; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults, record
+                fail power_mw: 48.336 (at most 45) [open: ...]
+              own checks: FAIL, check-clock-gating (as signoff-15)
+              ir-alignments: VDD 0.84%, 0.82%, 1.39%; VSS 1.51%, 1.47%, 0.96%
+              breakdown: PASS, 388 hold cells, at most 1054 allowed
+              spares: pass (AOI21 worst at 20.2 um)
+  release-6   SIGNOFF PASS vxu_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run; record 17 of 17 within 2%)
+
+The clock-gating check had no rule for an unused spare flip-flop, whose clock pin sits on its group's TIELO net, and stopped at the first one.
+a22f21b leaves such flip-flops out and counts them; on both layouts of this release it passes with 96 left out and 97.1% of the 5,713 ``clk`` registers behind a clock gate.
+Every other own check passed.
+
+==========================================  ===========================  ===========================
+figure                                      signoff-16 (1.0 GHz)         signoff-15 (1.1 GHz)
+==========================================  ===========================  ===========================
+setup at SS / hold at FF                    +97.9 ps / +6.6 ps           +75.8 ps / +5.2 ps
+shift setup at SS                           +5,200.6 ps                  +5,248.4 ps
+IR drop VDD / VSS, signed off               0.88% / 1.22%                0.96% / 1.34%
+IR drop, worst ranked alignment             1.51% VSS                    1.66% VSS
+power in the steady window from cycle 560   48.34 mW (36.88 mW macros)   53.69 mW (40.39 mW macros)
+standard cells, cell area                   37,389, 4,852.5 um2          36,962, 4,859.4 um2
+synthesized cells                           32,025                       31,932
+hold cells                                  388                          262
+clock skew, port skew (sign-off)            43.3, 29.7 ps                45.6, 33.8 ps
+own check insertion and skew at SS          292.3, 77.3 ps               272.5, 50.3 ps
+spares, worst distance to a kind            20.2 um (AOI21)              20.2 um (AOI21)
+router violations after the ECO stage       0                            0 (2 on M2 after routing,
+                                                                         cleared by the ECO stage)
+==========================================  ===========================  ===========================
+
+The final DEF and GDS of each grade were the same bytes in three builds: the working checkout's, this clone's, and release 1.4.1's rebuild of the base in build/base; runs/base.csv holds their SHA-256.
+Against release 1.3, the spares and the new placement cost 94 and 89 um2 of cell area (1.0 and 1.1 GHz) and 0.12 and 0.17 mW on the new window, and the 1.0 GHz grade's own skew figure rose from 53.1 to 77.3 ps against its limit of 80.
+release-6 gives release 1.4 its sign-off: the 1.1 GHz grade passes every check with the release's bars at commit edcaf9c, and the 1.0 GHz grade is open on its power goal alone, as in release 1.2.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a metal-only change on each grade's release 1.4 layout: SNAPSHOT bit 2 (CLEAR) and REVISION 0x00010401.
+Its closing runs rebuild each base from edcaf9c in build/base, check both digests against runs/base.csv and the committed patch against its generator, apply the patch, route the touched nets and sign off with the frozen check against the rebuilt base.
+
+The first closing runs, signoff-17 (``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``) and signoff-18 (``make signoff SIGNOFF_ARGS=--record``), ran side by side on a clean clone of 7f097cb, moved to a22f21b before their own checks.
+Both rebuilt bases matched their digests, and both sign-off runs gave the expected verdicts: SIGNOFF PASS for ``vxu_1g1`` with 29 checks, frozen, equiv and rtl among them, and SIGNOFF OPEN for ``vxu`` on the power goal alone.
+They were not taken as the release, for two reasons.
+The 1.1 GHz grade's mutation check caught 14 of 20 control mutants, at its bar, because mutant 94 (the clk reset left out of the retirement decision) survived; release 1.4's runs had caught it in ``reset_clk`` by chance, and the bench of release 1.4.1 draws other random programs.
+And the metal-only stage wrote its netlist with the fill cells, which the views' check, the hold-cell count and the power breakdown refused.
+e7bf808 ends ``reset_clk`` with a reset sweep that catches mutant 94 at both clocks, and a84f9ba writes the netlist as the final stage does; the floorplan check and its halo case, which CI found counting the spare flip-flops as unchained, were fixed in the same commit.
+
+::
+
+  signoff-17  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              PASS  frozen  7 of 7 items passed (cells_added 0, cells_removed 0, cells_resized 0,
+                    cells_moved 0, nets_rerouted 95)
+              PASS  mutants  2 of 2 items passed (control 14 of 20; survivors 91, 94, 99, 102, 106, 109)
+              own checks: PASS, 7 checks
+              views_timing: FAIL (the netlist view held the fill cells)
+              breakdown: FAIL, the DEF lacks 57134 cells of the netlist, such as FILLER_0_1007
+  signoff-18  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: antenna,
+              rebuilt, levels, faults, record
+                fail power_mw: 48.388 (at most 45) [open: ...]
+              PASS  frozen  7 of 7 items passed (cells_added 0, nets_rerouted 220)
+              own checks: PASS, 7 checks; views' check and breakdown failed as in signoff-17
+
+The closing runs of release 1.4.1 then started from one clean clone of a84f9ba, with build/ linked to an empty folder and the shared lock beside the clone: signoff-19 (``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``) and signoff-20 (``make signoff SIGNOFF_ARGS=--record``) side by side at 8 threads each, then release-7 (``signoff run signoff/vxu_1g1.toml --release``) on the same clone.
+Both rebuilt their base from edcaf9c in build/base, matched both digests of runs/base.csv and the committed patch, and repeated signoff-17 and signoff-18 in every figure of the sign-off command.
+
+::
+
+  base-check: vxu_1g1 base is release 1.4 (edcaf9c...): DEF 63412bad..., GDS 9491e8fe...
+  base-check: vxu base is release 1.4 (edcaf9c...): DEF 384e2a4e..., GDS 70abda05...
+  metal_eco: 38 nets created, 282 pins moved, 89 nets touched (vxu_1g1)
+  metal_eco: 38 nets created, 268 pins moved, 88 nets touched (vxu)
+  metal_eco: 0 router violations, 0 antenna violations (both)
+  layers changed: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 (both)
+  signoff-19  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              PASS  frozen  7 of 7 items passed: base_layers, pins, outline, layer/M8, layer/M9,
+                    layer/V7, layer/V8 0 changes; cells_added 0, cells_removed 0, cells_resized 0,
+                    cells_moved 0, nets_rerouted 95
+              PASS  mutants  all 30 of 30, control 15 of 20 (survivors 91, 99, 102, 106, 109)
+              own checks: PASS, 7 checks (clock_gating: 95 unused spare flip-flops left out)
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              ir-alignments: VDD 0.92%, 0.90%, 1.52%; VSS 1.65%, 1.60%, 1.05%
+              breakdown: PASS, 262 hold cells, at most 1054 allowed
+              spares: pass
+  signoff-20  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: antenna,
+              rebuilt, levels, faults, record
+                fail power_mw: 48.388 (at most 45) [open: ...]
+              PASS  frozen  7 of 7 items passed; cells_added 0, nets_rerouted 220
+              own checks: PASS, 7 checks; views' check PASS
+              ir-alignments: VDD 0.84%, 0.82%, 1.39%; VSS 1.51%, 1.47%, 0.96%
+              breakdown: PASS, 388 hold cells, at most 1054 allowed
+  release-7   SIGNOFF PASS vxu_1g1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run; frozen 7 of 7 against
+              the rebuilt base; lock 2 of 2; record 17 of 17 within 2%)
+
+==========================================  ===========================  ===========================
+figure                                      signoff-20 (1.0 GHz)         signoff-19 (1.1 GHz)
+==========================================  ===========================  ===========================
+setup at SS / hold at FF                    +97.9 ps / +6.9 ps           +75.2 ps / +4.9 ps
+shift setup at SS                           +5,118.9 ps                  +5,247.1 ps
+IR drop VDD / VSS, signed off               0.88% / 1.22%                0.96% / 1.33%
+IR drop, worst ranked alignment             1.51% VSS                    1.65% VSS
+power in the steady window from cycle 560   48.39 mW (36.69 mW macros)   53.04 mW (40.15 mW macros)
+cell area, synthesized cells of the new     4,852.5 um2, 31,877          4,859.4 um2, 32,002
+RTL
+hold cells                                  388                          262
+clock skew, port skew (sign-off)            43.2, 29.8 ps                45.6, 33.9 ps
+nets routed again, pins moved               220, 268                     95, 282
+==========================================  ===========================  ===========================
+
+The frozen check compares each final DEF with the base that the same run rebuilt, and finds no cell or fill cell added, removed, resized or moved, the pins and the outline unchanged and no shape changed on M8, M9, V7 or V8.
+The router was asked to route the nets that the patch touched (89 and 88); in the 1.0 GHz grade it moved 132 more nets to make room, and in the 1.1 GHz grade 6.
+All thirteen signal masks changed, because the clk reset's nets, which lost their counter loads, were routed again whole.
+The 1.1 GHz grade's workload power is 0.65 mW below release 1.4's, 0.24 mW of it in the macros; the cause was not looked into.
+Both grades' views were built again; against release 1.4's, only the LEF is the same file ("Lousada-VXU integration notes", Releases 1.4 and 1.4.1).
+
+Both builds ran in about 50 minutes side by side on a machine shared with a CI run, and release-7 in about 20.
+release-7 gives release 1.4.1 its sign-off: the 1.1 GHz grade passes every check with the release's bars, the frozen check against release 1.4's rebuilt layout among them, at commit a84f9ba; the 1.0 GHz grade is open on its power goal alone.

@@ -57,3 +57,11 @@ signoff-13,2026-12-21,0513c85 (clean clone),sign-off,102.8,0.0,7.9,37,0,4758.4,3
 signoff-14,2026-12-21,0513c85 (clean clone),sign-off,54.8,0.0,7.85,666,0,4770.3,36762,"closing run of release 1.3, make GRADE=1g1 signoff from the same clone: SIGNOFF PASS vxu_1g1, 29 checks pass, lock and record among them; own checks PASS (7); check-views PASS and its self-test; IR at the worst ranked alignments at most 1.66%; 387 hold cells; 53.523 mW; setup, hold, shift, power, area, IR, clock and hold-cell figures as signoff-12"
 release-5,2026-12-21,0513c85 (clean clone),release,54.8,0.0,7.85,666,0,4770.3,36762,"signoff run signoff/vxu_1g1.toml --release on the closing layout of signoff-14: SIGNOFF PASS with release true; release 1.3 signed off"
 drc-2,2026-12-21,0513c85 (clean clone; layout of signoff-14),DRC sample,,,,,0,,,"twelve seeded draws of the drc check on the 1.1 GHz grade's layout beside release-5's default draw: all pass, 138 of 187 windows judged, 49 not reached (mostly over the SRAM columns)"
+signoff-15,2026-12-21,edcaf9c (clean clone),sign-off,75.8,0.0,5.2,152,0,4859.4,36962,"closing run of release 1.4, make GRADE=1g1 signoff SIGNOFF_ARGS=--record from a clean clone of 316e7c3 moved to edcaf9c before its own checks (only checks/whitebox.py differs): SIGNOFF PASS vxu_1g1, 27 checks pass (lock N/A: the clone had no shared lock beside it; record N/A: --record wrote 17 figures); 720 spares, 20.2 um worst distance; 262 hold cells; 53.692 mW; own checks FAIL on check-clock-gating alone (unused spare flip-flops with tied clocks, fixed in a22f21b, which passes on this layout); DEF and GDS equal to two other builds of the same inputs"
+signoff-16,2026-12-21,edcaf9c (clean clone),sign-off,97.9,0.0,6.6,99,0,4852.5,37389,"closing run of release 1.4 for the 1.0 GHz grade, make signoff SIGNOFF_ARGS=--record on the same clone: SIGNOFF OPEN, 26 checks pass, only the power goal open (48.336 mW against 45.0); own checks FAIL on check-clock-gating alone as signoff-15 (the fixed check passes on this layout); 388 hold cells; own clock check 292.3 ps insertion, 77.3 ps skew at SS"
+release-6,2026-12-21,edcaf9c (clean clone),release,75.8,0.0,5.2,152,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release on signoff-15's layout: SIGNOFF PASS with release true, 29 checks pass, lock and record (17 of 17 within 2%) among them; release 1.4 signed off"
+signoff-17,2026-12-21,a22f21b (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"first closing run of release 1.4.1, make GRADE=1g1 signoff SIGNOFF_ARGS=--record from a clean clone of 7f097cb moved to a22f21b before its own checks (only checks/clock_gating.py differs): base rebuilt from edcaf9c with both digests matched, patch-check passed, metal-only stage 282 pins onto 38 spares, 0 router violations; SIGNOFF PASS vxu_1g1, 29 checks pass, frozen among them (0 cells added, 95 nets rerouted); but mutant 94 survived (control 14 of 20, at the bar), and check-views, hold-cells and the breakdown failed on the fill cells that the stage's netlist kept; superseded by signoff-19"
+signoff-18,2026-12-21,a22f21b (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"first closing run of release 1.4.1 for the 1.0 GHz grade on the same clone: SIGNOFF OPEN, 28 checks pass, only the power goal open (48.388 mW); frozen passes (0 cells added, 220 nets rerouted); check-views, hold-cells and the breakdown failed as in signoff-17; superseded by signoff-20"
+signoff-19,2026-12-21,a84f9ba (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"closing run of release 1.4.1, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: base rebuilt from edcaf9c with both digests matched, patch-check passed, metal-only stage 282 pins onto 38 spares, 0 router violations; SIGNOFF PASS vxu_1g1, 29 checks pass, lock and frozen among them (0 cells added, removed, resized or moved; 95 nets rerouted; M8, M9, V7, V8, base layers, pins and outline unchanged); control mutants 15 of 20 (94 caught by reset_clk); own checks, views' check, hold cells (262), breakdown and spares pass; 53.038 mW"
+signoff-20,2026-12-21,a84f9ba (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"closing run of release 1.4.1 for the 1.0 GHz grade, make signoff SIGNOFF_ARGS=--record on the same clone: base digests matched; SIGNOFF OPEN, 28 checks pass, only the power goal open (48.388 mW against 45.0); frozen passes with 220 nets rerouted; own checks, views' check, hold cells (388), breakdown and spares pass"
+release-7,2026-12-21,a84f9ba (clean clone),release,75.2,0.0,4.9,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release on signoff-19's layout: SIGNOFF PASS with release true, 30 checks pass, frozen, lock and record (17 of 17 within 2%) among them; release 1.4.1 signed off"

@@ -1,35 +1,35 @@
 name,figure,value
-vxu,bench_cycles,3838
+vxu,bench_cycles,3848
 vxu,bench_ops_per_1000_cycles,1000
 vxu,bench_steady_end_ns,1560
 vxu,bench_steady_start_ns,560
 vxu,cell_area_um2,4852.47
 vxu,core_area_um2,16803.2
 vxu,die_area_um2,17379.4
-vxu,excepted_endpoints,1514
+vxu,excepted_endpoints,2128
 vxu,exceptions,10
-vxu,hold_slack_ns,0.006578
+vxu,hold_slack_ns,0.006893
 vxu,max_delays_ns,11
 vxu,period_ns,1
-vxu,power_mw,48.3361
-vxu,setup_slack_ns,0.09785
-vxu,synth_cells,32025
-vxu,timed_endpoints,24782
-vxu,wire_length_um,362530
-vxu_1g1,bench_cycles,3897
+vxu,power_mw,48.3883
+vxu,setup_slack_ns,0.097935
+vxu,synth_cells,31877
+vxu,timed_endpoints,24784
+vxu,wire_length_um,364292
+vxu_1g1,bench_cycles,3886
 vxu_1g1,bench_ops_per_1000_cycles,1000
 vxu_1g1,bench_steady_end_ns,1418
 vxu_1g1,bench_steady_start_ns,509
 vxu_1g1,cell_area_um2,4859.35
 vxu_1g1,core_area_um2,16803.2
 vxu_1g1,die_area_um2,17379.4
-vxu_1g1,excepted_endpoints,1514
+vxu_1g1,excepted_endpoints,2128
 vxu_1g1,exceptions,10
-vxu_1g1,hold_slack_ns,0.005225
+vxu_1g1,hold_slack_ns,0.00491
 vxu_1g1,max_delays_ns,10.909
 vxu_1g1,period_ns,0.909
-vxu_1g1,power_mw,53.6918
-vxu_1g1,setup_slack_ns,0.075813
-vxu_1g1,synth_cells,31932
-vxu_1g1,timed_endpoints,24782
-vxu_1g1,wire_length_um,372117
+vxu_1g1,power_mw,53.0384
+vxu_1g1,setup_slack_ns,0.075165
+vxu_1g1,synth_cells,32002
+vxu_1g1,timed_endpoints,24784
+vxu_1g1,wire_length_um,373881
