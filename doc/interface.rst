@@ -3,7 +3,7 @@ Lousada-VXU interface
 
 Lousada-VXU is the checked 128-bit vector execution slice of the core. The issue unit hands it one decoded operation per cycle, the slice reads up to three source registers of the issuing thread, executes the operation in the permute pipe or the add pipe, checks the result, and retires results in order into the register file or onto the store port. Every retired operation produces one completion. When a check fails, the slice discards all work in flight and asks the core's recovery unit to reissue.
 
-This document gives everything that can be seen at the ports and the APB registers. Timing is in cycles of ``clk`` unless stated otherwise. Cycle 0 of an operation is the cycle at whose end ``issue_valid`` and ``issue_ready`` are both sampled high (the transfer edge).
+This document gives everything that can be seen at the ports and the APB registers. It covers both variants: ``vxu``, the block for a two-thread core, and ``vxu_t4``, the derivative for a four-thread core (release 1.5), which differ only where stated. Timing is in cycles of ``clk`` unless stated otherwise. Cycle 0 of an operation is the cycle at whose end ``issue_valid`` and ``issue_ready`` are both sampled high (the transfer edge).
 
 Ports
 -----
@@ -37,7 +37,7 @@ All outputs are driven from registers placed at the slice's edge. Inputs of the 
    * - ``issue_thread``
      - in
      - W
-     - thread (0 or 1) of all sources and the destination
+     - thread (0 or 1) of all sources and the destination; ``issue_thread[1:0]`` (0 to 3) in ``vxu_t4``
    * - ``issue_src1[4:0]``
      - in
      - W
@@ -69,7 +69,7 @@ All outputs are driven from registers placed at the slice's edge. Inputs of the 
    * - ``complete_thread``
      - out
      - W
-     - thread of the retired operation
+     - thread of the retired operation; ``complete_thread[1:0]`` in ``vxu_t4``
    * - ``complete_status[3:0]``
      - out
      - W
@@ -271,7 +271,7 @@ Status bits that do not apply to an operation's class are zero. Status bits repo
 Issue
 -----
 
-A transfer takes place at every rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` comes from a register and never depends on ``issue_valid`` in the same cycle. When ``issue_valid`` is low the other issue inputs are ignored. The slice accepts one operation per cycle for as long as its working file has room. In a sustained stream of independent operations from both threads, ``issue_ready`` stays high and one operation retires in every cycle.
+A transfer takes place at every rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` comes from a register and never depends on ``issue_valid`` in the same cycle. When ``issue_valid`` is low the other issue inputs are ignored. The slice accepts one operation per cycle for as long as its working file has room. In a sustained stream of independent operations from all threads, ``issue_ready`` stays high and one operation retires in every cycle.
 
 The issue unit must keep these rules. The slice does not check them, and the testbench asserts them:
 
@@ -349,6 +349,8 @@ Resets
 
 Each domain has its own reset, which is synchronized by two flip-flops in that domain. Both clocks must run during a reset. Reset assertion and release take effect two or three edges after the port changes.
 
+``rst_n`` must be held low for at least two ``apb_pclk`` periods (20 ns at 100 MHz), in both variants. The APB side learns of a ``clk`` reset through a synchronizer of its own, and a shorter reset can come and go between two ``apb_pclk`` edges unseen. A snapshot that was VALID before such a reset then stays VALID while the ``clk`` side may already have taken a new copy of the cleared counters. ``apb_presetn`` has no minimum beyond its synchronizer's two ``apb_pclk`` edges.
+
 ``clk`` domain
 ~~~~~~~~~~~~~~
 
@@ -409,12 +411,12 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
      - UNCORRECTABLE_LAST
      - RO, clk
      - 0
-     - bits 15:0 byte mask, 20:16 register, bit 24 thread, of the last uncorrectable repair
+     - bits 15:0 byte mask, 20:16 register, 25:24 thread, of the last uncorrectable repair (bit 25 reads 0 in ``vxu``)
    * - 0x038
      - REVISION
      - RO
-     - 0x00010401
-     - bits 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; release 1.4 reads 0x00010400 and release 1.4.1 0x00010401. Writes are ignored and complete without ``apb_pslverr``
+     - 0x00010401, 0x01010500
+     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4 and 0x00010401 at release 1.4.1, ``vxu_t4`` reads 0x01010500 at release 1.5. Writes are ignored and complete without ``apb_pslverr``
 
 Counters
 ~~~~~~~~

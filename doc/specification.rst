@@ -541,6 +541,78 @@ The run record gate-1 in runs/ gives the counts, the testbench, coverage, mutant
 For release 1.2 a copy's read port is clocked only for operands that the working-file lookup does not find, because the power report showed the macros' read clocks at 13.6 mW of the block's 50.4 mW, and a hit's SRAM word is dropped in OS.
 The change was reviewed against the ordering rules (rows G1 to G3 of the design review), and read-gating-1 in runs/ gives its checks and its power in the workload and in the ``dependent`` run.
 
+Four-thread derivative
+----------------------
+
+Release 1.5 adds ``vxu_t4``, the slice for a four-thread core.
+It is built from the same RTL with the parameter ``THREADS`` at 4 (``vxu`` has 2), signed off at 1.0 GHz with the block's port budgets, and fits the block's outline and pins, so it drops into the same place in a core's floorplan.
+Both grades of the two-thread block keep their release 1.4.1 layouts.
+
+==========================================  ==========================================  ==========================================
+item                                        ``vxu``                                     ``vxu_t4``
+==========================================  ==========================================  ==========================================
+threads, registers a thread                 2, 32                                       4, 32
+thread ports                                ``issue_thread``, ``complete_thread``       ``issue_thread[1:0]``, ``complete_thread[1:0]``
+words a copy, SRAM address                  64, {thread, register} in 6 bits            128, {thread, register} in 7 bits
+SRAM macro, wrapper                         ``fakeregfile_64x64``, ``vxu_sram_64x64``   ``fakeregfile_128x64``, ``vxu_sram_128x64``
+macro size, column height                   8.36 x 28.0 um, 84.0 um                     8.36 x 33.6 um, 100.8 um
+UNCORRECTABLE_LAST thread field             bit 24 (bit 25 reads 0)                     bits 25:24
+REVISION bits 31:24 (variant)               0                                           1
+REVISION at its first release               0x00010400 (release 1.4)                    0x01010500 (release 1.5)
+configuration, limits                       signoff/vxu.toml                            signoff/vxu_t4.toml
+==========================================  ==========================================  ==========================================
+
+Every width that holds a thread is ``$clog2(THREADS)`` bits: the working file's tag, the lookup compare, the staged and completion threads, the repair address and UNCORRECTABLE_LAST's field.
+The pipeline, the latencies, the checks, ``WF_DEPTH`` 16, the APB block and the repair path are the block's, and the repair still reads and writes the same three copies.
+A lookup now compares two thread bits, and threads 0 and 2 (or 1 and 3) differ in bit 1 alone, which is the one new case that the testbench must pair on one register.
+
+Both tops share one body of RTL, so the two-thread netlist keeps its instance and register names.
+At ``THREADS`` 2 the thread ports stay scalars and UNCORRECTABLE_LAST bit 25 reads 0, so the two-thread block's ports and function are those of release 1.4.1.
+Each grade's equivalence check compares its unchanged release 1.4.1 layout with the synthesis of the current RTL at ``THREADS`` 2, so a slip in the shared RTL fails both grades.
+CLEAR is in the RTL of both variants.
+In the derivative it is synthesized like any other register and sits on a scan chain, while in the two-thread layouts it stays the spare flip-flop of release 1.4.1.
+REVISION's variant field sits on tie cells like the other bits, and the derivative reads 0x01010500 (variant 1, release 1.5, metal revision 0).
+
+The derivative's floorplan is the block's with taller columns.
+Each column of three ``fakeregfile_128x64`` macros is 100.8 um tall, centred in the 105.84 um core, so 2.52 um are left above and below it.
+The macros' pins are all on their west faces, so their north and south halos are the block's 1.08 um and the 1.44 um strips beyond them hold rows that only the tap cells and filler use.
+The 16.2 um channels west of each column grow with it, and everything else stays: the die of 160.92 x 108.0 um, the core, every pin that the block has, the edge supply straps, the M6 crossing and the M8 and M9 mesh.
+The few load and store pins over column A keep their places, and their edge registers are placed in the rows west of the column like the others.
+The two new pins, ``issue_thread[1]`` and ``complete_thread[1]``, sit on the west edge on the next free M4 track beside bit 0.
+
+Growing the outline was not an option.
+The die is 160.92 x 108.0 = 17,379 um2 against the limit of 17,400 um2, so one more row (0.27 um) already breaks it, and the derivative would no longer fit the block's place.
+
+The taller columns take rows that held few cells.
+The table derives the derivative's utilization of the rows outside the macros and channels from the block's placed layout (the 1.0 GHz grade's placement in release 1.4), as the project's floorplan check measures it.
+
+===================================================  ============  ============
+item                                                 ``vxu``       ``vxu_t4``
+===================================================  ============  ============
+core                                                 16,803 um2    16,803 um2
+nine macros                                          2,107 um2     2,528 um2
+three channels of 16.2 um at the column's height     4,082 um2     4,899 um2
+rows outside macros and channels                     10,614 um2    9,376 um2
+cells outside the channels                           4,511 um2     4,378 um2
+utilization of those rows at placement               42.5%         46.7%
+===================================================  ============  ============
+
+Of the block's placed cells, 173 um2 lie in the stretches of channel that the taller columns add, and count inside the channels in the derivative.
+Another 94 um2 lie under the taller macros and their halos and must move out, and the wider tags add about 40 um2 of flip-flops and compare logic, which leaves 4,378 um2 outside.
+Release 1.1's larger netlist put 47.6% on the block's rows, and at the same cell area the derivative would come to about 52%.
+The project's floorplan check therefore holds ``vxu_t4`` to between 43% and 50% at placement, against the block's 40% to 52%.
+The rows west of column A, where the crossbar is, carry what they carry in the block, because the cells in the lost stretches belong to the channels and the columns' edges.
+The first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two.
+
+The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
+The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.
+The derivative gets its own spare grid from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
+Its hold cells are held to 1,054, half of release 1.1's count, as the block's have been since release 1.2.
+
+The macros draw what they do in the block, because the Liberty view's energy per edge is the same.
+The derivative has no power goal of its own.
+Its figures of the SRAM paths rest on the kit's typical-only macro model and are estimates, as in the block.
+
 Changes from the first plan
 ---------------------------
 
