@@ -19,7 +19,9 @@
     "rtl/vxu_retire.v",
     "rtl/vxu.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -30,9 +30,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macro comes with a typical view only, so its delays get 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The SRAM macro comes with a typical view only, so its delays get 10% either way. The
+# four-thread derivative has the 128-word macro.
+set sram_cells [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # clk to apb_pclk crossings
 # The two clocks are asynchronous. Every crossing goes through a two-stage synchronizer or is
@@ -91,14 +93,14 @@ set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # issue unit, west edge
-set issue_inputs [get_ports {issue_valid issue_opcode[*] issue_thread issue_src1[*] issue_src2[*] issue_src3[*] issue_dst[*] issue_restart}]
+set issue_inputs [get_ports {issue_valid issue_opcode[*] issue_thread* issue_src1[*] issue_src2[*] issue_src3[*] issue_dst[*] issue_restart}]
 set_input_delay {*}$clk_outside -max $issue_budget $issue_inputs
 set_input_delay {*}$clk_outside -min 0 $issue_inputs
 set_output_delay {*}$clk_outside -max $west_output_budget [get_ports issue_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports issue_ready]
 
 # completion and retry, west edge
-set west_outputs [get_ports {complete_valid complete_thread complete_status[*] retry_valid}]
+set west_outputs [get_ports {complete_valid complete_thread* complete_status[*] retry_valid}]
 set_output_delay {*}$clk_outside -max $west_output_budget $west_outputs
 set_output_delay {*}$clk_outside -min 0 $west_outputs
 

@@ -5,7 +5,12 @@
 // operation has resolved. The clk-domain counters are read through a snapshot
 // that a four-phase handshake copies at one edge and holds while both lines are high.
 
-module vxu_apb (
+module vxu_apb #(
+  parameter THREADS = 2,
+  parameter [31:0] REVISION = 32'h0001_0401,
+  parameter REVISION_BITS = 24,
+  localparam THREAD_WIDTH = $clog2(THREADS)
+) (
   input         apb_pclk,
   input         apb_reset,
   input         apb_psel,
@@ -37,7 +42,7 @@ module vxu_apb (
   input         count_uncorrectable,
   input  [15:0] uncorrectable_mask,
   input  [4:0]  uncorrectable_register,
-  input         uncorrectable_thread
+  input  [THREAD_WIDTH-1:0] uncorrectable_thread
 );
 
   localparam COUNTERS = 9;
@@ -56,7 +61,7 @@ module vxu_apb (
 
   reg        ready_q;
   reg        error_q;
-  reg [26:0] read_data_q;
+  reg [THREAD_WIDTH+25:0] read_data_q;
 
   reg [6:0]  check_enable_q;
   reg [3:0]  target_q;
@@ -200,21 +205,25 @@ module vxu_apb (
 
   // read data
   wire [16*COUNTERS-1:0] snapshot_counts;
-  wire [21:0]            snapshot_last;
+  wire [THREAD_WIDTH+20:0] snapshot_last;
 
   wire [31:0] check_enable_word = {25'd0, check_enable_q};
   wire [31:0] inject_word = {inject_outstanding, inject_done, 16'd0, copy_q, 1'b0, bit_q, byte_q, target_q};
   wire [31:0] snapshot_word = {30'd0, snapshot_valid, snapshot_busy};
-  wire [31:0] last_word = {7'd0, snapshot_last[21], 3'd0, snapshot_last[20:0]};
+  wire [31:0] last_word = {{(8-THREAD_WIDTH){1'b0}}, snapshot_last[THREAD_WIDTH+20:21], 3'd0, snapshot_last[20:0]};
 
   // REVISION, read-only: major release, minor release, metal revision
-  wire [23:0] revision_value;
+  wire [REVISION_BITS-1:0] revision_value;
 
-  vxu_revision u_revision (
+  vxu_revision #(
+    .BITS  (REVISION_BITS),
+    .VALUE (REVISION)
+  ) u_revision (
     .value (revision_value)
   );
 
-  wire [31:0] revision_word = {8'd0, revision_value};
+  // The two-thread block has no ties for the variant field, which reads 0.
+  wire [31:0] revision_word = {{(32-REVISION_BITS){1'b0}}, revision_value};
 
   reg [31:0] clk_word;
   reg [31:0] read_word;
@@ -251,16 +260,16 @@ module vxu_apb (
     if (apb_reset) begin
       ready_q <= 1'b0;
       error_q <= 1'b0;
-      read_data_q <= 27'd0;
+      read_data_q <= {(THREAD_WIDTH+26){1'b0}};
     end else begin
       ready_q <= access_start;
       error_q <= access_start & access_error;
-      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[24:0]} : 27'd0;
+      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[THREAD_WIDTH+23:0]} : {(THREAD_WIDTH+26){1'b0}};
     end
   end
 
   // bits 29:25 of every register read as zero
-  assign apb_prdata = {read_data_q[26:25], 5'd0, read_data_q[24:0]};
+  assign apb_prdata = {read_data_q[THREAD_WIDTH+25:THREAD_WIDTH+24], {(6-THREAD_WIDTH){1'b0}}, read_data_q[THREAD_WIDTH+23:0]};
   assign apb_pready = ready_q;
   assign apb_pslverr = error_q;
 
@@ -411,8 +420,8 @@ module vxu_apb (
   endgenerate
 
   // last uncorrectable repair
-  reg  [21:0] last_q;
-  reg  [21:0] last_snapshot_q;
+  reg  [THREAD_WIDTH+20:0] last_q;
+  reg  [THREAD_WIDTH+20:0] last_snapshot_q;
   wire        last_clock;
   wire        last_snapshot_clock;
 
@@ -425,7 +434,7 @@ module vxu_apb (
 
   always @(posedge last_clock) begin
     if (reset) begin
-      last_q <= 22'd0;
+      last_q <= {(THREAD_WIDTH+21){1'b0}};
     end else begin
       last_q <= {uncorrectable_thread, uncorrectable_register, uncorrectable_mask};
     end

@@ -7,7 +7,9 @@
 
 module vxu_operand #(
   parameter WF_DEPTH = 12,
-  parameter TAG_WIDTH = 4
+  parameter TAG_WIDTH = 4,
+  parameter THREADS = 2,
+  localparam THREAD_WIDTH = $clog2(THREADS)
 ) (
   input                      clk,
   input                      reset,
@@ -18,7 +20,7 @@ module vxu_operand #(
   input                      issue_valid,
   input                      issue_ready,
   input  [7:0]               issue_opcode,
-  input                      issue_thread,
+  input  [THREAD_WIDTH-1:0]  issue_thread,
   input  [4:0]               issue_src1,
   input  [4:0]               issue_src2,
   input  [4:0]               issue_src3,
@@ -28,14 +30,14 @@ module vxu_operand #(
   // working-file tags for the lookup
   input  [WF_DEPTH-1:0]      entry_allocated,
   input  [WF_DEPTH-1:0]      entry_newest,
-  input  [WF_DEPTH-1:0]      entry_thread,
+  input  [THREAD_WIDTH*WF_DEPTH-1:0] entry_thread,
   input  [5*WF_DEPTH-1:0]    entry_register,
   input  [WF_DEPTH-1:0]      entry_written,
 
   // allocation at the end of RF
   output                     allocate_valid,
   output [WF_DEPTH-1:0]      allocate_select,
-  output                     allocate_thread,
+  output [THREAD_WIDTH-1:0]  allocate_thread,
   output                     allocate_has_destination,
   output                     allocate_store,
   output                     allocate_reserved,
@@ -59,14 +61,14 @@ module vxu_operand #(
   output                     sram_read_enable_a,
   output                     sram_read_enable_b,
   output                     sram_read_enable_c,
-  output [5:0]               sram_read_address_a,
-  output [5:0]               sram_read_address_b,
-  output [5:0]               sram_read_address_c,
+  output [THREAD_WIDTH+4:0]  sram_read_address_a,
+  output [THREAD_WIDTH+4:0]  sram_read_address_b,
+  output [THREAD_WIDTH+4:0]  sram_read_address_c,
   input  [143:0]             sram_word_a,
   input  [143:0]             sram_word_b,
   input  [143:0]             sram_word_c,
   input                      repair_read,
-  input  [5:0]               repair_address,
+  input  [THREAD_WIDTH+4:0]  repair_address,
   input                      repair_capture,
 
   // load port
@@ -114,7 +116,7 @@ module vxu_operand #(
   // Modifier bit 3 has no use in any class and is not kept.
   reg [3:0] class_q;
   reg [2:0] modifier_q;
-  reg       thread_q;
+  reg [THREAD_WIDTH-1:0] thread_q;
   reg [4:0] src1_q;
   reg [4:0] src2_q;
   reg [4:0] src3_q;
@@ -191,9 +193,9 @@ module vxu_operand #(
 
   always @* begin
     for (i = 0; i < WF_DEPTH; i = i + 1) begin
-      match_a[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[i] == thread_q) & (entry_register[5*i +: 5] == src1_q) & rf_valid_q & use_a;
-      match_b[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[i] == thread_q) & (entry_register[5*i +: 5] == src2_q) & rf_valid_q & use_b;
-      match_c[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[i] == thread_q) & (entry_register[5*i +: 5] == src3_q) & rf_valid_q & use_c;
+      match_a[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[THREAD_WIDTH*i +: THREAD_WIDTH] == thread_q) & (entry_register[5*i +: 5] == src1_q) & rf_valid_q & use_a;
+      match_b[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[THREAD_WIDTH*i +: THREAD_WIDTH] == thread_q) & (entry_register[5*i +: 5] == src2_q) & rf_valid_q & use_b;
+      match_c[i] = entry_allocated[i] & entry_newest[i] & (entry_thread[THREAD_WIDTH*i +: THREAD_WIDTH] == thread_q) & (entry_register[5*i +: 5] == src3_q) & rf_valid_q & use_c;
     end
   end
 

@@ -1,25 +1,30 @@
 // Register file: three copies, one for each operand port
 
-module vxu_regfile (
+module vxu_regfile #(
+  parameter THREADS = 2,
+  localparam ADDRESS_WIDTH = $clog2(THREADS) + 5
+) (
   input          clk,
   input          scan_en,
   input          read_enable_a,
-  input  [5:0]   read_address_a,
+  input  [ADDRESS_WIDTH-1:0] read_address_a,
   output [143:0] read_word_a,
   input          read_enable_b,
-  input  [5:0]   read_address_b,
+  input  [ADDRESS_WIDTH-1:0] read_address_b,
   output [143:0] read_word_b,
   input          read_enable_c,
-  input  [5:0]   read_address_c,
+  input  [ADDRESS_WIDTH-1:0] read_address_c,
   output [143:0] read_word_c,
   input          write_enable,
-  input  [5:0]   write_address,
+  input  [ADDRESS_WIDTH-1:0] write_address,
   input  [143:0] write_word_a,
   input  [143:0] write_word_b,
   input  [143:0] write_word_c
 );
 
-  vxu_regfile_copy u_copy_a (
+  vxu_regfile_copy #(
+    .THREADS (THREADS)
+  ) u_copy_a (
     .clock         (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable_a),
@@ -30,7 +35,9 @@ module vxu_regfile (
     .write_word    (write_word_a)
   );
 
-  vxu_regfile_copy u_copy_b (
+  vxu_regfile_copy #(
+    .THREADS (THREADS)
+  ) u_copy_b (
     .clock         (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable_b),
@@ -41,7 +48,9 @@ module vxu_regfile (
     .write_word    (write_word_b)
   );
 
-  vxu_regfile_copy u_copy_c (
+  vxu_regfile_copy #(
+    .THREADS (THREADS)
+  ) u_copy_c (
     .clock         (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable_c),

@@ -1,20 +1,29 @@
 // One copy of the register file: data bits 63:0, parity, data bits 127:64
 
-module vxu_regfile_copy (
+// The four-thread derivative's build defines VXU_REGFILE_SRAM as vxu_sram_128x64. A generate
+// block would add its name to every macro's path and rename the two-thread block's macros.
+`ifndef VXU_REGFILE_SRAM
+`define VXU_REGFILE_SRAM vxu_sram_64x64
+`endif
+
+module vxu_regfile_copy #(
+  parameter THREADS = 2,
+  localparam ADDRESS_WIDTH = $clog2(THREADS) + 5
+) (
   input          clock,
   input          test_enable,
   input          read_enable,
-  input  [5:0]   read_address,
+  input  [ADDRESS_WIDTH-1:0] read_address,
   output [143:0] read_word,
   input          write_enable,
-  input  [5:0]   write_address,
+  input  [ADDRESS_WIDTH-1:0] write_address,
   input  [143:0] write_word
 );
 
   wire [63:0] parity_read_data;
 
   // low data half
-  vxu_sram_64x64 u_sram_lo (
+  `VXU_REGFILE_SRAM u_sram_lo (
     .clock         (clock),
     .test_enable   (test_enable),
     .read_enable   (read_enable),
@@ -28,7 +37,7 @@ module vxu_regfile_copy (
 
   // Only bits 15:0 of the parity macro hold state. The upper 48 bits are
   // masked off on write and their read data is left open.
-  vxu_sram_64x64 u_sram_par (
+  `VXU_REGFILE_SRAM u_sram_par (
     .clock         (clock),
     .test_enable   (test_enable),
     .read_enable   (read_enable),
@@ -43,7 +52,7 @@ module vxu_regfile_copy (
   assign read_word[143:128] = parity_read_data[15:0];
 
   // high data half
-  vxu_sram_64x64 u_sram_hi (
+  `VXU_REGFILE_SRAM u_sram_hi (
     .clock         (clock),
     .test_enable   (test_enable),
     .read_enable   (read_enable),

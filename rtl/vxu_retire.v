@@ -9,7 +9,9 @@
 
 module vxu_retire #(
   parameter WF_DEPTH = 12,
-  parameter TAG_WIDTH = 4
+  parameter TAG_WIDTH = 4,
+  parameter THREADS = 2,
+  localparam THREAD_WIDTH = $clog2(THREADS)
 ) (
   input                    clk,
   input                    reset,
@@ -22,7 +24,7 @@ module vxu_retire #(
   input  [WF_DEPTH-1:0]    entry_has_destination,
   input  [WF_DEPTH-1:0]    entry_store,
   input  [WF_DEPTH-1:0]    entry_reserved,
-  input  [WF_DEPTH-1:0]    entry_thread,
+  input  [THREAD_WIDTH*WF_DEPTH-1:0] entry_thread,
   input  [WF_DEPTH-1:0]    entry_injected,
   input  [5*WF_DEPTH-1:0]  entry_register,
   input  [15*WF_DEPTH-1:0] entry_sources,
@@ -53,12 +55,12 @@ module vxu_retire #(
 
   // register-file writes and repair reads
   output                   sram_write_enable,
-  output [5:0]             sram_write_address,
+  output [THREAD_WIDTH+4:0] sram_write_address,
   output [143:0]           sram_write_word_a,
   output [143:0]           sram_write_word_b,
   output [143:0]           sram_write_word_c,
   output                   repair_read,
-  output [5:0]             repair_address,
+  output [THREAD_WIDTH+4:0] repair_address,
   output                   repair_capture,
   input  [143:0]           repair_word_a,
   input  [143:0]           repair_word_b,
@@ -66,7 +68,7 @@ module vxu_retire #(
 
   // completion, retry and store ports
   output                   complete_valid,
-  output                   complete_thread,
+  output [THREAD_WIDTH-1:0] complete_thread,
   output [3:0]             complete_status,
   output                   retry_valid,
   output                   store_valid,
@@ -90,7 +92,7 @@ module vxu_retire #(
   output                   count_uncorrectable,
   output [15:0]            uncorrectable_mask,
   output [4:0]             uncorrectable_register,
-  output                   uncorrectable_thread
+  output [THREAD_WIDTH-1:0] uncorrectable_thread
 );
 
   integer i;
@@ -106,7 +108,7 @@ module vxu_retire #(
   reg                 checked_q;
   reg [7:0]           error_q;
   reg [143:0]         word_q;
-  reg                 thread_q;
+  reg [THREAD_WIDTH-1:0] thread_q;
   reg [4:0]           register_q;
   reg                 has_destination_q;
   reg                 store_q;
@@ -130,7 +132,7 @@ module vxu_retire #(
   reg [TAG_WIDTH-1:0] stage_tag;
   reg                 stage_checked;
   reg [7:0]           stage_error;
-  reg                 stage_thread;
+  reg [THREAD_WIDTH-1:0] stage_thread;
   reg [4:0]           stage_register;
   reg                 stage_has_destination;
   reg                 stage_store;
@@ -144,7 +146,7 @@ module vxu_retire #(
     stage_tag = {TAG_WIDTH{1'b0}};
     stage_checked = 1'b0;
     stage_error = 8'd0;
-    stage_thread = 1'b0;
+    stage_thread = {THREAD_WIDTH{1'b0}};
     stage_register = 5'd0;
     stage_has_destination = 1'b0;
     stage_store = 1'b0;
@@ -157,7 +159,7 @@ module vxu_retire #(
       stage_tag = stage_tag | (i[TAG_WIDTH-1:0] & {TAG_WIDTH{stage_select[i]}});
       stage_checked = stage_checked | (stage_select[i] & entry_checked[i]);
       stage_error = stage_error | (entry_error[8*i +: 8] & {8{stage_select[i]}});
-      stage_thread = stage_thread | (stage_select[i] & entry_thread[i]);
+      stage_thread = stage_thread | (entry_thread[THREAD_WIDTH*i +: THREAD_WIDTH] & {THREAD_WIDTH{stage_select[i]}});
       stage_register = stage_register | (entry_register[5*i +: 5] & {5{stage_select[i]}});
       stage_has_destination = stage_has_destination | (stage_select[i] & entry_has_destination[i]);
       stage_store = stage_store | (stage_select[i] & entry_store[i]);
@@ -227,7 +229,7 @@ module vxu_retire #(
   reg       repair_capture_q;
   reg       repair_merge_q;
   reg       repair_write_q;
-  reg [5:0] repair_address_q;
+  reg [THREAD_WIDTH+4:0] repair_address_q;
 
   wire [2:0] repair_operands = head_error[2:0] & head_from_sram;
   wire       repair_busy = repair_read_q | repair_capture_q | repair_merge_q | repair_write_q;
@@ -328,7 +330,7 @@ module vxu_retire #(
   assign count_uncorrectable = uncorrectable_q;
   assign uncorrectable_mask = uncorrectable_mask_q;
   assign uncorrectable_register = repair_address_q[4:0];
-  assign uncorrectable_thread = repair_address_q[5];
+  assign uncorrectable_thread = repair_address_q[THREAD_WIDTH+4:5];
 
   // retirement register
   // The repair's merged word goes through the same register, so that the
@@ -420,7 +422,7 @@ module vxu_retire #(
 
   // completion and store ports
   reg         complete_valid_q;
-  reg         complete_thread_q;
+  reg [THREAD_WIDTH-1:0] complete_thread_q;
   reg [3:0]   complete_status_q;
   reg         store_valid_q;
   reg [143:0] store_word_q;
@@ -444,7 +446,7 @@ module vxu_retire #(
 
   always @(posedge complete_clock) begin
     if (reset) begin
-      complete_thread_q <= 1'b0;
+      complete_thread_q <= {THREAD_WIDTH{1'b0}};
       complete_status_q <= 4'd0;
     end else if (retire) begin
       complete_thread_q <= thread_q;

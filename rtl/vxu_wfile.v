@@ -8,7 +8,9 @@
 
 module vxu_wfile #(
   parameter WF_DEPTH = 12,
-  parameter TAG_WIDTH = 4
+  parameter TAG_WIDTH = 4,
+  parameter THREADS = 2,
+  localparam THREAD_WIDTH = $clog2(THREADS)
 ) (
   input                    clk,
   input                    reset,
@@ -18,7 +20,7 @@ module vxu_wfile #(
   // allocation at the end of RF
   input                    allocate_valid,
   input  [WF_DEPTH-1:0]    allocate_select,
-  input                    allocate_thread,
+  input  [THREAD_WIDTH-1:0] allocate_thread,
   input                    allocate_has_destination,
   input                    allocate_store,
   input                    allocate_reserved,
@@ -77,7 +79,7 @@ module vxu_wfile #(
   output [WF_DEPTH-1:0]    entry_has_destination,
   output [WF_DEPTH-1:0]    entry_store,
   output [WF_DEPTH-1:0]    entry_reserved,
-  output [WF_DEPTH-1:0]    entry_thread,
+  output [THREAD_WIDTH*WF_DEPTH-1:0] entry_thread,
   output [WF_DEPTH-1:0]    entry_injected,
   output [5*WF_DEPTH-1:0]  entry_register,
   output [15*WF_DEPTH-1:0] entry_sources,
@@ -138,7 +140,7 @@ module vxu_wfile #(
       reg         has_destination_q;
       reg         store_q;
       reg         reserved_q;
-      reg         thread_q;
+      reg [THREAD_WIDTH-1:0] thread_q;
       reg         injected_q;
       reg [4:0]   register_q;
       reg [14:0]  sources_q;
@@ -265,7 +267,7 @@ module vxu_wfile #(
       assign entry_has_destination[n] = has_destination_q;
       assign entry_store[n] = store_q;
       assign entry_reserved[n] = reserved_q;
-      assign entry_thread[n] = thread_q;
+      assign entry_thread[THREAD_WIDTH*n +: THREAD_WIDTH] = thread_q;
       assign entry_injected[n] = injected_q;
       assign entry_register[5*n +: 5] = register_q;
       assign entry_sources[15*n +: 15] = sources_q;
