@@ -8,27 +8,48 @@ SIGNOFF_ARGS ?=
 # Speed grade: empty for the 1.0 GHz grade (configuration vxu, built in build/), 1g1 for the
 # 1.1 GHz grade (configuration vxu_1g1, built in build/1g1/). Both grades share the RTL, the
 # floorplan and the flow; the grade's functional constraints set the clock.
+# Variant: t4 for the four-thread derivative (configuration vxu_t4, top vxu_t4, built in
+# build/t4/), from the same RTL and flow at 1.0 GHz.
 GRADE ?=
-ifeq ($(GRADE),)
+VARIANT ?=
+ifneq ($(GRADE),)
+ifneq ($(VARIANT),)
+$(error GRADE and VARIANT name different configurations; give one)
+endif
+endif
+SUFFIX := $(GRADE)$(VARIANT)
+ifeq ($(SUFFIX),)
 NAME := vxu
 B := build
 SDC_FUNC := constraints/vxu_func.sdc
 DESIGN := design.json
 else
-NAME := vxu_$(GRADE)
-B := build/$(GRADE)
-SDC_FUNC := constraints/vxu_$(GRADE)_func.sdc
-DESIGN := design_$(GRADE).json
+NAME := vxu_$(SUFFIX)
+B := build/$(SUFFIX)
+SDC_FUNC := constraints/vxu_$(SUFFIX)_func.sdc
+DESIGN := design_$(SUFFIX).json
 endif
 CONFIG := signoff/$(NAME).toml
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v, list) else v)')
+TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+MACRO := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["macros"][0])')
+THREAD_BITS := $(if $(VARIANT),2,1)
 # A metal-only change: the final layout is a released base, built again, with a patch of its spare
 # cells (eco/base.txt names the base).
-METAL := $(if $(wildcard eco/base.txt),1,)
+# The derivative has no released base yet and runs the whole flow.
+METAL := $(if $(VARIANT),,$(if $(wildcard eco/base.txt),1,))
 # the sign-off command's own folder for a whole run of the configuration
 SO := build/signoff/$(NAME)
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 export VXU_BUILD := $(B)
 export VXU_GRADE := $(GRADE)
+export VXU_NAME := $(NAME)
+export VXU_TOP := $(TOP)
+export VXU_MACRO := $(MACRO)
+export VXU_SDC_FUNC := $(SDC_FUNC)
 
 # the installed flow's platform files
 FLOW_HOME ?= /opt/orfs/flow

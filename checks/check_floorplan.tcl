@@ -28,6 +28,16 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
+# targets of the configuration: the four-thread derivative has 100.99 um columns of the 128-word
+# macro, centred in the core, and its own utilization band from the specification's derivation
+if {$macro_master eq "fakeregfile_128x64"} {
+  set column_target 100.99
+  set row_band {43.0 50.0}
+} else {
+  set column_target 84.0
+  set row_band {40.0 52.0}
+}
+
 # settings
 check settings {$target_utilization == 0.48 && $aspect_ratio == 1.5} "target utilization 48% at 1.5:1"
 check settings {$macro_channel >= 15.0} "at least 15 um of rows west of each column ($macro_channel)"
@@ -83,7 +93,10 @@ foreach copy $column_order {
   check macros {[llength $xs] == 1} "column $copy stands in one column"
   check macros {[lmap item $stack { lindex $item 0 }] eq {0 1 2}} "column $copy holds bits 63:0, parity and bits 127:64 from the bottom up"
   set height [um [expr {[lindex $stack end 4] - [lindex $stack 0 2]}]]
-  check macros {abs($height - 84.0) <= 0.5} [format "column %s is %.2f um tall" $copy $height]
+  check macros {abs($height - $column_target) <= 0.5} [format "column %s is %.2f um tall" $copy $height]
+  set above [um [expr {[$core yMax] - [lindex $stack end 4]}]]
+  set below [um [expr {[lindex $stack 0 2] - [$core yMin]}]]
+  check macros {abs($above - $below) <= 0.1} [format "column %s centred, %.2f um above and %.2f um below it" $copy $above $below]
   set west [lindex $xs 0]
   if {$previous_east ne ""} {
     set rows [expr {[um [expr {$west - $previous_east}]] - 2 * $macro_halo}]
@@ -129,7 +142,8 @@ foreach inst [$block getInsts] {
   }
 }
 set row_utilization [expr {100.0 * $outside / ($core_width * $core_height - $macro_area - $channel_area)}]
-check outline {$row_utilization >= 40.0 && $row_utilization <= 52.0} [format "utilization of the rows outside the macro channels %.1f%% (target %.0f%% after the tree)" $row_utilization [expr {100 * $target_utilization}]]
+lassign $row_band row_low row_high
+check outline {$row_utilization >= $row_low && $row_utilization <= $row_high} [format "utilization of the rows outside the macro channels %.1f%% (%.0f%% to %.0f%%)" $row_utilization $row_low $row_high]
 
 # keep-outs: no standard cell and no row within the halo of a macro
 set near 0

@@ -7,7 +7,8 @@ OWN_DIR := $(B)/owncheck
 OWN_CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-macro-power check-clock-gating check-whitebox
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_MAKE = $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory
-CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
+CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/$(MACRO).v
+OWN_SIM_DEFINES := VXU_TOP=$(TOP) VXU_THREAD_BITS=$(THREAD_BITS)
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) check-clock-tree-placed \
   check-sram-model check-sram-model-selftest
@@ -124,16 +125,16 @@ MACRO_POWER_REPORT ?= $(SO)/power/instances.tsv
 MACRO_POWER_DEF ?= $(B)/place/vxu.def
 
 check-macro-power: $(MACRO_POWER_DEF)
-	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --def $(MACRO_POWER_DEF) --config $(CONFIG)
+	@python3 checks/macro_power.py $(MACRO_POWER_REPORT) --macro $(MACRO) --def $(MACRO_POWER_DEF) --config $(CONFIG)
 
 # The hand-made table stands in for the report until a full sign-off run has written one.
 MACRO_POWER_SAMPLE := $(firstword $(wildcard $(MACRO_POWER_REPORT)) tests/cases/owncheck_power_handmade.tsv)
 check-macro-power-selftest: $(MACRO_POWER_DEF)
 	@mkdir -p $(OWN_DIR)/selftest
-	@echo "$(MACRO_POWER_SAMPLE): as it is: $$(python3 checks/macro_power.py $(MACRO_POWER_SAMPLE) --def $(MACRO_POWER_DEF) | tail -1)"
+	@echo "$(MACRO_POWER_SAMPLE): as it is: $$(python3 checks/macro_power.py $(MACRO_POWER_SAMPLE) --macro $(MACRO) --def $(MACRO_POWER_DEF) | tail -1)"
 	@sed -f tests/cases/owncheck_power_low_macro.sed $(MACRO_POWER_SAMPLE) > $(OWN_DIR)/selftest/power_low_macro.tsv
 	@checks/expect_refusal.sh tests/cases/owncheck_power_low_macro.sed "^macro_power: FAIL.* 2\.100 mW" $(OWN_DIR)/selftest/power_low_macro.log \
-	  python3 checks/macro_power.py $(OWN_DIR)/selftest/power_low_macro.tsv --def $(MACRO_POWER_DEF)
+	  python3 checks/macro_power.py $(OWN_DIR)/selftest/power_low_macro.tsv --macro $(MACRO) --def $(MACRO_POWER_DEF)
 
 # share of clk registers behind a clock gate, and a reason for each ungated group
 CLOCK_GATING_NETLIST ?= $(B)/place/vxu.v

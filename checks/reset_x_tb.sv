@@ -1,5 +1,13 @@
 // Control outputs of the netlist after reset, from a start where every register is unknown
 
+// the top and its thread width: vxu unless the derivative's make passes vxu_t4 and 2
+`ifndef VXU_TOP
+`define VXU_TOP vxu
+`endif
+`ifndef VXU_THREAD_BITS
+`define VXU_THREAD_BITS 1
+`endif
+
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -17,7 +25,7 @@ module reset_x_tb;
 
   wire issue_ready;
   wire complete_valid;
-  wire complete_thread;
+  wire [`VXU_THREAD_BITS-1:0] complete_thread;
   wire [3:0] complete_status;
   wire retry_valid;
   wire store_valid;
@@ -28,12 +36,12 @@ module reset_x_tb;
   wire apb_pslverr;
   wire [8:0] scan_out;
 
-  vxu dut (
+  `VXU_TOP dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .issue_valid     (1'b0),
     .issue_opcode    (8'd0),
-    .issue_thread    (1'b0),
+    .issue_thread    ('0),
     .issue_src1      (5'd0),
     .issue_src2      (5'd0),
     .issue_src3      (5'd0),

@@ -1,5 +1,13 @@
 // Scan shift through every chain of the stitched netlist, at the shift rate
 
+// the top and its thread width: vxu unless the derivative's make passes vxu_t4 and 2
+`ifndef VXU_TOP
+`define VXU_TOP vxu
+`endif
+`ifndef VXU_THREAD_BITS
+`define VXU_THREAD_BITS 1
+`endif
+
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -46,7 +54,7 @@ module scan_shift_tb;
 
   wire issue_ready;
   wire complete_valid;
-  wire complete_thread;
+  wire [`VXU_THREAD_BITS-1:0] complete_thread;
   wire [3:0] complete_status;
   wire retry_valid;
   wire store_valid;
@@ -56,12 +64,12 @@ module scan_shift_tb;
   wire apb_pready;
   wire apb_pslverr;
 
-  vxu dut (
+  `VXU_TOP dut (
     .clk             (clk),
     .rst_n           (1'b1),
     .issue_valid     (1'b0),
     .issue_opcode    (8'd0),
-    .issue_thread    (1'b0),
+    .issue_thread    ('0),
     .issue_src1      (5'd0),
     .issue_src2      (5'd0),
     .issue_src3      (5'd0),

@@ -17,12 +17,15 @@ def fail(message):
     sys.exit(1)
 
 
+TOP = os.environ.get("VXU_TOP") or "vxu"
+
+
 def write_wrapper(netlist, path):
     with open(netlist) as source:
         text = source.read()
-    header = re.search(r"^module vxu\s*\((.*?)\);", text, re.S | re.M)
+    header = re.search(rf"^module {TOP}\s*\((.*?)\);", text, re.S | re.M)
     if not header:
-        fail(f"no module vxu in {netlist}")
+        fail(f"no module {TOP} in {netlist}")
     names = [name.strip() for name in header.group(1).split(",")]
     body = text[header.end():text.index("endmodule", header.end())]
     declarations = {}
@@ -34,7 +37,7 @@ def write_wrapper(netlist, path):
     for name in names:
         direction, width = declarations[name]
         lines.append(f"  {direction} {width + ' ' if width else ''}{name};")
-    lines.append(f"  vxu u_vxu ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {TOP} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     with open(path, "w") as wrapper:
         wrapper.write("\n".join(lines) + "\n")
@@ -96,22 +99,22 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--out", default="build/views/check")
     parser.add_argument("--flat", help="folder whose flat results are taken instead of timing the block again")
-    parser.add_argument("--spef", help="parasitics of the flat timing, {CORNER} for ss or ff; default VIEWS/vxu_{CORNER}.spef")
-    parser.add_argument("--sdc", help="integration SDC, default VIEWS/vxu_func.sdc")
-    parser.add_argument("--shift-sdc", help="integration SDC of the shift mode, only read; default VIEWS/vxu_shift.sdc")
-    parser.add_argument("--model-ss", help="SS model, default VIEWS/vxu_ss.lib")
-    parser.add_argument("--model-ff", help="FF model, default VIEWS/vxu_ff.lib")
+    parser.add_argument("--spef", help="parasitics of the flat timing, {CORNER} for ss or ff; default VIEWS/TOP_{CORNER}.spef")
+    parser.add_argument("--sdc", help="integration SDC, default VIEWS/TOP_func.sdc")
+    parser.add_argument("--shift-sdc", help="integration SDC of the shift mode, only read; default VIEWS/TOP_shift.sdc")
+    parser.add_argument("--model-ss", help="SS model, default VIEWS/TOP_ss.lib")
+    parser.add_argument("--model-ff", help="FF model, default VIEWS/TOP_ff.lib")
     parser.add_argument("--tolerance", type=float, default=5.0)
     arguments = parser.parse_args()
 
     views = arguments.views
     out = arguments.out
     os.makedirs(out, exist_ok=True)
-    sdc = arguments.sdc or f"{views}/vxu_func.sdc"
-    shift_sdc = arguments.shift_sdc or f"{views}/vxu_shift.sdc"
-    models = {"ss": arguments.model_ss or f"{views}/vxu_ss.lib", "ff": arguments.model_ff or f"{views}/vxu_ff.lib"}
-    spef = arguments.spef or f"{views}/vxu_{{CORNER}}.spef"
-    needed = [f"{views}/vxu.v", sdc, shift_sdc, *models.values()]
+    sdc = arguments.sdc or f"{views}/{TOP}_func.sdc"
+    shift_sdc = arguments.shift_sdc or f"{views}/{TOP}_shift.sdc"
+    models = {"ss": arguments.model_ss or f"{views}/{TOP}_ss.lib", "ff": arguments.model_ff or f"{views}/{TOP}_ff.lib"}
+    spef = arguments.spef or f"{views}/{TOP}_{{CORNER}}.spef"
+    needed = [f"{views}/{TOP}.v", sdc, shift_sdc, *models.values()]
     if arguments.flat:
         needed += [f"{arguments.flat}/flat_{corner}.txt" for corner in CHECKS]
     else:
@@ -124,13 +127,13 @@ def main():
             reads = [line.strip() for line in constraints if re.match(r"\s*(source|read_\w+|include)\b", line)]
         if reads:
             fail(f"{path} reads another file: {reads[0]}")
-    write_wrapper(f"{views}/vxu.v", f"{out}/wrapper.v")
+    write_wrapper(f"{views}/{TOP}.v", f"{out}/wrapper.v")
 
     # sessions, one corner each, two at a time
     runs = {}
     for corner in CHECKS:
         if not arguments.flat:
-            runs[f"flat_{corner}"] = {"views_kind": "flat", "views_corner": corner, "views_netlist": f"{views}/vxu.v",
+            runs[f"flat_{corner}"] = {"views_kind": "flat", "views_corner": corner, "views_netlist": f"{views}/{TOP}.v",
                                       "views_spef": spef.replace("{CORNER}", corner)}
         runs[f"model_{corner}"] = {"views_kind": "model", "views_corner": corner, "views_model": models[corner],
                                    "views_wrapper": f"{out}/wrapper.v", "views_sdc": sdc}

@@ -12,15 +12,15 @@ foreach lib [dict get $corner_libs [dict get {ss slow ff fast} $corner]] {
 
 if {$kind eq "flat"} {
   read_verilog $::env(views_netlist)
-  link_design vxu
+  link_design $top
   read_spef $::env(views_spef)
   set ::clock_tree_built 1
   read_sdc $sdc_func
 } else {
   # The model must be the one of this corner, by its library name.
   read_liberty $::env(views_model)
-  if {[llength [get_libs -quiet vxu_$corner]] != 1} {
-    error "views_timing: $::env(views_model) holds no library vxu_$corner"
+  if {[llength [get_libs -quiet ${top}_$corner]] != 1} {
+    error "views_timing: $::env(views_model) holds no library ${top}_$corner"
   }
   read_verilog $::env(views_wrapper)
   link_design vxu_wrapper
@@ -29,9 +29,9 @@ if {$kind eq "flat"} {
 
 # port groups
 set groups {
-  "issue inputs"        in  {issue_valid issue_opcode[*] issue_thread issue_src1[*] issue_src2[*] issue_src3[*] issue_dst[*] issue_restart}
+  "issue inputs"        in  {issue_valid issue_opcode[*] issue_thread* issue_src1[*] issue_src2[*] issue_src3[*] issue_dst[*] issue_restart}
   "issue_ready"         out {issue_ready}
-  "completion, retry"   out {complete_valid complete_thread complete_status[*] retry_valid}
+  "completion, retry"   out {complete_valid complete_thread* complete_status[*] retry_valid}
   "load inputs"         in  {load_valid load_data[*] load_parity[*]}
   "store outputs"       out {store_valid store_data[*] store_parity[*]}
   "APB inputs"          in  {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}

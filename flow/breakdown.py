@@ -10,8 +10,8 @@ import sys
 import time
 
 KIT = "/opt/orfs/flow/platforms/asap7/lef"
-LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef")
-MACRO = "fakeregfile_64x64"
+MACRO = os.environ.get("VXU_MACRO") or "fakeregfile_64x64"
+LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", f"{MACRO}.lef")
 OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rdata_out"}
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 BUFFERS = ("BUF", "INV", "CKINV", "HB")

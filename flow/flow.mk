@@ -1,10 +1,9 @@
 # Layout flow from synthesis to placement, its checks and the early sign-off
 
 SIGNOFF ?= signoff
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
-# pictures of the 1.0 GHz grade keep their names; those of another grade begin with its configuration's name
-PICTURE_PREFIX := $(if $(GRADE),$(NAME)_,)
+# pictures of the 1.0 GHz grade keep their names; those of another grade or variant begin with its configuration's name
+PICTURE_PREFIX := $(if $(SUFFIX),$(NAME)_,)
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-selftest picture
@@ -71,11 +70,11 @@ picture: $(B)/place/vxu.def
 # clock tree, routing, GDS and hand-off views
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 MERGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/$(MACRO).lef
 MERGE_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 # The SRAM has no layout in the kit, so its cell stays empty in the GDS.
 MERGE_GDS = klayout -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(MERGE_LEFS)" \
-  -rd cell_gds="$(MERGE_CELLS)" -rd allow_empty='fake.*' -rd top=vxu
+  -rd cell_gds="$(MERGE_CELLS)" -rd allow_empty='fake.*' -rd top=$(TOP)
 
 .PHONY: cts route eco final layout picture-routed
 cts: $(B)/cts/vxu.def

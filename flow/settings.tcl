@@ -1,21 +1,24 @@
 # Lousada-VXU layout settings, by stage
 
-# speed grade and build folder, from make: the 1.0 GHz grade (no grade) builds in build/, the
-# 1.1 GHz grade (1g1) in build/1g1/ with its own functional constraints
-set ::grade [expr {[info exists ::env(VXU_GRADE)] ? $::env(VXU_GRADE) : ""}]
-set ::build [expr {[info exists ::env(VXU_BUILD)] && $::env(VXU_BUILD) ne "" ? $::env(VXU_BUILD) : "build"}]
-set ::config_name [expr {$::grade eq "" ? "vxu" : "vxu_$::grade"}]
+# configuration and build folder, from make: the 1.0 GHz grade (vxu) builds in build/, the
+# 1.1 GHz grade (vxu_1g1) in build/1g1/ and the four-thread derivative (vxu_t4) in build/t4/
+proc from_make {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set ::grade [from_make VXU_GRADE ""]
+set ::build [from_make VXU_BUILD build]
+set ::config_name [from_make VXU_NAME vxu]
 set ::signoff_dir build/signoff/$::config_name
 
 # design and kit
-set top vxu
+set top [from_make VXU_TOP vxu]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set netlist $::build/synth/vxu.v
-set sdc_func [expr {$::grade eq "" ? "constraints/vxu_func.sdc" : "constraints/vxu_${::grade}_func.sdc"}]
+set sdc_func [from_make VXU_SDC_FUNC constraints/vxu_func.sdc]
 set flow_dir $::build/flow
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_master fakeregfile_64x64
+set macro_master [from_make VXU_MACRO fakeregfile_64x64]
 set macro_lef $platform/lef/$macro_master.lef
 set rc_rules $platform/rcx_patterns.rules
 

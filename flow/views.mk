@@ -1,8 +1,8 @@
 # Hand-off views of the signed-off layout, and the check of the timing models against the flat block
 
 VIEWS := $(B)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,vxu.gds vxu.lef vxu.v vxu_ss.lib vxu_ff.lib vxu_ss.spef vxu_ff.spef \
-  vxu_func.sdc vxu_shift.sdc)
+# Files carry the top's name, so that both blocks' views can sit in one library.
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 VIEW_INPUTS := $(B)/final/vxu.gds $(B)/final/vxu.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
 
 .PHONY: views check-views check-views-selftest compare-spef
@@ -11,15 +11,15 @@ views: $(VIEW_FILES)
 	ls -l $(VIEWS)
 
 # The layout stage writes its database and netlist with the GDS and the DEF.
-$(VIEWS)/vxu.gds: $(B)/final/vxu.gds
+$(VIEWS)/$(TOP).gds: $(B)/final/vxu.gds
 	mkdir -p $(VIEWS)
 	cp $(B)/final/vxu.gds $@
 
-$(VIEWS)/vxu.v: $(B)/final/vxu.gds
+$(VIEWS)/$(TOP).v: $(B)/final/vxu.gds
 	mkdir -p $(VIEWS)
 	cp $(B)/final/vxu.v $@
 
-$(VIEWS)/vxu.lef: $(VIEW_INPUTS)
+$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
 	view_kind=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/views_abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS)/views_abstract.log; exit 1; }
@@ -28,14 +28,14 @@ $(VIEWS)/vxu.lef: $(VIEW_INPUTS)
 # clock-to-output delays.
 VIEW_CORNER_ss := slow
 VIEW_CORNER_ff := fast
-$(VIEWS)/vxu_%.lib $(VIEWS)/vxu_%.spef $(VIEWS)/insertion_%.txt: $(VIEW_INPUTS)
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/insertion_%.txt: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
 	view_kind=timing view_corner=$(VIEW_CORNER_$*) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
 	grep '^views:' $(VIEWS)/views_$*.log
 
 # integration constraints of one mode, with the insertion of both corners
-$(VIEWS)/vxu_%.sdc: $(wildcard constraints/integration/*.sdc) $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt flow/views.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(wildcard constraints/integration/*.sdc) $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt flow/views.tcl
 	view_kind=sdc view_mode=$* tclsh flow/views.tcl
 
 # model against the flat block, setup at SS and hold at FF
@@ -50,7 +50,7 @@ check-views-selftest: $(VIEW_FILES) $(CHECK_VIEWS_FIRST)
 	@for case in $(VIEWS_CASES); do \
 	  folder=$(VIEWS)/selftest/$$(basename $$case .sed); \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  set -- $$(sed -n 's/^# input: //p' $$case); \
+	  set -- $$(sed -n 's/^# input: //p' $$case | sed 's/@TOP@/$(TOP)/'); \
 	  sed -f $$case $(VIEWS)/$$2 > $$folder/$$2; \
 	  if cmp -s $(VIEWS)/$$2 $$folder/$$2; then echo "$$case: left $$2 as it was"; exit 1; fi; \
 	  checks/expect_refusal.sh $$case "^views_timing: FAIL.*$$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \
@@ -61,6 +61,6 @@ check-views-selftest: $(VIEW_FILES) $(CHECK_VIEWS_FIRST)
 # The sign-off command writes its SPEF in a whole run, or alone with
 # signoff run signoff/vxu.toml --only parasitics --out FOLDER (then COMPARE_PARASITICS=FOLDER/parasitics).
 COMPARE_PARASITICS ?= $(SO)/parasitics
-compare-spef: $(VIEWS)/vxu_ss.spef $(VIEWS)/vxu_ff.spef flow/spef_compare.py flow/spef_compare.tcl
+compare-spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef flow/spef_compare.py flow/spef_compare.tcl
 	@python3 flow/spef_compare.py --netlist $(B)/final/vxu.v --views $(VIEWS) --signoff $(COMPARE_PARASITICS) \
 	  --out $(VIEWS)/spef_compare

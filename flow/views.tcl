@@ -4,7 +4,7 @@ set views $::build/views
 
 if {$::env(view_kind) eq "abstract"} {
   read_db $::build/final/vxu.odb
-  write_abstract_lef -bloat_occupied_layers $views/vxu.lef
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
 } elseif {$::env(view_kind) eq "sdc"} {
   # integration constraints
   # The template holds the insertion of the signed-off layout. Each line is replaced with this
@@ -38,10 +38,10 @@ if {$::env(view_kind) eq "abstract"} {
     }
     lset lines [lindex $places 0] "set $name $value"
   }
-  set copy [open $views/vxu_$mode.sdc w]
+  set copy [open $views/${top}_$mode.sdc w]
   puts -nonewline $copy [join $lines \n]
   close $copy
-  puts "views: $views/vxu_$mode.sdc with [join [dict values $figures] {, }] ps"
+  puts "views: $views/${top}_$mode.sdc with [join [dict values $figures] {, }] ps"
 } else {
   set corner $::env(view_corner)
   set suffix [dict get {slow ss fast ff} $corner]
@@ -78,8 +78,8 @@ if {$::env(view_kind) eq "abstract"} {
 
   # parasitics
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $views/vxu_$suffix.spef
-  read_spef $views/vxu_$suffix.spef
+  write_spef $views/${top}_$suffix.spef
+  read_spef $views/${top}_$suffix.spef
 
   # functional mode, scan_en held low as in sign-off
   # The timer warns about a name that matches nothing and drops the command, so a warning stops here.
@@ -95,7 +95,7 @@ if {$::env(view_kind) eq "abstract"} {
     error "views: the model constraints gave warnings"
   }
 
-  write_timing_model -library_name vxu_$suffix $views/vxu_$suffix.lib
+  write_timing_model -library_name ${top}_$suffix $views/${top}_$suffix.lib
   report_worst_slack -max
   report_worst_slack -min
 

@@ -1,4 +1,5 @@
 tb/models/fakeregfile_64x64.v
+tb/models/fakeregfile_128x64.v
 tb/models/ICGx1_ASAP7_75t_L.v
 tb/models/AOI22x1_ASAP7_75t_L.v
 tb/models/TIEHIx1_ASAP7_75t_L.v

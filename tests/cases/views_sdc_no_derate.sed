@@ -1,4 +1,4 @@
 # expect: issue_ready setup
-# input: --sdc vxu_func.sdc
+# input: --sdc @TOP@_func.sdc
 # the model's delay arcs left without on-chip variation
 /^set_timing_derate/d
