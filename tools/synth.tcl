@@ -1,4 +1,6 @@
-# Synthesis of vxu: gatesyn synth.tcl OUT_DIR FUNC_SDC RTL_FILES..
+# Synthesis of vxu or vxu_t4: gatesyn synth.tcl OUT_DIR FUNC_SDC RTL_FILES..
+# VXU_TOP and VXU_MACRO name the top and its SRAM macro; SYNTH_INCLUDES and SYNTH_DEFINES
+# hold the design file's include folders and defines.
 # FUNC_SDC is the speed grade's functional constraints, which set the clock.
 set out_dir [lindex $argv 0]
 set func_sdc [lindex $argv 1]
@@ -16,11 +18,13 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set top [expr {[info exists ::env(VXU_TOP)] ? $::env(VXU_TOP) : "vxu"}]
+set macro [expr {[info exists ::env(VXU_MACRO)] ? $::env(VXU_MACRO) : "fakeregfile_64x64"}]
+read_liberty $lib_dir/$macro.lib
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeregfile_64x64.lef]
+  $platform/lef/$macro.lef]
 
 # cells
 # Scan flops come in layout, and only DFFHQN has an SDFH twin. Flip-flops and clock gates stay LVT.
@@ -41,7 +45,13 @@ set_keep_registers
 set_keep_hierarchy -all -across
 set_keep_hierarchy vxu_reset_sync vxu_sync
 
-read_rtl -top vxu $rtl_files
+foreach folder [expr {[info exists ::env(SYNTH_INCLUDES)] ? $::env(SYNTH_INCLUDES) : ""}] {
+  read_rtl -include $folder
+}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  read_rtl -define $define
+}
+read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff $func_sdc
 
 # The wrappers' clock gates stay even where an enable is constant.
