@@ -32,7 +32,7 @@ proc um {value} {
 # macro, centred in the core, and its own utilization band from the specification's derivation
 if {$macro_master eq "fakeregfile_128x64"} {
   set column_target 100.99
-  set row_band {43.0 50.0}
+  set row_band {46.0 50.0}
 } else {
   set column_target 84.0
   set row_band {40.0 52.0}

@@ -555,7 +555,7 @@ threads, registers a thread                 2, 32                               
 thread ports                                ``issue_thread``, ``complete_thread``       ``issue_thread[1:0]``, ``complete_thread[1:0]``
 words a copy, SRAM address                  64, {thread, register} in 6 bits            128, {thread, register} in 7 bits
 SRAM macro, wrapper                         ``fakeregfile_64x64``, ``vxu_sram_64x64``   ``fakeregfile_128x64``, ``vxu_sram_128x64``
-macro size, column height                   8.36 x 28.0 um, 84.0 um                     8.36 x 33.6 um, 100.8 um
+macro size, column height                   8.36 x 28.0 um, 84.0 um                     8.36 x 33.6 um, 100.99 um
 UNCORRECTABLE_LAST thread field             bit 24 (bit 25 reads 0)                     bits 25:24
 REVISION bits 31:24 (variant)               0                                           1
 REVISION at its first release               0x00010400 (release 1.4)                    0x01010500 (release 1.5)
@@ -574,11 +574,11 @@ In the derivative it is synthesized like any other register and sits on a scan c
 REVISION's variant field sits on tie cells like the other bits, and the derivative reads 0x01010500 (variant 1, release 1.5, metal revision 0).
 
 The derivative's floorplan is the block's with taller columns.
-Each column of three ``fakeregfile_128x64`` macros is 100.8 um tall, centred in the 105.84 um core, so 2.52 um are left above and below it.
-The macros' pins are all on their west faces, so their north and south halos are the block's 1.08 um and the 1.44 um strips beyond them hold rows that only the tap cells and filler use.
+Each column of three ``fakeregfile_128x64`` macros is 100.99 um tall (three 33.6 um macros stacked on the M4 track pitch, as in the block), centred in the 105.84 um core, so 2.42 um are left above and below it.
+The macros' pins are all on their west faces, so their north and south halos are the block's 1.08 um, and the 1.34 um strips beyond them hold five rows that only taps, filler and the odd buffer use.
 The 16.2 um channels west of each column grow with it, and everything else stays: the die of 160.92 x 108.0 um, the core, every pin that the block has, the edge supply straps, the M6 crossing and the M8 and M9 mesh.
 The few load and store pins over column A keep their places, and their edge registers are placed in the rows west of the column like the others.
-The two new pins, ``issue_thread[1]`` and ``complete_thread[1]``, sit on the west edge on the next free M4 track beside bit 0.
+Bit 0 of each thread bus takes the block's scalar pin's place, and bit 1 takes the nearest free pin slot on the west edge: ``issue_thread[1]`` at 38.028 um, just below the issue pins, which fill the slots from 38.124 to 41.004 um, and ``complete_thread[1]`` at 46.572 um, one slot above bit 0.
 
 Growing the outline was not an option.
 The die is 160.92 x 108.0 = 17,379 um2 against the limit of 17,400 um2, so one more row (0.27 um) already breaks it, and the derivative would no longer fit the block's place.
@@ -591,18 +591,19 @@ item                                                 ``vxu``       ``vxu_t4``
 ===================================================  ============  ============
 core                                                 16,803 um2    16,803 um2
 nine macros                                          2,107 um2     2,528 um2
-three channels of 16.2 um at the column's height     4,082 um2     4,899 um2
-rows outside macros and channels                     10,614 um2    9,376 um2
-cells outside the channels                           4,511 um2     4,378 um2
-utilization of those rows at placement               42.5%         46.7%
+three channels of 16.2 um at the column's height     4,082 um2     4,908 um2
+rows outside macros and channels                     10,614 um2    9,367 um2
+cells outside the channels                           4,511 um2     4,488 um2
+utilization of those rows at placement               42.5%         47.9%
 ===================================================  ============  ============
 
-Of the block's placed cells, 173 um2 lie in the stretches of channel that the taller columns add, and count inside the channels in the derivative.
-Another 94 um2 lie under the taller macros and their halos and must move out, and the wider tags add about 40 um2 of flip-flops and compare logic, which leaves 4,378 um2 outside.
-Release 1.1's larger netlist put 47.6% on the block's rows, and at the same cell area the derivative would come to about 52%.
-The project's floorplan check therefore holds ``vxu_t4`` to between 43% and 50% at placement, against the block's 40% to 52%.
+Global placement holds each channel to 15% density, and the block's channels came to 7.6% (309 um2 of cells in 4,082 um2).
+The 826 um2 that the taller channels add take about 63 um2 at that density, and the wider tags add about 40 um2 of flip-flops and compare logic, so 4,488 um2 stay outside.
+The 94 um2 of the block's cells that lie under the taller macros and their halos move to the rows around them.
+Release 1.1's larger netlist put 47.6% on the block's rows, and at the same cell area the derivative would come to about 53%.
+The project's floorplan check therefore holds ``vxu_t4`` to between 46% and 50% at placement, against the block's 40% to 52%.
 The rows west of column A, where the crossbar is, carry what they carry in the block, because the cells in the lost stretches belong to the channels and the columns' edges.
-The first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two.
+The first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two (place-t4-1).
 
 The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
 The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.

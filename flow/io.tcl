@@ -64,11 +64,30 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 # Release 1.2 keeps every pin where release 1.1 placed it, so that the core can take the new views
 # without change. The west edge's order within each region follows the netlist, so the pins are
 # placed again from release 1.1's layout, and the stage stops if any pin ends elsewhere.
-source flow/frozen_pins.tcl
+# The four-thread derivative's thread buses take the scalar pins' places with bit 0, and bit 1 of
+# each goes to the nearest free pin slot on the west edge (the issue pins fill 38.124 to 41.004 um).
+set derivative_pins {}
+foreach {name y} {issue_thread[1] 38.028 complete_thread[1] 46.572} {
+  if {[$block findBTerm $name] ne "NULL"} {
+    dict set derivative_pins $name $y
+  }
+}
+proc bus_bit_zero {name} {
+  expr {[[ord::get_db_block] findBTerm $name] eq "NULL" ? "$name\[0\]" : $name}
+}
 set frozen 0
 set moved {}
 foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
   if {![regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} continue
+  set name [bus_bit_zero $name]
+  place_pin -pin_name $name -layer $layer -location [list $x $y]
+}
+dict for {name y} $derivative_pins {
+  place_pin -pin_name $name -layer $pin_hor_layer -location [list 0.042 $y]
+}
+foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
+  if {![regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} continue
+  set name [bus_bit_zero $name]
   incr frozen
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -77,9 +96,9 @@ foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
     lappend moved "$name at ($center_x, $center_y)"
   }
 }
-puts "io: $frozen pins at release 1.1's places, [llength $moved] elsewhere"
+puts "io: $frozen pins at release 1.1's places, [llength $moved] elsewhere, [dict size $derivative_pins] of the derivative"
 set signal_pins [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
-if {[llength $moved] > 0 || $frozen != $signal_pins} {
+if {[llength $moved] > 0 || $frozen + [dict size $derivative_pins] != $signal_pins} {
   error "io: pins not at release 1.1's places: [lrange $moved 0 4]"
 }
 

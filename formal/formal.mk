@@ -8,14 +8,14 @@ FORMAL_CELLS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/AOI22x1_ASAP7_75t_L.v \
 FORMAL_TARGET := formal/vxu_formal.sv formal/check2_tag.sv
 FORMAL_LEMMAS := formal/pipeline_ages.sv
 FORMAL_INPUTS := formal/prepare.py formal/sram_box.v formal/check2.sby $(FORMAL_TARGET) $(FORMAL_LEMMAS) \
-  $(FORMAL_CELLS) $(RTL_FILES)
+  $(FORMAL_CELLS) $(RTL_FILES) $(wildcard rtl/*.vh)
 
 # $(1) run name, $(2) sed case applied to a copy of the RTL or empty, $(3) checker files,
 # $(4) defines, $(5) sby task
 define formal_run
 	@rm -rf $(FORMAL_BUILD)/$(1)
 	@mkdir -p $(FORMAL_BUILD)/$(1)/rtl
-	@cp $(RTL_FILES) $(FORMAL_BUILD)/$(1)/rtl/
+	@cp $(RTL_FILES) $(wildcard rtl/*.vh) $(FORMAL_BUILD)/$(1)/rtl/
 	@if [ -n "$(2)" ]; then \
 	  file=$$(sed -n 's/^# file: //p' $(2)); \
 	  sed -f $(2) rtl/$$file > $(FORMAL_BUILD)/$(1)/rtl/$$file; \

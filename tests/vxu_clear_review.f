@@ -1,3 +1,4 @@
++incdir+rtl
 tb/models/fakeregfile_64x64.v
 tb/models/ICGx1_ASAP7_75t_L.v
 tb/models/AOI22x1_ASAP7_75t_L.v

@@ -82,9 +82,11 @@ def main():
             continue
         results.append(run_case(out, path.stem, case[0], [], case[1]))
     if not chosen or "release_1.4" in chosen:
+        # every RTL file as released, since the shared body and its parameters came later
+        names = [Path(line).name for line in FILE_LIST.read_text().splitlines() if Path(line).parent.name == "rtl"]
         files = {name: subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/{name}"], capture_output=True,
                                       text=True, check=True).stdout
-                 for name in ("vxu_apb.v", "vxu_revision.v")}
+                 for name in names}
         results.append(run_case(out, "release_1.4", files, ["+define+VXU_NO_CLEAR_REGISTER"],
                                 RELEASE_1_4_EXPECT))
     refused = sum(results)
