@@ -22,6 +22,9 @@
   "inc": [
     "rtl"
   ],
+  "defines": [
+    "VXU_REGFILE_SRAM=vxu_sram_64x64"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -162,7 +162,7 @@ WHITEBOX_RTL ?= rtl
 WHITEBOX_DIR ?= $(OWN_DIR)/whitebox
 
 check-whitebox:
-	@python3 checks/whitebox.py --sim "$(rtl_sim)" --rtl $(WHITEBOX_RTL) --out $(WHITEBOX_DIR)
+	@python3 checks/whitebox.py --sim "$(rtl_sim)" --rtl $(WHITEBOX_RTL) --out $(WHITEBOX_DIR) --design $(DESIGN)
 
 # Each case is a mutant that the sign-off command's mutation check leaves alive; the white-box
 # checks must refuse it.
@@ -172,7 +172,7 @@ check-whitebox-selftest:
 	@for case in $(WHITEBOX_CASES); do \
 	  folder=$(OWN_DIR)/selftest/$$(basename $$case .sed); \
 	  file=$$(sed -n 's/^# file: //p' $$case); \
-	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.v $$folder/rtl/; \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.v rtl/*.vh $$folder/rtl/; \
 	  sed -f $$case rtl/$$file > $$folder/rtl/$$file; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "$$case: left $$file as it was"; exit 1; fi; \
 	  checks/expect_refusal.sh $$case "^whitebox: FAIL" $$folder/check.log \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Every testbench run on the RTL with the white-box checks bound in.
 
-Usage: whitebox.py --sim "COMMAND" --rtl DIR --out DIR
+Usage: whitebox.py --sim "COMMAND" --rtl DIR --out DIR [--design FILE]
 
 COMMAND runs one simulation; the file list, the top and the run's plusargs are appended to it.
 """
@@ -22,9 +22,10 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--design", default="design.json")
     arguments = parser.parse_args()
 
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(arguments.design).read_text())
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     rtl = [str(Path(arguments.rtl) / Path(name).name) for name in design["files"]]
@@ -40,7 +41,10 @@ def main():
     for plusargs in design["bench"]["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
         log = out / f"{name}.log"
-        command = shlex.split(arguments.sim) + ["-f", str(file_list), "--top", design["bench"]["top"]] \
+        # the RTL's include comes from the same folder as the files
+        defines = (design.get("defines") or []) + (design["bench"].get("defines") or [])
+        command = shlex.split(arguments.sim) + [f"-I{arguments.rtl}"] + [f"-D{define}" for define in defines] \
+            + ["-f", str(file_list), "--top", design["bench"]["top"]] \
             + plusargs.split() + [f"+period_ns={period}"]
         with open(log, "w") as output:
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode

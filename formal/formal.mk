@@ -22,7 +22,7 @@ define formal_run
 	  if cmp -s rtl/$$file $(FORMAL_BUILD)/$(1)/rtl/$$file; then echo "$(2): left $$file as it was"; exit 1; fi; \
 	fi
 	@FORMAL_FILES="$(FORMAL_CELLS) $(addprefix $(FORMAL_BUILD)/$(1)/,$(RTL_FILES)) $(3)" \
-	  FORMAL_DEFINES="$(4)" FORMAL_OUTPUT=$(FORMAL_BUILD)/$(1)/vxu_formal.il \
+	  FORMAL_DEFINES="$(4) $(RTL_DEFINES)" FORMAL_OUTPUT=$(FORMAL_BUILD)/$(1)/vxu_formal.il \
 	  $(FORMAL_YOSYS) -q -l $(FORMAL_BUILD)/$(1)/prepare.log -y formal/prepare.py > /dev/null 2>&1 \
 	  || { tail -5 $(FORMAL_BUILD)/$(1)/prepare.log; echo "$(1): FAIL, the design was not prepared"; exit 1; }
 	@cp formal/check2.sby $(FORMAL_BUILD)/$(1)/

@@ -61,7 +61,9 @@ module vxu_apb #(
 
   reg        ready_q;
   reg        error_q;
-  reg [THREAD_WIDTH+25:0] read_data_q;
+  // The derivative keeps every bit, so that each variant tie of REVISION has a load.
+  localparam READ_BITS = REVISION_BITS == 32 ? 32 : THREAD_WIDTH + 26;
+  reg [READ_BITS-1:0] read_data_q;
 
   reg [6:0]  check_enable_q;
   reg [3:0]  target_q;
@@ -260,16 +262,16 @@ module vxu_apb #(
     if (apb_reset) begin
       ready_q <= 1'b0;
       error_q <= 1'b0;
-      read_data_q <= {(THREAD_WIDTH+26){1'b0}};
+      read_data_q <= {READ_BITS{1'b0}};
     end else begin
       ready_q <= access_start;
       error_q <= access_start & access_error;
-      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[THREAD_WIDTH+23:0]} : {(THREAD_WIDTH+26){1'b0}};
+      read_data_q <= (access_start & ~apb_pwrite & ~access_error) ? {read_word[31:30], read_word[READ_BITS-3:0]} : {READ_BITS{1'b0}};
     end
   end
 
   // bits 29:25 of every register read as zero
-  assign apb_prdata = {read_data_q[THREAD_WIDTH+25:THREAD_WIDTH+24], {(6-THREAD_WIDTH){1'b0}}, read_data_q[THREAD_WIDTH+23:0]};
+  assign apb_prdata = {read_data_q[READ_BITS-1:READ_BITS-2], {(32-READ_BITS){1'b0}}, read_data_q[READ_BITS-3:0]};
   assign apb_pready = ready_q;
   assign apb_pslverr = error_q;
 

@@ -1,10 +1,9 @@
 // One copy of the register file: data bits 63:0, parity, data bits 127:64
 
-// The four-thread derivative's build defines VXU_REGFILE_SRAM as vxu_sram_128x64. A generate
-// block would add its name to every macro's path and rename the two-thread block's macros.
-`ifndef VXU_REGFILE_SRAM
-`define VXU_REGFILE_SRAM vxu_sram_64x64
-`endif
+// The design file defines VXU_REGFILE_SRAM, vxu_sram_64x64 for the two-thread block and
+// vxu_sram_128x64 for the derivative. A generate block would add its name to every macro's path
+// and rename the two-thread block's macros. There is no default, because a 64-word wrapper under
+// the derivative would drop thread bit 1 without a warning.
 
 module vxu_regfile_copy #(
   parameter THREADS = 2,

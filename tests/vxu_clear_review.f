@@ -1,4 +1,5 @@
 +incdir+rtl
++define+VXU_REGFILE_SRAM=vxu_sram_64x64
 tb/models/fakeregfile_64x64.v
 tb/models/ICGx1_ASAP7_75t_L.v
 tb/models/AOI22x1_ASAP7_75t_L.v
