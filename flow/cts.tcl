@@ -155,12 +155,27 @@ dict for {gate register_pin} $port_gates {
 puts "cts: [llength $lift_gates] gates to lift, [dict size $port_gates] of them behind input ports"
 
 # A lift that overshoots the target by more than the window is taken back, and that gate stays.
+# So is one that makes any register later by more than half the window: the gate's new driver also
+# drives registers or further gates, and in the derivative's first tree two lifted SRAM gates on a
+# leaf under the trunk made that leaf 150 ps slow and put 128 ps of skew on the registers behind it.
+# The gates are therefore lifted one at a time and judged with every register's arrival.
+proc latest_register_arrival {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 set settled {}
 set left_nets {}
+estimate_parasitics -placement
+set latest [latest_register_arrival]
 for {set round 1} {$round <= $sram_clock_lifts} {incr round} {
   estimate_parasitics -placement
   set mean [mean_register_arrival]
-  set lifted {}
+  set lifts 0
   foreach gate $lift_gates {
     lassign $gate sink_pin clock_pin advance
     if {$sink_pin in $settled} continue
@@ -175,22 +190,22 @@ for {set round 1} {$round <= $sram_clock_lifts} {incr round} {
     }
     $clock_pin disconnect
     $clock_pin connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    lappend lifted [list $sink_pin $clock_pin $net $target]
-  }
-  if {[llength $lifted] == 0} break
-
-  estimate_parasitics -placement
-  foreach lift $lifted {
-    lassign $lift sink_pin clock_pin net target
-    if {[get_property [get_pins $sink_pin] arrival_max_rise] < $target - $sram_clock_window} {
+    estimate_parasitics -placement
+    set lifted_arrival [get_property [get_pins $sink_pin] arrival_max_rise]
+    set lifted_latest [latest_register_arrival]
+    if {$lifted_arrival < $target - $sram_clock_window || $lifted_latest > $latest + $sram_clock_window / 2.0} {
       $clock_pin disconnect
       $clock_pin connect $net
       lappend settled $sink_pin
-      puts "cts: $sink_pin stays, one more buffer up is too early"
+      puts [format "cts: %s stays, one more buffer up reaches it at %.1f ps and the latest register at %.1f ps" \
+        $sink_pin $lifted_arrival $lifted_latest]
+      estimate_parasitics -placement
     } else {
       lappend left_nets $net
+      incr lifts
     }
   }
+  if {$lifts == 0} break
 }
 
 # buffers left without loads

@@ -26,8 +26,43 @@ set column_height [expr {2 * $stack_pitch + $macro_height}]
 set column_pitch [expr {$macro_width + 2 * $macro_halo + $macro_channel}]
 set column_y [expr {round(($core_lly + $core_ury - $column_height) / 2.0 / $m4_pitch) * $m4_pitch}]
 
+# The 128-word macro's M4 supply stripes start 0.024 um east of its pins, so the router's via on
+# an M5 track just east of a pin shorts them (855 faults on column B in the derivative's first
+# route). Where the stripes come that close, each column moves west until an M5 track crosses its
+# pins. The block's macro leaves 0.072 um, and its columns stay where they were.
+set pin_width 0.0
+set stripe_x $macro_width
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M4"} continue
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        set stripe_x [expr {min($stripe_x, [$box xMin] / double($dbu))}]
+      } elseif {[$box xMin] == 0} {
+        set pin_width [expr {max($pin_width, [$box xMax] / double($dbu))}]
+      }
+    }
+  }
+}
+set snap_to_m5 [expr {$stripe_x - $pin_width < 0.05}]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [lmap x [$m5_grid getGridX] { expr {$x / double($dbu)} }]
+proc column_on_m5 {x} {
+  global m5_tracks pin_width
+  foreach track [lreverse $m5_tracks] {
+    if {$track <= $x + $pin_width} {
+      return [expr {min($x, $track - $pin_width / 2.0)}]
+    }
+  }
+  return $x
+}
+
 set column_x [expr {$core_urx - $macro_width}]
 foreach copy [lreverse $column_order] {
+  if {$snap_to_m5} {
+    set column_x [column_on_m5 $column_x]
+    puts [format "macros: column %s at %.3f um, its pins under an M5 track" $copy $column_x]
+  }
   set y $column_y
   foreach part $stack_order {
     set found [lsearch -all -inline -glob [lmap cell $macros { get_full_name $cell }] "*$copy*$part*"]
