@@ -2,7 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Threads of the design under test: 2 for vxu, 4 for the derivative vxu_t4.
+// The bench of vxu_t4 defines VXU_THREADS=4 (design_t4.json).
+`ifndef VXU_THREADS
+`define VXU_THREADS 2
+`endif
+
 package vxu_model_pkg;
+
+  localparam int THREADS = `VXU_THREADS;
+  localparam int THREAD_BITS = THREADS > 2 ? 2 : 1;
+  typedef logic [THREAD_BITS-1:0] thread_t;
 
   typedef struct packed {
     logic [15:0]  parity;
@@ -294,14 +304,16 @@ package vxu_model_pkg;
     result = make_word(data);
   endfunction
 
-  // Architected state of both threads and the in-order retirement of one operation
+  // Architected state of every thread and the in-order retirement of one operation
   class vxu_model;
-    vxu_word_t register_file [2][32];
-    bit        written [2][32];
-    bit        poisoned [2][32];
+    vxu_word_t register_file [THREADS][32];
+    bit        written [THREADS][32];
+    bit        poisoned [THREADS][32];
 
     function new();
-      for (int t = 0; t < 2; t++)
+      if (THREADS != 2 && THREADS != 4)
+        $fatal(1, "VXU_THREADS is %0d; the slice has 2 (vxu) or 4 (vxu_t4) threads", THREADS);
+      for (int t = 0; t < THREADS; t++)
         for (int r = 0; r < 32; r++) begin
           register_file[t][r] = '0;
           written[t][r] = 0;
@@ -309,7 +321,7 @@ package vxu_model_pkg;
         end
     endfunction
 
-    function automatic bit readable(logic thread, logic [4:0] index);
+    function automatic bit readable(thread_t thread, logic [4:0] index);
       /* verilator no_inline_task */
       return written[thread][index] && !poisoned[thread][index];
     endfunction
@@ -317,7 +329,7 @@ package vxu_model_pkg;
     // Retire one operation. A nonzero flip mask models an injected fault that
     // retired with its checker disabled: regenerate selects whether the parity
     // is generated after the inversion or travels unchanged.
-    function automatic void retire(input logic [7:0] opcode, input logic thread,
+    function automatic void retire(input logic [7:0] opcode, input thread_t thread,
                                    input logic [4:0] src1, input logic [4:0] src2,
                                    input logic [4:0] src3, input logic [4:0] dst,
                                    input vxu_word_t load,

@@ -1,6 +1,19 @@
 // Lousada-VXU self-checking top-level testbench
+//
+// One bench for both variants. VXU_THREADS selects the design under test:
+// 2 (the default) for the two-thread block vxu, 4 for the derivative vxu_t4,
+// whose bench in design_t4.json defines VXU_THREADS=4. The reference model
+// holds as many threads.
 
 `timescale 1ns/1ps
+
+`ifndef VXU_THREADS
+`define VXU_THREADS 2
+`endif
+// the top of each variant; any other thread count names no module
+`define VXU_TOP_2 vxu
+`define VXU_TOP_4 vxu_t4
+`define VXU_TOP_OF(threads) `VXU_TOP_``threads
 
 package vxu_stimulus_pkg;
   import vxu_model_pkg::*;
@@ -9,7 +22,7 @@ package vxu_stimulus_pkg;
 
   typedef struct {
     logic [7:0]   opcode;
-    logic         thread;
+    thread_t      thread;
     logic [4:0]   src1;
     logic [4:0]   src2;
     logic [4:0]   src3;
@@ -57,6 +70,25 @@ package vxu_stimulus_pkg;
 
     function bit chance(int percent);
       return random_below(100) < percent;
+    endfunction
+
+    // another thread: at two threads the other one, at four the one that
+    // differs in bit 0
+    function int other_thread(int thread);
+      return thread ^ 1;
+    endfunction
+
+    // the thread that differs in the highest thread bit alone: 1 - t at two
+    // threads, t ^ 2 at four, where the working-file lookup tells the pair
+    // apart only by bit 1
+    function int partner_thread(int thread);
+      return thread ^ (THREADS / 2);
+    endfunction
+
+    // Directed cases of threads 0 and 1 move to threads 2 and 3 at four
+    // threads, so that bit 1 of every thread field is 1 in them.
+    function int upper_thread(int thread);
+      return thread + THREADS - 2;
     endfunction
 
     function logic [127:0] random128();
@@ -121,7 +153,7 @@ package vxu_stimulus_pkg;
       vxu_info_t info;
       info = decode(opcode);
       op.opcode = opcode;
-      op.thread = 1'(thread);
+      op.thread = thread_t'(thread);
       op.dst = dst;
       op.src1 = info.uses_a ? src1 : 5'(random_below(32));
       op.src2 = info.uses_b ? src2 : 5'(random_below(32));
@@ -175,7 +207,7 @@ package vxu_stimulus_pkg;
       int order [$];
       int j;
       int swap;
-      for (int t = 0; t < 2; t++)
+      for (int t = 0; t < THREADS; t++)
         for (int r = first; r <= last; r++)
           order.push_back(t * 32 + r);
       for (int i = order.size() - 1; i > 0; i--) begin
@@ -189,11 +221,11 @@ package vxu_stimulus_pkg;
     endfunction
 
     // registers written once the program so far has retired
-    function void written_registers(output bit written [2][32]);
+    function void written_registers(output bit written [THREADS][32]);
       vxu_info_t info;
-      for (int t = 0; t < 2; t++)
+      for (int t = 0; t < THREADS; t++)
         for (int r = 0; r < 32; r++)
-          written[t][r] = model.readable(1'(t), 5'(r));
+          written[t][r] = model.readable(thread_t'(t), 5'(r));
       for (int i = 0; i < length; i++) begin
         info = decode(ops[i].opcode);
         if (info.writes)
@@ -203,19 +235,27 @@ package vxu_stimulus_pkg;
 
     // the final register check: a STORE of every register the run wrote
     function void store_all_written();
-      bit written [2][32];
+      bit written [THREADS][32];
       written_registers(written);
-      for (int t = 0; t < 2; t++)
+      for (int t = 0; t < THREADS; t++)
         for (int r = 0; r < 32; r++)
           if (written[t][r])
             void'(append_store(t, 5'(r), chance(80) ? 1 : 2));
     endfunction
 
-    // a mix of every class and element size, with dependencies at every distance
+    // A mix of every class and element size, with dependencies at every
+    // distance. At four threads an operation is often issued in the partner
+    // thread of the one before it (0 and 2, 1 and 3), reading or writing the
+    // register that the one before wrote, while that write is in flight.
     function void random_program(int count, int fault_percent, bit allow_decimal = 1);
-      logic [4:0] recent [2][8];
-      int         recent_count [2];
-      bit         defined [2][32];
+      logic [4:0] recent [THREADS][8];
+      int         recent_count [THREADS];
+      bit         defined [THREADS][32];
+      int         last_thread;
+      logic [4:0] last_dst;
+      bit         last_writes;
+      bit         paired;
+      int         used [$];
       int         kind;
       int       thread;
       logic [3:0] op_class;
@@ -227,11 +267,19 @@ package vxu_stimulus_pkg;
       vxu_info_t  info;
 
       written_registers(defined);
-      recent_count[0] = 0;
-      recent_count[1] = 0;
+      for (int t = 0; t < THREADS; t++)
+        recent_count[t] = 0;
+      last_thread = 0;
+      last_dst = 0;
+      last_writes = 0;
 
       for (int i = 0; i < count; i++) begin
-        thread = random_below(2);
+        thread = random_below(THREADS);
+        paired = 0;
+        if (THREADS > 2 && last_writes && chance(40)) begin
+          thread = partner_thread(last_thread);
+          paired = 1;
+        end
         kind = random_below(100);
         if (kind < 8) op_class = CLASS_MOVE;
         else if (kind < 21) op_class = CLASS_LOAD;
@@ -266,11 +314,28 @@ package vxu_stimulus_pkg;
         end
         dst = 5'(random_below(32));
 
+        // the pair: one used operand reads the register that the partner
+        // thread's operation before wrote, and sometimes the destination is
+        // that register too
+        if (paired) begin
+          used.delete();
+          if (info.uses_a) used.push_back(0);
+          if (info.uses_b) used.push_back(1);
+          if (info.uses_c) used.push_back(2);
+          if (used.size() > 0 && defined[thread][last_dst])
+            sources[used[random_below(used.size())]] = last_dst;
+          if (chance(30))
+            dst = last_dst;
+        end
+
         kind = random_below(100);
         spacing = kind < 72 ? 1 : (kind < 92 ? 2 + random_below(3) : 5 + random_below(12));
         index = append(opcode, thread, dst, sources[0], sources[1], sources[2], spacing);
         if (info.is_load && chance(fault_percent))
           ops[index].load_fault = 1 + random_below(3);
+        last_thread = thread;
+        last_dst = ops[index].dst;
+        last_writes = info.writes;
         if (info.writes) begin
           defined[thread][dst] = 1;
           for (int k = 7; k > 0; k--)
@@ -290,7 +355,7 @@ package vxu_stimulus_pkg;
       logic [7:0] opcode;
       logic [4:0] dst;
       for (int i = 0; i < count; i++) begin
-        thread = i % 2;
+        thread = i % THREADS;
         kind = random_below(100);
         if (kind < 10) op_class = CLASS_MOVE;
         else if (kind < 22) op_class = CLASS_LOAD;
@@ -307,7 +372,7 @@ package vxu_stimulus_pkg;
           CLASS_SHIFT, CLASS_ROTATE: opcode = {op_class, 3'b000, 1'(random_below(2))};
           default: opcode = opcode_of(op_class);
         endcase
-        dst = 5'(16 + (i / 2) % 16);
+        dst = 5'(16 + (i / THREADS) % 16);
         void'(append(opcode, thread, dst, 5'(random_below(16)), 5'(random_below(16)),
                      5'(random_below(16))));
       end
@@ -339,8 +404,9 @@ module vxu_tb;
   localparam logic [11:0] ADDR_UNCORRECTABLE_LAST = 12'h034;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
 
-  // release that the bench expects to find in REVISION
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0401;
+  // release that the bench expects to find in REVISION: variant 0 (vxu) at
+  // release 1.4.1, variant 1 (vxu_t4) at release 1.5
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0500 : 32'h0001_0401;
 
   // clocks and resets
   real  period_ns = 1.0;
@@ -352,7 +418,7 @@ module vxu_tb;
   // issue, completion and retry
   logic         issue_valid = 1'b0;
   logic [7:0]   issue_opcode = 8'h00;
-  logic         issue_thread = 1'b0;
+  thread_t      issue_thread = '0;
   logic [4:0]   issue_src1 = 5'd0;
   logic [4:0]   issue_src2 = 5'd0;
   logic [4:0]   issue_src3 = 5'd0;
@@ -362,7 +428,7 @@ module vxu_tb;
   wire          issue_restart = issue_restart_drive | (restart_with_retry & (retry_valid === 1'b1));
   wire          issue_ready;
   wire          complete_valid;
-  wire          complete_thread;
+  wire thread_t complete_thread;
   wire [3:0]    complete_status;
   wire          retry_valid;
 
@@ -390,7 +456,7 @@ module vxu_tb;
   logic [8:0]   scan_in = '0;
   wire [8:0]    scan_out;
 
-  vxu dut (
+  `VXU_TOP_OF(`VXU_THREADS) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .issue_valid     (issue_valid),
@@ -462,13 +528,13 @@ module vxu_tb;
   int        complete_pointer = 0;
   int        last_transfer = -1000;
   int        presented = -1;
-  int        ready_edge [2][32];
-  bit        issued_write [2][32];
+  int        ready_edge [THREADS][32];
+  bit        issued_write [THREADS][32];
   int        last_progress = 0;
 
   // recent transfers for the issue-rule assertion
   int        history_edge [16];
-  logic      history_thread [16];
+  thread_t   history_thread [16];
   logic [4:0] history_dst [16];
   bit        history_writes [16];
   bit        history_add [16];
@@ -631,7 +697,7 @@ module vxu_tb;
   // edge, so a cell model that updates in the active region cannot race us.
   logic         sampled_issue_ready;
   logic         sampled_complete_valid;
-  logic         sampled_complete_thread;
+  thread_t      sampled_complete_thread;
   logic [3:0]   sampled_complete_status;
   logic         sampled_retry_valid;
   logic         sampled_store_valid;
@@ -685,7 +751,7 @@ module vxu_tb;
     noise = prog.random64();
     issue_valid <= 1'b0;
     issue_opcode <= noise[7:0];
-    issue_thread <= noise[8];
+    issue_thread <= thread_t'({noise[33], noise[8]});
     issue_src1 <= noise[13:9];
     issue_src2 <= noise[18:14];
     issue_src3 <= noise[23:19];
@@ -694,7 +760,7 @@ module vxu_tb;
   endtask
 
   task automatic clear_dependencies();
-    for (int t = 0; t < 2; t++)
+    for (int t = 0; t < THREADS; t++)
       for (int r = 0; r < 32; r++)
         ready_edge[t][r] = 0;
     history_count = 0;
@@ -1247,6 +1313,12 @@ module vxu_tb;
     check_counters(where, retries_seen, low, high);
   endtask
 
+  // UNCORRECTABLE_LAST: byte mask in bits 15:0, register in 20:16 and the
+  // thread in 25:24, where bit 25 reads 0 in the two-thread block
+  function automatic logic [31:0] uncorrectable_last(int thread, logic [4:0] register, logic [15:0] mask);
+    return {6'd0, 2'(thread), 3'd0, register, mask};
+  endfunction
+
   function automatic logic [31:0] inject_word(int target, int byte_index, int bit_index,
                                               int copy = 0, bit arm = 1);
     return {arm, 17'd0, 2'(copy), 1'b0, 3'(bit_index), 4'(byte_index), 4'(target)};
@@ -1431,7 +1503,7 @@ module vxu_tb;
     logic [7:0] add_opcode;
     run_program();
     idle(3);
-    thread = prog.random_below(2);
+    thread = prog.random_below(THREADS);
     add_opcode = prog.chance(50) ? {CLASS_ADD, 1'b0, 3'(prog.random_below(5))} : prog.opcode_of(CLASS_DADD);
     if (add_producer) begin
       void'(prog.append_load(thread, 4, prog.chance(50) ? prog.random128() : prog.decimal_value(31, prog.chance(50))));
@@ -1472,7 +1544,7 @@ module vxu_tb;
     for (int variant = 0; variant < 8; variant++) begin
       run_program();
       idle(3);
-      t = variant % 2;
+      t = variant % THREADS;
       void'(prog.append({CLASS_ADD, 1'b0, 3'(variant % 5)}, t, 20, 1, 2, 0));
       void'(prog.append(prog.opcode_of(CLASS_MOVE), t, 21, 3, 0, 0, 1, 1));
       void'(prog.append_store(t, 20, 6, 1));
@@ -1485,18 +1557,18 @@ module vxu_tb;
       void'(prog.append(prog.opcode_of(CLASS_MOVE), t, 23, 3, 0, 0, 2));
       void'(prog.append({CLASS_SUB, 1'b0, 3'(variant % 5)}, t, 23, 1, 2, 0, 1, 1));
       void'(prog.append_store(t, 23, 7, 1));
-      // same register number in the other thread
+      // same register number in the partner thread
       void'(prog.append({CLASS_ADD, 1'b0, 3'(variant % 5)}, t, 24, 1, 2, 0, 2));
-      void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - t, 24, 3, 0, 0, 1, 1));
+      void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.partner_thread(t), 24, 3, 0, 0, 1, 1));
       void'(prog.append_store(t, 24, 6, 1));
-      void'(prog.append_store(1 - t, 24, 1, 1));
+      void'(prog.append_store(prog.partner_thread(t), 24, 1, 1));
     end
 
     // WAW in flight
     for (int variant = 0; variant < 6; variant++) begin
       run_program();
       idle(3);
-      t = variant % 2;
+      t = variant % THREADS;
       void'(prog.append_load(t, 7, prog.random128()));
       void'(prog.append_load(t, 7, prog.random128(), 1, 1));
       void'(prog.append_load(t, 7, prog.random128(), 1 + variant % 2, 1));
@@ -1512,7 +1584,7 @@ module vxu_tb;
       void'(prog.append_store(t, 8, 7, 1));
       // thread separation: the same register number is not a dependency
       void'(prog.append_load(t, 12, prog.random128(), 2));
-      void'(prog.append_store(1 - t, 12, 1, 1));
+      void'(prog.append_store(prog.partner_thread(t), 12, 1, 1));
       void'(prog.append_store(t, 12, 5, 1));
     end
 
@@ -1520,7 +1592,7 @@ module vxu_tb;
     for (int variant = 0; variant < 4; variant++) begin
       run_program();
       idle(3);
-      t = variant % 2;
+      t = variant % THREADS;
       void'(prog.append_load(t, 14, prog.decimal_value(2 + variant, 0)));
       void'(prog.append_load(t, 15, prog.random128(), 1, 1));
       for (int k = 0; k < 5; k++)
@@ -1546,10 +1618,10 @@ module vxu_tb;
     for (int entry = 0; entry < WF_DEPTH; entry++) begin
       run_program();
       idle(3);
-      t = entry % 2;
+      t = entry % THREADS;
       fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
       for (int k = 0; k < fillers; k++)
-        void'(prog.append_load(1 - t, 5'(16 + prog.random_below(4)), prog.random128()));
+        void'(prog.append_load(prog.other_thread(t), 5'(16 + prog.random_below(4)), prog.random128()));
       void'(prog.append_load(t, 9, prog.random128()));
       case (entry % 3)
         0: index = prog.append_store(t, 5'(prog.random_below(8)), 1, 1);
@@ -1578,17 +1650,17 @@ module vxu_tb;
 
     // loads and stores back to back
     for (int i = 0; i < 48; i++) begin
-      void'(prog.append_load(i % 2, 5'(16 + (i / 2) % 16), prog.random_operand()));
-      void'(prog.append_store((i + 1) % 2, 5'(prog.random_below(16))));
+      void'(prog.append_load(i % THREADS, 5'(16 + (i / 2) % 16), prog.random_operand()));
+      void'(prog.append_store((i + 1) % THREADS, 5'(prog.random_below(16))));
     end
     for (int i = 0; i < 16; i++)
-      void'(prog.append_load(i % 2, 5'(16 + i), prog.random128()));
+      void'(prog.append_load(i % THREADS, 5'(16 + i), prog.random128()));
     for (int i = 0; i < 16; i++)
-      void'(prog.append_store(i % 2, 5'(16 + i)));
+      void'(prog.append_store(i % THREADS, 5'(16 + i)));
     run_program();
 
     // stores of fresh results at the minimum distance
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < THREADS; t++) begin
       void'(prog.append_load(t, 20, prog.random128(), 2));
       void'(prog.append_store(t, 20, 6, 1));
       void'(prog.append({CLASS_ADD, 1'b0, 3'(prog.random_below(5))}, t, 21, 1, 2, 0, 2));
@@ -1605,11 +1677,11 @@ module vxu_tb;
     // load faults, each retried: flipped data bit, flipped parity bit, missing load_valid
     faults = 0;
     for (int fault = 1; fault <= 3; fault++)
-      for (int t = 0; t < 2; t++) begin
+      for (int t = 0; t < THREADS; t++) begin
         void'(prog.append_load(t, 25, prog.random128(), 1, 0, fault));
         void'(prog.append_store(t, 25, 6));
         for (int i = 0; i < 12; i++)
-          void'(prog.append(i % 3 == 0 ? prog.opcode_of(CLASS_LOAD) : prog.opcode_of(CLASS_STORE), i % 2,
+          void'(prog.append(i % 3 == 0 ? prog.opcode_of(CLASS_LOAD) : prog.opcode_of(CLASS_STORE), i % THREADS,
                        5'(26 + i % 4), 5'(prog.random_below(16)), 0, 0));
         run_program();
         faults++;
@@ -1620,9 +1692,9 @@ module vxu_tb;
 
     // a fault inside a dense load and store stream
     for (int i = 0; i < 40; i++)
-      void'(prog.append_load(i % 2, 5'(16 + i % 16), prog.random128(), 1, 0, i == 9 || i == 30 ? 1 + i % 3 : 0));
+      void'(prog.append_load(i % THREADS, 5'(16 + i % 16), prog.random128(), 1, 0, i == 9 || i == 30 ? 1 + i % 3 : 0));
     for (int i = 0; i < 16; i++)
-      void'(prog.append_store(i % 2, 5'(16 + i)));
+      void'(prog.append_store(i % THREADS, 5'(16 + i)));
     run_program();
     faults += 2;
     if (load_fault_retries != faults)
@@ -1668,7 +1740,7 @@ module vxu_tb;
     // each case through the slice, eight at a time
     hold_percent = 0;
     for (int i = 0; i < count; i++) begin
-      thread = (i / 8) % 2;
+      thread = (i / 8) % THREADS;
       base = 3 * (i % 8);
       void'(prog.append_load(thread, 5'(base), decimal_cases[5*i+1]));
       void'(prog.append_load(thread, 5'(base + 1), decimal_cases[5*i+2]));
@@ -1685,7 +1757,7 @@ module vxu_tb;
 
     // the same cases back to back at the minimum distance, results chained
     for (int i = 0; i < count; i++) begin
-      thread = i % 2;
+      thread = i % THREADS;
       void'(prog.append_load(thread, 1, decimal_cases[5*i+1]));
       void'(prog.append_load(thread, 2, decimal_cases[5*i+2]));
       void'(prog.append(decimal_cases[5*i][7:0], thread, 3, 1, 2, 0, 6));
@@ -1901,9 +1973,9 @@ module vxu_tb;
       fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
       if (fillers < 2)
         fillers += WF_DEPTH;
-      thread = prog.random_below(2);
+      thread = prog.random_below(THREADS);
       for (int k = 0; k < fillers; k++)
-        void'(append_filler(target, k == fillers - 1, prog.chance(70) ? thread : 1 - thread));
+        void'(append_filler(target, k == fillers - 1, prog.chance(70) ? thread : prog.other_thread(thread)));
       index = append_faulty(target, thread, sweep);
       end_injection($sformatf("%s, entry %0d", what, entry), target, byte_index, bit_index, 1, 0, 0, 0);
       check_reissue($sformatf("%s, entry %0d", what, entry), index);
@@ -1936,17 +2008,17 @@ module vxu_tb;
   // stored as well. A copy left with bad parity then shows as a retry that no
   // fault explains.
   function automatic void append_readback();
-    bit written [2][32];
+    bit written [THREADS][32];
     prog.written_registers(written);
-    for (int t = 0; t < 2; t++)
+    for (int t = 0; t < THREADS; t++)
       for (int r = 0; r < 32; r++)
         if (written[t][r])
           void'(prog.append_store(t, 5'(r)));
     for (int r = 0; r < 32; r++) begin
-      for (int t = 0; t < 2; t++)
+      for (int t = 0; t < THREADS; t++)
         if (written[t][r])
           void'(prog.append(prog.opcode_of(CLASS_PERM), t, 30, 5'(r), 5'(r), 5'(r)));
-      for (int t = 0; t < 2; t++)
+      for (int t = 0; t < THREADS; t++)
         if (written[t][r])
           void'(prog.append_store(t, 30));
     end
@@ -2023,7 +2095,7 @@ module vxu_tb;
     logic [4:0] result;
     int index;
     string what;
-    thread = prog.random_below(2);
+    thread = prog.random_below(THREADS);
     damaged = 5'(21 + prog.random_below(5));
     other = 5'(prog.random_below(16));
     result = 5'(26 + prog.random_below(4));
@@ -2058,15 +2130,15 @@ module vxu_tb;
     int index;
     logic [4:0] loaded;
     string what;
-    thread = prog.random_below(2);
+    thread = prog.random_below(THREADS);
     loaded = 5'(26 + prog.random_below(4));
     what = $sformatf("%s byte %0d bit %0d", kind_name[KIND_LOAD], byte_index, bit_index);
     begin_injection(1, byte_index, bit_index, 1);
     for (int k = prog.random_below(6); k > 0; k--)
       case (prog.random_below(3))
-        0: void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(21 + prog.random_below(5)),
+        0: void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.other_thread(thread), 5'(21 + prog.random_below(5)),
                              5'(prog.random_below(16)), 0, 0));
-        1: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), 1 - thread,
+        1: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), prog.other_thread(thread),
                              5'(21 + prog.random_below(5)), 5'(prog.random_below(16)), 5'(prog.random_below(16)), 0));
         default: void'(prog.append_store(thread, 5'(prog.random_below(16))));
       endcase
@@ -2086,12 +2158,12 @@ module vxu_tb;
     logic [4:0] result;
     logic [7:0] opcode;
     string what;
-    thread = prog.random_below(2);
+    thread = prog.random_below(THREADS);
     result = 5'(26 + prog.random_below(4));
     what = $sformatf("%s byte %0d bit %0d", kind_name[KIND_RETIRE], byte_index, bit_index);
     begin_injection(6, byte_index, bit_index, 1);
     for (int k = prog.random_below(5); k > 0; k--)
-      void'(prog.append({4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))}, prog.random_below(2),
+      void'(prog.append({4'hA + 4'(prog.random_below(6)), 4'(prog.random_below(16))}, prog.random_below(THREADS),
                         5'(prog.random_below(32)), 0, 0, 0));
     case (faulty_kind % 6)
       0: index = prog.append(prog.opcode_of(CLASS_MOVE), thread, result, 5'(prog.random_below(16)), 0, 0);
@@ -2120,7 +2192,7 @@ module vxu_tb;
       expected_high[n] = 0;
     end
     prog.load_registers(0, 15);
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < THREADS; t++) begin
       void'(prog.append_load(t, 16, 128'h5C));
       void'(prog.append_load(t, 17, 128'h4C));
       void'(prog.append_load(t, 18, prog.decimal_value(20, 0)));
@@ -2128,6 +2200,8 @@ module vxu_tb;
     end
     void'(prog.append_load(0, 20, 128'h0123_4567_890F));
     void'(prog.append_load(1, 20, 128'h0000_0000_00AC));
+    for (int t = 2; t < THREADS; t++)
+      void'(prog.append_load(t, 20, t % 2 == 0 ? 128'h0000_0000_0A1C : 128'h0000_0001_234B));
     run_program();
     expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
     expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN");
@@ -2154,59 +2228,59 @@ module vxu_tb;
     // parity in the permute pipe can also reach the parity prediction and the
     // retirement parity, so those counts may rise by one as well.
     begin_injection(0, 2, 3, 1);
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd2}, 0, 20, 1, 2, 0));
-    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 21, 3, 0, 0));
-    void'(prog.append_store(0, 20, 7));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd2}, prog.upper_thread(0), 20, 1, 2, 0));
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.upper_thread(0), 21, 3, 0, 0));
+    void'(prog.append_store(prog.upper_thread(0), 20, 7));
     end_injection("target 0", 0, 2, 3, 1);
 
     begin_injection(1, 9, 7, 1);
-    void'(prog.append_load(1, 22, prog.random128()));
-    void'(prog.append_store(1, 22, 6));
+    void'(prog.append_load(prog.upper_thread(1), 22, prog.random128()));
+    void'(prog.append_store(prog.upper_thread(1), 22, 6));
     end_injection("target 1", 1, 9, 7, 1, 7'b1000100);
 
     begin_injection(2, 15, 0, 1);
-    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 23, 4, 0, 0));
-    void'(prog.append_store(0, 23, 6));
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.upper_thread(0), 23, 4, 0, 0));
+    void'(prog.append_store(prog.upper_thread(0), 23, 6));
     end_injection("target 2", 2, 15, 0, 1, 7'b1000000);
 
     begin_injection(3, 0, 0, 1);
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd4}, 1, 24, 5, 6, 0));
-    void'(prog.append_store(1, 24, 7));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd4}, prog.upper_thread(1), 24, 5, 6, 0));
+    void'(prog.append_store(prog.upper_thread(1), 24, 7));
     end_injection("target 3", 3, 0, 0, 1);
 
     begin_injection(4, 7, 6, 1);
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 0, 25, 18, 19, 0));
-    void'(prog.append_store(0, 25, 7));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(0), 25, 18, 19, 0));
+    void'(prog.append_store(prog.upper_thread(0), 25, 7));
     end_injection("target 4", 4, 7, 6, 1);
 
     // decimal sign: +5 + +4 = +9, with C turned into D and then into E
     begin_injection(5, 0, 0, 1);
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 1, 26, 16, 17, 0));
-    void'(prog.append_store(1, 26, 7));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(1), 26, 16, 17, 0));
+    void'(prog.append_store(prog.upper_thread(1), 26, 7));
     end_injection("target 5 C to D", 5, 0, 0, 1, 7'b1000000);
     begin_injection(5, 0, 1, 1);
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 0, 26, 16, 17, 0));
-    void'(prog.append_store(0, 26, 7));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(0), 26, 16, 17, 0));
+    void'(prog.append_store(prog.upper_thread(0), 26, 7));
     end_injection("target 5 C to E", 5, 0, 1, 1, 7'b1000000);
 
     begin_injection(6, 4, 2, 1);
-    void'(prog.append(prog.opcode_of(CLASS_MOVE), 1, 27, 7, 0, 0));
-    void'(prog.append_store(1, 27, 6));
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.upper_thread(1), 27, 7, 0, 0));
+    void'(prog.append_store(prog.upper_thread(1), 27, 6));
     end_injection("target 6", 6, 4, 2, 1);
 
     // A faulted addition discarded by the retry of an older load takes the
     // fault again when it is reissued. The load takes each working-file
     // entry in turn, and its flush must re-arm the fault from every one.
     for (int entry = 0; entry < WF_DEPTH; entry++) begin
-      thread = entry % 2;
+      thread = entry % THREADS;
       begin_injection(3, entry, entry % 8, 1);
       fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
       for (int k = 0; k < fillers; k++)
-        void'(append_filler(3, k == fillers - 1, prog.chance(70) ? thread : 1 - thread));
+        void'(append_filler(3, k == fillers - 1, prog.chance(70) ? thread : prog.other_thread(thread)));
       void'(prog.append_load(thread, 29, prog.random128(), 1, 0, 1));
-      void'(prog.append(prog.binary_opcode(CLASS_ADD, 1), 1 - thread, 29, 10, 11, 0, 1, 1));
+      void'(prog.append(prog.binary_opcode(CLASS_ADD, 1), prog.partner_thread(thread), 29, 10, 11, 0, 1, 1));
       void'(prog.append(prog.opcode_of(CLASS_MOVE), thread, 30, 12, 0, 0, 1, 1));
-      void'(prog.append_store(1 - thread, 29, 6));
+      void'(prog.append_store(prog.partner_thread(thread), 29, 6));
       void'(prog.append_store(thread, 29, 1));
       end_injection($sformatf("target 3 after a discard from entry %0d", entry), 3, entry, entry % 8, 1, 0,
                     1, 0);
@@ -2216,17 +2290,17 @@ module vxu_tb;
     // the same faults with the downstream checkers off, counted exactly
     expect_write(ADDR_CHECK_EN, 32'h3B, 0, "checkers 2 and 6 off");
     begin_injection(1, 3, 1, 1);
-    void'(prog.append_load(0, 22, prog.random128()));
-    void'(prog.append_store(0, 22, 6));
+    void'(prog.append_load(prog.upper_thread(0), 22, prog.random128()));
+    void'(prog.append_store(prog.upper_thread(0), 22, 6));
     end_injection("target 1 alone", 1, 3, 1, 1);
     expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
     begin_injection(2, 6, 5, 1);
-    void'(prog.append(prog.opcode_of(CLASS_PERM), 1, 23, 4, 5, 6));
-    void'(prog.append_store(1, 23, 6));
+    void'(prog.append(prog.opcode_of(CLASS_PERM), prog.upper_thread(1), 23, 4, 5, 6));
+    void'(prog.append_store(prog.upper_thread(1), 23, 6));
     end_injection("target 2 alone", 2, 6, 5, 1);
     begin_injection(5, 0, 0, 1);
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 0, 26, 16, 17, 0));
-    void'(prog.append_store(0, 26, 7));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(0), 26, 16, 17, 0));
+    void'(prog.append_store(prog.upper_thread(0), 26, 7));
     end_injection("target 5 alone", 5, 0, 0, 1);
 
     // checker off: the faulty result retires and DONE sets. Every one of the
@@ -2234,7 +2308,7 @@ module vxu_tb;
     // which bit the fault inverted.
     expect_write(ADDR_CHECK_EN, 32'h77, 0, "checker 3 off");
     for (int position = 0; position < 128; position++) begin
-      thread = position % 2;
+      thread = position % THREADS;
       begin_injection(3, position / 8, position % 8, 0);
       index = prog.append({CLASS_ADD, 1'b0, 3'd3}, thread, 28, 8, 9, 0);
       prog.ops[index].flip = 128'd1 << position;
@@ -2246,7 +2320,7 @@ module vxu_tb;
 
     expect_write(ADDR_CHECK_EN, 32'h3F, 0, "checker 6 off");
     begin_injection(6, 11, 6, 0);
-    index = prog.append_store(0, 10);
+    index = prog.append_store(prog.upper_thread(0), 10);
     prog.ops[index].flip = 128'd1 << (8 * 11 + 6);
     prog.ops[index].regenerate = 0;
     end_injection("target 6 with its checker off", 6, 11, 6, 0);
@@ -2286,7 +2360,7 @@ module vxu_tb;
       if (n % 2 == 0)
         base = 5'(prog.random_below(32));
       damaged = n % 2 == 0 ? base : ~base;
-      thread = prog.random_below(2);
+      thread = prog.random_below(THREADS);
       other = 5'(prog.random_below(10));
       if (other == damaged)
         other = 5'((other + 1) % 10);
@@ -2309,19 +2383,19 @@ module vxu_tb;
       fillers = (entry - since_flush % WF_DEPTH + WF_DEPTH) % WF_DEPTH;
       for (int k = 0; k < fillers; k++)
         case (prog.random_below(4))
-          0: void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128()));
-          1: void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(22 + prog.random_below(8)),
+          0: void'(prog.append_load(prog.other_thread(thread), 5'(22 + prog.random_below(8)), prog.random128()));
+          1: void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.other_thread(thread), 5'(22 + prog.random_below(8)),
                                5'(prog.random_below(10)), 0, 0, prog.chance(80) ? 1 : 2));
-          2: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), 1 - thread,
+          2: void'(prog.append(prog.binary_opcode(CLASS_ADD, prog.random_below(5)), prog.other_thread(thread),
                                5'(22 + prog.random_below(8)), 5'(prog.random_below(10)),
                                5'(prog.random_below(10)), 0));
-          default: void'(prog.append_store(1 - thread, 5'(prog.random_below(10))));
+          default: void'(prog.append_store(prog.other_thread(thread), 5'(prog.random_below(10))));
         endcase
       index = append_copy_reader(copy, thread, result, damaged, other);
       prog.ops[index].sweep = 1 + copy;
       // This LOAD passes the operand stage before the reader's retry, and the
       // reader's entry must keep its own operand origins through it.
-      void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
+      void'(prog.append_load(prog.other_thread(thread), 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
       void'(prog.append_store(thread, result, 7));
       void'(prog.append_store(thread, damaged, 1));
       run_program();
@@ -2347,7 +2421,7 @@ module vxu_tb;
     logic [7:0] opcode;
     for (int copy = 0; copy < 3; copy++) begin
       arm_injection(7, 3 + copy, copy, copy);
-      void'(prog.append_load(0, 26, prog.random128()));
+      void'(prog.append_load(prog.upper_thread(0), 26, prog.random128()));
       run_program();
       wait_injection_done(7, 3 + copy, copy, copy);
       idle(20);
@@ -2356,15 +2430,15 @@ module vxu_tb;
           opcode = {k % 2 == 0 ? CLASS_ADD : CLASS_SUB, 1'b0, 3'(5 + k)};
         else
           opcode = {4'hA + 4'(2 * (k - 3) + copy % 2), 4'(prog.random_below(16))};
-        index = prog.append(opcode, 0, 27, 0, 0, 0);
+        index = prog.append(opcode, prog.upper_thread(0), 27, 0, 0, 0);
         prog.ops[index].src1 = 26;
         prog.ops[index].src2 = 26;
         prog.ops[index].src3 = 26;
       end
       run_program();
       allowed_retries = 1;
-      void'(append_copy_reader(copy, 0, 28, 26, 5'(1 + copy)));
-      void'(prog.append_store(0, 26, 7));
+      void'(append_copy_reader(copy, prog.upper_thread(0), 28, 26, 5'(1 + copy)));
+      void'(prog.append_store(prog.upper_thread(0), 26, 7));
       run_program();
       allowed_retries = 0;
       retries++;
@@ -2398,7 +2472,7 @@ module vxu_tb;
     for (int n = 0; n < 3 * WF_DEPTH; n++) begin
       entry = n % WF_DEPTH;
       port = n / WF_DEPTH;
-      thread = n % 2;
+      thread = n % THREADS;
       loaded = 5'(22 + n % 8);
       byte_index = prog.random_below(16);
       bit_index = prog.random_below(8);
@@ -2408,7 +2482,7 @@ module vxu_tb;
       // reader's. None of them is a LOAD, which would take the fault.
       fillers = (entry - 1 - since_flush % WF_DEPTH + 2 * WF_DEPTH) % WF_DEPTH;
       for (int k = 0; k < fillers; k++)
-        void'(prog.append(prog.opcode_of(CLASS_MOVE), 1 - thread, 5'(22 + prog.random_below(8)),
+        void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.other_thread(thread), 5'(22 + prog.random_below(8)),
                           5'(prog.random_below(10)), 0, 0));
       void'(prog.append_load(thread, loaded, prog.random128()));
       case (port)
@@ -2418,7 +2492,7 @@ module vxu_tb;
       endcase
       // as in the repair sweep, a younger operation passes the operand stage
       // before the reader's retry, and is dropped with the reader
-      void'(prog.append_load(1 - thread, 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
+      void'(prog.append_load(prog.other_thread(thread), 5'(22 + prog.random_below(8)), prog.random128(), 1, 1));
       abandoned_before = abandoned;
       allowed_retries = 2;
       run_program();
@@ -2430,7 +2504,7 @@ module vxu_tb;
       retries += 2;
       errors[0] += 2;
       uncorrectable++;
-      last = {7'd0, 1'(thread), 3'd0, loaded, 16'(1 << byte_index)};
+      last = uncorrectable_last(thread, loaded, 16'(1 << byte_index));
       void'(prog.append_load(thread, loaded, prog.random128()));
       run_program();
     end
@@ -2454,36 +2528,36 @@ module vxu_tb;
     // copy A damaged: operands B and C read cleanly, operand A is retried and
     // repaired
     arm_injection(7, 6, 2, 0);
-    void'(prog.append_load(1, 10, prog.random128()));
+    void'(prog.append_load(prog.upper_thread(1), 10, prog.random128()));
     run_program();
     wait_injection_done(7, 6, 2, 0);
     idle(20);
-    void'(prog.append({CLASS_SUB, 1'b0, 3'd0}, 1, 24, 1, 10, 0));
-    void'(prog.append({CLASS_ROTATE, 3'b000, 1'b1}, 1, 25, 2, 0, 10));
+    void'(prog.append({CLASS_SUB, 1'b0, 3'd0}, prog.upper_thread(1), 24, 1, 10, 0));
+    void'(prog.append({CLASS_ROTATE, 3'b000, 1'b1}, prog.upper_thread(1), 25, 2, 0, 10));
     run_program();
     allowed_retries = 1;
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, 1, 11, 10, 1, 0));
-    void'(prog.append_store(1, 10, 7));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, prog.upper_thread(1), 11, 10, 1, 0));
+    void'(prog.append_store(prog.upper_thread(1), 10, 7));
     run_program();
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd0}, 1, 12, 10, 2, 0));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd0}, prog.upper_thread(1), 12, 10, 2, 0));
     run_program();
     errors[0] = 1;
     check_counters("repair copy A", 1, errors, errors);
 
     // copy B damaged: operands A and C read cleanly, operand B is retried
     arm_injection(7, 13, 7, 1);
-    void'(prog.append_load(0, 13, prog.random128()));
+    void'(prog.append_load(prog.upper_thread(0), 13, prog.random128()));
     run_program();
     wait_injection_done(7, 13, 7, 1);
     idle(20);
-    void'(prog.append({CLASS_SUB, 1'b0, 3'd2}, 0, 14, 13, 1, 0));
-    void'(prog.append({CLASS_SHIFT, 3'b000, 1'b0}, 0, 24, 2, 0, 13));
+    void'(prog.append({CLASS_SUB, 1'b0, 3'd2}, prog.upper_thread(0), 14, 13, 1, 0));
+    void'(prog.append({CLASS_SHIFT, 3'b000, 1'b0}, prog.upper_thread(0), 24, 2, 0, 13));
     run_program();
     allowed_retries = 1;
-    void'(prog.append({CLASS_SUB, 1'b0, 3'd3}, 0, 15, 1, 13, 0));
+    void'(prog.append({CLASS_SUB, 1'b0, 3'd3}, prog.upper_thread(0), 15, 1, 13, 0));
     run_program();
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd4}, 0, 16, 2, 13, 0));
-    void'(prog.append_store(0, 13, 2));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd4}, prog.upper_thread(0), 16, 2, 13, 0));
+    void'(prog.append_store(prog.upper_thread(0), 13, 2));
     run_program();
     errors[0] = 2;
     check_counters("repair copy B", 2, errors, errors);
@@ -2491,22 +2565,22 @@ module vxu_tb;
     // copy C damaged in a byte the shift ignores: operands A and B read
     // cleanly first
     arm_injection(7, 9, 4, 2);
-    void'(prog.append_load(1, 17, prog.random128()));
+    void'(prog.append_load(prog.upper_thread(1), 17, prog.random128()));
     run_program();
     wait_injection_done(7, 9, 4, 2);
     idle(20);
-    void'(prog.append(prog.opcode_of(CLASS_MOVE), 1, 26, 17, 0, 0));
-    void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, 1, 27, 3, 17, 0));
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), prog.upper_thread(1), 26, 17, 0, 0));
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd1}, prog.upper_thread(1), 27, 3, 17, 0));
     run_program();
     allowed_retries = 1;
-    void'(prog.append({CLASS_SHIFT, 3'b000, 1'b1}, 1, 18, 3, 0, 17));
-    void'(prog.append({CLASS_ROTATE, 3'b000, 1'b0}, 1, 19, 4, 0, 17, 2));
+    void'(prog.append({CLASS_SHIFT, 3'b000, 1'b1}, prog.upper_thread(1), 18, 3, 0, 17));
+    void'(prog.append({CLASS_ROTATE, 3'b000, 1'b0}, prog.upper_thread(1), 19, 4, 0, 17, 2));
     run_program();
     errors[0] = 3;
     check_counters("repair copy C", 3, errors, errors);
 
     // all three copies: uncorrectable, until the core gives up and rewrites
-    thread = 1;
+    thread = prog.upper_thread(1);
     arm_injection(7, 14, 5, 3);
     void'(prog.append_load(thread, 20, prog.random128()));
     run_program();
@@ -2524,22 +2598,22 @@ module vxu_tb;
     retry_limit = 4;
     abandon_at_limit = 0;
     errors[0] = 6;
-    check_counters("uncorrectable", 6, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+    check_counters("uncorrectable", 6, errors, errors, 3, uncorrectable_last(thread, 20, 16'h4000));
     void'(prog.append_load(thread, 20, prog.random128()));
     void'(prog.append({CLASS_ADD, 1'b0, 3'd2}, thread, 21, 20, 5, 0, 6));
     void'(prog.append_store(thread, 20, 2));
     prog.random_program(200, 0);
     prog.store_all_written();
     run_program();
-    check_counters("repair final", 6, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+    check_counters("repair final", 6, errors, errors, 3, uncorrectable_last(thread, 20, 16'h4000));
 
     retries = 6;
     repair_sweep(retries, errors);
-    check_counters("repair sweep", retries, errors, errors, 3, {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+    check_counters("repair sweep", retries, errors, errors, 3, uncorrectable_last(thread, 20, 16'h4000));
 
     reserved_reads(retries, errors);
     check_counters("reserved operations", retries, errors, errors, 3,
-                   {7'd0, 1'(thread), 3'd0, 5'd20, 16'h4000});
+                   uncorrectable_last(thread, 20, 16'h4000));
 
     uncorrectable = 3;
     working_file_parity_sweep(retries, errors, uncorrectable, last);
@@ -2750,7 +2824,7 @@ module vxu_tb;
     logic [31:0] data;
     logic error;
     hold_percent = 20;
-    for (int t = 0; t < 2; t++)
+    for (int t = 0; t < THREADS; t++)
       for (int r = 0; r < 16; r++)
         void'(prog.append_load(t, 5'(r), prog.random128()));
     run_program();
@@ -2765,8 +2839,8 @@ module vxu_tb;
     while (!decode(prog.ops[faulty].opcode).is_load)
       faulty++;
     prog.ops[faulty].load_fault = 2;
-    for (int i = 0; i < 32; i++)
-      void'(prog.append_load(i % 2, 5'(16 + i / 2), prog.random128()));
+    for (int i = 0; i < 16 * THREADS; i++)
+      void'(prog.append_load(i % THREADS, 5'(16 + i / THREADS), prog.random128()));
     fork
       clk_reset_sequence();
       apb_traffic_during_clk_resets(stream_start);
@@ -2786,8 +2860,8 @@ module vxu_tb;
       report_error($sformatf("INJECT after clk resets: %08h pslverr %b", data, error));
 
     // a short rst_n pulse in test mode clears the counters, then a normal reset
-    void'(prog.append_load(1, 5, prog.random128(), 1, 0, 1));
-    void'(prog.append_store(1, 5, 6));
+    void'(prog.append_load(prog.upper_thread(1), 5, prog.random128(), 1, 0, 1));
+    void'(prog.append_store(prog.upper_thread(1), 5, 6));
     run_program();
     check_load_fault_counters("before the test-mode reset");
     scan_mode_clk_reset();
@@ -2796,10 +2870,10 @@ module vxu_tb;
     idle(20);
 
     // the withdrawn injection is gone: valid decimal operands retire without a retry
-    void'(prog.append_load(0, 1, prog.decimal_value(12, 0)));
-    void'(prog.append_load(0, 2, prog.decimal_value(9, 1)));
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 0, 3, 1, 2, 0, 6));
-    void'(prog.append(prog.opcode_of(CLASS_DSUB), 0, 4, 2, 1, 0));
+    void'(prog.append_load(prog.upper_thread(0), 1, prog.decimal_value(12, 0)));
+    void'(prog.append_load(prog.upper_thread(0), 2, prog.decimal_value(9, 1)));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(0), 3, 1, 2, 0, 6));
+    void'(prog.append(prog.opcode_of(CLASS_DSUB), prog.upper_thread(0), 4, 2, 1, 0));
     prog.store_all_written();
     run_program();
     check_load_fault_counters("after clk resets");
@@ -2807,8 +2881,8 @@ module vxu_tb;
     // a reset at every stage of a short sequence
     sweep_resets = 0;
     sweep_lost = 0;
-    reset_sweep(0);
-    reset_sweep(1);
+    for (int t = 0; t < THREADS; t++)
+      reset_sweep(t);
     $display("vxu_tb: reset sweep: %0d resets, %0d operations lost", sweep_resets, sweep_lost);
     if (sweep_resets < 20 || sweep_lost == 0)
       report_error($sformatf("reset sweep: %0d resets and %0d operations lost, too few", sweep_resets, sweep_lost));
@@ -2821,7 +2895,7 @@ module vxu_tb;
     int stream_start;
     int retries_start;
     hold_percent = 20;
-    for (int t = 0; t < 2; t++)
+    for (int t = 0; t < THREADS; t++)
       for (int r = 0; r < 16; r++)
         void'(prog.append_load(t, 5'(r), prog.random128()));
     run_program();
@@ -2851,12 +2925,12 @@ module vxu_tb;
     // the clk side now uses the reset values: no fault from the disarmed
     // injection, and a load fault is caught by the re-enabled checker
     retries_start = retries_seen;
-    void'(prog.append_load(1, 1, prog.decimal_value(20, 0)));
-    void'(prog.append_load(1, 2, prog.decimal_value(7, 0)));
-    void'(prog.append(prog.opcode_of(CLASS_DADD), 1, 3, 1, 2, 0, 6));
-    void'(prog.append_store(1, 3, 7));
-    void'(prog.append_load(0, 4, prog.random128(), 2, 0, 1));
-    void'(prog.append_store(0, 4, 6));
+    void'(prog.append_load(prog.upper_thread(1), 1, prog.decimal_value(20, 0)));
+    void'(prog.append_load(prog.upper_thread(1), 2, prog.decimal_value(7, 0)));
+    void'(prog.append(prog.opcode_of(CLASS_DADD), prog.upper_thread(1), 3, 1, 2, 0, 6));
+    void'(prog.append_store(prog.upper_thread(1), 3, 7));
+    void'(prog.append_load(prog.upper_thread(0), 4, prog.random128(), 2, 0, 1));
+    void'(prog.append_store(prog.upper_thread(0), 4, 6));
     prog.store_all_written();
     run_program();
     if (retries_seen - retries_start != 1 || load_fault_retries != 1)
@@ -2873,8 +2947,8 @@ module vxu_tb;
     expect_read(ADDR_CHECK_EN, 32'h7F, 0, "CHECK_EN after the test-mode APB reset");
     expect_read(ADDR_INJECT, 32'h0, 0, "INJECT after the test-mode APB reset");
     idle(20);
-    void'(prog.append(prog.opcode_of(CLASS_DSUB), 1, 6, 1, 2, 0));
-    void'(prog.append_store(1, 6, 7));
+    void'(prog.append(prog.opcode_of(CLASS_DSUB), prog.upper_thread(1), 6, 1, 2, 0));
+    void'(prog.append_store(prog.upper_thread(1), 6, 7));
     run_program();
     if (retries_seen != retries_start)
       report_error($sformatf("after the test-mode APB reset: %0d retries, expected none",
@@ -2945,8 +3019,8 @@ module vxu_tb;
 
     // the disarmed load fault never lands
     prog.load_registers(0, 15);
-    void'(prog.append_load(0, 16, prog.random128()));
-    void'(prog.append_store(0, 16, 6));
+    void'(prog.append_load(prog.upper_thread(0), 16, prog.random128()));
+    void'(prog.append_store(prog.upper_thread(0), 16, 6));
     run_program();
 
     // snapshot handshake
@@ -2967,9 +3041,9 @@ module vxu_tb;
     expect_read(ADDR_RETRIES, 32'h0, 0, "read-only counter unchanged");
 
     // counters move only with a new snapshot
-    void'(prog.append_load(1, 17, prog.random128(), 1, 0, 1));
-    void'(prog.append_load(0, 18, prog.random128(), 20, 0, 3));
-    void'(prog.append_store(1, 17, 2));
+    void'(prog.append_load(prog.upper_thread(1), 17, prog.random128(), 1, 0, 1));
+    void'(prog.append_load(prog.upper_thread(0), 18, prog.random128(), 20, 0, 3));
+    void'(prog.append_store(prog.upper_thread(1), 17, 2));
     run_program();
     expect_read(ADDR_RETRIES, 32'h0, 0, "old snapshot");
     check_load_fault_counters("apb");
@@ -3084,7 +3158,7 @@ module vxu_tb;
   // One LOAD whose data fails its check. With checkers 2 and 6 off only the
   // load checker marks it, so RETRIES and ERRORS_1 count one each.
   task automatic load_fault_event(inout counts_t expected);
-    void'(prog.append_load(prog.random_below(2), 5'(24 + prog.random_below(4)), prog.random128(), 1, 0,
+    void'(prog.append_load(prog.random_below(THREADS), 5'(24 + prog.random_below(4)), prog.random128(), 1, 0,
                            1 + prog.random_below(3)));
     run_program();
     expected[0]++;
@@ -3096,7 +3170,7 @@ module vxu_tb;
   task automatic injected_event(int target, int byte_index, int bit_index, logic [7:0] opcode,
                                 logic [4:0] a, logic [4:0] b, logic [4:0] c, inout counts_t expected);
     int thread;
-    thread = prog.random_below(2);
+    thread = prog.random_below(THREADS);
     arm_injection(target, byte_index, bit_index);
     allowed_retries = 1;
     void'(prog.append(opcode, thread, 30, a, b, c));
@@ -3140,7 +3214,7 @@ module vxu_tb;
     expected[0] += repeats;
     expected[1] += repeats;
     expected[8] += repeats;
-    last = {7'd0, 1'(thread), 3'd0, damaged, 16'(1 << byte_index)};
+    last = uncorrectable_last(thread, damaged, 16'(1 << byte_index));
   endtask
 
   // Transfers driven on the pins, each setup phase right after the access
@@ -3220,7 +3294,7 @@ module vxu_tb;
       begin
         while (cycle < start + offset)
           @(posedge clk);
-        void'(prog.append_load(offset % 2, 5'(24 + offset % 4), prog.random128(), 1, 0, 1 + offset % 3));
+        void'(prog.append_load(offset % THREADS, 5'(24 + offset % 4), prog.random128(), 1, 0, 1 + offset % 3));
       end
     join
     read_load_counts($sformatf("edge sweep %0d, copy", offset), copied);
@@ -3266,7 +3340,7 @@ module vxu_tb;
     end
     hold_percent = 20;
     prog.load_registers(0, 15);
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < THREADS; t++) begin
       void'(prog.append_load(t, 16, 128'h5C));
       void'(prog.append_load(t, 17, 128'h4C));
       void'(prog.append_load(t, 18, prog.decimal_value(20, 0)));
@@ -3285,13 +3359,13 @@ module vxu_tb;
     injected_event(3, 0, 0, prog.binary_opcode(CLASS_ADD, 4), 5, 6, 0, expected);
     injected_event(4, 7, 6, prog.opcode_of(CLASS_DADD), 18, 19, 0, expected);
     injected_event(6, 4, 2, prog.opcode_of(CLASS_MOVE), 7, 0, 0, expected);
-    uncorrectable_event(1, 20, 14, 3, expected, last);
+    uncorrectable_event(prog.upper_thread(1), 20, 14, 3, expected, last);
     take_snapshot();
     expect_counts("plain snapshot", expected, last);
 
     // copy up to the clearing edge, counters restarted, the last
     // uncorrectable repair copied and kept
-    uncorrectable_event(0, 21, 3, 2, expected, last);
+    uncorrectable_event(prog.upper_thread(0), 21, 3, 2, expected, last);
     take_snapshot(SNAPSHOT_CLEAR);
     expect_counts("copy of a clearing snapshot", expected, last);
     take_snapshot();
@@ -3562,7 +3636,7 @@ module vxu_tb;
     end
     for (int i = 0; i < 8; i++)
       completion_at_reset[i] = 0;
-    for (int t = 0; t < 2; t++)
+    for (int t = 0; t < THREADS; t++)
       for (int r = 0; r < 32; r++) begin
         ready_edge[t][r] = 0;
         issued_write[t][r] = 0;
