@@ -100,6 +100,37 @@ The final run printed:
    pipeline_newest_at_allocation: counterexample as expected: Assertion failed: ...: lookup differs from the newest older producer
    pipeline_early_dependent: counterexample as expected: Assertion failed: ...: read of an unwritten entry
 
+Four threads
+~~~~~~~~~~~~
+
+The derivative ``vxu_t4`` has four threads (``THREADS`` = 4). Each register-file copy then holds 128 words addressed by thread and register, and the 2-bit thread goes into the working file's tag, the lookup compare, the repair address and the thread field of UNCORRECTABLE_LAST. The pipeline and its latencies are those of ``vxu``, so only the model's thread count changes. ``make model-t4`` runs the pipeline model with four threads of one register each and three variants that must fail. It is not part of ``make model`` because the pass run takes about nine minutes.
+
+The figures below come from ``make model-t4``, with four checker threads for the pass run and one for the variants.
+
+=========================================================  =========  ===========  ======
+run (make target)                                          states     rules fired  time
+=========================================================  =========  ===========  ======
+pipeline, 4 threads, 1 register (``model-pipeline-4t1r``)  5,206,716  13,073,478   528 s
+=========================================================  =========  ===========  ======
+
+Every cover was reached. The state search took about three minutes and the liveness proof the rest, which runs on one checker thread. The checker used at most 490 MB. An earlier run of the same target took 507 s. The run has a time limit of 1800 s instead of the 300 s of the other runs.
+
+The failing variants stop at the first error:
+
+=============================================================================  =============================================
+variant (make target)                                                          first error
+=============================================================================  =============================================
+newest bit set at allocation (``model-pipeline-4t1r-newest-at-allocation``)    lookup differs from the newest older producer
+dependent issued three cycles early (``model-pipeline-4t1r-early-dependent``)  read of an unwritten entry
+lookup without the thread (``model-pipeline-4t1r-lookup-without-thread``)      two entries hit one lookup
+=============================================================================  =============================================
+
+The first two give the traces of the Counterexamples section in one thread. The third removes the thread from the lookup's compare, leaving the register alone. A LOAD of r0 in one thread is followed five cycles later by a LOAD of r0 in another thread, and one cycle after that by a STORE of r0 in the first. In the STORE's RF cycle both LOADs are in the working file with their newest bits set, and both hit.
+
+``Thread`` is a scalarset. In the model text a thread is only compared for equality, used as the index of an array over threads, copied from one field to another, and ranged over by rulesets and quantifiers. It is never ordered, never used in arithmetic and never named as a constant. Every rule and property therefore treats all threads alike, and Rumur's symmetry reduction keeps, in most cases, one representative of states that differ only by a renaming of threads, so the state counts are of such classes rather than of states. This symmetry shows that within one run no thread is special. It does not carry a result from two threads to four, which is why we ran four. With four threads the working file can hold producers of four threads at once, so a lookup must miss entries of up to three other threads.
+
+The model's thread is an abstract value, and the RTL encodes it in two bits. Threads 0 and 2 differ only in bit 1, and threads 0 and 1 only in bit 0. A compare, write enable or address that drops or swaps a bit makes two threads alias, which the model cannot see. The testbench must therefore cover the SRAM address, the working file's tag and lookup, the repair address and UNCORRECTABLE_LAST with producers and readers in every pair of threads. UNCORRECTABLE_LAST is outside the model in any case, with the other status bits. Four threads with two registers each were not run, so the register compare is checked by ``model-pipeline-1t2r`` alone, as for ``vxu``.
+
 What the models leave out
 -------------------------
 

@@ -70,6 +70,11 @@ model-pipeline-2t1r:
 	$(call model_build,vxu_pipeline,pipeline_2t1r,stuttering,-e 's/^  REGS: 2;/  REGS: 1;/')
 	$(call model_pass,pipeline_2t1r)
 
+model-pipeline-4t1r: MODEL_TIME_LIMIT := 1800
+model-pipeline-4t1r:
+	$(call model_build,vxu_pipeline,pipeline_4t1r,stuttering,-e 's/^  THREADS: 2;/  THREADS: 4;/' -e 's/^  REGS: 2;/  REGS: 1;/')
+	$(call model_pass,pipeline_4t1r)
+
 # Variants that must fail. Traces are shortest with one thread.
 model-protocol-no-restart: MODEL_THREADS := 1
 model-protocol-no-restart:
@@ -100,6 +105,31 @@ model-pipeline-early-dependent: MODEL_THREADS := 1
 model-pipeline-early-dependent:
 	$(call model_build,vxu_pipeline,pipeline_early_dependent,stuttering,-e 's/^  DEPENDENT_SLACK: 0;/  DEPENDENT_SLACK: 3;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/')
 	$(call model_fail,pipeline_early_dependent,read of an unwritten entry)
+
+# Four threads (make model-t4, not part of model because the pass run takes
+# about nine minutes)
+.PHONY: model-t4 model-pipeline-4t1r model-pipeline-4t1r-newest-at-allocation model-pipeline-4t1r-early-dependent \
+  model-pipeline-4t1r-lookup-without-thread
+
+model-t4: model-pipeline-4t1r model-pipeline-4t1r-newest-at-allocation model-pipeline-4t1r-early-dependent \
+  model-pipeline-4t1r-lookup-without-thread
+
+model-pipeline-4t1r-newest-at-allocation: MODEL_THREADS := 1
+model-pipeline-4t1r-newest-at-allocation:
+	$(call model_build,vxu_pipeline,pipeline_4t1r_newest_at_allocation,stuttering,-e 's/^  THREADS: 2;/  THREADS: 4;/' -e 's/^  REGS: 2;/  REGS: 1;/' -e 's/^  NEWEST_AT_RF: true;/  NEWEST_AT_RF: false;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/')
+	$(call model_fail,pipeline_4t1r_newest_at_allocation,lookup differs from the newest older producer)
+
+model-pipeline-4t1r-early-dependent: MODEL_THREADS := 1
+model-pipeline-4t1r-early-dependent:
+	$(call model_build,vxu_pipeline,pipeline_4t1r_early_dependent,stuttering,-e 's/^  THREADS: 2;/  THREADS: 4;/' -e 's/^  REGS: 2;/  REGS: 1;/' -e 's/^  DEPENDENT_SLACK: 0;/  DEPENDENT_SLACK: 3;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/')
+	$(call model_fail,pipeline_4t1r_early_dependent,read of an unwritten entry)
+
+# This one edits the lookup itself, so the run fails with no counterexample if
+# that line changes.
+model-pipeline-4t1r-lookup-without-thread: MODEL_THREADS := 1
+model-pipeline-4t1r-lookup-without-thread:
+	$(call model_build,vxu_pipeline,pipeline_4t1r_lookup_without_thread,stuttering,-e 's/^  THREADS: 2;/  THREADS: 4;/' -e 's/^  REGS: 2;/  REGS: 1;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' -e 's/if x != rf.entry & matches(x.*) & wf\[x\].newest then/if x != rf.entry \& wf[x].allocated \& wf[x].has_dst \& wf[x].reg = r \& wf[x].newest then/')
+	$(call model_fail,pipeline_4t1r_lookup_without_thread,two entries hit one lookup)
 
 # Not part of model: the lookup still delivers the right data when dependent
 # operations issue two cycles earlier than the issue rule allows.
