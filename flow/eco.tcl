@@ -77,7 +77,8 @@ set drc_file [expr {[file exists $::build/eco/drc.rpt] ? "$::build/eco/drc.rpt" 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
   set nets [violation_objects $drc_file net]
-  set insts [violation_objects $drc_file inst]
+  # A macro in a violation keeps its place, and only the nets are routed again.
+  set insts [lmap inst [violation_objects $drc_file inst] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
   if {[llength $nets] + [llength $insts] == 0} break
   puts "eco: room for [llength $insts] cells and new routes at the router's violations, round $round"
   remove_fillers

@@ -26,10 +26,14 @@ set column_height [expr {2 * $stack_pitch + $macro_height}]
 set column_pitch [expr {$macro_width + 2 * $macro_halo + $macro_channel}]
 set column_y [expr {round(($core_lly + $core_ury - $column_height) / 2.0 / $m4_pitch) * $m4_pitch}]
 
-# The 128-word macro's M4 supply stripes start 0.024 um east of its pins, so the router's via on
-# an M5 track just east of a pin shorts them (855 faults on column B in the derivative's first
-# route). Where the stripes come that close, each column moves west until an M5 track crosses its
-# pins. The block's macro leaves 0.072 um, and its columns stay where they were.
+# The 128-word macro's M4 supply stripes start 0.024 um east of its pins, and where the router
+# drops a via onto a pin from an M5 track over the pin, its M4 patch reaches the stripes. In the
+# derivative's first routes, columns whose pins had an M5 track 0.004 or 0.012 um inside their west
+# face gave about 850 shorts and spacing faults each, while a column with a track 0.012 um west of
+# the face (pins reached by an M4 stub from a via outside the macro) and the east column (a track
+# 0.020 um inside) routed clean. Where the stripes come that close, each column but the flush one
+# moves west until an M5 track lies 0.012 um west of its pins. The block's macro leaves 0.072 um,
+# and its columns stay where they were.
 set pin_width 0.0
 set stripe_x $macro_width
 foreach mterm [$master getMTerms] {
@@ -47,11 +51,12 @@ foreach mterm [$master getMTerms] {
 set snap_to_m5 [expr {$stripe_x - $pin_width < 0.05}]
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_tracks [lmap x [$m5_grid getGridX] { expr {$x / double($dbu)} }]
+set track_outside 0.012
 proc column_on_m5 {x} {
-  global m5_tracks pin_width
+  global m5_tracks track_outside
   foreach track [lreverse $m5_tracks] {
-    if {$track <= $x + $pin_width} {
-      return [expr {min($x, $track - $pin_width / 2.0)}]
+    if {$track + $track_outside <= $x + 1e-6} {
+      return [expr {$track + $track_outside}]
     }
   }
   return $x
@@ -59,9 +64,9 @@ proc column_on_m5 {x} {
 
 set column_x [expr {$core_urx - $macro_width}]
 foreach copy [lreverse $column_order] {
-  if {$snap_to_m5} {
+  if {$snap_to_m5 && $copy ne [lindex $column_order end]} {
     set column_x [column_on_m5 $column_x]
-    puts [format "macros: column %s at %.3f um, its pins under an M5 track" $copy $column_x]
+    puts [format "macros: column %s at %.3f um, an M5 track %.3f um west of its pins" $copy $column_x $track_outside]
   }
   set y $column_y
   foreach part $stack_order {
