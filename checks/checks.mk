@@ -87,6 +87,8 @@ CLOCK_TREE_DEF ?= $(B)/final/vxu.def
 CLOCK_TREE_SPEF ?= $(SO)/parasitics/%.spef
 CLOCK_TREE_DIR ?= $(OWN_DIR)/clock_tree
 CLOCK_TREE_CORNERS := SS TT FF
+# the derivative keeps 15 ps of the 80 ps for a later metal-only change
+CLOCK_TREE_SKEW_SS := $(if $(VARIANT),--skew-ss=65,)
 
 check-clock-tree:
 	@rm -rf $(CLOCK_TREE_DIR)
@@ -97,7 +99,7 @@ check-clock-tree:
 	  openroad -no_splash -exit -threads 1 checks/clock_tree.tcl > $(CLOCK_TREE_DIR)/$$corner.log 2>&1 & \
 	done; \
 	wait
-	@python3 checks/clock_tree.py $(addprefix $(CLOCK_TREE_DIR)/,$(addsuffix .txt,$(CLOCK_TREE_CORNERS)))
+	@python3 checks/clock_tree.py $(CLOCK_TREE_SKEW_SS) $(addprefix $(CLOCK_TREE_DIR)/,$(addsuffix .txt,$(CLOCK_TREE_CORNERS)))
 
 # The placed layout has no tree, so this must fail.
 check-clock-tree-placed: $(B)/place/vxu.def

@@ -17,7 +17,9 @@ def read(path):
 
 
 def main():
-    results = sys.argv[1:]
+    # --skew-ss=PS holds the slow corner to a tighter skew, the derivative's 65 ps
+    results = [argument for argument in sys.argv[1:] if not argument.startswith("--skew-ss=")]
+    tighter = [float(argument.split("=", 1)[1]) for argument in sys.argv[1:] if argument.startswith("--skew-ss=")]
     failures = []
     missing = []
     unreached_at = []
@@ -57,6 +59,8 @@ def main():
             faults.append(f"insertion {insertion:.1f} ps over {INSERTION_PS:.0f}")
         if skew > SKEW_PS:
             faults.append(f"skew {skew:.1f} ps over {SKEW_PS:.0f}")
+        elif corner == "SS" and tighter and skew > tighter[0]:
+            faults.append(f"skew {skew:.1f} ps over the {tighter[0]:.0f} ps held at SS")
         print(f"corner {corner}: {'FAIL' if faults else 'PASS'}, insertion {insertion:.1f} ps, skew {skew:.1f} ps "
               f"over {pins} pins ({sram_pins} of the SRAMs), parasitics {fields['parasitics']}; "
               f"earliest {earliest_pin}, latest {latest_pin}")

@@ -840,6 +840,35 @@ module vxu_clear_review_tb;
     check_copy("short_clk_reset", "events after the short reset counted from zero");
   endtask
 
+  // The interface asks for rst_n low for at least two apb_pclk periods, so that the APB side sees
+  // every clk reset. A reset of exactly that width, started at five phases of apb_pclk, must drop
+  // VALID, and the counts after it must start from zero.
+  task automatic test_min_clk_reset();
+    real phases [5] = '{0.5, 2.5, 5.0, 7.5, 9.5};
+    int low_before;
+
+    foreach (phases[n]) begin
+      fresh_start();
+      drive_events(30);
+      snapshot("min_clk_reset", CLEARING_REQUEST);
+      check_copy("min_clk_reset", "clearing snapshot before the reset");
+      drive_events(10);
+      low_before = valid_low_edges;
+      @(posedge apb_pclk);
+      #(phases[n]);
+      rst_n = 1'b0;
+      #20.0;
+      rst_n = 1'b1;
+      repeat (6) @(posedge apb_pclk);
+      report("min_clk_reset", valid_low_edges > low_before,
+             $sformatf("20 ns reset %0.1f ns after an apb_pclk edge: %s", phases[n],
+                       valid_low_edges > low_before ? "VALID dropped" : "VALID stayed set at every apb_pclk edge"));
+      drive_events(10);
+      snapshot("min_clk_reset", REQUEST);
+      check_copy("min_clk_reset", "events after the reset counted from zero");
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // main
 
@@ -878,6 +907,7 @@ module vxu_clear_review_tb;
     if (selected("apb_reset")) test_apb_reset();
     if (selected("clk_reset")) test_clk_reset();
     if (selected("short_clk_reset")) test_short_clk_reset();
+    if (selected("min_clk_reset")) test_min_clk_reset();
 
 `ifndef VXU_NO_CLEAR_REGISTER
     report("clear_crossing", clear_early == 0,
