@@ -20,6 +20,9 @@ package vxu_stimulus_pkg;
 
   localparam int PROGRAM_SIZE = 12288;
 
+  // source registers of each thread in independent programs
+  localparam int INDEPENDENT_SOURCES = 32 / THREADS;
+
   typedef struct {
     logic [7:0]   opcode;
     thread_t      thread;
@@ -347,7 +350,9 @@ package vxu_stimulus_pkg;
       end
     endfunction
 
-    // independent operations of every class: sources r0 to r15, results r16 to r31
+    // Independent operations of every class: results r16 to r31, sources r0
+    // to r15 at two threads and r0 to r7 at four, so that 32 source words
+    // feed the stream in both variants
     function void independent_program(int count, bit allow_decimal = 1);
       int kind;
       int thread;
@@ -373,8 +378,8 @@ package vxu_stimulus_pkg;
           default: opcode = opcode_of(op_class);
         endcase
         dst = 5'(16 + (i / THREADS) % 16);
-        void'(append(opcode, thread, dst, 5'(random_below(16)), 5'(random_below(16)),
-                     5'(random_below(16))));
+        void'(append(opcode, thread, dst, 5'(random_below(INDEPENDENT_SOURCES)),
+                     5'(random_below(INDEPENDENT_SOURCES)), 5'(random_below(INDEPENDENT_SOURCES))));
       end
     endfunction
   endclass
@@ -1524,6 +1529,79 @@ module vxu_tb;
     void'(prog.append_store(thread, 10));
   endtask
 
+  // A reader of register r9 through operand port A (MOVE), B (ADD) or C
+  // (PERM), spacing cycles after the operation before it, writing r10
+  function automatic int append_port_reader(int port, int thread, int spacing);
+    case (port)
+      0: return prog.append(prog.opcode_of(CLASS_MOVE), thread, 10, 9, 0, 0, spacing, 1);
+      1: return prog.append({CLASS_ADD, 1'b0, 3'(prog.random_below(5))}, thread, 10, 1, 9, 0, spacing, 1);
+      default: return prog.append(prog.opcode_of(CLASS_PERM), thread, 10, 1, 2, 9, spacing, 1);
+    endcase
+  endfunction
+
+  // Four threads: the working-file lookup compares two thread bits, and a
+  // thread and its partner (0 and 2, 1 and 3) differ in bit 1 alone. First
+  // a LOAD of r9 in one thread is followed at every distance from 1 to 9
+  // cycles by a reader of r9 in the partner thread, through each operand
+  // port, while the LOAD is in flight (it retires 8 cycles after its issue),
+  // so the reader must not find the partner's entry. Then both threads of a
+  // pair write r9, in either order, and a reader at the minimum distance
+  // after its own thread's write must find that write, whether the other
+  // thread's is older or younger; the same with an addition as its own
+  // write, which is written at the edge that writes the other thread's LOAD.
+  // These cases also take the pairs that differ in bit 0 and in both bits.
+  int partner_cases = 0;
+
+  task automatic partner_lookup_cases();
+    int p;
+    int q;
+    for (int t = 0; t < THREADS; t++) begin
+      p = prog.partner_thread(t);
+      for (int distance = 1; distance <= 9; distance++)
+        for (int port = 0; port < 3; port++) begin
+          void'(prog.append_load(t, 9, prog.random128(), 2));
+          void'(append_port_reader(port, p, distance));
+          void'(prog.append_store(p, 10, port == 1 ? 7 : 6, 1));
+          void'(prog.append_store(p, 9));
+          void'(prog.append_store(t, 9));
+          partner_cases++;
+        end
+      run_program();
+      idle(3);
+      for (int mask = 1; mask < THREADS; mask++) begin
+        q = t ^ mask;
+        for (int port = 0; port < 3; port++) begin
+          for (int gap = 1; gap <= 3; gap++) begin
+            // own write older, the other thread's younger
+            void'(prog.append_load(t, 9, prog.random128(), 2));
+            void'(prog.append_load(q, 9, prog.random128(), gap, 1));
+            void'(append_port_reader(port, t, 6 - gap));
+            void'(prog.append_store(t, 10, port == 1 ? 7 : 6, 1));
+            // the other thread's write older, own younger
+            void'(prog.append_load(q, 9, prog.random128(), 2));
+            void'(prog.append_load(t, 9, prog.random128(), gap, 1));
+            void'(append_port_reader(port, t, 6));
+            void'(prog.append_store(t, 10, port == 1 ? 7 : 6, 1));
+            void'(prog.append_store(q, 9));
+            void'(prog.append_store(t, 9));
+            partner_cases += 2;
+          end
+          // an addition and the other thread's LOAD written at one edge
+          void'(prog.append({CLASS_ADD, 1'b0, 3'(prog.random_below(5))}, t, 9, 3, 4, 0, 2));
+          void'(prog.append_load(q, 9, prog.random128(), 1, 1));
+          void'(append_port_reader(port, t, 6));
+          void'(prog.append_store(t, 10, port == 1 ? 7 : 6, 1));
+          void'(prog.append_store(q, 9));
+          void'(prog.append_store(t, 9));
+          partner_cases++;
+        end
+        run_program();
+        idle(3);
+      end
+    end
+    $display("vxu_tb: %0d reads of a register that another thread writes in flight", partner_cases);
+  endtask
+
   task automatic test_dependent();
     int t;
     int fillers;
@@ -1634,7 +1712,10 @@ module vxu_tb;
       void'(prog.append_store(t, 9, 1, 1));
     end
 
-    // dense dependent chains in both threads
+    if (THREADS > 2)
+      partner_lookup_cases();
+
+    // dense dependent chains in every thread
     run_program();
     prog.random_program(600, 0);
     prog.store_all_written();
@@ -1769,9 +1850,11 @@ module vxu_tb;
     check_load_fault_counters("decimal");
   endtask
 
+  // The same 32 LOADs precede the stream in both variants (r0 to r15 of two
+  // threads or r0 to r7 of four), so that it starts at the same cycle.
   task automatic test_workload();
     hold_percent = 0;
-    prog.load_registers(0, 15);
+    prog.load_registers(0, INDEPENDENT_SOURCES - 1);
     run_program();
     idle(5);
     prog.independent_program(3200);
@@ -2513,6 +2596,94 @@ module vxu_tb;
     expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
   endtask
 
+  // Four threads: the repair address holds two thread bits. A register of
+  // thread 2 or 3 is damaged in one copy while its partner thread (0 or 1)
+  // holds another word in the same register. The damaged thread's reader is
+  // retried and the register repaired, and then both threads' registers are
+  // stored and read through all three copies at once by a PERM of
+  // themselves, so a repair of the partner's word, or into the partner's
+  // register, shows as a retry that no fault explains or as a wrong store.
+  // Then every copy of a register of thread 2 is damaged, and the
+  // uncorrectable repairs must record thread 2 in UNCORRECTABLE_LAST bits
+  // 25:24, while the partner's register keeps its word.
+  task automatic partner_repair_cases(inout int retries, inout counter_range_t errors, inout int uncorrectable,
+                                      inout logic [31:0] last);
+    int thread;
+    int partner;
+    int copy;
+    int byte_index;
+    int bit_index;
+    int abandoned_before;
+    logic [4:0] damaged;
+    string what;
+    for (int n = 0; n < 6; n++) begin
+      thread = 2 + n % 2;
+      partner = prog.partner_thread(thread);
+      copy = n / 2;
+      damaged = 5'(11 + 2 * n + prog.random_below(2));
+      byte_index = prog.random_below(16);
+      bit_index = prog.random_below(8);
+      what = $sformatf("partner repair r%0d thread %0d copy %0d byte %0d bit %0d", damaged, thread, copy,
+                       byte_index, bit_index);
+      void'(prog.append_load(partner, damaged, prog.random128()));
+      run_program();
+      arm_injection(7, byte_index, bit_index, copy);
+      void'(prog.append_load(thread, damaged, prog.random128()));
+      run_program();
+      wait_injection_done(7, byte_index, bit_index, copy);
+      idle(20);
+      retries_before = retries_seen;
+      allowed_retries = 1;
+      void'(append_copy_reader(copy, thread, 30, damaged, 5'(1 + n)));
+      void'(prog.append_store(thread, 30, 7));
+      void'(prog.append_store(thread, damaged, 1));
+      void'(prog.append_store(partner, damaged, 1));
+      void'(prog.append(prog.opcode_of(CLASS_PERM), thread, 31, damaged, damaged, damaged));
+      void'(prog.append(prog.opcode_of(CLASS_PERM), partner, 31, damaged, damaged, damaged));
+      void'(prog.append_store(thread, 31, 6));
+      void'(prog.append_store(partner, 31, 1));
+      run_program();
+      if (retries_seen - retries_before != 1)
+        report_error($sformatf("%s: %0d retries, expected 1", what, retries_seen - retries_before));
+      allowed_retries = 0;
+      retries++;
+      errors[0]++;
+    end
+
+    thread = 2;
+    partner = prog.partner_thread(thread);
+    void'(prog.append_load(partner, 22, prog.random128()));
+    run_program();
+    arm_injection(7, 9, 6, 3);
+    void'(prog.append_load(thread, 22, prog.random128()));
+    run_program();
+    wait_injection_done(7, 9, 6, 3);
+    model.poisoned[thread][22] = 1;
+    idle(20);
+    retry_limit = 3;
+    abandon_at_limit = 1;
+    allowed_retries = 3;
+    abandoned_before = abandoned;
+    void'(prog.append({CLASS_ADD, 1'b0, 3'd3}, thread, 23, 22, 5, 0));
+    run_program();
+    if (abandoned != abandoned_before + 1 || allowed_retries != 0)
+      report_error($sformatf("uncorrectable r22 of thread 2: %0d abandoned, %0d retries left over",
+                             abandoned - abandoned_before, allowed_retries));
+    retry_limit = 4;
+    abandon_at_limit = 0;
+    allowed_retries = 0;
+    retries += 3;
+    errors[0] += 3;
+    uncorrectable += 3;
+    last = uncorrectable_last(thread, 22, 16'h0200);
+    void'(prog.append_store(partner, 22));
+    void'(prog.append(prog.opcode_of(CLASS_PERM), partner, 31, 22, 22, 22));
+    void'(prog.append_store(partner, 31, 6));
+    void'(prog.append_load(thread, 22, prog.random128()));
+    void'(prog.append_store(thread, 22, 6));
+    run_program();
+  endtask
+
   task automatic test_repair();
     counter_range_t errors;
     int retries;
@@ -2618,10 +2789,16 @@ module vxu_tb;
     uncorrectable = 3;
     working_file_parity_sweep(retries, errors, uncorrectable, last);
     check_counters("working-file parity sweep", retries, errors, errors, uncorrectable, last);
+
+    if (THREADS > 2) begin
+      partner_repair_cases(retries, errors, uncorrectable, last);
+      check_counters("partner threads' repairs", retries, errors, errors, uncorrectable, last);
+    end
   endtask
 
   task automatic test_restart();
     int faults;
+    int first;
     hold_percent = 100;
     spurious_restart_per_mille = 20;
     prog.load_registers(0, 23);
@@ -2629,10 +2806,12 @@ module vxu_tb;
     // same cycle, next cycle, and late restarts
     restart_schedule = '{0, 1, 2, 4, 9, 17, 30, 60, 0, 3, 45, 1};
     plan_restart();
+    // the LOADs above have retired: faults go to the program's own LOADs
+    first = prog.length;
     prog.random_program(1200, 0);
     faults = 0;
     for (int i = 0; i < prog.length; i++)
-      if (i > 60 && decode(prog.ops[i].opcode).is_load && faults < 12 && i % 7 == 0) begin
+      if (i > 60 && i >= first && decode(prog.ops[i].opcode).is_load && faults < 12 && i % 7 == 0) begin
         prog.ops[i].load_fault = 1 + faults % 3;
         faults++;
         i += 80;
