@@ -45,6 +45,8 @@ package vxu_stimulus_pkg;
   class vxu_program;
     op_t         ops [PROGRAM_SIZE];
     int          length;
+    int          paired_reads = 0;
+    int          paired_writes = 0;
     logic [63:0] state;
     vxu_model    model;
 
@@ -325,10 +327,14 @@ package vxu_stimulus_pkg;
           if (info.uses_a) used.push_back(0);
           if (info.uses_b) used.push_back(1);
           if (info.uses_c) used.push_back(2);
-          if (used.size() > 0 && defined[thread][last_dst])
+          if (used.size() > 0 && defined[thread][last_dst]) begin
             sources[used[random_below(used.size())]] = last_dst;
-          if (chance(30))
+            paired_reads++;
+          end
+          if (chance(30)) begin
             dst = last_dst;
+            paired_writes++;
+          end
         end
 
         kind = random_below(100);
@@ -1498,6 +1504,12 @@ module vxu_tb;
       check_load_fault_counters($sformatf("random seed %0d", seed + p));
       if (load_fault_retries == faults_before)
         report_error($sformatf("random program of seed %0d produced no load-fault retry", seed + p));
+    end
+    if (THREADS > 2) begin
+      $display("vxu_tb: %0d reads and %0d writes of the register that the partner thread's operation before wrote",
+               prog.paired_reads, prog.paired_writes);
+      if (prog.paired_reads < 100 * programs)
+        report_error($sformatf("random: only %0d partner-thread reads", prog.paired_reads));
     end
   endtask
 
