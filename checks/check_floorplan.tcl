@@ -33,9 +33,11 @@ proc um {value} {
 if {$macro_master eq "fakeregfile_128x64"} {
   set column_target 100.99
   set row_band {46.0 50.0}
+  set west_limit 54.0
 } else {
   set column_target 84.0
   set row_band {40.0 52.0}
+  set west_limit 52.0
 }
 
 # settings
@@ -142,6 +144,21 @@ foreach inst [$block getInsts] {
   }
 }
 set row_utilization [expr {100.0 * $outside / ($core_width * $core_height - $macro_area - $channel_area)}]
+# The crossbar's rows west of channel A on their own. The derivative's taller columns leave no rows
+# above and below the channels, so nearly all of its cells outside the channels land here (53.3%
+# by the specification's derivation, against 49.3% in the block's placement).
+set west_edge [lindex [lsort -integer -index 0 $channels] 0 0]
+set west_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+  lassign [$inst getLocation] x y
+  if {$x < $west_edge} {
+    set west_cells [expr {$west_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set west_utilization [expr {100.0 * $west_cells / ([um [expr {$west_edge - [$core xMin]}]] * $core_height)}]
+check outline {$west_utilization <= $west_limit} [format "utilization of the rows west of channel A %.1f%% (at most %.1f%%)" $west_utilization $west_limit]
 lassign $row_band row_low row_high
 check outline {$row_utilization >= $row_low && $row_utilization <= $row_high} [format "utilization of the rows outside the macro channels %.1f%% (%.0f%% to %.0f%%)" $row_utilization $row_low $row_high]
 

@@ -73,10 +73,47 @@ proc violation_objects {drc_file kind} {
   return $found
 }
 
+# A violation at a macro's pin: the macro stays, and the nets of its pins within a micron of the
+# violation are routed again with the violating net, so that the router can take other tracks for
+# the pin's neighbours. In the derivative's first layout one read-data pin of copy A's upper macro
+# kept three faults against the macro's supply stripe through the router's own rounds.
+proc nets_beside_macro_violations {drc_file} {
+  set found {}
+  if {![file exists $drc_file]} {
+    return $found
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $drc_file]
+  set text [read $report]
+  close $report
+  foreach {match names x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    foreach {inst_match name} [regexp -all -inline {inst:(\S+)} $names] {
+      set inst [$block findInst [string map {\\ ""} $name]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set box [$iterm getBBox]
+        if {[$box yMax] / double($dbu) < $y0 - 1.0 || [$box yMin] / double($dbu) > $y1 + 1.0} continue
+        if {[lsearch -exact $found $net] < 0} {
+          lappend found $net
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set drc_file [expr {[file exists $::build/eco/drc.rpt] ? "$::build/eco/drc.rpt" : "$::build/route/drc.rpt"}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
   set nets [violation_objects $drc_file net]
+  foreach net [nets_beside_macro_violations $drc_file] {
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
   # A macro in a violation keeps its place, and only the nets are routed again.
   set insts [lmap inst [violation_objects $drc_file inst] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
   if {[llength $nets] + [llength $insts] == 0} break
