@@ -67,13 +67,14 @@ include model/model.mk
 include formal/formal.mk
 include checks/checks.mk
 
-# checks run at every landing; the 1.1 GHz grade is synthesized, placed and judged early as well.
+# checks run at every landing; the 1.1 GHz grade and the four-thread derivative are synthesized,
+# placed and judged early as well, and the derivative's bench runs.
 # The spare cells are reported on the placed layout, and the 1.1 GHz grade's released base is built
 # again, matched to its digests and changed by its patch (base-check, patch-check and the
 # metal-only stage); the sign-off runs of the changed layout are not part of it.
 ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest formal review-clear \
   review-clear-selftest place equivalence early check-floorplan check-floorplan-selftest spares-placed early-1g1 \
-  metal-1g1
+  metal-1g1 bench-t4 early-t4
 
 .PHONY: spares-placed metal-1g1
 spares-placed:
@@ -85,6 +86,15 @@ metal-1g1:
 .PHONY: early-1g1
 early-1g1:
 	$(MAKE) --no-print-directory GRADE=1g1 early
+
+# the four-thread derivative: its twelve bench runs, and synthesis, placement, the floorplan check
+# and the early sign-off of its placed layout
+.PHONY: bench-t4 early-t4
+bench-t4:
+	$(MAKE) --no-print-directory VARIANT=t4 bench
+
+early-t4:
+	$(MAKE) --no-print-directory VARIANT=t4 early check-floorplan
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff/function -j $(JOBS)

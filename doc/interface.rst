@@ -288,7 +288,7 @@ For a LOAD transferred in cycle 0, the load-store unit presents ``load_valid`` h
 Completion and store
 --------------------
 
-Operations retire in the order in which they were accepted, over both threads, at most one per cycle. Each retirement raises ``complete_valid`` for one cycle with the operation's thread and status. A retiring STORE raises ``store_valid`` in the same cycle, with the value of A and its parity. The store port has no back-pressure.
+Operations retire in the order in which they were accepted, over all threads, at most one per cycle. Each retirement raises ``complete_valid`` for one cycle with the operation's thread and status. A retiring STORE raises ``store_valid`` in the same cycle, with the value of A and its parity. The store port has no back-pressure.
 
 The result of a permute-pipe operation is written into the working file at the end of cycle 5 and of an add-pipe operation at the end of cycle 6. The result is checked in the next cycle and the operation can retire at the end of the cycle after that. A permute-pipe operation therefore completes in cycle 8 at the earliest and an add-pipe operation in cycle 9, and later when an older operation has not retired yet.
 
@@ -349,7 +349,7 @@ Resets
 
 Each domain has its own reset, which is synchronized by two flip-flops in that domain. Both clocks must run during a reset. Reset assertion and release take effect two or three edges after the port changes.
 
-``rst_n`` must be held low for at least two ``apb_pclk`` periods (20 ns at 100 MHz), in both variants. The APB side learns of a ``clk`` reset through a synchronizer of its own, and a shorter reset can come and go between two ``apb_pclk`` edges unseen. A snapshot that was VALID before such a reset then stays VALID while the ``clk`` side may already have taken a new copy of the cleared counters. ``apb_presetn`` has no minimum beyond its synchronizer's two ``apb_pclk`` edges.
+The ``clk`` domain takes any ``rst_n`` pulse that its synchronizer samples, but the APB side learns of a ``clk`` reset through a synchronizer of its own. For the APB side to see it, ``rst_n`` must be held low for at least two ``apb_pclk`` periods (20 ns at 100 MHz), in both variants. A shorter reset can come and go between two ``apb_pclk`` edges unseen, and a snapshot that was VALID before it then stays VALID while the ``clk`` side may already have taken a new copy of the cleared counters. ``apb_presetn`` has no minimum beyond its synchronizer's two ``apb_pclk`` edges.
 
 ``clk`` domain
 ~~~~~~~~~~~~~~

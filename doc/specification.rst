@@ -187,7 +187,7 @@ The recovery unit's own retry limit then ends the loop.
 Memories
 --------
 
-The register file holds 32 registers of 144 bits for each of the two threads, 64 words addressed by {thread, register}.
+The register file holds 32 registers of 144 bits for each thread, 64 words addressed by {thread, register} in the two-thread block and 128 in the four-thread derivative.
 There are three copies (A, B and C), one for each operand port, and each copy is three ``fakeregfile_64x64`` macros behind the wrapper ``vxu_sram_64x64``.
 The low macro holds bits 63:0, the high macro bits 127:64, and the parity macro holds the 16 parity bits in its bits 15:0.
 Its other 48 bits are masked off on every write and never read.
@@ -506,11 +506,11 @@ Its runs are these.
 =========================  ==========================================================================
 run                        what it exercises
 =========================  ==========================================================================
-``test=random``            random mixes of every class and element size on both threads, with random distances and idle cycles, two programs from seeds 1 and 2 in one run (``seed=1 programs=2``)
+``test=random``            random mixes of every class and element size on every thread, with random distances and idle cycles, two programs from seeds 1 and 2 in one run (``seed=1 programs=2``)
 ``test=dependent``         consumers at the minimum distance, both pipes writing at one edge, a read in the cycle its producer retires and the cycle after, one register written twice in flight, an operation that reads and writes one register
 ``test=loadstore``         loads and stores back to back, a LOAD with bad parity and one without ``load_valid``
 ``test=decimal``           decimal corner cases (invalid digits and signs, overflow of both signs, unlike signs, zero and -0)
-``test=workload``          a sustained stream of independent operations from both threads, printing ``FIGURE ops_per_1000_cycles N`` (must be 1000) and giving the activity for power
+``test=workload``          a sustained stream of independent operations from every thread, printing ``FIGURE ops_per_1000_cycles N`` (must be 1000) and giving the activity for power
 ``test=errors``            each injection target 0 to 6 retried and bit-exact, counters read by snapshot, a fault with its checker disabled, the decimal sign cases
 ``test=repair``            a fault in one copy repaired, and one in all three counted as uncorrectable
 ``test=restart``           a younger operation held on the port across ``retry_valid`` with a late ``issue_restart``
@@ -602,8 +602,9 @@ The 826 um2 that the taller channels add take about 63 um2 at that density, and 
 The 94 um2 of the block's cells that lie under the taller macros and their halos move to the rows around them.
 Release 1.1's larger netlist put 47.6% on the block's rows, and at the same cell area the derivative would come to about 53%.
 The project's floorplan check therefore holds ``vxu_t4`` to between 46% and 50% at placement, against the block's 40% to 52%.
-The rows west of column A, where the crossbar is, carry what they carry in the block, because the cells in the lost stretches belong to the channels and the columns' edges.
-The first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two (place-t4-1).
+The rows west of channel A, where the crossbar is, take nearly all of those cells, because the derivative has almost no rows left above and below the channels.
+In the block those strips held about 350 um2, so the crossbar's rows rise from the block's 49.3% to about 53.3% (4,488 um2 on 8,428 um2), and the floorplan check holds them to at most 54%.
+The plan's criterion is congestion, so the first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two (place-t4-1).
 
 The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
 The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.
