@@ -11,6 +11,7 @@ Release 1.4.1 adds the clearing snapshot (SNAPSHOT bit 2) and reads 0x00010401 i
 The change was reviewed from the specification and the change alone, together with its implementation plan: metal only on spare cells, CLEAR in a spare scan flip-flop outside the chains, and the counters' clock gates possibly enabled through their test-enable pin.
 The rows C1 to C12 are its findings, each with the test of ``tests/vxu_clear_review_tb.sv`` or the run that shows it.
 The rows T1 to T10 are the items of releases 1.4 and 1.4.1 (spare cells, REVISION and the first metal-only change), each with the run that settles it.
+Release 1.5 adds the four-thread derivative ``vxu_t4``. Rows D1 to D3 are the plan's own findings, and D4 to D12 those of a review of the specification's derivative section and its RTL change by a reviewer who wrote neither, who also ran a directed bench of their own on the RTL.
 Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
 
 .. list-table::
@@ -178,8 +179,8 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - ``clear_crossing`` passes at 1 ns (CLEAR still for at least 12.13 ns before each of 140 copy edges) and at 2.5 ns, and fails at 5 ns in the in-flight case of ``apb_reset``.
    * - **C4** A clk reset shorter than an ``apb_pclk`` period can pass unseen by the APB side. After a clearing snapshot, a ``rst_n`` pulse of three clk cycles just after an ``apb_pclk`` edge left VALID set at every ``apb_pclk`` edge while the clk side took a new copy of the reset counters, so every counter read 0 instead of the held copy. The new copy also applied the earlier request's CLEAR, which found the counters at zero. Release 1.4 takes the new copy in the same way.
      - minor
-     - Open, and older than this change. The interface gives no minimum ``rst_n`` width. It should require a reset long enough for the APB side to withdraw the request, four ``apb_pclk`` periods as the bench's own clk resets use, or the clk side should not take again a request that it acknowledged before the reset.
-     - ``short_clk_reset`` fails on releases 1.4 and 1.4.1 at 1 ns. It passes at 2.5 ns and 5 ns, where the pulse spans an ``apb_pclk`` edge and the APB side drops VALID, although the clk side still takes a new copy with the earlier CLEAR.
+     - Closed in release 1.5 by the interface ("Lousada-VXU interface", Resets): the APB side sees a ``clk`` reset when ``rst_n`` is held low for at least two ``apb_pclk`` periods (20 ns), in both variants. The shorter pulse of ``short_clk_reset`` lies below that minimum, and the test stays as a listed miss that shows the behaviour outside it.
+     - ``short_clk_reset`` fails on releases 1.4 and 1.4.1 at 1 ns. It passes at 2.5 ns and 5 ns, where the pulse spans an ``apb_pclk`` edge and the APB side drops VALID, although the clk side still takes a new copy with the earlier CLEAR. ``min_clk_reset`` (release 1.5) holds ``rst_n`` low for exactly 20 ns at five phases of ``apb_pclk`` and passes: VALID drops every time and the counts restart.
    * - **C5** The plan makes the change in metal only on spare cells, but the layout has none. No step of the layout flow places a spare cell, so there is nothing for the metal layers to connect. The change needs one register and about a dozen gates, since the APB block synthesized alone grows from 1,311 to 1,322 cells.
      - serious
      - Settled by release 1.4, whose layouts carry 720 spares in 24 groups (a37c2cd), from which release 1.4.1 takes 38 in each grade. The review's branch was taken before that commit.
@@ -252,6 +253,59 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - minor
      - README status per grade and release, the spare plan and REVISION in the specification, the views between 1.4 and 1.4.1 in the integration notes, and the runbook "Lousada-VXU metal-only changes".
      - this table and runs/release.rst
+
+   * - **D1** Utilization rises in an outline sized for 48%. The macros grow from 2,107 to 2,528 um2 and the channels grow with the columns, all out of the strips above and below them.
+     - serious
+     - The specification derives the derivative's figure from the block's placement and measured channel density: 47.9% of the rows outside the channels, held by the floorplan check to 46% to 50%. The first placement's congestion map is compared with the block's.
+     - ``make VARIANT=t4 check-floorplan`` (48.1%, in CI), place-t4-1 (crossbar rows 4 overflowing gcells against the block's 14)
+   * - **D2** The outline-growth fallback could not be taken. One more row breaks the 17,400 um2 limit, and a taller or wider die no longer fits the block's place.
+     - serious
+     - No fallback: the outline, every shared pin and the edge straps stay, the north and south halos stay 1.08 um, and the load and store pins over column A keep their places.
+     - the die-area goal of ``vxu_t4`` (17,379 um2) in the derivative's sign-off; ``make VARIANT=t4 compare-lef`` (436 of 436 pins in the same shapes); the pin stage stops if any pin moves
+   * - **D3** Nothing would show that the two-thread function is unchanged, and the plan placed CLEAR in the derivative only.
+     - serious
+     - At ``THREADS`` 2 the thread ports stay scalars, UNCORRECTABLE_LAST bit 25 and REVISION bits 31:24 read 0, and both tops share one body. Each grade's equivalence check compares its unchanged release 1.4.1 layout with the synthesis of the current RTL. CLEAR is in both variants' RTL.
+     - equiv and rtl of both grades in their closing runs; ``test=apb`` and ``test=repair`` at two threads
+   * - **D4** Nothing verified the derivative: the bench instantiated ``vxu`` and kept one thread bit, so no run reached threads 2 and 3.
+     - serious
+     - One bench for both variants, selected by ``VXU_THREADS``, with the model at four threads, random runs that pair partner threads (0 and 2, 1 and 3) on one register, and directed lookup, repair and UNCORRECTABLE_LAST cases in threads 2 and 3.
+     - the twelve runs of ``design_t4.json`` (``make VARIANT=t4 bench``, in CI), "Lousada-VXU verification", Four-thread derivative
+   * - **D5** The 128-word wrapper hung on a define whose fallback silently aliased threads 2 and 3 onto 0 and 1.
+     - minor
+     - The define has no default, so a build without it stops at the first instance. Both design files give it.
+     - the linter and every simulator stop with an undefined macro when the define is left out; the derivative's bench catches aliasing
+   * - **D6** The plan for the derivative's skew had no mechanism and no check.
+     - serious
+     - The SRAM gates are lifted one at a time, and a lift that makes any register later by more than half the window is taken back (the first tree had 128 ps of skew from two lifts on one leaf). The own clock-tree check holds the derivative to 65 ps at SS.
+     - ``make VARIANT=t4 check-clock-tree`` in the derivative's closing run; layout-t4-1
+   * - **D7** ``make formal`` no longer read the two-thread RTL, which now includes the shared body.
+     - minor
+     - The formal runs copy ``rtl/*.vh`` with the files and take the design's defines.
+     - ``make formal`` (six runs as listed, in CI)
+   * - **D8** The new minimum ``rst_n`` width is sound, but the bench's shorter resets and row C4 disagreed with it.
+     - minor
+     - The interface now says that the ``clk`` domain takes any pulse that its synchronizer samples, and that the APB side sees the reset only from two ``apb_pclk`` periods on, so the bench's shorter resets test the ``clk`` side within the interface. C4 is closed by the minimum.
+     - ``min_clk_reset`` and the listed miss ``short_clk_reset`` (``make review-clear``, in CI)
+   * - **D9** Four REVISION ties of the derivative drove nothing, because the read register dropped bits 29:26.
+     - minor
+     - The derivative's read register keeps all 32 bits. Synthesis gives each of the 32 ties exactly one load, and placement now keeps every REVISION tie apart (see D13).
+     - the derivative's synthesized netlist (one load on each of ``u_apb.u_revision.gen_bit[0]`` to ``[31]``); ``test=apb`` reads 0x01010500
+   * - **D10** The specification's column figures were not the flow's (100.8 against 100.99 um).
+     - minor
+     - The specification gives the flow's 100.99 um columns, 2.42 um above and below.
+     - the floorplan check's column height and centring (100.99 um, 2.42 um each side)
+   * - **D11** The crossbar's rows are the densest, and the cells from the lost strips had no stated place.
+     - note
+     - Confirmed: they move west, and the crossbar's rows rise from 49.3% to 52.9% (derived 53.3%). The floorplan check reports those rows on their own and holds them to 54%. Their congestion is lower than the block's.
+     - place-t4-1; ``make VARIANT=t4 check-floorplan``
+   * - **D12** Parts of the documents described two threads only.
+     - note
+     - The specification, interface and verification document give each variant's figures where they differ.
+     - this release's documents
+   * - **D13** Found while closing D9: placement repair let neighbouring tie cells serve each other's loads, so REVISION bits shared tie cells (17 of the derivative's 32 ties went; in the block's released layouts bits 11 to 15 share one TIELO and 17 to 23 another in the 1.0 GHz grade).
+     - minor
+     - The derivative's placement keeps the REVISION ties from repair. The block's layouts are frozen at release 1.4.1 and keep their shared ties; a metal-only change still flips any one of those bits by moving its own load pin to a TIEHI, such as a spare group's.
+     - the derivative's final netlist (each REVISION bit's load on its own tie net); the two-thread layouts are listed as noticed in the README
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -74,10 +74,33 @@ SDC func, shift     the same budgets; the insertion differs by under 1 ps (``clk
                     SS in the 1.1 GHz grade, 270.8 against 271.3 ps in the 1.0 GHz grade)
 ==================  ==================================================================================
 
+The four-thread derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``vxu_t4``, the block for a four-thread core ("Lousada-VXU specification", Four-thread derivative), signed off at 1.0 GHz with the configuration ``vxu_t4``.
+``make VARIANT=t4 views`` writes its views into build/t4/views, under the cell name ``vxu_t4`` and with file names that begin with it (``vxu_t4.lef``, ``vxu_t4_ss.lib`` and so on), so that both blocks' views can sit in one library.
+It takes the block's place in a core's floorplan, and ``make VARIANT=t4 compare-lef`` compares its abstract with the block's from the same checkout.
+
+==================  ==================================================================================
+view                ``vxu_t4`` against ``vxu``
+==================  ==================================================================================
+LEF                 the same outline (160.92 x 108.0 um), every pin of the block in the same shape and
+                    place, the M9 supply pins the same; ``issue_thread[0]`` and ``complete_thread[0]``
+                    take the places of the scalar pins, and ``issue_thread[1]`` (y = 38.028 um) and
+                    ``complete_thread[1]`` (y = 46.572 um) are new, on M4 at the west edge
+GDS, netlist        another layout: nine ``fakeregfile_128x64`` cells (8.36 x 33.6 um, empty in the GDS)
+                    in columns 100.99 um tall, other cells and wires
+SPEF, Liberty, SDC  the derivative's own, with the two new pins in the issue and completion groups
+REVISION            reads 0x01010500 (variant 1 in bits 31:24)
+==================  ==================================================================================
+
+The new pins have the budgets of their groups: ``issue_thread[1]`` 450 ps outside the block like every issue input, and ``complete_thread[1]`` 400 ps like every completion output.
+Every shared pin's function is unchanged, and the core drives bit 1 of the thread for the derivative only.
+
 The SRAM macro
 ~~~~~~~~~~~~~~
 
-The ASAP7 kit has no layout of ``fakeregfile_64x64``, only its LEF and a typical Liberty view.
+The ASAP7 kit has no layout of ``fakeregfile_64x64`` or of the derivative's ``fakeregfile_128x64``, only their LEFs and typical Liberty views.
 The block's GDS therefore holds the cell ``fakeregfile_64x64`` empty, placed nine times (``u_regfile.u_copy_{a,b,c}.u_sram_{lo,par,hi}.u_macro``), and the macro's layout must be merged into that cell where the core's GDS is assembled.
 Until then the GDS is not fit for DRC or LVS of the core.
 

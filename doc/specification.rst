@@ -608,7 +608,30 @@ The plan's criterion is congestion, so the first placement's congestion map must
 
 The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
 The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.
-The derivative gets its own spare grid from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
+The derivative gets its own spare plan from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
+Its first routed layout (layout-t4-1) holds 36,969 logic cells besides the spares, in the same order of kinds as the block's within a point.
+
+=========  ======  =====  ===============
+kind       cells   share  spares a group
+=========  ======  =====  ===============
+OAI22      9,009   24.4%  6
+SDFH       5,802   15.7%  4
+INV        5,123   13.9%  5
+AOI22      3,208   8.7%   3
+NAND2      2,307   6.2%   2
+BUF        1,788   4.8%   2
+NOR2       1,666   4.5%   2
+AOI21      876     2.4%   1
+OAI21      822     2.2%   1
+XNOR2      649     1.8%   1
+XOR2       386     1.0%   1
+OR2        25      0.1%   1
+AND2       19      0.1%   1
+=========  ======  =====  ===============
+
+One spare of each kind and the other 16 of a group's 30 by share, rounded, with the buffers' extra one going to the inverters, give the block's counts again.
+The grid rule gives the block's grid as well, since the rows west of channel A are 80.7 um wide (four columns of groups at 24 um), each channel takes one column, and the core's height takes four rows, so the derivative has the same 24 groups, 720 spares and 48 ties.
+``make VARIANT=t4 spares`` reports them on the derivative's final layout and fails beyond 25 um to the nearest spare of each kind.
 Its hold cells are held to 1,054, half of release 1.1's count, as the block's have been since release 1.2.
 
 The macros draw what they do in the block, because the Liberty view's energy per edge is the same.

@@ -13,6 +13,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 
 # repair
+# REVISION's tie cells stay one a bit, so that a metal-only change can flip any bit alone. Repair
+# otherwise lets neighbouring ties serve each other's loads: 17 of the derivative's 32 went in its
+# first placement, and the block's layouts of release 1.4 share one TIELO among bits 11 to 15 and
+# another among bits 17 to 23.
+set_dont_touch [get_cells {u_apb.u_revision.*}]
 buffer_ports
 repair_design
 repair_timing -setup

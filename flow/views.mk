@@ -64,3 +64,9 @@ COMPARE_PARASITICS ?= $(SO)/parasitics
 compare-spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef flow/spef_compare.py flow/spef_compare.tcl
 	@python3 flow/spef_compare.py --netlist $(B)/final/vxu.v --views $(VIEWS) --signoff $(COMPARE_PARASITICS) \
 	  --out $(VIEWS)/spef_compare
+
+# the derivative's outline and pins against the two-thread block's, whose 1.0 GHz views the same
+# checkout builds in build/views (make views)
+.PHONY: compare-lef
+compare-lef: build/views/vxu.lef $(VIEWS)/$(TOP).lef flow/lef_compare.py
+	@python3 flow/lef_compare.py build/views/vxu.lef $(VIEWS)/$(TOP).lef

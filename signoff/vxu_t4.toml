@@ -49,11 +49,6 @@ what = "unread_input"
 names = ["issue_opcode[3]"]
 reason = "modifier bit 3 has no meaning in any operation class"
 
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
-reason = "no register field is read on these bits, so they read zero (bit 25 carries UNCORRECTABLE_LAST's thread bit 1 in the derivative)"
-
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
