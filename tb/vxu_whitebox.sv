@@ -82,13 +82,15 @@ module vxu_retire_checks #(
 
   genvar n;
 
+  // u_wfile is found upwards, in the top that holds this vxu_retire, so the
+  // checks serve both tops (vxu and vxu_t4).
   generate
     for (n = 0; n < WF_DEPTH; n = n + 1) begin : gen_check
       always @(posedge clk)
         if (reset === 1'b0 && staged_q === 1'b1 && tag_q == n)
-          assert (checked_q === vxu.u_wfile.gen_entry[n].checked_q)
+          assert (checked_q === u_wfile.gen_entry[n].checked_q)
             else $error("retirement register: checked flag %b for entry %0d, whose stored checked bit is %b",
-                        checked_q, n, vxu.u_wfile.gen_entry[n].checked_q);
+                        checked_q, n, u_wfile.gen_entry[n].checked_q);
     end
   endgenerate
 
