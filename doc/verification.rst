@@ -11,6 +11,7 @@ Testbench
 ``tb/vxu_tb.sv`` drives the slice as the issue unit, the load-store unit and the APB master would, and compares every completion, store and register read with the reference model in ``tb/vxu_model.sv``.
 The model was written from the specification, not from the RTL.
 The bench has twelve runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
+The same bench and model serve the four-thread derivative ``vxu_t4`` with the define ``VXU_THREADS=4`` (see "Four-thread derivative" below); the table describes the runs at two threads.
 
 =========================  ===========================================================================================
 run                        what it exercises
@@ -380,6 +381,149 @@ The early check reaches the case that the mutant would act on, since the mutant 
 The stage gate shows that the gated registers keep their enables in the proof, because a model that clocked them in every cycle would load the tag anyway.
 The preparation stops when a wire to be left free is missing or a register is left on a gated clock, and both stops were seen on a damaged copy of its script.
 The proof covers the RTL only, and the netlists are held to it by the equivalence checks.
+
+Four-thread derivative
+----------------------
+
+The derivative ``vxu_t4`` (release 1.5, "Four-thread derivative" in the specification) is verified by the same bench, reference model and twelve runs as the block.
+The define ``VXU_THREADS`` selects the variant.
+Unset or 2, the bench instantiates ``vxu`` as ``dut``, and 4, which the bench of ``design_t4.json`` defines (``"defines": ["VXU_THREADS=4"]``), instantiates ``vxu_t4``; any other count names no top and stops the build.
+The reference model holds ``THREADS`` threads of 32 registers, and every thread field of the bench (the issue and completion ports, the dependency tables and the issue-rule history) is one or two bits wide to match.
+No parameter is overridden and nothing inside the design is read, so the sign-off command's design and bench checks pass for both configurations.
+
+At two threads the bench draws exactly the programs that it drew before.
+Every new random draw and every new case is made only at four threads, and a directed case that named thread 0 or 1 names thread ``t + THREADS - 2``, which is the same thread at two threads.
+The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``) printed the same lines in all twelve runs as the bench before the change did on the same RTL, and so did the twelve runs in poppy.
+
+Threads 0 and 2, and 1 and 3, differ in bit 1 alone, which is the one new case for the working-file lookup, the repair address and UNCORRECTABLE_LAST.
+The bench calls them partners: the partner of thread *t* is *t* XOR 2 at four threads and the other thread at two.
+
+What each run does at four threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===========================================================================================
+run                        at four threads
+=========================  ===========================================================================================
+``random`` (seeds 1, 2)    Threads drawn from all four. After an operation that writes a register, the next one is
+                           issued in its partner thread with a chance of 40%. One of its used operands then reads the
+                           register just written (mostly one cycle later, with the write in flight), and with a chance
+                           of 30% it writes that register too. The run prints the pairs and fails below 100 reads a
+                           program: 1,165 reads and 437 writes in the sign-off run.
+``dependent``              Producer and consumer races in all four threads; the "same register number" and "thread
+                           separation" cases take the partner thread; and the partner lookup cases below (360 reads).
+``loadstore``              Loads and stores in turn over the four threads, minimum-distance stores and the three kinds
+                           of load fault in each thread (12 faults instead of 6).
+``decimal``                The groups of eight worked cases rotate over the four threads.
+``workload``               Independent operations from threads 0, 1, 2 and 3 in turn. They read r0 to r7 of each thread
+                           (32 source words, as the two-thread stream reads r0 to r15 of two), so the same 32 LOADs
+                           lead the stream and it starts at the same cycle. ``FIGURE ops_per_1000_cycles 1000`` over
+                           the steady window of 560 to 1,560 ns, as at two threads.
+``errors``                 Faulty operations and fillers drawn over four threads, the directed faults at targets 0 to 6
+                           in threads 2 and 3, and in the discard sweep the faulted addition writes the register of the
+                           discarding LOAD in the LOAD's partner thread. The nine INJECT lines are the table's.
+``repair``                 The three one-copy repairs in threads 3, 2 and 3, the uncorrectable register in thread 3
+                           (UNCORRECTABLE_LAST 0x03144000), both sweeps over four threads (the last working-file parity
+                           case is thread 3), and the partner repair cases below.
+``restart``                The random program over four threads. The faults now go only to the program's own LOADs;
+                           at four threads the preceding 96 LOADs reach past index 60, where the first fault could
+                           otherwise fall on a LOAD that had already retired (the run failed on that, 7 of 8).
+``reset_clk``              Traffic over four threads, and the reset sweep in each of the four (48 resets, 128 operations
+                           lost).
+``reset_apb``              Traffic over four threads; the checks after the reset run in threads 2 and 3.
+``apb``                    REVISION must read 0x01010500 (variant 1, release 1.5) at four threads and 0x00010401 at two,
+                           at reset, through ``paddr[1:0]``, after writes, in a ``clk`` reset and after an APB reset.
+``clear``                  The two uncorrectable repairs in threads 3 and 2 (UNCORRECTABLE_LAST 0x03144000, then
+                           0x02150008, copied and kept by the clearing snapshot); load faults over four threads.
+=========================  ===========================================================================================
+
+UNCORRECTABLE_LAST is always expected as byte mask, register and the thread in bits 25:24, so at two threads the expected bit 25 is 0.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The ``dependent`` run adds the partner lookup cases at four threads, before its closing random program.
+For each thread *t* a LOAD of r9 in *t* is followed by a reader of r9 in the partner thread at each distance from 1 to 9 cycles, through operand port A (MOVE), B (ADD) and C (PERM).
+Up to distance 7 the LOAD is still in the working file, and the reader must not take its word.
+Then both threads of a pair write r9, in either order and one to three cycles apart, and a reader at the minimum distance after its own thread's write must find that write, whether the other thread's is older or younger.
+A third form has an addition as the own write, which the other thread's LOAD issued one cycle later writes into the working file at the same edge.
+These pairs take the partner (bit 1) and also the threads that differ in bit 0 and in both bits.
+Every result and register is stored and compared with the model: 360 reads in all.
+
+The ``repair`` run ends at four threads with the partner repair cases.
+A register of thread 2 or 3 is damaged in copy A, B or C (two cases each) while the same register of its partner thread holds another word.
+The damaged thread's reader must be retried once, and then both threads' registers are stored and read through all three copies at once by a PERM of themselves.
+Then every copy of r22 of thread 2 is damaged, with r22 of thread 0 holding another word.
+Its reader is retried three times and abandoned, UNCORRECTABLE counts three and UNCORRECTABLE_LAST must read 0x02160200 (thread 2, r22, byte 9), and r22 of thread 0 must be unchanged.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each new check was run against a damaged copy of the RTL under ``build/damage/``, in the project's RTL simulator (poppy, as ``tools/sim_bench.sh`` runs it), with the bench and ``VXU_THREADS=4``.
+The RTL in ``rtl/`` is the committed one, and the unchanged copy passes all twelve runs.
+The lookup damage also trips the RTL's own assertion on the one-hot lookup in ``vxu_operand``, which the mutation check removes, so it was run a second time with the assertions deleted.
+
+==================================  ==============================================  ========================================================
+damage                              runs that fail (of 12)                          first failure of the new check
+==================================  ==============================================  ========================================================
+lookup compares thread bit 0 only   8: random, dependent, loadstore, errors,        ``dependent`` with only the partner lookup cases, cycle
+(``vxu_operand``, ports A, B, C)    repair, restart, reset_clk, clear (seven of     252: thread 2 reads r9 one cycle after thread 0's LOAD of
+                                    them first on the RTL assertion when it is      it, and its store is thread 0's word; ``random``, cycle
+                                    kept)                                           211: a retry without a fault at a STORE of thread 2
+UNCORRECTABLE_LAST bit 25 dropped   repair, clear                                   ``repair``: 0x01144000 for 0x03144000 (thread 3); with
+(``vxu_apb``, the recorded thread)                                                  only the partner repair cases, 0x00160200 for 0x02160200
+repair address thread bit 1         errors, repair, clear                           ``repair``, cycle 475: the copy-A repair of r10 in thread
+dropped (``vxu_retire``)                                                            3 repairs thread 1's r10 and the reissue fails again;
+                                                                                    with only the partner repair cases, cycle 473
+REVISION variant field 0            apb                                             ``apb``: 0x00010500 for 0x01010500
+(``vxu_t4``)
+==================================  ==============================================  ========================================================
+
+The "only" columns come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
+At two threads the lookup and repair damages change nothing, since the thread is one bit, and all twelve runs pass.
+
+Figures
+~~~~~~~
+
+``signoff run signoff/vxu_t4.toml --only lock,design,bench,coverage,mutants --out build/so-t4 -j 4`` on commit 76cb199 (with the white-box change of 8d17ebc, which the sign-off bench does not read):
+
+=================================  ===========================================================================
+item                               ``vxu_t4``
+=================================  ===========================================================================
+lock, design                       pass (2 of 2, 14 of 14)
+bench                              pass, 12 of 12 runs, ``dut`` is ``vxu_t4``; 20.1 s of simulation in all
+                                   (``rtl_simulation_s``; 18.1 s for ``vxu``)
+workload                           ``bench_ops_per_1000_cycles`` 1000, steady window 560 to 1,560 ns,
+                                   ``bench_cycles`` 3,888
+longest run                        ``errors``, 94,138 cycles (``bench_max_cycles``)
+coverage                           99.57% of lines (689 of 692), 99.10% of branches (220 of 222); not covered:
+                                   ``vxu_retire.v`` 295 to 300 and the else of 358, as in the block
+mutants                            30 of 30 over all modules, 15 of 20 in control logic (bars 26 and 14)
+=================================  ===========================================================================
+
+The same command on ``signoff/vxu.toml`` (``build/so-vxu``) passes lock, design and bench (12 of 12, 21.7 s of simulation, ``bench_ops_per_1000_cycles`` 1000, steady window 560 to 1,560 ns, ``bench_cycles`` 3,848), coverage at the same 99.57% of lines and 99.10% of branches, and mutants at 30 of 30 and 16 of 20.
+Its survivors are 92, 100, 103 and 107, the kinds of 91, 99, 102 and 106 below one number later, since the shared body moved the draw's numbering; its draw holds no tag compare of check port 2.
+Both runs' simulation times (20.1 s and 21.7 s, taken while other jobs shared the machine) are within the sign-off's 40 s.
+
+The derivative's survivors are those of the block's earlier default draws (91, 99, 102, 106 and 109 on the RTL of release 1.2, see Mutants), under the same numbers.
+
+========  ==========================================================================================
+mutant    change
+========  ==========================================================================================
+91        ``vxu_wfile.v:250``, entry 13: the load condition of the stored check errors inverted
+99        ``vxu_wfile.v:237``, entry 9: the stored checked bit never sets
+102       ``vxu_wfile.v:249``, entry 15: the load condition of the stored check errors inverted
+106       ``vxu_retire.v:160``: the staged checked flag stuck at 1
+109       ``vxu_retire.v:175``: the tag compare of check port 2 stuck at 1
+========  ==========================================================================================
+
+No better test at the ports was found, for the reasons given under Mutants, which do not depend on the number of threads.
+The first four concern state that only the retirement stage reads, and the pipe latencies, which the derivative keeps, hide it.
+``tb/vxu_whitebox.sv`` now finds the working file upwards from ``vxu_retire`` rather than through the module name ``vxu``, so its checks bind into ``vxu_t4`` too.
+With them bound in, all twelve runs pass at four threads, and the three cases ``tests/cases/whitebox_*.sed`` (the kinds of 91 and 102, 99 and 106, in every entry) fail 4, 11 and 12 of the twelve runs, as at two threads.
+``make check-whitebox`` still runs the block's configuration only (``checks/whitebox.py`` reads ``design.json``), so these four-thread runs were made by hand.
+Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof rests on the pipe ages, which are the same at four threads; the formal top instantiates ``vxu`` and has not been run on ``vxu_t4``.
+
+The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
 
 Models
 ------
