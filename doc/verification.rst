@@ -393,7 +393,7 @@ No parameter is overridden and nothing inside the design is read, so the sign-of
 
 At two threads the bench draws exactly the programs that it drew before.
 Every new random draw and every new case is made only at four threads, and a directed case that named thread 0 or 1 names thread ``t + THREADS - 2``, which is the same thread at two threads.
-The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``) printed the same lines in all twelve runs as the bench before the change did on the same RTL, and so did the twelve runs in poppy.
+The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``) printed the same lines in all twelve runs as the bench before the change did on the same RTL, and so did the twelve runs in the simulator.
 
 Threads 0 and 2, and 1 and 3, differ in bit 1 alone, which is the one new case for the working-file lookup, the repair address and UNCORRECTABLE_LAST.
 The bench calls them partners: the partner of thread *t* is *t* XOR 2 at four threads and the other thread at two.
@@ -458,7 +458,7 @@ Its reader is retried three times and abandoned, UNCORRECTABLE counts three and 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each new check was run against a damaged copy of the RTL under ``build/damage/``, in the project's RTL simulator (poppy, as ``tools/sim_bench.sh`` runs it), with the bench and ``VXU_THREADS=4``.
+Each new check was run against a damaged copy of the RTL under ``build/damage/``, in the project's RTL simulator (as ``tools/sim_bench.sh`` runs it), with the bench and ``VXU_THREADS=4``.
 The RTL in ``rtl/`` is the committed one, and the unchanged copy passes all twelve runs.
 The lookup damage also trips the RTL's own assertion on the one-hot lookup in ``vxu_operand``, which the mutation check removes, so it was run a second time with the assertions deleted.
 
