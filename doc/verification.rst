@@ -478,7 +478,8 @@ REVISION variant field 0            apb                                         
 (``vxu_t4``)
 ==================================  ==============================================  ========================================================
 
-The "only" columns come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
+The lookup damage was also built with Verilator as the sign-off command builds the bench (``VXU_THREADS=4``, assertions deleted): ``random`` fails at cycle 252, where a DADD of thread 2 completes with status 0000 while its own operands give DINV, and ``dependent`` at cycle 2,559.
+The "only" cases come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
 At two threads the lookup and repair damages change nothing, since the thread is one bit, and all twelve runs pass.
 
 Figures
