@@ -526,7 +526,7 @@ Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof re
 
 The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
 Draw 2 of the derivative (``--only mutants --seed 2``, ``build/so-t4-seed2``) holds two mutants on thread or lookup logic, entry 12's thread bit 1 always let into the staged thread (21, caught by ``decimal``) and the lookup's register compare for operand C stuck at 1 (29, caught by ``reset_apb``), and catches 28 of 30 (two more proved equivalent) and 17 of 20.
-Its five survivors are of kinds argued above: 19 is the parity bit that the repair merge takes from copy A (2/19 of the block's draw 2), 93 and 109 force the staged checked flag and 98 sets entry 8's stored checked bit early (the stored-check kind), and 12 holds the read enable of copy A's parity macro at 1, which only adds reads whose words no operand uses.
+Its five survivors are of kinds argued above: 19 takes the parity bit of byte 9 (bit 137 of the merged word, as the mutated netlist shows) from copy A in the repair merge, like 2/19 of the block's draw 2, and the copies' parity bits never differ (with the whole byte choice held on copy A, ``errors`` and ``repair`` fail at four threads; with every parity bit taken from copy A, all twelve runs pass), 93 and 109 force the staged checked flag and 98 sets entry 8's stored checked bit early (the stored-check kind), and 12 holds the read enable of copy A's parity macro at 1, which only adds reads whose words no operand uses.
 
 Models
 ------
