@@ -393,7 +393,7 @@ No parameter is overridden and nothing inside the design is read, so the sign-of
 
 At two threads the bench draws exactly the programs that it drew before.
 Every new random draw and every new case is made only at four threads, and a directed case that named thread 0 or 1 names thread ``t + THREADS - 2``, which is the same thread at two threads.
-The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``) printed the same lines in all twelve runs as the bench before the change did on the same RTL, and so did the twelve runs in poppy.
+The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``, on the shared body of RTL) printed the same lines in all twelve runs as the bench before the change did on release 1.4.1's RTL (Verilator, as the sign-off command builds it), and in poppy the bench before and after the change print the same lines on the shared body.
 
 Threads 0 and 2, and 1 and 3, differ in bit 1 alone, which is the one new case for the working-file lookup, the repair address and UNCORRECTABLE_LAST.
 The bench calls them partners: the partner of thread *t* is *t* XOR 2 at four threads and the other thread at two.
@@ -480,7 +480,7 @@ REVISION variant field 0            apb                                         
 
 The lookup damage was also built with Verilator as the sign-off command builds the bench (``VXU_THREADS=4``, assertions deleted): ``random`` fails at cycle 252, where a DADD of thread 2 completes with status 0000 while its own operands give DINV, and ``dependent`` at cycle 2,559.
 The "only" cases come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
-At two threads the lookup and repair damages change nothing, since the thread is one bit, and all twelve runs pass.
+At two threads the lookup, repair and UNCORRECTABLE_LAST damages change nothing, since the thread is one bit, and all twelve runs pass on each.
 
 Figures
 ~~~~~~~
@@ -492,7 +492,7 @@ item                               ``vxu_t4``
 =================================  ===========================================================================
 lock, design                       pass (2 of 2, 14 of 14)
 bench                              pass, 12 of 12 runs, ``dut`` is ``vxu_t4``; 20.1 s of simulation in all
-                                   (``rtl_simulation_s``; 18.1 s for ``vxu``)
+                                   (``rtl_simulation_s``)
 workload                           ``bench_ops_per_1000_cycles`` 1000, steady window 560 to 1,560 ns,
                                    ``bench_cycles`` 3,888
 longest run                        ``errors``, 94,138 cycles (``bench_max_cycles``)
