@@ -187,7 +187,7 @@ The recovery unit's own retry limit then ends the loop.
 Memories
 --------
 
-The register file holds 32 registers of 144 bits for each of the two threads, 64 words addressed by {thread, register}.
+The register file holds 32 registers of 144 bits for each thread, 64 words addressed by {thread, register} in the two-thread block and 128 in the four-thread derivative.
 There are three copies (A, B and C), one for each operand port, and each copy is three ``fakeregfile_64x64`` macros behind the wrapper ``vxu_sram_64x64``.
 The low macro holds bits 63:0, the high macro bits 127:64, and the parity macro holds the 16 parity bits in its bits 15:0.
 Its other 48 bits are masked off on every write and never read.
@@ -506,11 +506,11 @@ Its runs are these.
 =========================  ==========================================================================
 run                        what it exercises
 =========================  ==========================================================================
-``test=random``            random mixes of every class and element size on both threads, with random distances and idle cycles, two programs from seeds 1 and 2 in one run (``seed=1 programs=2``)
+``test=random``            random mixes of every class and element size on every thread, with random distances and idle cycles, two programs from seeds 1 and 2 in one run (``seed=1 programs=2``)
 ``test=dependent``         consumers at the minimum distance, both pipes writing at one edge, a read in the cycle its producer retires and the cycle after, one register written twice in flight, an operation that reads and writes one register
 ``test=loadstore``         loads and stores back to back, a LOAD with bad parity and one without ``load_valid``
 ``test=decimal``           decimal corner cases (invalid digits and signs, overflow of both signs, unlike signs, zero and -0)
-``test=workload``          a sustained stream of independent operations from both threads, printing ``FIGURE ops_per_1000_cycles N`` (must be 1000) and giving the activity for power
+``test=workload``          a sustained stream of independent operations from every thread, printing ``FIGURE ops_per_1000_cycles N`` (must be 1000) and giving the activity for power
 ``test=errors``            each injection target 0 to 6 retried and bit-exact, counters read by snapshot, a fault with its checker disabled, the decimal sign cases
 ``test=repair``            a fault in one copy repaired, and one in all three counted as uncorrectable
 ``test=restart``           a younger operation held on the port across ``retry_valid`` with a late ``issue_restart``
@@ -602,12 +602,36 @@ The 826 um2 that the taller channels add take about 63 um2 at that density, and 
 The 94 um2 of the block's cells that lie under the taller macros and their halos move to the rows around them.
 Release 1.1's larger netlist put 47.6% on the block's rows, and at the same cell area the derivative would come to about 53%.
 The project's floorplan check therefore holds ``vxu_t4`` to between 46% and 50% at placement, against the block's 40% to 52%.
-The rows west of column A, where the crossbar is, carry what they carry in the block, because the cells in the lost stretches belong to the channels and the columns' edges.
-The first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two (place-t4-1).
+The rows west of channel A, where the crossbar is, take nearly all of those cells, because the derivative has almost no rows left above and below the channels.
+In the block those strips held about 350 um2, so the crossbar's rows rise from the block's 49.3% to about 53.3% (4,488 um2 on 8,428 um2), and the floorplan check holds them to at most 54%.
+The plan's criterion is congestion, so the first placement's congestion map must show the crossbar's rows no more congested than the block's, and runs/ compares the two (place-t4-1).
 
 The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
 The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.
-The derivative gets its own spare grid from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
+The derivative gets its own spare plan from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
+Its first routed layout (layout-t4-1) holds 36,969 logic cells besides the spares, in the same order of kinds as the block's within a point.
+
+=========  ======  =====  ===============
+kind       cells   share  spares a group
+=========  ======  =====  ===============
+OAI22      9,009   24.4%  6
+SDFH       5,802   15.7%  4
+INV        5,123   13.9%  5
+AOI22      3,208   8.7%   3
+NAND2      2,307   6.2%   2
+BUF        1,788   4.8%   2
+NOR2       1,666   4.5%   2
+AOI21      876     2.4%   1
+OAI21      822     2.2%   1
+XNOR2      649     1.8%   1
+XOR2       386     1.0%   1
+OR2        25      0.1%   1
+AND2       19      0.1%   1
+=========  ======  =====  ===============
+
+One spare of each kind and the other 16 of a group's 30 by share, rounded, with the buffers' extra one going to the inverters, give the block's counts again.
+The grid rule gives the block's grid as well, since the rows west of channel A are 80.7 um wide (four columns of groups at 24 um), each channel takes one column, and the core's height takes four rows, so the derivative has the same 24 groups, 720 spares and 48 ties.
+``make VARIANT=t4 spares`` reports them on the derivative's final layout and fails beyond 25 um to the nearest spare of each kind.
 Its hold cells are held to 1,054, half of release 1.1's count, as the block's have been since release 1.2.
 
 The macros draw what they do in the block, because the Liberty view's energy per edge is the same.
