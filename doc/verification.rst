@@ -437,6 +437,7 @@ run                        at four threads
 =========================  ===========================================================================================
 
 UNCORRECTABLE_LAST is always expected as byte mask, register and the thread in bits 25:24, so at two threads the expected bit 25 is 0.
+The model of ``fakeregfile_128x64`` reports a read of a word that the same edge writes, as the 64-word model does, and none of the twelve runs at four threads printed one.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -485,7 +486,8 @@ At two threads the lookup, repair and UNCORRECTABLE_LAST damages change nothing,
 Figures
 ~~~~~~~
 
-``signoff run signoff/vxu_t4.toml --only lock,design,bench,coverage,mutants --out build/so-t4 -j 4`` on commit 76cb199 (with the white-box change of 8d17ebc, which the sign-off bench does not read):
+``signoff run signoff/vxu_t4.toml --only lock,design,bench,coverage,mutants --out build/so-t4 -j 4`` on commit 76cb199 (with the white-box change of 8d17ebc, which the sign-off bench does not read).
+Repeated on the merge 0b97a1c, whose RTL keeps every bit of the derivative's APB read data and has no default SRAM wrapper (``build/so-t4b`` and ``build/so-vxub``), both configurations gave the same results, in 20.7 s and 18.6 s of simulation, and the two-thread runs again printed the lines of the bench before the change.
 
 =================================  ===========================================================================
 item                               ``vxu_t4``
@@ -521,7 +523,7 @@ No better test at the ports was found, for the reasons given under Mutants, whic
 The first four concern state that only the retirement stage reads, and the pipe latencies, which the derivative keeps, hide it.
 ``tb/vxu_whitebox.sv`` now finds the working file upwards from ``vxu_retire`` rather than through the module name ``vxu``, so its checks bind into ``vxu_t4`` too.
 With them bound in, all twelve runs pass at four threads, and the three cases ``tests/cases/whitebox_*.sed`` (the kinds of 91 and 102, 99 and 106, in every entry) fail 4, 11 and 12 of the twelve runs, as at two threads.
-``make check-whitebox`` still runs the block's configuration only (``checks/whitebox.py`` reads ``design.json``), so these four-thread runs were made by hand.
+``make VARIANT=t4 check-whitebox`` runs them on the derivative and passes, and ``make VARIANT=t4 check-whitebox-selftest`` refuses the three cases with 12, 11 and 4 of the twelve runs failing.
 Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof rests on the pipe ages, which are the same at four threads; the formal top instantiates ``vxu`` and has not been run on ``vxu_t4``.
 
 The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
