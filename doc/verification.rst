@@ -393,7 +393,7 @@ No parameter is overridden and nothing inside the design is read, so the sign-of
 
 At two threads the bench draws exactly the programs that it drew before.
 Every new random draw and every new case is made only at four threads, and a directed case that named thread 0 or 1 names thread ``t + THREADS - 2``, which is the same thread at two threads.
-The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``) printed the same lines in all twelve runs as the bench before the change did on the same RTL, and so did the twelve runs in the simulator.
+The sign-off run on ``signoff/vxu.toml`` (``build/so-vxu``, on the shared body of RTL) printed the same lines in all twelve runs as the bench before the change did on release 1.4.1's RTL (as the sign-off command builds the bench), and in the project's RTL simulator (``tools/sim_bench.sh``) the bench before and after the change print the same lines on the shared body.
 
 Threads 0 and 2, and 1 and 3, differ in bit 1 alone, which is the one new case for the working-file lookup, the repair address and UNCORRECTABLE_LAST.
 The bench calls them partners: the partner of thread *t* is *t* XOR 2 at four threads and the other thread at two.
@@ -437,6 +437,7 @@ run                        at four threads
 =========================  ===========================================================================================
 
 UNCORRECTABLE_LAST is always expected as byte mask, register and the thread in bits 25:24, so at two threads the expected bit 25 is 0.
+The model of ``fakeregfile_128x64`` reports a read of a word that the same edge writes, as the 64-word model does, and none of the twelve runs at four threads printed one.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -478,20 +479,22 @@ REVISION variant field 0            apb                                         
 (``vxu_t4``)
 ==================================  ==============================================  ========================================================
 
-The "only" columns come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
-At two threads the lookup and repair damages change nothing, since the thread is one bit, and all twelve runs pass.
+The lookup damage was also built as the sign-off command builds the bench (``VXU_THREADS=4``, assertions deleted): ``random`` fails at cycle 252, where a DADD of thread 2 completes with status 0000 while its own operands give DINV, and ``dependent`` at cycle 2,559.
+The "only" cases come from a scratch copy of the bench (``build/dbg/``) that runs the new directed cases first and stops, so that they are seen to fail by themselves and not only through an earlier part of the run.
+At two threads the lookup, repair and UNCORRECTABLE_LAST damages change nothing, since the thread is one bit, and all twelve runs pass on each.
 
 Figures
 ~~~~~~~
 
-``signoff run signoff/vxu_t4.toml --only lock,design,bench,coverage,mutants --out build/so-t4 -j 4`` on commit 76cb199 (with the white-box change of 8d17ebc, which the sign-off bench does not read):
+``signoff run signoff/vxu_t4.toml --only lock,design,bench,coverage,mutants --out build/so-t4 -j 4`` on commit 76cb199 (with the white-box change of 8d17ebc, which the sign-off bench does not read).
+Repeated on the merge 0b97a1c, whose RTL keeps every bit of the derivative's APB read data and has no default SRAM wrapper (``build/so-t4b`` and ``build/so-vxub``), both configurations gave the same results, in 20.7 s and 18.6 s of simulation, and the two-thread runs again printed the lines of the bench before the change.
 
 =================================  ===========================================================================
 item                               ``vxu_t4``
 =================================  ===========================================================================
 lock, design                       pass (2 of 2, 14 of 14)
 bench                              pass, 12 of 12 runs, ``dut`` is ``vxu_t4``; 20.1 s of simulation in all
-                                   (``rtl_simulation_s``; 18.1 s for ``vxu``)
+                                   (``rtl_simulation_s``)
 workload                           ``bench_ops_per_1000_cycles`` 1000, steady window 560 to 1,560 ns,
                                    ``bench_cycles`` 3,888
 longest run                        ``errors``, 94,138 cycles (``bench_max_cycles``)
@@ -520,10 +523,12 @@ No better test at the ports was found, for the reasons given under Mutants, whic
 The first four concern state that only the retirement stage reads, and the pipe latencies, which the derivative keeps, hide it.
 ``tb/vxu_whitebox.sv`` now finds the working file upwards from ``vxu_retire`` rather than through the module name ``vxu``, so its checks bind into ``vxu_t4`` too.
 With them bound in, all twelve runs pass at four threads, and the three cases ``tests/cases/whitebox_*.sed`` (the kinds of 91 and 102, 99 and 106, in every entry) fail 4, 11 and 12 of the twelve runs, as at two threads.
-``make check-whitebox`` still runs the block's configuration only (``checks/whitebox.py`` reads ``design.json``), so these four-thread runs were made by hand.
+``make VARIANT=t4 check-whitebox`` runs them on the derivative and passes, and ``make VARIANT=t4 check-whitebox-selftest`` refuses the three cases with 12, 11 and 4 of the twelve runs failing.
 Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof rests on the pipe ages, which are the same at four threads; the formal top instantiates ``vxu`` and has not been run on ``vxu_t4``.
 
 The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
+Draw 2 of the derivative (``--only mutants --seed 2``, ``build/so-t4-seed2``) holds two mutants on thread or lookup logic, entry 12's thread bit 1 always let into the staged thread (21, caught by ``decimal``) and the lookup's register compare for operand C stuck at 1 (29, caught by ``reset_apb``), and catches 28 of 30 (two more proved equivalent) and 17 of 20.
+Its five survivors are of kinds argued above: 19 takes the parity bit of byte 9 (bit 137 of the merged word, as the mutated netlist shows) from copy A in the repair merge, like 2/19 of the block's draw 2, and the copies' parity bits never differ (with the whole byte choice held on copy A, ``errors`` and ``repair`` fail at four threads; with every parity bit taken from copy A, all twelve runs pass), 93 and 109 force the staged checked flag and 98 sets entry 8's stored checked bit early (the stored-check kind), and 12 holds the read enable of copy A's parity macro at 1, which only adds reads whose words no operand uses.
 
 Models
 ------
