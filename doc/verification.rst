@@ -623,6 +623,8 @@ The insertion delay is the latest rising arrival of ``clk`` over the sinks, and 
 A sink that ``clk`` does not reach fails the check, and so does a SPEF node that matches nothing in the layout, because its net is then only partly annotated.
 Parasitics come from the SPEF of each corner (the sign-off run writes them under ``build/signoff/vxu/parasitics/``).
 Without a SPEF they are estimated from placement, with clock wires on the clock wire layer of the layout settings, so that figure is only a guide until the block is routed.
+For the four-thread derivative the check also holds the skew at SS to 65 ps (``--skew-ss=65``), which keeps 15 ps of the 80 ps for a later metal-only change.
+On the derivative's release layout (28.8 ps at SS) the same results were refused with ``--skew-ss=20`` ("skew 28.8 ps over the 20 ps held at SS") and passed with 65.
 
 Cell mix
 ~~~~~~~~
