@@ -426,6 +426,7 @@ In the layout CLEAR is a spare flip-flop on the request's ``apb_pclk`` leaf, out
 REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400 and release 1.4.1 reads 0x00010401.
 Each of the 24 bits is driven by its own tie cell (``u_apb.u_revision.gen_bit[n]``) beside the APB read multiplexer.
 Synthesis keeps the tie cells, so no constant is folded into the multiplexer, and each tie output has exactly one load in the read logic.
+Placement repair in releases 1.4 and 1.4.1 let neighbouring ties serve each other's loads, so in those layouts bits 11 to 15 share one TIELO and bits 17 to 23 another; each bit still has a load pin of its own, so the flip below works for every bit. From release 1.5 placement keeps the REVISION ties from repair, and the derivative has one tie a bit in its layout.
 A metal-only change flips a bit by moving that load to a tie cell of the other kind, such as another REVISION bit's tie or a spare group's TIEHI.
 
 Power
@@ -608,6 +609,7 @@ The plan's criterion is congestion, so the first placement's congestion map must
 
 The clock tree is the block's, with the trunk from the southwest corner, the 15 ps SRAM advance and the 20 ps port advance, within 350 ps of insertion and 80 ps of skew.
 The block's 1.0 GHz grade measures 77.3 ps of skew with its spare flip-flops in release 1.4.1, so the derivative's tree is built against 50 ps and accepted at no more than 65 ps at SS, which leaves 15 ps for a later metal-only change.
+The SRAM gates are lifted one at a time, and a lift that makes any register later is taken back, because in the first tree two gates lifted onto one leaf made 128 ps of skew (layout-t4-1); the release layout has 28.8 ps at SS (signoff-21).
 The derivative gets its own spare plan from its own first layout by the rules of "Spare cells and the REVISION register", its own scan chains with CLEAR on one of them, and its own base digest in runs/base.csv.
 Its first routed layout (layout-t4-1) holds 36,969 logic cells besides the spares, in the same order of kinds as the block's within a point.
 

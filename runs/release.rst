@@ -337,3 +337,55 @@ Both grades' views were built again; against release 1.4's, only the LEF is the 
 
 Both builds ran in about 50 minutes side by side on a machine shared with a CI run, and release-7 in about 20.
 release-7 gives release 1.4.1 its sign-off: the 1.1 GHz grade passes every check with the release's bars, the frozen check against release 1.4's rebuilt layout among them, at commit a84f9ba; the 1.0 GHz grade is open on its power goal alone.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the four-thread derivative ``vxu_t4`` beside both grades of the two-thread block, from one RTL.
+Its closing runs started from one clean clone of 82e7ff6, with build/ linked to an empty folder and the shared lock beside the clone: signoff-21 (``make VARIANT=t4 signoff SIGNOFF_ARGS=--record``) first, then signoff-22 (``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``) and signoff-23 (``make signoff SIGNOFF_ARGS=--record``) beside it, at 8 threads each, and release-8 (``signoff run signoff/vxu_t4.toml --release``) on the same clone once signoff-21 had ended.
+
+A trial clone of dd760d8 had run the same three builds before (the derivative's layout there has the same DEF and GDS digests as signoff-21's).
+It found the derivative's configuration listing four APB read bits as constant outputs, which the 32-bit read register had made live, and the derivative's IR check at other bump alignments without a configuration; ec3bf65 and e66ad19 mended both.
+In the trial the derivative's own power checks also failed once, because a second build started by mistake on the same folder ran them before the sign-off command had written its power report; run again after it, they passed.
+
+::
+
+  signoff-21  SIGNOFF PASS vxu_t4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+              record
+              figures: setup_slack_ns 0.14369, hold_slack_ns 0.006875, power_mw 48.305,
+              cell_area_um2 4868, die_area_um2 17379, synth_cells 31906
+              PASS  mutants  30 of 30, control 15 of 20 (survivors 91, 99, 102, 106, 109)
+              own checks: PASS, 7 checks (clock_tree: 268.1 ps, 28.8 ps at SS, held to 65)
+              views_timing: PASS, 18 group checks within 5 ps, every port timed alike
+              ir-alignments: VDD 0.91%, 0.89%, 1.28%; VSS 1.45%, 1.33%, 0.95%
+              breakdown: PASS, 357 hold cells, at most 1054 allowed
+              spares: pass (worst distance 19.9 um)
+  signoff-22  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              base-check: vxu_1g1 base is release 1.4 (edcaf9c...): DEF 63412bad..., GDS 9491e8fe...
+              PASS  frozen, equiv, rtl; power_mw 53.038, setup_slack_ns 0.075165 (release 1.4.1's)
+  signoff-23  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: antenna,
+              rebuilt, levels, faults, record
+                fail power_mw: 48.388 (at most 45) [open: ...]
+              PASS  frozen, equiv, rtl
+  compare-lef lef_compare: outline 160.92 x 108 um, 436 of 436 pins of the block in the same shapes
+              (2 as bit 0 of a bus), new pins: complete_thread[1] issue_thread[1]
+  release-8   SIGNOFF PASS vxu_t4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run; lock 2 of 2; record 19 of 19)
+
+==========================================  ===========================  ===========================  ===========================
+figure                                      ``vxu_t4`` (signoff-21)      ``vxu_1g1`` (signoff-22)     ``vxu`` (signoff-23)
+==========================================  ===========================  ===========================  ===========================
+verdict                                     PASS; release-8 PASS         PASS                         OPEN, power goal alone
+setup at SS, hold at FF                     +143.7 ps, +6.9 ps           +75.2 ps, +4.9 ps            +97.9 ps, +6.9 ps
+power in the workload                       48.31 mW                     53.04 mW                     48.39 mW
+cell area, synthesized cells                4,868.0 um2, 31,906          4,859.4 um2, 32,002          4,852.5 um2, 31,877
+hold cells                                  357                          262                          388
+clock insertion and skew at SS (own)        268.1, 28.8 ps               as release 1.4.1             as release 1.4.1
+layout                                      its own, DEF 3e597759...,    release 1.4.1's, rebuilt     release 1.4.1's, rebuilt
+                                            GDS 99ea3e75... (runs/       from edcaf9c and its patch   from edcaf9c and its patch
+                                            base.csv)
+==========================================  ===========================  ===========================  ===========================
+
+Both two-thread grades repeated their release 1.4.1 figures exactly, and their equivalence checks passed against the synthesis of the shared RTL at ``THREADS`` 2, so the two-thread function is that of release 1.4.1.
+The three builds ran in about 75 minutes on a machine shared with a CI run and the trial clone, and release-8 in about 30.
+release-8 gives the derivative its sign-off at commit 82e7ff6; the 1.1 GHz grade stays signed off and the 1.0 GHz grade stays open on its power goal alone.

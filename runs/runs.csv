@@ -65,3 +65,10 @@ signoff-18,2026-12-21,a22f21b (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,3738
 signoff-19,2026-12-21,a84f9ba (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"closing run of release 1.4.1, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: base rebuilt from edcaf9c with both digests matched, patch-check passed, metal-only stage 282 pins onto 38 spares, 0 router violations; SIGNOFF PASS vxu_1g1, 29 checks pass, lock and frozen among them (0 cells added, removed, resized or moved; 95 nets rerouted; M8, M9, V7, V8, base layers, pins and outline unchanged); control mutants 15 of 20 (94 caught by reset_clk); own checks, views' check, hold cells (262), breakdown and spares pass; 53.038 mW"
 signoff-20,2026-12-21,a84f9ba (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"closing run of release 1.4.1 for the 1.0 GHz grade, make signoff SIGNOFF_ARGS=--record on the same clone: base digests matched; SIGNOFF OPEN, 28 checks pass, only the power goal open (48.388 mW against 45.0); frozen passes with 220 nets rerouted; own checks, views' check, hold cells (388), breakdown and spares pass"
 release-7,2026-12-21,a84f9ba (clean clone),release,75.2,0.0,4.9,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release on signoff-19's layout: SIGNOFF PASS with release true, 30 checks pass, frozen, lock and record (17 of 17 within 2%) among them; release 1.4.1 signed off"
+place-t4-1,2026-12-21,a0959a5 (first derivative placement) to 7c0d90b,placement,94.8,0.0,5.9,5,,4737.1,37148,"the derivative vxu_t4 placed with the block's flow and taller columns: rows outside the channels 48.0% (derived 47.9%), the crossbar's rows 52.9% against the block's 49.3%, global-route overflow west of channel A 6 and then 4 gcells against the block's 14; the columns stand"
+layout-t4-1,2026-12-21,84b2b93 to ae260b1 (four runs),layout,71.2,0.0,10.1,,0,4850.3,37604,"the derivative to GDS: the first tree 128 ps of skew from two SRAM gates lifted onto one leaf (lift loop now judges every register); routes 855 and 1,798 faults at the 128-word macros' pins, then 3 with an M5 track 0.012 um west of the pins, 0 with the ECO stage's pin-neighbour rerouting"
+trial-15,2026-12-21,dd760d8 (clean clone),sign-off,143.7,0.0,6.9,,0,4868.0,37613,"trial of release 1.5: vxu_t4 SIGNOFF FAIL on structure (four [[allow]] names no longer constant) and record (no row yet), everything else passing; vxu_1g1 SIGNOFF PASS; vxu OPEN on power alone; CI passed on a clone of 06ffe26 in 32 min beside three builds"
+signoff-21,2026-12-21,82e7ff6 (clean clone),sign-off,143.7,0.0,6.9,,0,4868.0,37613,"closing run of release 1.5 for the derivative, make VARIANT=t4 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS vxu_t4, 28 checks pass; mutants 30/30 and 15/20; own checks, views' check, hold cells (357), breakdown, spares (19.9 um) and IR at three bump alignments (at most 1.45%) pass; 48.305 mW; DEF and GDS digests in runs/base.csv"
+signoff-22,2026-12-21,82e7ff6 (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"release 1.5's run of the 1.1 GHz grade on its release 1.4.1 layout, rebuilt from edcaf9c and the patch, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen, equiv against the THREADS 2 synthesis of the shared RTL and rtl among them; figures as signoff-19"
+signoff-23,2026-12-21,82e7ff6 (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"release 1.5's run of the 1.0 GHz grade on its release 1.4.1 layout, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN, 28 checks pass, only the power goal open (48.388 mW against 45.0); frozen, equiv and rtl pass; figures as signoff-20"
+release-8,2026-12-21,82e7ff6 (clean clone),release,143.7,0.0,6.9,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release on signoff-21's layout: SIGNOFF PASS with release true, 29 checks pass, nothing not run, lock and record (19 of 19) among them; release 1.5 signed off for vxu_t4"

@@ -33,3 +33,20 @@ vxu_1g1,setup_slack_ns,0.075165
 vxu_1g1,synth_cells,32002
 vxu_1g1,timed_endpoints,24784
 vxu_1g1,wire_length_um,373881
+vxu_t4,bench_cycles,3888
+vxu_t4,bench_ops_per_1000_cycles,1000
+vxu_t4,bench_steady_end_ns,1560
+vxu_t4,bench_steady_start_ns,560
+vxu_t4,cell_area_um2,4868.03
+vxu_t4,core_area_um2,16803.2
+vxu_t4,die_area_um2,17379.4
+vxu_t4,excepted_endpoints,2156
+vxu_t4,exceptions,10
+vxu_t4,hold_slack_ns,0.006875
+vxu_t4,max_delays_ns,11
+vxu_t4,period_ns,1
+vxu_t4,power_mw,48.3049
+vxu_t4,setup_slack_ns,0.143691
+vxu_t4,synth_cells,31906
+vxu_t4,timed_endpoints,24942
+vxu_t4,wire_length_um,357863
