@@ -20,23 +20,20 @@ The latest registers were the store-word registers behind ``u_retire.u_store_gat
 Two SRAM gates had been lifted onto that leaf, which sits at (93.5, 58.6) um, 50 um from the trunk's end, and their long wires made it 150 ps slow for everything else it drives.
 The lift loop judged each gate only by its own arrival.
 It now lifts one gate at a time and takes a lift back when any register becomes later than before the lifts by more than half the lift window (5 ps).
-On the final netlist the tree comes out at 247.1 to 278.6 ps with 31.4 ps of skew at SS after routing, against the block's 53.1 ps in release 1.2 and 77.3 ps with the spares.
+In the release layout the route stage's clock report reads 239.7 to 270.4 ps at SS (30.7 ps of skew), and the own check 268.1 and 28.8 ps on the sign-off extraction (signoff-21), against the block's 53.1 ps in release 1.2 and 77.3 ps with the spares.
 
 The first routes
 ----------------
 
-=====================================  ============  ===============================================
+=====================================  =============  ===============================================
 columns A, B (x of the west face, um)  router faults  where
-=====================================  ============  ===============================================
-98.040, 124.760 (the block's pitch)    855           M4 at column B's pins, shorts to the macro's
-                                                     supply stripes
-97.992 + 0.024, 124.752 (M5 track      1,798         the same at columns A and B
-over the pins)
-97.992, 124.728 (M5 track 0.012 um     3             one read-data pin of copy A's upper macro
-west of the pins)
-the same, with the ECO stage's         0
-pin-neighbour rerouting
-=====================================  ============  ===============================================
+=====================================  =============  ===============================================
+98.040, 124.760 (the block's pitch)    855            M4 at column B's pins, shorts to the macro's
+                                                      supply stripes
+98.016, 124.752 (track over pins)      1,798          the same at columns A and B
+97.992, 124.728 (track 0.012 um west)  3              one read-data pin of copy A's upper macro
+the same, and the ECO stage's reroute  0
+=====================================  =============  ===============================================
 
 The 128-word macro's M4 supply stripes start 0.024 um east of its pins (the 64-word macro's start 0.072 um east), and a via that the router drops onto a pin from an M5 track over it reaches the stripes with its M4 patch.
 Column C, flush with the core's east edge, has an M5 track 0.020 um inside its pins and routed clean in every run, as did column A in the first run with a track 0.012 um west of its pins.
