@@ -9,7 +9,8 @@ SIGNOFF_ARGS ?=
 # 1.1 GHz grade (configuration vxu_1g1, built in build/1g1/). Both grades share the RTL, the
 # floorplan and the flow; the grade's functional constraints set the clock.
 # Variant: t4 for the four-thread derivative (configuration vxu_t4, top vxu_t4, built in
-# build/t4/), from the same RTL and flow at 1.0 GHz.
+# build/t4/), c for the shorter-outline derivative (configuration vxu_c, top vxu_c, built in
+# build/c/), from the same RTL and flow at 1.0 GHz.
 GRADE ?=
 VARIANT ?=
 ifneq ($(GRADE),)
@@ -36,10 +37,10 @@ RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 MACRO := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["macros"][0])')
-THREAD_BITS := $(if $(VARIANT),2,1)
+THREAD_BITS := $(if $(filter t4,$(VARIANT)),2,1)
 # A metal-only change: the final layout is a released base, built again, with a patch of its spare
 # cells (eco/base.txt names the base).
-# The derivative has no released base yet and runs the whole flow.
+# The derivatives have no released base yet and run the whole flow.
 METAL := $(if $(VARIANT),,$(if $(wildcard eco/base.txt),1,))
 # the sign-off command's own folder for a whole run of the configuration
 SO := build/signoff/$(NAME)

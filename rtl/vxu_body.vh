@@ -1,4 +1,4 @@
-// Body of both tops, vxu and vxu_t4, which set THREADS and the REVISION value before it
+// Body of the tops vxu, vxu_t4 and vxu_c, which set THREADS and the REVISION value before it
 
   // entry index width for depths of 8 to 16
   localparam TAG_WIDTH = (WF_DEPTH > 8) ? 4 : 3;

@@ -1,0 +1,63 @@
+// Lousada-VXU shorter-outline derivative
+// The two-thread block's slice for a shorter outline: the same body and ports
+// at THREADS 2. REVISION carries variant 2 on ties, so all 32 of its bits are
+// kept, as in the four-thread derivative.
+
+module vxu_c #(
+  parameter WF_DEPTH = 16
+) (
+  input          clk,
+  input          rst_n,
+
+  // issue unit
+  input          issue_valid,
+  input  [7:0]   issue_opcode,
+  input          issue_thread,
+  input  [4:0]   issue_src1,
+  input  [4:0]   issue_src2,
+  input  [4:0]   issue_src3,
+  input  [4:0]   issue_dst,
+  input          issue_restart,
+  output         issue_ready,
+
+  // completion and retry
+  output         complete_valid,
+  output         complete_thread,
+  output [3:0]   complete_status,
+  output         retry_valid,
+
+  // load-store unit
+  input          load_valid,
+  input  [127:0] load_data,
+  input  [15:0]  load_parity,
+  output         store_valid,
+  output [127:0] store_data,
+  output [15:0]  store_parity,
+
+  // APB
+  input          apb_pclk,
+  input          apb_presetn,
+  input          apb_psel,
+  input          apb_penable,
+  input          apb_pwrite,
+  input  [11:0]  apb_paddr,
+  input  [31:0]  apb_pwdata,
+  output [31:0]  apb_prdata,
+  output         apb_pready,
+  output         apb_pslverr,
+
+  // test
+  input          scan_en,
+  input          scan_mode,
+  input  [8:0]   scan_in,
+  output [8:0]   scan_out
+);
+
+  localparam THREADS = 2;
+  localparam THREAD_WIDTH = $clog2(THREADS);
+  localparam [31:0] REVISION = 32'h02_01_06_00;
+  localparam REVISION_BITS = 32;
+
+`include "vxu_body.vh"
+
+endmodule
