@@ -165,7 +165,7 @@ module pipeline_ages (
 
 endmodule
 
-bind vxu pipeline_ages u_pipeline_ages (
+bind `VXU_TOP pipeline_ages u_pipeline_ages (
   .clk                   (clk),
   .reset                 (reset),
   .allocate_valid        (allocate_valid),

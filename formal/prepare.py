@@ -29,6 +29,19 @@ ys.run_pass("read_verilog -sv -lib formal/sram_box.v", design)
 ys.run_pass(f"read_slang --top vxu_formal --ignore-timing --compat vcs {defines} {' '.join(files)}", design)
 ys.run_pass("proc", design)
 
+# thread width
+# A formal top narrower than the slice's issue_thread would tie the upper thread bits to 0 and
+# prove the derivative with two of its four threads, so the widths must agree.
+top = design.top_module()
+widths = {}
+for name in ("\\issue_thread", "\\dut.issue_thread"):
+    wire = top.wire(ys.IdString(name))
+    if wire is None:
+        sys.exit(f"prepare: no wire {name[1:]}")
+    widths[name[1:]] = wire.width
+if len(set(widths.values())) != 1:
+    sys.exit(f"prepare: thread widths differ: {widths}")
+
 # The RTL's own assertions are dropped: the one on the dependent-issue rule holds only for an
 # issue unit that keeps the rule, which the proof does not assume.
 ys.run_pass("select -set rtl_checks t:$check a:src=formal/* %d", design)

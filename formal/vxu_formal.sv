@@ -5,7 +5,7 @@ module vxu_formal (
   input          rst_n,
   input          issue_valid,
   input  [7:0]   issue_opcode,
-  input          issue_thread,
+  input  [`VXU_THREAD_BITS-1:0] issue_thread,
   input  [4:0]   issue_src1,
   input  [4:0]   issue_src2,
   input  [4:0]   issue_src3,
@@ -43,7 +43,8 @@ module vxu_formal (
   wire design_rst_n = rst_n & (edges == 2'd3);
 `endif
 
-  vxu dut (
+  // the configuration's top
+  `VXU_TOP dut (
     .clk             (clk),
     .rst_n           (design_rst_n),
     .issue_valid     (issue_valid),
