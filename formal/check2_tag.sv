@@ -7,7 +7,8 @@ module check2_tag (
   input                 check2_valid,
   input [3:0]           check2_tag,
   input [3:0]           tag_q,
-  input                 staged_q
+  input                 staged_q,
+  input                 last_thread
 );
 
   // Checked from the first edge at which the reset has acted, or from the start without the
@@ -24,7 +25,7 @@ module check2_tag (
   end
 `endif
 
-  // the compare that mutant 109 sticks at 1
+  // the check-port-2 tag compare, which mutant 109 sticks at 1
   // STAGED_ONLY checks only the cycles in which an entry is staged outside reset, where the
   // mutant would take another entry's check into the staged entry's retirement decision.
   always @* begin
@@ -38,10 +39,13 @@ module check2_tag (
   end
 
   // reached by the proof's stimulus
+  // The third cover takes the highest thread (1, or 3 in the derivative), so that a top that
+  // left the upper thread bits at 0 would show as an unreached cover.
   always @* begin
     if (started) begin
       cover (check2_valid && staged_q);
       cover (check2_valid && check1_valid);
+      cover (check2_valid && staged_q && last_thread);
     end
   end
 
@@ -54,5 +58,6 @@ bind vxu_retire check2_tag u_check2_tag (
   .check2_valid (check2_valid),
   .check2_tag   (check2_tag),
   .tag_q        (tag_q),
-  .staged_q     (staged_q)
+  .staged_q     (staged_q),
+  .last_thread  (&thread_q)
 );

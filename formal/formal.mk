@@ -85,7 +85,8 @@ formal-check2-compare-stuck: $(FORMAL_INPUTS) tests/cases/formal_check2_compare_
 	$(call formal_run,check2_compare_stuck,tests/cases/formal_check2_compare_stuck.sed,$(FORMAL_TARGET) $(FORMAL_LEMMAS),,prove)
 	$(call formal_pass,check2_compare_stuck,the check-port-2 tag compare stuck at 1 is unreachable)
 
-# Both covers must be reached, so that the proof is not about a slice that never checks.
+# All three covers must be reached, so that the proof is not about a slice that never checks or
+# never runs its highest thread.
 formal-check2-cover: $(FORMAL_INPUTS)
 	$(call formal_run,check2_cover,,$(FORMAL_TARGET),,cover)
 	$(call formal_pass,check2_cover)
