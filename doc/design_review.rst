@@ -244,7 +244,7 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
    * - **T8** Mutant 109 (the add pipe's check tag compare in retirement stuck at 1) survived the bench.
      - minor
      - ``make formal`` proves by k-induction that after a reset the add pipe's check port carries only the staged entry's tag, so the mutant changes no output; the proof fails as it should on three broken variants. The mutation check still counts it as a survivor.
-     - ``make formal`` (in CI), "Lousada-VXU verification, Proof for mutant 109"
+     - ``make formal`` (in CI), "Lousada-VXU verification, Proof for the check-port-2 tag compare stuck at 1"
    * - **T9** The two grades weighed power over different cycles (from 544 and 554).
      - minor
      - The workload's steady window starts at cycle 560 in both grades.

@@ -288,7 +288,7 @@ The tag compare is therefore true whenever it is used.
 A probe in the mutated copy that reports a port 2 check arriving while another entry is staged never fired in any of the twelve runs.
 This includes a trial case of a decimal addition, a permute operation and a faulted addition issued back to back, in which the permute operation retires one cycle before the addition's check arrives.
 That case did not catch the mutant and was not kept.
-Like the stored-check mutants above, it cannot be seen at the ports. The proof for mutant 109 below, the same change in the current draw, makes the argument exact.
+Like the stored-check mutants above, it cannot be seen at the ports. The proof below for the same change in later draws, the check-port-2 tag compare stuck at 1, makes the argument exact.
 
 With the sweep in place, ``signoff run signoff/vxu.toml --only coverage,mutants --out build/signoff/mutants -j 3`` catches 30 of the 30 mutants over all modules and 15 of the 20 in control logic, against bars of 26 and 14.
 Mutants 4 and 29 are caught by the ``repair`` run.
@@ -332,17 +332,18 @@ With either change applied to every byte or entry of a copy of the RTL, all twel
 
 With the new tests the default draw catches 30 of 30 and 15 of 20, draw 2 catches 29 of 30 (two more are proved equivalent) and 18 of 20, and draw 3 catches 29 of 30 and 20 of 20.
 
-Proof for mutant 109
-~~~~~~~~~~~~~~~~~~~~
+Proof for the check-port-2 tag compare stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The default draw on the RTL of commit 08f7b13 gives the same 30 of 30 and 15 of 20, with the survivors 91, 99, 102, 106 and 109.
 Mutant 109 is ``rtl/vxu_retire.v:173: 'check2_tag == tag_q' stuck at 1``, which turns ``check2_hit`` into ``check2_valid``.
 The draw was run without the ``apb`` run, which at that commit still expects address 0x038 to be unmapped and fails on the REVISION register.
+The derivative's default draw holds the same change under the same number, at line 175 of the shared body's ``vxu_retire.v`` (see Four-thread derivative), while the block's draw on the shared body holds none.
 
-The mutant changes the design only in a cycle in which ``check2_valid`` is high and ``check2_tag`` differs from ``tag_q``.
-``make formal`` proves that no such cycle follows a reset, whatever the inputs.
-In every state that the slice can reach, the stuck compare therefore gives what the real one gives, and the mutated slice passes through the same states and drives the same outputs as the original.
-Mutant 109 is proved unreachable.
+The mutation changes the design only in a cycle in which ``check2_valid`` is high and ``check2_tag`` differs from ``tag_q``.
+``make formal`` proves that no such cycle follows a reset, whatever the inputs, in the two-thread block ``vxu`` and in the four-thread derivative ``vxu_t4``.
+In every state that either slice can reach, the stuck compare therefore gives what the real one gives, and the mutated slice passes through the same states and drives the same outputs as the original.
+The check-port-2 tag compare stuck at 1 is proved unreachable at both thread counts.
 The mutation check still counts it as a survivor, because its own proof leaves a mutant undecided after about a minute.
 
 The proof runs SymbiYosys with k-induction (Yices) on the whole slice as Yosys reads it, from the files in ``formal/``.
@@ -352,35 +353,77 @@ The check results, the retirement parity, the repair's choice, the APB block's s
 The kit's clock gate is a latch and an AND, and a register behind it takes the gate's enable at the rising edge of ``clk``, so each gated register is read as a register with that enable on ``clk``.
 The RTL's own assertions are dropped, because the one on the dependent-issue rule holds only for an issue unit that keeps the rule.
 
+The formal top instantiates the top that the configuration's design file names, with ``issue_thread`` as wide as the configuration's thread field (the defines ``VXU_TOP`` and ``VXU_THREAD_BITS``, which the own checks' benches take as well).
+The derivative's register-file macros are black boxes of 128 words.
+Note that the frontend connects a narrower ``issue_thread`` to the slice without a warning and ties the upper thread bit to 0, which would prove the derivative on two of its four threads.
+The preparation therefore stops when the two widths differ, and it stopped with "thread widths differ" when ``vxu_t4`` was given one thread bit.
+
 The target alone is not inductive.
 ``formal/pipeline_ages.sv`` gives each entry's operation its age in cycles since its issue transfer and asserts 36 invariants alongside the target.
 Every allocated entry is at most 8 cycles old and older than the entry behind it, and its written and checked bits and the one pipe stage that holds it follow from its age.
-With them a two-step induction closes in about 7 seconds.
+None of the invariants names a thread, and the pipe latencies, the 16 working-file entries and the 4-bit tags are the same in both configurations.
+The same lemmas therefore close the four-thread proof, by the same two-step induction.
 This makes the timing argument for mutant 108 exact. An addition's check reaches port 2 in cycle 8, when every older entry has retired and its own entry is staged.
 
-=======================  ========================================  ==========================================================
-run                      design                                    result
-=======================  ========================================  ==========================================================
-``check2``               RTL as committed                          proved by two-step induction
-``check2_mutant``        RTL with mutant 109                       proved
-``check2_cover``         RTL as committed                          both covers reached in cycle 11 (a port 2 check for the
-                                                                   staged entry, and checks on both ports in one cycle)
-``check2_no_reset``      no power-up reset                         fails in cycle 0, in a state with a port 2 check for an
-                                                                   entry that is not staged
-``check2_early_check``   the add pipe's check one cycle early,     fails in cycle 11, where the second of two additions
-                         judged only while an entry is staged      issued back to back has its check arrive while the first
-                                                                   is staged and retiring
-``check2_stage_gate``    the gate of the retirement register's     fails in cycle 11, where a lone addition is staged with
-                         tag open only when the next entry is      the gate closed and its tag not loaded
-                         written
-=======================  ========================================  ==========================================================
+Each of the six runs is made for each configuration, in ``build/formal/`` and ``build/t4/formal/``, and gives the same result in both.
 
-``make formal`` runs all six in about 70 seconds and passes only when the first three pass and the last three break the target assertion.
-It is part of ``make ci``.
-The early check reaches the case that the mutant would act on, since the mutant would take the second addition's errors into the first one's decision, and a fault in the second would flush the first instead of retiring it.
+==========================  ========================================  ==========================================================
+run                         design                                    result in ``vxu`` and ``vxu_t4``
+==========================  ========================================  ==========================================================
+``check2``                  RTL as committed                          proved by two-step induction
+``check2_compare_stuck``    RTL with the check-port-2 tag compare     proved by two-step induction
+                            stuck at 1 (mutant 109)
+``check2_cover``            RTL as committed                          all three covers reached in cycle 11 (a port 2 check for
+                                                                      the staged entry, checks on both ports in one cycle, and
+                                                                      a port 2 check for a staged entry of the highest thread,
+                                                                      1 or 3)
+``check2_no_reset``         no power-up reset                         fails in cycle 0, in a state with a port 2 check for an
+                                                                      entry that is not staged
+``check2_early_check``      the add pipe's check one cycle early,     fails in cycle 11, where the second of two additions
+                            judged only while an entry is staged      issued back to back has its check arrive while the first
+                                                                      is staged and retiring
+``check2_stage_gate``       the gate of the retirement register's     fails in cycle 11, where a lone addition is staged with
+                            tag open only when the next entry is      the gate closed and its tag not loaded
+                            written
+==========================  ========================================  ==========================================================
+
+In each configuration the first three must pass and the last three must break the target assertion.
+A proof left undecided fails, and so does every run that reaches SymbiYosys's time-out of 600 s.
+``make formal`` runs the block's six and then the derivative's six, each set with ``-k`` so that a failed run does not stop the others, and fails if any run failed.
+It is part of ``make ci``, and ``make VARIANT=t4 formal`` runs the derivative's six alone.
+The early check reaches the case that the mutation would act on, since the stuck compare would take the second addition's errors into the first one's decision, and a fault in the second would flush the first instead of retiring it.
 The stage gate shows that the gated registers keep their enables in the proof, because a model that clocked them in every cycle would load the tag anyway.
+The third cover shows that the derivative's proof reaches thread 3. With the formal top's thread bit 1 tied to 0 in a scratch copy, both proofs still passed, the cover run failed on that cover alone, and ``make formal`` ran all twelve runs and failed.
 The preparation stops when a wire to be left free is missing or a register is left on a gated clock, and both stops were seen on a damaged copy of its script.
 The proof covers the RTL only, and the netlists are held to it by the equivalence checks.
+
+The times below are SymbiYosys's wall-clock seconds for each run, as ``make formal`` prints them, and the whole set with the preparation, measured one configuration at a time from an empty build folder.
+
+==========================  ==========  ============
+run                         ``vxu``     ``vxu_t4``
+==========================  ==========  ============
+``check2``                  9 s         8 s
+``check2_compare_stuck``    8 s         10 s
+``check2_cover``            8 s         8 s
+``check2_no_reset``         1 s         1 s
+``check2_early_check``      5 s         5 s
+``check2_stage_gate``       5 s         4 s
+all six with preparation    65 s        66 s
+==========================  ==========  ============
+
+``make formal`` took 2 minutes 3 seconds for both.
+``make VARIANT=c formal`` runs the same six on the shorter-outline derivative ``vxu_c`` (the block's body at two threads) with the same results in 63 s, and is not part of ``make formal``.
+
+We also ran the four-thread proof itself (``make VARIANT=t4 formal-check2``, with its lemmas) on two copies of the RTL with the failing variants' changes.
+Both failed as undecided, since the base case of two steps holds and the counterexamples need 11 cycles.
+
+======================  ==============================================================================
+RTL                     four-thread proof
+======================  ==============================================================================
+early check             the induction step breaks the target assertion
+stage gate              the induction step breaks the lemma that a staged entry is the written head
+                        entry and carries its tag
+======================  ==============================================================================
 
 Four-thread derivative
 ----------------------
@@ -524,7 +567,8 @@ The first four concern state that only the retirement stage reads, and the pipe 
 ``tb/vxu_whitebox.sv`` now finds the working file upwards from ``vxu_retire`` rather than through the module name ``vxu``, so its checks bind into ``vxu_t4`` too.
 With them bound in, all twelve runs pass at four threads, and the three cases ``tests/cases/whitebox_*.sed`` (the kinds of 91 and 102, 99 and 106, in every entry) fail 4, 11 and 12 of the twelve runs, as at two threads.
 ``make VARIANT=t4 check-whitebox`` runs them on the derivative and passes, and ``make VARIANT=t4 check-whitebox-selftest`` refuses the three cases with 12, 11 and 4 of the twelve runs failing.
-Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof rests on the pipe ages, which are the same at four threads; the formal top instantiates ``vxu`` and has not been run on ``vxu_t4``.
+The check-port-2 tag compare stuck at 1 (109) is proved unreachable in ``vxu_t4`` as in ``vxu``, because ``make formal`` runs the proof on both tops.
+At four threads it closes by the same two-step induction in 8 s (10 s with the compare stuck), reaches its three covers in cycle 11, one of them with a staged entry of thread 3, and breaks on the three failing variants in the same cycles as at two threads (see Proof for the check-port-2 tag compare stuck at 1).
 
 The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
 Draw 2 of the derivative (``--only mutants --seed 2``, ``build/so-t4-seed2``) holds two mutants on thread or lookup logic, entry 12's thread bit 1 always let into the staged thread (21, caught by ``decimal``) and the lookup's register compare for operand C stuck at 1 (29, caught by ``reset_apb``), and catches 28 of 30 (two more proved equivalent) and 17 of 20.
@@ -536,7 +580,7 @@ Models
 The issue-to-retire ordering, the flush on a failed check and the recovery handshake were model-checked before the working file was written.
 "Lousada-VXU model checking" describes the protocol model and the pipeline model, their properties and the counterexamples that each design decision removes.
 ``make model`` builds and runs both.
-``make formal`` runs the RTL proof for mutant 109 (see Mutants) with its failing variants.
+``make formal`` runs the RTL proof for the check-port-2 tag compare stuck at 1 (see Mutants) with its failing variants, on ``vxu`` and on ``vxu_t4``.
 
 Sign-off checks
 ---------------
