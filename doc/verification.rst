@@ -411,7 +411,7 @@ run                         ``vxu``     ``vxu_t4``
 all six with preparation    65 s        66 s
 ==========================  ==========  ============
 
-``make formal`` took 2 minutes 3 seconds for both.
+``make formal`` took 2 minutes 3 seconds for both in the work tree and 2 minutes 17 seconds on a fresh clone, and single runs vary by 2 to 3 s between repeats.
 ``make VARIANT=c formal`` runs the same six on the shorter-outline derivative ``vxu_c`` (the block's body at two threads) with the same results in 63 s, and is not part of ``make formal``.
 
 We also ran the four-thread proof itself (``make VARIANT=t4 formal-check2``, with its lemmas) on two copies of the RTL with the failing variants' changes.
