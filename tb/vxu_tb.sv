@@ -1,9 +1,10 @@
 // Lousada-VXU self-checking top-level testbench
 //
-// One bench for both variants. VXU_THREADS selects the design under test:
+// One bench for every variant. VXU_THREADS selects the design under test:
 // 2 (the default) for the two-thread block vxu, 4 for the derivative vxu_t4,
 // whose bench in design_t4.json defines VXU_THREADS=4. The reference model
-// holds as many threads.
+// holds as many threads. VXU_C, which the bench in design_c.json defines,
+// puts the shorter-outline derivative vxu_c in place of vxu at two threads.
 
 `timescale 1ns/1ps
 
@@ -11,8 +12,12 @@
 `define VXU_THREADS 2
 `endif
 // the top of each variant; any other thread count names no module
+`ifdef VXU_C
+`define VXU_TOP_2 vxu_c
+`else
 `define VXU_TOP_2 vxu
 `define VXU_TOP_4 vxu_t4
+`endif
 `define VXU_TOP_OF(threads) `VXU_TOP_``threads
 
 package vxu_stimulus_pkg;
@@ -416,8 +421,13 @@ module vxu_tb;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
 
   // release that the bench expects to find in REVISION: variant 0 (vxu) at
-  // release 1.4.1, variant 1 (vxu_t4) at release 1.5
+  // release 1.4.1, variant 1 (vxu_t4) at release 1.5, variant 2 (vxu_c) at
+  // release 1.6
+`ifdef VXU_C
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
+`else
   localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0500 : 32'h0001_0401;
+`endif
 
   // clocks and resets
   real  period_ns = 1.0;
