@@ -210,10 +210,23 @@ check-sram-model-selftest:
 
 # The clearing snapshot's review bench: the tests listed in tests/vxu_clear_review.misses must fail,
 # and every other test must pass.
+# The bench is of the two-thread slice. For vxu_c it runs from a copy of its file list that names
+# that top's file and defines VXU_C, which selects the top and its REVISION.
+ifeq ($(VARIANT),c)
+REVIEW_LIST := $(B)/review/files.f
+else
+REVIEW_LIST := tests/vxu_clear_review.f
+endif
+
+$(B)/review/files.f: tests/vxu_clear_review.f
+	@mkdir -p $(dir $@)
+	@sed -e 's|^rtl/vxu\.v$$|rtl/$(TOP).v|' -e '1i +define+VXU_C' $< > $@
+	@grep -qx 'rtl/$(TOP).v' $@ || { echo "review-clear: FAIL, $< names no rtl/vxu.v to replace"; rm -f $@; exit 1; }
+
 .PHONY: review-clear review-clear-selftest
-review-clear:
+review-clear: $(REVIEW_LIST)
 	@mkdir -p $(B)/review
-	@tools/sim_bench.sh tests/vxu_clear_review.f vxu_clear_review_tb +period_ns=1.0 > $(B)/review/bench.log 2>&1; \
+	@tools/sim_bench.sh $(REVIEW_LIST) vxu_clear_review_tb +period_ns=1.0 > $(B)/review/bench.log 2>&1; \
 	grep -q '^BENCH \(PASS\|FAIL\)' $(B)/review/bench.log || { tail -5 $(B)/review/bench.log; echo "review-clear: FAIL, no verdict"; exit 1; }; \
 	failed=$$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/\1/p' $(B)/review/bench.log | sort -u | tr '\n' ' '); \
 	listed=$$(grep -v '^#' tests/vxu_clear_review.misses | awk 'NF {print $$1}' | sort -u | tr '\n' ' '); \
@@ -221,5 +234,5 @@ review-clear:
 	if [ "$$failed" != "$$listed" ]; then echo "review-clear: FAIL, failing tests [$$failed] against the listed misses [$$listed]"; exit 1; fi; \
 	echo "review-clear: pass, $$passed tests with passing checks, listed misses failing as listed: $$failed"
 
-review-clear-selftest:
-	python3 tests/vxu_clear_review_selftest.py $(B)/review/selftest
+review-clear-selftest: $(REVIEW_LIST)
+	python3 tests/vxu_clear_review_selftest.py --list $(REVIEW_LIST) $(B)/review/selftest

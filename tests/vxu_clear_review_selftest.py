@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """The clearing-snapshot bench against damaged RTL: each case must fail the tests that it names.
 
-usage: vxu_clear_review_selftest.py OUT_DIR [CASE ...]
+usage: vxu_clear_review_selftest.py [--list FILE_LIST] OUT_DIR [CASE ...]
 
 The cases are tests/cases/clear_review_*.sed, and release_1.4 runs the release 1.4 RTL.
 """
 
+import argparse
 import re
 import shutil
 import subprocess
@@ -19,13 +20,13 @@ RELEASE_1_4 = "08f7b13"
 RELEASE_1_4_EXPECT = ["revision", "clear_basic", "edge_event", "saturation"]
 
 
-def run_case(out, name, rtl_files, defines, expected):
+def run_case(out, name, file_list, rtl_files, defines, expected):
     folder = out / name
     rtl_dir = folder / "rtl"
     shutil.rmtree(folder, ignore_errors=True)
     rtl_dir.mkdir(parents=True)
     lines = []
-    for line in FILE_LIST.read_text().splitlines():
+    for line in file_list.read_text().splitlines():
         source = Path(line)
         if source.parent.name == "rtl":
             target = rtl_dir / source.name
@@ -65,12 +66,29 @@ def sed_case(path):
     return {source: damaged}, expected
 
 
+def release_1_4_file(name):
+    """A file of the release 1.4 RTL; a top that release 1.4 did not have is its vxu.v under that name."""
+    shown = subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/{name}"], capture_output=True, text=True)
+    if shown.returncode == 0:
+        return shown.stdout
+    top = Path(name).stem
+    source = subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/vxu.v"], capture_output=True, text=True,
+                            check=True).stdout
+    renamed, count = re.subn(r"^module vxu\b", f"module {top}", source, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"release_1.4: rtl/{name} is not in release 1.4, and its vxu.v has no module vxu to rename")
+    return renamed
+
+
 def main():
-    if len(sys.argv) < 2:
-        print(__doc__)
-        return 2
-    out = Path(sys.argv[1])
-    chosen = sys.argv[2:]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--list", type=Path, default=FILE_LIST, help="the bench's file list")
+    parser.add_argument("out", type=Path)
+    parser.add_argument("chosen", nargs="*", metavar="CASE")
+    arguments = parser.parse_args()
+    file_list = arguments.list
+    out = arguments.out
+    chosen = arguments.chosen
     cases = sorted(Path("tests/cases").glob("clear_review_*.sed"))
     results = []
     for path in cases:
@@ -80,14 +98,12 @@ def main():
         if case is None:
             results.append(False)
             continue
-        results.append(run_case(out, path.stem, case[0], [], case[1]))
+        results.append(run_case(out, path.stem, file_list, case[0], [], case[1]))
     if not chosen or "release_1.4" in chosen:
         # every RTL file as released, since the shared body and its parameters came later
-        names = [Path(line).name for line in FILE_LIST.read_text().splitlines() if Path(line).parent.name == "rtl"]
-        files = {name: subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/{name}"], capture_output=True,
-                                      text=True, check=True).stdout
-                 for name in names}
-        results.append(run_case(out, "release_1.4", files, ["+define+VXU_NO_CLEAR_REGISTER"],
+        names = [Path(line).name for line in file_list.read_text().splitlines() if Path(line).parent.name == "rtl"]
+        files = {name: release_1_4_file(name) for name in names}
+        results.append(run_case(out, "release_1.4", file_list, files, ["+define+VXU_NO_CLEAR_REGISTER"],
                                 RELEASE_1_4_EXPECT))
     refused = sum(results)
     print(f"{refused} passed, {len(results) - refused} failed")

@@ -4,6 +4,8 @@
 //   tools/sim_bench.sh tests/vxu_clear_review.f vxu_clear_review_tb [+test=NAME] [+period_ns=N]
 // The release 1.4 RTL has no CLEAR register, so it runs from a copy of the file list with that
 // release's vxu_apb.v and vxu_revision.v and with +define+VXU_NO_CLEAR_REGISTER.
+// With +define+VXU_C the bench takes the shorter-outline derivative vxu_c and its REVISION, from
+// a file list that names rtl/vxu_c.v in place of rtl/vxu.v (make VARIANT=c review-clear).
 
 `timescale 1ns/1ps
 
@@ -12,6 +14,11 @@ module vxu_clear_review_tb;
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h008;
   localparam logic [11:0] ADDR_RETRIES = 12'h010;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
+`ifdef VXU_C
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
+`else
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0401;
+`endif
   localparam logic [31:0] REQUEST = 32'h1;
   localparam logic [31:0] CLEARING_REQUEST = 32'h5;
   localparam int COUNTERS = 9;
@@ -64,7 +71,11 @@ module vxu_clear_review_tb;
   logic [8:0]   scan_in = '0;
   wire [8:0]    scan_out;
 
+`ifdef VXU_C
+  vxu_c dut (
+`else
   vxu dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .issue_valid     (issue_valid),
@@ -483,8 +494,8 @@ module vxu_clear_review_tb;
     logic write_error;
     bit done;
     read_register(ADDR_REVISION, data, error);
-    report("revision", data === 32'h0001_0401 && error === 1'b0,
-           $sformatf("REVISION reads %08h pslverr %b, expected 00010401", data, error));
+    report("revision", data === EXPECTED_REVISION && error === 1'b0,
+           $sformatf("REVISION reads %08h pslverr %b, expected %08h", data, error, EXPECTED_REVISION));
     apb_transfer(1, ADDR_REVISION, 32'hFFFF_FFFF, unused, write_error, done);
     read_register(ADDR_REVISION, again, error);
     report("revision", write_error === 1'b0 && again === data,
