@@ -11,7 +11,7 @@ Testbench
 ``tb/vxu_tb.sv`` drives the slice as the issue unit, the load-store unit and the APB master would, and compares every completion, store and register read with the reference model in ``tb/vxu_model.sv``.
 The model was written from the specification, not from the RTL.
 The bench has twelve runs, each selected by plusargs, and every run ends with ``BENCH PASS`` or reports its first error.
-The same bench and model serve the four-thread derivative ``vxu_t4`` with the define ``VXU_THREADS=4`` (see "Four-thread derivative" below); the table describes the runs at two threads.
+The same bench and model serve the four-thread derivative ``vxu_t4`` with the define ``VXU_THREADS=4`` and the shorter-outline derivative ``vxu_c`` with the define ``VXU_C`` (see the sections of each below). The table describes the runs at two threads.
 
 =========================  ===========================================================================================
 run                        what it exercises
@@ -529,6 +529,112 @@ Mutant 109 is proved unreachable in ``vxu`` by ``make formal``, and the proof re
 The default draw holds no mutant in a thread compare or the new thread bits, so the mutation figures do not by themselves show that the four-thread cases are needed; the damaged copies above do.
 Draw 2 of the derivative (``--only mutants --seed 2``, ``build/so-t4-seed2``) holds two mutants on thread or lookup logic, entry 12's thread bit 1 always let into the staged thread (21, caught by ``decimal``) and the lookup's register compare for operand C stuck at 1 (29, caught by ``reset_apb``), and catches 28 of 30 (two more proved equivalent) and 17 of 20.
 Its five survivors are of kinds argued above: 19 takes the parity bit of byte 9 (bit 137 of the merged word, as the mutated netlist shows) from copy A in the repair merge, like 2/19 of the block's draw 2, and the copies' parity bits never differ (with the whole byte choice held on copy A, ``errors`` and ``repair`` fail at four threads; with every parity bit taken from copy A, all twelve runs pass), 93 and 109 force the staged checked flag and 98 sets entry 8's stored checked bit early (the stored-check kind), and 12 holds the read enable of copy A's parity macro at 1, which only adds reads whose words no operand uses.
+
+Shorter-outline derivative
+--------------------------
+
+The derivative ``vxu_c`` (release 1.6) is the two-thread block in a shorter outline.
+Its top holds the block's body, ports and function at ``THREADS`` 2, and only REVISION differs, which reads 0x02010600 (variant 2, release 1.6.0) from 32 tie cells.
+It is verified by the block's bench, reference model and twelve runs.
+
+Selecting the top
+~~~~~~~~~~~~~~~~~
+
+The define ``VXU_C`` puts ``vxu_c`` in place of ``vxu`` as ``dut``, and the bench of ``design_c.json`` sets it (``"defines": ["VXU_C"]``).
+The reference model and every thread field stay at two threads, and ``VXU_C`` together with ``VXU_THREADS=4`` names no top and stops the build.
+Without the define the bench is the one described above, down to the programs it draws.
+
+The one expectation that changes is REVISION, which the ``apb`` run reads at reset, through ``paddr[1:0]``, after each of its three writes, inside a ``clk`` reset and after an APB reset.
+Every other expectation is the block's, so the twelve runs on ``vxu_c`` print exactly the lines that the same runs print on ``vxu``.
+The review bench of the clearing snapshot takes the same define.
+``make VARIANT=c review-clear`` runs it from a copy of its file list in ``build/c/review``, which names ``rtl/vxu_c.v`` in place of ``rtl/vxu.v`` and defines ``VXU_C``, and its ``revision`` test then expects 0x02010600.
+The target stops if the file list no longer names ``rtl/vxu.v``, which was seen on a list that named ``rtl/vxu_t4.v`` instead.
+Release 1.4 has no ``vxu_c``, so the self-test's ``release_1.4`` case renames that release's ``vxu`` to ``vxu_c``.
+
+A copy of the RTL whose ``vxu_c`` reads variant 0 (0x00010600) fails the ``apb`` run alone of the twelve, both in the simulator and with the white-box checks bound in.
+Its first error comes at cycle 1,419, where the reset value reads 00010600 against 02010600.
+The review bench fails its ``revision`` test on the same copy, beside the listed miss.
+
+Results
+~~~~~~~
+
+The sign-off runs are ``make VARIANT=c bench JOBS=4`` (``build/c/signoff/bench``) and ``make VARIANT=c function JOBS=6`` (``build/c/signoff/function``), on the RTL of commit 9263e28 with the bench of this section.
+The configuration includes the bump sources ``signoff/vxu_c.power.toml``, which the layout writes from its final DEF.
+No layout of ``vxu_c`` exists yet, so both runs read an empty file in its place, which only the power and IR checks use.
+
+===========================================  ===========================================================================
+check                                        result
+===========================================  ===========================================================================
+lock, design                                 pass (2 of 2, 14 of 14); ``dut`` is ``vxu_c``
+bench                                        pass, 12 of 12 runs, 20.2 s of simulation in ``make VARIANT=c bench`` and
+                                             12.1 s in the function run (``rtl_simulation_s``), within the 40 s
+workload                                     ``bench_ops_per_1000_cycles`` 1000, steady window 560 to 1,560 ns,
+                                             ``bench_cycles`` 3,848
+longest run                                  ``errors``, 93,098 cycles (``bench_max_cycles``)
+coverage                                     99.57% of lines (689 of 692), 99.10% of branches (220 of 222); not
+                                             covered: ``vxu_retire.v`` 298 to 300 and the else branches of 295 and 358
+mutants                                      30 of 30 over all modules, 16 of 20 in control logic (bars 26 and 14)
+``make VARIANT=c check-whitebox``            pass, 12 of 12 runs with the checks bound in (13 s)
+``make VARIANT=c check-whitebox-selftest``   all three cases refused, failing 12, 11 and 5 of the twelve runs (42 s)
+``make VARIANT=c check-sram-model``          pass, 7 reads as stored, 2 of them at an edge that also writes; the
+and its self-test                            self-test refuses both cases
+``make VARIANT=c review-clear``              pass, 73 checks pass and ``short_clk_reset`` fails as listed
+``make VARIANT=c review-clear-selftest``     all 11 cases refused (14 s)
+===========================================  ===========================================================================
+
+The function run took 5 min 13 s, of which the mutation check took 310 s.
+Its draw is the block's.
+``signoff run signoff/vxu.toml --only mutants`` (``build/so-vxu-mutants``) drew the same 50 mutants with the same verdicts, because the draw follows the expressions' text and REVISION's ties are cell instances.
+No mutant of the draw touches REVISION, so its expectation rests on the damaged copy above.
+
+Survivors
+~~~~~~~~~
+
+The four survivors are the block's 92, 100, 103 and 107, all of the stored-check kind.
+
+========  ==============================================================================================
+mutant    change, as the mutation check prints it
+========  ==============================================================================================
+92        ``rtl/vxu_wfile.v:250: 'check1 | check2' inverted as the condition of 'check_error_q <=
+          check_error;', in the logic of u_wfile.gen_entry[13].check_error_q``
+100       ``rtl/vxu_wfile.v:237: the value after 'checked_q <= 1'b1;' stuck at 0, in the logic of
+          u_wfile.gen_entry[9].checked_q``
+103       ``rtl/vxu_wfile.v:249: 'check1 | check2' inverted, in the logic of
+          u_wfile.gen_entry[15].check_error_q``
+107       ``rtl/vxu_retire.v:160: 'stage_checked | (stage_select[i] & entry_checked[i])' stuck at 1 in
+          'stage_checked | (stage_select[i] & entry_checked[i])', in the logic of u_retire.stage_checked``
+========  ==============================================================================================
+
+No test at the ports can catch them, for the reason given under Mutants.
+Each entry is staged no later than the cycle in which its check arrives, and the retirement decision takes the result from the check ports, so the stored check state is never read.
+A staged flag forced to 1 only anticipates that check.
+The pipe latencies are those of the block, so the argument holds for ``vxu_c`` unchanged, and the white-box checks are the test for this kind.
+
+We applied each survivor by hand to its own entry in a copy of the RTL under ``build/c/survivors/``.
+Without the white-box checks all twelve runs passed on each copy in the simulator, as in the mutation check.
+With them (``make VARIANT=c check-whitebox WHITEBOX_RTL=...``) each copy failed.
+
+========  =============================================  ===========================================================
+mutant    runs that failed                               first failure (run, time)
+========  =============================================  ===========================================================
+92        ``errors``, ``restart``, ``reset_clk``         ``restart``, 1,227.5 ns: working-file entry 13: stored check
+                                                         errors 0001, its check gave 0000
+100       all but ``apb`` (11 of 12)                     ``decimal``, 132.5 ns: working-file entry 9: stored checked
+                                                         bit 0, its check has arrived
+103       ``errors``, ``random``                         ``random``, 1,608.5 ns: working-file entry 15: stored check
+                                                         errors 0000, its check gave 0001
+107       all 12                                         every run but ``apb`` at 106.5 ns: retirement register:
+                                                         checked flag 1 for entry 0, whose stored checked bit is 0
+========  =============================================  ===========================================================
+
+Output of the other configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` and ``make VARIANT=t4 bench`` ran before and after the change, and we compared each run's log in the sign-off command's bench folder line by line.
+In all 24 logs every line that the bench prints is the same, and so are the sign-off command's own lines and the simulated time at ``$finish``.
+The only other differences are the simulator's wall and CPU times and the source line of ``$finish``, which moved from 676 to 686 with the ten lines added above it.
+The figures are the same as well (``bench_cycles`` 3,848 for ``vxu`` and 3,888 for ``vxu_t4``, throughput 1000 and the steady window of 560 to 1,560 ns).
+``make review-clear`` on ``vxu`` prints the same log as before, and its self-test refuses the same eleven cases with the same failing tests.
 
 Models
 ------
