@@ -31,6 +31,20 @@ SDC_FUNC := constraints/vxu_$(SUFFIX)_func.sdc
 DESIGN := design_$(SUFFIX).json
 endif
 CONFIG := signoff/$(NAME).toml
+# a trial height of the shorter-outline derivative in core rows, built beside the chosen one
+ROWS ?=
+ifneq ($(ROWS),)
+ifneq ($(VARIANT),c)
+$(error ROWS sets a trial height of VARIANT=c only)
+endif
+B := $(B)-$(ROWS)
+endif
+export VXU_ROWS := $(ROWS)
+# The shorter-outline derivative's height was judged on layouts made at four threads, and a layout
+# repeats exactly only at the same count.
+ifeq ($(VARIANT),c)
+THREADS ?= 4
+endif
 design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v, list) else v)')
 TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)

@@ -26,12 +26,13 @@ foreach inst [$block getInsts] {
 }
 
 # The outline was sized at RTL freeze for the target utilization at 1.5:1 and stays as it was
-# frozen. The core that the cells of this netlist would call for is only reported.
+# frozen; the shorter-outline derivative keeps its width. The core that the cells of this netlist
+# would call for is only reported.
 set macro [[ord::get_db] findMaster $macro_master]
 set channel_area [expr {[llength $column_order] * $macro_channel * [llength $stack_order] * [$macro getHeight] / double($dbu)}]
 set grown_area [expr {($cell_area + $scan_extra) * (1.0 + $cell_growth)}]
 set core_area [expr {($grown_area - $channel_density * $channel_area) / $target_utilization + $channel_area + $macro_area}]
-set rows $frozen_rows
+set rows $core_rows
 set sites $frozen_sites
 set frozen_area [expr {$rows * $row_height * $sites * $site_width}]
 puts [format "floorplan: cells %.1f um2, scan %.1f um2, grown %.1f um2, macros %.1f um2, channels %.1f um2, core %d sites x %d rows (%.2f x %.2f um), %.0f um2 where the target utilization asks for %.0f um2" \

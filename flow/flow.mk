@@ -39,9 +39,13 @@ $(B)/flow/6_scan.odb: $(B)/flow/5_pdn.odb flow/scan.tcl flow/chains.tcl $(STAGE_
 	$(call stage,flow/scan.tcl,$(B)/flow/6_scan.log)
 	grep '^scan:' $(B)/flow/6_scan.log
 
-$(B)/place/vxu.def $(B)/place/vxu.odb $(B)/place/vxu.v &: $(B)/flow/6_scan.odb flow/place.tcl flow/spares.tcl flow/chains.tcl $(STAGE_INPUTS)
+# overflowing gcells of a congestion report by region: $(1) report, $(2) DEF with the macros
+congestion_regions = python3 flow/congestion_regions.py $(1) $(2) $(FLOW_HOME)/platforms/asap7/lef/$(MACRO).lef
+
+$(B)/place/vxu.def $(B)/place/vxu.odb $(B)/place/vxu.v &: $(B)/flow/6_scan.odb flow/place.tcl flow/spares.tcl flow/chains.tcl flow/congestion_regions.py $(STAGE_INPUTS)
 	$(call stage,flow/place.tcl,$(B)/flow/7_place.log)
-	cat $(B)/place/summary.txt
+	$(call congestion_regions,$(B)/place/congestion.rpt,$(B)/place/vxu.def) > $(B)/place/congestion_regions.txt
+	cat $(B)/place/summary.txt $(B)/place/congestion_regions.txt
 
 # sign-off of constraints and taps on the placed layout
 early: $(B)/place/vxu.def
@@ -54,6 +58,8 @@ check-floorplan: $(B)/place/vxu.def
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
 check-floorplan-selftest: $(B)/place/vxu.def
 	@for case in $(FLOORPLAN_CASES); do \
+	  only=$$(sed -n 's/^# only: //p' $$case); \
+	  if [ -n "$$only" ] && [ "$$only" != "$(NAME)" ]; then echo "$$case: for $$only only, not run on $(NAME)"; continue; fi; \
 	  group=$$(sed -n 's/^# expect: //p' $$case); \
 	  floorplan_damage=$$case openroad -no_splash -exit checks/check_floorplan.tcl > $(B)/flow/selftest.log 2>&1; \
 	  if grep -q "^FAIL $$group:" $(B)/flow/selftest.log; then \
@@ -101,6 +107,16 @@ $(B)/cts/vxu.def $(B)/cts/vxu.odb $(B)/cts/vxu.v &: $(B)/place/vxu.odb flow/cts.
 	$(call stage,flow/cts.tcl,$(B)/flow/9_cts.log)
 	$(call clock_reports,$(B)/cts/vxu.odb,$(B)/cts,0)
 	cat $(B)/cts/summary.txt
+
+# Global routing with its repair alone, on which a trial height of the shorter outline is judged
+.PHONY: global-route
+global-route: $(B)/route/global_summary.txt
+
+$(B)/route/global_summary.txt: $(B)/cts/vxu.odb flow/route.tcl flow/chains.tcl flow/congestion_regions.py $(STAGE_INPUTS)
+	mkdir -p $(B)/route
+	VXU_ROUTE_STOP=global $(LAYOUT) flow/route.tcl > $(B)/flow/10_global_route.log 2>&1 || { tail -40 $(B)/flow/10_global_route.log; exit 1; }
+	$(call congestion_regions,$(B)/route/congestion.rpt,$(B)/cts/vxu.def) > $(B)/route/congestion_regions.txt
+	cat $(B)/route/global_summary.txt $(B)/route/congestion_regions.txt
 
 $(B)/route/vxu.def $(B)/route/vxu.odb &: $(B)/cts/vxu.odb flow/route.tcl flow/chains.tcl flow/clock_report.tcl $(STAGE_INPUTS)
 	mkdir -p $(B)/route

@@ -50,8 +50,10 @@ spread_pins $load_pins bottom $third_start $third_end
 spread_pins $store_pins top $third_start $third_end
 
 # west edge, from south to north: issue, completion and retry, scan, APB
+set west_regions {}
 proc west_region {names from to} {
-  global die_height
+  global die_height west_regions
+  dict set west_regions [list $from $to] $names
   set_io_pin_constraint -pin_names $names -region left:[expr {$from * $die_height}]-[expr {$to * $die_height}]
 }
 west_region [names_of {issue_*}] 0.08 0.38
@@ -75,18 +77,86 @@ foreach {name y} {issue_thread[1] 38.028 complete_thread[1] 46.572} {
 proc bus_bit_zero {name} {
   expr {[[ord::get_db_block] findBTerm $name] eq "NULL" ? "$name\[0\]" : $name}
 }
+set frozen_lines {}
+foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
+  if {[regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} {
+    lappend frozen_lines [list $name $layer $x $y]
+  }
+}
+
+# A shorter outline keeps the south and north pins at their x, layer and shape, the north ones on
+# the new edge, and clk and rst_n at their distance from the southwest corner. The other west pins
+# keep the block's regions as fractions of the height, so their places scale with it; in the order
+# that they had, each then takes the M4 track nearest its scaled place at least two tracks above the
+# pin below it.
+set block_height [expr {$frozen_rows * $row_height + 2 * $core_margin}]
+set west_places {}
+if {abs($die_height - $block_height) > 0.001} {
+  set m4_pitch 0.048
+  set m4_offset 0.012
+  set west {}
+  foreach item $frozen_lines {
+    lassign $item name layer x y
+    if {$x < 1.0 && $name ni $west_corner_pins} {
+      lappend west [list $name $y]
+    }
+  }
+  set region_top {}
+  dict for {region names} $west_regions {
+    set top [expr {$m4_offset + floor(([lindex $region 1] * $die_height - $m4_offset) / $m4_pitch) * $m4_pitch}]
+    foreach name $names {
+      dict set region_top $name $top
+    }
+  }
+  set west [lsort -real -index 1 $west]
+  set places {}
+  set region_bottom {}
+  dict for {region names} $west_regions {
+    set bottom [expr {$m4_offset + ceil(([lindex $region 0] * $die_height - $m4_offset) / $m4_pitch) * $m4_pitch}]
+    foreach name $names {
+      dict set region_bottom $name $bottom
+    }
+  }
+  set below -1.0
+  foreach item $west {
+    lassign $item name y
+    set track [expr {round(($y * $die_height / $block_height - $m4_offset) / $m4_pitch)}]
+    set below [expr {max($m4_offset + $track * $m4_pitch, $below + 2 * $m4_pitch, [dict get $region_bottom $name])}]
+    lappend places $below
+  }
+  # a cluster that the spacing pushed past its region's top comes back down below it
+  set above 1e9
+  for {set index [expr {[llength $west] - 1}]} {$index >= 0} {incr index -1} {
+    set name [lindex $west $index 0]
+    set above [expr {min([lindex $places $index], [dict get $region_top $name], $above - 2 * $m4_pitch)}]
+    dict set west_places $name $above
+  }
+}
+proc outline_place {name x y} {
+  global west_places die_height block_height
+  if {[dict exists $west_places $name]} {
+    return [list $x [dict get $west_places $name]]
+  }
+  if {$y > $block_height / 2} {
+    return [list $x [expr {$die_height - ($block_height - $y)}]]
+  }
+  return [list $x $y]
+}
+
 set frozen 0
 set moved {}
-foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
-  if {![regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} continue
+foreach item $frozen_lines {
+  lassign $item name layer x y
+  set place [outline_place $name $x $y]
   set name [bus_bit_zero $name]
-  place_pin -pin_name $name -layer $layer -location [list $x $y]
+  place_pin -pin_name $name -layer $layer -location $place
 }
 dict for {name y} $derivative_pins {
   place_pin -pin_name $name -layer $pin_hor_layer -location [list 0.042 $y]
 }
-foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
-  if {![regexp {^place_pin -pin_name \{(.*)\} -layer (\S+) -location \{(\S+) (\S+)\}$} $line -> name layer x y]} continue
+foreach item $frozen_lines {
+  lassign $item name layer x y
+  lassign [outline_place $name $x $y] x y
   set name [bus_bit_zero $name]
   incr frozen
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
@@ -96,7 +166,26 @@ foreach line [split [read [open flow/frozen_pins.tcl]] \n] {
     lappend moved "$name at ($center_x, $center_y)"
   }
 }
-puts "io: $frozen pins at release 1.1's places, [llength $moved] elsewhere, [dict size $derivative_pins] of the derivative"
+puts "io: $frozen pins at release 1.1's places ([dict size $west_places] west pins scaled to the outline), [llength $moved] elsewhere, [dict size $derivative_pins] of the derivative"
+set outside {}
+dict for {region names} $west_regions {
+  lassign $region from to
+  foreach name $names {
+    if {[dict exists $west_places $name]} {
+      set y [dict get $west_places $name]
+      if {$y < $from * $die_height || $y > $to * $die_height} {
+        lappend outside $name
+      }
+    }
+  }
+}
+if {[llength $outside] > 0} {
+  error "io: west pins outside their region: [lrange $outside 0 4]"
+}
+if {[dict size $west_places] > 0} {
+  set highest [tcl::mathfunc::max {*}[dict values $west_places]]
+  puts [format "io: west pins scaled by %.4f, the highest at %.3f um" [expr {$die_height / $block_height}] $highest]
+}
 set signal_pins [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
 if {[llength $moved] > 0 || $frozen + [dict size $derivative_pins] != $signal_pins} {
   error "io: pins not at release 1.1's places: [lrange $moved 0 4]"

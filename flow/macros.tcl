@@ -80,9 +80,20 @@ foreach copy [lreverse $column_order] {
 
   # channel west of the column
   set channel_east [expr {$column_x - $macro_halo}]
+  set density [lindex $channel_densities [lsearch $column_order $copy]]
   create_blockage -region [list [expr {$channel_east - $macro_channel}] $column_y $channel_east [expr {$column_y + $column_height}]] \
-    -max_density [expr {round(100 * $channel_density)}]
+    -max_density [expr {round(100 * $density)}]
   set column_x [expr {$column_x - $column_pitch}]
+}
+
+# The strips between the columns' ends and the core's edges, from channel A eastward, carry the
+# load and store pins' nets over column A and the crossings that cannot pass over the columns. Where
+# they are low, a partial blockage keeps cells out of them during global placement too.
+if {$strip_density ne ""} {
+  set strip_west [expr {$column_x + $column_pitch - $macro_halo - $macro_channel}]
+  foreach {low high} [list $core_lly $column_y [expr {$column_y + $column_height}] $core_ury] {
+    create_blockage -region [list $strip_west $low $core_urx $high] -max_density [expr {round(100 * $strip_density)}]
+  }
 }
 
 # odb's FIRM is written as FIXED in DEF

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set start $flow_dir/6_scan.odb
 source flow/setup.tcl
 
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven {*}$place_options -skip_initial_place -density $place_density
 
 # The partial blockages over the macro channels steer global placement only. The legalizer and
 # check_placement take them as hard, so they are removed before the first buffer is placed.

@@ -32,7 +32,7 @@ if {$overflow > 0 && !$within_tracks} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental
@@ -41,6 +41,17 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "route: on global routes setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 save_stage 10_global_route
+
+# A height trial of the shorter outline stops here, with the figures on which the height is judged.
+if {[from_make VXU_ROUTE_STOP ""] eq "global"} {
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $::build/route/global_timing.rpt
+  write_summary $::build/route/global_summary.txt
+  set summary [open $::build/route/global_summary.txt a]
+  puts $summary "overflow $overflow"
+  close $summary
+  exit
+}
 if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
   error "route: timing too far from met to start detailed routing"
 }

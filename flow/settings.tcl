@@ -67,6 +67,12 @@ set core_margin 1.08
 # outline fixed at RTL freeze: a core of 158.76 x 105.84 um in a die of 160.92 x 108.0 um
 set frozen_rows 392
 set frozen_sites 2940
+# The shorter-outline derivative keeps the block's width and takes 333 core rows, the lowest height
+# of 332 to 352 that the plan's rule accepted; make's ROWS sets a trial height.
+set core_rows $frozen_rows
+if {$::config_name eq "vxu_c"} {
+  set core_rows [from_make VXU_ROWS 333]
+}
 
 # pins
 set pin_hor_layer M4
@@ -77,6 +83,17 @@ set west_corner_pins {clk rst_n}
 set macro_halo 1.08
 set macro_channel 16.2
 set column_order {u_copy_a u_copy_b u_copy_c}
+# Channel densities during global placement, from column A eastward. In the shorter outline the
+# crossbar's rows fill to the placement density and push crossbar cells into every channel up to
+# its limit, so that nets from channels B and C cross column A over its height on M6 alone (1,150
+# crossing nets against the block's 703 in the first trial, place-c-1). Channel A, which the
+# crossbar reaches without crossing a column, takes more of them, and channels B and C less.
+set channel_densities [lrepeat [llength $column_order] $channel_density]
+set strip_density {}
+if {$::config_name eq "vxu_c"} {
+  set channel_densities {0.55 0.05 0.05}
+  set strip_density 0.10
+}
 set stack_order {u_sram_lo u_sram_par u_sram_hi}
 
 # taps
@@ -121,6 +138,14 @@ set scan_bin_width 20.0
 
 # placement
 set place_density 0.60
+# The shorter outline's crossbar rows carry about 57% of cells at placement, so at the block's
+# target density the placer spreads retirement and working-file cells east of column A, whose
+# nets then cross it (place-c-2).
+set place_options {}
+if {$::config_name eq "vxu_c"} {
+  set place_density 0.66
+  set place_options {-routability_driven -routability_target_rc_metric 0.9}
+}
 # one tie cell for up to eight neighbouring constant SRAM pins within 4 um
 set tie_group_size 8
 set tie_group_span 4.0
@@ -147,6 +172,13 @@ set max_insertion 350
 set max_skew 80
 set tree_skew 50
 set hold_margin 5
+# Repair after the tree and on global routes aims at the configuration's setup goal where it has one
+# that the flow's own estimate could miss: the shorter outline's crossbar rows are fuller, and at 333
+# rows a repair to zero left +35.4 ps on global routes where it had +67.1 after the tree.
+set setup_margin 0
+if {$::config_name eq "vxu_c"} {
+  set setup_margin 50
+}
 set max_slvt_pct 32
 set cts_scan_chain_file $::build/cts/scan_chains.txt
 set scan_leaf_window 3
