@@ -29,11 +29,21 @@ proc um {value} {
 }
 
 # targets of the configuration: the four-thread derivative has 100.99 um columns of the 128-word
-# macro, centred in the core, and its own utilization band from the specification's derivation
+# macro, centred in the core, and its own utilization band from the specification's derivation;
+# the shorter-outline derivative has the block's width and columns in a core of its chosen rows,
+# with the utilization of its crossbar's rows and channel A from its own derivation
+set aspect_target 1.5
+set channel_a_band {}
 if {$macro_master eq "fakeregfile_128x64"} {
   set column_target 100.99
   set row_band {46.0 50.0}
   set west_limit 54.0
+} elseif {$config_name eq "vxu_c"} {
+  set aspect_target {}
+  set column_target 84.0
+  set row_band {48.0 55.0}
+  set west_limit 60.0
+  set channel_a_band {30.0 42.0}
 } else {
   set column_target 84.0
   set row_band {40.0 52.0}
@@ -60,8 +70,18 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-check outline {abs($core_width / $core_height - 1.5) <= 0.02} [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
-check outline {$utilization >= 38.0 && $utilization <= 50.0} [format "overall utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+if {$aspect_target ne ""} {
+  check outline {abs($core_width / $core_height - $aspect_target) <= 0.02} [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+  check outline {$utilization >= 38.0 && $utilization <= 50.0} [format "overall utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+} else {
+  set row_count [llength [lsort -unique -integer [lmap row [$block getRows] { [$row getBBox] yMin }]]]
+  check outline {abs($core_width - $frozen_sites * $site_width) < 0.001 && abs($core_height - $core_rows * $row_height) < 0.001 && $row_count == $core_rows} \
+    [format "core %.2f x %.2f um in %d rows, the block's width and %d rows" $core_width $core_height $row_count $core_rows]
+  check outline {$core_rows >= 332 && $core_rows <= 352} "$core_rows core rows, within 332 to 352"
+  set die [$block getDieArea]
+  check outline {abs([um [expr {[$die xMin] + [$die xMax] - [$core xMin] - [$core xMax]}]]) < 0.001 && abs([um [expr {[$core xMin] - [$die xMin]}]] - $core_margin) < 0.001 && abs([um [expr {[$core yMin] - [$die yMin]}]] - $core_margin) < 0.001 && abs([um [expr {[$die yMax] - [$core yMax]}]] - $core_margin) < 0.001} \
+    [format "die %.2f x %.2f um with the block's %.2f um margins" [um [$die dx]] [um [$die dy]] $core_margin]
+}
 
 # macros
 set macros {}
@@ -161,6 +181,22 @@ set west_utilization [expr {100.0 * $west_cells / ([um [expr {$west_edge - [$cor
 check outline {$west_utilization <= $west_limit} [format "utilization of the rows west of channel A %.1f%% (at most %.1f%%)" $west_utilization $west_limit]
 lassign $row_band row_low row_high
 check outline {$row_utilization >= $row_low && $row_utilization <= $row_high} [format "utilization of the rows outside the macro channels %.1f%% (%.0f%% to %.0f%%)" $row_utilization $row_low $row_high]
+if {$channel_a_band ne ""} {
+  lassign [lindex [lsort -integer -index 0 $channels] 0] xl yl xh yh
+  set channel_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $xl && $x < $xh && $y >= $yl && $y < $yh} {
+      set channel_cells [expr {$channel_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set channel_utilization [expr {100.0 * $channel_cells / ([um [expr {$xh - $xl}]] * [um [expr {$yh - $yl}]])}]
+  lassign $channel_a_band channel_low channel_high
+  check outline {$channel_utilization >= $channel_low && $channel_utilization <= $channel_high} \
+    [format "utilization of channel A %.1f%% (%.0f%% to %.0f%%)" $channel_utilization $channel_low $channel_high]
+}
 
 # keep-outs: no standard cell and no row within the halo of a macro
 set near 0

@@ -1,6 +1,6 @@
 # expect: scan
 # A register of chain 0 takes its scan input from the apb_pclk chain
-set file [open build/place/scan_chains.txt]
+set file [open $::build/place/scan_chains.txt]
 set chain -1
 foreach line [split [read $file] \n] {
   if {[lindex $line 0] eq "chain"} {
