@@ -67,6 +67,40 @@ compare-spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef flow/spef_compare.
 
 # the derivative's outline and pins against the two-thread block's, whose 1.0 GHz views the same
 # checkout builds in build/views (make views)
-.PHONY: compare-lef
+# The shorter-outline derivative is compared on abstracts of both placed layouts, whose pins and
+# supply straps are final from the floorplan on (make place builds the block's).
+.PHONY: compare-lef place-abstract
+place-abstract: $(B)/place/$(TOP).lef
+
+$(B)/place/$(TOP).lef: $(B)/place/vxu.odb flow/abstract.tcl
+	$(LAYOUT) flow/abstract.tcl > $(B)/place/abstract.log 2>&1 || { tail -20 $(B)/place/abstract.log; exit 1; }
+
+ifeq ($(VARIANT),c)
+compare-lef: $(B)/place/$(TOP).lef flow/lef_compare.py
+	$(MAKE) --no-print-directory VARIANT= ROWS= place-abstract
+	@python3 flow/lef_compare.py --shorter build/place/vxu.lef $(B)/place/$(TOP).lef
+
+# every pin's place in both outlines, for the interface document
+.PHONY: pin-table
+pin-table: $(B)/place/vxu.def flow/pin_table.py
+	$(MAKE) --no-print-directory VARIANT= ROWS= place
+	python3 flow/pin_table.py build/place/vxu.def $(B)/place/vxu.def doc/vxu_c_pins.csv
+
+# Each damaged copy of the derivative's abstract must be refused.
+.PHONY: compare-lef-selftest
+LEF_CASES := $(wildcard tests/cases/lef_shorter_*.sed)
+compare-lef-selftest: $(B)/place/$(TOP).lef flow/lef_compare.py
+	$(MAKE) --no-print-directory VARIANT= ROWS= place-abstract
+	@test -n "$(LEF_CASES)" || { echo "compare-lef-selftest: no cases"; exit 1; }
+	@for case in $(LEF_CASES); do \
+	  sed -f $$case $(B)/place/$(TOP).lef > $(B)/place/damaged.lef; \
+	  if cmp -s $(B)/place/$(TOP).lef $(B)/place/damaged.lef; then echo "$$case: left the abstract as it was"; exit 1; fi; \
+	  if python3 flow/lef_compare.py --shorter build/place/vxu.lef $(B)/place/damaged.lef > $(B)/place/damaged.log 2>&1; then \
+	    echo "$$case: not refused"; cat $(B)/place/damaged.log; exit 1; \
+	  fi; \
+	  echo "$$case: refused: $$(grep -m1 FAIL $(B)/place/damaged.log)"; \
+	done
+else
 compare-lef: build/views/vxu.lef $(VIEWS)/$(TOP).lef flow/lef_compare.py
 	@python3 flow/lef_compare.py build/views/vxu.lef $(VIEWS)/$(TOP).lef
+endif
