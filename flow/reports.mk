@@ -53,33 +53,62 @@ picture-units: $(B)/final/vxu.def flow/picture_units.tcl
 # instance power of the sign-off run. The sign-off command then runs its power and IR checks at the
 # two worst alignments other than the signed-off one, and at each rail's worst if those leave it
 # out, each run in a folder of its own.
+# A trial layout (IR_TRIAL=1, make ir-trial) needs no whole sign-off run: the sign-off command's
+# power and IR checks at the signed-off alignment give the instance power, and the ranking and the
+# runs at the worst alignments follow from it. The sign-off command extracts routed wires, so the
+# stage (IR_STAGE) must be routed.
 IR_SOLVER := openroad -threads 1 -no_splash -exit
-IR_RANKING := $(B)/reports/ir_rank/ranking.tsv
+IR_STAGE ?= final
+IR_DEF := $(B)/$(IR_STAGE)/vxu.def
+ifeq ($(IR_TRIAL),)
+IR_POWER := $(SO)/power/instances.tsv
+IR_REPORTS := $(B)/reports
+IR_BUMPS := $(B)/bumps
+IR_RUNS := $(B)/signoff/bumps
+else
+IR_POWER := $(B)/signoff/ir-$(IR_STAGE)/power/instances.tsv
+IR_REPORTS := $(B)/reports/ir-$(IR_STAGE)
+IR_BUMPS := $(IR_REPORTS)/bumps
+IR_RUNS := $(B)/signoff/bumps-$(IR_STAGE)
+endif
+IR_RANKING := $(IR_REPORTS)/ir_rank/ranking.tsv
+
+.PHONY: ir-trial
+ir-trial:
+	$(MAKE) --no-print-directory IR_TRIAL=1 ir-alignments
+
+$(B)/signoff/ir-$(IR_STAGE)/power/instances.tsv: $(IR_DEF) flow/bumps.py
+	mkdir -p $(IR_REPORTS)/bumps
+	python3 flow/bumps.py $(IR_DEF) $(IR_REPORTS)/bumps/vxu-0-0.power.toml
+	$(SIGNOFF) run signoff/$(NAME)-bumps.toml -D bumps=$(IR_REPORTS)/bumps/vxu-0-0.power.toml -D layout=$(B)/$(IR_STAGE) \
+	  --only power,ir -v --out $(B)/signoff/ir-$(IR_STAGE) -j 4 > $(IR_REPORTS)/bumps/vxu-0-0.log 2>&1 \
+	  || { tail -5 $(IR_REPORTS)/bumps/vxu-0-0.log; exit 1; }
+	grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' $(IR_REPORTS)/bumps/vxu-0-0.log
 
 ir-rank: $(IR_RANKING)
 
-$(IR_RANKING): $(B)/final/vxu.def $(SO)/power/instances.tsv flow/ir_rank.py flow/ir_rank.tcl flow/bumps.py
-	rm -rf $(B)/reports/ir_rank
-	python3 flow/ir_rank.py --solver "$(IR_SOLVER)" --def $(B)/final/vxu.def \
-	  --power $(SO)/power/instances.tsv --out $(B)/reports/ir_rank --jobs $(JOBS)
-	cat $(B)/reports/ir_rank/alignments.txt
+$(IR_RANKING): $(IR_DEF) $(IR_POWER) flow/ir_rank.py flow/ir_rank.tcl flow/bumps.py
+	rm -rf $(IR_REPORTS)/ir_rank
+	python3 flow/ir_rank.py --solver "$(IR_SOLVER)" --def $(IR_DEF) \
+	  --power $(IR_POWER) --out $(IR_REPORTS)/ir_rank --jobs $(JOBS)
+	cat $(IR_REPORTS)/ir_rank/alignments.txt
 
 ir-alignments: $(IR_RANKING)
-	@rm -rf $(B)/bumps; mkdir -p $(B)/bumps; jobs=; \
-	alignments=$$(tr ' ' , < $(B)/reports/ir_rank/alignments.txt); \
+	@rm -rf $(IR_BUMPS)/vxu-[1-9]* $(IR_BUMPS)/vxu-0-[1-9]*; mkdir -p $(IR_BUMPS); jobs=; \
+	alignments=$$(tr ' ' , < $(IR_REPORTS)/ir_rank/alignments.txt); \
 	test -n "$$alignments" || { echo "ir-alignments: no alignment in $(IR_RANKING)"; exit 1; }; \
 	for alignment in $$alignments; do \
 	  set -- $$(echo $$alignment | tr , ' '); \
-	  python3 flow/bumps.py --shift $$1 $$2 $(B)/final/vxu.def $(B)/bumps/vxu-$$1-$$2.power.toml || exit 1; \
-	  $(SIGNOFF) run signoff/$(NAME)-bumps.toml -D bumps=$(B)/bumps/vxu-$$1-$$2.power.toml --only power,ir -v \
-	    --out $(B)/signoff/bumps-$$1-$$2 -j 4 > $(B)/bumps/vxu-$$1-$$2.log 2>&1 & \
+	  python3 flow/bumps.py --shift $$1 $$2 $(IR_DEF) $(IR_BUMPS)/vxu-$$1-$$2.power.toml || exit 1; \
+	  $(SIGNOFF) run signoff/$(NAME)-bumps.toml -D bumps=$(IR_BUMPS)/vxu-$$1-$$2.power.toml -D layout=$(B)/$(IR_STAGE) \
+	    --only power,ir -v --out $(IR_RUNS)-$$1-$$2 -j 4 > $(IR_BUMPS)/vxu-$$1-$$2.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for alignment in $$alignments; do \
 	  set -- $$(echo $$alignment | tr , ' '); \
-	  echo "bumps moved by $$1 um in x and $$2 um in y:"; grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' $(B)/bumps/vxu-$$1-$$2.log \
-	    || { tail -5 $(B)/bumps/vxu-$$1-$$2.log; status=1; }; \
+	  echo "bumps moved by $$1 um in x and $$2 um in y:"; grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' $(IR_BUMPS)/vxu-$$1-$$2.log \
+	    || { tail -5 $(IR_BUMPS)/vxu-$$1-$$2.log; status=1; }; \
 	done; \
 	exit $$status
 
