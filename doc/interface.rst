@@ -3,7 +3,7 @@ Lousada-VXU interface
 
 Lousada-VXU is the checked 128-bit vector execution slice of the core. The issue unit hands it one decoded operation per cycle, the slice reads up to three source registers of the issuing thread, executes the operation in the permute pipe or the add pipe, checks the result, and retires results in order into the register file or onto the store port. Every retired operation produces one completion. When a check fails, the slice discards all work in flight and asks the core's recovery unit to reissue.
 
-This document gives everything that can be seen at the ports and the APB registers. It covers both variants: ``vxu``, the block for a two-thread core, and ``vxu_t4``, the derivative for a four-thread core (release 1.5), which differ only where stated. Timing is in cycles of ``clk`` unless stated otherwise. Cycle 0 of an operation is the cycle at whose end ``issue_valid`` and ``issue_ready`` are both sampled high (the transfer edge).
+This document gives everything that can be seen at the ports and the APB registers. It covers three variants: ``vxu``, the block for a two-thread core, ``vxu_t4``, the derivative for a four-thread core (release 1.5), and ``vxu_c``, the two-thread slice in a shorter outline (release 1.6), which differ only where stated. ``vxu_c`` has the ports and registers of ``vxu`` and differs from it only in REVISION and in the places of its pins. Timing is in cycles of ``clk`` unless stated otherwise. Cycle 0 of an operation is the cycle at whose end ``issue_valid`` and ``issue_ready`` are both sampled high (the transfer edge).
 
 Ports
 -----
@@ -415,8 +415,8 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
    * - 0x038
      - REVISION
      - RO
-     - 0x00010401, 0x01010500
-     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4 and 0x00010401 at release 1.4.1, ``vxu_t4`` reads 0x01010500 at release 1.5. Writes are ignored and complete without ``apb_pslverr``
+     - 0x00010401, 0x01010500, 0x02010600
+     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``, 2 ``vxu_c``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4 and 0x00010401 at release 1.4.1, ``vxu_t4`` reads 0x01010500 at release 1.5, ``vxu_c`` reads 0x02010600 at release 1.6. Writes are ignored and complete without ``apb_pslverr``
 
 Counters
 ~~~~~~~~
@@ -470,3 +470,51 @@ Test
 ----
 
 ``scan_en`` shifts the nine scan chains, eight on ``clk`` and one on ``apb_pclk``. ``scan_mode`` must be high throughout test. It bypasses the two reset synchronizers, so that ``rst_n`` and ``apb_presetn`` reach the registers directly. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths and inversions are recorded by the flow. In functional use ``scan_en`` and ``scan_mode`` are low and the scan outputs carry no meaning.
+
+Pin positions
+-------------
+
+``vxu`` and ``vxu_t4`` share one outline of 160.92 x 108.0 um and the pin places of release 1.1, which their LEF views give.
+``clk`` and ``rst_n`` are on the west edge at the southwest corner, the load pins on the south edge and the store pins on the north edge, spread over the middle third, and the other pins on the west edge in four regions, each a fraction of the die's height: issue 0.08 to 0.38, completion and retry 0.38 to 0.46, scan 0.46 to 0.58 and APB 0.58 to 0.96.
+Signal pins on the west edge are on M4, those on the south and north edges on M5, and the supply pins are the M9 straps.
+
+``vxu_c`` is 160.92 x 92.07 um, the block's width at 85.25% of its height.
+Its load pins keep their places, shapes and layer, and its store pins keep theirs on the lower north edge, 92.028 um up where the block has 107.958 um.
+The M9 supply straps keep their x places and widths and run the full height.
+``clk`` and ``rst_n`` stay 1.020 and 1.980 um above the southwest corner.
+Every other west pin stays in its region, on M4 and in the block's order from south to north, at the M4 track nearest its block place times 92.07 / 108.0, at least 0.096 um above the pin below it.
+The table gives the lowest and highest place of each group on the west edge, and the pin table that ``make VARIANT=c pin-table`` writes lists every pin in both outlines.
+
+=====================  =====  =====================  =====================
+group                  pins   ``vxu`` (um)           ``vxu_c`` (um)
+=====================  =====  =====================  =====================
+``clk``                1      1.020                  1.020
+``rst_n``              1      1.980                  1.980
+``issue_opcode``       8      8.652 to 40.332        7.404 to 34.284
+``issue_valid``        1      38.124                 32.076
+``issue_thread``       1      38.220                 32.172
+``issue_src3``         5      38.316 to 38.700       32.268 to 32.652
+``issue_src2``         5      38.796 to 39.468       32.748 to 33.420
+``issue_src1``         5      39.564 to 40.236       33.516 to 34.188
+``issue_restart``      1      40.428                 34.380
+``issue_ready``        1      40.524                 34.476
+``issue_dst``          5      40.620 to 41.004       34.572 to 34.956
+``complete_status``    4      44.076 to 45.996       37.596 to 39.228
+``complete_thread``    1      46.476                 39.612
+``complete_valid``     1      49.452                 42.156
+``retry_valid``        1      49.644                 42.300
+``scan_in``            9      49.740 to 61.356       42.396 to 52.284
+``scan_en``            1      54.444                 46.428
+``scan_mode``          1      54.828                 46.764
+``scan_out``           9      61.548 to 62.604       52.476 to 53.388
+``apb_paddr``          12     62.700 to 103.596      53.580 to 88.380
+``apb_prdata``         32     63.276 to 79.788       54.156 to 68.076
+``apb_penable``        1      64.812                 55.692
+``apb_psel``           1      64.908                 55.788
+``apb_pready``         1      65.100                 55.980
+``apb_pwdata``         32     65.196 to 103.404      56.076 to 88.188
+``apb_presetn``        1      65.484                 56.364
+``apb_pclk``           1      65.964                 56.844
+``apb_pslverr``        1      66.732                 57.612
+``apb_pwrite``         1      67.884                 58.764
+=====================  =====  =====================  =====================
