@@ -82,14 +82,42 @@ include model/model.mk
 include formal/formal.mk
 include checks/checks.mk
 
-# checks run at every landing; the 1.1 GHz grade and the four-thread derivative are synthesized,
-# placed and judged early as well, and the derivative's bench runs.
-# The spare cells are reported on the placed layout, and the 1.1 GHz grade's released base is built
-# again, matched to its digests and changed by its patch (base-check, patch-check and the
-# metal-only stage); the sign-off runs of the changed layout are not part of it.
-ci: function check-whitebox check-whitebox-selftest check-sram-model check-sram-model-selftest formal review-clear \
-  review-clear-selftest place equivalence early check-floorplan check-floorplan-selftest spares-placed early-1g1 \
-  metal-1g1 bench-t4 early-t4
+# checks run at every landing, in four groups side by side, each in its own build folder and log:
+# the 1.0 GHz grade's function, proofs, review bench, synthesis, placement, equivalence, early
+# sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's synthesis,
+# placement and early sign-off, and its released base built again, matched to its digests and
+# changed by its patch (base-check, patch-check and the metal-only stage; the sign-off runs of the
+# changed layout are not part of it); the four-thread derivative's bench, synthesis, placement,
+# floorplan check and early sign-off; and the same for the shorter-outline derivative, whose pins
+# are then compared with the block's placed layout.
+CI_GROUPS := ci-block ci-1g1 ci-t4 ci-c
+.PHONY: ci $(CI_GROUPS)
+ci:
+	@rm -rf $(B)/ci; mkdir -p $(B)/ci; \
+	for group in $(CI_GROUPS); do \
+	  ( $(MAKE) --no-print-directory $$group > $(B)/ci/$$group.log 2>&1; echo $$? > $(B)/ci/$$group.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "==== $$group: exit $$(cat $(B)/ci/$$group.status)"; cat $(B)/ci/$$group.log; \
+	  [ "$$(cat $(B)/ci/$$group.status)" = 0 ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then $(MAKE) --no-print-directory VARIANT=c compare-lef compare-lef-selftest || status=1; fi; \
+	for group in $(CI_GROUPS); do echo "$$group: exit $$(cat $(B)/ci/$$group.status)"; done; \
+	exit $$status
+
+ci-block:
+	$(MAKE) --no-print-directory function check-whitebox check-whitebox-selftest check-sram-model \
+	  check-sram-model-selftest formal review-clear review-clear-selftest place equivalence early check-floorplan \
+	  check-floorplan-selftest spares-placed
+
+ci-1g1: early-1g1 metal-1g1
+
+ci-t4: bench-t4 early-t4
+
+ci-c:
+	$(MAKE) --no-print-directory JOBS=4 bench-c early-c
 
 .PHONY: spares-placed metal-1g1
 spares-placed:
@@ -110,6 +138,15 @@ bench-t4:
 
 early-t4:
 	$(MAKE) --no-print-directory VARIANT=t4 early check-floorplan
+
+# the shorter-outline derivative: its twelve bench runs, and synthesis, placement, the floorplan
+# check with its self-test and the early sign-off of its placed layout
+.PHONY: bench-c early-c
+bench-c:
+	$(MAKE) --no-print-directory VARIANT=c bench
+
+early-c:
+	$(MAKE) --no-print-directory VARIANT=c early check-floorplan check-floorplan-selftest
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff/function -j $(JOBS)
