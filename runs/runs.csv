@@ -72,3 +72,29 @@ signoff-21,2026-12-21,82e7ff6 (clean clone),sign-off,143.7,0.0,6.9,,0,4868.0,376
 signoff-22,2026-12-21,82e7ff6 (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"release 1.5's run of the 1.1 GHz grade on its release 1.4.1 layout, rebuilt from edcaf9c and the patch, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen, equiv against the THREADS 2 synthesis of the shared RTL and rtl among them; figures as signoff-19"
 signoff-23,2026-12-21,82e7ff6 (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"release 1.5's run of the 1.0 GHz grade on its release 1.4.1 layout, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN, 28 checks pass, only the power goal open (48.388 mW against 45.0); frozen, equiv and rtl pass; figures as signoff-20"
 release-8,2026-12-21,82e7ff6 (clean clone),release,143.7,0.0,6.9,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release on signoff-21's layout: SIGNOFF PASS with release true, 29 checks pass, nothing not run, lock and record (19 of 19) among them; release 1.5 signed off for vxu_t4"
+synth-c-1,2026-12-22,9263e28,synthesis,-508.4,-36804.1,,,,5947.2,31970,"vxu_c's synthesis (make VARIANT=c synth); byte for byte the same netlist with the bench's own workload run as with the block's; vxu's and vxu_t4's synthesis from the same RTL equal release 1.5's byte for byte"
+place-c-1,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,125.1,0.0,,2359,,,,"332 rows, the block's settings: 1,150 nets cross column A (block 703); 774 gcells at the column ends, 1,584 elsewhere over column A"
+place-c-2,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,80.5,0.0,,1871,,,,"332 rows, channels A/B/C at 40/10/10%: 936 crossing nets"
+place-c-3,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,133.9,0.0,,20,,,,"332 rows, channels B and C 5%, target density 0.66: 607 crossing nets, 18 gcells in the crossbar's rows"
+place-c-4,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,124.8,0.0,,31,,,,"332 rows, channel A 55%, channels B and C 15.12 um: 26 in the crossbar's rows"
+place-c-5,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,54.4,0.0,,61,,,,"332 rows, target density 0.60 again: cells to column A's south end; not kept"
+place-c-6,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,124.8,0.0,,31,,,,"332 rows, -routability_driven: the same placement as place-c-4"
+place-c-7,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,115.9,0.0,,26,,,,"332 rows, routability target 0.9: crossbar 11, column A's west face 13"
+place-c-8,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,114.3,0.0,,28,,,,"340 rows as place-c-7: all at column A"
+place-c-9,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,127.6,0.0,,55,,,,"332 rows, channels 16.2 um again (column A's face on a gcell boundary): not the cause"
+place-c-10,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,147.7,0.0,,18,,,,"352 rows as place-c-9"
+place-c-11,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,89.9,0.0,,35,,,,"332 rows, channel A 40%"
+place-c-12,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,136.7,0.0,,83,,,,"332 rows, column A mirrored: worse at its south end; taken back"
+place-c-13,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,137.3,0.0,,54,,,,"342 rows as place-c-12"
+place-c-14,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,141.7,0.0,,47,,,,"342 rows as place-c-3: 32 in the crossbar's rows"
+place-c-15,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,102.0,0.0,,28,,,,"352 rows as place-c-3: 25 in the crossbar's rows"
+place-c-16,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,167.3,0.0,,18,,,,"332 rows, strips beyond the columns at 10%, channel A 55%, routability target 0.9: one over the block's 17; 332 fails condition (a) after eleven placements"
+place-c-17,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,95.8,0.0,,15,,,,"352 rows as place-c-16"
+place-c-18,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,,0.0,,,,,,"333 to 351 rows once each as place-c-16: all but 346 (28) within the block's 17 and 14"
+place-c-19,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),placement,115.7,0.0,,16,,,,"333 rows as place-c-16, the chosen height: 2 in the crossbar's rows, 4 at column A's south end, 10 elsewhere; condition (a) met"
+groute-c-1,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),global route,94.8,0.0,5.4,,,4877.8,37340,"place-c-7 through the tree (+70.7 ps) and global routing with repair to zero"
+groute-c-2,2026-12-22,9263e28 with uncommitted flow changes (runs/height-c.rst),global route,35.4,0.0,5.2,,,4882.9,37609,"place-c-19 (333 rows): +67.1 ps after the tree, +35.4 ps on global routes with repair to zero; condition (b) not met"
+groute-c-3,2026-12-22,89fb311 in effect (runs/height-c.rst),global route,73.3,0.0,5.3,,,4870.4,37498,"place-c-19 with repair aiming at +50 ps: +128.0 ps after the tree, +73.3 ps on global routes; tree 224.0 to 269.2 ps, 45.2 ps skew at SS; condition (b) met"
+layout-c-1,2026-12-22,89fb311 in effect (runs/height-c.rst),route,84.7,0.0,10.1,,0,4870.4,37498,"trial layout of place-c-19 to GDS (make VARIANT=c ROWS=333 final): 0 router violations, 0 antenna faults, hold +2.2 ps routed and +10.1 ps after the ECO stage, 372 hold cells, tree 42.5 ps skew at SS after routing"
+ir-c-1,2026-12-22,89fb311 in effect (runs/height-c.rst),power and IR,,,,,,,,"make VARIANT=c ROWS=333 ir-trial on layout-c-1: 48.47 mW (goal 48.6); drop VDD/VSS 1.09/1.35% signed-off alignment, 1.02/1.65% bumps moved (10, 0), 1.58/1.19% moved (30, 20); condition (c) met"
+early-c-1,2026-12-22,89fb311 in effect,early sign-off,,,,,,,,"signoff run signoff/vxu_c.toml --early on place-c-19 (make VARIANT=c early): lock, placement, constrained, exceptions and sdc pass, SIGNOFF PARTIAL as every early run"
