@@ -97,6 +97,26 @@ REVISION            reads 0x01010500 (variant 1 in bits 31:24)
 The new pins have the budgets of their groups: ``issue_thread[1]`` 450 ps outside the block like every issue input, and ``complete_thread[1]`` 400 ps like every completion output.
 Every shared pin's function is unchanged, and the core drives bit 1 of the thread for the derivative only.
 
+The shorter-outline derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds ``vxu_c`` ("Lousada-VXU specification", Shorter-outline derivative), the two-thread block in an outline of the block's width and 92.07 um of height, for a core that gives each slice less height.
+Its views come with its sign-off, under the cell name ``vxu_c``, and are not yet written.
+What a core can rely on now:
+
+==================  ==================================================================================
+item                ``vxu_c`` against ``vxu``
+==================  ==================================================================================
+outline             160.92 x 92.07 um (14,816 um2) against 160.92 x 108.0 um
+south pins          the same places, shapes and layer
+north pins          the same x, shapes and layer, on the north edge 15.93 um lower
+west pins           the same groups, layer and order, their places scaled to the height
+                    ("Lousada-VXU interface", Pin positions); ``clk`` and ``rst_n`` unchanged
+supply pins         the M9 straps at the same x and width, over the lower height
+ports, registers    the same, with the same budgets
+REVISION            reads 0x02010600 (variant 2 in bits 31:24)
+==================  ==================================================================================
+
 The SRAM macro
 ~~~~~~~~~~~~~~
 

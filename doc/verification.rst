@@ -604,7 +604,7 @@ Results
 
 The sign-off runs are ``make VARIANT=c bench JOBS=4`` (``build/c/signoff/bench``) and ``make VARIANT=c function JOBS=6`` (``build/c/signoff/function``), on the RTL of commit 9263e28 with the bench of this section.
 The configuration includes the bump sources ``signoff/vxu_c.power.toml``, which the layout writes from its final DEF.
-No layout of ``vxu_c`` exists yet, so both runs read an empty file in its place, which only the power and IR checks use.
+These two runs were made before that file was committed, with an empty file in its place, which only the power and IR checks read; the committed file is written from the chosen height's placement, whose M9 straps and die are final.
 
 ===========================================  ===========================================================================
 check                                        result
