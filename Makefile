@@ -40,6 +40,12 @@ endif
 B := $(B)-$(ROWS)
 endif
 export VXU_ROWS := $(ROWS)
+# a trial seed of the placer, built beside the others
+SEED ?=
+ifneq ($(SEED),)
+B := $(B)-s$(SEED)
+endif
+export VXU_SEED := $(SEED)
 # The shorter-outline derivative's height was judged on layouts made at four threads, and a layout
 # repeats exactly only at the same count.
 ifeq ($(VARIANT),c)

@@ -75,9 +75,9 @@ if {$aspect_target ne ""} {
   check outline {$utilization >= 38.0 && $utilization <= 50.0} [format "overall utilization %.1f%% (cells, taps and macros over the core)" $utilization]
 } else {
   set row_count [llength [lsort -unique -integer [lmap row [$block getRows] { [$row getBBox] yMin }]]]
-  check outline {abs($core_width - $frozen_sites * $site_width) < 0.001 && abs($core_height - $core_rows * $row_height) < 0.001 && $row_count == $core_rows} \
-    [format "core %.2f x %.2f um in %d rows, the block's width and %d rows" $core_width $core_height $row_count $core_rows]
-  check outline {$core_rows >= 332 && $core_rows <= 352} "$core_rows core rows, within 332 to 352"
+  check outline {abs($core_width - $frozen_sites * $site_width) < 0.001 && abs($core_height - $chosen_rows * $row_height) < 0.001 && $row_count == $chosen_rows} \
+    [format "core %.2f x %.2f um in %d rows, the block's width and the chosen %d rows" $core_width $core_height $row_count $chosen_rows]
+  check outline {$chosen_rows >= 332 && $chosen_rows <= 352} "$chosen_rows core rows chosen, within 332 to 352"
   set die [$block getDieArea]
   check outline {abs([um [expr {[$die xMin] + [$die xMax] - [$core xMin] - [$core xMax]}]]) < 0.001 && abs([um [expr {[$core xMin] - [$die xMin]}]] - $core_margin) < 0.001 && abs([um [expr {[$core yMin] - [$die yMin]}]] - $core_margin) < 0.001 && abs([um [expr {[$die yMax] - [$core yMax]}]] - $core_margin) < 0.001} \
     [format "die %.2f x %.2f um with the block's %.2f um margins" [um [$die dx]] [um [$die dy]] $core_margin]

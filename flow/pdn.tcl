@@ -26,6 +26,27 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $stack_cut_pitch -max_colu
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# SRAM grid of the columns that take denser straps: M6 and M7 over the macros as well, joined to M8
+set dense_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $dense_macro_columns [lindex [split [$inst getName] .] 1]] >= 0} {
+    lappend dense_macros [$inst getName]
+  }
+}
+if {[llength $dense_macros] > 0} {
+  define_pdn_grid -name sram_dense -macro -instances $dense_macros -voltage_domains CORE -halo $macro_halo
+  add_pdn_stripe -grid sram_dense -layer M5 -width $macro_strap_width -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] \
+    -pitch $macro_strap_pitch -offset 0.5
+  add_pdn_stripe -grid sram_dense -layer M6 -width 0.288 -spacing 0.096 -pitch $dense_m6_pitch -offset 0.3
+  add_pdn_stripe -grid sram_dense -layer M7 -width 0.288 -spacing 0.352 -pitch $dense_m7_pitch -offset 0.3
+  add_pdn_connect -grid sram_dense -layers {M4 M5}
+  add_pdn_connect -grid sram_dense -layers {M5 M6}
+  add_pdn_connect -grid sram_dense -layers {M6 M7} -cut_pitch $stack_cut_pitch -max_columns $stack_columns \
+    -dont_use_vias M7_M6widePWR1p152
+  add_pdn_connect -grid sram_dense -layers {M7 M8} -cut_pitch $stack_cut_pitch
+  puts "pdn: denser M6 and M7 over [llength $dense_macros] macros"
+}
+
 # SRAM grid: M5 straps across each macro's M4 supply pins, denser than over the rows
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] \

@@ -32,7 +32,7 @@ puts "scan: $swapped flip-flops swapped"
 # A flip-flop created by odb has no supply connections until the rules are applied again.
 global_connect
 
-global_placement -density $place_density
+global_placement -density $place_density {*}[expr {$place_seed ne "" ? [list -random_seed $place_seed] : {}}]
 
 source flow/chains.tcl
 

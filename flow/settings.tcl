@@ -67,11 +67,14 @@ set core_margin 1.08
 # outline fixed at RTL freeze: a core of 158.76 x 105.84 um in a die of 160.92 x 108.0 um
 set frozen_rows 392
 set frozen_sites 2940
-# The shorter-outline derivative keeps the block's width and takes 333 core rows, the lowest height
-# of 332 to 352 that the plan's rule accepted; make's ROWS sets a trial height.
+# The shorter-outline derivative keeps the block's width and takes 332 core rows, the lowest height
+# of 332 to 352 that the plan's rule accepted; make's ROWS sets a trial height, which the floorplan
+# check refuses.
 set core_rows $frozen_rows
+set chosen_rows $frozen_rows
 if {$::config_name eq "vxu_c"} {
-  set core_rows [from_make VXU_ROWS 333]
+  set chosen_rows 332
+  set core_rows [from_make VXU_ROWS $chosen_rows]
 }
 
 # pins
@@ -123,6 +126,17 @@ set m7_spacing [expr {$m9_pitch / 2 - $m7_width}]
 set m7_offset [expr {$m9_offset + $m9_width / 2 - $m7_width / 2}]
 set m6_strap_pitch 5.0
 set m6_strap_offset 4.3
+# Denser M6 and M7 straps over the macros of these copies. In the shorter outline the worst drop is
+# at copy C's macros, the easternmost, once the bumps move so that the east column of VSS bumps
+# leaves the die: copy C is then fed from bumps 35 um west of it, and a fifth of its drop lay
+# between the rows beside it and its own pins. M6 pairs every 1.5 um and M7 pairs every 1.28 um,
+# joined to M8, took its worst drop from 2.11% to 1.94% on the trial layout's power (ir-c-2).
+set dense_macro_columns {}
+if {$::config_name eq "vxu_c"} {
+  set dense_macro_columns {u_copy_c}
+}
+set dense_m6_pitch 1.5
+set dense_m7_pitch 1.28
 # five columns at 0.128 um make a 0.544 um M7 pad, a width of M7's table
 set stack_cut_pitch {0.128 0.114}
 set stack_columns 5
@@ -145,6 +159,12 @@ set place_options {}
 if {$::config_name eq "vxu_c"} {
   set place_density 0.66
   set place_options {-routability_driven -routability_target_rc_metric 0.9}
+}
+# The placer's seed; make's SEED sets it for a trial. The shorter outline's congestion estimate
+# scatters by tens of gcells with any change, so each of its heights is judged on three seeds.
+set place_seed [from_make VXU_SEED ""]
+if {$place_seed ne ""} {
+  lappend place_options -random_seed $place_seed
 }
 # one tie cell for up to eight neighbouring constant SRAM pins within 4 um
 set tie_group_size 8
