@@ -3,9 +3,10 @@
 
 Usage: ir_rank.py --solver COMMAND --def DEF --power INSTANCES.tsv --out FOLDER [--step UM] [--jobs N]
 
-INSTANCES.tsv is the sign-off command's table of instance power in the workload. The solver and
-resistances are those of the sign-off check, but the sources are built here, so the figures rank
-alignments and the sign-off runs give the drop.
+INSTANCES.tsv is the sign-off command's table of instance power in the workload. Besides the steps,
+the ranking takes each shift at which a column or row of either rail's bumps has just left the die
+over its east or north edge. The solver and resistances are those of the sign-off check, but the
+sources are built here, so the figures rank alignments and the sign-off runs give the drop.
 """
 import argparse
 import concurrent.futures
@@ -18,6 +19,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import bumps  # noqa: E402
 
 VOLTS = 0.7
+# how far past the die's edge a bump's centre is taken when it has just left the die
+EDGE_STEP = 0.1
 
 
 def solve(args, net, shift, die, straps, units):
@@ -87,7 +90,13 @@ def main():
         shifts = [tuple(float(v) for v in item.split(",")) for item in args.shifts]
     else:
         steps = [i * args.step for i in range(int(round(bumps.PITCH / args.step)))]
-        shifts = [(dx, dy) for dy in steps for dx in steps]
+        # A bump column or row leaves the die when its centre passes the east or north edge, and
+        # the drop is highest just after it has left; those shifts fall between the steps.
+        edges_x, edges_y = set(steps), set(steps)
+        for first_x, first_y in bumps.FIRST.values():
+            edges_x.add(round(((die[2] - die[0]) - first_x) % bumps.PITCH + EDGE_STEP, 3))
+            edges_y.add(round(((die[3] - die[1]) - first_y) % bumps.PITCH + EDGE_STEP, 3))
+        shifts = [(dx, dy) for dy in sorted(edges_y) for dx in sorted(edges_x)]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         jobs = [pool.submit(solve, args, net, shift, die, straps, units) for shift in shifts for net in ("VDD", "VSS")]
         results = [job.result() for job in jobs]
