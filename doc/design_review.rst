@@ -13,6 +13,7 @@ The rows C1 to C12 are its findings, each with the test of ``tests/vxu_clear_rev
 The rows T1 to T10 are the items of releases 1.4 and 1.4.1 (spare cells, REVISION and the first metal-only change), each with the run that settles it.
 Release 1.5 adds the four-thread derivative ``vxu_t4``. Rows D1 to D3 are the plan's own findings, and D4 to D12 those of a review of the specification's derivative section and its RTL change by a reviewer who wrote neither, who also ran a directed bench of their own on the RTL.
 Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
+Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the plan's own findings, E5 to E10 those of a review of the specification's section and the change by a reviewer who wrote neither, who worked from the trial layouts' data and runs of their own, and E11 and E12 the bench's changes for ``vxu_c``.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +307,55 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
      - minor
      - The derivative's placement keeps the REVISION ties from repair. The block's layouts are frozen at release 1.4.1 and keep their shared ties; a metal-only change still flips any one of those bits by moving its own load pin to a TIEHI, such as a spare group's.
      - the derivative's final netlist (each REVISION bit's load on its own tie net); the two-thread layouts are listed as noticed in the README
+
+   * - **E1** The height was to be judged on placed timing, which the configuration's own +50 ps goal would refuse, and slack at placement misleads where the channels fill.
+     - serious
+     - A height is accepted only with +50 ps of setup at SS after the tree and after global routing with its repair, and the repair there aims at +50 ps. At 333 rows a repair to zero left +35.4 ps on global routes after +67.1 ps after the tree (groute-c-2), which the rule refused.
+     - ``make VARIANT=c global-route``: +105.8 ps at 332 rows (groute-c-4)
+   * - **E2** A power goal of the block's own 48.4 mW would be met or missed by layout noise.
+     - serious
+     - The goal is 48.6 mW, the block's figure with the spread of its own layouts (48.22 to 48.39 mW). The margin stays narrow, and closure must keep it.
+     - ``signoff/vxu_c.toml``; 48.47 and 48.58 mW in the trial layouts (ir-c-1, ir-c-2), 0.02 mW under the goal in the chosen one
+   * - **E3** Rows were counted in the die, where the flow counts them in the core.
+     - serious
+     - The range is 332 to 352 core rows (a die of 91.8 to 97.2 um); the flow sets core rows, and the floorplan check holds the chosen 332 rows and the block's margins. The locked limits' comment still speaks of "360 rows of height"; the goal's value, 15,650 um2, is the right one.
+     - ``make VARIANT=c check-floorplan`` (core 158.76 x 89.64 um in 332 rows, die 160.92 x 91.8 um)
+   * - **E4** Congestion was to be judged in the crossbar's rows alone, while column A's ends carry the load and store pins' nets.
+     - serious
+     - flow/congestion_regions.py counts overflowing gcells over the whole core, in the crossbar's rows, at each column's ends and elsewhere, from every placement's and global route's congestion report, and the runs record all four.
+     - place-c-1 to place-c-22 in runs/height-c.rst (332 rows: 8, 8 and 1 over the core, at most 3 in the crossbar's rows)
+   * - **E5** The bump ranking's 10 um steps missed the worst alignments: with both bump grids moved 1 um east, the east column of VSS bumps leaves the die and copy C's lowest macro dropped 2.11% at 333 rows (the block 1.91% and ``vxu_t4`` 1.76% at the same alignment).
+     - serious
+     - The ranking also takes every shift just after a bump column or row has left the die over its east or north edge. Column C's macros take denser M6 and M7 straps joined to M8, which took that drop to 1.94% on the trial layout's power before the layout was rebuilt. Pads that move across a strap within the 5 um pitch are not ranked separately.
+     - ir-c-2: at 332 rows VSS 1.95% at the worst alignment (bumps moved 1.02 um in x), VSS 1.89% and VDD 1.83% at the next two, in the sign-off command's checks
+   * - **E6** Nothing held the chosen outline: the die-area goal admits 352 rows, and the floorplan check took its rows from make's ROWS, so a 348-row placement passed it.
+     - serious
+     - The floorplan check holds ``vxu_c`` to its chosen 332 rows whatever ROWS says, and refuses the 348-row placement ("core 158.76 x 93.96 um in 348 rows, the block's width and the chosen 332 rows"). The plan locks the chosen outline as the die-area goal with the closing release; this release's lock still holds 15,650 um2.
+     - ``make VARIANT=c check-floorplan``; the 348-row placement refused
+   * - **E7** The choice of 333 over 332 rows rested on one placement with a gcell of margin, while single placements a row apart scattered from 1 to 28 gcells, and its records were not yet in the repository.
+     - serious
+     - Each height is now judged on three seeds of the placer and meets (a) only if all three do. With the denser straps over column C, 332 rows overflow in 8, 8 and 1 gcells and 333 rows in 25, 14 and 8, so 332 rows are chosen. Every placement, global route, trial layout and IR run is in runs/height-c.rst and runs.csv, with the congestion pictures.
+     - place-c-20 to place-c-25
+   * - **E8** The derivation took channel A's fill as the same at every height, but it falls from 36% at 332 rows to 32% at 352, and its own figure at 352 rows lay below the check's band.
+     - minor
+     - The specification's table gives the utilization measured at four heights with the same settings, and the floorplan check's bands are those of the chosen 332 rows (58.4%, 52.0%, 36.1% measured).
+     - ``make VARIANT=c check-floorplan``; "Lousada-VXU specification", Shorter-outline derivative
+   * - **E9** The trial tree lost the block's SRAM clock advance: 13 of the 18 SRAM clock pins arrived 6 to 12 ps after the registers' mean at 333 rows.
+     - minor
+     - In the shorter core one buffer more above an SRAM gate would put its macros about 40 ps early, so the tree leaves the gates where they are; the specification states the arrivals (257.6 to 267.7 ps at SS against registers from 231.4 to 271.8 ps at 332 rows). Setup and hold pass with that tree; a finer advance is left to closure.
+     - groute-c-4 and layout-c-2 clock reports; ``make hold-cells`` (431 hold cells)
+   * - **E10** The specification said ten rows lie beyond each column's halo; there are six.
+     - minor
+     - Corrected: the columns stand 2.76 and 2.72 um from the core's edges at 332 rows, six rows beyond each halo.
+     - the floorplan check's centring line
+   * - **E11** The bench instantiated ``vxu`` and expected its REVISION, so it could not run on ``vxu_c``.
+     - serious
+     - The define ``VXU_C``, which ``design_c.json``'s bench sets, puts ``vxu_c`` in as ``dut`` and changes one expectation, REVISION 0x02010600, in the ``apb`` run (at reset, through ``paddr[1:0]``, after three writes, in a ``clk`` reset and after an APB reset); the review bench's ``revision`` test takes the same define. A copy whose variant field reads 0 fails the ``apb`` run and the review bench's ``revision`` test.
+     - ``make VARIANT=c bench`` (12 of 12, in CI), ``make VARIANT=c review-clear`` and its self-test; ``vxu``'s and ``vxu_t4``'s 24 run logs unchanged but for times
+   * - **E12** The mutation check's survivors on ``vxu_c`` needed a test or a reason.
+     - minor
+     - No new bench test: the four survivors (92, 100, 103, 107) are the block's, stored check state that no port shows, and each fails the white-box checks when applied by hand. The check-port-2 tag compare stuck at 1 is proved unreachable on ``vxu`` and ``vxu_t4`` by ``make formal``.
+     - ``make VARIANT=c function`` (30 of 30, 16 of 20), ``make VARIANT=c check-whitebox``, ``make formal``
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -100,16 +100,16 @@ Every shared pin's function is unchanged, and the core drives bit 1 of the threa
 The shorter-outline derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 adds ``vxu_c`` ("Lousada-VXU specification", Shorter-outline derivative), the two-thread block in an outline of the block's width and 92.07 um of height, for a core that gives each slice less height.
+Release 1.6 adds ``vxu_c`` ("Lousada-VXU specification", Shorter-outline derivative), the two-thread block in an outline of the block's width and 91.8 um of height, for a core that gives each slice less height.
 Its views come with its sign-off, under the cell name ``vxu_c``, and are not yet written.
 What a core can rely on now:
 
 ==================  ==================================================================================
 item                ``vxu_c`` against ``vxu``
 ==================  ==================================================================================
-outline             160.92 x 92.07 um (14,816 um2) against 160.92 x 108.0 um
+outline             160.92 x 91.8 um (14,772 um2) against 160.92 x 108.0 um
 south pins          the same places, shapes and layer
-north pins          the same x, shapes and layer, on the north edge 15.93 um lower
+north pins          the same x, shapes and layer, on the north edge 16.2 um lower
 west pins           the same groups, layer and order, their places scaled to the height
                     ("Lousada-VXU interface", Pin positions); ``clk`` and ``rst_n`` unchanged
 supply pins         the M9 straps at the same x and width, over the lower height

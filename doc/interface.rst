@@ -478,11 +478,11 @@ Pin positions
 ``clk`` and ``rst_n`` are on the west edge at the southwest corner, the load pins on the south edge and the store pins on the north edge, spread over the middle third, and the other pins on the west edge in four regions, each a fraction of the die's height: issue 0.08 to 0.38, completion and retry 0.38 to 0.46, scan 0.46 to 0.58 and APB 0.58 to 0.96.
 Signal pins on the west edge are on M4, those on the south and north edges on M5, and the supply pins are the M9 straps.
 
-``vxu_c`` is 160.92 x 92.07 um, the block's width at 85.25% of its height.
-Its load pins keep their places, shapes and layer, and its store pins keep theirs on the lower north edge, 92.028 um up where the block has 107.958 um.
+``vxu_c`` is 160.92 x 91.8 um, the block's width at 85% of its height.
+Its load pins keep their places, shapes and layer, and its store pins keep theirs on the lower north edge, 91.758 um up where the block has 107.958 um.
 The M9 supply straps keep their x places and widths and run the full height.
 ``clk`` and ``rst_n`` stay 1.020 and 1.980 um above the southwest corner.
-Every other west pin stays in its region, on M4 and in the block's order from south to north, at the M4 track nearest its block place times 92.07 / 108.0, at least 0.096 um above the pin below it.
+Every other west pin stays in its region, on M4 and in the block's order from south to north, at the M4 track nearest its block place times 91.8 / 108.0, at least 0.096 um above the pin below it.
 The table gives the lowest and highest place of each group on the west edge, and the pin table that ``make VARIANT=c pin-table`` writes lists every pin in both outlines.
 
 =====================  =====  =====================  =====================
@@ -490,31 +490,31 @@ group                  pins   ``vxu`` (um)           ``vxu_c`` (um)
 =====================  =====  =====================  =====================
 ``clk``                1      1.020                  1.020
 ``rst_n``              1      1.980                  1.980
-``issue_opcode``       8      8.652 to 40.332        7.404 to 34.284
-``issue_valid``        1      38.124                 32.076
-``issue_thread``       1      38.220                 32.172
-``issue_src3``         5      38.316 to 38.700       32.268 to 32.652
-``issue_src2``         5      38.796 to 39.468       32.748 to 33.420
-``issue_src1``         5      39.564 to 40.236       33.516 to 34.188
-``issue_restart``      1      40.428                 34.380
-``issue_ready``        1      40.524                 34.476
-``issue_dst``          5      40.620 to 41.004       34.572 to 34.956
-``complete_status``    4      44.076 to 45.996       37.596 to 39.228
-``complete_thread``    1      46.476                 39.612
-``complete_valid``     1      49.452                 42.156
-``retry_valid``        1      49.644                 42.300
-``scan_in``            9      49.740 to 61.356       42.396 to 52.284
-``scan_en``            1      54.444                 46.428
-``scan_mode``          1      54.828                 46.764
-``scan_out``           9      61.548 to 62.604       52.476 to 53.388
-``apb_paddr``          12     62.700 to 103.596      53.580 to 88.380
-``apb_prdata``         32     63.276 to 79.788       54.156 to 68.076
-``apb_penable``        1      64.812                 55.692
-``apb_psel``           1      64.908                 55.788
-``apb_pready``         1      65.100                 55.980
-``apb_pwdata``         32     65.196 to 103.404      56.076 to 88.188
-``apb_presetn``        1      65.484                 56.364
-``apb_pclk``           1      65.964                 56.844
-``apb_pslverr``        1      66.732                 57.612
-``apb_pwrite``         1      67.884                 58.764
+``issue_opcode``       8      8.652 to 40.332        7.356 to 34.188
+``issue_valid``        1      38.124                 31.980
+``issue_thread``       1      38.220                 32.076
+``issue_src3``         5      38.316 to 38.700       32.172 to 32.556
+``issue_src2``         5      38.796 to 39.468       32.652 to 33.324
+``issue_src1``         5      39.564 to 40.236       33.420 to 34.092
+``issue_restart``      1      40.428                 34.284
+``issue_ready``        1      40.524                 34.380
+``issue_dst``          5      40.620 to 41.004       34.476 to 34.860
+``complete_status``    4      44.076 to 45.996       37.452 to 39.084
+``complete_thread``    1      46.476                 39.516
+``complete_valid``     1      49.452                 42.012
+``retry_valid``        1      49.644                 42.204
+``scan_in``            9      49.740 to 61.356       42.300 to 52.140
+``scan_en``            1      54.444                 46.284
+``scan_mode``          1      54.828                 46.620
+``scan_out``           9      61.548 to 62.604       52.332 to 53.196
+``apb_paddr``          12     62.700 to 103.596      53.388 to 88.092
+``apb_prdata``         32     63.276 to 79.788       53.964 to 67.884
+``apb_penable``        1      64.812                 55.500
+``apb_psel``           1      64.908                 55.596
+``apb_pready``         1      65.100                 55.788
+``apb_pwdata``         32     65.196 to 103.404      55.884 to 87.900
+``apb_presetn``        1      65.484                 56.172
+``apb_pclk``           1      65.964                 56.652
+``apb_pslverr``        1      66.732                 57.420
+``apb_pwrite``         1      67.884                 58.572
 =====================  =====  =====================  =====================

@@ -655,8 +655,8 @@ top, configuration                          ``vxu``, signoff/vxu.toml           
 REVISION bits 31:24 (variant)               0, no tie cells                             2, on tie cells
 REVISION at its first release               0x00010400 (release 1.4)                    0x02010600 (release 1.6)
 CLEAR                                       a spare flip-flop, outside the scan chains  synthesized, on a scan chain
-die                                         160.92 x 108.0 um, 17,379 um2               160.92 x 92.07 um, 14,816 um2
-core                                        2,940 sites x 392 rows                      2,940 sites x 333 rows (89.91 um)
+die                                         160.92 x 108.0 um, 17,379 um2               160.92 x 91.8 um, 14,772 um2
+core                                        2,940 sites x 392 rows                      2,940 sites x 332 rows (89.64 um)
 ==========================================  ==========================================  ==========================================
 
 ``vxu_c`` is a third top on the shared body, which sets REVISION to 0x02010600 (variant 2, release 1.6, metal revision 0) on 32 tie cells.
@@ -665,7 +665,7 @@ Each REVISION bit has a tie of its own in the layout.
 
 The die keeps the block's width of 160.92 um and its 1.08 um margins, so only the height changes.
 It may have 332 to 352 core rows of 0.27 um (a die of 91.8 to 97.2 um), because the locked die-area goal of 15,650 um2 admits 352 core rows and refuses 353 (15,685 um2), and 10% below the block's 17,379 um2 is 15,641 um2.
-The height is the smallest whole number of rows at which the first placement, clock tree and global route meet three conditions, and it is 333 rows (see below).
+The height is the smallest whole number of rows at which the first placement, clock tree and global route meet three conditions, and it is 332 rows, 15% below the block (see below).
 The outline departs from the block's 1.5:1 and 48% by design: the core's slot sets the height, and the width stays so that the south and north pins stay where the core's load-store unit meets them.
 
 Pins
@@ -674,15 +674,15 @@ Pins
 Every load pin on the south edge and every store pin on the north edge keeps its x position, layer (M5) and shape, the store pins on the lower north edge, and so do the M9 supply straps, which run the full height.
 ``clk`` and ``rst_n`` stay at 1.020 and 1.980 um above the southwest corner, where the clock spine arrives.
 The west pins keep the block's regions as fractions of the die's height (issue 0.08 to 0.38, completion and retry 0.38 to 0.46, scan 0.46 to 0.58, APB 0.58 to 0.96), their layer M4 and their order from south to north.
-Each takes the M4 track nearest its place in the block scaled by the ratio of the heights (92.07 / 108.0), at least two tracks (0.096 um) above the pin below it, and a pin that this would push past its region's top moves down with the pins below it.
-The highest APB pin then sits at 88.380 um, against 103.596 um in the block, where 20 west pins lay above the shorter die.
+Each takes the M4 track nearest its place in the block scaled by the ratio of the heights (91.8 / 108.0), at least two tracks (0.096 um) above the pin below it, and a pin that this would push past its region's top moves down with the pins below it.
+The highest APB pin then sits at 88.092 um, against 103.596 um in the block, where 20 west pins lay above the shorter die.
 "Lousada-VXU interface" gives the positions, and ``make VARIANT=c compare-lef`` holds the south, north and supply pins to the block's.
 
 Columns, channels and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The three columns of three ``fakeregfile_64x64`` macros are 84.16 um tall as the flow stacks them, with the block's 16.2 um channels west of each, column A at x = 98.04 um and column C flush with the core's east edge.
-They stand centred in the shorter core, 2.86 um above its south edge and 2.89 um below its north edge at 333 rows, which leaves ten rows beyond each column's 1.08 um halo.
+They stand centred in the shorter core, 2.76 um above its south edge and 2.72 um below its north edge at 332 rows, which leaves six rows beyond each column's 1.08 um halo.
 The 28 load pins and 28 store pins over column A keep their places, so both ends of column A carry their nets west through those strips.
 
 Over a column only M6 runs east and west, so the read data of copies B and C, the write word and the addresses cross column A either there or in the strips above and below it.
@@ -699,9 +699,8 @@ channels B and C                                   15%         5%
 strips above and below the columns, east of A      no limit    10%
 =================================================  ==========  ==========
 
-The table derives the utilization at each height from the placement at 333 rows (place-c-19), as the project's floorplan check measures it.
-Of its 4,832 um2 of cells (taps included), 491 um2 fell in channel A, 78 and 45 um2 in channels B and C and 16 um2 in the strips, and the same amounts are taken at every height, because the channels' limits and the pull of the crossbar's timing decide them rather than the height.
-The rest lies on the crossbar's rows west of channel A, 79.68 um wide.
+The table gives the utilization that the project's floorplan check measures at four heights, placed with the same settings.
+The channels' limits and the pull of the crossbar's timing, not the height, decide what the channels take, so the crossbar's rows carry the rest, on 79.68 um of width; channel A takes a little less as the core grows (493 um2 at 332 rows, 437 um2 at 352).
 
 =================================================  ==========  ==========  ==========  ==========
 item                                               332 rows    333 rows    342 rows    352 rows
@@ -709,14 +708,14 @@ item                                               332 rows    333 rows    342 r
 core                                               14,231 um2  14,274 um2  14,660 um2  15,089 um2
 rows outside the macros and channels               8,034 um2   8,077 um2   8,463 um2   8,892 um2
 crossbar's rows                                    7,143 um2   7,164 um2   7,358 um2   7,573 um2
-cells in the crossbar's rows                       4,203 um2   4,203 um2   4,203 um2   4,203 um2
-utilization of the crossbar's rows                 58.8%       58.7%       57.1%       55.5%
-utilization of the rows outside the channels       52.5%       52.2%       49.9%       47.4%
-utilization of channel A                           36.0%       36.0%       36.0%       36.0%
+cells in the crossbar's rows                       4,169 um2   4,203 um2   4,200 um2   4,231 um2
+utilization of the crossbar's rows                 58.4%       58.7%       57.1%       55.9%
+utilization of the rows outside the channels       52.0%       52.2%       49.8%       47.8%
+utilization of channel A                           36.1%       36.0%       33.9%       32.1%
 =================================================  ==========  ==========  ==========  ==========
 
 The block's crossbar rows carry 49.3% at placement and the four-thread derivative's 52.9%.
-The project's floorplan check holds ``vxu_c`` to at most 60% on the crossbar's rows, 48% to 55% on the rows outside the channels and 30% to 42% in channel A.
+The project's floorplan check holds ``vxu_c`` to its chosen 332 rows and to at most 60% on the crossbar's rows, 48% to 55% on the rows outside the channels and 30% to 42% in channel A.
 The crossbar's rows are fuller than the block's, and what decides is their congestion and the timing, which the height rule measures.
 
 Height
@@ -726,22 +725,27 @@ A height is accepted when, measured as for the block (place-t4-1), (a) the globa
 Slack at placement is not used, because where the channels fill it reads better than after the tree and the routes.
 The repair after the tree and on global routes aims at the configuration's +50 ps goal.
 
-At 332 rows eleven placements, each with a fix for what the previous one's congestion map showed, came no lower than 18 gcells over the whole core (place-c-1 to place-c-7, place-c-9, place-c-11, place-c-12 and place-c-16).
-With the settings above, 333 rows overflow in 16 gcells, 2 of them in the crossbar's rows and 4 at column A's south end (place-c-19), and every height from 334 to 352, placed once with the same settings, came to between 1 and 28 gcells (place-c-17, place-c-18).
-At 333 rows the tree has 224.0 to 269.2 ps of insertion and 45.2 ps of skew at SS, and global routing with its repair leaves +73.3 ps (groute-c-3).
-A trial layout at 333 rows, routed with no router violation and +84.7 ps on its own extraction (layout-c-1), drew 48.47 mW in the workload by the sign-off command's power check, and its static drop stays within 2% at the signed-off bump alignment (VDD 1.09%, VSS 1.35%) and at the two worst that the ranking finds, VSS 1.65% with the bumps moved 10 um in x and VDD 1.58% with them moved 30 um in x and 20 um in y (ir-c-1).
+The estimate at placement scatters by tens of gcells with any change of the layout's inputs (one row more or less, a strap over a column, the placer's seed), so a height is judged on three seeds of the placer and meets (a) when all three do.
+At 332 rows eleven placements with the block's mesh, each with a change drawn from the previous congestion map, came no lower than 18 gcells (place-c-1 to place-c-7, place-c-9, place-c-11, place-c-12 and place-c-16), and 333 rows first met the bar on a single placement (place-c-19).
+With the settings above and the denser straps over column C (below), 332 rows overflow in 8, 8 and 1 gcells on seeds 1 to 3, at most 3 of them in the crossbar's rows (place-c-20 to place-c-22), where 333 rows give 25, 14 and 8 (place-c-23 to place-c-25), and the flow keeps the placer's default seed 1.
+On seed 1 the tree has 231.4 to 271.8 ps of insertion and 40.3 ps of skew at SS, and global routing with its repair leaves +105.8 ps (groute-c-4).
+A trial layout of that placement, routed with no router violation and +111.9 ps on its own extraction (layout-c-2), drew 48.58 mW in the workload by the sign-off command's power check, and its static drop stays within 2% at the signed-off bump alignment (VDD 1.11%, VSS 1.35%) and at the three worst that the ranking finds: VSS 1.95% with the bumps moved 1.02 um in x, VSS 1.89% moved 1.02 um in x and 30 um in y, and VDD 1.83% moved 21.02 um in x and 11.9 um in y (ir-c-2).
 The drop was judged on that trial layout, because the sign-off command's power check extracts routed wires and refuses a placement.
-The core is therefore 333 rows, and the die 160.92 x 92.07 = 14,816 um2, 14.7% below the block.
+The core is therefore 332 rows, and the die 160.92 x 91.8 = 14,772 um2, 15.0% below the block.
 
 Supply, clock and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply mesh is the block's: the same M5 to M7 straps, M8 and M9 at 5 um for each rail, and the M9 straps as supply pins at the block's x positions.
 The bumps keep their 40 um pitch at any alignment, and fewer bump rows fall on the shorter die: at the signed-off alignment VDD has rows at 20 and 60 um and VSS at 40 and 80 um, where the block also has VDD at 100 um.
+The worst alignments are those just after a column or row of bumps has left the die, because the macros then draw from bumps farther away, and the ranking takes them besides its 10 um steps.
+With the east column of VSS bumps just off the die, copy C's macros, the easternmost, are fed from bumps 35 um west of them, and a fifth of their drop lay between the rows beside them and their own pins.
+The macros of column C therefore take M6 pairs every 1.5 um and M7 pairs every 1.28 um, joined to M8, over the M5 straps that every macro has.
 
 The clock tree is the block's, from the southwest corner, within 350 ps of insertion and 80 ps of skew, and like the four-thread derivative's it is built against 50 ps and accepted at no more than 65 ps of skew at SS, which leaves 15 ps for a later metal-only change.
-Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, the scan chains include CLEAR, and the released layout's digests go into runs/base.csv.
-Beyond the limits, the configuration sets goals of at most 48.6 mW in the workload (the block's 1.0 GHz grade drew 48.22 to 48.39 mW in its layouts of releases 1.2 to 1.4.1), at least +50 ps of setup at SS, at most 4,950 um2 of cell area and at most 1,054 hold cells, so that the smaller outline gives away none of the block's margins.
+In the shorter core the SRAM clock gates sit so close under the trunk that lifting any of them by one buffer would put its macros 40 ps early, so the tree leaves them where they are: the 18 SRAM clock pins arrive at 257.6 to 267.7 ps at SS, among the registers (231.4 to 271.8 ps), not 15 ps ahead of them as in the block.
+Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, whose cell kinds come in the block's order within a point (OAI22 22.0%, SDFH 15.7%, INV 14.0%, AOI22 8.3%, NAND2 6.0%, BUF 4.9%, NOR2 4.7%), so the kinds and counts are the block's; the scan chains include CLEAR, and the released layout's digests go into runs/base.csv.
+Beyond the limits, the configuration sets goals of at most 48.6 mW in the workload (the block's 1.0 GHz grade drew 48.22 to 48.39 mW in its layouts of releases 1.2 to 1.4.1), at least +50 ps of setup at SS and at most 4,950 um2 of cell area, and ``make hold-cells`` holds the hold cells to 1,054, so that the smaller outline gives away none of the block's margins.
 
 Changes from the first plan
 ---------------------------

@@ -98,3 +98,13 @@ groute-c-3,2026-12-22,89fb311 in effect (runs/height-c.rst),global route,73.3,0.
 layout-c-1,2026-12-22,89fb311 in effect (runs/height-c.rst),route,84.7,0.0,10.1,,0,4870.4,37498,"trial layout of place-c-19 to GDS (make VARIANT=c ROWS=333 final): 0 router violations, 0 antenna faults, hold +2.2 ps routed and +10.1 ps after the ECO stage, 372 hold cells, tree 42.5 ps skew at SS after routing"
 ir-c-1,2026-12-22,89fb311 in effect (runs/height-c.rst),power and IR,,,,,,,,"make VARIANT=c ROWS=333 ir-trial on layout-c-1: 48.47 mW (goal 48.6); drop VDD/VSS 1.09/1.35% signed-off alignment, 1.02/1.65% bumps moved (10, 0), 1.58/1.19% moved (30, 20); condition (c) met"
 early-c-1,2026-12-22,89fb311 in effect,early sign-off,,,,,,,,"signoff run signoff/vxu_c.toml --early on place-c-19 (make VARIANT=c early): lock, placement, constrained, exceptions and sdc pass, SIGNOFF PARTIAL as every early run"
+place-c-20,2026-12-22,f523802 in effect (runs/height-c.rst),placement,127.6,0.0,,8,,,,"332 rows with denser M6 and M7 straps over column C, seed 1, the chosen placement: 3 gcells in the crossbar's rows, 3 at column A's south end, 2 elsewhere; crossbar rows 58.4%, rows outside the channels 52.0%, channel A 36.1%"
+place-c-21,2026-12-22,f523802 in effect (runs/height-c.rst),placement,100.1,0.0,,8,,,,"332 rows as place-c-20, seed 2: 0 in the crossbar's rows"
+place-c-22,2026-12-22,f523802 in effect (runs/height-c.rst),placement,108.5,0.0,,1,,,,"332 rows as place-c-20, seed 3; condition (a) met on all three seeds"
+place-c-23,2026-12-22,f523802 in effect (runs/height-c.rst),placement,133.0,0.0,,25,,,,"333 rows as place-c-20, seed 1: 12 at column A's south end"
+place-c-24,2026-12-22,f523802 in effect (runs/height-c.rst),placement,72.9,0.0,,14,,,,"333 rows as place-c-20, seed 2"
+place-c-25,2026-12-22,f523802 in effect (runs/height-c.rst),placement,128.1,0.0,,8,,,,"333 rows as place-c-20, seed 3"
+groute-c-4,2026-12-22,f523802 in effect (runs/height-c.rst),global route,105.8,0.0,5.2,,,4874.1,37190,"place-c-20 with repair aiming at +50 ps: +57.6 ps after the tree, +105.8 ps on global routes; tree 231.4 to 271.8 ps, 40.3 ps skew at SS; condition (b) met"
+layout-c-2,2026-12-22,f523802 in effect (runs/height-c.rst),route,111.9,0.0,10.1,,0,4874.1,37190,"trial layout of place-c-20 to GDS: 0 router violations, 0 antenna faults, hold +2.8 ps routed and +10.1 ps after the ECO stage (227 cells), 431 hold cells, 44.2 ps skew at SS after routing"
+ir-c-2,2026-12-22,dae4aaa in effect (runs/height-c.rst),power and IR,,,,,,,,"make VARIANT=c ir-trial on layout-c-2 with the ranking's edge shifts: 48.58 mW (goal 48.6); drop VDD/VSS 1.11/1.35% signed-off alignment, 1.02/1.95% bumps moved (1.02, 0), 0.80/1.89% (1.02, 30), 1.83/1.44% (21.02, 11.9); condition (c) met"
+early-c-2,2026-12-22,f523802 in effect,early sign-off,,,,,,,,"signoff run signoff/vxu_c.toml --early on place-c-20 (make VARIANT=c early): lock, placement, constrained, exceptions and sdc pass, SIGNOFF PARTIAL as every early run"
