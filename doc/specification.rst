@@ -744,7 +744,7 @@ The macros of column C therefore take M6 pairs every 1.5 um and M7 pairs every 1
 
 The clock tree is the block's, from the southwest corner, within 350 ps of insertion and 80 ps of skew, and like the four-thread derivative's it is built against 50 ps and accepted at no more than 65 ps of skew at SS, which leaves 15 ps for a later metal-only change.
 In the shorter core the SRAM clock gates sit so close under the trunk that lifting any of them by one buffer would put its macros 40 ps early, so the tree leaves them where they are: the 18 SRAM clock pins arrive at 257.6 to 267.7 ps at SS, among the registers (231.4 to 271.8 ps), not 15 ps ahead of them as in the block.
-Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, whose cell kinds come in the block's order within a point (OAI22 22.0%, SDFH 15.7%, INV 14.0%, AOI22 8.3%, NAND2 6.0%, BUF 4.9%, NOR2 4.7%), so the kinds and counts are the block's; the scan chains include CLEAR, and the released layout's digests go into runs/base.csv.
+Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, whose cell kinds come in the block's order within a point (OAI22 22.0%, SDFH 15.7%, INV 14.0%, AOI22 8.3%, NAND2 6.0%, BUF 4.9%, NOR2 4.7%), so the kinds and counts are the block's; at 332 rows the grid gives 24 groups of 30, which leave no logic cell of the placement farther than 18.3 um from a spare of each kind (``make VARIANT=c spares``). The scan chains include CLEAR, each REVISION bit has its own tie with one load (the trial layout's netlist), and the released layout's digests go into runs/base.csv.
 Beyond the limits, the configuration sets goals of at most 48.6 mW in the workload (the block's 1.0 GHz grade drew 48.22 to 48.39 mW in its layouts of releases 1.2 to 1.4.1), at least +50 ps of setup at SS and at most 4,950 um2 of cell area, and ``make hold-cells`` holds the hold cells to 1,054, so that the smaller outline gives away none of the block's margins.
 
 Changes from the first plan
