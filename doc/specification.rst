@@ -699,7 +699,7 @@ channels B and C                                   15%         5%
 strips above and below the columns, east of A      no limit    10%
 =================================================  ==========  ==========
 
-The table gives the utilization that the project's floorplan check measures at four heights, placed with the same settings.
+The table gives the utilization that the project's floorplan check measures at four heights, placed with the same settings (at 332 rows with the denser straps over column C that the drop called for, see below).
 The channels' limits and the pull of the crossbar's timing, not the height, decide what the channels take, so the crossbar's rows carry the rest, on 79.68 um of width; channel A takes a little less as the core grows (493 um2 at 332 rows, 437 um2 at 352).
 
 =================================================  ==========  ==========  ==========  ==========
@@ -736,7 +736,7 @@ The core is therefore 332 rows, and the die 160.92 x 91.8 = 14,772 um2, 15.0% be
 Supply, clock and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply mesh is the block's: the same M5 to M7 straps, M8 and M9 at 5 um for each rail, and the M9 straps as supply pins at the block's x positions.
+The supply mesh is the block's but over column C: the same M5 to M7 straps, M8 and M9 at 5 um for each rail, and the M9 straps as supply pins at the block's x positions.
 The bumps keep their 40 um pitch at any alignment, and fewer bump rows fall on the shorter die: at the signed-off alignment VDD has rows at 20 and 60 um and VSS at 40 and 80 um, where the block also has VDD at 100 um.
 The worst alignments are those just after a column or row of bumps has left the die, because the macros then draw from bumps farther away, and the ranking takes them besides its 10 um steps.
 With the east column of VSS bumps just off the die, copy C's macros, the easternmost, are fed from bumps 35 um west of them, and a fifth of their drop lay between the rows beside them and their own pins.
