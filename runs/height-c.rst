@@ -87,7 +87,7 @@ Eleven placements at 332 rows with the block's mesh (place-c-1 to place-c-7, pla
    :width: 400
    :alt: place-c-20 at 332 rows, the chosen placement, 8 gcells
 
-Pictures of place-c-2 to place-c-5, place-c-7, place-c-9, place-c-10, place-c-12, place-c-17 and of the block's placement on release 1.5's flow (place-vxu-1.5) are in runs/images.
+Pictures of place-c-2 to place-c-5, place-c-7, place-c-9, place-c-10, place-c-12, place-c-17, place-c-21 to place-c-25, of each height of place-c-18 (place-c-18-ROWS.png) and of the block's placement on release 1.5's flow (place-vxu-1.5) are in runs/images; those of place-c-6, place-c-8, place-c-11, place-c-13 to place-c-15 were not kept, as their layouts were overwritten before the pictures were drawn.
 
 Clock tree and global routing
 -----------------------------
