@@ -92,7 +92,8 @@ load_ff = 10.0
 figure = "bench_ops_per_1000_cycles"
 min = 1000
 
-# the block's width and at most 360 rows of height, 10% below the block's die area
+# outline chosen at placement, clock tree and global route: the block's width and 332 core
+# rows, a die of 160.92 x 91.8 um (14,772 um2), 15% below the block's die area
 [[goal]]
 figure = "die_area_um2"
-max = 15650
+max = 14780
