@@ -4,20 +4,35 @@
 //   tools/sim_bench.sh tests/vxu_clear_review.f vxu_clear_review_tb [+test=NAME] [+period_ns=N]
 // The release 1.4 RTL has no CLEAR register, so it runs from a copy of the file list with that
 // release's vxu_apb.v and vxu_revision.v and with +define+VXU_NO_CLEAR_REGISTER.
-// With +define+VXU_C the bench takes the shorter-outline derivative vxu_c and its REVISION, from
-// a file list that names rtl/vxu_c.v in place of rtl/vxu.v (make VARIANT=c review-clear).
+// A derivative runs from a file list made from its design file (make VARIANT=t4 review-clear,
+// make VARIANT=c review-clear), whose bench defines select its top and REVISION as in the
+// project's testbench: VXU_THREADS=4 takes vxu_t4, and VXU_C takes vxu_c.
 
 `timescale 1ns/1ps
+
+`ifndef VXU_THREADS
+`define VXU_THREADS 2
+`endif
+// the top of each variant; any other thread count names no module
+`ifdef VXU_C
+`define VXU_REVIEW_TOP_2 vxu_c
+`else
+`define VXU_REVIEW_TOP_2 vxu
+`define VXU_REVIEW_TOP_4 vxu_t4
+`endif
+`define VXU_REVIEW_TOP(threads) `VXU_REVIEW_TOP_``threads
 
 module vxu_clear_review_tb;
 
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h008;
   localparam logic [11:0] ADDR_RETRIES = 12'h010;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
+  localparam int THREADS = `VXU_THREADS;
+  localparam int THREAD_BITS = $clog2(THREADS);
 `ifdef VXU_C
   localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
 `else
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0001_0401;
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0500 : 32'h0001_0401;
 `endif
   localparam logic [31:0] REQUEST = 32'h1;
   localparam logic [31:0] CLEARING_REQUEST = 32'h5;
@@ -37,7 +52,7 @@ module vxu_clear_review_tb;
   // issue and load ports stay idle
   logic         issue_valid = 1'b0;
   logic [7:0]   issue_opcode = 8'h00;
-  logic         issue_thread = 1'b0;
+  logic [THREAD_BITS-1:0] issue_thread = '0;
   logic [4:0]   issue_src1 = 5'd0;
   logic [4:0]   issue_src2 = 5'd0;
   logic [4:0]   issue_src3 = 5'd0;
@@ -45,7 +60,7 @@ module vxu_clear_review_tb;
   logic         issue_restart = 1'b0;
   wire          issue_ready;
   wire          complete_valid;
-  wire          complete_thread;
+  wire [THREAD_BITS-1:0] complete_thread;
   wire [3:0]    complete_status;
   wire          retry_valid;
   logic         load_valid = 1'b0;
@@ -71,11 +86,7 @@ module vxu_clear_review_tb;
   logic [8:0]   scan_in = '0;
   wire [8:0]    scan_out;
 
-`ifdef VXU_C
-  vxu_c dut (
-`else
-  vxu dut (
-`endif
+  `VXU_REVIEW_TOP(`VXU_THREADS) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .issue_valid     (issue_valid),
