@@ -235,4 +235,4 @@ review-clear: $(REVIEW_LIST)
 	echo "review-clear: pass, $$passed tests with passing checks, listed misses failing as listed: $$failed"
 
 review-clear-selftest: $(REVIEW_LIST)
-	python3 tests/vxu_clear_review_selftest.py --list $(REVIEW_LIST) $(B)/review/selftest
+	python3 tests/vxu_clear_review_selftest.py --list $(REVIEW_LIST) --top $(TOP) $(B)/review/selftest

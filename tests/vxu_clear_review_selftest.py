@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The clearing-snapshot bench against damaged RTL: each case must fail the tests that it names.
 
-usage: vxu_clear_review_selftest.py [--list FILE_LIST] OUT_DIR [CASE ...]
+usage: vxu_clear_review_selftest.py [--list FILE_LIST] [--top TOP] OUT_DIR [CASE ...]
 
 The cases are tests/cases/clear_review_*.sed, and release_1.4 runs the release 1.4 RTL.
 """
@@ -66,23 +66,57 @@ def sed_case(path):
     return {source: damaged}, expected
 
 
-def release_1_4_file(name):
-    """A file of the release 1.4 RTL; a top that release 1.4 did not have is its vxu.v under that name."""
+def release_1_4_source(name):
     shown = subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/{name}"], capture_output=True, text=True)
-    if shown.returncode == 0:
-        return shown.stdout
-    top = Path(name).stem
-    source = subprocess.run(["git", "show", f"{RELEASE_1_4}:rtl/vxu.v"], capture_output=True, text=True,
-                            check=True).stdout
-    renamed, count = re.subn(r"^module vxu\b", f"module {top}", source, flags=re.M)
-    if count != 1:
-        raise SystemExit(f"release_1.4: rtl/{name} is not in release 1.4, and its vxu.v has no module vxu to rename")
-    return renamed
+    return shown.stdout if shown.returncode == 0 else None
+
+
+def port_declarations(source):
+    """Each port's declaration in a module header, keyed by its name, without spacing or comments."""
+    header = source.split(");", 1)[0]
+    ports = {}
+    for line in header.splitlines():
+        declaration = " ".join(line.split("//")[0].replace(",", " ").split())
+        if re.match(r"(input|output|inout)\b", declaration):
+            ports[declaration.split()[-1]] = declaration
+    return ports
+
+
+def release_1_4_files(names, top):
+    """The release 1.4 RTL for the list's files, or why that release cannot stand in for them.
+
+    A top that release 1.4 did not have is its vxu.v under that name, which holds only while the
+    top has exactly vxu's ports and every other file was in the release.
+    """
+    known = subprocess.run(["git", "cat-file", "-e", f"{RELEASE_1_4}^{{commit}}"], capture_output=True)
+    if known.returncode != 0:
+        raise SystemExit(f"release_1.4: commit {RELEASE_1_4} is not in this clone's history")
+    files = {name: release_1_4_source(name) for name in names}
+    reasons = []
+    missing = [f"rtl/{name}" for name, source in files.items() if source is None and name != f"{top}.v"]
+    if missing:
+        reasons.append(f"release 1.4 has no {', '.join(missing)}")
+    if files.get(f"{top}.v") is None:
+        source = release_1_4_source("vxu.v")
+        released = port_declarations(source)
+        current = port_declarations((Path("rtl") / f"{top}.v").read_text())
+        differing = sorted((released.keys() ^ current.keys()) |
+                           {port for port in released.keys() & current.keys() if released[port] != current[port]})
+        if differing:
+            reasons.append(f"its vxu has other ports than {top} ({', '.join(differing)})")
+        renamed, count = re.subn(r"^module vxu\b", f"module {top}", source, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"release_1.4: rtl/{top}.v is not in release 1.4, and its vxu.v has no module vxu to rename")
+        files[f"{top}.v"] = renamed
+    if reasons:
+        return None, " and ".join(reasons)
+    return files, None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--list", type=Path, default=FILE_LIST, help="the bench's file list")
+    parser.add_argument("--top", default="vxu", help="the design's top, which the list names as rtl/TOP.v")
     parser.add_argument("out", type=Path)
     parser.add_argument("chosen", nargs="*", metavar="CASE")
     arguments = parser.parse_args()
@@ -99,14 +133,24 @@ def main():
             results.append(False)
             continue
         results.append(run_case(out, path.stem, file_list, case[0], [], case[1]))
+    not_applied = []
     if not chosen or "release_1.4" in chosen:
         # every RTL file as released, since the shared body and its parameters came later
         names = [Path(line).name for line in file_list.read_text().splitlines() if Path(line).parent.name == "rtl"]
-        files = {name: release_1_4_file(name) for name in names}
-        results.append(run_case(out, "release_1.4", file_list, files, ["+define+VXU_NO_CLEAR_REGISTER"],
-                                RELEASE_1_4_EXPECT))
+        if f"{arguments.top}.v" not in names:
+            raise SystemExit(f"{file_list} names no rtl/{arguments.top}.v")
+        files, reason = release_1_4_files(names, arguments.top)
+        if files is None:
+            print(f"release_1.4: does not apply to {arguments.top}, since {reason}")
+            not_applied.append("release_1.4")
+        else:
+            results.append(run_case(out, "release_1.4", file_list, files, ["+define+VXU_NO_CLEAR_REGISTER"],
+                                    RELEASE_1_4_EXPECT))
     refused = sum(results)
-    print(f"{refused} passed, {len(results) - refused} failed")
+    summary = f"{refused} passed, {len(results) - refused} failed"
+    if not_applied:
+        summary += f", {len(not_applied)} not applicable to {arguments.top} ({' '.join(not_applied)})"
+    print(summary)
     return 0 if results and refused == len(results) else 1
 
 
