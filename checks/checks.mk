@@ -210,18 +210,31 @@ check-sram-model-selftest:
 
 # The clearing snapshot's review bench: the tests listed in tests/vxu_clear_review.misses must fail,
 # and every other test must pass.
-# The bench is of the two-thread slice. For vxu_c it runs from a copy of its file list that names
-# that top's file and defines VXU_C, which selects the top and its REVISION.
-ifeq ($(VARIANT),c)
-REVIEW_LIST := $(B)/review/files.f
-else
+# A derivative runs from the block's list with its own include folders, defines, macro model and
+# RTL from its design file in place of the block's, and with its bench's defines first, which
+# select its top and REVISION in the bench. Without them the bench would take vxu.
+ifeq ($(VARIANT),)
 REVIEW_LIST := tests/vxu_clear_review.f
+else
+REVIEW_LIST := $(B)/review/files.f
 endif
+REVIEW_BLOCK_MACRO := $(shell python3 -c 'import json; print(json.load(open("design.json"))["macros"][0])')
+REVIEW_VARIANT_LINES := $(addprefix +define+,$(BENCH_DEFINES)) $(addprefix +incdir+,$(RTL_INCLUDES)) \
+  $(addprefix +define+,$(RTL_DEFINES)) tb/models/$(MACRO).v
 
-$(B)/review/files.f: tests/vxu_clear_review.f
+# The list is made again on every run, since BENCH_DEFINES can be given on the command line.
+.PHONY: $(B)/review/files.f
+$(B)/review/files.f: tests/vxu_clear_review.f $(DESIGN) design.json
 	@mkdir -p $(dir $@)
-	@sed -e 's|^rtl/vxu\.v$$|rtl/$(TOP).v|' -e '1i +define+VXU_C' $< > $@
-	@grep -qx 'rtl/$(TOP).v' $@ || { echo "review-clear: FAIL, $< names no rtl/vxu.v to replace"; rm -f $@; exit 1; }
+	@if [ "$(TOP)" != vxu ] && [ -z "$(BENCH_DEFINES)" ]; then \
+	  echo "review-clear: FAIL, the bench of $(DESIGN) sets no define that selects $(TOP)"; exit 1; \
+	fi
+	@{ printf '%s\n' $(REVIEW_VARIANT_LINES); \
+	  grep '^tb/models/' $< | grep -vx 'tb/models/$(REVIEW_BLOCK_MACRO)\.v'; \
+	  printf '%s\n' $(RTL_FILES); \
+	  grep -v '^+\|^rtl/\|^tb/models/' $<; } > $@.new
+	@grep -qx 'rtl/$(TOP).v' $@.new || { echo "review-clear: FAIL, $(DESIGN) lists no rtl/$(TOP).v"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 .PHONY: review-clear review-clear-selftest
 review-clear: $(REVIEW_LIST)
