@@ -168,6 +168,28 @@ Review bench for the clearing snapshot
 That list holds ``short_clk_reset`` (row C4), a clk reset of three cycles that the APB side does not see, which release 1.4 shows as well and the interface does not rule out.
 ``make review-clear-selftest`` runs the bench on ten damaged copies of ``vxu_apb.v`` and on the release 1.4 RTL, and each must fail the tests that its case names; all eleven do.
 
+The bench selects its top as the testbench does, from the defines that the bench of the variant's design file sets.
+Without them it takes ``vxu``, ``VXU_THREADS=4`` takes ``vxu_t4`` with its two-bit thread ports and REVISION 0x01010500, and ``VXU_C`` takes ``vxu_c``.
+``make VARIANT=t4 review-clear`` and ``make VARIANT=c review-clear`` build the file list in ``build/t4/review`` or ``build/c/review`` from the block's list, with the design file's include folders, defines, macro model and RTL in place of the block's and its bench defines ahead of them.
+A derivative whose bench sets no define stops the target, and the list names no ``vxu`` that the bench could fall back to.
+REVISION is the one expectation that depends on the top, since the bench keeps the issue port idle and reads only SNAPSHOT, the counters and REVISION, none of which has a thread field.
+
+Release 1.4 has no four-thread top, and its register file is built on 64-word macros, so on ``vxu_t4`` the self-test reports its ``release_1.4`` case as not applicable and runs the other ten.
+That case is the only one that fails ``revision``, so we ran the bench by hand on a copy of ``vxu_t4`` whose REVISION reads variant 0 (0x00010500), and ``revision`` failed beside the listed miss.
+
+==========  ==========  ==========  ===============  ===========================  ===================
+top         checks      tests       listed miss      self-test cases refused      time, bench and
+            passing     passing                                                   self-test
+==========  ==========  ==========  ===============  ===========================  ===================
+``vxu``     73 of 74    14 of 15    short_clk_reset  11 of 11                     3.3 s, 17.3 s
+``vxu_t4``  73 of 74    14 of 15    short_clk_reset  10 of 10, release_1.4 not    3.9 s, 15.6 s
+                                                     applicable
+``vxu_c``   73 of 74    14 of 15    short_clk_reset  11 of 11                     4.3 s, 17.9 s
+==========  ==========  ==========  ===============  ===========================  ===================
+
+The times are those of the two make targets on two cores of a shared machine.
+With the variants' selection in place, ``vxu``'s and ``vxu_c``'s logs (the bench's and every self-test case's) are the same byte for byte as before.
+
 Mutants
 -------
 
@@ -591,9 +613,8 @@ Without the define the bench is the one described above, down to the programs it
 The one expectation that changes is REVISION, which the ``apb`` run reads at reset, through ``paddr[1:0]``, after each of its three writes, inside a ``clk`` reset and after an APB reset.
 Every other expectation is the block's, so the twelve runs on ``vxu_c`` print exactly the lines that the same runs print on ``vxu``.
 The review bench of the clearing snapshot takes the same define.
-``make VARIANT=c review-clear`` runs it from a copy of its file list in ``build/c/review``, which names ``rtl/vxu_c.v`` in place of ``rtl/vxu.v`` and defines ``VXU_C``, and its ``revision`` test then expects 0x02010600.
-The target stops if the file list no longer names ``rtl/vxu.v``, which was seen on a list that named ``rtl/vxu_t4.v`` instead.
-Release 1.4 has no ``vxu_c``, so the self-test's ``release_1.4`` case renames that release's ``vxu`` to ``vxu_c``.
+``make VARIANT=c review-clear`` runs it from a file list that names ``rtl/vxu_c.v`` in place of ``rtl/vxu.v`` and defines ``VXU_C`` (see Review bench for the clearing snapshot), and its ``revision`` test then expects 0x02010600.
+Release 1.4 has no ``vxu_c``, so the self-test's ``release_1.4`` case renames that release's ``vxu``, whose ports are the same, to ``vxu_c``.
 
 A copy of the RTL whose ``vxu_c`` reads variant 0 (0x00010600) fails the ``apb`` run alone of the twelve, both in the simulator and with the white-box checks bound in.
 Its first error comes at cycle 1,419, where the reset value reads 00010600 against 02010600.
