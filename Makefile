@@ -162,7 +162,7 @@ bench:
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
 # the read-port report, the views' check with its self-test, the power and IR checks at the
-# worst bump alignments, the hold-cell count, the power breakdown and the spare cells, on the final layout.
+# worst bump alignments of the 10 um ranking and of the finer ranking around them, the hold-cell count, the power breakdown and the spare cells, on the final layout.
 # All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt \
   RESET_X_NETLIST=$(B)/final/vxu.v CELL_MIX_INPUT=$(B)/final/vxu.def MACRO_POWER_DEF=$(B)/final/vxu.def \
@@ -176,6 +176,7 @@ signoff: layout
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-selftest CHECK_VIEWS_FIRST= || status=1; \
 	$(MAKE) --no-print-directory ir-alignments || status=1; \
+	$(MAKE) --no-print-directory ir-fine || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
 	$(MAKE) --no-print-directory breakdown || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \

@@ -2,11 +2,17 @@
 """Rank bump alignments by static IR drop: one solve of each rail for each offset of both bump grids.
 
 Usage: ir_rank.py --solver COMMAND --def DEF --power INSTANCES.tsv --out FOLDER [--step UM] [--jobs N]
+       ir_rank.py ... --around RANKING.tsv [--count 3] [--radius 5] [--fine-step 1]
 
 INSTANCES.tsv is the sign-off command's table of instance power in the workload. Besides the steps,
 the ranking takes each shift at which a column or row of either rail's bumps has just left the die
 over its east or north edge. The solver and resistances are those of the sign-off check, but the
 sources are built here, so the figures rank alignments and the sign-off runs give the drop.
+
+With --around, the rail of each of the worst alignments of an earlier ranking is solved again at
+every shift of fine-step within radius of it in x and y, since a pad can pass over a single strap
+between two coarse steps. Shifts whose sources are the same as an earlier shift's are not solved
+again, and the table says which shift they share.
 """
 import argparse
 import concurrent.futures
@@ -71,6 +77,10 @@ def main():
                         help="also write each solve's resistor network and currents for ir_breakdown.py")
     parser.add_argument("--shifts", nargs="*", default=None, metavar="DX,DY",
                         help="only these offsets")
+    parser.add_argument("--around", metavar="RANKING", help="refine around the worst alignments of this ranking")
+    parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--radius", type=float, default=5.0)
+    parser.add_argument("--fine-step", type=float, default=1.0)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -86,6 +96,9 @@ def main():
 
     die, straps = bumps.read_def(args.def_path)
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(args.def_path).read(), re.M).group(1))
+    if args.around:
+        refine(args, die, straps, units)
+        return
     if args.shifts:
         shifts = [tuple(float(v) for v in item.split(",")) for item in args.shifts]
     else:
@@ -122,6 +135,77 @@ def main():
     with open(os.path.join(args.out, "ranking.tsv"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines[:13]))
+
+
+def worst_alignments(path, count):
+    with open(path) as table:
+        header = next(table).rstrip("\n").split("\t")
+        rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in table if line.strip()]
+    if not rows:
+        sys.exit(f"ir_rank: {path} ranks no alignment")
+    rows.sort(key=lambda row: -float(row["drop_mv"]))
+    chosen = []
+    for row in rows:
+        shift = (float(row["dx_um"]), float(row["dy_um"]))
+        if shift not in [item[1] for item in chosen]:
+            chosen.append((row["net"], shift, float(row["drop_pct"])))
+        if len(chosen) == count:
+            break
+    return chosen
+
+
+def refine(args, die, straps, units):
+    centres = worst_alignments(args.around, args.count)
+    offsets = [round(i * args.fine_step, 6) for i in range(-int(round(args.radius / args.fine_step)),
+                                                              int(round(args.radius / args.fine_step)) + 1)]
+    # one solve for each rail and distinct set of sources
+    planned = {}
+    shares = []
+    for net, (cx, cy), coarse in centres:
+        for dy in offsets:
+            for dx in offsets:
+                shift = (round((cx + dx) % bumps.PITCH, 3), round((cy + dy) % bumps.PITCH, 3))
+                key = (net, tuple(sorted((round(x * units), round(y * units), round(w * units))
+                                         for x, y, w in bumps.sources(die, straps, net, shift, widths=True))))
+                if key not in planned:
+                    planned[key] = shift
+                shares.append((net, (cx, cy), shift, planned[key]))
+    solves = sorted(set((key[0], shift) for key, shift in planned.items()))
+    print(f"ir_rank: {len(shares)} shifts around {len(centres)} alignments, {len(solves)} distinct solves")
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = {solve_key: pool.submit(solve, args, solve_key[0], solve_key[1], die, straps, units)
+                for solve_key in solves}
+        results = {solve_key: job.result() for solve_key, job in jobs.items()}
+
+    lines = ["net\tcentre_dx_um\tcentre_dy_um\tdx_um\tdy_um\tsolved_as\tsources\tdrop_mv\tdrop_pct\t"
+             "worst_instance\tworst_x_um\tworst_y_um"]
+    rows = []
+    for net, centre, shift, solved in shares:
+        _, _, count, volts, worst = results[(net, solved)]
+        rows.append((volts, net, centre, shift, solved, count, worst))
+    rows.sort(key=lambda row: (-row[0], row[1], row[3]))
+    for volts, net, centre, shift, solved, count, worst in rows:
+        lines.append(f"{net}\t{centre[0]:g}\t{centre[1]:g}\t{shift[0]:g}\t{shift[1]:g}\t{solved[0]:g},{solved[1]:g}\t"
+                     f"{count}\t{volts * 1000:.2f}\t{volts / VOLTS * 100:.2f}\t{worst[1]}\t{worst[2]:.2f}\t{worst[3]:.2f}")
+    with open(os.path.join(args.out, "ranking.tsv"), "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+    # the sign-off command runs at the worst shift found, and at each rail's worst if that differs
+    chosen = [rows[0][3]]
+    for rail in ("VDD", "VSS"):
+        rail_rows = [row for row in rows if row[1] == rail]
+        if rail_rows and rail_rows[0][3] not in chosen:
+            chosen.append(rail_rows[0][3])
+    with open(os.path.join(args.out, "alignments.txt"), "w") as file:
+        file.write("".join(f"{dx:g} {dy:g}\n" for dx, dy in chosen))
+    summary = [f"around {net} ({cx:g}, {cy:g}), {coarse:.2f}% in the coarse ranking: worst "
+               + next(f"{row[1]} {row[0] / VOLTS * 100:.2f}% at ({row[3][0]:g}, {row[3][1]:g})"
+                      for row in rows if row[2] == (cx, cy) and row[1] == net)
+               for net, (cx, cy), coarse in centres]
+    with open(os.path.join(args.out, "summary.txt"), "w") as file:
+        file.write("\n".join(summary) + "\n")
+    print("\n".join(summary))
+    print("\n".join(lines[:8]))
 
 
 if __name__ == "__main__":

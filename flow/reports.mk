@@ -35,6 +35,24 @@ $(B)/reports/read_ports.txt: $(B)/final/vxu.def $(SIGNOFF_PARASITICS)/SS.spef fl
 	  || { tail -20 $(B)/reports/read_ports.log; exit 1; }
 	sed -n '/^from the entry storage/,/^port 1 /p' $@ | sed '$$d'
 
+# slack at the SRAM pins by group (setup at SS, hold at FF) and the macros' clock arrival against
+# the registers', on the sign-off command's extraction
+.PHONY: sram-paths
+sram-paths: $(B)/reports/sram_paths.tsv
+
+$(B)/reports/sram_paths.tsv: $(B)/final/vxu.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef flow/sram_paths.tcl $(STAGE_INPUTS)
+	mkdir -p $(B)/reports
+	rm -f $@
+	for corner in slow fast; do \
+	  spef=$(SIGNOFF_PARASITICS)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	  sram_paths_corner=$$corner sram_paths_def=$(B)/final/vxu.def sram_paths_spef=$$spef \
+	    sram_paths_file=$(B)/reports/sram_paths_$$corner.tsv \
+	    openroad -threads $(THREADS) -no_splash -exit flow/sram_paths.tcl > $(B)/reports/sram_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/reports/sram_paths_$$corner.log; exit 1; }; \
+	done
+	{ cat $(B)/reports/sram_paths_slow.tsv; tail -n +2 $(B)/reports/sram_paths_fast.tsv; } > $@
+	cat $@
+
 # cells coloured by unit, for the README
 # The window runs offscreen and has no -exit, so a session that hangs is ended after ten minutes,
 # and its exit status says nothing: the log and the image decide.
@@ -93,24 +111,47 @@ $(IR_RANKING): $(IR_DEF) $(IR_POWER) flow/ir_rank.py flow/ir_rank.tcl flow/bumps
 	  --power $(IR_POWER) --out $(IR_REPORTS)/ir_rank --jobs $(JOBS)
 	cat $(IR_REPORTS)/ir_rank/alignments.txt
 
-ir-alignments: $(IR_RANKING)
-	@rm -rf $(IR_BUMPS)/vxu-[1-9]* $(IR_BUMPS)/vxu-0-[1-9]*; mkdir -p $(IR_BUMPS); jobs=; \
-	alignments=$$(tr ' ' , < $(IR_REPORTS)/ir_rank/alignments.txt); \
-	test -n "$$alignments" || { echo "ir-alignments: no alignment in $(IR_RANKING)"; exit 1; }; \
+# the sign-off command's power and IR checks at each alignment of a file, each run in a folder of
+# its own: $(1) alignments file, $(2) folder of the bump files and logs, $(3) prefix of the run folders
+define alignment_runs
+	@rm -rf $(2)/vxu-[1-9]* $(2)/vxu-0-[1-9]* $(2)/vxu-0.[0-9]*; mkdir -p $(2); jobs=; \
+	alignments=$$(tr ' ' , < $(1)); \
+	test -n "$$alignments" || { echo "$@: no alignment in $(1)"; exit 1; }; \
 	for alignment in $$alignments; do \
 	  set -- $$(echo $$alignment | tr , ' '); \
-	  python3 flow/bumps.py --shift $$1 $$2 $(IR_DEF) $(IR_BUMPS)/vxu-$$1-$$2.power.toml || exit 1; \
-	  $(SIGNOFF) run signoff/$(NAME)-bumps.toml -D bumps=$(IR_BUMPS)/vxu-$$1-$$2.power.toml -D layout=$(B)/$(IR_STAGE) \
-	    --only power,ir -v --out $(IR_RUNS)-$$1-$$2 -j 4 > $(IR_BUMPS)/vxu-$$1-$$2.log 2>&1 & \
+	  python3 flow/bumps.py --shift $$1 $$2 $(IR_DEF) $(2)/vxu-$$1-$$2.power.toml || exit 1; \
+	  $(SIGNOFF) run signoff/$(NAME)-bumps.toml -D bumps=$(2)/vxu-$$1-$$2.power.toml -D layout=$(B)/$(IR_STAGE) \
+	    --only power,ir -v --out $(3)-$$1-$$2 -j 4 > $(2)/vxu-$$1-$$2.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for alignment in $$alignments; do \
 	  set -- $$(echo $$alignment | tr , ' '); \
-	  echo "bumps moved by $$1 um in x and $$2 um in y:"; grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' $(IR_BUMPS)/vxu-$$1-$$2.log \
-	    || { tail -5 $(IR_BUMPS)/vxu-$$1-$$2.log; status=1; }; \
+	  echo "bumps moved by $$1 um in x and $$2 um in y:"; grep -E '^[A-Z]+ +(power|ir) |drop/|^SIGNOFF' $(2)/vxu-$$1-$$2.log \
+	    || { tail -5 $(2)/vxu-$$1-$$2.log; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+ir-alignments: $(IR_RANKING)
+	$(call alignment_runs,$(IR_REPORTS)/ir_rank/alignments.txt,$(IR_BUMPS),$(IR_RUNS))
+
+# The finer ranking: 1 um steps in x and y within 5 um of each of the three worst alignments of the
+# 10 um ranking, for the passage of a pad over a single strap between two steps; the sign-off
+# command's checks then run at the worst shift found, and at each rail's worst if that differs.
+IR_FINE := $(IR_REPORTS)/ir_fine/ranking.tsv
+.PHONY: ir-fine ir-fine-trial
+ir-fine: $(IR_FINE)
+	$(call alignment_runs,$(IR_REPORTS)/ir_fine/alignments.txt,$(IR_BUMPS)/fine,$(IR_RUNS)-fine)
+
+ir-fine-trial:
+	$(MAKE) --no-print-directory IR_TRIAL=1 ir-fine
+
+$(IR_FINE): $(IR_RANKING) flow/ir_rank.py flow/ir_rank.tcl flow/bumps.py
+	rm -rf $(IR_REPORTS)/ir_fine
+	python3 flow/ir_rank.py --solver "$(IR_SOLVER)" --def $(IR_DEF) --power $(IR_POWER) \
+	  --out $(IR_REPORTS)/ir_fine --jobs $(JOBS) --around $(IR_RANKING) --count 3 --radius 5 --fine-step 1
+	cat $(IR_REPORTS)/ir_fine/alignments.txt
 
 # setup endpoints under GRADE_PATHS_LIMIT ps by class, at the grade's clock, on a layout and the
 # sign-off command's extraction of it; the 1.1 GHz grade's baseline is the 1.0 GHz layout timed so:
