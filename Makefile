@@ -93,9 +93,9 @@ include checks/checks.mk
 # sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's synthesis,
 # placement and early sign-off, and its released base built again, matched to its digests and
 # changed by its patch (base-check, patch-check and the metal-only stage; the sign-off runs of the
-# changed layout are not part of it); the four-thread derivative's bench, synthesis, placement,
-# floorplan check and early sign-off; and the same for the shorter-outline derivative, whose pins
-# are then compared with the block's placed layout.
+# changed layout are not part of it); the four-thread derivative's bench, review bench, synthesis,
+# placement, floorplan check and early sign-off; and the same for the shorter-outline derivative,
+# whose pins are then compared with the block's placed layout.
 CI_GROUPS := ci-block ci-1g1 ci-t4 ci-c
 .PHONY: ci $(CI_GROUPS)
 ci:
@@ -120,10 +120,10 @@ ci-block:
 
 ci-1g1: early-1g1 metal-1g1
 
-ci-t4: bench-t4 early-t4
+ci-t4: bench-t4 early-t4 review-t4
 
 ci-c:
-	$(MAKE) --no-print-directory JOBS=4 bench-c early-c
+	$(MAKE) --no-print-directory JOBS=4 bench-c early-c review-c
 
 .PHONY: spares-placed metal-1g1
 spares-placed:
@@ -145,6 +145,14 @@ bench-t4:
 early-t4:
 	$(MAKE) --no-print-directory VARIANT=t4 early check-floorplan
 
+# the clearing snapshot's review bench and its self-test on each derivative
+.PHONY: review-t4 review-c
+review-t4:
+	$(MAKE) --no-print-directory VARIANT=t4 review-clear review-clear-selftest
+
+review-c:
+	$(MAKE) --no-print-directory VARIANT=c review-clear review-clear-selftest
+
 # the shorter-outline derivative: its twelve bench runs, and synthesis, placement, the floorplan
 # check with its self-test and the early sign-off of its placed layout
 .PHONY: bench-c early-c
@@ -162,7 +170,8 @@ bench:
 
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
 # the read-port report, the views' check with its self-test, the power and IR checks at the
-# worst bump alignments of the 10 um ranking and of the finer ranking around them, the hold-cell count, the power breakdown and the spare cells, on the final layout.
+# worst bump alignments of the 10 um ranking and of the finer ranking around them, the hold-cell
+# count, the power breakdown and the spare cells, and a derivative's digests, on the final layout.
 # All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt \
   RESET_X_NETLIST=$(B)/final/vxu.v CELL_MIX_INPUT=$(B)/final/vxu.def MACRO_POWER_DEF=$(B)/final/vxu.def \
@@ -181,6 +190,7 @@ signoff: layout
 	$(MAKE) --no-print-directory breakdown || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory spares-selftest || status=1; \
+	$(if $(VARIANT),$(MAKE) --no-print-directory digest-check || status=1;) \
 	exit $$status
 
 clean:

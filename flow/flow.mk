@@ -139,6 +139,17 @@ else
 include flow/metal.mk
 endif
 
+# A derivative's release is its own layout: the final DEF and GDS built again must be the bytes
+# whose digests runs/base.csv records for its configuration.
+.PHONY: digest-check
+digest-check: $(B)/final/vxu.gds
+	@def=$$(sha256sum < $(B)/final/vxu.def | cut -d' ' -f1); gds=$$(sha256sum < $(B)/final/vxu.gds | cut -d' ' -f1); \
+	row=$$(grep "^$(NAME)," runs/base.csv); \
+	if [ -z "$$row" ] || [ $$(echo "$$row" | wc -l) -ne 1 ]; then echo "digest-check: FAIL, runs/base.csv holds no single row of $(NAME)"; exit 1; fi; \
+	if [ "$$(echo $$row | cut -d, -f4,5)" != "$$def,$$gds" ]; then \
+	  echo "digest-check: FAIL, $(NAME)'s layout is not release $$(echo $$row | cut -d, -f2)'s: DEF $$def, GDS $$gds"; exit 1; fi; \
+	echo "digest-check: $(NAME) is release $$(echo $$row | cut -d, -f2)'s layout ($$(echo $$row | cut -d, -f3)): DEF $$def, GDS $$gds"
+
 # supply sources under the bumps, from the final DEF
 signoff/$(NAME).power.toml: $(B)/final/vxu.def flow/bumps.py
 	python3 flow/bumps.py $(B)/final/vxu.def $@
