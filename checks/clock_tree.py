@@ -79,7 +79,8 @@ def main():
     figures = ""
     if worst_insertion and worst_skew:
         figures = (f"worst insertion {worst_insertion[0]:.1f} ps at {worst_insertion[1]} (limit {INSERTION_PS:.0f}), "
-                   f"worst skew {worst_skew[0]:.1f} ps at {worst_skew[1]} (limit {SKEW_PS:.0f})")
+                   f"worst skew {worst_skew[0]:.1f} ps at {worst_skew[1]} (limit {SKEW_PS:.0f}"
+                   + (f", {tighter[0]:.0f} at SS)" if tighter else ")"))
     if unmatched_at:
         figures = ", ".join(part for part in (figures, f"SPEF not matching the layout at {' '.join(unmatched_at)}") if part)
     if unreached_at:
