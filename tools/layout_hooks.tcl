@@ -36,3 +36,16 @@ proc hold_repair_options {} {
 proc time_tied_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# Setup repair with a margin sizes every cell together, on paths that met as well, unless it is cut
+# to the steps that change a few cells at a time.
+proc setup_repair_options {setup_margin few_cells} {
+  set options {}
+  if {$setup_margin > 0} {
+    lappend options -setup_margin $setup_margin
+  }
+  if {$few_cells} {
+    lappend options -few_cells
+  }
+  return $options
+}
