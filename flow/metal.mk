@@ -21,6 +21,7 @@ $(BASE_SRC)/Makefile: eco/base.txt
 	test -f $@
 
 $(BASE_B)/final/vxu.gds $(BASE_B)/final/vxu.def $(BASE_B)/final/vxu.odb $(BASE_B)/final/vxu.v &: $(BASE_SRC)/Makefile
+	mkdir -p $(B)
 	$(MAKE) -C $(BASE_SRC) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) final > $(B)/base.log 2>&1 \
 	  || { tail -30 $(B)/base.log; exit 1; }
 
