@@ -230,7 +230,7 @@ report_clock_skew
 
 # repair: setup at the slow corner, hold at the fast one
 repair_design
-repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
+repair_timing -setup {*}[setup_repair_options $setup_margin $setup_repair_few_cells]
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 global_connect

@@ -32,7 +32,7 @@ if {$overflow > 0 && !$within_tracks} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
+repair_timing -setup {*}[setup_repair_options $setup_margin $setup_repair_few_cells]
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental

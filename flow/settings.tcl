@@ -115,6 +115,15 @@ set mesh_width 1.5
 set mesh_spacing 1.0
 set mesh_pitch 5.0
 set mesh_offset 1.0
+# The sign-off command feeds each bump at one point of each M9 strap under its pad, so a bump that
+# falls between two M8 straps of its rail reaches the mesh along M9 alone. In the shorter core that
+# took the drop at copy C from 1.44% to 2.16% as the bumps moved 1 um (layout-c-3). Its M8 straps
+# are half as wide at half the pitch, the same metal, so that no bump lies more than 0.9 um from one.
+if {$::config_name eq "vxu_c"} {
+  set mesh_width 0.75
+  set mesh_spacing 0.5
+  set mesh_pitch 2.5
+}
 set m9_width 1.5
 set m9_spacing 1.0
 set m9_pitch 5.0
@@ -184,6 +193,13 @@ set trunk_stages 3
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set sram_clock_advance 15
+# The shorter core clocks its macros with the registers' mean. Its read paths keep over 450 ps and
+# its write paths over 190 ps of setup at SS, so neither needs the advance; one buffer up would put
+# a macro 40 ps ahead, and a buffer of its own for each SRAM gate cost clock power without taking
+# hold cells off the SRAM inputs (layout-c-3, layout-c-4).
+if {$::config_name eq "vxu_c"} {
+  set sram_clock_advance 0
+}
 set sram_clock_window 10
 set sram_clock_lifts 3
 set port_clock_ports {[il][so][sa]*_*}
@@ -195,9 +211,14 @@ set hold_margin 5
 # Repair after the tree and on global routes aims at the configuration's setup goal where it has one
 # that the flow's own estimate could miss: the shorter outline's crossbar rows are fuller, and at 333
 # rows a repair to zero left +35.4 ps on global routes where it had +67.1 after the tree.
+# With the margin, a repair that sizes every cell together upsized 5,239 cells after the tree, most
+# of them on paths that met it, for 0.12 mW in the workload (layout-c-3, layout-c-5), so the shorter
+# outline's repair changes the cells of late paths alone.
 set setup_margin 0
+set setup_repair_few_cells 0
 if {$::config_name eq "vxu_c"} {
   set setup_margin 50
+  set setup_repair_few_cells 1
 }
 set max_slvt_pct 32
 set cts_scan_chain_file $::build/cts/scan_chains.txt
