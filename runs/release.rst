@@ -389,3 +389,64 @@ layout                                      its own, DEF 3e597759...,    release
 Both two-thread grades repeated their release 1.4.1 figures exactly, and their equivalence checks passed against the synthesis of the shared RTL at ``THREADS`` 2, so the two-thread function is that of release 1.4.1.
 The three builds ran in about 75 minutes on a machine shared with a CI run and the trial clone, and release-8 in about 30.
 release-8 gives the derivative its sign-off at commit 82e7ff6; the 1.1 GHz grade stays signed off and the 1.0 GHz grade stays open on its power goal alone.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the shorter-outline derivative ``vxu_c`` beside the four-thread derivative and both grades of the two-thread block, from one RTL and one flow.
+Its closing runs started from one clean clone of f62a693, with build/ linked to an empty folder, the shared lock beside the clone and an empty environment apart from PATH: signoff-26 (``make VARIANT=c signoff SIGNOFF_ARGS=--record``) and signoff-27 (``make VARIANT=t4 signoff SIGNOFF_ARGS=--record``) first, then signoff-28 (``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``) and signoff-29 (``make signoff SIGNOFF_ARGS=--record``) beside them, each with ``JOBS=6``, and release-9 (``signoff run signoff/vxu_c.toml --release -j 6`` with a folder of its own) on the same clone once signoff-26's sign-off command had written its record.
+Every whole sign-off now ends with the finer IR ranking and the sign-off command's checks at its worst shift (``make ir-fine``), and a derivative's with ``make digest-check``.
+
+::
+
+  signoff-26  SIGNOFF PASS vxu_c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+              record
+              figures: setup_slack_ns 0.11142, hold_slack_ns 0.005393, power_mw 48.336,
+              cell_area_um2 4844.8, die_area_um2 14772, synth_cells 31961
+              PASS  mutants  30 of 30, control 16 of 20 (survivors 92, 100, 103, 107)
+              own checks: PASS, 7 checks (clock_tree: 274.7 ps, 41.2 ps at SS, held to 65)
+              digest-check: DEF 1e57f483..., GDS 0e012a34... (runs/base.csv)
+  signoff-27  SIGNOFF PASS vxu_t4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+              record
+              figures: setup_slack_ns 0.14369, hold_slack_ns 0.006875, power_mw 48.305 (as signoff-21)
+              digest-check: DEF 3e597759..., GDS 99ea3e75... (release 1.5's)
+  signoff-28  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              base-check: vxu_1g1 base is release 1.4 (edcaf9c...): DEF 63412bad..., GDS 9491e8fe...
+              PASS  frozen 7 of 7; power_mw 53.038, setup_slack_ns 0.075165 (release 1.4.1's)
+  signoff-29  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: antenna,
+              rebuilt, levels, faults, record
+                fail power_mw: 48.388 (at most 45) [open: ...]
+              base-check: vxu base is release 1.4 (edcaf9c...): DEF 384e2a4e..., GDS 70abda05...
+              PASS  frozen 7 of 7
+  release-9   SIGNOFF PASS vxu_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+              (report.json: verdict PASS, release true, nothing not run; lock 3 of 3; record 19 of 19)
+
+``vxu_c``'s final DEF and GDS in the clone are the bytes of runs/base.csv, which the working checkout's signoff-25 had built from b1c1ea2, and ``vxu_t4``'s are release 1.5's; both grades rebuilt release 1.4's base from edcaf9c, matched its digests and the committed patches, and repeated release 1.4.1's figures.
+The record runs wrote ``vxu_c``'s 17 figures to runs/signoff.csv and left every other configuration's figures as they were.
+``flow/lef_compare.py --shorter`` on the clone's hand-off LEFs of signoff-26 and signoff-29 passes: 145 south, 145 north, 144 west and 2 supply pins, and the 11 west buses in the block's order.
+
+==========================================  ===================  ===================  ===================  ===================
+figure                                      ``vxu_c``            ``vxu_t4``           ``vxu_1g1``          ``vxu``
+                                            (signoff-26)         (signoff-27)         (signoff-28)         (signoff-29)
+==========================================  ===================  ===================  ===================  ===================
+verdict                                     PASS; release-9      PASS                 PASS                 OPEN, power goal
+                                            PASS                                                           alone
+layout                                      its own (runs/       release 1.5's        release 1.4.1's      release 1.4.1's
+                                            base.csv)
+setup at SS, hold at FF                     +111.4 ps, +5.4 ps   +143.7 ps, +6.9 ps   +75.2 ps, +4.9 ps    +97.9 ps, +6.9 ps
+power in the workload                       48.34 mW             48.31 mW             53.04 mW             48.39 mW
+cell area                                   4,844.8 um2          4,868.0 um2          4,859.4 um2          4,852.5 um2
+die area                                    14,772 um2           17,379 um2           17,379 um2           17,379 um2
+mutants caught, control                     16 of 20             15 of 20             16 of 20             16 of 20
+IR drop VDD / VSS, signed off               1.13% / 1.17%        0.84% / 1.03%        0.96% / 1.33%        0.88% / 1.22%
+IR, 10 um ranking's worst (sign-off         VDD 1.80%            VSS 1.93%            VSS **2.22%**        VSS **2.03%**
+command)                                    (21.02, 31.9)        (1.02, 30)           (1.02, 30)           (1.02, 30)
+IR, 1 um ranking's worst (sign-off          VDD 1.91%            VSS **2.10%**        VSS **2.37%**        VSS **2.17%**
+command)                                    (24.02, 31.9)        (1.02, 29.1)         (1.02, 34)           (1.02, 34)
+==========================================  ===================  ===================  ===================  ===================
+
+The mutation check of both two-thread grades catches 16 of 20 control mutants on the shared body at ``THREADS`` 2, where release 1.4.1's runs on the two-thread RTL of that release (signoff-19, signoff-20) caught 15; release 1.5's runs did not record the count.
+
+The closing runs were repeated on a replaced machine from one clean clone of 96bc59c (release 1.6's flow and design files, with the tools' notes added), with build/ linked to an empty folder, the lock beside the clone and an empty environment apart from PATH: signoff-30 to signoff-33 (``make VARIANT=c``, ``VARIANT=t4``, ``GRADE=1g1`` and plain ``make signoff SIGNOFF_ARGS=--record``), all four side by side with ``JOBS=4``, in about 95 minutes, then release-10 (``signoff run signoff/vxu_c.toml --release -j 6``, a folder of its own).
+Each gave the verdict, the figures, the digests and the IR table of its run above: SIGNOFF PASS for ``vxu_c``, ``vxu_t4`` and ``vxu_1g1``, OPEN on the power goal alone for ``vxu``, release-10 SIGNOFF PASS with release true (29 passed, record 19 of 19), and the same ``make`` exits (0 for ``vxu_c``; non-zero for the other three on the finer IR steps alone).
+The four record runs left runs/signoff.csv byte for byte as signoff-26 to signoff-29 had written it, and the nine ``errors`` logs of signoff-30 hold the same nine INJECT lines.

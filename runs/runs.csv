@@ -108,3 +108,23 @@ groute-c-4,2026-12-22,f523802 in effect (runs/height-c.rst),global route,105.8,0
 layout-c-2,2026-12-22,f523802 in effect (runs/height-c.rst),route,111.9,0.0,10.1,,0,4874.1,37190,"trial layout of place-c-20 to GDS: 0 router violations, 0 antenna faults, hold +2.8 ps routed and +10.1 ps after the ECO stage (227 cells), 431 hold cells, 44.2 ps skew at SS after routing"
 ir-c-2,2026-12-22,dae4aaa in effect (runs/height-c.rst),power and IR,,,,,,,,"make VARIANT=c ir-trial on layout-c-2 with the ranking's edge shifts: 48.58 mW (goal 48.6); drop VDD/VSS 1.11/1.35% signed-off alignment, 1.02/1.95% bumps moved (1.02, 0), 0.80/1.89% (1.02, 30), 1.83/1.44% (21.02, 11.9); condition (c) met"
 early-c-2,2026-12-22,f523802 in effect,early sign-off,,,,,,,,"signoff run signoff/vxu_c.toml --early on place-c-20 (make VARIANT=c early): lock, placement, constrained, exceptions and sdc pass, SIGNOFF PARTIAL as every early run"
+layout-c-3,2026-12-22,6cbb84d's flow files (working checkout),layout,111.9,0.0,10.1,8,0,4874.1,37190,"make VARIANT=c layout at four threads, byte for byte layout-c-2: repair after the tree resized 7,239 cells (5,239 up) with +60.6 ps before it; 431 hold cells (53 at SRAM inputs); SRAM clock pins 250.0 to 260.7 ps among the registers; 48.58 mW"
+layout-c-4,2026-12-22,layout-c-3 with an uncommitted patch of flow/cts.tcl (worktree),layout,121.8,0.0,9.8,8,0,4877.1,37189,"trial: each SRAM gate whose lift overshot takes a clock buffer of its own on the branch above, of the size nearest the target; 6 of 18 pins took one (15 ps ahead), 11 stayed; 420 hold cells, 52 at SRAM inputs; 48.60 mW; not kept"
+layout-c-5,2026-12-22,layout-c-3 with setup repair of late paths alone (worktree),layout,83.0,0.0,10.1,8,0,4853.4,37598,"setup repair after the tree and on global routes cut to the steps that change a few cells: 3 cells resized after the tree (+60.6 to +65.0 ps), +27.8 ps after hold repair; 476 hold cells (74 at SRAM inputs); 48.46 mW, 0.12 mW below layout-c-3"
+layout-c-6,2026-12-22,layout-c-5 with the macros clocked with the registers' mean (worktree),layout,91.1,0.0,10.1,8,0,4855.7,37622,"sram_clock_advance 0 for vxu_c: no SRAM gate lifted, pins 255.6 to 260.1 ps routed; 491 hold cells (90 at SRAM inputs); 48.47 mW"
+layout-c-7,2026-12-22,b1c1ea2,layout,84.6,0.0,10.0,10,0,4837.2,37595,"layout-c-6 with M8 straps 0.75 um every 2.5 um for each rail: placement changed (10 gcells, 1 in the crossbar's rows), +33.1 ps after the tree, +89.5 ps routed; 391 hold cells (51 at SRAM inputs); 48.34 mW; the released layout (runs/base.csv)"
+ir-c-3,2026-12-22,b1c1ea2 (worktree),power and IR,,,,,,,,"make VARIANT=c ir-fine-trial on layout-c-7: 10 um ranking worst VDD 1.80% (21.02, 31.9); 1 um ranking worst VDD 1.90% (24.02, 31.9), VSS 1.83% (1.02, 15.9); sign-off command there VDD 1.9053%, VSS 1.8279%; all within 2%"
+signoff-24,2026-12-22,b48c502 with 6cbb84d's flow files and the finer ranking (working checkout),sign-off,120.8,0.0,6.1,,0,4883.8,37357,"make VARIANT=c signoff JOBS=8 on layout-c-3: SIGNOFF FAIL on the record check alone (no row for vxu_c yet), 28 checks pass, goals among them (48.579 mW); own checks, views' check, hold cells (431), spares pass; 1 um ranking VSS 2.16% at (1.02, 34), sign-off command 2.1509%: fails"
+signoff-25,2026-12-22,b1c1ea2 (working checkout),sign-off,111.4,0.0,5.4,,0,4844.8,37595,"make VARIANT=c signoff JOBS=8 on layout-c-7: SIGNOFF FAIL on the record check alone (no row yet), 28 checks pass, goals among them (48.336 mW, 4,844.8 um2, 14,772 um2); own checks (clock tree 274.7 ps, 41.2 ps at SS) and views' check pass; stopped during the IR alignments, which ir-c-3 and the release runs cover"
+place-c-26,2026-12-22,b1c1ea2 (working checkout),placement,67.8,0.0,,24,,,,"332 rows with the released layout's M8 straps, seed 2: 24 gcells (4 in the crossbar's rows, 7 at column A's south end, 13 elsewhere), over the plan's bar of 17; not a release layout"
+place-c-27,2026-12-22,b1c1ea2 (working checkout),placement,116.1,0.0,,7,,,,"332 rows with the released layout's M8 straps, seed 3: 7 gcells (1 in the crossbar's rows, 2 at column A's south end)"
+signoff-26,2026-12-22,f62a693 (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,37595,"closing run of release 1.6 for vxu_c, make VARIANT=c signoff SIGNOFF_ARGS=--record: SIGNOFF PASS vxu_c, 28 checks pass, record written; 48.336 mW, 14,772 um2; own checks (7), views' check (18 groups, 4 damaged views refused), read ports, hold cells (391), spares (18.8 um), breakdown pass; IR 10 um worst VDD 1.8021% (21.02, 31.9), 1 um worst VDD 1.9053% (24.02, 31.9); digest-check passes (runs/base.csv)"
+signoff-27,2026-12-22,f62a693 (clean clone),sign-off,143.7,0.0,6.9,,0,4868.0,37613,"release 1.6's run of vxu_t4 on its rebuilt release 1.5 layout, make VARIANT=t4 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks pass, figures as signoff-21; digest-check and own checks pass; IR 10 um worst VSS 1.9309% (1.02, 30); 1 um worst VSS 2.102% (1.02, 29.1) fails the 2% check, so make exits 1 (listed open)"
+signoff-28,2026-12-22,f62a693 (clean clone),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"release 1.6's run of the 1.1 GHz grade on its rebuilt release 1.4.1 layout, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks pass, base-check and frozen (7/7) among them; 53.038 mW; IR 10 um VSS 2.2199% (1.02, 30) and 2.0944% (1.02, 0), 1 um VSS 2.369% (1.02, 34) fail the 2% check, so make exits 1 (listed open)"
+signoff-29,2026-12-22,f62a693 (clean clone),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"release 1.6's run of the 1.0 GHz grade on its rebuilt release 1.4.1 layout, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.388 mW against 45.0); base-check and frozen pass; IR 10 um VSS 2.0307% (1.02, 30), 1 um VSS 2.1673% (1.02, 34) fail the 2% check, so make exits 1 (listed open)"
+release-9,2026-12-22,f62a693 (clean clone),release,111.4,0.0,5.4,,0,4844.8,37595,"signoff run signoff/vxu_c.toml --release -j 6 on signoff-26's layout: SIGNOFF PASS with release true, 29 checks pass, nothing not run, lock (3/3) and record (19/19) among them; release 1.6 signed off for vxu_c"
+signoff-30,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,111.4,0.0,5.4,,0,4844.8,37595,"repeat of signoff-26, make VARIANT=c signoff JOBS=4 SIGNOFF_ARGS=--record beside signoff-31 to -33: SIGNOFF PASS vxu_c, 28 checks pass, figures, digests (digest-check), own checks, views' check, read ports and IR (10 um 1.8021%, 1 um 1.9053% VDD) as signoff-26; make exit 0"
+signoff-31,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,143.7,0.0,6.9,,0,4868.0,37613,"repeat of signoff-27, make VARIANT=t4 signoff JOBS=4 SIGNOFF_ARGS=--record: SIGNOFF PASS, figures and digests as signoff-21; 1 um ranking VSS 2.102% (1.02, 29.1) fails the 2% check, make exits non-zero (listed open)"
+signoff-32,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"repeat of signoff-28, make GRADE=1g1 signoff JOBS=4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks; base digests matched; IR VSS 2.2199% (1.02, 30), 2.0944% (1.02, 0), 2.369% (1.02, 34) fail the 2% check (listed open)"
+signoff-33,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"repeat of signoff-29, make signoff JOBS=4 SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.388 mW); base digests matched; IR VSS 2.0307% (1.02, 30), 2.1673% (1.02, 34) fail the 2% check (listed open)"
+release-10,2026-12-22,96bc59c (clean clone; replaced machine),release,111.4,0.0,5.4,,0,4844.8,37595,"repeat of release-9 on signoff-30's layout, signoff run signoff/vxu_c.toml --release -j 6: SIGNOFF PASS with release true, 29 checks pass, record 19 of 19"

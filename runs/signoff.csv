@@ -33,6 +33,23 @@ vxu_1g1,setup_slack_ns,0.075165
 vxu_1g1,synth_cells,32002
 vxu_1g1,timed_endpoints,24784
 vxu_1g1,wire_length_um,373881
+vxu_c,bench_cycles,3848
+vxu_c,bench_ops_per_1000_cycles,1000
+vxu_c,bench_steady_end_ns,1560
+vxu_c,bench_steady_start_ns,560
+vxu_c,cell_area_um2,4844.76
+vxu_c,core_area_um2,14231.2
+vxu_c,die_area_um2,14772.5
+vxu_c,excepted_endpoints,2146
+vxu_c,exceptions,10
+vxu_c,hold_slack_ns,0.005393
+vxu_c,max_delays_ns,11
+vxu_c,period_ns,1
+vxu_c,power_mw,48.3364
+vxu_c,setup_slack_ns,0.111423
+vxu_c,synth_cells,31961
+vxu_c,timed_endpoints,24816
+vxu_c,wire_length_um,358857
 vxu_t4,bench_cycles,3888
 vxu_t4,bench_ops_per_1000_cycles,1000
 vxu_t4,bench_steady_end_ns,1560
