@@ -315,7 +315,7 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
    * - **E2** A power goal of the block's own 48.4 mW would be met or missed by layout noise.
      - serious
      - The goal is 48.6 mW, the block's figure with the spread of its own layouts (48.22 to 48.39 mW). The margin stays narrow, and closure must keep it.
-     - ``signoff/vxu_c.toml``; 48.47 and 48.58 mW in the trial layouts (ir-c-1, ir-c-2), 0.02 mW under the goal in the chosen one
+     - ``signoff/vxu_c.toml``; 48.47 and 48.58 mW in the trial layouts (ir-c-1, ir-c-2); 48.34 mW in the released layout, 0.26 mW under the goal, after the repair of late paths alone (E14; signoff-25, release-9)
    * - **E3** Rows were counted in the die, where the flow counts them in the core.
      - serious
      - The range is 332 to 352 core rows (a die of 91.8 to 97.2 um); the flow sets core rows, and the floorplan check holds the chosen 332 rows and the block's margins. The locked limits' comment still speaks of "360 rows of height"; the goal's value, 15,650 um2, is the right one.
@@ -326,12 +326,12 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
      - place-c-1 to place-c-22 in runs/height-c.rst (332 rows: 8, 8 and 1 over the core, at most 3 in the crossbar's rows)
    * - **E5** The bump ranking's 10 um steps missed the worst alignments: with both bump grids moved 1 um east, the east column of VSS bumps leaves the die and copy C's lowest macro dropped 2.11% at 333 rows (the block 1.91% and ``vxu_t4`` 1.76% at the same alignment).
      - serious
-     - The ranking also takes every shift just after a bump column or row has left the die over its east or north edge. Column C's macros take denser M6 and M7 straps joined to M8, which took that drop to 1.94% on the trial layout's power before the layout was rebuilt. Pads that move across a strap within the 5 um pitch are not ranked separately.
-     - ir-c-2: at 332 rows VSS 1.95% at the worst alignment (bumps moved 1.02 um in x), VSS 1.89% and VDD 1.83% at the next two, in the sign-off command's checks
+     - The ranking also takes every shift just after a bump column or row has left the die over its east or north edge. Column C's macros take denser M6 and M7 straps joined to M8, which took that drop to 1.94% on the trial layout's power before the layout was rebuilt. Pads that move across a strap within the 10 um step are ranked by the finer ranking (E13).
+     - ir-c-2: at 332 rows VSS 1.95% at the worst alignment (bumps moved 1.02 um in x), VSS 1.89% and VDD 1.83% at the next two, in the sign-off command's checks; the released layout in runs/closure-c.rst
    * - **E6** Nothing held the chosen outline: the die-area goal admits 352 rows, and the floorplan check took its rows from make's ROWS, so a 348-row placement passed it.
      - serious
-     - The floorplan check holds ``vxu_c`` to its chosen 332 rows whatever ROWS says, and refuses the 348-row placement ("core 158.76 x 93.96 um in 348 rows, the block's width and the chosen 332 rows"). The plan locks the chosen outline as the die-area goal with the closing release; this release's lock still holds 15,650 um2.
-     - ``make VARIANT=c check-floorplan``; the 348-row placement refused
+     - The floorplan check holds ``vxu_c`` to its chosen 332 rows whatever ROWS says, and refuses the 348-row placement ("core 158.76 x 93.96 um in 348 rows, the block's width and the chosen 332 rows"). The lock of the closing part holds the chosen outline as the die-area goal, at most 14,780 um2 (333 rows give 14,816).
+     - ``make VARIANT=c check-floorplan``; the 348-row placement refused; the goal check of signoff-25 (14,772 um2)
    * - **E7** The choice of 333 over 332 rows rested on one placement with a gcell of margin, while single placements a row apart scattered from 1 to 28 gcells, and its records were not yet in the repository.
      - serious
      - Each height is now judged on three seeds of the placer and meets (a) only if all three do. With the denser straps over column C, 332 rows overflow in 8, 8 and 1 gcells and 333 rows in 25, 14 and 8, so 332 rows are chosen. Every placement, global route, trial layout and IR run is in runs/height-c.rst and runs.csv, with the congestion pictures.
@@ -342,8 +342,8 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
      - ``make VARIANT=c check-floorplan``; "Lousada-VXU specification", Shorter-outline derivative
    * - **E9** The trial tree lost the block's SRAM clock advance: 13 of the 18 SRAM clock pins arrived 6 to 12 ps after the registers' mean at 333 rows.
      - minor
-     - In the shorter core one buffer more above an SRAM gate would put its macros about 40 ps early, so the tree leaves the gates where they are; the specification states the arrivals (257.6 to 267.7 ps at SS against registers from 231.4 to 271.8 ps at 332 rows). Setup and hold pass with that tree; a finer advance is left to closure.
-     - groute-c-4 and layout-c-2 clock reports; ``make hold-cells`` (431 hold cells)
+     - Decided from the paths: the read paths keep over 440 ps and the write paths over 140 ps at SS, and an advance of 15 ps (a buffer of its own for six SRAM gates) took no hold cells off the SRAM inputs and drew 0.02 mW more, while one buffer up puts a macro 32 to 43 ps ahead. ``vxu_c`` clocks its macros with the registers' mean, and the specification gives the reason and the arrivals (mean 259.3 ps against 258.7 ps at SS).
+     - layout-c-3, layout-c-4 and signoff-25 in runs/closure-c.rst; ``make VARIANT=c sram-paths``
    * - **E10** The specification said ten rows lie beyond each column's halo; there are six.
      - minor
      - Corrected: the columns stand 2.76 and 2.72 um from the core's edges at 332 rows, six rows beyond each halo.
@@ -356,6 +356,18 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
      - minor
      - No new bench test: the four survivors (92, 100, 103, 107) are the block's, stored check state that no port shows, and each fails the white-box checks when applied by hand. The check-port-2 tag compare stuck at 1 is proved unreachable on ``vxu`` and ``vxu_t4`` by ``make formal``.
      - ``make VARIANT=c function`` (30 of 30, 16 of 20), ``make VARIANT=c check-whitebox``, ``make formal``
+   * - **E13** The 1 um ranking of the closing layout found VSS 2.15% at copy C with the bumps moved 1.02 um in x and 34 um in y, between two 10 um steps: the sign-off command feeds each bump at one point of each M9 strap under its pad, and a bump between two M8 straps of its rail fed the mesh along M9 alone.
+     - serious
+     - ``vxu_c``'s M8 straps are half as wide at half the pitch, the same metal, so that no bump lies more than 0.875 um from one; the M9 straps and pins stay. The finer ranking is part of every whole sign-off run (``make ir-fine``). The released layouts of ``vxu_t4``, ``vxu`` and ``vxu_1g1`` keep the block's M8 and are listed where they exceed 2%.
+     - signoff-24 (2.1509% by the sign-off command); ir-c-3 and the release runs (worst 1.91%); runs/release.rst for the other configurations
+   * - **E14** The repair after the tree, aiming at +50 ps, resized 7,239 cells (5,239 up) although the tree had left +60.6 ps: with a margin the router's repair sizes every cell together.
+     - minor
+     - ``vxu_c``'s repairs after the tree and on global routes change the cells of late paths alone (3 and 11 cells), which saved 0.12 mW in the workload and left +111.4 ps at SS. The goal and the margin stay.
+     - layout-c-3 and layout-c-5 in runs/closure-c.rst; signoff-25
+   * - **E15** ``make VARIANT=t4 review-clear`` ran the review bench on ``vxu``, and any variant but ``c`` fell back to it.
+     - minor
+     - The bench selects ``vxu_t4`` through ``VXU_THREADS`` as the testbench does, and each variant's file list is made from its design file; a design whose bench sets no define for its top stops the run. Release 1.4's RTL has no four-thread top, so on ``vxu_t4`` the self-test reports that case as not applicable and its REVISION expectation was checked by hand on a damaged copy.
+     - ``make VARIANT=t4 review-clear review-clear-selftest`` (73 of 74 checks, ``short_clk_reset`` the listed miss; 10 of 10 cases refused), in CI
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -100,9 +100,8 @@ Every shared pin's function is unchanged, and the core drives bit 1 of the threa
 The shorter-outline derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 adds ``vxu_c`` ("Lousada-VXU specification", Shorter-outline derivative), the two-thread block in an outline of the block's width and 91.8 um of height, for a core that gives each slice less height.
-Its views come with its sign-off, under the cell name ``vxu_c``, and are not yet written.
-What a core can rely on now:
+Release 1.6 adds ``vxu_c`` ("Lousada-VXU specification", Shorter-outline derivative), the two-thread block in an outline of the block's width and 91.8 um of height, for a core that gives each slice less height, signed off at 1.0 GHz with the configuration ``vxu_c``.
+``make VARIANT=c views`` writes its views into build/c/views, under the cell name ``vxu_c`` and with file names that begin with it (``vxu_c.gds``, ``vxu_c.lef``, ``vxu_c.v``, ``vxu_c_ss.lib``, ``vxu_c_ff.lib``, ``vxu_c_ss.spef``, ``vxu_c_ff.spef``, ``vxu_c_func.sdc`` and ``vxu_c_shift.sdc``), each timing view written in a session of its own corner, and ``make VARIANT=c check-views`` compares its timing models with the flat layout as for the block.
 
 ==================  ==================================================================================
 item                ``vxu_c`` against ``vxu``
@@ -113,9 +112,18 @@ north pins          the same x, shapes and layer, on the north edge 16.2 um lowe
 west pins           the same groups, layer and order, their places scaled to the height
                     ("Lousada-VXU interface", Pin positions); ``clk`` and ``rst_n`` unchanged
 supply pins         the M9 straps at the same x and width, over the lower height
-ports, registers    the same, with the same budgets
+ports, registers    the same, with the same budgets in both SDC views
+GDS, netlist        another layout: the nine ``fakeregfile_64x64`` cells in columns 84.16 um tall,
+                    2.76 um above the core's south edge, other cells and wires; M8 straps at half
+                    the block's pitch inside the block
+Liberty, SPEF, SDC  the derivative's own: its clock insertion at SS and FF goes into its SDC views
 REVISION            reads 0x02010600 (variant 2 in bits 31:24)
 ==================  ==================================================================================
+
+``flow/lef_compare.py --shorter`` holds the derivative's hand-off LEF to the block's (release 1.6's views): 145 south, 145 north, 144 west and 2 supply pins compared, and the 11 west buses in the block's order.
+A core that swaps ``vxu`` for ``vxu_c`` keeps every net to the south and north pins where it was, reaches the west pins at their new heights in the same order, and drops the slice's row by 16.2 um.
+It can rely on the same function, registers, port budgets and supply pins, and must take the derivative's own timing views, whose clock insertion differs from the block's, and REVISION's new value.
+The bumps keep their 40 um pitch over the lower die, and the derivative's drop stays within 2% at every alignment that its released layout's rankings take (10 um steps with the edge shifts, and 1 um steps within 5 um of the three worst).
 
 The SRAM macro
 ~~~~~~~~~~~~~~

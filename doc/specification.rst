@@ -732,20 +732,63 @@ On seed 1 the tree has 231.4 to 271.8 ps of insertion and 40.3 ps of skew at SS,
 A trial layout of that placement, routed with no router violation and +111.9 ps on its own extraction (layout-c-2), drew 48.58 mW in the workload by the sign-off command's power check, and its static drop stays within 2% at the signed-off bump alignment (VDD 1.11%, VSS 1.35%) and at the three worst that the ranking finds: VSS 1.95% with the bumps moved 1.02 um in x, VSS 1.89% moved 1.02 um in x and 30 um in y, and VDD 1.83% moved 21.02 um in x and 11.9 um in y (ir-c-2).
 The drop was judged on that trial layout, because the sign-off command's power check extracts routed wires and refuses a placement.
 The core is therefore 332 rows, and the die 160.92 x 91.8 = 14,772 um2, 15.0% below the block.
+The released layout's M8 straps (below) came after that choice and changed every placement: the three seeds then overflow in 10, 24 and 7 gcells, at most 4 in the crossbar's rows (layout-c-7, place-c-26, place-c-27), so seed 2 is over the bar, while the released seed-1 placement routes clean and meets (b) and (c).
 
 Supply, clock and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply mesh is the block's but over column C: the same M5 to M7 straps, M8 and M9 at 5 um for each rail, and the M9 straps as supply pins at the block's x positions.
+The supply mesh is the block's but over column C and on M8: the same M5 to M7 straps, M9 at 1.5 um every 5 um for each rail as the supply pins at the block's x positions, and M8 at 0.75 um every 2.5 um for each rail, half the block's width at half its pitch, the same metal.
 The bumps keep their 40 um pitch at any alignment, and fewer bump rows fall on the shorter die: at the signed-off alignment VDD has rows at 20 and 60 um and VSS at 40 and 80 um, where the block also has VDD at 100 um.
 The worst alignments are those just after a column or row of bumps has left the die, because the macros then draw from bumps farther away, and the ranking takes them besides its 10 um steps.
 With the east column of VSS bumps just off the die, copy C's macros, the easternmost, are fed from bumps 35 um west of them, and a fifth of their drop lay between the rows beside them and their own pins.
 The macros of column C therefore take M6 pairs every 1.5 um and M7 pairs every 1.28 um, joined to M8, over the M5 straps that every macro has.
 
+The sign-off command feeds each bump at one point on each M9 strap under its pad, at the bump's centre, and M9 meets the M8 straps of its rail only where they cross.
+With the block's M8 (1.5 um every 5 um, 3.5 um between two straps of a rail) a bump whose centre falls between two straps feeds the mesh along M9 alone, so the drop rises and falls with a period of 5 um as the bumps move, and in 1 um steps it reached 2.15% at copy C with the bumps moved 1.02 um in x and 34 um in y, where the 10 um ranking had 1.89% at 30 um (signoff-24).
+At half the pitch no bump lies more than 0.875 um from an M8 strap of its rail, and the worst drop at the finer ranking is 1.91% (below).
+
 The clock tree is the block's, from the southwest corner, within 350 ps of insertion and 80 ps of skew, and like the four-thread derivative's it is built against 50 ps and accepted at no more than 65 ps of skew at SS, which leaves 15 ps for a later metal-only change.
-In the shorter core the SRAM clock gates sit so close under the trunk that lifting any of them by one buffer would put its macros 40 ps early, so the tree leaves them where they are: the 18 SRAM clock pins arrive at 257.6 to 267.7 ps at SS, among the registers (231.4 to 271.8 ps), not 15 ps ahead of them as in the block.
-Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, whose cell kinds come in the block's order within a point (OAI22 22.0%, SDFH 15.7%, INV 14.0%, AOI22 8.3%, NAND2 6.0%, BUF 4.9%, NOR2 4.7%), so the kinds and counts are the block's; at 332 rows the grid gives 24 groups of 30, which leave no logic cell of the placement farther than 18.3 um from a spare of each kind (``make VARIANT=c spares``). The scan chains include CLEAR, each REVISION bit has its own tie with one load (the trial layout's netlist), and the released layout's digests go into runs/base.csv.
+Unlike the block, ``vxu_c`` clocks its macros with the registers' mean rather than 15 ps ahead of it.
+Its read paths keep over 440 ps and its write paths over 140 ps of setup at SS, so neither needs the time, and the advance would not take hold cells off the SRAM inputs: 15 ps at SS is about 9 ps at FF, and a trial with a clock buffer of its own for six of the SRAM gates, 15 ps ahead, left 52 of the 53 hold cells there and drew 0.02 mW more, as the block's own advance had left its SRAM inputs' buffers (layout-c-4).
+In the shorter core the SRAM gates sit right under the trunk, and lifting one by a buffer puts its macros 32 to 43 ps ahead, which would spend most of the 65 ps bound.
+The tree therefore only pulls an SRAM gate up when its macro lands more than 10 ps after the registers' mean, and in the released layout none does.
+
+Spares follow the grid rule of "Spare cells and the REVISION register" from ``vxu_c``'s own first layout, whose cell kinds come in the block's order within a point (OAI22 22.0%, SDFH 15.7%, INV 14.0%, AOI22 8.3%, NAND2 6.0%, BUF 4.9%, NOR2 4.7%), so the kinds and counts are the block's, and at 332 rows the grid gives 24 groups of 30.
+The repair after the tree and on global routes aims at the configuration's +50 ps goal and changes the cells of late paths alone, because with the margin the router's repair sized every cell together and upsized 5,239 cells on paths that met it, for 0.12 mW in the workload (layout-c-3, layout-c-5).
 Beyond the limits, the configuration sets goals of at most 48.6 mW in the workload (the block's 1.0 GHz grade drew 48.22 to 48.39 mW in its layouts of releases 1.2 to 1.4.1), at least +50 ps of setup at SS and at most 4,950 um2 of cell area, and ``make hold-cells`` holds the hold cells to 1,054, so that the smaller outline gives away none of the block's margins.
+
+As laid out
+~~~~~~~~~~~
+
+The released layout of ``vxu_c`` is built by ``make VARIANT=c`` at four threads, and its final DEF and GDS have the digests in runs/base.csv.
+Its figures are those of signoff-25 (runs/closure-c.rst), which the release runs on a clean checkout repeat (runs/release.rst).
+
+=============================================  ====================================================
+item                                           as laid out
+=============================================  ====================================================
+setup at SS, hold at FF                        +111.4 ps, +5.4 ps
+power in the workload                          48.34 mW, 36.71 mW of it in the macros (goal 48.6)
+cell area                                      4,844.8 um2 (goal 4,950)
+hold cells                                     391, of which 229 at scan inputs and 51 at SRAM
+                                               inputs (at most 1,054)
+clock tree at SS, registers and SRAMs          233.5 to 274.7 ps, 41.2 ps of skew (held to 65)
+SRAM clock pins at SS                          255.7 to 266.8 ps, mean 259.3 ps against the
+                                               registers' 258.7 ps
+spares                                         720 in 24 groups, no logic cell more than 18.8 um
+                                               from a spare of each kind
+REVISION                                       32 tie cells (28 TIELO, 4 TIEHI), one load each
+CLEAR                                          ``u_apb.snapshot_clear_q``, on scan chain 8
+=============================================  ====================================================
+
+The static drop by the sign-off command's IR check, at the signed-off bump alignment, at the worst alignments of the 10 um ranking and at the worst of the finer ranking (1 um steps within 5 um of the three worst), is:
+
+============================================  =======  =======  ======================================
+bumps moved (um)                              VDD      VSS      run
+============================================  =======  =======  ======================================
+0, 0 (signed off)                             1.13%    1.17%    signoff-25
+24.02, 31.9 (finer ranking, worst)            1.91%    0.90%    ir-c-3
+1.02, 15.9 (finer ranking, worst VSS)         0.99%    1.83%    ir-c-3
+============================================  =======  =======  ======================================
 
 Changes from the first plan
 ---------------------------

@@ -692,6 +692,39 @@ mutant    runs that failed                               first failure (run, tim
                                                          checked flag 1 for entry 0, whose stored checked bit is 0
 ========  =============================================  ===========================================================
 
+Error injection and read ports on the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing run signoff-26 (``make VARIANT=c signoff SIGNOFF_ARGS=--record`` on a clean checkout of f62a693) ran the ``errors`` run on the RTL and eight times at gate level, on the synthesized and on the final netlist of the released layout, each from three random start states and from all ones.
+All nine runs printed the same nine lines as the block's table above, every injected error retried once and the block compared bit-exact with the reference model:
+
+======================  ======  ==========  ============  ==================  =======
+kind                    target  injections  retries seen  counter (ERRORS_n)  compare
+======================  ======  ==========  ============  ==================  =======
+operand, copy A         7       4           4             4 (0)               pass
+operand, copy B         7       4           4             4 (0)               pass
+operand, copy C         7       4           4             4 (0)               pass
+load parity             1       6           6             6 (1)               pass
+parity prediction       2       16          16            16 (2)              pass
+binary residue          3       16          16            16 (3)              pass
+decimal residue         4       16          16            16 (4)              pass
+decimal sign            5       16          16            16 (5)              pass
+retirement parity       6       6           6             6 (6)               pass
+======================  ======  ==========  ============  ==================  =======
+
+The lines are those of ``run.test=errors.log`` in the sign-off command's bench folder and of ``run.test=errors.seed1.log`` to ``run.test=errors.seed3.log`` and ``run.test=errors.ones.log`` in its gatesim folders ``synth`` and ``final``; the INJECT lines of the nine files are identical, in signoff-26 and again in its repeat signoff-30.
+
+``make VARIANT=c read-ports`` times the working file's four read ports on the same layout at SS, on the sign-off command's extraction:
+
+====  ==========  ===========================  ===========================
+port  name        from the entry storage       from the select registers
+====  ==========  ===========================  ===========================
+1     operand A   +480.7 ps                    +207.4 ps
+2     operand B   +467.7 ps                    +203.1 ps
+3     operand C   +573.2 ps                    +303.5 ps
+4     retirement  +439.3 ps                    +166.8 ps
+====  ==========  ===========================  ===========================
+
 Output of the other configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
