@@ -421,12 +421,12 @@ module vxu_tb;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
 
   // release that the bench expects to find in REVISION: variant 0 (vxu) at
-  // release 1.4.1, variant 1 (vxu_t4) at release 1.5, variant 2 (vxu_c) at
+  // release 1.4.2, variant 1 (vxu_t4) at release 1.5.1, variant 2 (vxu_c) at
   // release 1.6
 `ifdef VXU_C
   localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
 `else
-  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0500 : 32'h0001_0401;
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0501 : 32'h0001_0402;
 `endif
 
   // clocks and resets
@@ -446,12 +446,12 @@ module vxu_tb;
   logic [4:0]   issue_dst = 5'd0;
   logic         issue_restart_drive = 1'b0;
   logic         restart_with_retry = 1'b0;
-  wire          issue_restart = issue_restart_drive | (restart_with_retry & (retry_valid === 1'b1));
   wire          issue_ready;
   wire          complete_valid;
   wire thread_t complete_thread;
   wire [3:0]    complete_status;
   wire          retry_valid;
+  wire          issue_restart = issue_restart_drive | (restart_with_retry & (retry_valid === 1'b1));
 
   // load and store
   logic         load_valid = 1'b0;
@@ -560,6 +560,9 @@ module vxu_tb;
   bit        history_writes [16];
   bit        history_add [16];
   int        history_count = 0;
+
+  // planned spacings hold only while no retry has intervened
+  int        exact_retries = 0;
 
   // retry and restart
   int        retry_phase = 0;
@@ -820,9 +823,6 @@ module vxu_tb;
         else report_error($sformatf("%s issued %0d cycles after the previous operation, planned %0d",
                                     prog.describe(index), cycle - last_transfer, op.spacing));
   endtask
-
-  // planned spacings hold only while no retry has intervened
-  int exact_retries = 0;
 
   task automatic record_transfer(int index);
     op_t op;

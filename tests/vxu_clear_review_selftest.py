@@ -4,9 +4,11 @@
 usage: vxu_clear_review_selftest.py [--list FILE_LIST] [--top TOP] OUT_DIR [CASE ...]
 
 The cases are tests/cases/clear_review_*.sed, and release_1.4 runs the release 1.4 RTL.
+A case that damages the top of another configuration does not apply to this one.
 """
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -53,17 +55,27 @@ def run_case(out, name, file_list, rtl_files, defines, expected):
     return refused
 
 
+def other_tops(top):
+    """The top files of the configurations whose top is not TOP."""
+    tops = {json.loads(path.read_text())["top"] for path in Path(".").glob("design*.json")}
+    return {f"{name}.v" for name in tops if name != top}
+
+
 def sed_case(path):
     header = path.read_text().splitlines()
     source = next(line.split(":", 1)[1].strip() for line in header if line.startswith("# file:"))
     expected = next(line.split(":", 1)[1].split() for line in header if line.startswith("# expect:"))
+    return source, expected
+
+
+def damaged_source(path, source):
     original = Path("rtl") / source
     damaged = subprocess.run(["sed", "-f", str(path), str(original)], capture_output=True, text=True,
                              check=True).stdout
     if damaged == original.read_text():
         print(f"{path.stem}: the case leaves {source} as it was")
         return None
-    return {source: damaged}, expected
+    return {source: damaged}
 
 
 def release_1_4_source(name):
@@ -124,16 +136,27 @@ def main():
     out = arguments.out
     chosen = arguments.chosen
     cases = sorted(Path("tests/cases").glob("clear_review_*.sed"))
+    listed = {Path(line).name for line in file_list.read_text().splitlines() if Path(line).parent.name == "rtl"}
+    elsewhere = other_tops(arguments.top)
     results = []
+    not_applied = []
     for path in cases:
         if chosen and path.stem not in chosen:
             continue
-        case = sed_case(path)
-        if case is None:
+        source, expected = sed_case(path)
+        if source not in listed:
+            if source in elsewhere:
+                print(f"{path.stem}: does not apply to {arguments.top}, since it damages {source}, another configuration's top")
+                not_applied.append(path.stem)
+            else:
+                print(f"{path.stem}: {file_list} names no rtl/{source}, so the case cannot damage it")
+                results.append(False)
+            continue
+        files = damaged_source(path, source)
+        if files is None:
             results.append(False)
             continue
-        results.append(run_case(out, path.stem, file_list, case[0], [], case[1]))
-    not_applied = []
+        results.append(run_case(out, path.stem, file_list, files, [], expected))
     if not chosen or "release_1.4" in chosen:
         # every RTL file as released, since the shared body and its parameters came later
         names = [Path(line).name for line in file_list.read_text().splitlines() if Path(line).parent.name == "rtl"]

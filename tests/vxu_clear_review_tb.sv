@@ -32,7 +32,7 @@ module vxu_clear_review_tb;
 `ifdef VXU_C
   localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
 `else
-  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0500 : 32'h0001_0401;
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0501 : 32'h0001_0402;
 `endif
   localparam logic [31:0] REQUEST = 32'h1;
   localparam logic [31:0] CLEARING_REQUEST = 32'h5;
