@@ -58,10 +58,10 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 MACRO := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["macros"][0])')
 THREAD_BITS := $(if $(filter t4,$(VARIANT)),2,1)
-# A metal-only change: the final layout is a released base, built again, with a patch of its spare
-# cells (eco/base.txt names the base).
-# The derivatives have no released base yet and run the whole flow.
-METAL := $(if $(VARIANT),,$(if $(wildcard eco/base.txt),1,))
+# A metal-only change: the final layout is a released layout, built again, with a new supply mesh
+# and a patch of its tie and spare cells (flow/metal.mk; eco/base.txt and eco/base_t4.txt name the
+# releases). The shorter-outline derivative runs the whole flow.
+METAL := $(if $(filter c,$(VARIANT)),,1)
 # the sign-off command's own folder for a whole run of the configuration
 SO := build/signoff/$(NAME)
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
@@ -190,7 +190,8 @@ signoff: layout
 	$(MAKE) --no-print-directory breakdown || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory spares-selftest || status=1; \
-	$(if $(VARIANT),$(MAKE) --no-print-directory digest-check || status=1;) \
+	$(if $(METAL),$(MAKE) --no-print-directory start-check || status=1;) \
+	$(if $(METAL),,$(MAKE) --no-print-directory digest-check || status=1;) \
 	exit $$status
 
 clean:

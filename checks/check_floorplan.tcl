@@ -15,8 +15,18 @@ if {[info exists ::env(floorplan_damage)]} {
   source $::env(floorplan_damage)
 }
 
+# A routed layout is judged on its scan chains alone (floorplan_only=scan), against the chain trace
+# that its last stage wrote.
+if {[info exists ::env(floorplan_chains)]} {
+  set scan_chain_file $::env(floorplan_chains)
+}
+set ::only_group [expr {[info exists ::env(floorplan_only)] ? $::env(floorplan_only) : ""}]
+
 set failures 0
 proc check {group condition message} {
+  if {$::only_group ne "" && $group ne $::only_group} {
+    return
+  }
   if {[uplevel 1 [list expr $condition]]} {
     puts "pass $group: $message"
   } else {
@@ -288,7 +298,7 @@ check layers {[llength $high_pins] == 0} "signal pins on M7 or below: [llength $
 
 # supply layers: M8 and M9 carry only the supply nets, and the supply pins are on M9
 set high_signal 0
-foreach net [$block getNets] {
+foreach net [expr {$::only_group in {"" layers} ? [$block getNets] : {}}] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -388,16 +398,18 @@ proc first_stage {inst domain} {
   expr {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL" && [clock_domain $driver] ne $domain}
 }
 
-# Spare flip-flops stay out of the chains; they are counted apart.
+# A spare flip-flop that a metal-only change put on a chain is traced like any other; the spares
+# that no chain contains are counted apart.
 set scan_cells {}
 set plain_flops {}
-set spare_flops 0
+set spare_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [string match spare_r* [$inst getName]]} {
-    incr spare_flops
-  } elseif {[string match SDFH* $master]} {
+  if {[string match SDFH* $master]} {
     dict set scan_cells [$inst getName] 0
+    if {[string match spare_r* [$inst getName]]} {
+      lappend spare_cells [$inst getName]
+    }
   } elseif {[string match DFF* $master]} {
     lappend plain_flops [$inst getName]
   }
@@ -446,8 +458,16 @@ for {set index 0} {$index < $clk_chains + $apb_chains} {incr index} {
   check scan {[dict exists $recorded $index] && [dict get $recorded $index] eq [list $length $inverters]} \
     "$label has $length cells and $inverters inversions as recorded ([expr {[dict exists $recorded $index] ? [dict get $recorded $index] : {none}}])"
 }
+set spare_flops 0
+foreach name $spare_cells {
+  if {![dict get $scan_cells $name]} {
+    incr spare_flops
+    dict unset scan_cells $name
+  }
+}
+set chained_spares [expr {[llength $spare_cells] - $spare_flops}]
 set left [llength [lsearch -all [dict values $scan_cells] 0]]
-check scan {$left == 0} "every scan flip-flop but the $spare_flops spares is on a chain ($left are not)"
+check scan {$left == 0} "every scan flip-flop but the $spare_flops spares outside the chains is on a chain ($left are not; $chained_spares spares on chains)"
 check scan {[dict get $domain_count clk] == $clk_chains && [dict get $domain_count apb_pclk] == $apb_chains} \
   "[dict get $domain_count clk] clk chains and [dict get $domain_count apb_pclk] apb_pclk chains"
 

@@ -50,6 +50,9 @@ check-scan-selftest: $(SCAN_NETLIST)
 	@for case in $(SCAN_CASES); do \
 	  folder=$(OWN_DIR)/selftest/$$(basename $$case .awk); \
 	  rm -rf $$folder; mkdir -p $$folder; \
+	  applies=$$(sed -n 's/^# applies: //p' $$case); \
+	  if [ -n "$$applies" ] && ! grep -q "^  $$applies" $(SCAN_CHAINS); then \
+	    echo "$$case: not applicable, no chain of $(SCAN_CHAINS) holds a cell $$applies*"; continue; fi; \
 	  awk -f $$case $(SCAN_CHAINS) > $$folder/scan_chains.txt; \
 	  if cmp -s $(SCAN_CHAINS) $$folder/scan_chains.txt; then echo "$$case: left the chain trace as it was"; exit 1; fi; \
 	  checks/expect_refusal.sh $$case "^$$(sed -n 's/^# expect: //p' $$case)" $$folder/check.log \

@@ -47,9 +47,11 @@ def prepare(arguments):
         return 1
 
     # structure against the netlist
-    # spare flip-flops stay out of the chains, with their inputs tied, until a change uses them
+    # Spare flip-flops stay out of the chains, with their inputs tied, until a change uses them; a
+    # spare that a chain contains is a scan cell like any other.
     scan_cells = {plain(name) for _, name in INSTANCE.findall(Path(arguments.netlist).read_text())}
-    spare_cells = {name for name in scan_cells if name.startswith("spare_r")}
+    listed = {name for chain in chains for name in chain["cells"]}
+    spare_cells = {name for name in scan_cells if name.startswith("spare_r") and name not in listed}
     scan_cells -= spare_cells
     seen = {}
     for chain in chains:

@@ -7,6 +7,7 @@ set out_dir $::env(eco_out)
 set corners {slow fast}
 set tree_built 1
 source flow/setup.tcl
+source flow/chains.tcl
 file mkdir $out_dir
 
 set block [ord::get_db_block]
@@ -76,6 +77,11 @@ foreach line $lines {
   }
 }
 puts "metal_eco: $created nets created, $moved pins moved, [llength $touched] nets touched"
+set touched_file [open $out_dir/nets_touched.txt w]
+foreach net $touched {
+  puts $touched_file [$net getName]
+}
+close $touched_file
 
 # nothing placed may have changed
 foreach inst [$block getInsts] {
@@ -138,6 +144,26 @@ unset_case_analysis [get_ports scan_en]
 puts [format "metal_eco: setup %.1f ps, hold %.1f ps; through the changed nets setup %.1f ps, hold %.1f ps" \
   $setup $hold $changed_setup $changed_hold]
 
+# Scan steps that the patch made or changed: hold into each scan input on a changed net, with
+# scan_en free, at the fast corner.
+set scan_pins {}
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_pins [get_pins [[$iterm getInst] getName]/SI]
+    }
+  }
+}
+set scan_hold 1e30
+if {[llength $scan_pins] > 0} {
+  report_checks -path_delay min -corner fast -to $scan_pins -group_path_count [llength $scan_pins] -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $out_dir/timing_scan.rpt
+  foreach path [find_timing_paths -path_delay min -corner fast -to $scan_pins -group_path_count [llength $scan_pins] -endpoint_path_count 1] {
+    set scan_hold [expr {min($scan_hold, [get_property $path slack])}]
+  }
+  puts [format "metal_eco: hold into the %d changed scan inputs at the fast corner %.1f ps" [llength $scan_pins] $scan_hold]
+}
+
 check_placement
 check_supply
 check_power_grid -net VDD
@@ -145,6 +171,7 @@ check_power_grid -net VSS
 
 write_db $out_dir/vxu.odb
 write_def $out_dir/vxu.def
+write_scan_chains $out_dir/scan_chains.txt [expr {$clk_chains + $apb_chains}]
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out_dir/vxu.v
 set summary [open $out_dir/summary.txt w]
 puts $summary "nets_created $created"
@@ -156,6 +183,9 @@ puts $summary [format "setup_ps %.1f" $setup]
 puts $summary [format "hold_ps %.1f" $hold]
 puts $summary [format "changed_setup_ps %.1f" $changed_setup]
 puts $summary [format "changed_hold_ps %.1f" $changed_hold]
+if {[llength $scan_pins] > 0} {
+  puts $summary [format "scan_hold_fast_ps %.1f" $scan_hold]
+}
 close $summary
 if {$violations > 0 || $antennas > 0} {
   error "metal_eco: $violations router violations and $antennas antenna violations left"

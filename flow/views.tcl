@@ -3,8 +3,9 @@ source flow/settings.tcl
 set views $::build/views
 
 if {$::env(view_kind) eq "abstract"} {
-  read_db $::build/final/vxu.odb
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  # the start of a metal-only change gets an abstract too, whose pins the new one must keep
+  read_db [expr {[info exists ::env(view_db)] ? $::env(view_db) : "$::build/final/vxu.odb"}]
+  write_abstract_lef -bloat_occupied_layers [expr {[info exists ::env(view_lef)] ? $::env(view_lef) : "$views/$top.lef"}]
 } elseif {$::env(view_kind) eq "sdc"} {
   # integration constraints
   # The template holds the insertion of the signed-off layout. Each line is replaced with this

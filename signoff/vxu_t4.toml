@@ -80,3 +80,17 @@ mode = "func"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# release 1.5.1: a metal-only change on release 1.5's layout, which the flow builds again from the
+# release's commit and matches to the digests in runs/base.csv
+# Layers that changed, and why: the M8 straps and their V7 and V8 arrays were replaced by the denser
+# mesh, M6 and M7 straps with their V5 and V6 joins were added over copy C, and the net of the
+# changed REVISION bit was routed again with its vias. M9 is among the changed layers although none
+# of its wires moved, because the check counts each via's shapes on both of its metals and every V8
+# array moved with the new M8. The supply pins, which the pins item leaves out, are held by comparing
+# the new abstract's pins with the start's (make compare-abstract), and the M9 wires by the layer
+# comparison of the final stage (make layer-diff).
+[frozen]
+start = "build/t4/start/vxu.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "metal-only change of release 1.5.1: supply mesh on M6 to M9 and its vias, and a tie cell rewired; cells, fill, pins and outline kept"
