@@ -91,8 +91,9 @@ include checks/checks.mk
 # checks run at every landing, in four groups side by side, each in its own build folder and log:
 # the 1.0 GHz grade's function, proofs, review bench, synthesis, placement, equivalence, early
 # sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's synthesis,
-# placement and early sign-off, and its released base built again, matched to its digests and
-# changed by its patch (base-check, patch-check and the metal-only stage; the sign-off runs of the
+# placement and early sign-off, and its release 1.4.2 built from its released base (base-check,
+# patch-check, the start's digests, the mesh stage and the final stage with its layer comparison,
+# then the comparison's self-test and the chain trace with its self-test; the sign-off runs of the
 # changed layout are not part of it); the four-thread derivative's bench, review bench, synthesis,
 # placement, floorplan check and early sign-off; and the same for the shorter-outline derivative,
 # whose pins are then compared with the block's placed layout.
@@ -130,7 +131,7 @@ spares-placed:
 	$(MAKE) --no-print-directory spares spares-selftest SPARES_DEF=$(B)/place/vxu.def
 
 metal-1g1:
-	$(MAKE) --no-print-directory GRADE=1g1 final
+	$(MAKE) --no-print-directory GRADE=1g1 final layer-diff-selftest check-chains check-chains-selftest
 
 .PHONY: early-1g1
 early-1g1:
@@ -171,7 +172,9 @@ bench:
 # The whole sign-off: every stage to GDS and the views, the sign-off command, then our own checks,
 # the read-port report, the views' check with its self-test, the power and IR checks at the
 # worst bump alignments of the 10 um ranking and of the finer ranking around them, the hold-cell
-# count, the power breakdown and the spare cells, and a derivative's digests, on the final layout.
+# count, the power breakdown and the spare cells on the final layout; then, for a metal-only change,
+# its start's digests, the layer comparison, the abstract's pins and the chain trace, each with its
+# self-test, and for vxu_c its digests.
 # All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt \
   RESET_X_NETLIST=$(B)/final/vxu.v CELL_MIX_INPUT=$(B)/final/vxu.def MACRO_POWER_DEF=$(B)/final/vxu.def \
@@ -190,7 +193,9 @@ signoff: layout
 	$(MAKE) --no-print-directory breakdown || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory spares-selftest || status=1; \
-	$(if $(METAL),$(MAKE) --no-print-directory start-check || status=1;) \
+	$(if $(METAL),$(foreach check,start-check layer-diff layer-diff-selftest compare-abstract compare-abstract-selftest \
+	  check-chains check-chains-selftest,$(MAKE) --no-print-directory $(check) || status=1;) \
+	  $(MAKE) --no-print-directory check-scan-selftest $(OWN_FINAL) || status=1;) \
 	$(if $(METAL),,$(MAKE) --no-print-directory digest-check || status=1;) \
 	exit $$status
 

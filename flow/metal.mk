@@ -13,6 +13,7 @@ CHANGE_RELEASE := 1.5.1
 REVISION_FROM := 0x01010500
 REVISION_TO := 0x01010501
 CLEAR_CHAIN :=
+START_WORST := 1.02,29.1
 else
 BASE_INFO := eco/base.txt
 START_RELEASE := 1.4.1
@@ -21,6 +22,8 @@ REVISION_FROM := 0x00010401
 REVISION_TO := 0x00010402
 # the APB clock's chain
 CLEAR_CHAIN := 8
+# the worst alignment of release 1.6's 1 um ranking on the start
+START_WORST := 1.02,34
 endif
 BASE_COMMIT := $(shell sed -n 's/^commit //p' $(BASE_INFO))
 BASE_RELEASE := $(shell sed -n 's/^release //p' $(BASE_INFO))
@@ -118,7 +121,7 @@ $(MESH)/vxu.def $(MESH)/vxu.odb $(MESH)/vxu.v &: $(START)/vxu.gds flow/mesh_plan
 # the drop on the mesh stage before the signal change is routed: the 10 um ranking, its edge
 # shifts and the 1 um ranking, then the sign-off command's checks at the worst alignments
 mesh-rank: $(MESH)/vxu.def
-	$(MAKE) --no-print-directory IR_STAGE=mesh ir-fine-trial
+	$(MAKE) --no-print-directory IR_STAGE=mesh ir-trial ir-fine-trial
 
 # The committed patch must be what its generator makes of the start.
 revision-patch: $(START)/vxu.def $(BASE_B)/final/vxu.v eco/revision_patch.py eco/clear_patch.py
@@ -200,4 +203,36 @@ compare-abstract-selftest: $(B)/views/$(TOP).lef $(START)/$(TOP).lef flow/lef_co
 	    echo "$$case: not refused"; cat $(METAL)/damaged.log; exit 1; \
 	  fi; \
 	  echo "$$case: refused: $$(grep -m1 FAIL $(METAL)/damaged.log)"; \
+	done
+
+# pictures of the changed layout, and of its supply straps on M5 to M8 over copies B and C
+.PHONY: picture-final picture-mesh
+picture-final: $(B)/final/vxu.gds
+	QT_QPA_PLATFORM=offscreen picture_def=$(B)/final/vxu.def picture_png=doc/images/$(NAME)_final.png \
+	  openroad -no_splash -exit flow/picture.tcl
+
+picture-mesh: $(B)/final/vxu.gds
+	for layout in start final; do \
+	  QT_QPA_PLATFORM=offscreen picture_def=$(B)/$$layout/vxu.def picture_png=runs/images/$(NAME)_mesh_$$layout.png \
+	    openroad -no_splash -exit flow/picture_mesh.tcl > $(METAL)/picture_$$layout.log 2>&1 || exit 1; \
+	done
+
+# Drop maps of both rails on the start and on the mesh stage, with the mesh stage's instance power
+# for both so that only the grid differs: at the worst alignment of the mesh stage's 1 um ranking,
+# and at the start's worst of release 1.6's 1 um ranking (START_WORST)
+.PHONY: ir-maps
+ir-maps: $(MESH)/vxu.def
+	@set -- $$(head -1 $(B)/reports/ir-mesh/ir_fine/alignments.txt); \
+	test -n "$$2" || { echo "ir-maps: FAIL, no ranking of the mesh stage (make mesh-rank)"; exit 1; }; \
+	for shift in $$1,$$2 $(START_WORST); do \
+	  for layout in start mesh; do \
+	    folder=$(METAL)/ir_map_$${layout}_$$shift; rm -rf $$folder; \
+	    python3 flow/ir_rank.py --solver "$(IR_SOLVER)" --def $(B)/$$layout/vxu.def --power $(B)/signoff/ir-mesh/power/instances.tsv \
+	      --out $$folder --shifts $$shift --jobs 2 > $$folder.log || exit 1; \
+	    for net in VDD VSS; do \
+	      echo "$$layout $$net ($$shift): $$(python3 flow/ir_map.py $$folder/$${net}_$$(echo $$shift | tr , _)/voltage.csv \
+	        runs/images/$(NAME)_ir_$${layout}_$${net}_$$(echo $$shift | tr , _).png \
+	        --sources $$folder/$${net}_$$(echo $$shift | tr , _)/sources.txt)" || exit 1; \
+	    done; \
+	  done; \
 	done
