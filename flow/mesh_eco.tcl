@@ -104,3 +104,13 @@ check_power_grid -net VSS
 write_db $out_dir/vxu.odb
 write_def $out_dir/vxu.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out_dir/vxu.v
+
+# the new shapes against the routed wires, by the detailed router's rules
+drt::check_drc -output_file $out_dir/drc.rpt
+set report [open $out_dir/drc.rpt]
+set violations [llength [lsearch -all [split [read $report] \n] {violation type*}]]
+close $report
+puts "mesh_eco: $violations violations of the router's rules"
+if {$violations > 0} {
+  error "mesh_eco: $violations violations of the router's rules, see $out_dir/drc.rpt"
+}
