@@ -362,7 +362,7 @@ def main():
                         span = (region[along], region[along + 2])
                         obstacles = [b for b in layout.signal[layer] + supply_boxes(layout, layer)
                                      if b[across] < band[1] + CLEARANCE and b[across + 2] > band[0] - CLEARANCE
-                                     and b[along] < span[1] and b[along + 2] > span[0]]
+                                     and b[along] < span[1] + CLEARANCE and b[along + 2] > span[0] - CLEARANCE]
                         tried += 1
                         for piece in free_pieces(span, band[0], band[1], obstacles, along):
                             box = (piece[0], band[0], piece[1], band[1]) if along == 0 else (band[0], piece[0], band[1], piece[1])
