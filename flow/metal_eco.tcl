@@ -141,8 +141,12 @@ foreach path [find_timing_paths -path_delay min -through [lsort -unique [concat 
   set changed_hold [expr {min($changed_hold, [get_property $path slack])}]
 }
 unset_case_analysis [get_ports scan_en]
-puts [format "metal_eco: setup %.1f ps, hold %.1f ps; through the changed nets setup %.1f ps, hold %.1f ps" \
-  $setup $hold $changed_setup $changed_hold]
+# a patch that moves only tie loads changes no timed path
+proc slack_text {slack} {
+  expr {$slack > 1e29 ? "no timed path" : [format "%.1f ps" $slack]}
+}
+puts "metal_eco: setup [slack_text $setup], hold [slack_text $hold]; through the changed nets setup\
+  [slack_text $changed_setup], hold [slack_text $changed_hold]"
 
 # Scan steps that the patch made or changed: hold into each scan input on a changed net, with
 # scan_en free, at the fast corner.
@@ -181,8 +185,8 @@ puts $summary "drc $violations"
 puts $summary "antennas $antennas"
 puts $summary [format "setup_ps %.1f" $setup]
 puts $summary [format "hold_ps %.1f" $hold]
-puts $summary [format "changed_setup_ps %.1f" $changed_setup]
-puts $summary [format "changed_hold_ps %.1f" $changed_hold]
+puts $summary "changed_setup [slack_text $changed_setup]"
+puts $summary "changed_hold [slack_text $changed_hold]"
 if {[llength $scan_pins] > 0} {
   puts $summary [format "scan_hold_fast_ps %.1f" $scan_hold]
 }
