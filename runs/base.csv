@@ -5,3 +5,6 @@ vxu_1g1,1.4.1,a84f9bad43976ed0292b165c59b792341c2e81c1,e8ce67d3087804226afb63767
 vxu,1.4.1,a84f9bad43976ed0292b165c59b792341c2e81c1,2cf70cfe3676e067a8cd52dec8b843f0a28fb9211473cef91230f06920667ac1,20b280a713ca7beec9146680834248163ff219956a44fe55115cd4def78bf46c
 vxu_t4,1.5,82e7ff624144305c1daef56fb6679e7d00836596,3e59775966b816e05c718a2df22a4984bb301c6203ec121a2c88a79d63e93505,99ea3e751f9a911c8aa13db47ae26a8c85011b6692a2a8c4456909aaf57692f2
 vxu_c,1.6,b1c1ea211e1ff9c8c8fd39cdcc191b9991759574,1e57f483a07f5d0daa5d1ec10bf10d2749aa91dc0fdb90ba48e3cc4c00909a30,0e012a344f69453dbd34011b3f577f5369ee9d8eb01eb3ed0cf51c2783bf13e6
+vxu_1g1,1.4.2,33bce48a2bb7d7b48e0b9ef1acc7082c94c96dcf,e52a0714a9bfc8996575bc703b8d1e5308a76f162780fb8dd3f66b7f4ccccdaf,6348ad1ac7cacac70b9c0389a4ef43b13bac29fcf7c9f927ccabb18d22e78455
+vxu,1.4.2,33bce48a2bb7d7b48e0b9ef1acc7082c94c96dcf,1afd39b0cfcef6d227e183dd08d633b8db202771b2903fe0ffcb7853527cb975,8eceb055b1d2619e059b2a1f23011d70529e9f8a3c19864d127b1dc24a051493
+vxu_t4,1.5.1,33bce48a2bb7d7b48e0b9ef1acc7082c94c96dcf,f2b66a456cc880a575c8cf88dbb5fe13dfb5c3b6d9a09c51338e98a8fc4f4724,9a7b71a93bf2b67558826693a536d3e370431ff7f1547d59266ac5571d673de7

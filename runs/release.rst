@@ -450,3 +450,64 @@ The mutation check of both two-thread grades catches 16 of 20 control mutants on
 The closing runs were repeated on a replaced machine from one clean clone of 96bc59c (release 1.6's flow and design files, with the tools' notes added), with build/ linked to an empty folder, the lock beside the clone and an empty environment apart from PATH: signoff-30 to signoff-33 (``make VARIANT=c``, ``VARIANT=t4``, ``GRADE=1g1`` and plain ``make signoff SIGNOFF_ARGS=--record``), all four side by side with ``JOBS=4``, in about 95 minutes, then release-10 (``signoff run signoff/vxu_c.toml --release -j 6``, a folder of its own).
 Each gave the verdict, the figures, the digests and the IR table of its run above: SIGNOFF PASS for ``vxu_c``, ``vxu_t4`` and ``vxu_1g1``, OPEN on the power goal alone for ``vxu``, release-10 SIGNOFF PASS with release true (29 passed, record 19 of 19), and the same ``make`` exits (0 for ``vxu_c``; non-zero for the other three on the finer IR steps alone).
 The four record runs left runs/signoff.csv byte for byte as signoff-26 to signoff-29 had written it, and the nine ``errors`` logs of signoff-30 hold the same nine INJECT lines.
+
+Releases 1.4.2 and 1.5.1
+------------------------
+
+Releases 1.4.2 (both grades) and 1.5.1 (``vxu_t4``) are metal-only changes of the released layouts: the supply mesh of runs/mesh-1.rst, REVISION 0x00010402 and 0x01010501, and in both grades CLEAR on scan chain 8.
+Their closing runs started from one clean clone of 33bce48, with build/ linked to an empty folder, the shared lock beside the clone and an empty environment apart from PATH and a HOME of its own: signoff-34 (``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``), signoff-35 (``make signoff SIGNOFF_ARGS=--record``), signoff-36 (``make VARIANT=t4 signoff SIGNOFF_ARGS=--record``) and signoff-37 (``make VARIANT=c signoff SIGNOFF_ARGS=--record``), all four side by side with ``JOBS=4``, in about 75 minutes, and release-11 (``signoff run signoff/vxu_1g1.toml --release -j 4``) and release-12 (``signoff run signoff/vxu_t4.toml --release -j 4``) on the same clone, each with a folder of its own, once the record runs had written their figures.
+Each ``make signoff`` exited 0.
+
+::
+
+  signoff-34  SIGNOFF PASS vxu_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              figures: setup_slack_ns 0.075535, hold_slack_ns 0.005072, power_mw 53.039
+              PASS  frozen 3 of 3 (base_layers, pins, outline: 0 changes); nets_rerouted 10
+              start-check: release 1.4.1 (a84f9ba...): DEF e8ce67d3..., GDS 7fe8979e...
+              layer_diff: 10 nets with other routes (2 supply, 8 signal); 7 touched, 1 moved (bound 40);
+              rules a to e PASS; self-test: 10 damaged DEFs refused
+              compare-abstract: 436 of 436 pins, the abstract the start's byte for byte; 2 cases refused
+              check-chains: chain 8 62 cells, 62 inversions; chains_spare_bypassed refused
+              scan_shift: PASS, 9 chains, 5775 scan cells; owncheck_scan_spare_dropped refused
+              own checks: PASS, 7 checks (clock_tree: 272.5 ps, 50.3 ps at SS); 262 hold cells
+  signoff-35  SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals; not applicable: antenna,
+              rebuilt, levels, faults, record
+                fail power_mw: 48.389 (at most 45) [open: ...]
+              figures: setup_slack_ns 0.097955, hold_slack_ns 0.006755
+              start-check: release 1.4.1 (a84f9ba...): DEF 2cf70cfe..., GDS 20b280a7...
+              layer_diff: 7 touched, 1 moved; rules a to e PASS; self-test, compare-abstract,
+              check-chains and the scan self-test as signoff-34
+              own checks: PASS, 7 checks (clock_tree: 292.3 ps, 77.3 ps at SS); 388 hold cells
+  signoff-36  SIGNOFF PASS vxu_t4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              figures: setup_slack_ns 0.14374, hold_slack_ns 0.007191, power_mw 48.306
+              start-check: release 1.5 (82e7ff6...): DEF 3e597759..., GDS 99ea3e75...
+              layer_diff: 2 touched, 0 moved; rules a to e PASS; self-test as signoff-34
+              compare-abstract: 438 of 438 pins, the abstract the start's byte for byte
+              check-chains passes; the two spare cases not applicable (no spare on a chain)
+              own checks: PASS, 7 checks (clock_tree: 268.0 ps, 28.7 ps at SS); 357 hold cells
+  signoff-37  SIGNOFF PASS vxu_c: 28 passed, figures as signoff-26
+              digest-check: DEF 1e57f483..., GDS 0e012a34... (runs/base.csv, release 1.6)
+  release-11  SIGNOFF PASS vxu_1g1: 30 passed (report.json: verdict PASS, release true, nothing not
+              run; lock 2 of 2, frozen 3 of 3, record 19 of 19)
+  release-12  SIGNOFF PASS vxu_t4: 30 passed (the same)
+
+The finer IR steps are now within 2% in every configuration, so no configuration's ``make signoff`` fails on them, and the sign-off command's IR checks give:
+
+==========================================  ===================  ===================  ===================  ===================
+static drop, sign-off command               ``vxu_1g1``          ``vxu``              ``vxu_t4``           ``vxu_c``
+                                            (signoff-34)         (signoff-35)         (signoff-36)         (signoff-37)
+==========================================  ===================  ===================  ===================  ===================
+signed-off alignment, VDD / VSS             0.88% / 1.05%        0.75% / 0.96%        0.84% / 0.88%        1.13% / 1.17%
+10 um ranking, worst three                  VSS 1.50% (1.02,     VSS 1.37% (1.02,     VSS 1.45% (1.02,     VDD 1.80% (21.02,
+                                            28.1), VSS 1.49%     28.1), VSS 1.37%     28.1), VSS 1.41%     31.9), VDD 1.76%,
+                                            (1.02, 0), VDD       (1.02, 0), VDD       (1.02, 30), VDD      VSS 1.69%
+                                            1.38% (21.02, 20)    1.26% (21.02, 20)    1.26% (21.02, 8.1)
+1 um ranking's worst                        VSS 1.61% (1.02,     VSS 1.47% (1.02,     VSS 1.48% (1.02,     VDD 1.90% (24.02,
+                                            33.1)                33.1)                33.1)                31.9)
+release 1.6's 1 um worst on the start       VSS 2.37% (1.02,     VSS 2.17% (1.02,     VSS 2.10% (1.02,     as above
+                                            34)                  34)                  29.1)
+==========================================  ===================  ===================  ===================  ===================
+
+The three changed layouts' final DEF and GDS digests are now in runs/base.csv under releases 1.4.2 and 1.5.1 for the next change, and the working checkout had built the same 1.0 GHz DEF (1afd39b0...) before the clone did.
+The record runs renewed the three changed configurations' rows of runs/signoff.csv and left ``vxu_c``'s as they were.
+Not run for these releases: a repeat of the closing runs on a second machine.

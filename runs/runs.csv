@@ -128,3 +128,14 @@ signoff-31,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,143.7,0.0
 signoff-32,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,75.2,0.0,4.9,,0,4859.4,36962,"repeat of signoff-28, make GRADE=1g1 signoff JOBS=4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks; base digests matched; IR VSS 2.2199% (1.02, 30), 2.0944% (1.02, 0), 2.369% (1.02, 34) fail the 2% check (listed open)"
 signoff-33,2026-12-22,96bc59c (clean clone; replaced machine),sign-off,97.9,0.0,6.9,,0,4852.5,37389,"repeat of signoff-29, make signoff JOBS=4 SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.388 mW); base digests matched; IR VSS 2.0307% (1.02, 30), 2.1673% (1.02, 34) fail the 2% check (listed open)"
 release-10,2026-12-22,96bc59c (clean clone; replaced machine),release,111.4,0.0,5.4,,0,4844.8,37595,"repeat of release-9 on signoff-30's layout, signoff run signoff/vxu_c.toml --release -j 6: SIGNOFF PASS with release true, 29 checks pass, record 19 of 19"
+ir-mesh-1,2026-12-22,working checkout before 66a57ba (M8 alone),power and IR,,,,,,,,"vxu_1g1 release 1.4.1 rebuilt (start-check), M8 0.75 um every 2.5 um per rail with V7 and V8 at every crossing, no straps over copy C; make GRADE=1g1 ir-fine-trial: 10 um ranking worst VSS 1.71% (1.02, 0), 1 um ranking worst VSS 1.84% (1.02, 33.1), sign-off command there VSS 1.8363%, VDD 0.839%; signed-off alignment VDD 0.932%, VSS 1.063%; 53.039 mW (runs/mesh-1.rst)"
+ir-mesh-2,2026-12-22,66a57ba (working checkout; the same mesh at a8406de),power and IR,,,,,,,,"vxu_1g1 mesh stage, M8 and the straps over copy C (91 M6 and 12 M7 pieces), V7 on 1,271 of 1,271 VDD and 1,344 of 1,344 VSS crossings, router check 0 violations; make GRADE=1g1 mesh-rank: signed-off alignment VDD 0.877%, VSS 1.054%; 10 um worst three VSS 1.4973% (1.02, 28.1), VSS 1.4927% (1.02, 0), VDD 1.3776% (21.02, 20); 1 um worst VSS 1.611% (1.02, 33.1); ir-maps at (1.02, 34) VSS 2.369% on the start, 1.468% on the mesh"
+ir-mesh-3,2026-12-22,66a57ba (working checkout),power and IR,,,,,,,,"vxu mesh stage of the first plan (five end-of-line and spacing violations of two M6 pieces at the halo's west edge, found when the stage's own router check was added; the plan was fixed in the next commit and the release layout has none): signed-off alignment VDD 0.754%, VSS 0.964%; 1 um worst VSS 1.4736% (1.02, 33.1); 48.389 mW"
+ir-mesh-4,2026-12-22,66a57ba (working checkout; the same mesh at a8406de),power and IR,,,,,,,,"vxu_t4 release 1.5 rebuilt (start-check) and its mesh stage (110 M6 and 12 M7 pieces over copy C, V7 on 1,280 of 1,280 VDD and 1,344 of 1,344 VSS crossings, router check 0 violations); signed-off alignment VDD 0.841%, VSS 0.876%; 1 um worst VSS 1.4804% (1.02, 33.1); ir-maps at (1.02, 29.1) VSS 2.102% on the start, 1.413% on the mesh; 48.306 mW"
+signoff-34,2026-12-22,33bce48 (clean clone),sign-off,75.5,0.0,5.1,,0,4859.4,36962,"closing run of release 1.4.2 for the 1.1 GHz grade, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 3 of 3 against the rebuilt release 1.4.1 (start-check); 53.039 mW; IR signed off VDD 0.88%, VSS 1.05%, 10 um worst VSS 1.4973% (1.02, 28.1), 1 um worst VSS 1.611% (1.02, 33.1); layer_diff PASS (7 touched, 1 moved), compare-abstract 436 of 436, check-chains and the scan self-tests refuse their damaged chains; 262 hold cells; make exit 0"
+signoff-35,2026-12-22,33bce48 (clean clone),sign-off,98.0,0.0,6.8,,0,4852.5,37389,"closing run of release 1.4.2 for the 1.0 GHz grade, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.389 mW against 45.0); frozen 3 of 3; IR signed off VDD 0.75%, VSS 0.96%, 10 um worst VSS 1.3691% (1.02, 28.1), 1 um worst VSS 1.4736% (1.02, 33.1); layer_diff PASS (7 touched, 1 moved); clock tree 292.3 ps, 77.3 ps; 388 hold cells; make exit 0"
+signoff-36,2026-12-22,33bce48 (clean clone),sign-off,143.7,0.0,7.2,,0,4868.0,37613,"closing run of release 1.5.1 for vxu_t4, make VARIANT=t4 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 3 of 3 against the rebuilt release 1.5; 48.306 mW; IR signed off VDD 0.84%, VSS 0.88%, 10 um worst VSS 1.4453% (1.02, 28.1), 1 um worst VSS 1.4804% (1.02, 33.1); layer_diff PASS (2 touched, 0 moved), compare-abstract 438 of 438; 357 hold cells; make exit 0"
+signoff-37,2026-12-22,33bce48 (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,37595,"vxu_c beside signoff-34 to -36, make VARIANT=c signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks, figures as signoff-26, digest-check against runs/base.csv passes; make exit 0"
+release-11,2026-12-22,33bce48 (clean clone),release,75.5,0.0,5.1,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release -j 4 on signoff-34's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.4.2 signed off for the 1.1 GHz grade"
+release-12,2026-12-22,33bce48 (clean clone),release,143.7,0.0,7.2,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release -j 4 on signoff-36's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.5.1 signed off for vxu_t4"
+ir-mesh-5,2026-12-22,a8406de and the fixed plan of the next commit (working checkout),power and IR,,,,,,,,"vxu mesh stage with the fixed plan (two M6 pieces 71 nm shorter), router check 0 violations; make mesh-rank: signed-off alignment VDD 0.754%, VSS 0.964%; 10 um worst three VSS 1.3691%, VSS 1.366%, VDD 1.261%; 1 um worst VSS 1.4736% (1.02, 33.1), the figures of ir-mesh-3; ir-maps at (1.02, 34) VSS 2.167% on the start, 1.343% on the mesh"

@@ -8,14 +8,14 @@ vxu,core_area_um2,16803.2
 vxu,die_area_um2,17379.4
 vxu,excepted_endpoints,2128
 vxu,exceptions,10
-vxu,hold_slack_ns,0.006893
+vxu,hold_slack_ns,0.006755
 vxu,max_delays_ns,11
 vxu,period_ns,1
-vxu,power_mw,48.3883
-vxu,setup_slack_ns,0.097935
-vxu,synth_cells,31877
-vxu,timed_endpoints,24784
-vxu,wire_length_um,364292
+vxu,power_mw,48.3891
+vxu,setup_slack_ns,0.097955
+vxu,synth_cells,31794
+vxu,timed_endpoints,24786
+vxu,wire_length_um,364318
 vxu_1g1,bench_cycles,3886
 vxu_1g1,bench_ops_per_1000_cycles,1000
 vxu_1g1,bench_steady_end_ns,1418
@@ -25,14 +25,14 @@ vxu_1g1,core_area_um2,16803.2
 vxu_1g1,die_area_um2,17379.4
 vxu_1g1,excepted_endpoints,2128
 vxu_1g1,exceptions,10
-vxu_1g1,hold_slack_ns,0.00491
+vxu_1g1,hold_slack_ns,0.005072
 vxu_1g1,max_delays_ns,10.909
 vxu_1g1,period_ns,0.909
-vxu_1g1,power_mw,53.0384
-vxu_1g1,setup_slack_ns,0.075165
-vxu_1g1,synth_cells,32002
-vxu_1g1,timed_endpoints,24784
-vxu_1g1,wire_length_um,373881
+vxu_1g1,power_mw,53.0391
+vxu_1g1,setup_slack_ns,0.075535
+vxu_1g1,synth_cells,31854
+vxu_1g1,timed_endpoints,24786
+vxu_1g1,wire_length_um,373915
 vxu_c,bench_cycles,3848
 vxu_c,bench_ops_per_1000_cycles,1000
 vxu_c,bench_steady_end_ns,1560
@@ -59,11 +59,11 @@ vxu_t4,core_area_um2,16803.2
 vxu_t4,die_area_um2,17379.4
 vxu_t4,excepted_endpoints,2156
 vxu_t4,exceptions,10
-vxu_t4,hold_slack_ns,0.006875
+vxu_t4,hold_slack_ns,0.007191
 vxu_t4,max_delays_ns,11
 vxu_t4,period_ns,1
-vxu_t4,power_mw,48.3049
-vxu_t4,setup_slack_ns,0.143691
-vxu_t4,synth_cells,31906
+vxu_t4,power_mw,48.306
+vxu_t4,setup_slack_ns,0.143737
+vxu_t4,synth_cells,31962
 vxu_t4,timed_endpoints,24942
-vxu_t4,wire_length_um,357863
+vxu_t4,wire_length_um,357869
