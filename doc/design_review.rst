@@ -14,6 +14,7 @@ The rows T1 to T10 are the items of releases 1.4 and 1.4.1 (spare cells, REVISIO
 Release 1.5 adds the four-thread derivative ``vxu_t4``. Rows D1 to D3 are the plan's own findings, and D4 to D12 those of a review of the specification's derivative section and its RTL change by a reviewer who wrote neither, who also ran a directed bench of their own on the RTL.
 Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
 Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the plan's own findings, E5 to E10 those of a review of the specification's section and the change by a reviewer who wrote neither, who worked from the trial layouts' data and runs of their own, and E11 and E12 the bench's changes for ``vxu_c``.
+Releases 1.4.2 and 1.5.1 replace the supply mesh of both grades and ``vxu_t4`` in the metal layers and put CLEAR on a scan chain in the grades. Rows F1 to F6 are the findings of a review of the plan's section on that change by a reviewer who wrote none of it, from the plan, the run records and the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +189,8 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
      - the layout flow's scripts, and synthesis of the APB block from both releases
    * - **C6** CLEAR in a spare scan flip-flop outside every chain breaks full scan. The flip-flop is clocked at every ``apb_pclk`` edge of shift, so in capture it holds whatever the shift left, and the tester can neither set nor observe it.
      - serious
-     - Open, and listed. The CLEAR flip-flop is a spare outside the chains, so scan neither sets nor observes it, and the clearing logic behind it is reached by scan only through the counters. A later metal change can stitch it into a chain.
-     - The project's scan check passes on the placed 1.4.1 netlist, and fails with "1 scan cells in no chain" on a copy in which CLEAR is taken out of chain 8 (scan enable and scan input tied low, chain closed around it), although all nine chains still shift.
+     - Settled by release 1.4.2: CLEAR's spare flip-flop joins the APB clock's chain 8 in both grades, between two flip-flops of its own clock leaf, with its scan input, output and enable, so chain 8 grows by one cell and its inversion parity flips. In ``vxu_t4`` and ``vxu_c`` CLEAR was synthesized as a register and scanned from the start.
+     - ``make check-scan`` on each grade's final netlist shifts all nine chains through at their recorded length and parity (chain 8: 62 cells in ``vxu_1g1``), and its self-test refuses a chain trace that leaves the spare out; ``make check-chains`` traces chain 8 through CLEAR and refuses a layout whose chain skips it; signoff-34, signoff-35 (F2)
    * - **C7** Enabling the counters' clock gates through their test-enable pin, as ``scan_en`` OR-ed with the clearing strobe, gives the same function, because the ICG takes the OR of its two enables. It contradicts "Lousada-VXU specification, Clocks, resets and test" and the interface's port table, which make ``scan_en`` the test enable of every clock gate, and the pin then carries a functional enable that must be timed as one.
      - minor
      - Not taken. The change enables the counters' clock gates through their functional enable logic: every pin of the clk reset inside that logic moves to reset-or-clear, so the test-enable pins stay on ``scan_en``.
@@ -368,6 +369,30 @@ Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the
      - minor
      - The bench selects ``vxu_t4`` through ``VXU_THREADS`` as the testbench does, and each variant's file list is made from its design file; a design whose bench sets no define for its top stops the run. Release 1.4's RTL has no four-thread top, so on ``vxu_t4`` the self-test reports that case as not applicable and its REVISION expectation was checked by hand on a damaged copy.
      - ``make VARIANT=t4 review-clear review-clear-selftest`` (73 of 74 checks, ``short_clk_reset`` the listed miss; 10 of 10 cases refused), in CI
+   * - **F1** The frozen table could not hold M9, and nothing held the supply pins. The frozen check counts each via's shapes on the metals it joins, and every V8 array moves with the new M8, so ``layer/M9`` would fail; taking M9 out leaves the straps unguarded, because ``keep = pins`` passes over supply ports. The layer comparison counted via pads the same way and would refuse the V7 and V8 pads.
+     - serious
+     - M9 is left out of the frozen table with that reason (so is every layer, since the rerouted nets' V1 pads change M1 as well), and the table keeps the base layers, pins and outline against the start. ``make compare-abstract`` compares the new abstract's outline and pins, the M9 supply straps among them, with an abstract of the start, and ``flow/layer_diff.py`` reports wires apart from via pads by layer and net: no M9 wire changes, supply wires only on M6 to M8 and supply vias only on V5 to V8.
+     - the frozen check of signoff-34 to signoff-36; ``make compare-abstract`` (436 of 436 pins, the LEF byte for byte the start's) and its self-test (a narrowed VSS strap and a missing VDD strap refused); ``make layer-diff`` and its self-test (ten damaged DEFs refused, an M9 wire moved among them)
+   * - **F2** The project's scan checks would refuse CLEAR once it is on a chain: the scan shift check dropped every spare flip-flop from the scan cells, and the floorplan check's chain trace stopped at a spare.
+     - serious
+     - Both leave out only spare flip-flops that no chain contains. The floorplan check runs on a final layout with ``floorplan_only=scan`` against that layout's chain trace (``make check-chains``).
+     - ``make check-scan`` and ``make check-chains`` on each grade's final layout, each with a self-test case that refuses a damaged chain (``owncheck_scan_spare_dropped``: chain 8 does not shift; ``chains_spare_bypassed``: chain 8 has 61 cells against 62 recorded)
+   * - **F3** The fallback levers could not reach the part of the drop they were for: the finer M8 keeps the same metal, wider M8 has no room at 2.5 um, and "V7 wherever M7 has room" was already the trial's own rule, while the denser M6 and M7 over copy C, which took ``vxu_c`` from 2.11% to 1.94%, was deferred.
+     - serious
+     - The mesh takes both of ``vxu_c``'s fixes from the first trial: the finer M8 and the denser M6 and M7 over copy C wherever the routed layers leave room. Wider M8 is dropped; the levers left are denser V8 and the same straps over copy B. None was needed.
+     - ir-mesh-1 (M8 alone, VSS 1.84% at the 1 um ranking's worst) and ir-mesh-2 (both, 1.61%) on ``vxu_1g1`` in runs/mesh-1.rst
+   * - **F4** The trial on the 1.1 GHz grade decided only for that grade: where V7 fits depends on each layout's own M7 routes.
+     - minor
+     - The trial chose the rule (a V7 array of the base's rule cut to the crossing lies inside the 0.288 um M7 strap, so every crossing takes one), and each layout builds its own mesh and is ranked before its signal change is routed, with the V7 count of each rail recorded.
+     - ir-mesh-2 to ir-mesh-4 (``make mesh-rank``): V7 on 1,271 of 1,271 VDD and 1,344 of 1,344 VSS crossings in both grades, 1,280 and 1,344 in ``vxu_t4``
+   * - **F5** The layer comparison's rule would refuse the router's own moves: the ECO stage routes the whole design, and release 1.4.1's 1.0 GHz grade rerouted 220 nets for a patch that touched 88.
+     - minor
+     - Nets that the router moved to make room are listed apart (``nets_moved.txt``), each with its connections unchanged, and their number is held to at most 40.
+     - ``make layer-diff`` (1, 1 and 0 nets moved in ``vxu_1g1``, ``vxu`` and ``vxu_t4``) and its self-test (a moved-net count over the bound and a net with other connections refused)
+   * - **F6** The list of views that a core must take again was wrong: the abstract bloats M8 into one obstruction, so the LEF does not change, while the netlist and the scan description do, and chain 8 grows by one cell with its inversion parity flipped.
+     - minor
+     - The integration notes give the views of releases 1.4.2 and 1.5.1 as for release 1.4.1, with the new chain 8 row.
+     - "Lousada-VXU integration notes", Releases 1.4.2 and 1.5.1; ``make compare-abstract``
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -125,6 +125,41 @@ A core that swaps ``vxu`` for ``vxu_c`` keeps every net to the south and north p
 It can rely on the same function, registers, port budgets and supply pins, and must take the derivative's own timing views, whose clock insertion differs from the block's, and REVISION's new value.
 The bumps keep their 40 um pitch over the lower die, and the derivative's drop stays within 2% at every alignment that its released layout's rankings take (10 um steps with the edge shifts, and 1 um steps within 5 um of the three worst).
 
+Releases 1.4.2 and 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4.2 of both grades and 1.5.1 of ``vxu_t4`` are metal-only changes of releases 1.4.1 and 1.5: the same cells and fill in the same places, the same pins, outline and M9 supply straps, with a denser supply mesh on M6 to M8 and REVISION 0x00010402 and 0x01010501 ("Lousada-VXU specification", Supply mesh of releases 1.4.2 and 1.5.1).
+In both grades CLEAR's flip-flop also joins scan chain 8, the ``apb_pclk`` chain, so the block is full scan again.
+A core that carries the release 1.4.1 or 1.5 views keeps its placement of the block, its connections and its supply bumps, and must take every view but the LEF again, the scan description above all.
+
+==================  ==================================================================================
+view                release 1.4.2 against 1.4.1, and 1.5.1 against 1.5
+==================  ==================================================================================
+LEF                 the same file, byte for byte (``make compare-abstract``), since the abstract
+                    bloats M8 into one obstruction and the M9 pins stay
+GDS                 the same cells and fill; new M8 straps with their V7 and V8 arrays, M6 and M7
+                    straps with their V5 and V6 joins over copy C, and the patch's nets on M1 to M7
+netlist             REVISION's changed bits on ties of the other kind; in the grades CLEAR's scan
+                    input, output and enable on chain 8
+SPEF SS, FF         new: the changed nets, and the coupling of every net under the new straps
+Liberty SS, FF      new, from the new extraction
+SDC func, shift     the same budgets, with the new layout's insertion
+scan description    chain 8 one cell longer in both grades, with its inversion parity flipped (table
+                    below); ``vxu_t4``'s chains unchanged
+==================  ==================================================================================
+
+=============  =======================  =======================
+chain 8        release 1.4.1            release 1.4.2
+=============  =======================  =======================
+``vxu``        61 cells, 61 inversions  62 cells, 62 inversions
+``vxu_1g1``    61 cells, 61 inversions  62 cells, 62 inversions
+=============  =======================  =======================
+
+A chain with an odd number of inversions returns its pattern inverted, so a core that keeps release 1.4.1's chain table expects every bit of chain 8 inverted and one cycle early, and fails every pattern through it.
+CLEAR sits between two flip-flops of its own clock leaf, and the new scan steps hold by at least 19.8 ps at FF on the flow's extraction, against the ECO stage's margin of 10 ps.
+
+With the new mesh every layout holds the static drop within 2% per rail at every alignment of the bumps that its rankings take (10 um steps with the edge shifts, and 1 um steps within 5 um of the three worst), so a core may place its bumps at any alignment over the block.
+
 The SRAM macro
 ~~~~~~~~~~~~~~
 

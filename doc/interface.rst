@@ -415,8 +415,8 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
    * - 0x038
      - REVISION
      - RO
-     - 0x00010401, 0x01010500, 0x02010600
-     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``, 2 ``vxu_c``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4 and 0x00010401 at release 1.4.1, ``vxu_t4`` reads 0x01010500 at release 1.5, ``vxu_c`` reads 0x02010600 at release 1.6. Writes are ignored and complete without ``apb_pslverr``
+     - 0x00010402, 0x01010501, 0x02010600
+     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``, 2 ``vxu_c``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4, 0x00010401 at release 1.4.1 and 0x00010402 at release 1.4.2, ``vxu_t4`` reads 0x01010500 at release 1.5 and 0x01010501 at release 1.5.1, ``vxu_c`` reads 0x02010600 at release 1.6. Writes are ignored and complete without ``apb_pslverr``
 
 Counters
 ~~~~~~~~

@@ -417,14 +417,14 @@ The legalizer places them with the other cells, and they are then fixed, so no l
 Their inputs are on the group's tie net and their outputs are open.
 The gates and ties are kept from repair and sizing.
 The flip-flops are left free, because the tree builder stops on a kept flip-flop, and their clock pins are tied like their other inputs, so the tree builder never sees them.
-The spare flip-flops are in no scan chain, and the scan and clock-tree checks leave them out while their clock pins are tied.
+The spare flip-flops that no change has used are in no scan chain, and the scan checks leave out only those that no chain contains, while the clock-tree check leaves them out while their clock pins are tied.
 
 Release 1.4.1 adds the clearing snapshot ("Lousada-VXU interface", Counters).
 SNAPSHOT bit 2 is loaded into a CLEAR register in the APB domain by the write that requests the snapshot, and an APB reset clears it with the request, so it is held whenever the request is up.
 The ``clk`` side takes it as qualified data at the copy edge, which follows the synchronized request, and then loads every counter with its event at that edge instead of the count plus one and enables the counters' clock gates.
-In the layout CLEAR is a spare flip-flop on the request's ``apb_pclk`` leaf, outside the scan chains, and the counters' clearing is made by moving every pin of the ``clk`` reset in their next-state and enable logic to reset-or-clear, with one AOI22 a counter for bit 0 ("Lousada-VXU metal-only changes", Steps).
+In the layout CLEAR is a spare flip-flop on the request's ``apb_pclk`` leaf, outside the scan chains until release 1.4.2 put it on chain 8, and the counters' clearing is made by moving every pin of the ``clk`` reset in their next-state and enable logic to reset-or-clear, with one AOI22 a counter for bit 0 ("Lousada-VXU metal-only changes", Steps).
 
-REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400 and release 1.4.1 reads 0x00010401.
+REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400, release 1.4.1 reads 0x00010401 and release 1.4.2 reads 0x00010402.
 Each of the 24 bits is driven by its own tie cell (``u_apb.u_revision.gen_bit[n]``) beside the APB read multiplexer.
 Synthesis keeps the tie cells, so no constant is folded into the multiplexer, and each tie output has exactly one load in the read logic.
 Placement repair in releases 1.4 and 1.4.1 let neighbouring ties serve each other's loads, so in those layouts bits 11 to 15 share one TIELO and bits 17 to 23 another; each bit still has a load pin of its own, so the flip below works for every bit. From release 1.5 placement keeps the REVISION ties from repair, and the derivative has one tie a bit in its layout.
@@ -453,6 +453,7 @@ M9         1.5 um every 5 um for each rail, 1.0 um apart        three or four st
 The first IR runs showed most of the drop in the mesh, where each bump fed only the two M9 straps under its pad, and the M9 straps were doubled in number (grid-1 in runs/).
 With the bumps moved over a pitch the worst drop then lay on M8 above copy C, which stands up to 40 um from the nearest column of bumps, so M8 was made as dense as M9 (grid-2).
 A dense M8 leaves no room for stacks from M6 to M9, so the M7 straps take their place, at the cost of 13% of M7's tracks.
+Releases 1.4.2 and 1.5.1 replace M8 with straps of half the width at half the pitch and add straps over copy C, as described in "Supply mesh of releases 1.4.2 and 1.5.1" below; the table gives the mesh of the released layouts up to release 1.4.1 and 1.5.
 
 We assume that the core feeds the block from bumps at a 40 um pitch for each rail, each on a 16 um pad, at any alignment to the block.
 The IR analysis takes its sources on every M9 strap under a pad, at the typical corner with the workload run's activity.
@@ -789,6 +790,50 @@ bumps moved (um)                              VDD      VSS      run
 24.02, 31.9 (finer ranking, worst)            1.91%    0.90%    ir-c-3
 1.02, 15.9 (finer ranking, worst VSS)         0.99%    1.83%    ir-c-3
 ============================================  =======  =======  ======================================
+
+Supply mesh of releases 1.4.2 and 1.5.1
+---------------------------------------
+
+Release 1.6's finer ranking, with 1 um steps around the worst alignments, found the static drop over 2% on three released layouts: VSS 2.37% in ``vxu_1g1``, 2.17% in ``vxu`` and 2.10% in ``vxu_t4``, each at copy C's parity macro with the bumps moved 1.02 um in x, where the east column of VSS bumps has just left the die.
+Two causes add there.
+The M8 straps were 1.5 um wide every 5 um for each rail, and the sign-off check feeds a bump at one point of each M9 strap under its pad, so a bump whose centre falls between two M8 straps of its rail fed the mesh along M9 alone.
+And copy C, flush with the east edge, is then fed from VSS bumps about 35 um west of it.
+``vxu_c`` already met 2% with two fixes, and the three layouts take both in their metal layers, as releases 1.4.2 (both grades) and 1.5.1 (``vxu_t4``), with their cells, pins, outline and M9 straps unchanged.
+
+=================  ===============================================  ===============================================
+layer              up to releases 1.4.1 and 1.5                     releases 1.4.2 and 1.5.1
+=================  ===============================================  ===============================================
+M8                 1.5 um every 5 um for each rail, 1.0 um apart    0.75 um every 2.5 um for each rail, 0.5 um apart
+V8                 13 x 13 cuts at each crossing of one rail        13 x 6 cuts at each of twice as many crossings
+V7                 2 x 13 cuts where M7 meets M8 of its rail        2 x 6 cuts at every such crossing
+M6, M7 over        as over the rows                                 pairs of 0.288 um every 1.5 um (M6) and 1.28 um
+copy C                                                              (M7) wherever the routed layers leave 0.1 um,
+                                                                    joined to M5, to each other and to M8
+M9                 1.5 um every 5 um for each rail                  unchanged, and so are the supply pins
+=================  ===============================================  ===============================================
+
+The VSS straps of M8 stay on their lines and VDD straps take the lines 1.25 um above them, so no bump lies more than 0.875 um from an M8 strap of its rail.
+A metal-only change moves no signal wire for the mesh, so each new array must lie inside its two straps.
+The base's V7 rule gives exactly that, since its M7 enclosure of 0.064 um across two columns of cuts makes an M7 shape of 0.288 um, the width of the M7 strap, and every crossing of M7 and M8 of one rail therefore takes a V7 array: 1,271 of VDD and 1,344 of VSS in both grades, 1,280 and 1,344 in ``vxu_t4``.
+Over copy C the straps that found room are 91 M6 and 12 M7 pieces in both grades and 110 M6 and 12 M7 pieces in ``vxu_t4``, out of 114 or 138 M6 bands and 14 M7 bands.
+The detailed router's check finds no violation between the new shapes and the routed wires.
+
+==========================================  =====================  =====================  =====================
+static drop, sign-off command               ``vxu_1g1``            ``vxu``                ``vxu_t4``
+==========================================  =====================  =====================  =====================
+signed-off alignment, VDD / VSS             0.88% / 1.05%          0.75% / 0.96%          0.84% / 0.88%
+1 um ranking's worst                        VSS 1.61% (1.02,       VSS 1.47% (1.02,       VSS 1.48% (1.02,
+                                            33.1)                  33.1)                  33.1)
+the same layout at release 1.4.1 or 1.5     VSS 2.37% (1.02, 34)   VSS 2.17% (1.02, 34)   VSS 2.10% (1.02,
+                                                                                          29.1)
+==========================================  =====================  =====================  =====================
+
+The figures are those of the mesh stage, before the signal change was routed (runs/mesh-1.rst); the signal change moves no supply shape, and the release runs repeat them on the final layouts.
+With the bumps at any of the ranked alignments, every layout now holds 2% on both rails.
+
+The same releases advance REVISION's metal field, to 0x00010402 in both grades (bits 0 and 1 moved to ties of the other kind) and to 0x01010501 in ``vxu_t4`` (bit 0).
+In both grades CLEAR's spare flip-flop also joins the ``apb_pclk`` chain between two flip-flops of its own clock leaf, with its scan input, output and enable, so the grades are full scan again and chain 8 grows from 61 to 62 cells.
+``vxu_c`` has had both fixes and CLEAR on a chain since its first release and is not changed.
 
 Changes from the first plan
 ---------------------------
