@@ -765,6 +765,7 @@ The block is hardened flat, so no timing across a hierarchy is needed.
 Each prints one verdict line with its main figure, and each was seen to fail on a damaged copy of its input.
 ``make own-checks`` runs all seven and ``make own-checks-selftest`` runs every self-test, which passes only when each damaged input is refused for the expected reason.
 The floorplan and scan settings (utilization, aspect ratio, keep-outs, pin sides, chain counts) are held by ``checks/check_floorplan.tcl`` under ``make check-floorplan``.
+A metal-only change adds three checks of its own on the final layout, each with a self-test that must refuse its damaged inputs, all run by ``make signoff`` ("Lousada-VXU metal-only changes", A supply mesh change): ``make layer-diff`` compares the start's and the final DEF wires apart from via pads and holds the change's layer rules (ten damaged DEFs in ``tests/cases/layers_*``), ``make compare-abstract`` compares the new abstract's outline and pins with the start's (a narrowed VSS strap and a missing VDD strap), and ``make check-chains`` runs the floorplan check's chain trace alone on the final layout (a chain that skips its spare flip-flop).
 
 ======================  ==========================================  ===================================  ==========================================
 target                  holds                                       input (make variables)               seen to fail on
@@ -805,6 +806,7 @@ The walking bit of chain n enters n cycles after that of chain 0, so two chains 
 Every bit that leaves a chain is compared with the bit that entered its recorded length earlier, inverted when the recorded inversions are odd.
 The walking bits are also timed without the record, as the first one-cycle pulse after a steady run at the output.
 Before the simulation, ``checks/scan_shift.py`` checks that the trace lists each scan flip-flop of the netlist exactly once.
+Spare flip-flops that no chain contains are left out of that count, and a spare that a metal-only change put on a chain (CLEAR in both grades from release 1.4.2) is a scan cell like any other; a trace that leaves it out shifts one cycle early and fails (``owncheck_scan_spare_dropped``, not applicable where no chain holds a spare).
 
 A tester relies on the recorded parity, so a chain that shifts at its length with every bit inverted fails as well.
 
