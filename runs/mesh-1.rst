@@ -1,5 +1,5 @@
 Supply mesh change: the trial on vxu_1g1 and the mesh of each layout (ir-mesh-1 to ir-mesh-5)
-===========================================================================================
+=============================================================================================
 
 Release 1.6's finer ranking found the static drop over 2% on three released layouts, each at copy C's parity macro with the bumps moved 1.02 um in x, where the east column of VSS bumps has just left the die.
 The 1.1 GHz grade was the worst (VSS 2.37% at (1.02, 34)), so the mesh was tried on its release 1.4.1 layout first, built again as the flow builds it (``make GRADE=1g1 start``: release 1.4's base from edcaf9c, then release 1.4.1's patch, matched to the digests that runs/base.csv now holds for release 1.4.1).
