@@ -50,7 +50,7 @@ Releases 1.4.2 and 1.5.1 replace the supply mesh of both grades and ``vxu_t4`` i
      - ``test=reset_clk``, the protocol model's reset (``make model``)
    * - **R7** One flipped bit in one SRAM copy was retried for ever, because every reissue read the same bad word although two good copies exist.
      - serious
-     - After a flush for an operand parity error from the register file, the register is rewritten in all three copies from bytes with good parity. A byte bad in every copy is counted and reported.
+     - After a flush for an operand parity error from the register file, the register is rewritten in all three copies from bytes with good parity. A repair that finds a byte bad in every copy is counted once and reported.
      - ``test=repair``
    * - **R8** An armed injection stayed armed on the ``clk`` side after an APB reset, and a fault taken by an operation that another error flushed was never retried.
      - minor

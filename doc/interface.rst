@@ -197,25 +197,25 @@ Operations
      - result byte *j* is source byte ``C.byte[j][4:0]`` of the 32 bytes A (0 to 15) and B (16 to 31). Bits 7:5 of each byte of C are ignored
    * - SHIFT
      - 4
-     - bit 0: 0 left, 1 right
+     - bit 0: 0 left, 1 right, bits 3:1 ignored
      - permute
      - A, C
      - A shifted logically by ``C[6:0]`` bits (0 to 127), zeros shifted in
    * - ROTATE
      - 5
-     - bit 0: 0 left, 1 right
+     - bit 0: 0 left, 1 right, bits 3:1 ignored
      - permute
      - A, C
      - A rotated by ``C[6:0]`` bits
    * - ADD
      - 6
-     - bits 2:0: element size
+     - bits 2:0: element size, bit 3 ignored
      - add
      - A, B
      - element-wise A + B modulo 2^n
    * - SUB
      - 7
-     - bits 2:0: element size
+     - bits 2:0: element size, bit 3 ignored
      - add
      - A, B
      - element-wise A - B modulo 2^n
@@ -232,7 +232,7 @@ Operations
      - A, B
      - packed-decimal A - B
 
-The element size code in ``opcode[2:0]`` is 0 for 8 bits, 1 for 16, 2 for 32, 3 for 64 and 4 for 128. Classes 10 to 15, and ADD or SUB with a size code of 5 to 7, are reserved. A reserved operation reads no operand, writes no register, and completes with status ILLEGAL. Modifier bits that the table marks as ignored have no effect.
+The element size code in ``opcode[2:0]`` is 0 for 8 bits, 1 for 16, 2 for 32, 3 for 64 and 4 for 128. Classes 10 to 15, and ADD or SUB with a size code of 5 to 7, are reserved. A reserved operation reads no operand, writes no register, and completes with status ILLEGAL, with the latency of the permute pipe. Modifier bits that the table marks as ignored have no effect.
 
 Operand A is register ``issue_src1``, B is ``issue_src2`` and C is ``issue_src3``, all of thread ``issue_thread``. Every class other than STORE and the reserved ones writes ``issue_dst`` of the same thread. An operand that the class does not use is not read, not looked up in the working file and not checked, and its source field is ignored.
 
@@ -328,19 +328,19 @@ Every result is checked before it retires.
      - retirement parity
      - each byte of the word read at the head of the working file, before it reaches the register file or the store port
 
-A failed check marks the operation. When a marked operation is the oldest one, nothing retires. At one edge every operation in flight is discarded, ``retry_valid`` is high in the next cycle for exactly one cycle, and ``issue_ready`` goes low at the same edge. Every operation accepted before that edge and not completed is discarded. Completions are never taken back: an operation that completed before the retry has taken effect and is not reissued.
+A failed check marks the operation. When a marked operation is the oldest one, nothing retires. At the edge at which the failed operation would have retired, every operation in flight is discarded, including one transferred at that edge, and ``issue_ready`` goes low. ``retry_valid`` is high for exactly one cycle, the cycle in which the failed operation would have completed. Completions are never taken back: an operation that completed before the retry has taken effect and is not reissued.
 
 Operations younger than the failed one may also have been marked. They are discarded without being counted (see the counters below), and a real fault shows again when they are reissued.
 
 Retry
 ~~~~~
 
-After ``retry_valid``, the issue unit must stop presenting its old stream, prepare to reissue from the oldest operation that has not completed, and then assert ``issue_restart`` for one cycle, in the ``retry_valid`` cycle or later. ``issue_ready`` stays low until all three conditions hold: the pipes are empty, any register repair is finished, and ``issue_restart`` has been sampled high at an earlier edge. ``issue_restart`` outside that window is ignored. Without this handshake an operation that the issue unit was still presenting when ``retry_valid`` rose could be accepted ahead of the reissued oldest one, and its completion, which carries no identifier, would be taken for the oldest one's.
+After ``retry_valid``, the issue unit must stop presenting its old stream, prepare to reissue from the oldest operation that has not completed, and then assert ``issue_restart`` for one cycle, in the ``retry_valid`` cycle or later. ``issue_ready`` stays low until then, and rises two cycles after the cycle in which ``issue_restart`` is high, or, after a register repair, five cycles after the ``retry_valid`` cycle if that is later. An ``issue_restart`` before the ``retry_valid`` cycle or after ``issue_ready`` has risen is ignored. Without this handshake an operation that the issue unit was still presenting when ``retry_valid`` rose could be accepted ahead of the reissued oldest one, and its completion, which carries no identifier, would be taken for the oldest one's.
 
 Register repair
 ~~~~~~~~~~~~~~~
 
-When the failed operation's fault was an operand parity error on an operand read from the register file (not from the working file), the slice repairs that register before ``issue_ready`` returns. It reads the word from all three copies and writes back to all three copies a word in which each byte and its parity bit come from the first copy, in the order A, B, C, with good parity. When a byte is bad in every copy it is left as copy A holds it, and the event is counted in UNCORRECTABLE with the thread, register and byte mask recorded in UNCORRECTABLE_LAST. The reissued operation then fails again, and the recovery unit's own retry limit ends the loop, after which the core must rewrite the register.
+When the failed operation's fault was an operand parity error on an operand read from the register file (not from the working file), the slice repairs that register before ``issue_ready`` returns. When more than one used operand read from the register file has a parity error, the register of the first of them in the order A, B, C is repaired, and the reissue that fails again repairs the next. The slice reads the word from all three copies and writes back to all three copies a word in which each byte and its parity bit come from the first copy, in the order A, B, C, with good parity. When a byte is bad in every copy it is left as copy A holds it, and the repair is counted once in UNCORRECTABLE, with the thread, register and byte mask recorded in UNCORRECTABLE_LAST. The reissued operation then fails again, and the recovery unit's own retry limit ends the loop, after which the core must rewrite the register.
 
 Without the repair, a single upset bit in one copy would be retried for ever, although two good copies exist.
 
@@ -356,7 +356,7 @@ The ``clk`` domain takes any ``rst_n`` pulse that its synchronizer samples, but 
 
 Let E be the edge at which the synchronized ``clk`` reset is asserted. In the cycle after E the slice accepts no transfer (``issue_ready`` is low) and nothing retires or writes the register file. ``complete_valid`` and ``store_valid`` in that cycle still report a retirement at edge E, which has taken effect. From edge E + 1 until the edge at which the synchronized reset is released the domain is in reset: ``issue_ready``, ``complete_valid``, ``retry_valid`` and ``store_valid`` are low, load data is ignored, and the working file, the pipes and the counters are cleared. The register file keeps its contents. An operation that had not completed when the reset was asserted is lost, and the core reissues it. ``issue_ready`` rises in the cycle after the release edge, and a transfer is accepted in that cycle. No ``issue_restart`` is needed after a reset, so the issue unit must have withdrawn its old stream and be ready to reissue from the oldest operation not completed before ``rst_n`` is released. Otherwise a stale operation still presented at the release is accepted.
 
-During a ``clk`` reset, APB accesses to the registers of the ``clk`` domain (marked in the register table) complete at once with ``apb_pslverr`` set. An injection request or a snapshot request that is outstanding is withdrawn by the APB side, so both handshakes return to idle.
+The APB side sees the start and the end of a ``clk`` reset two or three ``apb_pclk`` edges after the synchronized reset changes, and its rules for a ``clk`` reset follow that view. A snapshot request or an arming write just after the release is therefore ignored or refused as during the reset. While the APB side sees a ``clk`` reset, APB accesses to the registers of the ``clk`` domain (marked in the register table) complete at once with ``apb_pslverr`` set, and an injection request or a snapshot request that is outstanding is withdrawn, so both handshakes return to idle.
 
 APB domain
 ~~~~~~~~~~
@@ -366,7 +366,7 @@ While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are low and
 APB registers
 -------------
 
-The APB slave has one wait-free access phase: ``apb_pready`` is high in the access phase of every transfer, so a transfer takes two ``apb_pclk`` cycles. Read data and ``apb_pslverr`` are valid in the access phase. ``apb_paddr[1:0]`` is ignored. An access to an address that is not in the table completes with ``apb_pslverr`` set, reads zero and writes nothing. Writes to read-only fields are ignored.
+The APB slave has one wait-free access phase: ``apb_pready`` is high in the access phase of every transfer, so a transfer takes two ``apb_pclk`` cycles. A write takes effect at the ``apb_pclk`` edge that ends its setup phase, one cycle before the transfer completes, and a write held in its access phase by an APB reset takes effect at the first edge after the reset. Read data and ``apb_pslverr`` are valid in the access phase. ``apb_paddr[1:0]`` is ignored. An access to an address that is not in the table completes with ``apb_pslverr`` set, reads zero and writes nothing. Writes to read-only fields are ignored and, outside a ``clk`` reset, complete without ``apb_pslverr``. Bits that the table does not name read 0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
      - UNCORRECTABLE
      - RO, clk
      - 0
-     - number of repair bytes bad in every copy (counted once per repair)
+     - number of repairs that found a byte bad in every copy
    * - 0x034
      - UNCORRECTABLE_LAST
      - RO, clk
@@ -421,7 +421,7 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
 Counters
 ~~~~~~~~
 
-The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles later. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY, or while the ``clk`` domain is in reset, is ignored without an error.
+The counters live in the ``clk`` domain. They are 16 bits wide, saturate at 0xFFFF and clear only on a ``clk`` reset. At each retry RETRIES counts one, and ERRORS_n counts one for each checker *n* that marked the failed (oldest) operation. UNCORRECTABLE counts three ``clk`` edges after RETRIES counts the same retry, so a snapshot or a clear can fall between the two. The counter registers read a snapshot. Writing 1 to SNAPSHOT bit 0 sets BUSY and clears VALID. The ``clk`` side then copies every counter at one edge, and BUSY clears and VALID sets two to four ``apb_pclk`` cycles after the write completes. A read of a ``clk``-domain register while VALID is clear, or while the ``clk`` domain is in reset, returns zero with ``apb_pslverr``. A snapshot request while BUSY, or while the ``clk`` domain is in reset, is ignored without an error.
 
 From release 1.4.1 a snapshot may also clear the counters. A write to SNAPSHOT with bits 0 and 2 set requests a clearing snapshot: at the ``clk`` edge that copies the counters, RETRIES, ERRORS_0 to ERRORS_6 and UNCORRECTABLE restart from zero, and an event at that edge counts from zero, so that the counter reads 1 after it. The copy holds the counts up to that edge, and the restarted counters every event after it, so that no event is lost or counted twice between two clearing snapshots. A saturated counter restarts as well. UNCORRECTABLE_LAST is copied and not cleared. Bit 2 without bit 0 requests nothing and clears nothing. A clearing request that is ignored (while BUSY, or while the ``clk`` domain is in reset) clears nothing, and neither does a request that an APB reset withdraws before the ``clk`` side has taken it; the ``clk`` side may still take the copy then, without clearing. A ``clk`` reset clears the counters as before. CLEAR is not stored for software: bit 2 reads 0. The ``clk`` side takes CLEAR as data held with the request, like the injection fields, which holds while ``clk`` runs at least four times as fast as ``apb_pclk`` (both speed grades run it ten or eleven times as fast).
 

@@ -182,7 +182,7 @@ A single upset bit in one SRAM copy would otherwise be retried for ever, because
 When the head failed on an operand parity error and that operand came from the register file, the retirement control repairs the register before ``issue_ready`` returns.
 The repair takes four cycles. The word {thread, register} is read from all three copies at once, the three SRAM words are captured in the operand registers A, B and C (idle during a repair), each byte and its parity bit are taken from the first copy in the order A, B, C whose parity is good, the merged word is registered in the retirement register, and it is written back into all three copies at one edge.
 Capturing the SRAM words first keeps their 240 ps read time out of the merge.
-A byte that is bad in every copy is left as copy A holds it and counted, as "Lousada-VXU interface, Register repair" describes.
+A byte that is bad in every copy is left as copy A holds it, and the repair is counted once, as "Lousada-VXU interface, Register repair" describes.
 The recovery unit's own retry limit then ends the loop.
 
 Memories
