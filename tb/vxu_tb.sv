@@ -2437,6 +2437,188 @@ module vxu_tb;
     check_counters("errors final", expected_retries, expected_low, expected_high);
   endtask
 
+  // ------------------------------------------------------------------
+  // target 6 behind an operation that fails another check
+
+  // Checker 6 judges only an entry that passed every other check, so an
+  // operation that fails another check leaves a target 6 fault armed for the
+  // next operation that retires with a register write. Each sequence stops
+  // at its first failing trial, so that a miss in one leaves room under the
+  // error limit for the other.
+  int             head_load_trials = 12;
+  int             head_prediction_trials = 3;
+  int             head_retries_base;
+  counter_range_t head_errors_base;
+  int             head_retries_moved;
+  counter_range_t head_errors_moved;
+  counter_range_t head_errors_spare;
+
+  task automatic begin_head_counts(string where);
+    read_counters(where, head_retries_base, head_errors_base);
+    head_retries_moved = 0;
+    for (int n = 0; n < 7; n++) begin
+      head_errors_moved[n] = 0;
+      head_errors_spare[n] = 0;
+    end
+  endtask
+
+  // RETRIES and every ERRORS_n against their moves since the sequence began,
+  // where a spare move is one that the checker may or may not make
+  task automatic expect_head_counts(string where);
+    int retries;
+    counter_range_t errors;
+    read_counters(where, retries, errors);
+    if (retries - head_retries_base != head_retries_moved)
+      report_error($sformatf("%s: RETRIES moved by %0d, expected %0d", where, retries - head_retries_base,
+                             head_retries_moved));
+    for (int n = 0; n < 7; n++)
+      if (errors[n] - head_errors_base[n] < head_errors_moved[n] ||
+          errors[n] - head_errors_base[n] > head_errors_moved[n] + head_errors_spare[n])
+        report_error($sformatf("%s: ERRORS_%0d moved by %0d, expected %0d%s", where, n,
+                               errors[n] - head_errors_base[n], head_errors_moved[n],
+                               head_errors_spare[n] > 0 ?
+                                 $sformatf(" to %0d", head_errors_moved[n] + head_errors_spare[n]) : ""));
+  endtask
+
+  task automatic wait_retries(string what, int count, int limit);
+    for (int waited = 0; waited < limit && retries_seen < count; waited++)
+      @(posedge clk);
+    if (retries_seen < count)
+      report_error($sformatf("%s: no retry within %0d cycles", what, limit));
+  endtask
+
+  // The LOAD's data cycle has load_valid low, so the load checker retries it
+  // and it never retires. The reissued LOAD takes the fault and checker 6
+  // retries it, and its third transfer retires clean. The first restart is
+  // held back 120 cycles so that INJECT can be read between the two retries,
+  // where it must still be armed. The load register keeps whatever word it
+  // last took, which may be bench noise with bad parity, so the parity
+  // prediction may mark the first LOAD as well, as in the restart run.
+  task automatic head_load_trial(int trial);
+    int byte_index;
+    int bit_index;
+    int load;
+    string what;
+    byte_index = prog.random_below(16);
+    bit_index = prog.random_below(8);
+    what = $sformatf("target 6 behind a load check, trial %0d byte %0d bit %0d", trial, byte_index, bit_index);
+    arm_injection(6, byte_index, bit_index);
+
+    retries_before = retries_seen;
+    allowed_retries = 1;
+    fixed_restart_delay = 120;
+    plan_restart();
+    load = prog.append_load(0, 9, prog.random128(), 1, 0, 3);
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 10, 5'(1 + prog.random_below(8)), 0, 0, 1, 1));
+    void'(prog.append_store(0, 9, 6));
+    void'(prog.append_store(0, 10, 1));
+    wait_retries(what, retries_before + 1, 200);
+    idle(60);
+    expect_read(ADDR_INJECT, inject_word(6, byte_index, bit_index), 0, {what, ", between the retries"});
+    fixed_restart_delay = -1;
+    run_program();
+
+    if (retries_seen - retries_before != 2)
+      report_error($sformatf("%s: %0d retries, expected 2 (load, then retirement parity)", what,
+                             retries_seen - retries_before));
+    else if (retry_oldest != load || attempts[load] != 3)
+      report_error($sformatf("%s: second retry rewound to op %0d, and %s was transferred %0d times, expected 3",
+                             what, retry_oldest, prog.describe(load), attempts[load]));
+    allowed_retries = 0;
+    wait_injection_done(6, byte_index, bit_index);
+    head_retries_moved += 2;
+    head_errors_moved[1]++;
+    head_errors_spare[2]++;
+    head_errors_moved[6]++;
+    expect_head_counts(what);
+  endtask
+
+  // The LOAD's bad parity bit passes checkers 1, 2 and 6 while they are off,
+  // so every copy of the register holds a byte with bad parity. With checker
+  // 0 off, the parity prediction marks a MOVE of it at CK, after the MOVE was
+  // staged for retirement. The core reissues from the oldest operation not
+  // completed, the MOVE, which fails in the same way, since only an operand
+  // parity error starts a repair. At the recovery unit's retry limit (1 to 3
+  // here) the core abandons the MOVE and rewrites the register with a LOAD,
+  // the first operation after the arming that retires with a register write.
+  // That LOAD takes the fault, and checker 6 retries it.
+  task automatic head_prediction_trial(int trial);
+    int byte_index;
+    int bit_index;
+    int limit;
+    int abandoned_before;
+    int load;
+    logic [4:0] damaged;
+    string what;
+    byte_index = prog.random_below(16);
+    bit_index = prog.random_below(8);
+    limit = 1 + trial % 3;
+    damaged = 5'(11 + trial);
+    what = $sformatf("target 6 behind a parity prediction, r%0d byte %0d bit %0d, retry limit %0d", damaged,
+                     byte_index, bit_index, limit);
+    expect_write(ADDR_CHECK_EN, 32'h39, 0, "checkers 1, 2 and 6 off");
+    void'(prog.append_load(0, damaged, prog.random128(), 1, 0, 2));
+    run_program();
+    expect_write(ADDR_CHECK_EN, 32'h7E, 0, "checker 0 off");
+    arm_injection(6, byte_index, bit_index);
+
+    // the MOVE, retried until the core abandons it
+    retries_before = retries_seen;
+    abandoned_before = abandoned;
+    retry_limit = limit;
+    abandon_at_limit = 1;
+    allowed_retries = limit;
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 10, damaged, 0, 0));
+    run_program();
+    retry_limit = 4;
+    abandon_at_limit = 0;
+    if (abandoned != abandoned_before + 1 || retries_seen - retries_before != limit)
+      report_error($sformatf("%s: %0d abandoned after %0d retries, expected 1 after %0d", what,
+                             abandoned - abandoned_before, retries_seen - retries_before, limit));
+    allowed_retries = 0;
+    expect_read(ADDR_INJECT, inject_word(6, byte_index, bit_index), 0, {what, ", MOVE abandoned"});
+    head_retries_moved += limit;
+    head_errors_moved[2] += limit;
+    expect_head_counts({what, ", MOVE abandoned"});
+
+    // the rewrite
+    retries_before = retries_seen;
+    allowed_retries = 1;
+    load = prog.append_load(0, damaged, prog.random128());
+    void'(prog.append(prog.opcode_of(CLASS_MOVE), 0, 10, damaged, 0, 0, 6));
+    void'(prog.append_store(0, damaged, 1));
+    void'(prog.append_store(0, 10, 6));
+    run_program();
+    if (retries_seen - retries_before != 1)
+      report_error($sformatf("%s: the rewriting LOAD was retried %0d times, expected once (retirement parity)",
+                             what, retries_seen - retries_before));
+    else
+      check_reissue(what, load);
+    allowed_retries = 0;
+    wait_injection_done(6, byte_index, bit_index);
+    head_retries_moved++;
+    head_errors_moved[6]++;
+    expect_head_counts(what);
+  endtask
+
+  task automatic test_inject_head();
+    int errors_before;
+    prog.load_registers(0, 8);
+    run_program();
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
+
+    begin_head_counts("target 6 behind a load check");
+    errors_before = error_count;
+    for (int trial = 0; trial < head_load_trials && error_count == errors_before; trial++)
+      head_load_trial(trial);
+
+    begin_head_counts("target 6 behind a parity prediction");
+    errors_before = error_count;
+    for (int trial = 0; trial < head_prediction_trials && error_count == errors_before; trial++)
+      head_prediction_trial(trial);
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
+  endtask
+
   // One repair per working-file entry and operand port, each one twice: the
   // damaged register's number is drawn at random and then complemented, so
   // that every bit of the entry's source field chooses the repaired register.
@@ -3868,13 +4050,16 @@ module vxu_tb;
       "loadstore": begin watchdog_cycles = 20000; test_loadstore(); end
       "decimal":   begin watchdog_cycles = 20000; test_decimal(); end
       "workload":  begin watchdog_cycles = 20000; test_workload(); end
-      "errors":    begin watchdog_cycles = 120000; test_errors(); end
+      // The sign-off bench allows twelve runs, so the errors run plays
+      // inject_head as well, after its own injections.
+      "errors":    begin watchdog_cycles = 140000; test_errors(); test_inject_head(); end
       "repair":    begin watchdog_cycles = 100000; test_repair(); end
       "restart":   begin watchdog_cycles = 40000; test_restart(); end
       "reset_clk": begin watchdog_cycles = 30000; test_reset_clk(); end
       "reset_apb": begin watchdog_cycles = 30000; test_reset_apb(); end
       "apb":       begin watchdog_cycles = 30000; test_apb(); end
       "clear":     begin watchdog_cycles = $test$plusargs("saturate") ? 2000000 : 80000; test_clear(); end
+      "inject_head": begin watchdog_cycles = 40000; test_inject_head(); end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     idle(20);
