@@ -114,6 +114,7 @@ module vxu_retire #(
   reg                 store_q;
   reg [3:0]           status_q;
   reg                 injected_q;
+  reg                 took_head_q;
 
   // Read port 4 points at the entry that the retirement register takes next.
   // It depends on registers only, so the retirement decision reaches no more
@@ -383,6 +384,7 @@ module vxu_retire #(
       store_q <= stage_store;
       status_q <= {stage_reserved, stage_status};
       injected_q <= stage_injected | (flip_head & head_counts);
+      took_head_q <= flip_head & head_counts;
     end
   end
 
@@ -539,11 +541,16 @@ module vxu_retire #(
     count_error_q <= {parity_failed, head_error[7:4], head_error[3], |head_error[2:0]};
   end
 
+  // A fault taken at the head is for checker 6, which judges no entry that
+  // failed another check. When such an entry is flushed, its fault is
+  // reported discarded, so that it is armed again for the next operation.
+  wire head_fault_unseen = took_head_q & entry_failed;
+
   // These follow one cycle late, because the APB block records a fault as
   // taken at the edge that takes it, which may be the edge of its flush.
   always @(posedge clk) begin
-    inject_resolved_q <= (head_done & injected_q) | take_copy;
-    inject_discarded_q <= flush & ~injected_q;
+    inject_resolved_q <= (head_done & injected_q & ~head_fault_unseen) | take_copy;
+    inject_discarded_q <= flush & (~injected_q | head_fault_unseen);
   end
 
   assign count_retry = count_retry_q;
