@@ -59,7 +59,7 @@ module vxu #(
 
   localparam THREADS = 2;
   localparam THREAD_WIDTH = $clog2(THREADS);
-  localparam [31:0] REVISION = 32'h00_01_04_02;
+  localparam [31:0] REVISION = 32'h00_01_04_03;
   localparam REVISION_BITS = 24;
 
 `include "vxu_body.vh"

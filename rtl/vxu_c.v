@@ -55,7 +55,7 @@ module vxu_c #(
 
   localparam THREADS = 2;
   localparam THREAD_WIDTH = $clog2(THREADS);
-  localparam [31:0] REVISION = 32'h02_01_06_00;
+  localparam [31:0] REVISION = 32'h02_01_06_01;
   localparam REVISION_BITS = 32;
 
 `include "vxu_body.vh"

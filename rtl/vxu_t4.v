@@ -55,7 +55,7 @@ module vxu_t4 #(
 
   localparam THREADS = 4;
   localparam THREAD_WIDTH = $clog2(THREADS);
-  localparam [31:0] REVISION = 32'h01_01_05_01;
+  localparam [31:0] REVISION = 32'h01_01_05_02;
   localparam REVISION_BITS = 32;
 
 `include "vxu_body.vh"

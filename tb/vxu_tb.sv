@@ -421,12 +421,12 @@ module vxu_tb;
   localparam logic [11:0] ADDR_REVISION = 12'h038;
 
   // release that the bench expects to find in REVISION: variant 0 (vxu) at
-  // release 1.4.2, variant 1 (vxu_t4) at release 1.5.1, variant 2 (vxu_c) at
-  // release 1.6
+  // release 1.4.3, variant 1 (vxu_t4) at release 1.5.2, variant 2 (vxu_c) at
+  // release 1.6.1
 `ifdef VXU_C
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0601;
 `else
-  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0501 : 32'h0001_0402;
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0502 : 32'h0001_0403;
 `endif
 
   // clocks and resets

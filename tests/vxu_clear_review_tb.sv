@@ -30,9 +30,9 @@ module vxu_clear_review_tb;
   localparam int THREADS = `VXU_THREADS;
   localparam int THREAD_BITS = $clog2(THREADS);
 `ifdef VXU_C
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0600;
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0201_0601;
 `else
-  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0501 : 32'h0001_0402;
+  localparam logic [31:0] EXPECTED_REVISION = THREADS > 2 ? 32'h0101_0502 : 32'h0001_0403;
 `endif
   localparam logic [31:0] REQUEST = 32'h1;
   localparam logic [31:0] CLEARING_REQUEST = 32'h5;
