@@ -57,30 +57,13 @@ def read_chains(path):
     return chains
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--origin", required=True, help="netlist in which every REVISION tie drives its own bit")
-    parser.add_argument("--from", dest="old", required=True, help="REVISION of the start")
-    parser.add_argument("--to", dest="new", required=True, help="REVISION after the patch")
-    parser.add_argument("--clear-chain", type=int, help="the APB clock's chain, which CLEAR joins")
-    parser.add_argument("--release", required=True)
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-
-    start = Netlist(arguments.netlist)
-    origin = Netlist(arguments.origin)
-    places = positions(arguments.def_file)
-    old, new = int(arguments.old, 16), int(arguments.new, 16)
-    lines = [f"# release {arguments.release}: REVISION {old:#010x} to {new:#010x}"
-             + (", CLEAR on a scan chain" if arguments.clear_chain is not None else "")]
+def revision_moves(start, origin, places, old, new):
+    """Patch lines that move each changed REVISION bit's load pins to the nearest tie of its new value."""
+    lines = []
 
     def distance(a, b):
         return math.hypot(places[a][1] - places[b][1], places[a][2] - places[b][2])
 
-    # REVISION
     ties = revision_ties(start)
     origin_ties = revision_ties(origin)
     tie_of_net = {output: name for name, (bit, value, output) in ties.items()}
@@ -104,33 +87,72 @@ def main():
             span, target = choices[0]
             lines.append(f"# REVISION bit {bit} to {want}: {inst}/{pin} from {holder} to {target}, {span:.1f} um away")
             lines.append(f"connect {inst} {pin} {ties[target][2]}")
+    return changed, lines
+
+
+def chain_insert(start, places, chains, flop, output, chain, what, leaf=None):
+    """Patch lines that put a spare flip-flop on a chain between two flip-flops of its own clock leaf.
+
+    It takes its scan input from the earlier one's scan path, its output feeds the later one's scan
+    input, and its scan enable is the later one's. chain None takes every chain, and leaf None the
+    flip-flop's clock net in the start."""
+
+    def distance(a, b):
+        return math.hypot(places[a][1] - places[b][1], places[a][2] - places[b][2])
+
+    leaf = leaf or start.pin(flop, "CLK")
+    if flop in {cell for item in chains.values() for cell in item["cells"]}:
+        sys.exit(f"revision_patch: {flop} is on a chain already")
+    pairs = []
+    for index, item in chains.items():
+        if chain is not None and index != chain:
+            continue
+        cells = item["cells"]
+        for earlier, later in zip(cells, cells[1:]):
+            if start.pin(earlier, "CLK") == leaf and start.pin(later, "CLK") == leaf:
+                detour = distance(earlier, flop) + distance(flop, later) - distance(earlier, later)
+                pairs.append((detour, index, earlier, later))
+    if not pairs:
+        where = f"chain {chain}" if chain is not None else "any chain"
+        sys.exit(f"revision_patch: {where} has no two neighbours on {leaf}")
+    detour, index, earlier, later = min(pairs)
+    scan_input = start.pin(later, "SI")
+    scan_enable = start.pin(later, "SE")
+    return [f"# {what} ({flop}) on chain {index} between {earlier} and {later}, both on {leaf}; {detour:.1f} um of detour",
+            f"connect {flop} SI {scan_input}  # was {start.pin(flop, 'SI')}",
+            f"connect {flop} SE {scan_enable}  # was {start.pin(flop, 'SE')}",
+            f"connect {later} SI {output}  # was {scan_input}"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--origin", required=True, help="netlist in which every REVISION tie drives its own bit")
+    parser.add_argument("--from", dest="old", required=True, help="REVISION of the start")
+    parser.add_argument("--to", dest="new", required=True, help="REVISION after the patch")
+    parser.add_argument("--clear-chain", type=int, help="the APB clock's chain, which CLEAR joins")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    start = Netlist(arguments.netlist)
+    origin = Netlist(arguments.origin)
+    places = positions(arguments.def_file)
+    old, new = int(arguments.old, 16), int(arguments.new, 16)
+    lines = [f"# release {arguments.release}: REVISION {old:#010x} to {new:#010x}"
+             + (", CLEAR on a scan chain" if arguments.clear_chain is not None else "")]
+
+    changed, moves = revision_moves(start, origin, places, old, new)
+    lines += moves
 
     # CLEAR on the APB clock's chain
     if arguments.clear_chain is not None:
         drivers = [name for name, (cell, pins) in start.cells.items() if pins.get("QN") == "eco_clear_qn"]
         if len(drivers) != 1:
             sys.exit(f"revision_patch: {len(drivers)} cells drive eco_clear_qn, the CLEAR register")
-        clear = drivers[0]
-        leaf = start.pin(clear, "CLK")
-        chains = read_chains(arguments.chains)
-        if clear in {cell for chain in chains.values() for cell in chain["cells"]}:
-            sys.exit(f"revision_patch: {clear} is on a chain already")
-        cells = chains[arguments.clear_chain]["cells"]
-        pairs = []
-        for earlier, later in zip(cells, cells[1:]):
-            if start.pin(earlier, "CLK") == leaf and start.pin(later, "CLK") == leaf:
-                detour = distance(earlier, clear) + distance(clear, later) - distance(earlier, later)
-                pairs.append((detour, earlier, later))
-        if not pairs:
-            sys.exit(f"revision_patch: chain {arguments.clear_chain} has no two neighbours on {leaf}")
-        detour, earlier, later = min(pairs)
-        scan_input = start.pin(later, "SI")
-        scan_enable = start.pin(later, "SE")
-        lines.append(f"# CLEAR ({clear}) on chain {arguments.clear_chain} between {earlier} and {later}, "
-                     f"both on {leaf}; {detour:.1f} um of detour")
-        lines.append(f"connect {clear} SI {scan_input}  # was {start.pin(clear, 'SI')}")
-        lines.append(f"connect {clear} SE {scan_enable}  # was {start.pin(clear, 'SE')}")
-        lines.append(f"connect {later} SI eco_clear_qn  # was {scan_input}")
+        lines += chain_insert(start, places, read_chains(arguments.chains), drivers[0], "eco_clear_qn", arguments.clear_chain, "CLEAR")
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     moved = sum(1 for line in lines if line.startswith("connect"))
