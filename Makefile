@@ -58,10 +58,10 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 MACRO := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["macros"][0])')
 THREAD_BITS := $(if $(filter t4,$(VARIANT)),2,1)
-# A metal-only change: the final layout is a released layout, built again, with a new supply mesh
-# and a patch of its tie and spare cells (flow/metal.mk; eco/base.txt and eco/base_t4.txt name the
-# releases). The shorter-outline derivative runs the whole flow.
-METAL := $(if $(filter c,$(VARIANT)),,1)
+# A metal-only change: the final layout is a released layout, built again, with a patch of its tie
+# and spare cells (flow/metal.mk; eco/base.txt names the releases). METAL empty runs the whole flow
+# from the RTL instead.
+METAL ?= 1
 # the sign-off command's own folder for a whole run of the configuration
 SO := build/signoff/$(NAME)
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
@@ -91,10 +91,10 @@ include checks/checks.mk
 # checks run at every landing, in four groups side by side, each in its own build folder and log:
 # the 1.0 GHz grade's function, proofs, review bench, synthesis, placement, equivalence, early
 # sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's synthesis,
-# placement and early sign-off, and its release 1.4.2 built from its released base (base-check,
-# patch-check, the start's digests, the mesh stage and the final stage with its layer comparison,
-# then the comparison's self-test and the chain trace with its self-test; the sign-off runs of the
-# changed layout are not part of it); the four-thread derivative's bench, review bench, synthesis,
+# placement and early sign-off, and its release 1.4.3 built from release 1.4.2's commit (the start's
+# digests, the patch against its generator and the final stage with its layer comparison, then the
+# comparison's self-test and the chain trace with its self-test; the sign-off runs of the changed
+# layout are not part of it); the four-thread derivative's bench, review bench, synthesis,
 # placement, floorplan check and early sign-off; and the same for the shorter-outline derivative,
 # whose pins are then compared with the block's placed layout.
 CI_GROUPS := ci-block ci-1g1 ci-t4 ci-c

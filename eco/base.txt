@@ -1,4 +1,6 @@
-release 1.4
-commit edcaf9ccddb2511d2f228b795965bad2ef184006
+commit 33bce48a2bb7d7b48e0b9ef1acc7082c94c96dcf
 folder build/base
-start_commit a84f9bad43976ed0292b165c59b792341c2e81c1
+release vxu 1.4.2
+release vxu_1g1 1.4.2
+release vxu_t4 1.5.1
+release vxu_c 1.6

@@ -410,7 +410,10 @@ def main():
     parser.add_argument("--moved-bound", type=int, help="most untouched nets the router may move")
     parser.add_argument("--moved", help="file for the untouched nets whose routes differ")
     parser.add_argument("--nets", help="file for the names of the nets whose routes differ")
+    parser.add_argument("--supply-kept", action="store_true", help="a change of signal routes alone: no supply shape may change")
     arguments = parser.parse_args()
+    wire_layers = set() if arguments.supply_kept else SUPPLY_WIRE_LAYERS
+    via_metals = set() if arguments.supply_kept else SUPPLY_VIA_METALS
 
     texts = [Path(path).read_text() for path in (arguments.start, arguments.changed)]
     errors = []
@@ -522,14 +525,15 @@ def main():
 
         found = []
         for layer in sorted({layer for layer, _, net_class in wires if net_class == "supply"}, key=LEVEL.get):
-            if layer not in SUPPLY_WIRE_LAYERS:
+            if layer not in wire_layers:
                 counts = [sum(value[side] for key, value in wires.items() if key[0] == layer and key[2] == "supply")
                           for side in (0, 1)]
                 found.append(f"supply wires changed on {layer} ({counted(counts)})")
         for (name, cut, pads, net_class), counts in sorted(via_counts.items()):
-            if net_class == "supply" and not set(pads.split()) <= SUPPLY_VIA_METALS:
+            if net_class == "supply" and not set(pads.split()) <= via_metals:
                 found.append(f"supply vias changed on {cut} ({name}, pads {pads}: {counted(counts)})")
-        rule("b", "supply changed only in M6 to M8 wires and V5 to V8 vias", found)
+        rule("b", "no supply wire or via changed" if arguments.supply_kept
+             else "supply changed only in M6 to M8 wires and V5 to V8 vias", found)
 
         found = []
         for (layer, width, net_class), counts in sorted(wires.items(), key=lambda item: LEVEL[item[0][0]]):

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Damaged copies of a changed DEF, each of which layer_diff.py must refuse for its case's reason
-# usage: layer_diff_selftest.sh START CHANGED TOUCHED BOUND OUTDIR
-if [ $# -ne 5 ]; then
-  echo "usage: $0 START CHANGED TOUCHED BOUND OUTDIR"
+# usage: layer_diff_selftest.sh START CHANGED TOUCHED BOUND OUTDIR [OPTION]
+# OPTION is passed to every comparison; a case with a "# needs: OPTION" line runs only with it.
+if [ $# -ne 5 ] && [ $# -ne 6 ]; then
+  echo "usage: $0 START CHANGED TOUCHED BOUND OUTDIR [OPTION]"
   exit 2
 fi
 start=$1
@@ -10,6 +11,7 @@ changed=$2
 touched=$3
 bound=$4
 out=$5
+option=${6:-}
 flow=$(dirname "$0")
 cases=$(ls "$flow"/../tests/cases/layers_*.sed "$flow"/../tests/cases/layers_*.awk 2>/dev/null)
 if [ -z "$cases" ]; then
@@ -21,7 +23,7 @@ failed=0
 
 # the pair as it is must pass, or the refusals below prove nothing
 python3 "$flow/layer_diff.py" "$start" "$changed" --touched "$touched" --moved-bound "$bound" \
-  --moved "$out/moved.txt" > "$out/clean.log" 2>&1
+  --moved "$out/moved.txt" $option > "$out/clean.log" 2>&1
 status=$?
 verdict=$(grep '^layer_diff: \(PASS\|FAIL\)' "$out/clean.log" | tail -1)
 if [ $status -ne 0 ] || [ "$verdict" != "layer_diff: PASS" ]; then
@@ -39,6 +41,11 @@ for case in $cases; do
   case_bound=$(sed -n 's/^# moved-bound: //p' "$case")
   if [ "$case_bound" = clean ]; then
     case_bound=$moved
+  fi
+  needs=$(sed -n 's/^# needs: //p' "$case")
+  if [ -n "$needs" ] && [ "$needs" != "$option" ]; then
+    echo "$name: not applicable, needs $needs"
+    continue
   fi
   if [ -z "$expect" ]; then
     echo "$name: no expect line"
@@ -60,7 +67,7 @@ for case in $cases; do
   fi
 
   python3 "$flow/layer_diff.py" "$start" "$folder/vxu.def" --touched "$touched" --moved-bound "${case_bound:-$bound}" \
-    --moved "$folder/moved.txt" > "$folder/layer_diff.log" 2>&1
+    --moved "$folder/moved.txt" $option > "$folder/layer_diff.log" 2>&1
   status=$?
   verdict=$(grep '^layer_diff: \(PASS\|FAIL\)' "$folder/layer_diff.log" | tail -1)
   if [ $status -eq 0 ]; then

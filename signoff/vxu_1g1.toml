@@ -101,17 +101,13 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# release 1.4.2: a metal-only change on release 1.4.1's layout, which the flow builds again (release
-# 1.4's base from its commit, then release 1.4.1's patch) and matches to the digests in runs/base.csv
-# Layers that changed, and why: the M8 straps and their V7 and V8 arrays were replaced by the denser
-# mesh, M6 and M7 straps with their V5 and V6 joins were added over copy C, and the nets of the
-# changed REVISION bits and of CLEAR's scan pins were routed again on M2 to M7 with their vias V1 to
-# V6, whose pads lie on M1. So every metal and via layer changes. M9 is among them although none of
-# its wires moved, because the check counts each via's shapes on both of its metals and every V8
-# array moved with the new M8. The supply pins, which the pins item leaves out, are held by comparing
-# the new abstract's pins with the start's (make compare-abstract), and the M9 wires by the layer
-# comparison of the final stage (make layer-diff).
+# release 1.4.3: a metal-only change on release 1.4.2's layout, which the flow builds again from its
+# commit and matches to the digests in runs/base.csv
+# Layers that changed, and why: the nets that the patch touched were routed again on the signal
+# layers M2 to M7 with their vias V1 to V6, and the new vias to the spares' pins put pads on M1.
+# M8, M9 and their vias V7 and V8 carry only the supply mesh, which the change leaves as it was.
 [frozen]
 start = "build/1g1/start/vxu.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "metal-only change of release 1.4.2: supply mesh on M6 to M9 and its vias, and tie and spare cells rewired on M1 to M7; cells, fill, pins and outline kept"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only change of release 1.4.3: spare and tie cells rewired on M1 to M7 and their vias; cells, fill, pins, outline and the supply mesh on M8 and M9 kept"

@@ -94,3 +94,14 @@ mode = "func"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# release 1.6.1: a metal-only change on release 1.6's layout, which the flow builds again from its
+# commit and matches to the digests in runs/base.csv
+# Layers that changed, and why: the nets that the patch touched were routed again on the signal
+# layers M2 to M7 with their vias V1 to V6, and the new vias to the spares' pins put pads on M1.
+# M8, M9 and their vias V7 and V8 carry only the supply mesh, which the change leaves as it was.
+[frozen]
+start = "build/c/start/vxu.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only change of release 1.6.1: spare and tie cells rewired on M1 to M7 and their vias; cells, fill, pins, outline and the supply mesh on M8 and M9 kept"
