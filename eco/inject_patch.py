@@ -285,8 +285,10 @@ def main():
         failed_n = "eco_failed_n"
         patch.gate("INVx1", resolved, {"A": failed}, failed_n, "entry_failed, inverted")
     patch.comment("unseen = took & entry_failed; kept = injected & ~unseen")
+    # entry_failed's net gets one new load: its driver may be of the smallest drives, and two new
+    # loads took vxu_1g1's NOR5xp2 over the slew limit.
     patch.gate("NOR2xp33", discarded, {"A": "eco_took_qn", "B": failed_n}, "eco_unseen", "unseen")
-    patch.gate("OR2x2", resolved, {"A": "eco_took_qn", "B": failed_n}, "eco_unseen_n", "unseen, inverted")
+    patch.gate("INVx1", resolved, {"A": "eco_unseen"}, "eco_unseen_n", "unseen, inverted")
     patch.gate("OR2x2", discarded, {"A": n.pin(injected, "QN"), "B": "eco_unseen"}, "eco_kept_n", "kept, inverted")
     resolved_next = n.pin(resolved, "D")
     patch.gate("AND2x2", resolved, {"A": resolved_next, "B": "eco_unseen_n"}, "eco_resolved_d", "resolved unless unseen")

@@ -19,16 +19,15 @@ net eco_unseen
 connect spare_r2_c0_NOR2xp33_1 A eco_took_qn
 connect spare_r2_c0_NOR2xp33_1 B net2844
 connect spare_r2_c0_NOR2xp33_1 Y eco_unseen
-# unseen, inverted: spare_r2_c0_OR2x2_0, 6.3 um from its place
+# unseen, inverted: spare_r1_c0_INVx1_0, 23.5 um from its place
 net eco_unseen_n
-connect spare_r2_c0_OR2x2_0 A eco_took_qn
-connect spare_r2_c0_OR2x2_0 B net2844
-connect spare_r2_c0_OR2x2_0 Y eco_unseen_n
-# kept, inverted: spare_r1_c0_OR2x2_0, 23.1 um from its place
+connect spare_r1_c0_INVx1_0 A eco_unseen
+connect spare_r1_c0_INVx1_0 Y eco_unseen_n
+# kept, inverted: spare_r2_c0_OR2x2_0, 5.8 um from its place
 net eco_kept_n
-connect spare_r1_c0_OR2x2_0 A u_retire._00008_
-connect spare_r1_c0_OR2x2_0 B eco_unseen
-connect spare_r1_c0_OR2x2_0 Y eco_kept_n
+connect spare_r2_c0_OR2x2_0 A u_retire._00008_
+connect spare_r2_c0_OR2x2_0 B eco_unseen
+connect spare_r2_c0_OR2x2_0 Y eco_kept_n
 # resolved unless unseen: spare_r1_c0_AND2x2_0, 22.5 um from its place
 net eco_resolved_d
 connect spare_r1_c0_AND2x2_0 A u_retire._02837_
@@ -48,4 +47,4 @@ connect spare_r3_c1_SDFHx1_2 SE net3530  # was spare_r3_c1_tie0
 connect u_retire.injected_q$_DFFE_PP_ SI eco_took_qn  # was _3808_
 # REVISION bit 0 to 1: u_apb._1422_/A1 from u_apb.u_revision.gen_bit[0].gen_zero.u_tie to u_apb.u_revision.gen_bit[10].gen_one.u_tie, 4.2 um away
 connect u_apb._1422_ A1 u_apb._0664_
-# spares used: AND2x2 2, AOI22xp5 1, NOR2xp33 1, OR2x2 2, SDFHx1 1; 38 spares were in use already
+# spares used: AND2x2 2, AOI22xp5 1, INVx1 1, NOR2xp33 1, OR2x2 1, SDFHx1 1; 38 spares were in use already

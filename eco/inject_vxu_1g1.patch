@@ -23,16 +23,15 @@ net eco_unseen
 connect spare_r2_c1_NOR2xp33_0 A eco_took_qn
 connect spare_r2_c1_NOR2xp33_0 B _4852_
 connect spare_r2_c1_NOR2xp33_0 Y eco_unseen
-# unseen, inverted: spare_r2_c1_OR2x2_0, 16.5 um from its place
+# unseen, inverted: spare_r3_c0_INVx1_3, 26.5 um from its place
 net eco_unseen_n
-connect spare_r2_c1_OR2x2_0 A eco_took_qn
-connect spare_r2_c1_OR2x2_0 B _4852_
-connect spare_r2_c1_OR2x2_0 Y eco_unseen_n
-# kept, inverted: spare_r1_c0_OR2x2_0, 26.2 um from its place
+connect spare_r3_c0_INVx1_3 A eco_unseen
+connect spare_r3_c0_INVx1_3 Y eco_unseen_n
+# kept, inverted: spare_r2_c1_OR2x2_0, 20.3 um from its place
 net eco_kept_n
-connect spare_r1_c0_OR2x2_0 A u_retire._00008_
-connect spare_r1_c0_OR2x2_0 B eco_unseen
-connect spare_r1_c0_OR2x2_0 Y eco_kept_n
+connect spare_r2_c1_OR2x2_0 A u_retire._00008_
+connect spare_r2_c1_OR2x2_0 B eco_unseen
+connect spare_r2_c1_OR2x2_0 Y eco_kept_n
 # resolved unless unseen: spare_r2_c1_AND2x2_0, 16.2 um from its place
 net eco_resolved_d
 connect spare_r2_c1_AND2x2_0 A u_retire._02785_
@@ -52,4 +51,4 @@ connect spare_r2_c1_SDFHx1_2 SE net6790  # was spare_r2_c1_tie0
 connect u_retire.tag_q[3]$_DFFE_PP_ SI eco_took_qn  # was u_retire._00002_
 # REVISION bit 0 to 1: u_apb._1487_/A1 from u_apb.u_revision.gen_bit[0].gen_zero.u_tie to u_apb.u_revision.gen_bit[10].gen_one.u_tie, 1.9 um away
 connect u_apb._1487_ A1 u_apb._0568_
-# spares used: AND2x2 2, AOI22xp5 1, INVx1 1, NOR2xp33 1, OR2x2 2, SDFHx1 1; 38 spares were in use already
+# spares used: AND2x2 2, AOI22xp5 1, INVx1 2, NOR2xp33 1, OR2x2 1, SDFHx1 1; 38 spares were in use already

@@ -19,16 +19,15 @@ net eco_unseen
 connect spare_r2_c0_NOR2xp33_0 A eco_took_qn
 connect spare_r2_c0_NOR2xp33_0 B net4527
 connect spare_r2_c0_NOR2xp33_0 Y eco_unseen
-# unseen, inverted: spare_r2_c0_OR2x2_0, 7.8 um from its place
+# unseen, inverted: spare_r2_c0_INVx1_0, 6.6 um from its place
 net eco_unseen_n
-connect spare_r2_c0_OR2x2_0 A eco_took_qn
-connect spare_r2_c0_OR2x2_0 B net4527
-connect spare_r2_c0_OR2x2_0 Y eco_unseen_n
-# kept, inverted: spare_r1_c0_OR2x2_0, 20.4 um from its place
+connect spare_r2_c0_INVx1_0 A eco_unseen
+connect spare_r2_c0_INVx1_0 Y eco_unseen_n
+# kept, inverted: spare_r2_c0_OR2x2_0, 7.8 um from its place
 net eco_kept_n
-connect spare_r1_c0_OR2x2_0 A u_retire._00008_
-connect spare_r1_c0_OR2x2_0 B eco_unseen
-connect spare_r1_c0_OR2x2_0 Y eco_kept_n
+connect spare_r2_c0_OR2x2_0 A u_retire._00008_
+connect spare_r2_c0_OR2x2_0 B eco_unseen
+connect spare_r2_c0_OR2x2_0 Y eco_kept_n
 # resolved unless unseen: spare_r2_c0_AND2x2_0, 7.4 um from its place
 net eco_resolved_d
 connect spare_r2_c0_AND2x2_0 A net4863
@@ -48,4 +47,4 @@ connect spare_r2_c0_SDFHx1_3 SE net3797  # was spare_r2_c0_tie0
 connect u_retire.status_q[3]$_DFFE_PP_ SI eco_took_qn  # was _4244_
 # REVISION bit 0 to 1: u_apb._1629_/B1 from u_apb.u_revision.gen_bit[0].gen_zero.u_tie to u_apb.u_revision.gen_bit[16].gen_one.u_tie, 5.4 um away
 connect u_apb._1629_ B1 u_apb._0875_
-# spares used: AND2x2 2, AOI22xp5 1, NOR2xp33 1, OR2x2 2, SDFHx1 1; 0 spares were in use already
+# spares used: AND2x2 2, AOI22xp5 1, INVx1 1, NOR2xp33 1, OR2x2 1, SDFHx1 1; 0 spares were in use already

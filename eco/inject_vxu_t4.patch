@@ -19,16 +19,15 @@ net eco_unseen
 connect spare_r2_c0_NOR2xp33_0 A eco_took_qn
 connect spare_r2_c0_NOR2xp33_0 B _5227_
 connect spare_r2_c0_NOR2xp33_0 Y eco_unseen
-# unseen, inverted: spare_r2_c0_OR2x2_0, 5.5 um from its place
+# unseen, inverted: spare_r2_c0_INVx1_4, 4.0 um from its place
 net eco_unseen_n
-connect spare_r2_c0_OR2x2_0 A eco_took_qn
-connect spare_r2_c0_OR2x2_0 B _5227_
-connect spare_r2_c0_OR2x2_0 Y eco_unseen_n
-# kept, inverted: spare_r1_c0_OR2x2_0, 22.1 um from its place
+connect spare_r2_c0_INVx1_4 A eco_unseen
+connect spare_r2_c0_INVx1_4 Y eco_unseen_n
+# kept, inverted: spare_r2_c0_OR2x2_0, 5.7 um from its place
 net eco_kept_n
-connect spare_r1_c0_OR2x2_0 A u_retire._00008_
-connect spare_r1_c0_OR2x2_0 B eco_unseen
-connect spare_r1_c0_OR2x2_0 Y eco_kept_n
+connect spare_r2_c0_OR2x2_0 A u_retire._00008_
+connect spare_r2_c0_OR2x2_0 B eco_unseen
+connect spare_r2_c0_OR2x2_0 Y eco_kept_n
 # resolved unless unseen: spare_r2_c0_AND2x2_0, 5.9 um from its place
 net eco_resolved_d
 connect spare_r2_c0_AND2x2_0 A u_retire._02842_
@@ -50,4 +49,4 @@ connect u_retire.tag_q[1]$_DFFE_PP_ SI eco_took_qn  # was u_retire._00004_
 connect u_apb._1623_ B1 u_apb._0704_
 # REVISION bit 1 to 1: u_apb._1635_/B1 from u_apb.u_revision.gen_bit[1].gen_zero.u_tie to u_apb.u_revision.gen_bit[8].gen_one.u_tie, 3.2 um away
 connect u_apb._1635_ B1 u_apb._0797_
-# spares used: AND2x2 2, AOI22xp5 1, NOR2xp33 1, OR2x2 2, SDFHx1 1; 0 spares were in use already
+# spares used: AND2x2 2, AOI22xp5 1, INVx1 1, NOR2xp33 1, OR2x2 1, SDFHx1 1; 0 spares were in use already
