@@ -42,7 +42,8 @@ MOVED_BOUND := 40
 base: $(BASE_B)/final/vxu.gds
 
 # The release's own files, from the history of this checkout; all four configurations build in one
-# copy. Its flow builds its own bases from the same history, so git is pointed at this checkout's.
+# copy. Its flow builds its own bases from the same history, so git is pointed at this checkout's,
+# and it locks them in its build folder, which must exist before its first rule runs.
 GIT_HISTORY := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 $(BASE_SRC)/Makefile: $(BASE_INFO)
 	@test -n "$(GIT_HISTORY)" || { echo "base: FAIL, this checkout has no git history"; exit 1; }
@@ -53,7 +54,7 @@ $(BASE_SRC)/Makefile: $(BASE_INFO)
 	test -f $@ && touch $@
 
 $(BASE_B)/final/vxu.gds $(BASE_B)/final/vxu.def $(BASE_B)/final/vxu.odb $(BASE_B)/final/vxu.v &: $(BASE_SRC)/Makefile
-	mkdir -p $(B)
+	mkdir -p $(B) $(BASE_SRC)/build
 	GIT_DIR=$(GIT_HISTORY) $(MAKE) -C $(BASE_SRC) --no-print-directory GRADE=$(GRADE) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	  final > $(B)/base.log 2>&1 || { tail -30 $(B)/base.log; exit 1; }
 
