@@ -139,3 +139,11 @@ signoff-37,2026-12-22,33bce48 (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,375
 release-11,2026-12-22,33bce48 (clean clone),release,75.5,0.0,5.1,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release -j 4 on signoff-34's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.4.2 signed off for the 1.1 GHz grade"
 release-12,2026-12-22,33bce48 (clean clone),release,143.7,0.0,7.2,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release -j 4 on signoff-36's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.5.1 signed off for vxu_t4"
 ir-mesh-5,2026-12-22,a8406de and the fixed plan of the next commit (working checkout),power and IR,,,,,,,,"vxu mesh stage with the fixed plan (two M6 pieces 71 nm shorter), router check 0 violations; make mesh-rank: signed-off alignment VDD 0.754%, VSS 0.964%; 10 um worst three VSS 1.3691%, VSS 1.366%, VDD 1.261%; 1 um worst VSS 1.4736% (1.02, 33.1), the figures of ir-mesh-3; ir-maps at (1.02, 34) VSS 2.167% on the start, 1.343% on the mesh"
+inject-1,2026-12-23,2ee18c5 to b1af28b (working checkout),metal-only patch,,,,,,,,"target 6 mend on the four starts in six drafts of eco/inject_patch.py, each routed and judged with signoff --only equiv,structure,crossings,frozen (and electrical for the last two): draft 1 took spares of release 1.4.1 (vxu and vxu_1g1 refused) and a wrong stage net in vxu_c; draft 2 a wrong flip_head & head_counts net in vxu_1g1; draft 3 passed with +2.6 ps through the changed nets of vxu_1g1; draft 4 passed the logic checks and failed electrical in vxu_1g1 (0.3207 ns slew); draft 5 moved that to release 1.4.1's reset-or-clear net (0.3224 ns); draft 6 passed all five checks in all four configurations (runs/inject-1.rst)"
+signoff-38,2026-12-23,dc57f7f (clean clone),sign-off,72.0,0.0,5.4,,0,4859.4,36962,"closing run of release 1.4.3 for the 1.1 GHz grade, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7 against the rebuilt release 1.4.2 (start-check), equiv against the mended RTL; 53.043 mW; IR signed off VDD 0.88%, VSS 1.05%, 10 um worst VSS 1.4973% (1.02, 28.1), 1 um worst VSS 1.611% (1.02, 33.1); metal_eco 8 spares, 30 pins, 0 violations; layer_diff PASS (24 touched, 1 moved), compare-abstract byte for byte, check-chains and the scan self-tests refuse their damaged chains; 262 hold cells; make exit 0"
+signoff-39,2026-12-23,dc57f7f (clean clone),sign-off,98.0,0.0,6.6,,0,4852.5,37389,"closing run of release 1.4.3 for the 1.0 GHz grade, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.393 mW against 45.0); frozen 7 of 7; IR signed off VDD 0.75%, VSS 0.96%, 10 um worst VSS 1.3691% (1.02, 28.1), 1 um worst VSS 1.4736% (1.02, 33.1); layer_diff PASS (24 touched, 0 moved); clock tree 292.2 ps, 77.3 ps; 388 hold cells; make exit 0"
+signoff-40,2026-12-23,dc57f7f (clean clone),sign-off,143.7,0.0,7.2,,0,4868.0,37613,"closing run of release 1.5.2 for vxu_t4, make VARIANT=t4 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7 against the rebuilt release 1.5.1; 48.308 mW; IR signed off VDD 0.84%, VSS 0.88%, 10 um worst VSS 1.4453% (1.02, 28.1), 1 um worst VSS 1.4804% (1.02, 33.1); layer_diff PASS (23 touched, 1 moved), compare-abstract byte for byte; 357 hold cells; make exit 0"
+signoff-41,2026-12-23,dc57f7f (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,37726,"closing run of release 1.6.1 for vxu_c, make VARIANT=c signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7 against the rebuilt release 1.6; 48.339 mW; IR signed off VDD 1.13%, VSS 1.17%, 10 um worst VDD 1.8021% (21.02, 31.9), 1 um worst VDD 1.9053% (24.02, 31.9); layer_diff PASS (22 touched, 1 moved); 391 hold cells; make exit 0"
+release-13,2026-12-23,dc57f7f (clean clone),release,72.0,0.0,5.4,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release -j 4 on signoff-38's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.4.3 signed off for the 1.1 GHz grade"
+release-14,2026-12-23,dc57f7f (clean clone),release,143.7,0.0,7.2,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release -j 4 on signoff-40's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.5.2 signed off for vxu_t4"
+release-15,2026-12-23,dc57f7f (clean clone),release,111.4,0.0,5.4,,0,4844.8,37726,"signoff run signoff/vxu_c.toml --release -j 4 on signoff-41's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.6.1 signed off for vxu_c"
