@@ -174,7 +174,7 @@ bench:
 # worst bump alignments of the 10 um ranking and of the finer ranking around them, the hold-cell
 # count, the power breakdown and the spare cells on the final layout; then, for a metal-only change,
 # its start's digests, the layer comparison, the abstract's pins and the chain trace, each with its
-# self-test, and for vxu_c its digests.
+# self-test, and for a layout built from the RTL (METAL empty) its digests.
 # All always run, and the target fails if any failed.
 OWN_FINAL := SCAN_NETLIST=$(B)/final/vxu.v SCAN_CHAINS=$(B)/eco/scan_chains.txt \
   RESET_X_NETLIST=$(B)/final/vxu.v CELL_MIX_INPUT=$(B)/final/vxu.def MACRO_POWER_DEF=$(B)/final/vxu.def \

@@ -15,6 +15,7 @@ Release 1.5 adds the four-thread derivative ``vxu_t4``. Rows D1 to D3 are the pl
 Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the damaged copies of ``vxu_apb.v`` in ``tests/cases/clear_review_*.sed`` (``tests/vxu_clear_review_selftest.py`` refuses all 11 runs), or, for ``power_up`` and ``clear_crossing``, on release 1.4.1 itself (C1 and C3).
 Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the plan's own findings, E5 to E10 those of a review of the specification's section and the change by a reviewer who wrote neither, who worked from the trial layouts' data and runs of their own, and E11 and E12 the bench's changes for ``vxu_c``.
 Releases 1.4.2 and 1.5.1 replace the supply mesh of both grades and ``vxu_t4`` in the metal layers and put CLEAR on a scan chain in the grades. Rows F1 to F6 are the findings of a review of the plan's section on that change by a reviewer who wrote none of it, from the plan, the run records and the scripts.
+Releases 1.4.3, 1.5.2 and 1.6.1 mend error injection at target 6 in the metal layers of all four configurations. Row I1 is the defect, with its failing case, and I2 to I5 are what the change's own checks refused while it was made, each with the check that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +394,26 @@ Releases 1.4.2 and 1.5.1 replace the supply mesh of both grades and ``vxu_t4`` i
      - minor
      - The integration notes give the views of releases 1.4.2 and 1.5.1 as for release 1.4.1, with the new chain 8 row.
      - "Lousada-VXU integration notes", Releases 1.4.2 and 1.5.1; ``make compare-abstract``
+   * - **I1** A fault at target 6 was used up by an operation that failed another check. The head point took the flip for every entry that writes a register or stores, checker 6 judges only an entry that passed every other check, and the flush then reported the fault resolved: with target 6 armed, a LOAD whose data cycle had ``load_valid`` low was retried once, DONE set and ERRORS_6 stayed 0. R8's re-arming covered a fault discarded by another operation's retry, not one taken by the failing operation itself.
+     - serious
+     - A took flag beside the injected flag records a take at the head point, and when that head fails another check its flush reports the fault discarded, so the ``clk`` side arms it again. In the layouts, a spare flip-flop and six or seven spare gates, on a scan chain ("Lousada-VXU specification", Target 6 mend of releases 1.4.3, 1.5.2 and 1.6.1).
+     - ``test=inject_head`` (in the ``errors`` run), which fails on the RTL before the mend; the equiv check of each configuration's closing run
+   * - **I2** The first patch took spares that release 1.4.1 had already used in the grades, because the generator knew only the spares of its own patch, and so cut CLEAR's logic.
+     - serious
+     - A spare counts as free only when it drives nothing and reads only tie cells; the patches say how many were in use (38 in each grade).
+     - the structure check (five undriven pins) and the equiv check (144 registers' next states, the counters') refused that draft; ``make inject-patch``
+   * - **I3** The patch's generator took a net for ``flip_head & head_counts`` that was ``flip_head`` alone in ``vxu_1g1``, and a net for stage in ``vxu_c`` that was not the hold multiplexer's select: on uniform random register states a wide OR is nearly always true, and a rare difference is never drawn.
+     - serious
+     - The states now come in five bands of density from 1/16 to 15/16, and among the matching nets the one fewest cells from the register that it feeds is taken. Equivalence with the mended RTL's synthesis decides.
+     - the equiv check, which left the took flag without a partner in both drafts and passes on all four final patches
+   * - **I4** The first routed patch read the retirement parity error, the latest signal of the retirement decision, and left +2.6 ps through the changed nets of ``vxu_1g1`` on the flow's extraction.
+     - minor
+     - The patch reads ``entry_failed``, which arrives before the parity error, and feeds ``flush`` through one AND2 as the old next state did through a NOR2.
+     - the metal-only stage's report of the changed paths (``timing_changed.rpt``) and the closing runs' slack check
+   * - **I5** The interface's error-injection text said that the operation that takes a fault ends it by its retry or retirement, which at target 6 was the old behaviour.
+     - minor
+     - "Lousada-VXU interface", Error injection, states the target 6 case.
+     - ``test=inject_head``
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

@@ -91,7 +91,7 @@ LEF                 the same outline (160.92 x 108.0 um), every pin of the block
 GDS, netlist        another layout: nine ``fakeregfile_128x64`` cells (8.36 x 33.6 um, empty in the GDS)
                     in columns 100.99 um tall, other cells and wires
 SPEF, Liberty, SDC  the derivative's own, with the two new pins in the issue and completion groups
-REVISION            reads 0x01010500 (variant 1 in bits 31:24)
+REVISION            reads 0x01010502 (variant 1 in bits 31:24) from release 1.5.2
 ==================  ==================================================================================
 
 The new pins have the budgets of their groups: ``issue_thread[1]`` 450 ps outside the block like every issue input, and ``complete_thread[1]`` 400 ps like every completion output.
@@ -117,13 +117,46 @@ GDS, netlist        another layout: the nine ``fakeregfile_64x64`` cells in colu
                     2.76 um above the core's south edge, other cells and wires; M8 straps at half
                     the block's pitch inside the block
 Liberty, SPEF, SDC  the derivative's own: its clock insertion at SS and FF goes into its SDC views
-REVISION            reads 0x02010600 (variant 2 in bits 31:24)
+REVISION            reads 0x02010601 (variant 2 in bits 31:24) from release 1.6.1
 ==================  ==================================================================================
 
 ``flow/lef_compare.py --shorter`` holds the derivative's hand-off LEF to the block's (release 1.6's views): 145 south, 145 north, 144 west and 2 supply pins compared, and the 11 west buses in the block's order.
 A core that swaps ``vxu`` for ``vxu_c`` keeps every net to the south and north pins where it was, reaches the west pins at their new heights in the same order, and drops the slice's row by 16.2 um.
 It can rely on the same function, registers, port budgets and supply pins, and must take the derivative's own timing views, whose clock insertion differs from the block's, and REVISION's new value.
 The bumps keep their 40 um pitch over the lower die, and the derivative's drop stays within 2% at every alignment that its released layout's rankings take (10 um steps with the edge shifts, and 1 um steps within 5 um of the three worst).
+
+Releases 1.4.3, 1.5.2 and 1.6.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4.3 of both grades, 1.5.2 of ``vxu_t4`` and 1.6.1 of ``vxu_c`` are metal-only changes of releases 1.4.2, 1.5.1 and 1.6 that mend error injection at target 6 ("Lousada-VXU interface", Error injection): a fault taken at the working-file head by an operation that fails another check is now armed again, and checker 6 finds it on the next operation that retires with a register write or a store.
+Earlier releases report such a fault done after the other checker's retry, with ERRORS_6 unchanged, so software that counted on that must expect one more retry and ERRORS_6 counting one.
+The cells, fill, pins, outline and the whole supply mesh are those of the start, and REVISION reads 0x00010403, 0x01010502 and 0x02010601.
+A core that carries the earlier views keeps its placement, connections and bumps, and must take every view but the LEF again, the scan description above all.
+
+==================  ==================================================================================
+view                each release against the one before
+==================  ==================================================================================
+LEF                 the same file, byte for byte (``make compare-abstract``)
+GDS                 the same cells, fill and supply shapes; the patch's nets on M1 to M7
+netlist             seven spares of the retirement unit rewired (eight in ``vxu_1g1``), REVISION's
+                    changed bits on ties of the other kind, the took flag's scan input, output and
+                    enable on a ``clk`` chain
+SPEF SS, FF         new: the changed nets and their neighbours
+Liberty SS, FF      new, from the new extraction
+SDC func, shift     the same budgets, with the new layout's insertion
+scan description    one ``clk`` chain one cell longer, with its inversion parity flipped (table below)
+==================  ==================================================================================
+
+=============  =====  ==========================  ==========================
+configuration  chain  before                      after
+=============  =====  ==========================  ==========================
+``vxu``        5      715 cells, 715 inversions   716 cells, 716 inversions
+``vxu_1g1``    4      715 cells, 715 inversions   716 cells, 716 inversions
+``vxu_t4``     4      717 cells, 721 inversions   718 cells, 722 inversions
+``vxu_c``      4      715 cells, 717 inversions   716 cells, 718 inversions
+=============  =====  ==========================  ==========================
+
+The took flag sits between two flip-flops of the retirement register's gated clock, and the new scan steps hold at FF by at least the ECO stage's margin of 10 ps on the flow's extraction (runs/release.rst gives each layout's figure).
 
 Releases 1.4.2 and 1.5.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

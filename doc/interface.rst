@@ -415,8 +415,8 @@ The APB slave has one wait-free access phase: ``apb_pready`` is high in the acce
    * - 0x038
      - REVISION
      - RO
-     - 0x00010402, 0x01010501, 0x02010600
-     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``, 2 ``vxu_c``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4, 0x00010401 at release 1.4.1 and 0x00010402 at release 1.4.2, ``vxu_t4`` reads 0x01010500 at release 1.5 and 0x01010501 at release 1.5.1, ``vxu_c`` reads 0x02010600 at release 1.6. Writes are ignored and complete without ``apb_pslverr``
+     - 0x00010403, 0x01010502, 0x02010601
+     - bits 31:24 variant (0 ``vxu``, 1 ``vxu_t4``, 2 ``vxu_c``), 23:16 major release, 15:8 minor release, 7:0 metal revision of the layout; ``vxu`` reads 0x00010400 at release 1.4, 0x00010401 at release 1.4.1, 0x00010402 at release 1.4.2 and 0x00010403 at release 1.4.3, ``vxu_t4`` reads 0x01010500 at release 1.5, 0x01010501 at release 1.5.1 and 0x01010502 at release 1.5.2, ``vxu_c`` reads 0x02010600 at release 1.6 and 0x02010601 at release 1.6.1
 
 Counters
 ~~~~~~~~
@@ -428,7 +428,7 @@ From release 1.4.1 a snapshot may also clear the counters. A write to SNAPSHOT w
 Error injection
 ~~~~~~~~~~~~~~~
 
-INJECT arms a one-shot fault. A write with ARM set and a valid target arms it, when no injection is outstanding. A write with ARM clear disarms an outstanding injection. The ``clk`` side picks the request up through a handshake, and the next operation that passes the target's point takes the fault. Once the operation that took the fault has either caused a retry or retired, ARM clears and DONE sets. When the operation is discarded by a retry that another operation caused, the fault is armed again on the ``clk`` side, so that every injected fault is retried once. A write with ARM set while an injection is outstanding, with a reserved target, or while the ``clk`` domain is in reset, completes with ``apb_pslverr`` and changes nothing. The target, byte, bit and copy fields change only on a write that arms.
+INJECT arms a one-shot fault. A write with ARM set and a valid target arms it, when no injection is outstanding. A write with ARM clear disarms an outstanding injection. The ``clk`` side picks the request up through a handshake, and the next operation that passes the target's point takes the fault. Once the operation that took the fault has either caused a retry or retired, ARM clears and DONE sets. When the operation is discarded by a retry that another operation caused, the fault is armed again on the ``clk`` side, so that every injected fault is retried once. At target 6 the same holds for an operation that fails another check: only checker 6 judges the fault, and it judges no operation that failed another check, so that operation's retry arms the fault again for the next operation that retires with a register write or a store. A write with ARM set while an injection is outstanding, with a reserved target, or while the ``clk`` domain is in reset, completes with ``apb_pslverr`` and changes nothing. The target, byte, bit and copy fields change only on a write that arms.
 
 ARM reads 1 from an accepted arming write until the handshake has returned to idle, and an arming write is accepted only while ARM reads 0. DONE sets in the cycle in which ARM clears after the fault has resolved, and clears only on the next arming write or an APB reset. A disarming write clears ARM at once. When the faulty operation resolves at the same moment, ARM instead stays high for a few ``apb_pclk`` cycles and DONE sets. When the fault had already been taken, a disarm leaves DONE clear and the later outcome is ignored.
 

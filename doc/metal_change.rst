@@ -5,35 +5,47 @@ A metal-only change keeps every cell, fill cell, pin and the outline of a releas
 changes only metal and via layers. The masks of the base layers are reused, and only the changed
 metal and via masks are made again. Release 1.4 is the base of both speed grades. Release 1.4.1
 (SNAPSHOT bit 2, CLEAR, and REVISION 0x00010401) was its first metal-only change, on the signal
-layers alone. Releases 1.4.2 of both grades and 1.5.1 of ``vxu_t4`` replace the supply mesh on M6
-to M9, put CLEAR's spare flip-flop on a scan chain in the grades, and advance REVISION to 0x00010402
-and 0x01010501. This runbook gives the steps as they were run for these releases, so that the next
-change can follow them.
+layers alone. Releases 1.4.2 of both grades and 1.5.1 of ``vxu_t4`` replaced the supply mesh on M6
+to M9, put CLEAR's spare flip-flop on a scan chain in the grades, and advanced REVISION to
+0x00010402 and 0x01010501. Releases 1.4.3 of both grades, 1.5.2 of ``vxu_t4`` and 1.6.1 of
+``vxu_c`` mend error injection at target 6 on the signal layers alone, in all four configurations,
+with REVISION 0x00010403, 0x01010502 and 0x02010601. This runbook gives the steps as they were run
+for these releases, so that the next change can follow them.
 
 What a change can use
 ---------------------
 
-Each grade carries 24 groups of 30 spares and two tie cells, described in the specification's
-section "Spare cells and the REVISION register". ``make spares`` lists them by kind and group on a
-final layout. After release 1.4.2 every grade has these left (release 1.4.2 took no spare cell, and
-CLEAR's flip-flop was a spare since release 1.4.1):
+Each configuration carries 24 groups of 30 spares and two tie cells, described in the
+specification's section "Spare cells and the REVISION register". ``make spares`` lists them by kind
+and group on a final layout. After releases 1.4.3, 1.5.2 and 1.6.1 these are left, free ones being
+spares that drive nothing and read only tie cells (release 1.4.1 used 38 in each grade, release
+1.4.2 none, and releases 1.4.3, 1.5.2 and 1.6.1 seven, eight in ``vxu_1g1``):
 
-========  =====  ========  =====  ========  =====
-kind      left   kind      left   kind      left
-========  =====  ========  =====  ========  =====
-OAI22     144    NAND2     47     OAI21     24
-INVx1     108    NOR2      46     XOR2      24
-SDFHx1    95     BUFx2     24     XNOR2     24
-AOI22     62     AOI21     24     OR2       23
-AND2      22     BUFx4     15
-========  =====  ========  =====  ========  =====
+========  ===========  =======  ==================
+kind      ``vxu_1g1``  ``vxu``  ``vxu_t4``, ``vxu_c``
+========  ===========  =======  ==================
+OAI22     144          144      144
+INVx1     106          107      119
+SDFHx1    94           94       95
+AOI22     61           61       71
+NAND2     47           47       48
+NOR2      45           45       47
+BUFx2     24           24       24
+BUFx4     15           15       24
+AOI21     24           24       24
+OAI21     24           24       24
+XOR2      24           24       24
+XNOR2     24           24       24
+OR2       22           22       23
+AND2      20           20       22
+========  ===========  =======  ==================
 
 Any pin of any cell may also move to another net, and a tie cell's output may take more loads.
 The spares' outputs are open and their inputs sit on their group's TIELO net, so a spare that a
 change uses gives up its tie connections pin by pin. A spare flip-flop is in no scan chain until a
 change puts it on one: release 1.4.2 put CLEAR's on the APB clock's chain, so that the state that
-it holds is reached by scan again (review row C6). A new register from a spare should join a chain
-in the same change.
+it holds is reached by scan again (review row C6), and releases 1.4.3, 1.5.2 and 1.6.1 put the took
+flag on a ``clk`` chain. A new register from a spare joins a chain in the same change.
 
 Steps
 -----
@@ -42,55 +54,81 @@ Steps
    a few gates and flip-flops can make on the base netlist. A change that needs new registers in
    many places, or wide logic, cannot be made from spares and needs new base layers.
 
-2. Name the base. ``eco/base.txt`` gives the grades' base release, its commit and its folder, and
-   ``eco/base_t4.txt`` those of ``vxu_t4``; ``runs/base.csv`` holds the SHA-256 digests of each
-   configuration's final DEF and GDS as each release recorded them. The base is built again from its
-   commit with ``git archive`` into its folder (``build/base``, ``build/base-1.5``) and its own
-   makefile, and ``make base-check`` refuses a rebuilt base whose digests differ. Both grades build
-   in one copy. The start of a change is the last released layout: for the grades release 1.4.1,
-   which the flow builds from the base and release 1.4.1's patch, and for ``vxu_t4`` release 1.5
-   itself. ``make start-check`` refuses a start whose digests differ from its row in runs/base.csv.
+2. Name the start. The start of a change is the last released layout of each configuration.
+   ``eco/base.txt`` names the commit that builds them, its folder (``build/base``) and each
+   configuration's release there: 33bce48 builds release 1.4.2 of both grades, 1.5.1 of ``vxu_t4``
+   and 1.6 of ``vxu_c``. The flow extracts that commit with ``git archive`` and runs its own makefile
+   in one copy for all four configurations, with git pointed at this checkout's history, since that
+   commit builds its own starts the same way (release 1.4 from edcaf9c, 1.5 from 82e7ff6).
+   ``runs/base.csv`` holds the SHA-256 digests of each configuration's final DEF and GDS as each
+   release recorded them, and ``make start-check`` refuses a start whose digests differ from its
+   configuration's row for that release. Rebuilding therefore needs a clone with the history.
 
 3. Write the patch. A patch is a text file of ``net NAME`` lines (a new net) and
-   ``connect INSTANCE PIN NET`` lines (a pin moved to a net), with comments. For release 1.4.1 it
-   is generated by ``eco/clear_patch.py`` from the base's netlist and DEF, which finds the base's
-   nets by structure, picks the nearest unused spare of each kind, and writes
-   ``eco/clear_NAME.patch`` for the configuration NAME. ``make patch-check`` regenerates it from
-   the rebuilt base and refuses a committed patch that differs. Releases 1.4.2 and 1.5.1 take the
-   last release as their start instead, and their patch, ``eco/revision_NAME.patch`` from
-   ``eco/revision_patch.py``, holds their own edits alone (``make revision-patch`` checks it the
-   same way).
+   ``connect INSTANCE PIN NET`` lines (a pin moved to a net), with comments, and a generator writes
+   it from the start's netlist, DEF and chain trace, so that ``make inject-patch`` can regenerate it
+   and refuse a committed patch that differs. For releases 1.4.3, 1.5.2 and 1.6.1 it is
+   ``eco/inject_NAME.patch`` from ``eco/inject_patch.py`` for the configuration NAME. The generator
+   takes the nearest free spare of each kind, a free one being a spare that drives nothing and reads
+   only tie cells, since the earlier changes used some. Registers keep their names in the netlist,
+   so the change's inputs that are register outputs or next states are found by name. The other
+   nets that it reads (stage, ``flip_head & head_counts`` and ``entry_failed``) are found by
+   function: every net in the cone of the register that each feeds is simulated on random register
+   states and compared with the RTL's expression. The states come in five bands of density from
+   1/16 to 15/16, because with uniform states a wide OR is nearly always true and its input passes
+   for it, and among the matches the one fewest cells from that register is taken. A new register
+   from a spare joins a chain between two flip-flops of its own clock (``chain_insert`` in
+   ``eco/revision_patch.py``), and REVISION's changed bits move to the nearest tie of the other kind
+   (``revision_moves``, which reads each bit's load pins in a netlist in which every tie drives its
+   own bit: release 1.4's for the grades, 1.5's for ``vxu_t4`` and the start for ``vxu_c``).
 
-4. Check the function before any routing. Apply the patch to the base netlist and prove it equal to
-   the new RTL's synthesis. The metal-only stage writes the patched netlist to
-   ``build/.../metal/vxu.v``, and the sign-off command's ``equiv`` check compares it with
-   ``files.synth``, the new RTL's synthesis.
+4. Check the function before any routing. The metal-only stage writes the patched netlist to
+   ``build/.../metal/vxu.v``, and the sign-off command's ``equiv`` check proves it equal to
+   ``files.synth``, the new RTL's synthesis; ``signoff run signoff/NAME.toml --only
+   equiv,structure,crossings,frozen`` runs it with the other logic checks in a few minutes, before
+   the whole sign-off. Registers are paired by their next states, so a spare flip-flop pairs with
+   the RTL's new register only when its next state is exactly that register's; a patch that reads a
+   wrong net leaves both without a partner. For releases 1.4.3, 1.5.2 and 1.6.1 this check refused
+   three drafts of the patch: spares that release 1.4.1 had used, a net that matched
+   ``flip_head & head_counts`` only on uniform random states, and, on ``vxu_c``, a net that matched
+   stage on random states but was not the hold multiplexer's select.
 
-5. Route the change: ``make GRADE=... layout`` runs ``flow/metal_eco.tcl``, which reads the base
+5. Route the change: ``make GRADE=... final`` runs ``flow/metal_eco.tcl``, which reads the start's
    database, applies the patch, refuses any cell that was added, moved, resized or turned, destroys
    the routes of every net that the patch touched, and routes them again with an incremental
    global route and the detailed router. It writes the final DEF, database, netlist and parasitics,
-   the timing of the changed paths (``timing_changed.rpt``) and a summary, and fails on any router
-   or antenna violation. ``flow/layer_diff.py`` then lists the layers whose shapes changed and the
-   nets whose routes differ (``layers.txt``, ``nets_rerouted.txt``).
+   the timing of the changed paths (``timing_changed.rpt``), hold into each scan input on a changed
+   net at the fast corner, the new chain trace and a summary, and fails on any router or antenna
+   violation. ``flow/layer_diff.py --supply-kept`` then compares the start's DEF and the final one
+   and fails unless no supply wire or via changed, no signal wire or via changed above M7, and every
+   signal net that changed is one that the patch touched or one that the router moved with its pins
+   unchanged, at most 40 of them (``layers.txt``, ``nets_rerouted.txt``, ``nets_moved.txt``). Look
+   at the changed paths before signing off: the first routed draft of release 1.4.3 read the
+   retirement parity error, the latest signal of the retirement decision, and left +2.6 ps in
+   ``vxu_1g1``; the patch now reads ``entry_failed``, which arrives before it.
 
-6. Freeze the base in the configuration. Each grade's configuration has a ``[frozen]`` table with
-   the base's DEF as ``start``, ``keep = ["base_layers", "pins", "outline"]``, and the layers that
-   the change did not need (M8, M9, V7 and V8 for release 1.4.1), with a reason for each layer
-   that changed. The crossing of any new register gets its scheme.
+6. Freeze the start in the configuration. Each configuration has a ``[frozen]`` table with the
+   start's DEF as ``start``, ``keep = ["base_layers", "pins", "outline"]``, and the layers that the
+   change did not need (M8, M9, V7 and V8), with a reason for each layer that changed. The crossing
+   of any new register gets its scheme.
 
-7. Sign off as for any release: ``make GRADE=1g1 signoff`` and ``make signoff``, then
-   ``signoff run signoff/vxu_1g1.toml --release``. The frozen check compares the final layout with
-   the rebuilt base, and gives ``cells_added`` and ``nets_rerouted``.
+7. Sign off as for any release, from one clean checkout: ``make signoff`` for each configuration,
+   then the ``--release`` runs. ``make signoff`` also runs start-check, the layer comparison, the
+   abstract's pins and the chain trace, each with its self-test.
 
-8. Record the runs in ``runs/`` and the review's findings with their tests, and give the new REVISION
-   in the interface and the README.
+8. Record the runs in ``runs/`` and the review's findings with their tests, give the new REVISION in
+   the interface and the README, and add the final DEF and GDS digests of each changed layout to
+   ``runs/base.csv`` under the new release, since they are the start of the next change.
 
 A supply mesh change
 --------------------
 
 Releases 1.4.2 and 1.5.1 change the supply mesh of a released layout, which the steps above do not
-touch. The mesh is built on the start before any signal change, judged on its own drop, and the
+touch. The scripts of this section (``flow/mesh_plan.py``, ``flow/mesh_eco.tcl``,
+``flow/picture_mesh.tcl``, ``flow/ir_map.py``) and the patches of releases 1.4.1 and 1.4.2
+(``eco/clear_*.patch`` from ``eco/clear_patch.py``, ``eco/revision_*.patch`` from
+``eco/revision_patch.py``) stay in the tree, but the build no longer runs them: the make targets
+named below are those of a checkout of 33bce48, which builds releases 1.4.2 and 1.5.1 with them. The mesh is built on the start before any signal change, judged on its own drop, and the
 signal change is routed on it. Every step is a make target of the configuration (``GRADE=1g1``,
 none, or ``VARIANT=t4``), and ``make signoff`` runs the checks of steps 4 and 5.
 
@@ -134,6 +172,30 @@ none, or ``VARIANT=t4``), and ``make signoff`` runs the checks of steps 4 and 5.
 5. Sign off as for any release, from one clean checkout: ``make signoff`` for each configuration,
    the ``--release`` runs, and the records. Then add the final DEF and GDS digests of each changed
    layout to ``runs/base.csv`` under the new release, since they are the start of the next change.
+
+Checks run for releases 1.4.3, 1.5.2 and 1.6.1
+----------------------------------------------
+
+The closing runs of releases 1.4.3, 1.5.2 and 1.6.1 (``runs/release.rst``) started from one clean clone of dc57f7f:
+
+==================================================  ==========================================================
+command                                             what it checked, and its result
+==================================================  ==========================================================
+``make GRADE=1g1 signoff SIGNOFF_ARGS=--record``    release 1.4.2 rebuilt from 33bce48 and start-check passes;
+                                                    inject-patch passes; the patch moved 30 pins onto 8
+                                                    spares with no router or antenna violation; the sign-off
+                                                    run passed (signoff-38), equiv against the mended RTL's
+                                                    synthesis and frozen 7 of 7 among its checks; the layer
+                                                    comparison (``--supply-kept``), the abstract's pins and
+                                                    the chain trace passed, and their self-tests refused every
+                                                    damaged input
+``make signoff SIGNOFF_ARGS=--record``              the same for the 1.0 GHz grade (signoff-39), open on the
+                                                    power goal alone
+``make VARIANT=t4 signoff SIGNOFF_ARGS=--record``   the same from release 1.5.1 (signoff-40)
+``make VARIANT=c signoff SIGNOFF_ARGS=--record``    the same from release 1.6 (signoff-41)
+``signoff run signoff/NAME.toml --release``         release-13 to release-15, for ``vxu_1g1``, ``vxu_t4`` and
+                                                    ``vxu_c``
+==================================================  ==========================================================
 
 Checks run for releases 1.4.2 and 1.5.1
 ---------------------------------------

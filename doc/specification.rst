@@ -92,6 +92,8 @@ injected         1     the operation took an injected fault
 
 Read ports 1 to 3 serve the operand registers through the one-hot selects from RF, and read port 4 serves retirement.
 The retirement parity error (checker 6) is not held in the tag. It is found on the word in the retirement register, and only for an entry that passed every other check and writes a register or a store.
+A fault injected at target 6 is flipped into the word as the entry is staged into the retirement register, and a flag beside the entry's injected bit records that it was taken there.
+When such an entry fails another check, checker 6 never judges the fault, so its flush reports the fault discarded rather than resolved, and the ``clk`` side arms it again for the next entry that writes a register or a store.
 Allocation and retirement go in order around a circular buffer of ``WF_DEPTH`` entries.
 Each entry's data registers sit behind a clock gate enabled by the entry's write.
 
@@ -424,7 +426,7 @@ SNAPSHOT bit 2 is loaded into a CLEAR register in the APB domain by the write th
 The ``clk`` side takes it as qualified data at the copy edge, which follows the synchronized request, and then loads every counter with its event at that edge instead of the count plus one and enables the counters' clock gates.
 In the layout CLEAR is a spare flip-flop on the request's ``apb_pclk`` leaf, outside the scan chains until release 1.4.2 put it on chain 8, and the counters' clearing is made by moving every pin of the ``clk`` reset in their next-state and enable logic to reset-or-clear, with one AOI22 a counter for bit 0 ("Lousada-VXU metal-only changes", Steps).
 
-REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400, release 1.4.1 reads 0x00010401 and release 1.4.2 reads 0x00010402.
+REVISION (APB address 0x038) gives the release that the layout carries: bits 23:16 are the major release, bits 15:8 the minor release and bits 7:0 the metal revision, so release 1.4 reads 0x00010400 and release 1.4.3 reads 0x00010403 ("Lousada-VXU interface", APB registers, gives every value).
 Each of the 24 bits is driven by its own tie cell (``u_apb.u_revision.gen_bit[n]``) beside the APB read multiplexer.
 Synthesis keeps the tie cells, so no constant is folded into the multiplexer, and each tie output has exactly one load in the read logic.
 Placement repair in releases 1.4 and 1.4.1 let neighbouring ties serve each other's loads, so in those layouts bits 11 to 15 share one TIELO and bits 17 to 23 another; each bit still has a load pin of its own, so the flip below works for every bit. From release 1.5 placement keeps the REVISION ties from repair, and the derivative has one tie a bit in its layout.
@@ -833,7 +835,30 @@ With the bumps at any of the ranked alignments, every layout now holds 2% on bot
 
 The same releases advance REVISION's metal field, to 0x00010402 in both grades (bits 0 and 1 moved to ties of the other kind) and to 0x01010501 in ``vxu_t4`` (bit 0).
 In both grades CLEAR's spare flip-flop also joins the ``apb_pclk`` chain between two flip-flops of its own clock leaf, with its scan input, output and enable, so the grades are full scan again and chain 8 grows from 61 to 62 cells.
-``vxu_c`` has had both fixes and CLEAR on a chain since its first release and is not changed.
+``vxu_c`` has had both fixes and CLEAR on a chain since its first release, and its mesh is as released.
+
+Target 6 mend of releases 1.4.3, 1.5.2 and 1.6.1
+-------------------------------------------------
+
+Releases 1.4.3 (both grades), 1.5.2 (``vxu_t4``) and 1.6.1 (``vxu_c``) carry the target 6 mend of the working file's retirement (see Working file) into the released layouts of 1.4.2, 1.5.1 and 1.6, in their metal layers alone.
+Each layout takes seven or eight spares near the retirement register, the same in kind in all four.
+
+=================  ==========================================================================================
+spare              function
+=================  ==========================================================================================
+SDFHx1             the took flag, on the injected flag's gated clock, and on the scan chain of that clock
+AOI22              the flag's next state, (flip_head & head_counts) when an entry is staged, else the flag
+NOR2, INVx1        unseen = took & entry_failed, and its inverse, so that entry_failed's net takes one new load
+OR2                kept = injected & ~unseen, inverted
+AND2               the resolved flag's next state, cleared by unseen
+AND2               the discarded flag's next state, flush & ~kept in place of flush & ~injected
+INVx1              in ``vxu_1g1`` only, (flip_head & head_counts) inverted, which its netlist lacks
+=================  ==========================================================================================
+
+The netlist names none of the three signals that the change reads, so the patch's generator finds each by simulating the cone of the register that it feeds and comparing every net with the RTL's expression (the runbook "Lousada-VXU metal-only changes" gives the steps).
+The patched netlist of every configuration is proved equal to the synthesis of the mended RTL.
+REVISION's metal field advances to 0x00010403 in both grades (bit 0 to a TIEHI), 0x01010502 in ``vxu_t4`` (bits 0 and 1) and 0x02010601 in ``vxu_c`` (bit 0).
+No supply shape moves, so the frozen check holds M8, M9, V7 and V8 as well as the base layers, pins and outline, and the mesh and its drop figures above stand.
 
 Changes from the first plan
 ---------------------------

@@ -26,7 +26,8 @@ run                        what it exercises
 ``workload``               the sustained stream that measures throughput and gives the activity for power
 ``errors``                 every kind of checked error injected several times and counted exactly, with targets 2 to 5
                            in every working-file entry, then faults with every checker on and with a checker off, a
-                           fault discarded by a load's retry from every entry, and the adder fault at all 128 bits
+                           fault discarded by a load's retry from every entry, the adder fault at all 128 bits, and
+                           target 6 behind an operation that fails another check (``inject_head``, below)
 ``repair``                 a damaged register-file copy, read and repaired through the retry, reserved operations
                            that name a damaged register, and operands with bad parity from the working file
 ``restart``                ``issue_restart`` in the same cycle as the retry, in the next and much later
@@ -88,6 +89,11 @@ Load faults are taken by the next LOAD behind up to five operations that do not 
 The six retirement-parity faults take a MOVE, a LOAD, a STORE, a SUB, a DSUB and a PERM in turn.
 The check-stage kinds sweep all 16 working-file entries as before.
 Bytes, bits, threads and registers are drawn from the run's seed.
+
+The run ends with ``inject_head`` (``+test=inject_head`` runs it alone), in which the first operation to reach the head after target 6 is armed fails another check.
+In twelve trials a LOAD whose data cycle has ``load_valid`` low and a MOVE behind it must give two retries, the load checker's and then checker 6's on the reissued LOAD, with ERRORS_6 counting one, INJECT reading ARM 1 and DONE 0 while the first restart is held back and DONE 1 only after the second retry.
+In three more, a register is written with one bad ``load_parity`` bit while checkers 1, 2 and 6 are off, and a MOVE of it under CHECK_EN 0x7E is retried by the parity prediction up to a retry limit of 1, 2 or 3, after which the bench, as the core, rewrites the register with a LOAD, which must take the fault and be retried by checker 6.
+On the RTL before releases 1.4.3, 1.5.2 and 1.6.1 both parts fail (DONE after the first retry, ERRORS_6 unchanged).
 
 At the end the run prints one line per kind, such as::
 
@@ -169,7 +175,7 @@ That list holds ``short_clk_reset`` (row C4), a clk reset of three cycles that t
 ``make review-clear-selftest`` runs the bench on ten damaged copies of ``vxu_apb.v`` and on the release 1.4 RTL, and each must fail the tests that its case names; all eleven do.
 
 The bench selects its top as the testbench does, from the defines that the bench of the variant's design file sets.
-Without them it takes ``vxu``, ``VXU_THREADS=4`` takes ``vxu_t4`` with its two-bit thread ports and REVISION 0x01010500, and ``VXU_C`` takes ``vxu_c``.
+Without them it takes ``vxu``, ``VXU_THREADS=4`` takes ``vxu_t4`` with its two-bit thread ports and REVISION 0x01010502, and ``VXU_C`` takes ``vxu_c``.
 ``make VARIANT=t4 review-clear`` and ``make VARIANT=c review-clear`` build the file list in ``build/t4/review`` or ``build/c/review`` from the block's list, with the design file's include folders, defines, macro model and RTL in place of the block's and its bench defines ahead of them.
 A derivative whose bench sets no define stops the target, and the list names no ``vxu`` that the bench could fall back to.
 REVISION is the one expectation that depends on the top, since the bench keeps the issue port idle and reads only SNAPSHOT, the counters and REVISION, none of which has a thread field.
@@ -495,7 +501,7 @@ run                        at four threads
 ``reset_clk``              Traffic over four threads, and the reset sweep in each of the four (48 resets, 128 operations
                            lost).
 ``reset_apb``              Traffic over four threads; the checks after the reset run in threads 2 and 3.
-``apb``                    REVISION must read 0x01010500 (variant 1, release 1.5) at four threads and 0x00010401 at two,
+``apb``                    REVISION must read 0x01010502 (variant 1, release 1.5.2) at four threads and 0x00010403 at two,
                            at reset, through ``paddr[1:0]``, after writes, in a ``clk`` reset and after an APB reset.
 ``clear``                  The two uncorrectable repairs in threads 3 and 2 (UNCORRECTABLE_LAST 0x03144000, then
                            0x02150008, copied and kept by the clearing snapshot); load faults over four threads.
@@ -600,7 +606,7 @@ Shorter-outline derivative
 --------------------------
 
 The derivative ``vxu_c`` (release 1.6) is the two-thread block in a shorter outline.
-Its top holds the block's body, ports and function at ``THREADS`` 2, and only REVISION differs, which reads 0x02010600 (variant 2, release 1.6.0) from 32 tie cells.
+Its top holds the block's body, ports and function at ``THREADS`` 2, and only REVISION differs, which reads 0x02010601 (variant 2, release 1.6.1) from 32 tie cells.
 It is verified by the block's bench, reference model and twelve runs.
 
 Selecting the top
@@ -613,7 +619,7 @@ Without the define the bench is the one described above, down to the programs it
 The one expectation that changes is REVISION, which the ``apb`` run reads at reset, through ``paddr[1:0]``, after each of its three writes, inside a ``clk`` reset and after an APB reset.
 Every other expectation is the block's, so the twelve runs on ``vxu_c`` print exactly the lines that the same runs print on ``vxu``.
 The review bench of the clearing snapshot takes the same define.
-``make VARIANT=c review-clear`` runs it from a file list that names ``rtl/vxu_c.v`` in place of ``rtl/vxu.v`` and defines ``VXU_C`` (see Review bench for the clearing snapshot), and its ``revision`` test then expects 0x02010600.
+``make VARIANT=c review-clear`` runs it from a file list that names ``rtl/vxu_c.v`` in place of ``rtl/vxu.v`` and defines ``VXU_C`` (see Review bench for the clearing snapshot), and its ``revision`` test then expects 0x02010601.
 Release 1.4 has no ``vxu_c``, so the self-test's ``release_1.4`` case renames that release's ``vxu``, whose ports are the same, to ``vxu_c``.
 
 A copy of the RTL whose ``vxu_c`` reads variant 0 (0x00010600) fails the ``apb`` run alone of the twelve, both in the simulator and with the white-box checks bound in.
@@ -806,7 +812,7 @@ The walking bit of chain n enters n cycles after that of chain 0, so two chains 
 Every bit that leaves a chain is compared with the bit that entered its recorded length earlier, inverted when the recorded inversions are odd.
 The walking bits are also timed without the record, as the first one-cycle pulse after a steady run at the output.
 Before the simulation, ``checks/scan_shift.py`` checks that the trace lists each scan flip-flop of the netlist exactly once.
-Spare flip-flops that no chain contains are left out of that count, and a spare that a metal-only change put on a chain (CLEAR in both grades from release 1.4.2) is a scan cell like any other; a trace that leaves it out shifts one cycle early and fails (``owncheck_scan_spare_dropped``, not applicable where no chain holds a spare).
+Spare flip-flops that no chain contains are left out of that count, and a spare that a metal-only change put on a chain (CLEAR in both grades from release 1.4.2, and the took flag in all four configurations from releases 1.4.3, 1.5.2 and 1.6.1) is a scan cell like any other; a trace that leaves it out shifts one cycle early and fails (``owncheck_scan_spare_dropped``).
 
 A tester relies on the recorded parity, so a chain that shifts at its length with every bit inverted fails as well.
 
