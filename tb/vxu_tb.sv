@@ -2888,6 +2888,70 @@ module vxu_tb;
     run_program();
   endtask
 
+  // Two copies bad in the same byte and the third good. The LOAD brings a
+  // byte with broken parity (its data bit or its parity bit inverted), which
+  // every copy takes while the load, prediction and retirement checkers are
+  // off, and a target 7 fault on the same retirement inverts that byte's bit
+  // in one copy, which makes that copy good again. A reader through a bad
+  // copy must see one retry, and the repair must take the good copy's byte.
+  task automatic two_copy_repairs(inout int retries, inout counter_range_t errors);
+    int thread;
+    int good;
+    int reader;
+    int byte_index;
+    int bit_index;
+    int index;
+    bit data_broken;
+    logic [127:0] loaded;
+    logic [127:0] flip;
+    logic [4:0] damaged;
+    logic [4:0] other;
+    vxu_word_t word;
+    string what;
+    expect_write(ADDR_CHECK_EN, 32'h39, 0, "checkers 1, 2 and 6 off");
+    for (int n = 0; n < 6; n++) begin
+      good = n % 3;
+      data_broken = n < 3;
+      reader = (good + 1 + prog.random_below(2)) % 3;
+      thread = prog.random_below(THREADS);
+      damaged = 5'(16 + n);
+      other = 5'(prog.random_below(10));
+      byte_index = prog.random_below(16);
+      bit_index = prog.random_below(8);
+      loaded = prog.random128();
+      flip = 128'd1 << (8 * byte_index + bit_index);
+      what = $sformatf("two-copy repair r%0d thread %0d, copy %0d good, %s broken, byte %0d bit %0d, read through copy %0d",
+                       damaged, thread, good, data_broken ? "data" : "parity", byte_index, bit_index, reader);
+      word = make_word(loaded);
+      if (data_broken)
+        word.data = word.data ^ flip;
+      else
+        word.parity = word.parity ^ 16'(1 << byte_index);
+      arm_injection(7, byte_index, bit_index, good);
+      index = prog.append_load(thread, damaged, loaded);
+      prog.ops[index].load = word;
+      run_program();
+      wait_injection_done(7, byte_index, bit_index, good);
+      // the good copy's word, which the repair must write into every copy
+      model.register_file[thread][damaged] = make_word(data_broken ? loaded : loaded ^ flip);
+      idle(20);
+
+      retries_before = retries_seen;
+      allowed_retries = 1;
+      index = append_copy_reader(reader, thread, 30, damaged, other);
+      void'(prog.append_store(thread, 30, 7));
+      void'(prog.append_store(thread, damaged, 1));
+      run_program();
+      if (retries_seen - retries_before != 1)
+        report_error($sformatf("%s: %0d retries, expected 1", what, retries_seen - retries_before));
+      allowed_retries = 0;
+      check_reissue(what, index);
+      retries++;
+      errors[0]++;
+    end
+    expect_write(ADDR_CHECK_EN, 32'h7F, 0, "enable every checker");
+  endtask
+
   task automatic test_repair();
     counter_range_t errors;
     int retries;
@@ -2998,6 +3062,9 @@ module vxu_tb;
       partner_repair_cases(retries, errors, uncorrectable, last);
       check_counters("partner threads' repairs", retries, errors, errors, uncorrectable, last);
     end
+
+    two_copy_repairs(retries, errors);
+    check_counters("two-copy repairs", retries, errors, errors, uncorrectable, last);
   endtask
 
   task automatic test_restart();
