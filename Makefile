@@ -89,14 +89,14 @@ include formal/formal.mk
 include checks/checks.mk
 
 # checks run at every landing, in four groups side by side, each in its own build folder and log:
-# the 1.0 GHz grade's function, proofs, review bench, synthesis, placement, equivalence, early
-# sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's synthesis,
-# placement and early sign-off, and its release 1.4.3 built from release 1.4.2's commit (the start's
-# digests, the patch against its generator and the final stage with its layer comparison, then the
-# comparison's self-test and the chain trace with its self-test; the sign-off runs of the changed
-# layout are not part of it); the four-thread derivative's bench, review bench, synthesis,
-# placement, floorplan check and early sign-off; and the same for the shorter-outline derivative,
-# whose pins are then compared with the block's placed layout.
+# the 1.0 GHz grade's function, the bench's own faults, proofs, review bench, synthesis, placement,
+# equivalence, early sign-off, floorplan check and spares on the placed layout; the 1.1 GHz grade's
+# synthesis, placement and early sign-off, and its release 1.4.3 built from release 1.4.2's commit
+# (the start's digests, the patch against its generator and the final stage with its layer
+# comparison, then the comparison's self-test and the chain trace with its self-test; the sign-off
+# runs of the changed layout are not part of it); the four-thread derivative's bench, review bench,
+# synthesis, placement, floorplan check, early sign-off and the bench's own faults; and the same for
+# the shorter-outline derivative, whose pins are then compared with the block's placed layout.
 CI_GROUPS := ci-block ci-1g1 ci-t4 ci-c
 .PHONY: ci $(CI_GROUPS)
 ci:
@@ -116,15 +116,17 @@ ci:
 
 ci-block:
 	$(MAKE) --no-print-directory function check-whitebox check-whitebox-selftest check-sram-model \
-	  check-sram-model-selftest formal review-clear review-clear-selftest place equivalence early check-floorplan \
-	  check-floorplan-selftest spares-placed
+	  check-sram-model-selftest check-bench-mutants formal review-clear review-clear-selftest place equivalence early \
+	  check-floorplan check-floorplan-selftest spares-placed
 
 ci-1g1: early-1g1 metal-1g1
 
 ci-t4: bench-t4 early-t4 review-t4
+	$(MAKE) --no-print-directory VARIANT=t4 check-bench-mutants
 
 ci-c:
 	$(MAKE) --no-print-directory JOBS=4 bench-c early-c review-c
+	$(MAKE) --no-print-directory VARIANT=c check-bench-mutants
 
 .PHONY: spares-placed metal-1g1
 spares-placed:

@@ -211,6 +211,41 @@ check-sram-model-selftest:
 	    $(OWN_MAKE) check-sram-model SRAM_MODEL_BENCH=$$folder/sram_model_tb.sv SRAM_MODEL_DIR=$$folder/run || exit 1; \
 	done
 
+# One testbench run on a copy of the RTL, which passes only with BENCH PASS as its verdict
+BENCH_RTL ?= rtl
+BENCH_RUN ?= repair
+BENCH_RUN_DIR ?= $(OWN_DIR)/bench_run
+
+.PHONY: bench-run check-bench-mutants
+bench-run:
+	@mkdir -p $(BENCH_RUN_DIR)
+	@$(rtl_sim) -I$(BENCH_RTL) $(addprefix -D,$(RTL_DEFINES) $(BENCH_DEFINES)) -f tb/vxu_tb.f \
+	  $(patsubst rtl/%,$(BENCH_RTL)/%,$(RTL_FILES)) --top vxu_tb +test=$(BENCH_RUN) +period_ns=$(CLK_PERIOD_NS) \
+	  > $(BENCH_RUN_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -m3 '^ERROR' $(BENCH_RUN_DIR)/sim.log; \
+	verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $(BENCH_RUN_DIR)/sim.log | tail -n 1); \
+	echo "$${verdict:-no verdict} ($(BENCH_RUN) run, exit $$status)"; \
+	[ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(BENCH_RUN_DIR)/sim.log
+
+# Each case is a one-line fault that the mutation check's draw does not hold. The run that it
+# names must pass on the RTL and fail with the fault.
+BENCH_MUTANT_CASES := $(wildcard tests/cases/bench_*.sed)
+check-bench-mutants:
+	@if [ -z "$(BENCH_MUTANT_CASES)" ]; then echo "check-bench-mutants: no cases"; exit 1; fi
+	@for case in $(BENCH_MUTANT_CASES); do \
+	  folder=$(OWN_DIR)/bench_mutants/$$(basename $$case .sed); \
+	  file=$$(sed -n 's/^# file: //p' $$case); \
+	  run=$$(sed -n 's/^# run: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.v rtl/*.vh $$folder/rtl/; \
+	  sed -f $$case rtl/$$file > $$folder/rtl/$$file; \
+	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "$$case: left $$file as it was"; exit 1; fi; \
+	  $(OWN_MAKE) bench-run BENCH_RUN=$$run BENCH_RUN_DIR=$$folder/unchanged > $$folder/unchanged.log 2>&1 \
+	    || { echo "$$case: the $$run run fails on the RTL"; tail -n 5 $$folder/unchanged.log; exit 1; }; \
+	  checks/expect_refusal.sh $$case "^BENCH FAIL" $$folder/check.log \
+	    $(OWN_MAKE) bench-run BENCH_RTL=$$folder/rtl BENCH_RUN=$$run BENCH_RUN_DIR=$$folder/run || exit 1; \
+	done
+
 # The clearing snapshot's review bench: the tests listed in tests/vxu_clear_review.misses must fail,
 # and every other test must pass.
 # A derivative runs from the block's list with its own include folders, defines, macro model and
