@@ -16,6 +16,7 @@ Every test of that bench was seen to fail, on the release 1.4 RTL, on one of the
 Release 1.6 adds the shorter-outline derivative ``vxu_c``. Rows E1 to E4 are the plan's own findings, E5 to E10 those of a review of the specification's section and the change by a reviewer who wrote neither, who worked from the trial layouts' data and runs of their own, and E11 and E12 the bench's changes for ``vxu_c``.
 Releases 1.4.2 and 1.5.1 replace the supply mesh of both grades and ``vxu_t4`` in the metal layers and put CLEAR on a scan chain in the grades. Rows F1 to F6 are the findings of a review of the plan's section on that change by a reviewer who wrote none of it, from the plan, the run records and the scripts.
 Releases 1.4.3, 1.5.2 and 1.6.1 mend error injection at target 6 in the metal layers of all four configurations. Row I1 is the defect, with its failing case, and I2 to I5 are what the change's own checks refused while it was made, each with the check that now covers it.
+Row J1 is a gap in the testbench after those releases, a one-line fault in the repair merge that every test passed, with the test that now fails it. The RTL did not change for it.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +415,10 @@ Releases 1.4.3, 1.5.2 and 1.6.1 mend error injection at target 6 in the metal la
      - minor
      - "Lousada-VXU interface", Error injection, states the target 6 case.
      - ``test=inject_head``
+   * - **J1** The repair merge's choice between copies B and C was never tested. Every repair damaged one copy, where the two good copies hold the same byte, or all three with the same bit, where copy A is taken. Taking copy B's byte when it is bad (the ``good_b`` condition in ``vxu_retire`` inverted) passed every run.
+     - minor
+     - The ``repair`` run ends with six repairs of a register that is bad in two copies and good in the third, each copy good twice. The RTL is unchanged.
+     - ``test=repair`` and ``make check-bench-mutants`` (``tests/cases/bench_repair_merge_b_inverted.sed``)
 
 R10 is settled by the clock-tree run cts-1 and the whole sign-off run signoff-1: the trunk ends above every clock gate, and skew is 30.3 ps with the gated and ungated registers and the SRAM clock pins counted (34.3 ps by the project's own check at every corner).
 R12 is settled by place-8: 1,148 nets have pins on both sides of column A, 430 of them on macro pins, and global routing leaves no overflow beyond the real tracks, so the columns stand.

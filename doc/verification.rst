@@ -29,7 +29,8 @@ run                        what it exercises
                            fault discarded by a load's retry from every entry, the adder fault at all 128 bits, and
                            target 6 behind an operation that fails another check (``inject_head``, below)
 ``repair``                 a damaged register-file copy, read and repaired through the retry, reserved operations
-                           that name a damaged register, and operands with bad parity from the working file
+                           that name a damaged register, operands with bad parity from the working file, and
+                           registers bad in two copies and good in the third
 ``restart``                ``issue_restart`` in the same cycle as the retry, in the next and much later
 ``reset_clk``              a ``clk`` reset in mid-traffic with an injection outstanding, and a reset in test mode
 ``reset_apb``              an APB reset in mid-traffic with every checker off, and access from the first cycle after it
@@ -360,6 +361,24 @@ With either change applied to every byte or entry of a copy of the RTL, all twel
 
 With the new tests the default draw catches 30 of 30 and 15 of 20, draw 2 catches 29 of 30 (two more are proved equivalent) and 18 of 20, and draw 3 catches 29 of 30 and 20 of 20.
 
+Faults outside the draw
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check's draw never held a fault in the repair merge's choice among copies, and the merge taking copy B's byte when copy B's byte is bad (the ``good_b`` condition in ``vxu_retire`` inverted) passed every run.
+Every repair in the bench damaged one copy, where the two good copies hold the same byte, or all three with the same bit, where the merge takes copy A in any case.
+
+The ``repair`` run now ends with six repairs of a register that is bad in two copies and good in the third, each copy good twice.
+The LOAD's word arrives with one byte's data bit inverted (three cases) or its parity bit inverted (three cases), and with checkers 1, 2 and 6 off every copy takes it.
+A target 7 fault on the same retirement inverts bit (byte, bit) in one copy, which makes that copy's byte good again, as the loaded word or as the word with that bit inverted.
+A reader through one of the bad copies must see exactly one retry and the store of the register must give the good copy's word, and UNCORRECTABLE must not move.
+With the fault the merge takes a bad byte that it does not count as uncorrectable, and the reissue fails again, so the run reports ``retry_valid without a fault`` and then a retry loop at the first case in which copy B or C is the good one.
+The cases add about 2,300 cycles to the run (56,388 cycles in the block, from 54,078).
+
+``make check-bench-mutants`` applies each ``tests/cases/bench_*.sed`` to a copy of the RTL and passes only if the run that the case names passes on the RTL and fails with the fault.
+It is part of ``make ci`` for ``vxu``, ``vxu_t4`` and ``vxu_c``, and refuses the case on all four configurations.
+On the bench before the new cases it reports the case not refused.
+The default draw is unchanged by them: 30 of 30 and 16 of 20, with the same four survivors, and coverage of 100% of lines and 99.55% of branches (``make function`` on commit a90d831).
+
 Proof for the check-port-2 tag compare stuck at 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,7 +513,8 @@ run                        at four threads
                            discarding LOAD in the LOAD's partner thread. The nine INJECT lines are the table's.
 ``repair``                 The three one-copy repairs in threads 3, 2 and 3, the uncorrectable register in thread 3
                            (UNCORRECTABLE_LAST 0x03144000), both sweeps over four threads (the last working-file parity
-                           case is thread 3), and the partner repair cases below.
+                           case is thread 3), the partner repair cases below, and the two-copy repairs in threads
+                           drawn over four.
 ``restart``                The random program over four threads. The faults now go only to the program's own LOADs;
                            at four threads the preceding 96 LOADs reach past index 60, where the first fault could
                            otherwise fall on a LOAD that had already retired (the run failed on that, 7 of 8).
