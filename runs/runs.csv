@@ -147,3 +147,10 @@ signoff-41,2026-12-23,dc57f7f (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,377
 release-13,2026-12-23,dc57f7f (clean clone),release,72.0,0.0,5.4,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release -j 4 on signoff-38's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.4.3 signed off for the 1.1 GHz grade"
 release-14,2026-12-23,dc57f7f (clean clone),release,143.7,0.0,7.2,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release -j 4 on signoff-40's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.5.2 signed off for vxu_t4"
 release-15,2026-12-23,dc57f7f (clean clone),release,111.4,0.0,5.4,,0,4844.8,37726,"signoff run signoff/vxu_c.toml --release -j 4 on signoff-41's layout: SIGNOFF PASS with release true, 30 passed, nothing not run; release 1.6.1 signed off for vxu_c"
+signoff-42,2026-12-24,230f13d (clean clone),sign-off,72.0,0.0,5.4,,0,4859.4,36962,"repeat of release 1.4.3's closing run for the 1.1 GHz grade with the two-copy repairs in the testbench, make GRADE=1g1 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7, equiv 6 of 6, gatesim 24 of 24, mutants 30 of 30 and 16 of 20, coverage 100% lines and 99.55% branches; final DEF and GDS digests those of release 1.4.3 in runs/base.csv; 53.043 mW; 1 um worst VSS 1.611% (1.02, 33.1); 262 hold cells; make exit 0"
+signoff-43,2026-12-24,230f13d (clean clone),sign-off,98.0,0.0,6.6,,0,4852.5,37389,"repeat of release 1.4.3's closing run for the 1.0 GHz grade with the two-copy repairs in the testbench, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN on the power goal alone (48.393 mW against 45.0); frozen 7 of 7, gatesim 24 of 24; digests those of release 1.4.3; 1 um worst VSS 1.4736% (1.02, 33.1); 388 hold cells; make exit 0"
+signoff-44,2026-12-24,230f13d (clean clone),sign-off,143.7,0.0,7.2,,0,4868.0,37613,"repeat of release 1.5.2's closing run for vxu_t4 with the two-copy repairs in the testbench, make VARIANT=t4 signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7, gatesim 24 of 24; digests those of release 1.5.2; 48.308 mW; 1 um worst VSS 1.4804% (1.02, 33.1); 357 hold cells; make exit 0"
+signoff-45,2026-12-24,230f13d (clean clone),sign-off,111.4,0.0,5.4,,0,4844.8,37726,"repeat of release 1.6.1's closing run for vxu_c with the two-copy repairs in the testbench, make VARIANT=c signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, frozen 7 of 7, gatesim 24 of 24; digests those of release 1.6.1; 48.339 mW; 1 um worst VDD 1.9053% (24.02, 31.9); 391 hold cells; make exit 0"
+release-16,2026-12-24,230f13d (clean clone),release,72.0,0.0,5.4,,0,4859.4,36962,"signoff run signoff/vxu_1g1.toml --release -j 4 on signoff-42's layout: SIGNOFF PASS with release true, 30 passed, nothing not run"
+release-17,2026-12-24,230f13d (clean clone),release,143.7,0.0,7.2,,0,4868.0,37613,"signoff run signoff/vxu_t4.toml --release -j 4 on signoff-44's layout: SIGNOFF PASS with release true, 30 passed, nothing not run"
+release-18,2026-12-24,230f13d (clean clone),release,111.4,0.0,5.4,,0,4844.8,37726,"signoff run signoff/vxu_c.toml --release -j 4 on signoff-45's layout: SIGNOFF PASS with release true, 30 passed, nothing not run"
